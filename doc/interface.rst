@@ -1,0 +1,186 @@
+=============================
+Hoylake-ARF interface
+=============================
+
+This document gives what is seen at the chip's pins and registers, fully
+enough to verify from. The arithmetic behind the cleaned samples is in the
+specification (``doc/specification.rst``), whose reference model
+(``model/``) gives the expected samples bit for bit.
+
+Pins
+====
+
+All signal pins are 1.2 V core-level logic through the kit's I/O cells
+(``sg13g2_IOPadIn`` inputs, ``sg13g2_IOPadOut16mA`` outputs, 10 pF board load).
+
+===================  ====  =========  =====================================================
+pin                  dir   side       function
+===================  ====  =========  =====================================================
+``clk``              in    north      core clock, 106 MHz
+``rst_n``            in    north      reset, active low, asynchronous
+``spi_sclk``         in    north      SPI clock, up to 10 MHz, only inside a transfer
+``spi_cs_n``         in    north      SPI chip select, active low
+``spi_mosi``         in    north      SPI data in
+``spi_miso``         out   north      SPI data out, low outside read data
+``adc_bclk``         out   west       ADC bit clock, ``clk`` / 25
+``adc_fs``           out   west       ADC frame sync
+``adc_sd[3:0]``      in    west       ADC data, port ``p`` carries channels ``8p`` to ``8p+7``
+``ref_sd``           in    west       reference port: slot 0 current, slot 1 flag word
+``host_bclk``        out   east       host bit clock, same waveform as ``adc_bclk``
+``host_fs``          out   east       host frame sync, same waveform as ``adc_fs``
+``host_sd[3:0]``     out   east       cleaned samples, port ``p`` carries channels ``8p`` to ``8p+7``
+``test_mode``        in    south      1 for scan; 0 in operation
+``scan_en``          in    south      scan shift enable; 0 in operation
+``scan_in[5:0]``     in    south      scan chain inputs
+``scan_out[5:0]``    out   south      scan chain outputs
+``bist_start``       in    south      a rising edge starts memory BIST
+``bist_done``        out   south      high once a BIST run has finished, until the next start
+``bist_fail``        out   south      high if that run found a fault
+===================  ====  =========  =====================================================
+
+There are also six core VDD, six core VSS and four pairs of I/O supply pads.
+
+Serial ports
+============
+
+The chip is the master of all nine serial ports. The bit clocks and frame
+syncs of the ADC side and the host side are identical.
+
+* The bit clock is ``clk`` divided by 25: high for 13 ``clk`` periods, then low
+  for 12 (235.85 ns, 4.24 MHz).
+* A frame is 265 bit periods. A bit period starts at a rising edge of the bit
+  clock. Frame sync is high for exactly the last bit period (bit 264) of each
+  frame, so the bit period after it is bit 0 of the next frame.
+* Slot ``s`` (0 to 7) is bits ``24s`` to ``24s+23``, MSB first, 24-bit two's
+  complement. Bits 192 to 264 carry nothing.
+* The chip changes ``adc_fs``, ``host_fs`` and ``host_sd`` only just after a
+  rising edge of the bit clock, and holds ``host_sd`` low in bits 192 to 264.
+* The chip samples ``adc_sd`` and ``ref_sd`` at the falling edge of the bit
+  clock, 13 ``clk`` periods after the rising edge. Data must be valid from 45%
+  of the bit period after the rising edge to the falling edge.
+
+After ``rst_n`` rises, the first bit period is bit 264 (frame sync high), so
+the frame after it is the first whole frame.
+
+``ref_sd`` slot 0 carries the stimulation current. Slot 1 is a flag word from
+the stimulator's controller: bit 0 set marks every EEG sample of that frame as
+bad. Slots 2 to 7 are ignored.
+
+Sample flow and latency
+-----------------------
+
+The cleaned sample of channel ``c`` (ADC port ``c div 8``, slot ``c mod 8``)
+leaves on ``host_sd[c div 8]`` in slot ``c mod 8`` exactly ten frames after the
+frame in which it came in.
+
+After any reset or BIST run, the first frame taken in is the first frame that
+starts after the initialization ends (about 1,030 ``clk`` cycles after the
+reset's release; after ``rst_n`` this is the first whole frame). Until then,
+and for the ten frames after it, the host ports carry zeros: the first two
+from the cleared transmit banks, the next eight from the flagged delay line.
+Frames that start before the initialization ends are ignored.
+
+SPI
+===
+
+The SPI slave uses clock polarity 0. The slave samples ``spi_mosi`` on rising
+edges of ``spi_sclk`` and changes ``spi_miso`` just after rising edges, and the
+master samples ``spi_miso`` on rising edges. Bits go MSB first. Edges are
+counted from 1 after the fall of ``spi_cs_n``.
+
+================  ==============================================================
+transfer          bits on ``spi_mosi``
+================  ==============================================================
+write             ``0``, address[6:0], data[31:0]: 40 bits
+read              ``1``, address[6:0], 8 bits ignored, then 32 bits ignored
+================  ==============================================================
+
+A write takes effect once the 40th rising edge has been seen, within six
+``clk`` cycles. A transfer that ends before 40 edges writes nothing, and bits
+after the 40th are ignored. For a read, the register is sampled in the
+``clk`` domain between edges 8 and 16, and its bit ``31-k`` is on
+``spi_miso`` after edge ``16+k`` for the master to sample at edge ``17+k``
+(``k = 0..31``). ``spi_cs_n`` must stay high for at least 100 ns between
+transfers.
+
+Resets and the first transfer
+-----------------------------
+
+* While ``rst_n`` is low, the slave is held in reset and no transfer is taken.
+* A transfer whose ``spi_cs_n`` fell before ``rst_n`` rose is ignored whole,
+  however it ends.
+* ``spi_cs_n`` may first fall 100 ns after ``rst_n`` rises. A transfer that
+  starts then is taken.
+* A soft reset or a BIST run does not touch the slave or the registers, so
+  transfers go on during them.
+
+Registers
+=========
+
+All registers are 32 bits. Unlisted addresses read 0 and ignore writes. Writes
+to read-only registers are ignored, except where noted.
+
+=======  =================  ======  ============  ===================================================
+addr     name               access  reset         fields
+=======  =================  ======  ============  ===================================================
+0x00     ``ID``             RO      0x484C4131    constant
+0x01     ``CONFIG``         RO      ``LANES``     [3:0] number of MAC lanes
+0x02     ``CTRL``           RW      0             [0] ``SOFT_RESET``: 1 holds the datapath in reset;
+                                                  [1] ``BIST_START``: writing 1 starts BIST, reads 0
+0x03     ``STATUS``         RO      0             [0] ``INIT_DONE``, [1] ``LOCKED``, [2] ``BIST_BUSY``,
+                                                  [3] ``BIST_DONE``, [4] ``BIST_FAIL``, [5] ``OVERRUN``
+                                                  (sticky, cleared by any reset of the datapath)
+0x04     ``RLS_SHIFT``      RW      12            [3:0] ``s``; a write outside 8 to 14 is clamped
+0x05     ``STIM_FREQ``      RW      2684355       [31:0] phase step per frame, ``f * 2^32 / 16000``
+                                                  (reset value: 10 Hz)
+0x06     ``PLL_GAIN``       RW      0x0000180C    [4:0] ``KP`` (12), [12:8] ``KI`` (24, bits [12:8] = 0x18)
+0x07     ``LOCK_MIN``       RW      4096          [23:0] least current amplitude for lock, ADC LSB
+0x08     ``NOTCH_MU``       RW      6             [3:0] notch step shift
+0x09     ``BIST_RESULT``    RO      0             [10:0] one fail bit per SRAM: banks 0 to 7, then the
+                                                  delay line, the weights, the sine and notch states
+0x0A     ``UPDATE_CYCLES``  RO/W0   0             longest full channel update since cleared, cycles;
+                                                  a write clears it
+0x0B     ``FRAME_CYCLES``   RO/W0   0             longest time from ``frame_done`` to the last channel's
+                                                  result since cleared, cycles; a write clears it
+0x0C     ``FRAME_COUNT``    RO      0             frames taken in since the last datapath reset
+=======  =================  ======  ============  ===================================================
+
+``PLL_GAIN`` reset value is ``KP = 12`` and ``KI = 24``, that is 0x0000180C.
+
+Configuration timing
+--------------------
+
+The datapath takes a copy of ``RLS_SHIFT``, ``STIM_FREQ``, ``PLL_GAIN``,
+``LOCK_MIN`` and ``NOTCH_MU`` at each ``frame_done``. A write that lands in
+the same ``clk`` cycle as ``frame_done`` takes effect one frame later. A
+change of ``RLS_SHIFT`` changes the unit of the covariance (see the
+specification), so it should be followed by a soft reset.
+
+Where requests meet
+===================
+
+=======================================  ======================================================
+case                                     outcome
+=======================================  ======================================================
+SPI write to a register that the core    the core's copy is taken at ``frame_done``; a write in
+reads in that cycle                      that cycle is seen one frame later
+BIST start in mid-frame                  the datapath is held in reset at once; the channel
+                                         being updated is dropped; the host ports carry zeros
+                                         from the next frame on until ten frames after the
+                                         initialization that follows the run
+BIST start while BIST runs               ignored
+soft reset in mid-frame                  as a BIST start, without the test; the registers keep
+                                         their values
+covariance bank read and write in one    never happens: the schedule reads a word on port A
+cycle                                    and writes it on port B later; an assertion checks it
+shared sine and notch SRAM               ``refgen`` uses it in the first 80 cycles after
+                                         ``frame_done``, the notch only after the first
+                                         channel's update; the notch waits if both ask
+SPI access during initialization         taken as at any other time; ``STATUS.INIT_DONE``
+                                         reads 0; configuration is copied at the first
+                                         ``frame_done`` after it
+``bist_start`` pin and ``CTRL.BIST_START``  one run; the second request is ignored
+in one run
+SPI transfer during ``rst_n`` low        ignored, also after ``rst_n`` rises, until
+                                         ``spi_cs_n`` has been high
+=======================================  ======================================================

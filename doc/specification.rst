@@ -1,0 +1,448 @@
+=====================================
+Hoylake-ARF design specification
+=====================================
+
+Hoylake-ARF removes transcranial alternating-current stimulation (tACS)
+artifacts from 32 EEG channels. Five TDM serial receivers bring in the 32 EEG
+channels and the recorded stimulation current at 16 kSPS. Every channel is
+blanked, regressed against 16 stimulation references and notched, and the
+cleaned samples leave on four TDM transmitters. The chip is one flat level in
+IHP SG13G2, about 31,000 standard cells and eleven SRAMs inside a 56-pad ring,
+clocked at 106 MHz from a pad.
+
+What is seen at the ports and registers is specified in the interface
+document (``doc/interface.rst``). This document gives the arithmetic, the
+schedules, the resets, the floorplan and the clocking, and derives the main
+sizes and margins. Where the two documents meet, the interface document holds
+the port-level rule and this one the internal reason.
+
+Names
+=====
+
+==================================  ===================================================
+item                                name
+==================================  ===================================================
+sign-off level (the only one)       ``hoylake`` (``signoff/hoylake.toml``)
+top module (pads and core)          ``hoylake_chip``
+core module                         ``hoylake_core``
+timing modes                        ``func``, ``shift`` (scan shift at 20 MHz), ``bist``
+SDC clocks                          ``clk``, ``spi_sclk``, ``adc_bclk``, ``host_bclk``
+sizing parameter                    ``LANES``, 4 to 6
+bench figures                       ``update_cycles``, ``lanes``, ``frame_cycles``,
+                                    ``latency_frames``
+==================================  ===================================================
+
+Clocking and frame timing
+=========================
+
+The core clock ``clk`` is 106 MHz (9.434 ns). Every serial port's bit clock is
+``clk`` divided by 25, which gives 4.24 MHz (235.85 ns). The bit clock is high
+for 13 core cycles and low for 12. A frame is 265 bit clocks, which is 6,625
+core cycles and exactly 16 kSPS.
+
+One frame timer (``frame_timer``) holds a phase counter (0 to 24) and a bit
+counter (0 to 264). It is reset by ``rst_n`` alone, so the bit clocks and frame
+syncs keep running through a soft reset and through BIST. It starts at bit 264,
+phase 0, so the first bit clock after reset carries the first frame sync.
+
+* The bit clocks rise on the core edge that sets phase 0 and fall on the edge
+  that sets phase 13.
+* Frame sync (``adc_fs``, ``host_fs``) is high during bit 264, the last bit of
+  the previous frame (normal framing, *Bausteine für synchrone, serielle
+  Schnittstellen*, section 4.8.3.3).
+* Slot ``s`` (0 to 7) takes bits ``24s`` to ``24s+23``, MSB first. Bits 192 to
+  264 are idle and the chip drives ``host_sd`` low there.
+* Frame sync and transmit data are launched on the bit clock's rising edge.
+* Receive data is sampled on the 13th core edge after the rising edge, the edge
+  that lowers the bit clock. Sampling on the 12th edge would miss by about
+  0.3 ns at the slow corner with a 10 pF board load (see the constraints
+  document).
+
+No internal logic is clocked by a bit clock. The receive path is therefore a
+multicycle path of 13 core cycles (hold 12) from the bit clock to ``clk``. Its
+proof is the fixed phase of the divider, and the testbench checks the phase at
+the ports.
+
+``spi_sclk`` (10 MHz) is asynchronous to ``clk``. In scan shift ``test_mode``
+selects ``clk`` for the SPI domain through the ``clock_mux`` wrapper, so every
+scan flop shifts on ``clk`` at 20 MHz. ``bist`` mode is ``func`` with the SRAMs'
+BIST ports selected.
+
+Number formats
+==============
+
+All values are two's complement integers. The real value of a quantity is its
+integer times its unit. ``s`` is the forgetting shift (register
+``RLS_SHIFT``, 8 to 14), and units that depend on ``s`` move with it.
+
+=========  =====  ========================  ==========================================
+quantity   bits   unit                      comment
+=========  =====  ========================  ==========================================
+``d``      24     1 ADC LSB                 input sample, blanked
+``x``      18     2^-17                     reference, ``|x| <= 131071``
+``P``      32     2^-(24+s)                 covariance word, saturating
+``u``      54     2^-(41+s)                 accumulator ``P x``
+``u32``    32     2^-(24+s)                 ``sat32(rnd(u, 17))``
+``g``      54     2^-(41+s)                 ``x' u32``
+``gamma``  24     2^-20                     unsigned, clamped to [2^19, 2^24-1]
+``r``      18     2^-16                     ``1/sqrt(gamma)``, 16,384 to 92,682
+``v``      18     2^-(12+s)                 ``u/sqrt(gamma)``, saturating
+``k``      18     2^-(12+s)                 ``u/gamma``, saturating
+``w``      32     2^-8 ADC LSB              weight, saturating
+``e``      24     1 ADC LSB                 a-priori error, saturating
+=========  =====  ========================  ==========================================
+
+``rnd(a, n)`` is ``(a + 2^(n-1)) >> n`` with an arithmetic shift, so halves round
+up. ``satN`` clamps to the signed N-bit range. ``>>`` is always arithmetic.
+
+The units are chosen from the steady state. With sinusoidal references of unit
+amplitude the autocorrelation is ``I/2``, so ``P`` settles near
+``2(1 - lambda) I``, which is ``2^(1-s)`` and 2^25 in its own unit at every
+``s``. A 32-bit word then has 64 times headroom, the initial value
+``P0 = 2^27`` is four times the steady state, and the ceiling ``CEIL = 2^29``
+is sixteen times it. ``v`` is about ``P x`` and sits near 2^13 at steady state
+and near 2^17 at the ceiling. The 54-bit accumulator holds 16 full-scale
+products (``2^31 * 2^17 * 16``), which is the case of DR-7.
+
+Artifact regression
+===================
+
+Each channel ``c`` has a 16x16 covariance ``P``, 16 weights ``w`` and two notch
+weights. Per frame it takes the blanked sample ``d`` and its freeze flag
+``frozen`` from the blanking unit, and the references ``x[0..15]`` and the
+``active`` flag from ``refgen``. ``lambda = 1/(1 + 2^-s)``, so dividing by
+lambda is ``t + (t >> s)``.
+
+The channel update, in order::
+
+    y      = sat24(rnd(sum_j w[j] * x[j], 25))
+    if not active:                      # references not valid for this frame
+        e = d                           # nothing is subtracted, nothing updates
+    else:
+        e = sat24(d - y)
+    if active and not frozen:
+        u[i]   = sum_j P[i][j] * x[j]                    # 54 bits, pass 1
+        u32[i] = sat32(rnd(u[i], 17))
+        g      = sum_i x[i] * u32[i]
+        gamma  = clamp(LAMBDA(s) + rnd(g, 21 + s), 2^19, 2^24 - 1)
+        r      = isqrt(floor(2^52 / gamma))
+        v[i]   = sat18(rnd(u32[i] * r, 28))
+        k[i]   = sat18(rnd(v[i] * r, 16))
+        for every (i, j):                                 # pass 2
+            t = P[i][j] - rnd(v[i] * v[j], s)
+            if P[i][i] < CEIL and P[j][j] < CEIL:         # values before pass 2
+                t = t + (t >> s)
+            P[i][j] = sat32(t)
+        w[i]   = sat32(w[i] + rnd(k[i] * e, 4 + s))
+
+``LAMBDA(s) = floor(2^(20+s) / (2^s + 1) + 1/2)``, a table of seven entries.
+``isqrt`` is the integer square root, so ``r`` is the largest integer with
+``r^2 * gamma <= 2^52``.
+
+Pass 2 subtracts ``v[i]*v[j]``, the one product that words ``(i,j)`` and
+``(j,i)`` share bit for bit, and the ceiling test reads both diagonals, so ``P``
+stays exactly symmetric (DR-1). A gain form ``k[i]*u[j]`` would round the two
+words differently, and the antisymmetric part would grow by ``1/lambda`` every
+update. ``P`` stays bounded for three reasons (DR-2): ``s`` is at least 8, every
+write saturates, and the ``1/lambda`` step stops for a pair while either
+diagonal is at or above ``CEIL``. While ``refgen`` reports the stimulation
+unlocked, every channel is inactive, because references that stop rotating let
+``P`` grow at every ``s``.
+
+A channel that is inactive subtracts nothing, and neither the regressor nor the
+notch updates. This keeps a frozen regressor from subtracting an artifact that
+has gone when the stimulation is switched off (second review, case 1).
+
+Notch
+-----
+
+The notch removes what is left of the fundamental with two LMS weights ``na``
+and ``nb`` per channel (unit 2^-8 ADC LSB, 32 bits). With ``mu = NOTCH_MU``::
+
+    if not active:
+        out = e
+    else:
+        out = sat24(e - rnd(na * x[0] + nb * x[1], 25))
+    if active and not frozen:
+        na = sat32(na + rnd(out * x[0], 9 + mu))
+        nb = sat32(nb + rnd(out * x[1], 9 + mu))
+
+``out`` is the cleaned sample.
+
+Reference generator
+===================
+
+``refgen`` runs once per frame ``m`` on the stimulation current ``i`` (slot 0 of
+``ref_sd``, 24 bits). It keeps the phase ``theta`` (32 bits, unit 2^-32 of a
+turn), a two-weight fit ``pa``, ``pb`` of the current (unit 2^-8 ADC LSB), a
+frequency integrator ``integ``, two counters and a history of nine
+``(theta, locked)`` pairs. ``F0`` is register ``STIM_FREQ``, the phase step
+per frame of the programmed stimulation frequency (``round(f * 2^32 / 16000)``).
+
+::
+
+    sn, cs = SIN(theta), COS(theta)
+    pred   = rnd(pa * sn + pb * cs, 25)
+    err    = sat24(i - pred)
+    amp    = (|pa| + |pb|) >> 8
+    good   = amp >= LOCK_MIN and |err| <= (amp >> 3)
+    if good: bad_count = 0;  good_count = min(good_count + 1, 31)
+             if good_count >= 16: locked = 1
+    else:    good_count = 0; bad_count = min(bad_count + 1, 7)
+             if bad_count >= 4: locked = 0
+    push (theta, locked) into the history          # the oldest of nine drops out
+    pa     = sat32(pa + rnd(err * sn, 12))
+    pb     = sat32(pb + rnd(err * cs, 12))
+    integ  = sat32(integ + (pb >> KI))
+    theta  = theta + F0 + integ + (pb >> KP)      # modulo 2^32
+
+``KP`` and ``KI`` are the two fields of register ``PLL_GAIN``. The fit follows
+the current within about 16 frames. ``pb`` is the current's phase lead over
+``theta`` times its amplitude, and the loop turns ``theta`` toward it. The
+regression does not need ``theta`` aligned with the current, only rotating at
+its frequency, because every harmonic has both a sine and a cosine reference.
+
+The residual test unlocks within four frames of the stimulation stopping,
+except near a zero crossing of the old current, where it waits for the
+crossing to pass. The amplitude test unlocks once the fit has decayed.
+
+References for the frame being regressed (frame ``m-8``) come from the oldest
+history entry ``theta_h``. For harmonic ``h`` from 1 to 8::
+
+    x[2h-2] = SIN(h * theta_h)       x[2h-1] = COS(h * theta_h)
+
+``active`` is the AND of all nine lock flags in the history. A frame is thus
+regressed only if the stimulation was locked from its own time up to the
+newest frame, which looks eight frames ahead of the sample.
+
+Sine table
+----------
+
+``SIN(p)`` for a 32-bit phase ``p`` uses a quarter-wave table of 129 entries
+with linear interpolation::
+
+    q  = p[31:30];  a = p[29:16]
+    t  = a if q[0] == 0 else 16384 - a         # 0 to 16384
+    n  = t >> 7;    f = t & 127
+    v  = T[n] + ((D[n] * f) >> 7)
+    SIN(p) = -v if q[1] else v
+    COS(p) = SIN(p + 2^30)
+
+``T[n] = round(131071 * sin(2 pi n / 512))`` and ``D[n] = T[n+1] - T[n]``
+(``D[128] = 0``). The table word at address ``n`` is ``{D[n][13:0], T[n][17:0]}``.
+The values are held in ``sine_rom``, which ``model/sine_table.py`` generates, and
+the initialization copies them into the shared SRAM.
+
+Blanking
+========
+
+A sample is bad when it is either full-scale code (``0x7FFFFF`` or ``0x800000``)
+or when bit 0 of slot 1 of ``ref_sd`` (the stimulator's flag word) is set for
+that frame, which flags every EEG channel.
+
+The delay line holds eight frames of 32 channels, 256 words. Frame ``m`` of
+channel ``c`` lies at address ``32 (m mod 8) + c``. A word is ``{flag, 7'b0,
+value[23:0]}``. Each channel keeps the last good value ``A`` (24 bits) and the
+count ``run`` of bad samples since it (0 to 9, saturating at 9, where 9 means
+"too long to bridge").
+
+For each channel, in frame ``m``, in this order:
+
+1. If the sample is good and ``1 <= run <= 8``, the gap of ``g = run`` words
+   (frames ``m-g`` to ``m-1``) is rewritten. With ``B`` the new sample,
+   ``diff = B - A`` and ``R[n] = floor(2^16 / n + 1/2)``, word ``j`` (frame
+   ``m-g-1+j``, ``j = 1..g``) becomes ``{1, A + ((diff * j * R[g+1] + 2^15) >> 16)}``.
+2. The word of frame ``m-8`` is read. Its value is the blanked sample ``d`` and
+   its flag the freeze flag.
+3. The word of frame ``m`` is written: ``{0, B}`` if good, with ``A = B`` and
+   ``run = 0``; otherwise ``{1, A}`` with ``run = min(run + 1, 9)``.
+
+A bad sample thus leaves as the last good value unless the gap closes within
+eight samples, in which case it leaves interpolated. The rewrite comes before
+the read, because a gap of exactly eight samples includes frame ``m-8``. Every
+flagged word freezes its channel's update but still produces an output.
+
+Frame schedule and latency
+==========================
+
+Input frame ``m`` is complete at bit 192 (``frame_done``, cycle 4,800 of the
+frame). The receivers hold it through the 1,825 idle cycles that follow.
+
+=========================  ==============================================  =================
+cycles after frame_done    step                                            unit
+=========================  ==============================================  =================
+0 to about 330             blanking burst: rewrites, read of ``m-8``,      ``blanking``
+                           write of ``m``, for channels 0 to 31
+0 to about 80              PLL update for frame ``m``, references of       ``refgen``
+                           frame ``m-8`` into the reference registers
+after both                 channel updates 0 to 31, back to back           ``rls_ctrl``
+each channel's end         notch, result into the transmit bank            ``notch``
+before the next            all 32 results written                          ``serial_tx``
+frame_done
+=========================  ==============================================  =================
+
+The 32 blanked samples of frame ``m-8`` and their freeze flags wait in the
+staging buffer of ``blanking``, which the regressor drains channel by channel.
+Results go into one of two 32-word transmit banks. The banks swap at bit 192,
+when the last slot of the frame has been sent, so the results written from
+cycle 4,800 of frame ``m`` to cycle 4,800 of frame ``m+1`` leave in frame
+``m+2``. The sample of frame ``m-8`` therefore leaves in frame ``m+2``, exactly
+ten frames after its input, within the limit of eleven (DR-6).
+
+If the regressor has not finished when the next ``frame_done`` comes, the
+sticky ``OVERRUN`` status bit is set. The schedule below leaves about 600
+cycles of margin, so this does not happen in operation.
+
+Channel update schedule
+=======================
+
+A channel's full update must take at most ``512/L + 72`` cycles, so that all
+32 channels fit in a frame. Lane ``l`` takes rows ``gL + l`` for groups
+``g = 0 .. ceil(16/L) - 1``. Row ``i`` lies in bank ``i mod 8`` at address
+``32c + 16 (i div 8) + j``, so the rows of one group always lie in distinct
+banks. For ``L = 4`` lane ``l`` only ever reads banks ``l`` and ``l+4``; for
+``L = 6`` a registered crossbar connects the eight banks to the six lanes.
+Five lanes take four groups a pass, like four, and gain nothing.
+
+======================================  ==========  ==========
+step (cycles)                            L = 4       L = 6
+======================================  ==========  ==========
+pass 1, 16 words a group                 64          48
+pass 1 drain (read, capture, multiply    5           5
+2, accumulate)
+``x' u32`` on the lanes, reduce          6           6
+``reciprocal``, one result bit a cycle   19          19
+``v``, ``k`` on the lanes, gather        8           8
+pass 2, 16 words a group                 64          48
+pass 2 drain to the last write           7           7
+control                                  4           4
+total                                    177         145
+limit ``512/L + 72``                     200         157
+======================================  ==========  ==========
+
+The exact cycle counts are those of the RTL and are measured by the bench
+(``FIGURE update_cycles``). A channel that is inactive or frozen skips both
+passes and takes about 25 cycles for ``y`` and ``e``. Pass 2 reads a word on
+port A and writes it on port B several cycles later, so no bank is ever read
+and written at one address in one cycle, which the macro does not handle. An
+assertion in ``cov_store`` checks this.
+
+Initialization
+==============
+
+After ``rst_n``, after every soft reset and after every BIST run, the
+initialization sequence runs before any frame is taken:
+
+* every delay-line word is written ``0x80000000`` (flagged, value 0), every
+  ``A`` is 0 and every ``run`` is 9;
+* every covariance is set to ``P0 I``: the eight banks are written in parallel
+  on port B, 1,024 cycles;
+* the weights and notch weights are cleared and the sine table is written;
+* ``refgen`` clears ``theta``, the fit, the integrator, the counters and the
+  history, so no channel is active for at least 16 frames.
+
+It takes 1,030 cycles, less than one frame. The receivers start at the next
+frame boundary after it ends, and that frame is the first one processed. The
+first eight output frames after it carry flagged, zero samples, because the
+delay line holds no real samples yet (DR-5).
+
+Resets
+======
+
+========================  ===========================================  =================
+reset                     what it resets                               minimum length
+========================  ===========================================  =================
+``rst_n`` low             everything, asynchronously; release is       100 ns
+                          synchronized to ``clk`` by ``reset_sync``
+soft reset (``CTRL``)     the ``clk`` datapath, not the register       one write
+                          file, the SPI slave, ``mbist`` or the frame
+                          timer
+``spi_cs_n`` high         the SPI slave's shift logic only             100 ns
+BIST run                  holds the datapath in soft reset             the run
+========================  ===========================================  =================
+
+``rst_n``'s 100 ns cover one ``spi_sclk`` period, so the SPI shift logic, the
+armed flag and both handshake toggles are cleared whatever the SPI clock does.
+The SPI shift logic is reset while ``rst_n`` is low or ``spi_cs_n`` is high, and
+is released by the falling edge of ``spi_cs_n``. It has no synchronizer,
+because ``spi_sclk`` runs only inside a transfer (DR-3). An armed flag, cleared
+by ``rst_n`` and set while ``spi_cs_n`` is high, makes the slave ignore a
+transfer that was already under way when ``rst_n`` rose. The least time from
+the release of ``rst_n`` to the first fall of ``spi_cs_n`` is therefore 100 ns,
+which sets the armed flag and also lets the ``clk`` domain's reset synchronizer
+release (three core cycles) long before the first write lands.
+
+In test mode the reset synchronizer and the soft reset are bypassed, so
+``rst_n`` controls every flop's reset directly.
+
+Memory BIST
+===========
+
+``mbist`` runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0``) on all eleven SRAMs at once through their BIST ports, with the data
+backgrounds ``0x00000000`` and ``0xFFFFFFFF``. A two-port bank is written on
+port B and read on port A. The run takes ``10 * 1024`` operations plus the
+enable sequence, about 10,300 cycles. It is started by a write of
+``CTRL.BIST_START`` or by a rising edge on the ``bist_start`` pin (synchronized).
+
+A BIST run holds the datapath in soft reset for its whole length (DR-4). It
+keeps every SRAM's ``MEN`` and ``BIST_MEN`` low for one cycle on each side of
+every ``BIST_EN`` change, as the SRAM datasheet asks, and each SRAM wrapper
+drives ``*_CLK`` and ``*_BIST_CLK`` from one clock net, because ``BIST_EN``
+switches the macro's internal clock between them. After the run the
+initialization sequence runs again. The result stays in ``STATUS`` and
+``BIST_RESULT`` and on ``bist_done`` and ``bist_fail`` until the next start.
+
+Floorplan
+=========
+
+The floorplan follows the data flow from west to east. The receivers and the
+blanking unit sit in the west strip beside the ADC pads. The eight covariance
+banks form the central field as two columns of four rows, rows 1 and 3 in R0
+with pins down and rows 2 and 4 in MX with pins up, so each pair of rows faces
+one horizontal lane channel. Lanes 0 and 1 sit in the upper channel and lanes
+2 and 3 in the lower one, each under its own two banks.
+
+=====================  =============  =============  =============
+row (top to bottom)    orientation    west column    east column
+=====================  =============  =============  =============
+1                      R0, pins down  bank 0         bank 1
+upper lane channel                    lane 0         lane 1
+2                      MX, pins up    bank 4         bank 5
+3                      R0, pins down  bank 2         bank 3
+lower lane channel                    lane 2         lane 3
+4                      MX, pins up    bank 6         bank 7
+=====================  =============  =============  =============
+
+A vertical spine between the columns carries ``rls_ctrl``, ``reciprocal`` and
+the broadcast root. ``refgen``, ``notch`` and the transmitters sit in the east
+strip beside the host pads. The three small SRAMs lie along the north strip in
+MX with pins facing south (DR-8): the delay line at the west end, the weights
+at the north end of the spine, and the sine and notch states at the east end.
+
+SRAM read data is registered by a flop under each ``*_DOUT`` pin with no logic
+before it, because the 1024-word access takes about 7.5 ns of the 9.434 ns
+period at the slow corner.
+
+The core is square and sized for 53% utilization at the scan netlist. The die
+adds about 360 um a side for the bond pads, the seal ring, the I/O cells and
+the core ring (DR-9). The outline is derived in the run records from the
+counted cells and frozen at RTL freeze.
+
+Power grid
+==========
+
+The core ring is on TopMetal1 and TopMetal2, with straps on Metal5
+(horizontal), TopMetal1 (vertical) and TopMetal2 (horizontal). Metal5 stripes
+cross every SRAM's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4. Only the
+twelve core supply pads feed the grid. The static drop limit is 2% per rail at
+1.25 times the workload's power, which is 1.6% at the workload's power since
+the drop is linear in current.
+
+Test
+====
+
+Full scan with six chains balanced by length, stitched by location after
+global placement. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``. In test mode the reset synchronizer and the soft reset are
+bypassed, and ``test_mode`` clocks the SPI domain from ``clk``.
