@@ -1,0 +1,129 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed once before design work, from the requirements and the
+plan alone, by reviewers who had no part in it. They worked concrete cases
+through it and reported only faults they could show. A second reading of the
+plan and the requirements later added the cases at the end of the table. The
+plan was fixed as below, and each row names the test or run that covers it.
+The status column says what has been run so far.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - Pass 2 formed ``P - k u'`` with ``k`` rounded, so words ``(i,j)`` and
+       ``(j,i)`` rounded differently (``u0 = 3``, ``u1 = 5``, ``gamma = 1.5``
+       LSB gives 10 and 9). The antisymmetric part grows by ``1/lambda`` an
+       update and reaches 2^31 after about 88,000 updates at ``s = 12``.
+     - serious
+     - The shared unit returns ``r = 1/sqrt(gamma)``, ``v = u r`` is rounded
+       once, pass 2 subtracts ``v[i] v[j]``, ``k = v r``. The ceiling test
+       reads both diagonals, so it keeps the symmetry.
+     - ``model/check_long.py`` checks exact symmetry over 100,000 updates;
+       the bench's ``workload`` run matches the model bit for bit.
+   * - DR-2
+     - At ``s = 4`` and 10 Hz the references are nearly collinear and ``|P|``
+       reaches 2.4e10 by frame 1,000. With stimulation off the references stop
+       and ``P`` doubles every 2,839 frames even at ``s = 12``.
+     - serious
+     - ``s`` from 8 to 14, saturating ``P`` writes, the ``1/lambda`` step only
+       while both diagonals are below ``CEIL``, every channel inactive while
+       the PLL is unlocked.
+     - ``model/check_long.py`` at ``s = 8`` for 1 Hz, 100 Hz and stimulation
+       off; the bench's ``stimstop`` and ``shift8`` runs.
+   * - DR-3
+     - The SPI domain was released by a synchronizer on ``spi_sclk``, which
+       only toggles inside a transfer, so the first two bits after reset were
+       lost.
+     - serious
+     - The shift logic is reset by ``rst_n`` low or ``spi_cs_n`` high, an armed
+       flag drops a transfer already under way at release, and the interface
+       gives 100 ns from ``rst_n`` release to the first ``spi_cs_n`` fall.
+     - Bench run ``resets``: a write at the first allowed time after ``rst_n``,
+       and ``rst_n`` released in mid-transfer.
+   * - DR-4
+     - A BIST start from SPI during a frame raised ``BIST_EN`` while a lane
+       read bank 0; March C- left every word at 0, and ``P = 0`` is a fixed
+       point, so no channel adapted again.
+     - serious
+     - BIST holds the datapath in soft reset, keeps ``MEN`` and ``BIST_MEN`` low
+       around each ``BIST_EN`` change, the wrappers drive ``*_CLK`` and
+       ``*_BIST_CLK`` from one net, and initialization runs after BIST.
+     - Bench run ``bist``: BIST from SPI in mid-traffic and from
+       ``bist_start``, then output compared with the model again.
+   * - DR-5
+     - In the first eight frames after any reset the blanking unit read
+       delay-line words that no frame had written; in four-state simulation
+       every later output is unknown.
+     - serious
+     - An initialization sequence (delay line flagged, ``P = P0 I``, weights and
+       notch weights cleared, sine table written), and the first eight output
+       frames are blanked.
+     - The four-state simulation of the bench shows no unknown output after
+       reset; gate-level runs start from random states.
+   * - DR-6
+     - With one receive word per channel, frame ``m+1`` overwrote frame ``m``
+       before blanking read it (28 of 32 channels); with one transmit word,
+       channels left after 9 or 10 frames.
+     - serious
+     - The blanking burst in the idle cycles after ``frame_done``, a staging
+       buffer, and two transmit banks that swap at bit 192.
+     - Every bench run checks that each channel leaves exactly ten frames after
+       its input; ``FIGURE latency_frames``.
+   * - DR-7
+     - A 48-bit accumulator wraps on one product once ``P[i][j]`` exceeds 2^30
+       with full-scale references, and ``gamma`` goes negative.
+     - minor
+     - 54-bit accumulator.
+     - Model check with a full-scale diagonal and all cosine references at full
+       scale; the ``accfull`` case.
+   * - DR-8
+     - With the delay-line and sine SRAMs in the side strips and the weights
+       SRAM in the spine, a line across the core crosses 2,620 um of macro in a
+       2,356 um core.
+     - serious
+     - The three small SRAMs lie along the north strip in MX, pins facing
+       south.
+     - The floorplan check in CI and the committed layout picture.
+   * - DR-9
+     - A 2.95 mm die leaves 297 um a side, but pads, seal ring and I/O cells
+       need 320 um and the core ring about 40 um more.
+     - serious
+     - The die is the 53% core plus about 360 um a side.
+     - The floorplan check of utilization and pad ring; the die area goal at
+       RTL freeze.
+   * - DR-10
+     - A divide-by-25 falls 12 or 13 core cycles after its rise; sampling on the
+       12th edge misses by about 0.29 ns at the slow corner with 10 pF.
+     - minor
+     - The bit clock is high for 13 cycles and data is sampled on the 13th
+       edge, with ``-edges {1 27 51}`` and a multicycle of 13 (hold 12).
+     - Sign-off timing of ``adc_sd*`` and ``ref_sd`` in ``func`` and ``bist``; the
+       bench drives data valid only around the 13th edge; an assertion in
+       ``serial_rx`` on the sampling phase.
+   * - R2-1
+     - With stimulation off the PLL reports unlock about 160 updates later;
+       a frozen regressor keeps subtracting ``w' x`` with ``w`` still at 99%, so
+       the output carries a false artifact of about 990,000 LSB until
+       stimulation returns.
+     - serious
+     - Each history entry stores its lock flag; a frame is regressed only if
+       all nine flags from its own time to the newest frame are set, and an
+       inactive channel subtracts nothing in the regressor or the notch and
+       updates nothing. The residual test unlocks within four frames.
+     - Bench run ``stimstop`` against the model, whose output equals the
+       blanked input once the channels are inactive.
+
+The plan's note that five lanes gain nothing over four stands: the
+specification's row map gives five lanes four groups a pass, like four.
