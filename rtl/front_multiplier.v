@@ -1,0 +1,25 @@
+// Signed 32x18 multiplier in two pipeline stages: two 32x9 partial products, then their sum
+module front_multiplier (
+    input                     clk,
+    input                     rst_n,
+    input      signed [31:0]  a,
+    input      signed [17:0]  b,
+    output reg signed [49:0]  product
+);
+
+    reg signed [40:0] low_part;
+    reg signed [40:0] high_part;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_part  <= 41'sd0;
+            high_part <= 41'sd0;
+            product   <= 50'sd0;
+        end else begin
+            low_part  <= a * $signed({1'b0, b[8:0]});
+            high_part <= a * $signed(b[17:9]);
+            product   <= low_part + (high_part <<< 9);
+        end
+    end
+
+endmodule

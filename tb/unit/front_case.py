@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Periphery unit bench: write a case for front_tb.sv, and check its log against the model."""
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import hoylake_model as model  # noqa: E402
+
+CHANNELS = 32
+FULL_POSITIVE = (1 << 23) - 1
+FULL_NEGATIVE = -(1 << 23)
+
+
+def signed(word, bits):
+    word &= (1 << bits) - 1
+    return word - (1 << bits) if word >> (bits - 1) else word
+
+
+# Case
+
+def make_case(frames, seed, mu, stop, amplitude):
+    rng = random.Random(seed)
+    config = dict(model.DEFAULTS)
+    config["NOTCH_MU"] = mu
+
+    # stimulation current at the programmed frequency, then off
+    step = 2 * math.pi * config["STIM_FREQ"] / 2**32
+    start = rng.uniform(0, 2 * math.pi)
+    current = []
+    for m in range(frames):
+        noise = rng.randint(-200, 200)
+        if m < stop:
+            current.append(int(round(amplitude * math.sin(start + step * m))) + noise)
+        else:
+            current.append(noise)
+
+    # flag word: gaps of 8, 3 and 10 frames
+    flag = [0] * frames
+    for first, length in ((30, 8), (45, 3), (50, 10)):
+        for m in range(first, min(first + length, frames)):
+            flag[m] = 1 | (rng.randint(0, 0x7FFF) << 1)
+    for m in range(frames):
+        if not flag[m] & 1:
+            flag[m] = rng.randint(0, 0x7FFF) << 1
+
+    # EEG with artifacts; full-scale runs of 0 to 10 frames per channel
+    samples = []
+    offsets = [rng.randint(-3000000, 3000000) for _ in range(CHANNELS)]
+    gains = [rng.uniform(-2.0, 2.0) for _ in range(CHANNELS)]
+    for m in range(frames):
+        row = []
+        for c in range(CHANNELS):
+            value = offsets[c] + int(gains[c] * current[m]) + rng.randint(-5000, 5000)
+            row.append(max(min(value, FULL_POSITIVE - 1), FULL_NEGATIVE + 1))
+        samples.append(row)
+    for c in range(CHANNELS):
+        for first, length in ((10 + c % 6, c % 11), (62 + c % 4, (3 * c) % 10)):
+            for m in range(first, min(first + length, frames)):
+                samples[m][c] = FULL_POSITIVE if (m + c) % 2 else FULL_NEGATIVE
+
+    # errors handed to the notch, some at full scale
+    errors = []
+    for m in range(frames):
+        row = [rng.randint(-(1 << 21), 1 << 21) for _ in range(CHANNELS)]
+        if m % 7 == 3:
+            row[m % CHANNELS] = FULL_NEGATIVE
+            row[(m + 5) % CHANNELS] = FULL_POSITIVE
+        errors.append(row)
+    return config, samples, current, flag, errors
+
+
+def write_case(folder, frames, config, samples, current, flag, errors, init_delay):
+    folder.mkdir(parents=True, exist_ok=True)
+    meta = [frames, config["STIM_FREQ"], config["KP"], config["KI"], config["LOCK_MIN"],
+            config["NOTCH_MU"], init_delay, 0]
+    (folder / "meta.hex").write_text("".join(f"{word:08x}\n" for word in meta))
+    lines = []
+    for m in range(frames):
+        words = samples[m] + [current[m], flag[m]] + [0] * 6
+        lines.append(" ".join(f"{word & 0xFFFFFF:06x}" for word in words))
+    (folder / "stim.hex").write_text("\n".join(lines) + "\n")
+    lines = [" ".join(f"{word & 0xFFFFFF:06x}" for word in row) for row in errors]
+    (folder / "error.hex").write_text("\n".join(lines) + "\n")
+
+
+def read_case(folder):
+    meta = [int(word, 16) for word in (folder / "meta.hex").read_text().split()]
+    frames = meta[0]
+    config = dict(model.DEFAULTS)
+    config.update(STIM_FREQ=meta[1], KP=meta[2], KI=meta[3], LOCK_MIN=meta[4], NOTCH_MU=meta[5])
+    words = [signed(int(word, 16), 24) for word in (folder / "stim.hex").read_text().split()]
+    samples = [words[40 * m:40 * m + 32] for m in range(frames)]
+    current = [words[40 * m + 32] for m in range(frames)]
+    flag = [words[40 * m + 33] & 0xFFFFFF for m in range(frames)]
+    return frames, config, samples, current, flag
+
+
+# Check
+
+def check(folder, log_path):
+    frames, config, samples, current, flag = read_case(folder)
+    log = {}
+    for line in log_path.read_text().splitlines():
+        fields = line.split()
+        log.setdefault(fields[0], []).append(fields[1:])
+
+    blanking = model.Blanking()
+    refgen = model.Refgen()
+    na = [0] * CHANNELS
+    nb = [0] * CHANNELS
+    mu = config["NOTCH_MU"]
+    expected_out = {0: [0] * CHANNELS, 1: [0] * CHANNELS}
+    stage = {(int(f[0]), int(f[1])): (signed(int(f[2], 16), 24), int(f[3])) for f in log.get("S", [])}
+    requests = {(int(f[0]), int(f[1])): (signed(int(f[2], 16), 24), int(f[3]), int(f[4])) for f in log.get("N", [])}
+    refs = {int(f[0]): (int(f[1]), [signed(int(word, 16), 18) for word in f[2:]]) for f in log.get("R", [])}
+    timing = {int(f[0]): [int(word) for word in f[1:]] for f in log.get("T", [])}
+
+    mismatches = []
+    compared = {"staging": 0, "references": 0, "host": 0, "lock": 0}
+
+    def compare(kind, where, got, want):
+        compared[kind] += 1
+        if got != want:
+            mismatches.append(f"{kind} {where}: got {got}, model {want}")
+
+    for m in range(frames):
+        d, frozen = blanking.step(m, samples[m], flag[m] & 1)
+        refgen.step(current[m], config)
+        x, active = refgen.oldest()
+
+        if m not in refs or m not in timing:
+            mismatches.append(f"frame {m} missing from the log")
+            continue
+        got_active, got_x = refs[m]
+        compare("references", f"frame {m}", (got_active, got_x), (int(active), x))
+        compare("lock", f"frame {m}", (timing[m][2], timing[m][3]), (m + 1, refgen.locked))
+
+        out = []
+        for c in range(CHANNELS):
+            compare("staging", f"frame {m} channel {c}", stage.get((m, c)), (int(d[c]), int(frozen[c])))
+            e, request_frozen, request_active = requests[(m, c)]
+            if request_active:
+                value = model.sat(e - model.rnd(na[c] * x[0] + nb[c] * x[1], 25), 24)
+            else:
+                value = e
+            if request_active and not request_frozen:
+                na[c] = model.sat(na[c] + model.rnd(value * x[0], 9 + mu), 32)
+                nb[c] = model.sat(nb[c] + model.rnd(value * x[1], 9 + mu), 32)
+            out.append(value)
+        expected_out[m + 2] = out
+
+    for fields in log.get("O", []):
+        k = int(fields[0])
+        if k in expected_out:
+            got = [signed(int(word, 16), 24) for word in fields[1:]]
+            for c in range(CHANNELS):
+                compare("host", f"output frame {k} channel {c}", got[c], expected_out[k][c])
+
+    latency, max_blank, max_ref = (int(word) for word in log["L"][0])
+    print(f"notch latency {latency} cycles, longest blanking burst {max_blank} cycles, "
+          f"references ready after at most {max_ref} cycles")
+    print("frames locked: " + "".join(str(timing[m][3]) for m in sorted(timing)))
+    print("frames active: " + "".join(str(refs[m][0]) for m in sorted(refs)))
+    for line in mismatches[:20]:
+        print(line)
+    print(", ".join(f"{count} {kind}" for kind, count in compared.items()) + " compared")
+    print(f"{sum(compared.values()) - len(mismatches)} passed, {len(mismatches)} failed")
+    return 1 if mismatches else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    sub = parser.add_subparsers(dest="command", required=True)
+    make = sub.add_parser("make", help="write a case folder")
+    make.add_argument("folder", type=pathlib.Path)
+    make.add_argument("--frames", type=int, default=100)
+    make.add_argument("--seed", type=int, default=1)
+    make.add_argument("--mu", type=int, default=6)
+    make.add_argument("--stop", type=int, default=80, help="frame where the stimulation stops")
+    make.add_argument("--amplitude", type=float, default=600000.0)
+    make.add_argument("--init-delay", type=int, default=100, help="cycles from front_init_done to init_done")
+    verify = sub.add_parser("check", help="compare a bench log with the model")
+    verify.add_argument("folder", type=pathlib.Path)
+    verify.add_argument("--log", type=pathlib.Path)
+    args = parser.parse_args()
+
+    if args.command == "make":
+        case = make_case(args.frames, args.seed, args.mu, args.stop, args.amplitude)
+        write_case(args.folder, args.frames, *case, args.init_delay)
+        return 0
+    return check(args.folder, args.log or args.folder / "sim.log")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
