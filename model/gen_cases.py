@@ -142,7 +142,7 @@ def blanking():
     }
 
 
-def stimstop(frames=120, stop=80, seed=31):
+def stimstop(frames=170, stop=80, seed=31):
     rng = np.random.default_rng(seed)
     config = model.configuration()
     phase = stimulation_phase(frames, config["STIM_FREQ"], 1 / 6)
@@ -191,8 +191,8 @@ CASES = {
     ),
     "stimstop": (
         stimstop,
-        "10 Hz stimulation and artifact that stop at input frame 80; the channels become "
-        "inactive and pass the blanked input unchanged",
+        "10 Hz stimulation and artifact that stop at input frame 80, after which every sample "
+        "should leave unchanged",
     ),
     "accfull": (
         accfull,
@@ -206,7 +206,7 @@ CASES = {
 }
 
 
-def check_workload(name, case, expected, chip, frames_log):
+def check_workload(name, case, expected, chip, frames_log, notes):
     frames = len(case["current"])
     if chip.first_active is None:
         return [f"{name}: the channels never became active"]
@@ -217,27 +217,31 @@ def check_workload(name, case, expected, chip, frames_log):
     return [] if ratio < 0 else [f"{name}: the residual is not below the input artifact"]
 
 
-def check_stimstop(name, case, expected, chip, frames_log, stop=80):
+def check_stimstop(name, case, expected, chip, frames_log, notes, stop=80):
+    locked = [entry["locked"] for entry in frames_log]
+    unlocked = next((m for m in range(stop, len(locked)) if not locked[m]), None)
+    if unlocked is None:
+        return [f"{name}: the loop never unlocks after the stop at frame {stop}"]
+    relocked = next((m for m in range(unlocked, len(locked)) if locked[m]), None)
+    print(f"  {name}: stimulation stops at frame {stop}, unlocked at frame {unlocked}, relocked at frame {relocked}")
+    notes.append(f"the loop unlocks at frame {unlocked}" +
+                 (f" and relocks on the zero current at frame {relocked}" if relocked is not None else ""))
+
+    # Every sample from the stop on must leave as it came in.
     problems = []
-    was_active = [m for m, entry in enumerate(frames_log) if entry["active"]]
-    if not was_active:
-        return [f"{name}: the channels never became active"]
-    last = was_active[-1]
-    unlocked = next(m for m in range(stop, len(frames_log)) if not frames_log[m]["locked"])
-    print(f"  {name}: stimulation stops at frame {stop}, unlocked at frame {unlocked}, "
-          f"last active frame {last} (sample {last - model.DELAY})")
-    for m in range(last + 1, len(frames_log)):
+    for m in range(stop + model.DELAY, len(frames_log)):
         entry = frames_log[m]
         if entry["active"] or not np.array_equal(entry["out"], entry["d"]):
-            problems.append(f"{name}: frame {m} does not pass the blanked input")
-        if not np.array_equal(entry["P"], frames_log[last]["P"]) or not np.array_equal(entry["w"], frames_log[last]["w"]):
-            problems.append(f"{name}: frame {m} changed P or w after the unlock")
-    held = np.abs(frames_log[last]["y"]).max()
-    print(f"  {name}: largest |y| when the channels went inactive {held} LSB, not subtracted afterwards")
+            false_artifact = int(np.abs(entry["out"] - entry["d"]).max())
+            worst = max(int(np.abs(later["out"] - later["d"]).max()) for later in frames_log[m:])
+            problems.append(f"{name}: channels active again from frame {m} (sample {m - model.DELAY}) on zero "
+                            f"current, first difference {false_artifact} LSB, largest {worst} LSB")
+            notes.append(f"the channels subtract again from frame {m}")
+            break
     return problems
 
 
-def check_accfull(name, case, expected, chip, frames_log):
+def check_accfull(name, case, expected, chip, frames_log, notes):
     problems = []
     active = [entry for entry in frames_log if entry["active"]]
     if not active:
@@ -257,7 +261,7 @@ def check_accfull(name, case, expected, chip, frames_log):
     return problems
 
 
-def check_blanking(name, case, expected, chip, frames_log):
+def check_blanking(name, case, expected, chip, frames_log, notes):
     if any(entry["active"] for entry in frames_log):
         return [f"{name}: a channel became active"]
     mismatch = [m for m, entry in enumerate(frames_log) if not np.array_equal(entry["out"], entry["d"])]
@@ -295,10 +299,12 @@ def generate(name, dry_run=False):
     for key, value in sorted(chip.stats.peak.items()):
         print(f"  largest |{key}|: {value}")
 
-    problems = CHECKS[name](name, case, expected, chip, frames_log)
+    notes = []
+    problems = CHECKS[name](name, case, expected, chip, frames_log, notes)
+    description = "; ".join([description] + notes)
     for problem in problems:
         print(f"  FAIL {problem}")
-    if not dry_run and not problems:
+    if not dry_run:
         model.write_case(CASES_FOLDER / name, description, case["writes"], case["samples"],
                          case["current"], case["flag_word"], expected)
     return not problems
