@@ -1,0 +1,101 @@
+# Hoylake-ARF build
+#
+# Tools and their options are named in tools/flow.mk. Everything is built
+# under $(BUILD), which never holds a source.
+
+include tools/flow.mk
+
+BUILD ?= build
+export FLOW_BUILD := $(BUILD)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place timing picture clean
+
+all: place
+
+#----------------------------------------------------------------------------
+# Synthesis
+#----------------------------------------------------------------------------
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SDC  ?= constraints/hoylake_func.sdc
+export RTL_FILES FLOW_SDC
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/hoylake_chip.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.rpt
+
+#----------------------------------------------------------------------------
+# Layout
+#----------------------------------------------------------------------------
+
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+
+# One checkpoint per stage, each made from the one before
+$(LAYOUT_DIR)/floorplan.odb:    $(SYNTH_NETLIST)
+$(LAYOUT_DIR)/macros.odb:       $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/scan_swap.odb:    $(LAYOUT_DIR)/macros.odb
+$(LAYOUT_DIR)/pdn.odb:          $(LAYOUT_DIR)/scan_swap.odb
+$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/pdn.odb $(SDC_FILES)
+$(LAYOUT_DIR)/scan_stitch.odb:  $(LAYOUT_DIR)/global_place.odb
+$(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/scan_stitch.odb $(SDC_FILES)
+
+$(LAYOUT_DIR)/%.odb: flow/%.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(LAYOUT_DIR)
+	$(PNR_RUN) $< > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
+	@grep -E "^(scan|placed|global_place|detail_place|utilization)" $(LAYOUT_DIR)/$*.log || true
+
+floorplan: $(LAYOUT_DIR)/pdn.odb
+
+place: $(LAYOUT_DIR)/detail_place.odb timing
+
+# Placed timing by mode
+# Each mode's own constraints are read on the placed checkpoints, at the
+# slow corner with estimated wires.
+MODES  := func bist
+STAGES := global_place detail_place
+SDC_func ?= constraints/hoylake_func.sdc
+SDC_bist ?= constraints/hoylake_bist.sdc
+TIMING_REPORTS := $(foreach stage,$(STAGES),$(foreach mode,$(MODES),$(LAYOUT_DIR)/$(stage)_$(mode).timing.rpt))
+
+timing: $(TIMING_REPORTS)
+	@cat $(LAYOUT_DIR)/*_func.timing.summary $(LAYOUT_DIR)/*_bist.timing.summary
+
+define timing_rule
+$(LAYOUT_DIR)/$(1)_$(2).timing.rpt: $(LAYOUT_DIR)/$(1).odb $$(SDC_$(2)) flow/report_timing.tcl $(LAYOUT_COMMON)
+	REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_SDC=$$(SDC_$(2)) \
+	  $(PNR_RUN) flow/report_timing.tcl > $(LAYOUT_DIR)/$(1)_$(2).timing.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/$(1)_$(2).timing.log; exit 1; }
+endef
+$(foreach stage,$(STAGES),$(foreach mode,$(MODES),$(eval $(call timing_rule,$(stage),$(mode)))))
+
+#----------------------------------------------------------------------------
+# Pictures
+#----------------------------------------------------------------------------
+
+KLAYOUT ?= klayout
+PICTURE ?= doc/layout_placed.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(LAYOUT_DIR)/detail_place.odb flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/detail_place.def \
+	  -rd png_file=$@ -r flow/picture.py
+
+#----------------------------------------------------------------------------
+# Housekeeping
+#----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

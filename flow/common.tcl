@@ -1,0 +1,68 @@
+# Libraries, checkpoints and timing reports shared by the layout stages
+
+source flow/settings.tcl
+
+set_thread_count $threads
+file mkdir $layout_dir
+
+proc read_libraries {} {
+  global tech_lef cell_lef io_lef bondpad_lef sram_lefs
+  global cell_lib_slow io_lib_slow sram_libs_slow
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $io_lef
+  read_lef $bondpad_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  read_liberty $cell_lib_slow
+  read_liberty $io_lib_slow
+  foreach lib $sram_libs_slow {
+    read_liberty $lib
+  }
+}
+
+proc open_checkpoint {stage} {
+  global cell_lib_slow io_lib_slow sram_libs_slow layout_dir
+  read_liberty $cell_lib_slow
+  read_liberty $io_lib_slow
+  foreach lib $sram_libs_slow {
+    read_liberty $lib
+  }
+  read_db $layout_dir/$stage.odb
+}
+
+# The DEF beside each database is what other tools read.
+proc save_checkpoint {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+  write_verilog $layout_dir/$stage.v
+}
+
+proc read_timing_setup {sdc} {
+  global rc_script layout_dont_use
+  read_sdc $sdc
+  source $rc_script
+  set_dont_use $layout_dont_use
+}
+
+# Writes the report and a one-line summary for the table of runs
+proc report_stage_timing {stage mode} {
+  global layout_dir
+  set report $layout_dir/${stage}_$mode.timing.rpt
+  report_worst_slack -max -digits 3 > $report
+  report_tns -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_design_area >> $report
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 >> $report
+  report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  set line [format "%s %s: WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $mode \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  set summary [open $layout_dir/${stage}_$mode.timing.summary w]
+  puts $summary $line
+  close $summary
+  puts $line
+}

@@ -1,0 +1,166 @@
+# Macro placement: the covariance field, the spine and the north strip
+
+source flow/common.tcl
+open_checkpoint floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_w  [expr {double([$core dx]) / $dbu}]
+set core_h  [expr {double([$core dy]) / $dbu}]
+
+# Macro lookup
+# Synthesis flattens the design, so an SRAM is found by its master and by the
+# path of its wrapper in the instance name.
+proc find_macro {pattern master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# The edge that holds the signal pins of a master in R0
+proc pin_edge {master} {
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box yMin] == 0} {
+      set edge south
+    } elseif {[$box yMax] == $height} {
+      set edge north
+    } elseif {[$box xMin] == 0} {
+      set edge west
+    } elseif {[$box xMax] == $width} {
+      set edge east
+    } else {
+      set edge inside
+    }
+    if {[lsearch $edges $edge] < 0} {
+      lappend edges $edge
+    }
+  }
+  return $edges
+}
+
+# Orientation that turns the pins to face down or up
+proc facing {master direction} {
+  set edges [pin_edge $master]
+  if {$edges eq "south"} {
+    return [expr {$direction eq "down" ? "R0" : "MX"}]
+  }
+  if {$edges eq "north"} {
+    return [expr {$direction eq "down" ? "MX" : "R0"}]
+  }
+  error "[$master getName] has signal pins on $edges, not on one horizontal edge"
+}
+
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+set row_height 3.78
+set site_width 0.48
+
+# Places an instance at core coordinates, snapped to sites and rows
+proc place_at {inst x y orientation} {
+  global core_x0 core_y0 row_height site_width
+  set x [expr {$core_x0 + [snap $x $site_width]}]
+  set y [expr {$core_y0 + [snap $y $row_height]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "placed %-40s %-3s %9.2f %9.2f to %9.2f %9.2f" [$inst getName] $orientation \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Covariance field
+# Rows 1 and 3 face down and rows 2 and 4 face up, so each pair of rows faces
+# one lane channel. Rows 2 and 3 stand back to back across bank_gap.
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_1024x32_c2_bm_bist]
+set bank_w [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_h [expr {double([$bank_master getHeight]) / $dbu}]
+
+set row_y(4) $south_strip
+set row_y(3) [expr {$row_y(4) + $bank_h + $lane_channel}]
+set row_y(2) [expr {$row_y(3) + $bank_h + $bank_gap}]
+set row_y(1) [expr {$row_y(2) + $bank_h + $lane_channel}]
+set row_facing(1) down
+set row_facing(2) up
+set row_facing(3) down
+set row_facing(4) up
+
+set column_x(west) $field_west
+set column_x(east) [expr {$field_west + $bank_w + $spine_width}]
+
+foreach {bank row column} {
+  0 1 west  1 1 east
+  4 2 west  5 2 east
+  2 3 west  3 3 east
+  6 4 west  7 4 east
+} {
+  set inst [find_macro "*u_cov.u_bank$bank.*" [$bank_master getName]]
+  place_at $inst $column_x($column) $row_y($row) [facing $bank_master $row_facing($row)]
+}
+
+# North strip
+# The small SRAMs lie flush with the top of the core, pins facing south: the
+# delay line above the blanking unit, the weights at the head of the spine and
+# the sine and notch states above the reference generator.
+set spine_center [expr {$field_west + $bank_w + $spine_width / 2}]
+foreach {pattern master where} {
+  *u_blank.u_ram.*  RM_IHPSG13_1P_256x32_c2_bm_bist west
+  *u_ctrl.u_ram.*   RM_IHPSG13_1P_512x32_c2_bm_bist spine
+  *u_refgen.u_ram.* RM_IHPSG13_1P_256x32_c2_bm_bist east
+} {
+  set inst   [find_macro $pattern $master]
+  set master [$inst getMaster]
+  set width  [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  switch $where {
+    west  { set x 0.0 }
+    spine { set x [expr {$spine_center - $width / 2}] }
+    east  { set x [expr {$core_w - $width}] }
+  }
+  set y [snap [expr {$core_h - $height}] $row_height]
+  place_at $inst $x $y [facing $master down]
+  set north_bottom($where) $y
+}
+
+set clearance [expr {$north_bottom(spine) - ($row_y(1) + $bank_h)}]
+if {$clearance < $north_channel} {
+  error [format "north channel is %.1f um, below the %.1f um set" $clearance $north_channel]
+}
+
+# Keep-outs
+# Rows are cut around every macro and its halo. The same boxes become hard
+# placement blockages, and row pieces too short for a cell group go as well.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
+save_checkpoint macros

@@ -1,0 +1,74 @@
+# Picture of a layout checkpoint, drawn by KLayout from its DEF
+
+import os
+import pya
+
+kit_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+sram_masters = [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+]
+lef_files = [
+    os.path.join(kit_dir, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+    os.path.join(kit_dir, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    os.path.join(kit_dir, "sg13g2_io", "lef", "sg13g2_io.lef"),
+    os.path.join(platform_dir, "lef", "bondpad_70x70.lef"),
+] + [os.path.join(kit_dir, "sg13g2_sram", "lef", m + ".lef") for m in sram_masters]
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_cell_outlines = True
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("grid-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.load_layout(def_file, options, True)
+
+# Boxes by kind
+# Every placed instance is drawn as a box of its kind in the top cell, and
+# the cells' own shapes stay hidden.
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+kinds = [
+    ("SRAM", 0xd08020, lambda name: name.startswith("RM_IHPSG13")),
+    ("PAD", 0x808080, lambda name: name.startswith("sg13g2_IOPad") or name.startswith("bondpad")),
+    ("RING", 0xc0c0c0, lambda name: name.startswith("sg13g2_Filler") or name.startswith("sg13g2_Corner")),
+    ("CELL", 0x3060c0, lambda name: name.startswith("sg13g2_")),
+]
+kind_layers = {}
+for number, (kind, color, match) in enumerate(kinds):
+    kind_layers[kind] = layout.layer(pya.LayerInfo(1000 + number, 0, kind))
+for instance in top.each_inst():
+    name = layout.cell(instance.cell_index).name
+    for kind, color, match in kinds:
+        if match(name):
+            top.shapes(kind_layers[kind]).insert(instance.bbox())
+            break
+
+view.add_missing_layers()
+colors = {kind: color for kind, color, match in kinds}
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    name = properties.source_name
+    if name in colors:
+        properties.fill_color = colors[name]
+        properties.frame_color = colors[name]
+        properties.dither_pattern = 0
+        properties.visible = True
+    else:
+        properties.visible = False
+    view.set_layer_properties(layers, properties)
+    layers.next()
+
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 1600, 1600)

@@ -1,0 +1,160 @@
+# Hoylake-ARF layout settings, by stage
+
+# Kit
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef    $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef    $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set io_lef      $kit_dir/sg13g2_io/lef/sg13g2_io.lef
+set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
+
+set sram_masters {
+  RM_IHPSG13_2P_1024x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set sram_lefs {}
+set sram_libs_slow {}
+set sram_libs_fast {}
+foreach master $sram_masters {
+  lappend sram_lefs      $kit_dir/sg13g2_sram/lef/$master.lef
+  lappend sram_libs_slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend sram_libs_fast $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+set cell_lib_slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set io_lib_slow   $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set io_lib_fast   $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+set rc_script $platform_dir/setRC.tcl
+
+# Build
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+} else {
+  set build_dir build
+}
+set design_top  hoylake_chip
+set synth_dir   $build_dir/synth
+set layout_dir  $build_dir/layout
+set netlist     $synth_dir/$design_top.v
+
+if {[info exists ::env(FLOW_SDC)]} {
+  set flow_sdc $::env(FLOW_SDC)
+} else {
+  set flow_sdc constraints/hoylake_func.sdc
+}
+
+# Runs repeat only at a fixed thread count.
+set threads 4
+
+# Synthesis
+set synth_effort medium
+set synth_dont_use {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_dfrbpq_*
+  sg13g2_sdf*
+  sg13g2_dlygate*
+  sg13g2_ebufn_*
+  sg13g2_einvn_*
+  sg13g2_antennanp
+  sg13g2_decap_*
+  sg13g2_fill_*
+}
+
+# Layout
+set layout_dont_use {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_ebufn_*
+  sg13g2_einvn_*
+  sg13g2_antennanp
+}
+
+# Floorplan
+# The core is sized for 53% utilization of the scan netlist. Each side of the
+# die adds the seal ring and bond pad (140), the I/O cells (180) and the gap
+# that holds the core ring (about 40). Both numbers are whole multiples of the
+# row height and the site width, so the rows fill the core exactly.
+set core_side   2358.72
+set core_margin 362.88
+set die_side    [expr {$core_side + 2 * $core_margin}]
+set io_offset   140.0
+set bondpad_offset {5.0 -70.0}
+set site        CoreSite
+
+# Pads
+# North and south run west to east, east and west run north to south.
+set pads_north {
+  u_pad_vdd_n0 u_pad_clk u_pad_rst_n u_pad_iovdd_n u_pad_spi_sclk u_pad_vss_n0
+  u_pad_spi_cs_n u_pad_iovss_n u_pad_spi_mosi u_pad_spi_miso u_pad_vdd_n1
+}
+set pads_west {
+  u_pad_vss_w0 u_pad_adc_bclk u_pad_adc_fs u_pad_iovdd_w u_pad_adc_sd0 u_pad_adc_sd1
+  u_pad_vdd_w0 u_pad_adc_sd2 u_pad_adc_sd3 u_pad_iovss_w u_pad_ref_sd u_pad_vss_w1
+}
+set pads_east {
+  u_pad_vss_e0 u_pad_host_bclk u_pad_host_fs u_pad_iovdd_e u_pad_host_sd0 u_pad_vdd_e0
+  u_pad_host_sd1 u_pad_iovss_e u_pad_host_sd2 u_pad_host_sd3 u_pad_vss_e1
+}
+set pads_south {
+  u_pad_vdd_s0 u_pad_test_mode u_pad_scan_en u_pad_scan_in0 u_pad_scan_in1 u_pad_scan_in2
+  u_pad_iovdd_s u_pad_scan_in3 u_pad_scan_in4 u_pad_scan_in5 u_pad_vss_s0
+  u_pad_scan_out0 u_pad_scan_out1 u_pad_scan_out2 u_pad_iovss_s u_pad_scan_out3
+  u_pad_scan_out4 u_pad_scan_out5 u_pad_bist_start u_pad_bist_done u_pad_bist_fail u_pad_vdd_s1
+}
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# Tracks
+# Metal1 to Metal5 follow the cells' own grid (0.48 by 0.42), not the pitches
+# of the technology LEF.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal1-TopMetal2
+
+# Macros
+# Core coordinates of the bank field, from the south-west corner of the core.
+# The north channel takes what is left above row 1 and must not fall below
+# north_channel.
+set macro_halo     10.0
+set field_west     400.0
+set spine_width    160.0
+set south_strip    140.0
+set lane_channel   150.0
+set bank_gap       20.0
+set north_channel  120.0
+
+# Power grid
+set ring_width      10.0
+set ring_spacing    5.0
+set ring_offset     4.0
+set rail_width      0.44
+set tm1_width       4.0
+set tm1_pitch       60.0
+set tm1_offset      20.0
+set tm2_width       4.0
+set tm2_pitch       60.0
+set tm2_offset      20.0
+set sram_m5_width   2.0
+set sram_m5_pitch   40.0
+set sram_m5_offset  10.0
+
+# Scan
+set scan_chains        6
+set scan_flop          sg13g2_sdfrbp_1
+set scan_plain_flops   {sg13g2_dfrbp_1}
+set scan_strips        4
+set sync_first_stage   {*sync.stage1*}
+
+# Placement
+set place_density 0.60
