@@ -53,6 +53,45 @@ module ctrl_core_tb;
         .bist_fail  (bist_fail)
     );
 
+    // Every SRAM enable must be low in the cycles on both sides of a BIST_EN change
+    wire [7:0] bank_men;
+    genvar bank;
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_men
+            assign bank_men[bank] = dut.u_rls.u_cov.g_bank[bank].u_bank.u_macro.A_MEN
+                                  | dut.u_rls.u_cov.g_bank[bank].u_bank.u_macro.B_MEN
+                                  | dut.u_rls.u_cov.g_bank[bank].u_bank.u_macro.A_BIST_MEN
+                                  | dut.u_rls.u_cov.g_bank[bank].u_bank.u_macro.B_BIST_MEN;
+        end
+    endgenerate
+
+    wire any_men = (|bank_men)
+                 | dut.u_rls.u_ctrl.u_ram.u_macro.A_MEN | dut.u_rls.u_ctrl.u_ram.u_macro.A_BIST_MEN
+                 | dut.u_front.u_blank.u_ram.u_macro.A_MEN | dut.u_front.u_blank.u_ram.u_macro.A_BIST_MEN
+                 | dut.u_front.u_refgen.u_ram.u_macro.A_MEN | dut.u_front.u_refgen.u_ram.u_macro.A_BIST_MEN;
+
+    reg     last_en = 1'b0;
+    reg     last_men = 1'b0;
+    reg     after_change = 1'b0;
+    integer en_changes = 0;
+    integer quiet_faults = 0;
+
+    always @(posedge clk) begin
+        if (after_change && any_men !== 1'b0) begin
+            quiet_faults = quiet_faults + 1;
+        end
+        after_change = 1'b0;
+        if (dut.bist_en !== last_en) begin
+            en_changes = en_changes + 1;
+            if (last_men !== 1'b0 || any_men !== 1'b0) begin
+                quiet_faults = quiet_faults + 1;
+            end
+            after_change = 1'b1;
+        end
+        last_en = dut.bist_en;
+        last_men = any_men;
+    end
+
     task check(input [255:0] what, input [31:0] got, input [31:0] want);
         if (got !== want) begin
             $display("MISMATCH %0s: got %h want %h", what, got, want);
@@ -166,6 +205,20 @@ module ctrl_core_tb;
         wait_status("INIT_DONE after soft reset", 32'h1, 32'h1, 20);
         read_reg(7'h0C, value);
         $display("FRAME_COUNT %0d at %0t", value, $time);
+
+        // BIST from the pin in the middle of the channel updates
+        while (dut.frame_count < 32'd2) begin
+            @(posedge clk);
+        end
+        @(posedge dut.frame_done);
+        repeat (600) @(posedge clk);
+        bist_start = 1'b1;
+        wait_status("BIST_DONE in mid-frame", 32'h1C, 32'h08, 100);
+        bist_start = 1'b0;
+        wait_status("INIT_DONE after mid-frame BIST", 32'h1, 32'h1, 20);
+
+        check("BIST_EN changes", en_changes, 8);
+        check("enables high next to a BIST_EN change", quiet_faults, 0);
 
         if (errors == 0) begin
             $display("BENCH PASS");
