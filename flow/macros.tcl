@@ -12,12 +12,15 @@ set core_w  [expr {double([$core dx]) / $dbu}]
 set core_h  [expr {double([$core dy]) / $dbu}]
 
 # Macro lookup
-# Synthesis flattens the design, so an SRAM is found by its master and by the
-# path of its wrapper in the instance name.
+# Synthesis flattens the design, so an SRAM is found by its master and by a
+# regular expression on the path of its wrapper in the instance name. The
+# database escapes the brackets of generate blocks, so the escapes are
+# dropped before matching.
 proc find_macro {pattern master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern $name]} {
       lappend found $inst
     }
   }
@@ -113,7 +116,7 @@ foreach {bank row column} {
   2 3 west  3 3 east
   6 4 west  7 4 east
 } {
-  set inst [find_macro "*u_cov.u_bank$bank.*" [$bank_master getName]]
+  set inst [find_macro "u_cov\\..*bank\\\[?$bank\\\]?\\." [$bank_master getName]]
   place_at $inst $column_x($column) $row_y($row) [facing $bank_master $row_facing($row)]
 }
 
@@ -123,9 +126,9 @@ foreach {bank row column} {
 # the sine and notch states above the reference generator.
 set spine_center [expr {$field_west + $bank_w + $spine_width / 2}]
 foreach {pattern master where} {
-  *u_blank.u_ram.*  RM_IHPSG13_1P_256x32_c2_bm_bist west
-  *u_ctrl.u_ram.*   RM_IHPSG13_1P_512x32_c2_bm_bist spine
-  *u_refgen.u_ram.* RM_IHPSG13_1P_256x32_c2_bm_bist east
+  {u_blank\.u_ram\.}  RM_IHPSG13_1P_256x32_c2_bm_bist west
+  {u_ctrl\.u_ram\.}   RM_IHPSG13_1P_512x32_c2_bm_bist spine
+  {u_refgen\.u_ram\.} RM_IHPSG13_1P_256x32_c2_bm_bist east
 } {
   set inst   [find_macro $pattern $master]
   set master [$inst getMaster]

@@ -37,4 +37,63 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# TM2.bR
+# Every pair of TopMetal2 shapes of the grid is measured: where one is 5 um
+# wide or more and they run side by side for over 50 um, the gap must be
+# 5 um or more.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shapes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set wide_limit [expr {5.0 * $dbu}]
+set run_limit  [expr {50.0 * $dbu}]
+set gap_limit  [expr {5.0 * $dbu}]
+set faults 0
+set count [llength $shapes]
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $shapes $i] ax0 ay0 ax1 ay1
+  set a_width [expr {min($ax1 - $ax0, $ay1 - $ay0)}]
+  for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+    lassign [lindex $shapes $j] bx0 by0 bx1 by1
+    if {max($a_width, min($bx1 - $bx0, $by1 - $by0)) < $wide_limit} {
+      continue
+    }
+    set x_gap [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set y_gap [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {$x_gap > 0 && $y_gap <= 0} {
+      set gap $x_gap
+      set run [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    } elseif {$y_gap > 0 && $x_gap <= 0} {
+      set gap $y_gap
+      set run [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    } else {
+      continue
+    }
+    if {$run > $run_limit && $gap < $gap_limit} {
+      incr faults
+      if {$faults <= 20} {
+        puts [format "TM2.bR: gap %.2f um over %.1f um near (%.1f, %.1f)" \
+          [expr {double($gap) / $dbu}] [expr {double($run) / $dbu}] \
+          [expr {double($ax0) / $dbu}] [expr {double($ay0) / $dbu}]]
+      }
+    }
+  }
+}
+puts "TM2.bR: $faults faults among $count TopMetal2 shapes of the grid"
+if {$faults > 0} {
+  error "the power grid breaks TM2.bR"
+}
+
 save_checkpoint pdn
