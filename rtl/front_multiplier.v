@@ -2,6 +2,8 @@
 module front_multiplier (
     input                     clk,
     input                     rst_n,
+    input                     scan_en,
+    input                     enable,
     input      signed [31:0]  a,
     input      signed [17:0]  b,
     output reg signed [49:0]  product
@@ -10,7 +12,16 @@ module front_multiplier (
     reg signed [40:0] low_part;
     reg signed [40:0] high_part;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire clk_mul;
+
+    clock_gate u_gate (
+        .clk_in  (clk),
+        .enable  (enable),
+        .test_en (scan_en),
+        .clk_out (clk_mul)
+    );
+
+    always @(posedge clk_mul or negedge rst_n) begin
         if (!rst_n) begin
             low_part  <= 41'sd0;
             high_part <= 41'sd0;

@@ -197,10 +197,14 @@ module frontend (
         .ram_rdata    (dram_dout)
     );
 
-    // Reference generator and notch, sharing the table SRAM
+    // Reference generator and notch, sharing the table SRAM and one multiplier
     wire [17:0] x0;
     wire [17:0] x1;
     wire        ram_free;
+    wire        notch_engaged;
+    wire [31:0] notch_mul_a;
+    wire [17:0] notch_mul_b;
+    wire [49:0] product;
     wire        notch_ram_en;
     wire        notch_ram_we;
     wire [7:0]  notch_ram_addr;
@@ -229,10 +233,14 @@ module frontend (
         .x0              (x0),
         .x1              (x1),
         .ram_free        (ram_free),
+        .notch_engaged   (notch_engaged),
         .notch_ram_en    (notch_ram_en),
         .notch_ram_we    (notch_ram_we),
         .notch_ram_addr  (notch_ram_addr),
         .notch_ram_wdata (notch_ram_wdata),
+        .notch_mul_a     (notch_mul_a),
+        .notch_mul_b     (notch_mul_b),
+        .product         (product),
         .bist_en         (bist_en),
         .bist_men        (bist_men_256),
         .bist_wen        (bist_wen),
@@ -256,29 +264,32 @@ module frontend (
         .x1           (x1),
         .ram_free     (ram_free),
         .ram_rdata    (tram_dout),
+        .product      (product),
+        .engaged      (notch_engaged),
         .ram_en       (notch_ram_en),
         .ram_we       (notch_ram_we),
         .ram_addr     (notch_ram_addr),
         .ram_wdata    (notch_ram_wdata),
+        .mul_a        (notch_mul_a),
+        .mul_b        (notch_mul_b),
         .tx_write     (tx_write),
         .tx_ch        (tx_ch),
         .tx_data      (tx_data)
     );
 
     // Transmitters
-    // A slot is loaded on the launch that starts it; bank swap on the launch of bit 192.
-    wire       tx_load  = launch && (slot == 4'd11 || (slot_bit == 5'd23 && slot < 4'd7));
-    wire       tx_shift = launch && !tx_load;
-    wire       tx_swap  = launch && slot == 4'd7 && slot_bit == 5'd23;
-    wire [2:0] tx_slot  = slot == 4'd11 ? 3'd0 : slot[2:0] + 3'd1;
+    // Data bits are sent from the launch of bit 0 to that of bit 191; the launch of bit 192 moves
+    // the filled bank to the sender.
+    wire tx_copy = launch && slot == 4'd7 && slot_bit == 5'd23;
+    wire tx_send = launch && (slot == 4'd11 || slot < 4'd7 || (slot == 4'd7 && slot_bit != 5'd23));
 
     serial_tx u_tx0 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
-        .load       (tx_load),
-        .shift      (tx_shift),
-        .swap       (tx_swap),
-        .load_slot  (tx_slot),
+        .scan_en    (scan_en),
+        .launch     (launch),
+        .send       (tx_send),
+        .copy       (tx_copy),
         .write      (tx_write && tx_ch[4:3] == 2'd0),
         .write_slot (tx_ch[2:0]),
         .write_data (tx_data),
@@ -288,10 +299,10 @@ module frontend (
     serial_tx u_tx1 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
-        .load       (tx_load),
-        .shift      (tx_shift),
-        .swap       (tx_swap),
-        .load_slot  (tx_slot),
+        .scan_en    (scan_en),
+        .launch     (launch),
+        .send       (tx_send),
+        .copy       (tx_copy),
         .write      (tx_write && tx_ch[4:3] == 2'd1),
         .write_slot (tx_ch[2:0]),
         .write_data (tx_data),
@@ -301,10 +312,10 @@ module frontend (
     serial_tx u_tx2 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
-        .load       (tx_load),
-        .shift      (tx_shift),
-        .swap       (tx_swap),
-        .load_slot  (tx_slot),
+        .scan_en    (scan_en),
+        .launch     (launch),
+        .send       (tx_send),
+        .copy       (tx_copy),
         .write      (tx_write && tx_ch[4:3] == 2'd2),
         .write_slot (tx_ch[2:0]),
         .write_data (tx_data),
@@ -314,10 +325,10 @@ module frontend (
     serial_tx u_tx3 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
-        .load       (tx_load),
-        .shift      (tx_shift),
-        .swap       (tx_swap),
-        .load_slot  (tx_slot),
+        .scan_en    (scan_en),
+        .launch     (launch),
+        .send       (tx_send),
+        .copy       (tx_copy),
         .write      (tx_write && tx_ch[4:3] == 2'd3),
         .write_slot (tx_ch[2:0]),
         .write_data (tx_data),

@@ -1,9 +1,9 @@
 // Reference generator: PLL on the stimulation current and the 16 harmonic references.
-// Each frame_done starts a fixed 25-step schedule. Steps 1 to 18 read the sine table for
-// sin and cos of theta and for the eight harmonics of the oldest stored phase, one lookup a
-// cycle. The fit, lock and loop update run on one multiplier between the lookups, and the
-// references and ref_active are ready at the last step. The SRAM also holds the notch
-// weights, and the notch may only start an access pair while no schedule runs.
+// Each frame starts a fixed 26-step schedule. It reads the phase of frame m-8 from the history
+// words of the SRAM, stores the current phase in its place, and looks up sin and cos of theta
+// and of the eight harmonics of the old phase, one table read a cycle. The fit, lock and loop
+// update run between the lookups on the multiplier that the notch also uses, and the
+// references and ref_active are ready at the last step.
 module refgen (
     input             clk,
     input             rst_n,
@@ -24,10 +24,14 @@ module refgen (
     output     [17:0] x0,
     output     [17:0] x1,
     output            ram_free,
+    input             notch_engaged,
     input             notch_ram_en,
     input             notch_ram_we,
     input      [7:0]  notch_ram_addr,
     input      [31:0] notch_ram_wdata,
+    input      [31:0] notch_mul_a,
+    input      [17:0] notch_mul_b,
+    output signed [49:0] product,
     input             bist_en,
     input             bist_men,
     input             bist_wen,
@@ -37,9 +41,12 @@ module refgen (
     output     [31:0] ram_rdata
 );
 
-    localparam LAST_STEP = 5'd24;
+    localparam LAST_STEP = 5'd26;
 
     reg  [4:0]  step;
+    reg         pending;
+    reg  [2:0]  hist_slot;
+    reg  [7:0]  hist_lock;
 
     reg  [31:0] theta;
     reg  signed [31:0] pa;
@@ -48,11 +55,8 @@ module refgen (
     reg  [4:0]  good_count;
     reg  [2:0]  bad_count;
 
-    // The ninth history entry is the current frame, which is used before it is stored.
-    reg  [255:0] hist_theta;
-    reg  [7:0]   hist_lock;
-
     reg  [15:0] look_phase;
+    reg  [31:0] theta_h;
     reg  [31:0] harmonic_phase;
     reg  signed [17:0] sn;
     reg  signed [17:0] cs;
@@ -60,11 +64,9 @@ module refgen (
 
     reg  signed [50:0] pred;
     reg  [23:0] err;
-    reg  [23:0] err_abs;
     reg  [24:0] amp;
     reg         good;
-    reg  signed [29:0] round_term;
-    reg  signed [31:0] shift_term;
+    reg  signed [31:0] term;
 
     reg         ram_en;
     reg         ram_we;
@@ -74,32 +76,37 @@ module refgen (
     wire [31:0] rom_data;
     wire [7:0]  sine_addr;
     wire signed [17:0] sine_value;
-    wire signed [49:0] product;
+
+    // A notch sequence that has begun keeps the SRAM and the multiplier, so a frame_done in
+    // it waits (only after an overrun). Otherwise the schedule goes first and the notch waits.
+    wire start = (frame_done || pending) && !notch_engaged;
 
     wire clk_pll;
 
     clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (frame_done | (step != 5'd0)),
+        .enable  (frame_done | pending | (step != 5'd0)),
         .test_en (scan_en),
         .clk_out (clk_pll)
     );
 
-    wire [31:0] theta_h = hist_theta[255:224];
-
-    // Sine lookups
+    // Lookup phases
     always @(posedge clk_pll or negedge rst_n) begin
         if (!rst_n) begin
             look_phase     <= 16'd0;
+            theta_h        <= 32'd0;
             harmonic_phase <= 32'd0;
-        end else if (frame_done) begin
-            look_phase     <= theta[31:16];
-            harmonic_phase <= theta_h;
         end else if (step == 5'd1) begin
+            look_phase     <= theta[31:16];
+        end else if (step == 5'd2) begin
             look_phase     <= theta[31:16] + 16'h4000;
+        end else if (step == 5'd4) begin
+            look_phase     <= ram_rdata[31:16];
+            theta_h        <= ram_rdata;
+            harmonic_phase <= ram_rdata;
         end else if (step[0]) begin
             look_phase     <= harmonic_phase[31:16] + 16'h4000;
-            if (step < 5'd16)
+            if (step < 5'd18)
                 harmonic_phase <= harmonic_phase + theta_h;
         end else begin
             look_phase     <= harmonic_phase[31:16];
@@ -115,34 +122,44 @@ module refgen (
         .value      (sine_value)
     );
 
-    // Multiplier operands by step: pa sn, pb cs, then err sn, err cs
-    wire signed [31:0] mul_a = step == 5'd8 ? pa : step == 5'd9 ? pb : {{8{err[23]}}, err};
-    wire signed [17:0] mul_b = step == 5'd8 || step == 5'd13 ? sn : cs;
+    // Shared multiplier: pa sn, pb cs, err sn and err cs here, four products per request in the notch
+    wire signed [31:0] mul_a = step == 5'd0 ? notch_mul_a
+                             : step == 5'd9 ? pa
+                             : step == 5'd10 ? pb
+                             : {{8{err[23]}}, err};
+    wire signed [17:0] mul_b = step == 5'd0 ? notch_mul_b
+                             : step == 5'd9 || step == 5'd14 ? sn
+                             : cs;
 
     front_multiplier u_mul (
-        .clk     (clk_pll),
+        .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .enable  ((step != 5'd0) | notch_engaged),
         .a       (mul_a),
         .b       (mul_b),
         .product (product)
     );
 
-    // Fit error and lock test
-    wire signed [26:0] err_full = $signed({{3{current[23]}}, current}) - $signed(pred[50:25]);
-    wire        err_over = err_full[26:23] != 4'b0000 && err_full[26:23] != 4'b1111;
-    wire [32:0] amp_sum  = {1'b0, pa ^ {32{pa[31]}}} + {1'b0, pb ^ {32{pb[31]}}} + pa[31] + pb[31];
-
-    // Fit and loop updates
-    wire signed [32:0] pa_sum    = pa + round_term;
-    wire signed [32:0] pb_sum    = pb + round_term;
-    wire signed [32:0] integ_sum = integ + shift_term;
+    // Fit error, lock test and loop sums
+    wire signed [26:0] err_full  = $signed({{3{current[23]}}, current}) - $signed(pred[50:25]);
+    wire        err_over  = err_full[26:23] != 4'b0000 && err_full[26:23] != 4'b1111;
+    wire [23:0] err_abs   = (err ^ {24{err[23]}}) + {23'd0, err[23]};
+    wire [32:0] amp_sum   = {1'b0, term} + {1'b0, pb ^ {32{pb[31]}}} + {32'd0, pb[31]};
+    wire signed [31:0] loop_word = step == 5'd17 ? pa : step == 5'd18 ? pb : integ;
+    wire signed [32:0] loop_sum  = loop_word + term;
+    wire        loop_over = loop_sum[32] != loop_sum[31];
+    wire [31:0] loop_sat  = loop_over ? {loop_sum[32], {31{~loop_sum[32]}}} : loop_sum[31:0];
 
     // Schedule
     always @(posedge clk_pll or negedge rst_n) begin
         if (!rst_n) begin
             step       <= 5'd0;
+            pending    <= 1'b0;
             ref_ready  <= 1'b0;
             ref_active <= 1'b0;
+            hist_slot  <= 3'd0;
+            hist_lock  <= 8'd0;
             theta      <= 32'd0;
             pa         <= 32'sd0;
             pb         <= 32'sd0;
@@ -150,49 +167,50 @@ module refgen (
             good_count <= 5'd0;
             bad_count  <= 3'd0;
             locked     <= 1'b0;
-            hist_theta <= 256'd0;
-            hist_lock  <= 8'd0;
             sn         <= 18'sd0;
             cs         <= 18'sd0;
-            refs       <= 288'd0;
             pred       <= 51'sd0;
             err        <= 24'd0;
-            err_abs    <= 24'd0;
             amp        <= 25'd0;
             good       <= 1'b0;
-            round_term <= 30'sd0;
-            shift_term <= 32'sd0;
-        end else if (frame_done) begin
-            step      <= 5'd1;
-            ref_ready <= 1'b0;
+            term       <= 32'sd0;
         end else begin
-            if (step == LAST_STEP) begin
+            if (frame_done)
+                ref_ready <= 1'b0;
+            if (start) begin
+                step    <= 5'd1;
+                pending <= 1'b0;
+            end else if (frame_done) begin
+                pending <= 1'b1;
+            end else if (step == LAST_STEP) begin
                 step      <= 5'd0;
                 ref_ready <= 1'b1;
-            end else begin
+            end else if (step != 5'd0) begin
                 step <= step + 5'd1;
             end
 
-            if (step == 5'd7)
-                sn <= sine_value;
-            if (step == 5'd8)
-                cs <= sine_value;
-            if (step >= 5'd9)
-                refs[18*(step - 5'd9) +: 18] <= sine_value;
+            if (step == 5'd4)
+                hist_slot <= hist_slot + 3'd1;
 
             if (step == 5'd8)
+                sn <= sine_value;
+            if (step == 5'd9)
+                cs <= sine_value;
+
+            // amp = (|pa| + |pb|) >> 8, before the fit moves
+            if (step == 5'd9)
+                term <= (pa ^ {32{pa[31]}}) + {31'd0, pa[31]};
+            if (step == 5'd10)
                 amp <= amp_sum[32:8];
 
             // pred = rnd(pa sn + pb cs, 25)
-            if (step == 5'd10)
-                pred <= product + 51'sd16777216;
             if (step == 5'd11)
+                pred <= product + 51'sd16777216;
+            if (step == 5'd12)
                 pred <= pred + product;
 
-            if (step == 5'd12)
-                err <= err_over ? {err_full[26], {23{~err_full[26]}}} : err_full[23:0];
             if (step == 5'd13)
-                err_abs <= (err ^ {24{err[23]}}) + {23'd0, err[23]};
+                err <= err_over ? {err_full[26], {23{~err_full[26]}}} : err_full[23:0];
             if (step == 5'd14)
                 good <= amp >= {1'b0, cfg_lock_min} && err_abs <= {2'd0, amp[24:3]};
 
@@ -209,30 +227,45 @@ module refgen (
                     locked <= 1'b0;
             end
 
-            // rnd(err sn, 12) and rnd(err cs, 12) share one register
-            if (step == 5'd15 || step == 5'd16)
-                round_term <= (product + 50'sd2048) >>> 12;
-
+            // The current frame is the ninth history entry, so ref_active takes its flag here.
             if (step == 5'd16) begin
-                hist_theta <= {hist_theta[223:0], theta};
                 hist_lock  <= {hist_lock[6:0], locked};
                 ref_active <= locked && hist_lock == 8'hFF;
             end
 
-            if (step == 5'd16)
-                pa <= pa_sum[32] != pa_sum[31] ? {pa_sum[32], {31{~pa_sum[32]}}} : pa_sum[31:0];
+            // rnd(err sn, 12) and rnd(err cs, 12), then the loop shifts, all in one register
+            if (step == 5'd16 || step == 5'd17)
+                term <= (product + 50'sd2048) >>> 12;
             if (step == 5'd17)
-                pb <= pb_sum[32] != pb_sum[31] ? {pb_sum[32], {31{~pb_sum[32]}}} : pb_sum[31:0];
-
+                pa <= loop_sat;
             if (step == 5'd18)
-                shift_term <= pb >>> cfg_ki;
-            if (step == 5'd19) begin
-                integ      <= integ_sum[32] != integ_sum[31] ? {integ_sum[32], {31{~integ_sum[32]}}} : integ_sum[31:0];
-                shift_term <= pb >>> cfg_kp;
+                pb <= loop_sat;
+            if (step == 5'd19)
+                term <= pb >>> cfg_ki;
+            if (step == 5'd20) begin
+                integ <= loop_sat;
+                term  <= pb >>> cfg_kp;
             end
-            if (step == 5'd20)
-                theta <= theta + cfg_f0 + integ + shift_term;
+            if (step == 5'd21)
+                theta <= theta + cfg_f0 + integ + term;
         end
+    end
+
+    // References x[0] to x[15], shifted in as the lookups finish
+    wire clk_refs;
+
+    clock_gate u_gate_refs (
+        .clk_in  (clk),
+        .enable  (step >= 5'd11),
+        .test_en (scan_en),
+        .clk_out (clk_refs)
+    );
+
+    always @(posedge clk_refs or negedge rst_n) begin
+        if (!rst_n)
+            refs <= 288'd0;
+        else
+            refs <= {sine_value, refs[287:18]};
     end
 
     assign ref_x = refs[18*ref_sel +: 18];
@@ -240,11 +273,14 @@ module refgen (
     assign x1    = refs[35:18];
 
     // SRAM commands
-    // A notch access pair starts only when no schedule runs in this cycle or the next, because
-    // the first lookup is loaded at the end of step 1.
-    wire look_issue = step != 5'd0 && step < 5'd19;
+    // The history word of the slot is read at step 1 and rewritten with theta at step 4. A notch
+    // pair may start only when no schedule runs or starts, since the schedule's first read is
+    // loaded at the end of its step 1.
+    wire        look_issue = step >= 5'd2 && step <= 5'd20;
+    wire        hist_issue = step == 5'd1 || step == 5'd4;
+    wire [7:0]  hist_addr  = {5'b11100, hist_slot};
 
-    assign ram_free = step == 5'd0 && !frame_done;
+    assign ram_free = step == 5'd0 && !frame_done && !pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -257,6 +293,11 @@ module refgen (
             ram_we    <= 1'b1;
             ram_addr  <= init_addr;
             ram_wdata <= rom_data;
+        end else if (hist_issue) begin
+            ram_en    <= 1'b1;
+            ram_we    <= step == 5'd4;
+            ram_addr  <= hist_addr;
+            ram_wdata <= theta;
         end else if (look_issue) begin
             ram_en    <= 1'b1;
             ram_we    <= 1'b0;
@@ -269,7 +310,8 @@ module refgen (
         end
     end
 
-    // The table ROM returns 0 above address 128, so the same init pass clears the notch weights.
+    // The table ROM gives 0 above address 128, so one init pass also clears the notch weights
+    // and the phase history.
     sine_rom u_rom (
         .addr (init_addr),
         .data (rom_data)

@@ -1,52 +1,68 @@
-// Serial transmitter: two banks of eight 24-bit slots, one filled while the other is sent
+// Serial transmitter: results fill the bank during a frame; at bit 192 it moves to the sender
 module serial_tx (
     input             clk,
     input             rst_n,
-    input             load,
-    input             shift,
-    input             swap,
-    input      [2:0]  load_slot,
+    input             scan_en,
+    input             launch,
+    input             send,
+    input             copy,
     input             write,
     input      [2:0]  write_slot,
     input      [23:0] write_data,
-    output            sd
+    output reg        sd
 );
 
-    reg         send_bank;
-    reg [191:0] bank_0;
-    reg [191:0] bank_1;
-    reg [23:0]  shifter;
+    reg [191:0] bank;
+    reg [191:0] sender;
 
-    // Bank swap and result writes
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            send_bank <= 1'b0;
-            bank_0    <= 192'd0;
-            bank_1    <= 192'd0;
-        end else begin
-            if (swap)
-                send_bank <= ~send_bank;
-            if (write && send_bank)
-                bank_0[24*write_slot +: 24] <= write_data;
-            if (write && !send_bank)
-                bank_1[24*write_slot +: 24] <= write_data;
+    // Bank words, one clock gate each
+    genvar word;
+    generate
+        for (word = 0; word < 8; word = word + 1) begin : g_word
+            wire clk_word;
+
+            clock_gate u_gate (
+                .clk_in  (clk),
+                .enable  (write && write_slot == word),
+                .test_en (scan_en),
+                .clk_out (clk_word)
+            );
+
+            always @(posedge clk_word or negedge rst_n) begin
+                if (!rst_n)
+                    bank[24*word +: 24] <= 24'd0;
+                else
+                    bank[24*word +: 24] <= write_data;
+            end
         end
+    endgenerate
+
+    // Sender, slot 0 at the top
+    wire clk_send;
+
+    clock_gate u_gate (
+        .clk_in  (clk),
+        .enable  (copy | send),
+        .test_en (scan_en),
+        .clk_out (clk_send)
+    );
+
+    always @(posedge clk_send or negedge rst_n) begin
+        if (!rst_n)
+            sender <= 192'd0;
+        else if (copy)
+            sender <= {bank[23:0], bank[47:24], bank[71:48], bank[95:72],
+                       bank[119:96], bank[143:120], bank[167:144], bank[191:168]};
+        else
+            sender <= {sender[190:0], 1'b0};
     end
 
-    // Output shifter
-    // Its MSB is the pad flop. Zeros shift in behind the last slot, so the pin is low in
-    // bits 192 to 264 without a separate clear.
+    // Pad flop, low in bits 192 to 264
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            shifter <= 24'd0;
-        else if (load && send_bank)
-            shifter <= bank_1[24*load_slot +: 24];
-        else if (load)
-            shifter <= bank_0[24*load_slot +: 24];
-        else if (shift)
-            shifter <= {shifter[22:0], 1'b0};
+            sd <= 1'b0;
+        else if (launch)
+            sd <= send && sender[191];
     end
-
-    assign sd = shifter[23];
 
 endmodule

@@ -117,12 +117,15 @@ def check(folder, log_path):
     mu = config["NOTCH_MU"]
     expected_out = {0: [0] * CHANNELS, 1: [0] * CHANNELS}
     stage = {(int(f[0]), int(f[1])): (signed(int(f[2], 16), 24), int(f[3])) for f in log.get("S", [])}
-    requests = {(int(f[0]), int(f[1])): (signed(int(f[2], 16), 24), int(f[3]), int(f[4])) for f in log.get("N", [])}
+    requests = {(int(f[0]), int(f[1])): (signed(int(f[2], 16), 24), int(f[3]), int(f[4]), int(f[5]))
+                for f in log.get("N", [])}
     refs = {int(f[0]): (int(f[1]), [signed(int(word, 16), 18) for word in f[2:]]) for f in log.get("R", [])}
     timing = {int(f[0]): [int(word) for word in f[1:]] for f in log.get("T", [])}
+    stale = [int(f[1]) for f in log.get("W", [])]
+    loop = {int(f[0]): [signed(int(word, 16), 32) for word in f[1:]] for f in log.get("P", [])}
 
     mismatches = []
-    compared = {"staging": 0, "references": 0, "host": 0, "lock": 0}
+    compared = {"staging": 0, "references": 0, "loop": 0, "host": 0, "lock": 0}
 
     def compare(kind, where, got, want):
         compared[kind] += 1
@@ -137,6 +140,8 @@ def check(folder, log_path):
         if m not in refs or m not in timing:
             mismatches.append(f"frame {m} missing from the log")
             continue
+        state = [refgen.theta, refgen.pa, refgen.pb, refgen.integ]
+        compare("loop", f"frame {m}", loop.get(m), [signed(value, 32) for value in state])
         got_active, got_x = refs[m]
         compare("references", f"frame {m}", (got_active, got_x), (int(active), x))
         compare("lock", f"frame {m}", (timing[m][2], timing[m][3]), (m + 1, refgen.locked))
@@ -144,7 +149,7 @@ def check(folder, log_path):
         out = []
         for c in range(CHANNELS):
             compare("staging", f"frame {m} channel {c}", stage.get((m, c)), (int(d[c]), int(frozen[c])))
-            e, request_frozen, request_active = requests[(m, c)]
+            e, request_frozen, request_active, late = requests[(m, c)]
             if request_active:
                 value = model.sat(e - model.rnd(na[c] * x[0] + nb[c] * x[1], 25), 24)
             else:
@@ -152,7 +157,9 @@ def check(folder, log_path):
             if request_active and not request_frozen:
                 na[c] = model.sat(na[c] + model.rnd(value * x[0], 9 + mu), 32)
                 nb[c] = model.sat(nb[c] + model.rnd(value * x[1], 9 + mu), 32)
-            out.append(value)
+            # A result written after the bank has moved is overwritten before it is sent, so
+            # the host sees the channel's previous word once more.
+            out.append(expected_out[m + 1][c] if late and stale.pop(0) else value)
         expected_out[m + 2] = out
 
     for fields in log.get("O", []):

@@ -119,6 +119,11 @@ module front_tb;
             port_word = 24'hA5A5A5 ^ (frame * 7 + slot);
     endfunction
 
+    always @(negedge dp_rst_n) begin
+        taking = 1'b0;
+        frame_index = -1;
+    end
+
     always @(posedge adc_bclk) begin
         if (fs_seen) begin
             bit_index = 0;
@@ -242,28 +247,50 @@ module front_tb;
         end
     end
 
+    // Late requests test the sharing of the table SRAM and the multiplier: +late=M sends the
+    // last request of frame M in the cycle of the next frame_done (+late_offset=0, the notch
+    // waits) or two cycles before it (+late_offset=2, the reference schedule waits).
+    integer late_frame = -1;
+    integer late_offset = 0;
+    integer reset_frame = -1;
     integer request_cycle = 0;
     integer latency = -1;
+    reg     late_request = 1'b0;
 
-    always @(posedge clk) begin
-        if (notch_req)
-            request_cycle = cycle;
+    // The bank moves to the sender at the end of the 11th cycle after frame_done, so a write
+    // from then on misses this frame.
+    always @(negedge clk) begin
         if (dut.u_notch.tx_write) begin
-            if (latency >= 0 && latency != cycle - request_cycle) begin
+            if (late_request)
+                $fwrite(log_file, "W %0d %0d\n", dut.u_notch.tx_ch, cycle - done_cycle >= 11);
+            else if (latency >= 0 && latency != cycle - request_cycle) begin
                 $display("BENCH ERROR notch latency %0d, was %0d", cycle - request_cycle, latency);
                 errors = errors + 1;
             end
-            latency = cycle - request_cycle;
+            if (!late_request)
+                latency = cycle - request_cycle;
+            late_request = 1'b0;
         end
     end
 
-    task automatic regress(input integer m);
+    integer done_count = 0;
+
+    always @(posedge clk) begin
+        if (!dp_rst_n)
+            done_count = 0;
+        else if (frame_done)
+            done_count = done_count + 1;
+    end
+
+    // Returns 1 when a soft reset cut the frame short
+    task automatic regress(input integer m, output reg aborted);
         integer channel;
         integer n;
         integer gap;
         reg     active;
         reg [23:0] d;
         reg     frozen;
+        aborted = 1'b0;
         @(negedge clk);
         while (!(blank_done && ref_ready))
             @(negedge clk);
@@ -274,6 +301,8 @@ module front_tb;
         if (ref_cycles > max_ref)
             max_ref = ref_cycles;
         active = ref_active;
+        $fwrite(log_file, "P %0d %08x %08x %08x %08x\n", m, dut.u_refgen.theta, dut.u_refgen.pa,
+                dut.u_refgen.pb, dut.u_refgen.integ);
         $fwrite(log_file, "R %0d %0d", m, active);
         for (n = 0; n < 16; n = n + 1) begin
             ref_sel = n;
@@ -282,18 +311,33 @@ module front_tb;
         end
         $fwrite(log_file, "\n");
         for (channel = 0; channel < 32; channel = channel + 1) begin
+            if (m == reset_frame && channel == 11) begin
+                dp_rst_n = 1'b0;
+                init_done = 1'b0;
+                repeat (5)
+                    @(negedge clk);
+                aborted = 1'b1;
+                return;
+            end
             stage_sel = channel;
             #1;
             d = stage_d;
             frozen = stage_frozen;
             $fwrite(log_file, "S %0d %0d %06x %0d\n", m, channel, d, frozen);
-            @(negedge clk);
+            if (m == late_frame && channel == 31) begin
+                while (cycle < done_cycle + 6625 - late_offset)
+                    @(negedge clk);
+                late_request = 1'b1;
+            end else begin
+                @(negedge clk);
+            end
             notch_req = 1'b1;
+            request_cycle = cycle;
             notch_ch = channel;
             notch_e = active ? error[32*m + channel] : d;
             notch_frozen = frozen;
             notch_active = active;
-            $fwrite(log_file, "N %0d %0d %06x %0d %0d\n", m, channel, notch_e, frozen, active);
+            $fwrite(log_file, "N %0d %0d %06x %0d %0d %0d\n", m, channel, notch_e, frozen, active, late_request);
             @(negedge clk);
             notch_req = 1'b0;
             notch_e = 24'hxxxxxx;
@@ -303,11 +347,44 @@ module front_tb;
         end
     endtask
 
+    task automatic start_datapath;
+        #(2 * PERIOD);
+        dp_rst_n = 1'b1;
+        @(negedge clk);
+        @(negedge clk);
+        init_start = 1'b1;
+        @(negedge clk);
+        init_start = 1'b0;
+        while (!front_init_done)
+            @(negedge clk);
+        repeat (meta[6])
+            @(negedge clk);
+        init_done = 1'b1;
+    endtask
+
+    task automatic run_frames(output reg aborted);
+        integer m;
+        aborted = 1'b0;
+        for (m = 0; m < frames && !aborted; m = m + 1) begin
+            while (done_count <= m)
+                @(posedge clk);
+            $fwrite(log_file, "F %0d %0d\n", m, frame_count);
+            regress(m, aborted);
+        end
+    endtask
+
     initial begin
+        reg aborted;
         if (!$value$plusargs("case=%s", case_dir))
             case_dir = "build/front/case";
         if (!$value$plusargs("log=%s", log_name))
             log_name = {case_dir, "/sim.log"};
+        if (!$value$plusargs("late=%d", late_frame))
+            late_frame = -1;
+        if (!$value$plusargs("late_offset=%d", late_offset))
+            late_offset = 0;
+        if (!$value$plusargs("soft_reset=%d", reset_frame))
+            reset_frame = -1;
         $readmemh({case_dir, "/meta.hex"}, meta);
         $readmemh({case_dir, "/stim.hex"}, stim);
         $readmemh({case_dir, "/error.hex"}, error);
@@ -322,27 +399,16 @@ module front_tb;
         // Reset and initialization
         #(3.3 * PERIOD);
         rst_n = 1'b1;
-        #(2 * PERIOD);
-        dp_rst_n = 1'b1;
-        @(negedge clk);
-        @(negedge clk);
-        init_start = 1'b1;
-        @(negedge clk);
-        init_start = 1'b0;
-        while (!front_init_done)
-            @(negedge clk);
-        repeat (meta[6])
-            @(negedge clk);
-        init_done = 1'b1;
+        start_datapath;
+        run_frames(aborted);
 
-        // Frames
-        while (taken < frames) begin
-            @(posedge clk);
-            if (frame_done) begin
-                $fwrite(log_file, "F %0d %0d\n", taken, frame_count);
-                regress(taken);
-                taken = taken + 1;
-            end
+        // After a soft reset the case starts again from its first frame.
+        if (aborted) begin
+            $fclose(log_file);
+            log_file = $fopen(log_name, "w");
+            start_datapath;
+            reset_frame = -1;
+            run_frames(aborted);
         end
 
         // Two more frames carry the last results out.
