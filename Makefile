@@ -54,7 +54,7 @@ $(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/scan_stitch.odb $(SDC_FILES)
 $(LAYOUT_DIR)/%.odb: flow/%.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR_RUN) $< > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
-	@grep -E "^(scan|placed|global_place|detail_place|utilization)" $(LAYOUT_DIR)/$*.log || true
+	@grep -E "^(scan|scan_en|placed|global_place|detail_place|utilization|TM2.bR)" $(LAYOUT_DIR)/$*.log || true
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 

@@ -55,9 +55,10 @@ proc report_stage_timing {stage mode} {
   report_tns -digits 3 >> $report
   report_worst_slack -min -digits 3 >> $report
   report_design_area >> $report
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {fanout cap slew} -digits 3 >> $report
-  report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   set line [format "%s %s: WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $mode \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]

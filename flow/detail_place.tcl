@@ -10,8 +10,6 @@ set_routing_layers -signal $signal_layers
 # are legalized.
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 global_connect
 
 detailed_placement
@@ -22,7 +20,39 @@ estimate_parasitics -placement
 report_stage_timing detail_place flow
 
 # scan_en tree
-set scan_enable [[[[ord::get_db_block] findInst u_pad_scan_en] findITerm p2c] getNet]
-report_net [$scan_enable getName] > $layout_dir/scan_en.rpt
+# The tree is walked from the pad through its buffers and inverters down to
+# the scan enables of the flops and clock gates.
+set level_nets [list [[[[ord::get_db_block] findInst u_pad_scan_en] findITerm p2c] getNet]]
+set depth 0
+set buffers 0
+set enables 0
+set widest 0
+while {[llength $level_nets] > 0} {
+  set next_nets {}
+  foreach net $level_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_nets [$output getNet]
+          }
+        }
+      } else {
+        incr enables
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level_nets $next_nets
+  incr depth
+}
+puts "scan_en: $buffers buffers in $depth levels to $enables pins, largest fanout $widest"
 
 save_checkpoint detail_place

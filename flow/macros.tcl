@@ -166,4 +166,63 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
+# Read data capture
+# The read access takes most of the period, so the flop that registers each
+# DOUT pin is put in the first two rows outside the halo, under its pin.
+# Pins closer than a scan flop is wide alternate between the two rows.
+set flop_width [expr {double([[[ord::get_db] findMaster $scan_flop] getWidth]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_down [expr {[$inst getOrient] eq "R0"}]
+  if {$pins_down} {
+    set edge [expr {double([$box yMin]) / $dbu - $macro_halo - $core_y0}]
+    set first_row [expr {floor($edge / $row_height + 1e-6) * $row_height - $row_height}]
+    set second_row [expr {$first_row - $row_height}]
+  } else {
+    set edge [expr {double([$box yMax]) / $dbu + $macro_halo - $core_y0}]
+    set first_row [expr {ceil($edge / $row_height - 1e-6) * $row_height}]
+    set second_row [expr {$first_row + $row_height}]
+  }
+  set captures {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    set flop [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [lsearch -exact $scan_plain_flops [[$flop getMaster] getName]] < 0} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend captures [list $flop [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]]
+  }
+  set row_end(1) -1e9
+  set row_end(2) -1e9
+  foreach capture [lsort -real -index 1 $captures] {
+    lassign $capture flop pin_x
+    set want [expr {$pin_x - $flop_width / 2}]
+    set row [expr {$row_end(1) <= $row_end(2) ? 1 : 2}]
+    set x [expr {max($want, $row_end($row))}]
+    set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
+    if {$x < $want - 1e-6} {
+      set x [expr {$x + $site_width}]
+    }
+    set y [expr {$core_y0 + ($row == 1 ? $first_row : $second_row)}]
+    set row_index [expr {round(($y - $core_y0) / $row_height)}]
+    $flop setOrient [expr {$row_index % 2 == 0 ? "R0" : "MX"}]
+    $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $flop setPlacementStatus FIRM
+    set row_end($row) [expr {$x + $flop_width}]
+  }
+  puts "placed [llength $captures] read data flops of [$inst getName]"
+}
+
 save_checkpoint macros

@@ -15,7 +15,7 @@ if {$scan_enable eq "NULL"} {
 
 # Swap
 # The scan twin has two pins more, which swapMaster refuses, so each flop is
-# made anew under its own name with its nets. Until the chains are stitched
+# made anew under its own name, place and nets. Until the chains are stitched
 # after global placement, each flop shifts its own output, so placement sees
 # no scan wiring.
 set plain_flops {}
@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
 set swapped 0
 foreach inst $plain_flops {
   set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
+  set location [$inst getLocation]
   set pins {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -35,6 +38,11 @@ foreach inst $plain_flops {
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $scan_master $name]
+  if {$status ne "NONE"} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
   foreach {pin net} $pins {
     [$inst findITerm $pin] connect $net
   }
