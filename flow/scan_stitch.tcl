@@ -134,5 +134,148 @@ foreach order $chains {
 }
 puts "scan: $flop_count flops in $scan_chains chains of [join $lengths {, }]"
 
+# scan_en tree
+# The repairs of global placement buffer scan_en like any other net, into
+# chains some forty cells deep. The tree is taken down to its pins and built
+# again from clusters of nearby pins, each driven by one buffer, so it is as
+# shallow as the fanout limit allows.
+set root [pad_net u_pad_scan_en p2c]
+set sinks {}
+set tree_cells {}
+set level_nets [list $root]
+while {[llength $level_nets] > 0} {
+  set next_nets {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        lappend tree_cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set level_nets $next_nets
+}
+
+# An inverter pair of the old tree keeps the polarity, but a pin behind an
+# odd number of inverters would not, so that case stops the run.
+foreach sink $sinks {
+  set inverters 0
+  set net [$sink getNet]
+  while {$net ne $root} {
+    set driver_inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [$iterm getInst]
+      }
+    }
+    if {[string match sg13g2_inv_* [[$driver_inst getMaster] getName]]} {
+      incr inverters
+    }
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$inverters % 2} {
+    error "scan_en reaches [[$sink getInst] getName] inverted"
+  }
+}
+
+foreach sink $sinks {
+  $sink disconnect
+}
+foreach inst $tree_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits pins into groups of at most fanout pins, cutting along the longer
+# side of their bounding box each time. The cut falls on a whole number of
+# groups, so all groups but one are full.
+proc cluster {pins fanout} {
+  if {[llength $pins] <= $fanout} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lappend xs [lindex $pin 1]
+    lappend ys [lindex $pin 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set pins [lsort -integer -index $index $pins]
+  set groups [expr {([llength $pins] + $fanout - 1) / $fanout}]
+  set half [expr {($groups + 1) / 2 * $fanout}]
+  return [concat [cluster [lrange $pins 0 [expr {$half - 1}]] $fanout] \
+                 [cluster [lrange $pins $half end] $fanout]]
+}
+
+set pins {}
+foreach sink $sinks {
+  lappend pins [concat [list $sink] [iterm_location $sink]]
+}
+set level 0
+set built 0
+while {[llength $pins] > $scan_enable_fanout} {
+  set master [[ord::get_db] findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+  set next_pins {}
+  foreach group [cluster $pins $scan_enable_fanout] {
+    set x 0
+    set y 0
+    foreach pin $group {
+      incr x [lindex $pin 1]
+      incr y [lindex $pin 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$built"]
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$built"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    foreach pin $group {
+      [lindex $pin 0] connect $net
+    }
+    lappend next_pins [list $input $x $y]
+    incr built
+  }
+  set pins $next_pins
+  incr level
+}
+foreach pin $pins {
+  [lindex $pin 0] connect $root
+}
+puts "scan_en: [llength $tree_cells] buffers of the placement repairs replaced by $built in $level levels to [llength $sinks] pins"
+
 global_connect
 save_checkpoint scan_stitch

@@ -83,7 +83,7 @@ set layout_dont_use {
 # die adds the seal ring and bond pad (140), the I/O cells (180) and the gap
 # that holds the core ring (about 40). Both numbers are whole multiples of the
 # row height and the site width, so the rows fill the core exactly.
-set core_side   2358.72
+set core_side   2630.88
 set core_margin 362.88
 set die_side    [expr {$core_side + 2 * $core_margin}]
 set io_offset   140.0
@@ -127,10 +127,10 @@ set signal_layers Metal1-TopMetal2
 # The north channel takes what is left above row 1 and must not fall below
 # north_channel.
 set macro_halo     10.0
-set field_west     400.0
+set field_west     520.0
 set spine_width    160.0
-set south_strip    140.0
-set lane_channel   150.0
+set south_strip    160.0
+set lane_channel   180.0
 set bank_gap       20.0
 set north_channel  120.0
 
@@ -155,6 +155,8 @@ set scan_flop          sg13g2_sdfrbp_1
 set scan_plain_flops   {sg13g2_dfrbp_1}
 set scan_strips        4
 set sync_first_stage   {*sync.stage1*}
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Placement
 set place_density 0.60
