@@ -73,9 +73,11 @@ module blanking (
 
     wire clk_burst;
 
+    // The gate also opens in reset, so that a simulation that starts with rst_n already low
+    // still resets the flops behind it.
     clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (frame_done | busy),
+        .enable  (frame_done | busy | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_burst)
     );
@@ -124,7 +126,6 @@ module blanking (
             busy       <= 1'b1;
             blank_done <= 1'b0;
             feeding    <= 1'b1;
-            next_ch    <= 5'd0;
         end else begin
             if (feeding && advance) begin
                 next_ch <= next_ch + 5'd1;
@@ -226,7 +227,7 @@ module blanking (
 
     clock_gate u_gate_rotate (
         .clk_in  (clk),
-        .enable  (m_state == M_WRITE),
+        .enable  ((m_state == M_WRITE) | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_rotate)
     );
@@ -256,7 +257,7 @@ module blanking (
 
     clock_gate u_gate_stage (
         .clk_in  (clk),
-        .enable  (tag_valid[2]),
+        .enable  (tag_valid[2] | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_stage)
     );

@@ -14,9 +14,11 @@ module front_multiplier (
 
     wire clk_mul;
 
+    // The gate also opens in reset, so that a simulation that starts with rst_n already low
+    // still resets the flops behind it.
     clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (enable),
+        .enable  (enable | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_mul)
     );

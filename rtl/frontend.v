@@ -1,8 +1,8 @@
 // Periphery: serial ports, frame timing, blanking, reference generator and notch.
-// The frame timer paces all nine ports. Once the chip's initialization is done, frames are
+// One frame timer paces all nine ports. Once the chip's initialization is done, frames are
 // taken in from the next frame boundary, and each raises frame_done after its last sample,
-// which starts the blanking burst and the reference schedule. Notch results go into the
-// transmit banks, which swap at bit 192.
+// which starts the blanking burst and the reference schedule. Notch results fill the
+// transmit banks, which move to the senders at bit 192.
 module frontend (
     input         clk,
     input         sys_rst_n,
@@ -99,7 +99,6 @@ module frontend (
             init_addr     <= 8'd0;
         end else if (init_start) begin
             init_busy <= 1'b1;
-            init_addr <= 8'd0;
         end else if (init_busy) begin
             init_addr <= init_addr + 8'd1;
             if (init_addr == 8'd255) begin

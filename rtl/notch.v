@@ -50,9 +50,11 @@ module notch (
 
     wire clk_notch;
 
+    // The gate also opens in reset, so that a simulation that starts with rst_n already low
+    // still resets the flops behind it.
     clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (notch_req | (step != 4'd0)),
+        .enable  (notch_req | (step != 4'd0) | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_notch)
     );

@@ -83,9 +83,11 @@ module refgen (
 
     wire clk_pll;
 
+    // The gate also opens in reset, so that a simulation that starts with rst_n already low
+    // still resets the flops behind it.
     clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (frame_done | pending | (step != 5'd0)),
+        .enable  (frame_done | pending | (step != 5'd0) | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_pll)
     );
@@ -256,7 +258,7 @@ module refgen (
 
     clock_gate u_gate_refs (
         .clk_in  (clk),
-        .enable  (step >= 5'd11),
+        .enable  ((step >= 5'd11) | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_refs)
     );

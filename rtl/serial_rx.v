@@ -12,9 +12,11 @@ module serial_rx #(
 
     wire clk_shift;
 
+    // The gate also opens in reset, so that a simulation that starts with rst_n already low
+    // still resets the flops behind it.
     clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (shift),
+        .enable  (shift | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_shift)
     );

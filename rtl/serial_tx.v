@@ -16,6 +16,8 @@ module serial_tx (
     reg [191:0] sender;
 
     // Bank words, one clock gate each
+    // The gate also opens in reset, so that a simulation that starts with rst_n already low
+    // still resets the flops behind it.
     genvar word;
     generate
         for (word = 0; word < 8; word = word + 1) begin : g_word
@@ -23,7 +25,7 @@ module serial_tx (
 
             clock_gate u_gate (
                 .clk_in  (clk),
-                .enable  (write && write_slot == word),
+                .enable  ((write && write_slot == word) | ~rst_n),
                 .test_en (scan_en),
                 .clk_out (clk_word)
             );
@@ -42,7 +44,7 @@ module serial_tx (
 
     clock_gate u_gate (
         .clk_in  (clk),
-        .enable  (copy | send),
+        .enable  (copy | send | ~rst_n),
         .test_en (scan_en),
         .clk_out (clk_send)
     );

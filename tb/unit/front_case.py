@@ -24,19 +24,21 @@ def signed(word, bits):
 
 # Case
 
-def make_case(frames, seed, mu, stop, amplitude):
+def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip, error_scale):
     rng = random.Random(seed)
     config = dict(model.DEFAULTS)
-    config["NOTCH_MU"] = mu
+    config.update(NOTCH_MU=mu, KP=kp, KI=ki, LOCK_MIN=lock_min)
 
-    # stimulation current at the programmed frequency, then off
-    step = 2 * math.pi * config["STIM_FREQ"] / 2**32
+    # stimulation current near the programmed frequency, with a phase reversal, then off
+    step = 2 * math.pi * (config["STIM_FREQ"] / 2**32 + offset / 16000)
     start = rng.uniform(0, 2 * math.pi)
     current = []
     for m in range(frames):
         noise = rng.randint(-200, 200)
+        phase = start + step * m + (math.pi if m >= flip else 0.0)
         if m < stop:
-            current.append(int(round(amplitude * math.sin(start + step * m))) + noise)
+            value = int(round(amplitude * math.sin(phase))) + noise
+            current.append(max(min(value, FULL_POSITIVE), FULL_NEGATIVE))
         else:
             current.append(noise)
 
@@ -67,7 +69,7 @@ def make_case(frames, seed, mu, stop, amplitude):
     # errors handed to the notch, some at full scale
     errors = []
     for m in range(frames):
-        row = [rng.randint(-(1 << 21), 1 << 21) for _ in range(CHANNELS)]
+        row = [int(rng.randint(-(1 << 21), 1 << 21) * error_scale) for _ in range(CHANNELS)]
         if m % 7 == 3:
             row[m % CHANNELS] = FULL_NEGATIVE
             row[(m + 5) % CHANNELS] = FULL_POSITIVE
@@ -112,6 +114,7 @@ def check(folder, log_path):
 
     blanking = model.Blanking()
     refgen = model.Refgen()
+    stats = model.Statistics()
     na = [0] * CHANNELS
     nb = [0] * CHANNELS
     mu = config["NOTCH_MU"]
@@ -134,7 +137,7 @@ def check(folder, log_path):
 
     for m in range(frames):
         d, frozen = blanking.step(m, samples[m], flag[m] & 1)
-        refgen.step(current[m], config)
+        refgen.step(current[m], config, stats)
         x, active = refgen.oldest()
 
         if m not in refs or m not in timing:
@@ -151,12 +154,16 @@ def check(folder, log_path):
             compare("staging", f"frame {m} channel {c}", stage.get((m, c)), (int(d[c]), int(frozen[c])))
             e, request_frozen, request_active, late = requests[(m, c)]
             if request_active:
-                value = model.sat(e - model.rnd(na[c] * x[0] + nb[c] * x[1], 25), 24)
+                full = e - model.rnd(na[c] * x[0] + nb[c] * x[1], 25)
+                stats.saturation("notch out", full, 24)
+                value = model.sat(full, 24)
             else:
                 value = e
             if request_active and not request_frozen:
-                na[c] = model.sat(na[c] + model.rnd(value * x[0], 9 + mu), 32)
-                nb[c] = model.sat(nb[c] + model.rnd(value * x[1], 9 + mu), 32)
+                for name, weight, reference in (("na", na, x[0]), ("nb", nb, x[1])):
+                    full = weight[c] + model.rnd(value * reference, 9 + mu)
+                    stats.saturation("notch weight", full, 32)
+                    weight[c] = model.sat(full, 32)
             # A result written after the bank has moved is overwritten before it is sent, so
             # the host sees the channel's previous word once more.
             out.append(expected_out[m + 1][c] if late and stale.pop(0) else value)
@@ -174,6 +181,7 @@ def check(folder, log_path):
           f"references ready after at most {max_ref} cycles")
     print("frames locked: " + "".join(str(timing[m][3]) for m in sorted(timing)))
     print("frames active: " + "".join(str(refs[m][0]) for m in sorted(refs)))
+    print("saturated: " + ", ".join(f"{name} {count}" for name, count in sorted(stats.count.items())))
     for line in mismatches[:20]:
         print(line)
     print(", ".join(f"{count} {kind}" for kind, count in compared.items()) + " compared")
@@ -191,6 +199,12 @@ def main():
     make.add_argument("--mu", type=int, default=6)
     make.add_argument("--stop", type=int, default=80, help="frame where the stimulation stops")
     make.add_argument("--amplitude", type=float, default=600000.0)
+    make.add_argument("--kp", type=int, default=12)
+    make.add_argument("--ki", type=int, default=24)
+    make.add_argument("--lock-min", type=int, default=4096)
+    make.add_argument("--offset", type=float, default=0.0, help="stimulation minus programmed frequency, Hz")
+    make.add_argument("--flip", type=int, default=10**6, help="frame where the current reverses")
+    make.add_argument("--error-scale", type=float, default=1.0, help="scale of the errors sent to the notch")
     make.add_argument("--init-delay", type=int, default=100, help="cycles from front_init_done to init_done")
     verify = sub.add_parser("check", help="compare a bench log with the model")
     verify.add_argument("folder", type=pathlib.Path)
@@ -198,7 +212,8 @@ def main():
     args = parser.parse_args()
 
     if args.command == "make":
-        case = make_case(args.frames, args.seed, args.mu, args.stop, args.amplitude)
+        case = make_case(args.frames, args.seed, args.mu, args.stop, args.amplitude, args.kp, args.ki,
+                         args.lock_min, args.offset, args.flip, args.error_scale)
         write_case(args.folder, args.frames, *case, args.init_delay)
         return 0
     return check(args.folder, args.log or args.folder / "sim.log")

@@ -253,6 +253,7 @@ module front_tb;
     integer late_frame = -1;
     integer late_offset = 0;
     integer reset_frame = -1;
+    integer force_active = 0;
     integer request_cycle = 0;
     integer latency = -1;
     reg     late_request = 1'b0;
@@ -300,10 +301,10 @@ module front_tb;
             max_blank = blank_cycles;
         if (ref_cycles > max_ref)
             max_ref = ref_cycles;
-        active = ref_active;
+        active = ref_active || force_active != 0;
         $fwrite(log_file, "P %0d %08x %08x %08x %08x\n", m, dut.u_refgen.theta, dut.u_refgen.pa,
                 dut.u_refgen.pb, dut.u_refgen.integ);
-        $fwrite(log_file, "R %0d %0d", m, active);
+        $fwrite(log_file, "R %0d %0d", m, ref_active);
         for (n = 0; n < 16; n = n + 1) begin
             ref_sel = n;
             #1;
@@ -385,6 +386,14 @@ module front_tb;
             late_offset = 0;
         if (!$value$plusargs("soft_reset=%d", reset_frame))
             reset_frame = -1;
+        if (!$value$plusargs("force_active=%d", force_active))
+            force_active = 0;
+        log_file = $fopen({case_dir, "/meta.hex"}, "r");
+        if (log_file == 0) begin
+            $display("BENCH FAIL no case in %s", case_dir);
+            $finish;
+        end
+        $fclose(log_file);
         $readmemh({case_dir, "/meta.hex"}, meta);
         $readmemh({case_dir, "/stim.hex"}, stim);
         $readmemh({case_dir, "/error.hex"}, error);
