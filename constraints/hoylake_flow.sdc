@@ -1,0 +1,24 @@
+# Constraints for placement, clock tree and repair
+set core_period 9.434
+
+source [file join [file dirname [info script]] hoylake_common.sdc]
+source [file join [file dirname [info script]] hoylake_interfaces.sdc]
+
+# Test pins
+# test_mode and scan_en stay free here, so that placement and repair see the
+# functional and the shift paths together and the chains get hold repair. The
+# sign-off modes hold both pins by case analysis.
+set_input_delay -clock clk -max 0.0 [get_ports {test_mode scan_en}]
+set_input_delay -clock clk -min 0.0 [get_ports {test_mode scan_en}]
+
+# With test_mode free the SPI flops see both clocks through the clock mux,
+# which passes only one of them at a time.
+set_clock_groups -physically_exclusive -group [get_clocks spi_sclk] -group [get_clocks clk]
+
+# Scan chains
+# The flow runs at the functional period, so the chain ends get no outside
+# budget here. The shift mode holds them to theirs at 20 MHz.
+set_input_delay -clock clk -max 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
