@@ -12,8 +12,12 @@ set_input_delay -clock clk -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay -clock clk -min 0.0 [get_ports {test_mode scan_en}]
 
 # With test_mode free the SPI flops see both clocks through the clock mux,
-# which passes only one of them at a time.
-set_clock_groups -physically_exclusive -group [get_clocks spi_sclk] -group [get_clocks clk]
+# which passes only one of them at a time. We cut the paths between the two
+# here, because a path delay limit would override clock groups. The SPI flops
+# on clk still time the handshakes in one core period, and the sign-off modes
+# bound the real crossings.
+set_false_path -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -to [get_clocks spi_sclk]
 
 # Scan chains
 # The flow runs at the functional period, so the chain ends get no outside

@@ -224,8 +224,10 @@ Flow
 ``hoylake_flow.sdc`` leaves ``test_mode`` and ``scan_en`` free, so placement
 and repair see the functional and the shift paths together and the chains get
 hold repair. With ``test_mode`` free the SPI flops see both clocks through the
-clock mux, so ``spi_sclk`` and ``clk`` are physically exclusive there. The
-crossing bounds are then checked only by the sign-off modes. The scan pins get
+clock mux, so the flow cuts the paths between ``spi_sclk`` and ``clk``. Clock
+groups would not do, because the crossing bounds override them in the timer.
+The handshakes are still timed there in one core period through the SPI flops
+on ``clk``, and the sign-off modes check the crossing bounds. The scan pins get
 no outside budget in the flow, which runs at the functional period.
 
 Exceptions
@@ -248,5 +250,5 @@ scan pins: bound, no hold                    func, bist       chains idle
 functional pins: bound, no hold              shift            masked by the tester
 case analysis on ``test_mode``,              all              board ties, tester holds
 ``scan_en``, ``spi_cs_n``
-``spi_sclk`` and ``clk`` exclusive           flow only        one of them passes the clock mux
+``spi_sclk`` and ``clk``: false path         flow only        one of them passes the clock mux
 ===========================================  ===============  =========================================
