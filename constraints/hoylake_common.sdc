@@ -1,4 +1,4 @@
-# Constraints that every mode shares; the mode file sets core_period first
+# Constraints of every mode, after the mode file has set core_period
 
 # Core clock
 create_clock -name clk -period $core_period [get_ports clk]
