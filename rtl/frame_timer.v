@@ -22,11 +22,13 @@ module frame_timer (
     wire frame_end = bit_end && slot == 4'd11;
 
     // Phase and bit position
+    // Reset holds the last cycle of bit 263, so the first edge after it sets bit 264, phase 0
+    // and raises the bit clocks and frame syncs together.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase    <= 5'd0;
-            slot     <= 4'd11;
-            slot_bit <= 5'd0;
+            phase    <= 5'd24;
+            slot     <= 4'd10;
+            slot_bit <= 5'd23;
         end else begin
             if (bit_end)
                 phase <= 5'd0;
@@ -50,12 +52,12 @@ module frame_timer (
     // sets the phase. The bit clocks rise with phase 0 and fall with phase 13.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            adc_bclk  <= 1'b1;
-            host_bclk <= 1'b1;
-            adc_fs    <= 1'b1;
-            host_fs   <= 1'b1;
+            adc_bclk  <= 1'b0;
+            host_bclk <= 1'b0;
+            adc_fs    <= 1'b0;
+            host_fs   <= 1'b0;
             capture   <= 1'b0;
-            launch    <= 1'b0;
+            launch    <= 1'b1;
         end else begin
             adc_bclk  <= bit_end || phase < 5'd12;
             host_bclk <= bit_end || phase < 5'd12;
@@ -73,11 +75,11 @@ module frame_timer (
             // The receive path is a multicycle path of 13 cycles from the bit clock's rising
             // edge. These checks are its proof: capture is only high in phase 12, so the
             // receivers load on the 13th edge after the rise, the one that lowers the bit clock.
-            assert (adc_bclk == (phase < 5'd13) && host_bclk == adc_bclk)
+            // They wait for the first reset, before which the flops are unknown.
+            assert ($isunknown(phase) || (adc_bclk == (phase < 5'd13) && host_bclk == adc_bclk))
                 else $error("bit clock out of step with the divider phase %0d", phase);
-            if (capture)
-                assert (phase == 5'd12)
-                    else $error("receive capture in phase %0d instead of 12", phase);
+            assert ($isunknown({capture, phase}) || !capture || phase == 5'd12)
+                else $error("receive capture in phase %0d instead of 12", phase);
         end
     end
 

@@ -285,6 +285,7 @@ module frontend (
     serial_tx u_tx0 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
+        .pad_rst_n  (sys_rst_n),
         .scan_en    (scan_en),
         .launch     (launch),
         .send       (tx_send),
@@ -298,6 +299,7 @@ module frontend (
     serial_tx u_tx1 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
+        .pad_rst_n  (sys_rst_n),
         .scan_en    (scan_en),
         .launch     (launch),
         .send       (tx_send),
@@ -311,6 +313,7 @@ module frontend (
     serial_tx u_tx2 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
+        .pad_rst_n  (sys_rst_n),
         .scan_en    (scan_en),
         .launch     (launch),
         .send       (tx_send),
@@ -324,6 +327,7 @@ module frontend (
     serial_tx u_tx3 (
         .clk        (clk),
         .rst_n      (dp_rst_n),
+        .pad_rst_n  (sys_rst_n),
         .scan_en    (scan_en),
         .launch     (launch),
         .send       (tx_send),

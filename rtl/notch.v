@@ -88,7 +88,7 @@ module notch (
             sum      <= 51'sd0;
             term     <= 32'sd0;
         end else begin
-            assert (!notch_req || step == 4'd0)
+            assert ($isunknown({notch_req, step}) || !notch_req || step == 4'd0)
                 else $error("notch request for channel %0d while channel %0d is in step %0d", notch_ch, ch, step);
 
             // Sequence

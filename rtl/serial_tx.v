@@ -2,6 +2,7 @@
 module serial_tx (
     input             clk,
     input             rst_n,
+    input             pad_rst_n,
     input             scan_en,
     input             launch,
     input             send,
@@ -60,8 +61,10 @@ module serial_tx (
     end
 
     // Pad flop, low in bits 192 to 264
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    // It is on the system reset, so a datapath reset in mid-bit does not move the pin between
+    // bit clock edges. The sender is cleared by that reset, so zeros follow from the next bit.
+    always @(posedge clk or negedge pad_rst_n) begin
+        if (!pad_rst_n)
             sd <= 1'b0;
         else if (launch)
             sd <= send && sender[191];
