@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Periphery unit bench: write a case for front_tb.sv, and check its log against the model."""
+"""Periphery unit bench: write a case for front_tb.sv, and check its log against the model.
+
+    front_case.py make build/front/case1 --seed 1
+    (simulate tb/unit/front_files.f with +case=build/front/case1, optionally +late=M
+     +late_offset=0|2, +soft_reset=M or +force_active=1)
+    front_case.py check build/front/case1
+"""
 
 import argparse
 import math
