@@ -308,10 +308,12 @@ class Regressor:
         na = sat(self.na + rnd(out * x0, 9 + mu), 32)
         nb = sat(self.nb + rnd(out * x1, 9 + mu), 32)
 
-        if stats is not None and update.any():
-            mask = update
+        if stats is not None:
             stats.saturation("y", rnd(y_sum[active], 25), 24)
             stats.saturation("e", (d - y)[active], 24)
+            stats.saturation("out", (e - notch)[active], 24)
+        if stats is not None and update.any():
+            mask = update
             stats.saturation("u32", rnd(u[mask], 17), 32)
             unclamped = lambda_word(s) + rnd(g[mask], 21 + s)
             stats.event("gamma below 2^19", unclamped < GAMMA_MIN)
@@ -320,7 +322,6 @@ class Regressor:
             stats.saturation("k", rnd(v[mask] * r[mask, None], 16), 18)
             stats.saturation("P", t[mask], 32)
             stats.saturation("w", (self.w + rnd(k * e[:, None], 4 + s))[mask], 32)
-            stats.saturation("out", (e - notch)[mask], 24)
             stats.saturation("notch", np.concatenate([(self.na + rnd(out * x0, 9 + mu))[mask],
                                                       (self.nb + rnd(out * x1, 9 + mu))[mask]]), 32)
             stats.record("accumulator", np.cumsum(products[mask], axis=2))
@@ -336,7 +337,7 @@ class Regressor:
 
         return {
             "d": d, "frozen": np.asarray(frozen, dtype=bool), "active": active, "update": update,
-            "y": y, "e": e, "gamma": gamma, "r": r, "v0": v[:, 0], "k0": k[:, 0], "out": out,
+            "y": y, "e": e, "g": g, "gamma": gamma, "r": r, "v": v, "k": k, "out": out,
             "p00": self.P[:, 0, 0],
         }
 
@@ -453,7 +454,7 @@ def trace_printer(channels, frames):
             print(f"frame {m} ch {c} d={int(result['d'][c])} frozen={int(result['frozen'][c])} "
                   f"active={int(result['active'][c])} y={int(result['y'][c])} e={int(result['e'][c])} "
                   f"gamma={show(result['gamma'][c], updated)} r={show(result['r'][c], updated)} "
-                  f"v0={show(result['v0'][c], updated)} k0={show(result['k0'][c], updated)} "
+                  f"v0={show(result['v'][c][0], updated)} k0={show(result['k'][c][0], updated)} "
                   f"out={int(result['out'][c])} P00={int(result['p00'][c])}")
 
     return trace

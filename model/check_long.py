@@ -1,0 +1,378 @@
+#!/usr/bin/env python3
+"""Long model runs for the covariance symmetry and bounds (DR-1, DR-2, DR-7)."""
+
+import argparse
+import math
+import multiprocessing
+import os
+import sys
+import time
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy as np
+
+import gen_cases
+import hoylake_model as model
+
+UPDATES = 100000
+FRAME_RATE = 16000
+
+
+def phase_step(hertz):
+    return round(hertz * 2 ** 32 / FRAME_RATE)
+
+
+def channel_inputs(seed, frames, channels, hertz):
+    rng = np.random.default_rng(seed)
+    phase = np.arange(frames, dtype=np.float64) * phase_step(hertz) / 2.0 ** 32
+    clean = gen_cases.eeg_noise(rng, frames, channels)
+    artifact = gen_cases.artifact(rng, phase, channels)
+    return clean, artifact
+
+
+class Watch:
+    """Per-update checks of P: exact symmetry, the diagonal bound and the largest word."""
+
+    def __init__(self, shift):
+        self.bound = model.CEIL + (model.CEIL >> shift)
+        self.asymmetric = 0
+        self.over_bound = 0
+        self.largest_diagonal = 0
+        self.largest_word = 0
+
+    def look(self, P):
+        if not np.array_equal(P, np.transpose(P, (0, 2, 1))):
+            self.asymmetric += 1
+        diagonal = int(np.diagonal(P, axis1=1, axis2=2).max())
+        self.largest_diagonal = max(self.largest_diagonal, diagonal)
+        self.largest_word = max(self.largest_word, int(np.abs(P).max()))
+        if diagonal > self.bound:
+            self.over_bound += 1
+
+    def lines(self):
+        return [
+            f"asymmetric updates {self.asymmetric}",
+            f"largest diagonal {self.largest_diagonal} (bound CEIL + CEIL>>s = {self.bound})",
+            f"largest |P| {self.largest_word} = 2^{math.log2(max(self.largest_word, 1)):.3f}",
+        ]
+
+    def passed(self):
+        return self.asymmetric == 0 and self.over_bound == 0
+
+
+def saturation_lines(stats):
+    lines = [f"saturated {name}: {hits}" for name, hits in sorted(stats.count.items())]
+    return lines or ["no saturation or clamp"]
+
+
+# Regressor alone, references from an ideal phase
+
+def regressor_run(shift, hertz, updates=UPDATES, channels=8, seed=1):
+    clean, artifact = channel_inputs(seed, updates, channels, hertz)
+    d = gen_cases.to_samples(clean + artifact)
+    regressor = model.Regressor(channels=channels, shift=shift)
+    stats = model.Statistics()
+    watch = Watch(shift)
+    step = phase_step(hertz)
+    frozen = np.zeros(channels, dtype=bool)
+    tail = min(10000, updates // 10)
+    error = 0.0
+    start = time.time()
+    for n in range(updates):
+        x = model.references((n * step) & 0xFFFFFFFF)
+        result = regressor.step(d[n], frozen, x, True, 6, stats)
+        watch.look(regressor.P)
+        if n >= updates - tail:
+            error += float(np.sum((result["out"] - clean[n]) ** 2))
+    residual = 10 * math.log10(error / tail / channels / np.mean(artifact[-tail:] ** 2))
+    lines = [f"regressor, s = {shift}, {hertz} Hz, {updates} updates x {channels} channels, "
+             f"{time.time() - start:.0f} s"]
+    lines += ["  " + line for line in watch.lines() + saturation_lines(stats)]
+    lines.append(f"  residual over the last {tail} updates {residual:.1f} dB of the artifact")
+    no_saturation = stats.count["P"] == 0
+    return watch.passed() and no_saturation, lines
+
+
+# Whole chip with the PLL
+
+def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2):
+    writes = [(model.ADDRESS_RLS_SHIFT, shift), (model.ADDRESS_STIM_FREQ, phase_step(hertz))]
+    config = model.configuration(writes)
+    rng = np.random.default_rng(seed)
+    phase = np.arange(frames, dtype=np.float64) * config["STIM_FREQ"] / 2.0 ** 32 + 1 / 6
+    current = gen_cases.current_wave(phase)
+    clean = gen_cases.eeg_noise(rng, frames)
+    artifact = gen_cases.artifact(rng, phase)
+    if stop is not None:
+        current[stop:] = 0
+        artifact[stop:] = 0
+    samples = gen_cases.to_samples(clean + artifact)
+
+    chip = model.Chip(config)
+    watch = Watch(config["RLS_SHIFT"])
+    active_frames = 0
+    last_active = None
+    moved = 0
+    changed = 0
+    largest_change = 0
+    start = time.time()
+    for m in range(frames):
+        before = chip.regressor.P.copy() if stop is not None and m >= stop + model.DELAY else None
+        result = chip.step(samples[m], int(current[m]), 0)
+        watch.look(chip.regressor.P)
+        if result["active"][0]:
+            active_frames += 1
+            last_active = m
+        if before is not None:
+            moved += not np.array_equal(before, chip.regressor.P)
+        if stop is not None and m >= stop + model.DELAY:
+            difference = int(np.abs(result["out"] - result["d"]).max())
+            changed += difference > 0
+            largest_change = max(largest_change, difference)
+
+    label = f"chip, {hertz} Hz current, s = {config['RLS_SHIFT']}, {frames} frames"
+    if stop is not None:
+        label += f", current zero from frame {stop}"
+    lines = [f"{label}, {time.time() - start:.0f} s",
+             f"  first locked {chip.first_locked}, first active {chip.first_active}, "
+             f"active in {active_frames} frames, last active {last_active}"]
+    lines += ["  " + line for line in watch.lines() + saturation_lines(chip.stats)]
+    passed = watch.passed() and chip.stats.count["P"] == 0
+    if stop is not None:
+        lines.append(f"  samples from the stop on: P changed in {moved} frames, {changed} output frames differ from "
+                     f"the blanked input, by up to {largest_change} LSB")
+        passed &= changed == 0 and last_active is not None and last_active < stop + model.DELAY
+    return passed, lines
+
+
+# Reference generator alone
+
+def lock_sweep(gain, hertz=10, frames=20000):
+    config = model.configuration([(model.ADDRESS_PLL_GAIN, gain), (model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+    step = config["STIM_FREQ"]
+    lines = [f"refgen, {hertz} Hz current at eight start phases, KP {config['KP']}, KI {config['KI']}, {frames} frames"]
+    passed = True
+    for degrees in range(0, 360, 45):
+        refgen = model.Refgen()
+        first = None
+        unlocked = 0
+        worst = 0
+        for n in range(frames):
+            current = round(gen_cases.CURRENT_AMPLITUDE * math.sin(2 * math.pi * (n * step / 2 ** 32 + degrees / 360)))
+            theta = refgen.theta
+            refgen.step(current, config)
+            if first is None and refgen.locked:
+                first = n
+            if first is not None:
+                unlocked += not refgen.locked
+                worst = max(worst, abs(((refgen.theta - theta) & 0xFFFFFFFF) - step))
+        passed &= first is not None and first <= 40 and unlocked == 0
+        lines.append(f"  start {degrees:3d} degrees: locked at frame {first}, unlocked afterwards in {unlocked} frames, "
+                     f"largest phase step error {100 * worst / step:.2f}%, integ at the end {refgen.integ}")
+    return passed, lines
+
+
+def stop_sweep(hertz=10, stop=400, frames=3400):
+    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+    step = config["STIM_FREQ"]
+    lines = [f"refgen, {hertz} Hz current stopped at frame {stop} at twelve phases, {frames} frames"]
+    passed = True
+    for degrees in range(0, 360, 30):
+        refgen = model.Refgen()
+        start = degrees / 360 - stop * step / 2 ** 32
+        unlocked = relocked = None
+        for n in range(frames):
+            current = 0
+            if n < stop:
+                current = round(gen_cases.CURRENT_AMPLITUDE * math.sin(2 * math.pi * (n * step / 2 ** 32 + start)))
+            refgen.step(current, config)
+            if n >= stop and unlocked is None and not refgen.locked:
+                unlocked = n
+            if unlocked is not None and relocked is None and refgen.locked:
+                relocked = n
+        amplitude = (abs(refgen.pa) + abs(refgen.pb)) >> 8
+        passed &= unlocked is not None and unlocked <= stop + 4 and relocked is None
+        lines.append(f"  stop at {degrees:3d} degrees: unlocked at frame {unlocked}, relocked at frame {relocked}, "
+                     f"fit amplitude at the end {amplitude} LSB")
+    return passed, lines
+
+
+# What the rules prevent
+
+def small_shift_run(frames=2000, hertz=10, channels=8, seed=3):
+    shift = 4
+    clean, artifact = channel_inputs(seed, frames, channels, hertz)
+    d = gen_cases.to_samples(clean + artifact)
+    step = phase_step(hertz)
+    marks = (100, 250, 500, 1000, 2000)
+    lines = [f"s = 4 at {hertz} Hz, {channels} channels (not a legal setting)"]
+
+    for ceiling in (False, True):
+        regressor = model.Regressor(channels=channels, shift=shift, ceiling=ceiling)
+        stats = model.Statistics()
+        first_saturated = None
+        row = []
+        for n in range(frames):
+            x = model.references((n * step) & 0xFFFFFFFF)
+            regressor.step(d[n], np.zeros(channels, dtype=bool), x, True, 6, stats)
+            if first_saturated is None and stats.count["P"]:
+                first_saturated = n
+            if n + 1 in marks:
+                row.append(f"{n + 1}: 2^{math.log2(int(np.abs(regressor.P).max())):.1f}")
+        name = "with the ceiling" if ceiling else "without the ceiling"
+        lines.append(f"  fixed point {name}: largest |P| by frame {', '.join(row)}; "
+                     f"first saturated write at update {first_saturated}")
+        lines += ["    " + line for line in saturation_lines(stats)]
+
+    # Exact arithmetic without any bound, in real units (P word = P * 2^(24+s)).
+    forget = 1 / (1 + 2.0 ** -shift)
+    P = np.eye(model.REFERENCES) * model.P0 * 2.0 ** -(24 + shift)
+    row = []
+    for n in range(frames):
+        x = np.array(model.references((n * step) & 0xFFFFFFFF), dtype=np.float64) / 2 ** 17
+        u = P @ x
+        P = (P - np.outer(u, u) / (forget + x @ u)) / forget
+        P = (P + P.T) / 2
+        if n + 1 in marks:
+            largest = np.abs(P).max()
+            row.append(f"{n + 1}: {largest:.2e} (2^{math.log2(largest) + 24 + shift:.1f} words)")
+    lines.append(f"  floating point, no bound, real units: largest |P| by frame {', '.join(row)}")
+    return True, lines
+
+
+def still_references(frames=12000, shift=12):
+    # Active channels whose references stop rotating, as with the PLL held locked.
+    x = model.references(0x12345678)
+    lines = [f"still references, s = {shift}, {frames} updates"]
+    for ceiling in (False, True):
+        regressor = model.Regressor(channels=1, shift=shift, ceiling=ceiling)
+        stats = model.Statistics()
+        growth = []
+        for n in range(frames):
+            regressor.step([1000], [False], x, True, 6, stats)
+            if (n + 1) % 2839 == 0:
+                growth.append(int(np.diagonal(regressor.P[0]).max()))
+        name = "with the ceiling" if ceiling else "without the ceiling"
+        ratios = ", ".join(f"{value / model.P0:.2f}" for value in growth)
+        lines.append(f"  {name}: largest diagonal / P0 every 2,839 updates: {ratios}")
+    return True, lines
+
+
+# DR-7
+
+def accumulator_vectors():
+    lines = ["DR-7, pass-1 accumulator with full-scale words"]
+    passed = True
+    cosine_x = [0, 131071] * 8
+    cases = [
+        ("P = (2^31-1) I, cosine references 131071, sine 0", np.diag([(1 << 31) - 1] * 16), cosine_x),
+        ("every P word 2^31-1, every x 131071", np.full((16, 16), (1 << 31) - 1), [131071] * 16),
+        ("every P word -2^31, every x -131071", np.full((16, 16), -(1 << 31)), [-131071] * 16),
+    ]
+    for name, P, x in cases:
+        regressor = model.Regressor(channels=1, shift=8)
+        regressor.P[0] = P
+        result = regressor.step([100000], [False], x, True, 6)
+        exact = [sum(int(P[i][j]) * x[j] for j in range(16)) for i in range(16)]
+        partial = max(abs(sum(int(P[i][j]) * x[j] for j in range(k + 1))) for i in range(16) for k in range(16))
+        wrapped = [((value + (1 << 47)) % (1 << 48)) - (1 << 47) for value in exact]
+        fits = partial < (1 << 53)
+        passed &= fits
+        lines.append(f"  {name}:")
+        lines.append(f"    u[1] = {exact[1]}, largest partial sum 2^{math.log2(partial):.3f}, "
+                     f"fits 54 bits: {fits}, a 48-bit register would hold u[1] = {wrapped[1]}")
+        u32 = model.sat(model.rnd(exact[1], 17), 32)
+        lines.append(f"    u32[1] = {u32}, g = {int(result['g'][0])}, gamma = {int(result['gamma'][0])}, "
+                     f"r = {int(result['r'][0])}, v[1] = {int(result['v'][0][1])}, k[1] = {int(result['k'][0][1])}, "
+                     f"P[1][1] after = {int(regressor.P[0, 1, 1])}, P[1][3] after = {int(regressor.P[0, 1, 3])}")
+    return passed, lines
+
+
+# Workload over a longer time
+
+def workload_run(frames, writes, label, ideal=False):
+    case = gen_cases.workload(frames=frames, writes=writes)
+    config = model.configuration(writes)
+    start = time.time()
+    if ideal:
+        regressor = model.Regressor(shift=config["RLS_SHIFT"])
+        expected = np.zeros((frames, model.CHANNELS), dtype=np.int64)
+        blanking = model.Blanking()
+        for m in range(frames):
+            d, frozen = blanking.step(m, case["samples"][m], case["flag_word"][m] & 1)
+            theta = round(((m - model.DELAY) * config["STIM_FREQ"] / 2 ** 32 + 1 / 6) * 2 ** 32) & 0xFFFFFFFF
+            result = regressor.step(d, frozen, model.references(theta), m >= 41, config["NOTCH_MU"])
+            if m + model.OUTPUT_DELAY < frames:
+                expected[m + model.OUTPUT_DELAY] = result["out"]
+    else:
+        expected, _ = model.run(config, case["samples"], case["current"], case["flag_word"])
+    lines = [f"workload, {label}, {frames} frames, {time.time() - start:.0f} s"]
+    for first, last in ((52, 160), (160, 1600), (1600, 4000), (4000, 8000), (8000, 16000), (16000, 32000)):
+        if last <= frames:
+            samples = slice(first - 10, last - 10)
+            residual = expected[first:last] - case["clean"][samples]
+            ratio = 10 * math.log10(np.mean(residual.astype(np.float64) ** 2) / np.mean(case["artifact"][samples] ** 2))
+            lines.append(f"  output frames {first} to {last - 1}: residual {ratio:.1f} dB of the artifact")
+    return True, lines
+
+
+JOBS = {
+    "refgen": [
+        (lock_sweep, (0x180C,)),
+        (lock_sweep, (0x1E18,)),
+        (lock_sweep, (0x1F1F,)),
+        (stop_sweep, ()),
+    ],
+    "regressor": [
+        (regressor_run, (8, 1)),
+        (regressor_run, (8, 10)),
+        (regressor_run, (8, 100)),
+        (regressor_run, (12, 10)),
+        (regressor_run, (14, 10)),
+    ],
+    "chip": [
+        (chip_run, (1, 8)),
+        (chip_run, (100, 8)),
+        (chip_run, (10, 8, UPDATES + 2000, 2000)),
+    ],
+    "bounds": [
+        (small_shift_run, ()),
+        (still_references, ()),
+        (accumulator_vectors, ()),
+    ],
+    "workload": [
+        (workload_run, (32000, [], "default registers")),
+        (workload_run, (32000, [(model.ADDRESS_PLL_GAIN, 0x1E18)], "KP 24, KI 30")),
+        (workload_run, (32000, [], "ideal references from frame 41", True)),
+    ],
+}
+
+
+def run_job(job):
+    function, arguments = job
+    return function(*arguments)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Long model checks, run outside CI.")
+    parser.add_argument("groups", nargs="*", default=list(JOBS), help=f"groups to run: {', '.join(JOBS)}")
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes (default 4)")
+    args = parser.parse_args()
+
+    jobs = [job for group in args.groups for job in JOBS[group]]
+    start = time.time()
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(run_job, jobs, chunksize=1)
+    failed = 0
+    for passed, lines in results:
+        print(("PASS " if passed else "FAIL ") + lines[0])
+        for line in lines[1:]:
+            print(line)
+        failed += not passed
+    print(f"{len(results) - failed} passed, {failed} failed, {time.time() - start:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
