@@ -140,7 +140,7 @@ module blanking (
         end
     end
 
-    // Front end: fetch, then the step times the factor
+    // Fetch, then the step times the factor
     always @(posedge clk_burst or negedge rst_n) begin
         if (!rst_n) begin
             s0_valid  <= 1'b0;

@@ -1,4 +1,4 @@
-// Frame timer: one divider by 25 for the bit clocks and frame syncs of all serial ports.
+// One divider by 25 for the bit clocks and frame syncs of all serial ports.
 // The bit number 0 to 264 is held as a slot (bit / 24) and a bit within the slot, so bit 264
 // is slot 11, bit 0. The timer runs on the system reset alone and keeps going through soft
 // resets and BIST.
@@ -73,7 +73,7 @@ module frame_timer (
             end
 
             // The receive path is a multicycle path of 13 cycles from the bit clock's rising
-            // edge. These checks are its proof: capture is only high in phase 12, so the
+            // edge. These checks are its proof. Capture is only high in phase 12, so the
             // receivers load on the 13th edge after the rise, the one that lowers the bit clock.
             // They wait for the first reset, before which the flops are unknown.
             assert ($isunknown(phase) || (adc_bclk == (phase < 5'd13) && host_bclk == adc_bclk))

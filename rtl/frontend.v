@@ -1,4 +1,5 @@
-// Periphery: serial ports, frame timing, blanking, reference generator and notch.
+// Periphery of the chip, with the serial ports, frame timing, blanking, reference generator
+// and notch.
 // One frame timer paces all nine ports. Once the chip's initialization is done, frames are
 // taken in from the next frame boundary, and each raises frame_done after its last sample,
 // which starts the blanking burst and the reference schedule. Notch results fill the
@@ -160,7 +161,7 @@ module frontend (
         .frame   (ref_frame)
     );
 
-    // Channel 8p + s is port p, slot s; the first slot received sits at the top.
+    // Channel 8p + s is slot s of port p, and the first slot received sits at the top.
     wire [767:0] samples;
 
     genvar port;
@@ -277,8 +278,8 @@ module frontend (
     );
 
     // Transmitters
-    // Data bits are sent from the launch of bit 0 to that of bit 191; the launch of bit 192 moves
-    // the filled bank to the sender.
+    // Data bits are sent from the launch of bit 0 to that of bit 191, and the launch of bit 192
+    // moves the filled bank to the sender.
     wire tx_copy = launch && slot == 4'd7 && slot_bit == 5'd23;
     wire tx_send = launch && (slot == 4'd11 || slot < 4'd7 || (slot == 4'd7 && slot_bit != 5'd23));
 

@@ -59,7 +59,7 @@ module notch (
         .clk_out (clk_notch)
     );
 
-    // Multiplier operands: na x0, nb x1, then out x0, out x1
+    // Multiplier operands na x0, nb x1, then out x0, out x1
     assign mul_a = step < 4'd6 ? ram_rdata : {{8{sample[23]}}, sample};
     assign mul_b = step == 4'd4 || step == 4'd9 ? ref_sin : ref_cos;
 
@@ -146,7 +146,7 @@ module notch (
         end
     end
 
-    // SRAM pairs: na at 160 + 2c, nb at 161 + 2c
+    // SRAM pairs, na at 160 + 2c and nb at 161 + 2c
     wire second = step == STEP_READ_B || step == STEP_WRITE_B;
 
     assign engaged   = step > STEP_READ_A;

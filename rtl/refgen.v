@@ -1,4 +1,4 @@
-// Reference generator: PLL on the stimulation current and the 16 harmonic references.
+// Reference generator with the PLL on the stimulation current and the 16 harmonic references.
 // Each frame starts a fixed 26-step schedule. It reads the phase of frame m-8 from the history
 // words of the SRAM, stores the current phase in its place, and looks up sin and cos of theta
 // and of the eight harmonics of the old phase, one table read a cycle. The fit, lock and loop
@@ -124,7 +124,7 @@ module refgen (
         .value      (sine_value)
     );
 
-    // Shared multiplier: pa sn, pb cs, err sn and err cs here, four products per request in the notch
+    // Shared multiplier, for pa sn, pb cs, err sn and err cs here and four products in the notch
     wire signed [31:0] mul_a = step == 5'd0 ? notch_mul_a
                              : step == 5'd9 ? pa
                              : step == 5'd10 ? pb

@@ -1,4 +1,4 @@
-// Serial receiver: shifts in a port's bits, MSB first, and holds them after the last one
+// Serial receiver that shifts in a port's bits, MSB first, and holds them after the last one
 module serial_rx #(
     parameter BITS = 192
 ) (

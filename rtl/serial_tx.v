@@ -1,4 +1,4 @@
-// Serial transmitter: results fill the bank during a frame; at bit 192 it moves to the sender
+// Serial transmitter with a bank that results fill during a frame and a sender that takes it
 module serial_tx (
     input             clk,
     input             rst_n,

@@ -1,4 +1,4 @@
-// Quarter-wave sine lookup with linear interpolation: table address now, value six cycles later
+// Quarter-wave sine lookup with linear interpolation, with the value six cycles after the address
 module sine_lookup (
     input                    clk,
     input                    rst_n,
