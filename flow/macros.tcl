@@ -176,7 +176,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set pins_down [expr {[$inst getOrient] eq "R0"}]
+  set pins_down [expr {[$inst getOrient] eq [facing [$inst getMaster] down]}]
   if {$pins_down} {
     set edge [expr {double([$box yMin]) / $dbu - $macro_halo - $core_y0}]
     set first_row [expr {floor($edge / $row_height + 1e-6) * $row_height - $row_height}]
