@@ -74,11 +74,13 @@ leaves on ``host_sd[c div 8]`` in slot ``c mod 8`` exactly ten frames after the
 frame in which it came in.
 
 After any reset or BIST run, the first frame taken in is the first frame that
-starts after the initialization ends (about 1,030 ``clk`` cycles after the
-reset's release; after ``rst_n`` this is the first whole frame). Until then,
-and for the ten frames after it, the host ports carry zeros: the first two
-from the cleared transmit banks, the next eight from the flagged delay line.
-Frames that start before the initialization ends are ignored.
+starts after the initialization ends, which is about 1,030 ``clk`` cycles
+after the reset's release. After ``rst_n`` the first whole frame starts only
+25 cycles after the release, so the first frame taken in is the second whole
+frame. Frames that start before the initialization ends are ignored. Counting
+from the first frame taken in as frame 0, output frames 0 and 1 carry zeros
+from the cleared transmit banks and output frames 2 to 9 carry the flagged,
+zero samples of the initialized delay line.
 
 SPI
 ===

@@ -265,8 +265,8 @@ flagged word freezes its channel's update but still produces an output.
 Frame schedule and latency
 ==========================
 
-Input frame ``m`` is complete at bit 192 (``frame_done``, cycle 4,800 of the
-frame). The receivers hold it through the 1,825 idle cycles that follow.
+Input frame ``m`` is complete when bit 191 has been sampled (``frame_done``,
+cycle 4,788 of the frame, 12 cycles before bit 192 starts). The receivers hold it through the 1,825 idle cycles that follow.
 
 =========================  ==============================================  =================
 cycles after frame_done    step                                            unit
