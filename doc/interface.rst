@@ -55,6 +55,8 @@ syncs of the ADC side and the host side are identical.
   complement. Bits 192 to 264 carry nothing.
 * The chip changes ``adc_fs``, ``host_fs`` and ``host_sd`` only just after a
   rising edge of the bit clock, and holds ``host_sd`` low in bits 192 to 264.
+  The ADCs and the host sample frame sync and ``host_sd`` on the falling edge,
+  and the outputs are valid there with 40% of the bit period to spare.
 * The chip samples ``adc_sd`` and ``ref_sd`` at the falling edge of the bit
   clock, 13 ``clk`` periods after the rising edge. Data must be valid from 45%
   of the bit period after the rising edge to the falling edge.
