@@ -120,7 +120,7 @@ def blanking():
     # two gaps with one good sample between them
     samples[[24, 25, 27, 28, 29], 13] = high
 
-    # a long gap that runs into the flagged frames
+    # a gap of 7 that runs into the flagged frames
     samples[36:40, 14] = low
     flag_word[[40, 41, 42]] = FLAG
 
