@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact frame-level model of the Hoylake-ARF datapath.
-
-Each frame the blanking unit takes the 32 new samples and hands back the
-samples of eight frames earlier, refgen takes the stimulation current and
-hands back the references of that older frame, and every channel runs its
-RLS update and notch. The result leaves two frames later, so output frame
-n carries input frame n - 10. All arithmetic is on integers, with numpy
-int64 where every intermediate value stays below 2^53.
-"""
+"""Bit-exact frame-level model of the Hoylake-ARF datapath."""
 
 import argparse
 import collections
@@ -250,18 +242,18 @@ class Blanking:
 # Regressor and notch
 
 class Regressor:
-    """RLS update and notch for a batch of channels.
+    """RLS update and notch for a batch of channels."""
 
-    The references may differ per channel (shape (C, 16)), so the long checks
-    can run several fundamentals side by side.
-    """
+    # Every product and sum below stays under 2^53, so int64 is exact. The
+    # references may differ per channel (shape (C, 16)), which lets the long
+    # checks run several fundamentals side by side.
 
-    def __init__(self, channels=CHANNELS, shift=12, ceiling=True, p0=P0):
+    def __init__(self, channels=CHANNELS, shift=12, ceiling=True):
         self.shift = shift
         self.ceiling = ceiling
         self.P = np.zeros((channels, REFERENCES, REFERENCES), dtype=np.int64)
         index = np.arange(REFERENCES)
-        self.P[:, index, index] = p0
+        self.P[:, index, index] = P0
         self.w = np.zeros((channels, REFERENCES), dtype=np.int64)
         self.na = np.zeros(channels, dtype=np.int64)
         self.nb = np.zeros(channels, dtype=np.int64)
