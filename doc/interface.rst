@@ -134,10 +134,11 @@ addr     name               access  reset         fields
 0x03     ``STATUS``         RO      0             [0] ``INIT_DONE``, [1] ``LOCKED``, [2] ``BIST_BUSY``,
                                                   [3] ``BIST_DONE``, [4] ``BIST_FAIL``, [5] ``OVERRUN``
                                                   (sticky, cleared by any reset of the datapath)
-0x04     ``RLS_SHIFT``      RW      12            [3:0] ``s``; a write outside 8 to 14 is clamped
+0x04     ``RLS_SHIFT``      RW      12            [3:0] ``s``; the whole written word is taken as an
+                                                  unsigned number and clamped to 8 to 14
 0x05     ``STIM_FREQ``      RW      2684355       [31:0] phase step per frame, ``f * 2^32 / 16000``
                                                   (reset value: 10 Hz)
-0x06     ``PLL_GAIN``       RW      0x0000180C    [4:0] ``KP`` (12), [12:8] ``KI`` (24, bits [12:8] = 0x18)
+0x06     ``PLL_GAIN``       RW      0x00001E18    [4:0] ``KP``, [12:8] ``KI``
 0x07     ``LOCK_MIN``       RW      4096          [23:0] least current amplitude for lock, ADC LSB
 0x08     ``NOTCH_MU``       RW      6             [3:0] notch step shift
 0x09     ``BIST_RESULT``    RO      0             [10:0] one fail bit per SRAM: banks 0 to 7, then the
@@ -149,7 +150,7 @@ addr     name               access  reset         fields
 0x0C     ``FRAME_COUNT``    RO      0             frames taken in since the last datapath reset
 =======  =================  ======  ============  ===================================================
 
-``PLL_GAIN`` reset value is ``KP = 12`` and ``KI = 24``, that is 0x0000180C.
+``PLL_GAIN``'s reset value is ``KP = 24`` and ``KI = 30``.
 
 Configuration timing
 --------------------

@@ -85,7 +85,7 @@ quantity   bits   unit                      comment
 ``u32``    32     2^-(24+s)                 ``sat32(rnd(u, 17))``
 ``g``      54     2^-(41+s)                 ``x' u32``
 ``gamma``  24     2^-20                     unsigned, clamped to [2^19, 2^24-1]
-``r``      18     2^-16                     ``1/sqrt(gamma)``, 16,384 to 92,682
+``r``      18     2^-16                     ``1/sqrt(gamma)``, 16,384 to 92,681
 ``v``      18     2^-(12+s)                 ``u/sqrt(gamma)``, saturating
 ``k``      18     2^-(12+s)                 ``u/gamma``, saturating
 ``w``      32     2^-8 ADC LSB              weight, saturating
@@ -98,10 +98,13 @@ up. ``satN`` clamps to the signed N-bit range. ``>>`` is always arithmetic.
 The units are chosen from the steady state. With sinusoidal references of unit
 amplitude the autocorrelation is ``I/2``, so ``P`` settles near
 ``2(1 - lambda) I``, which is ``2^(1-s)`` and 2^25 in its own unit at every
-``s``. A 32-bit word then has 64 times headroom, the initial value
-``P0 = 2^27`` is four times the steady state, and the ceiling ``CEIL = 2^29``
-is sixteen times it. ``v`` is about ``P x`` and sits near 2^13 at steady state
-and near 2^17 at the ceiling. The 54-bit accumulator holds 16 full-scale
+``s``. A 32-bit word then has 64 times headroom, and the ceiling
+``CEIL = 2^29`` is sixteen times the steady state. ``v`` is about ``P x`` and
+sits near 2^13 at steady state and near 2^17 at the ceiling, the top of its
+18 bits. The initial value ``P0`` is therefore the ceiling, 2^29, which is as
+large as ``v`` allows. A larger ``P0`` would converge faster, because the
+start acts as a prior worth about ``1/P0`` updates (128 at ``s = 12``), but
+the word and ``v`` would need more bits. The 54-bit accumulator holds 16 full-scale
 products (``2^31 * 2^17 * 16``), which is the case of DR-7.
 
 Artifact regression
@@ -175,9 +178,10 @@ Reference generator
 ``refgen`` runs once per frame ``m`` on the stimulation current ``i`` (slot 0 of
 ``ref_sd``, 24 bits). It keeps the phase ``theta`` (32 bits, unit 2^-32 of a
 turn), a two-weight fit ``pa``, ``pb`` of the current (unit 2^-8 ADC LSB), a
-frequency integrator ``integ``, two counters and a history of nine
-``(theta, locked)`` pairs. ``F0`` is register ``STIM_FREQ``, the phase step
-per frame of the programmed stimulation frequency (``round(f * 2^32 / 16000)``).
+frequency integrator ``integ``, the amplitude held at lock ``peak``, two
+counters and a history of nine ``(theta, locked)`` pairs. ``F0`` is register
+``STIM_FREQ``, the phase step per frame of the programmed stimulation
+frequency (``round(f * 2^32 / 16000)``).
 
 ::
 
@@ -185,26 +189,41 @@ per frame of the programmed stimulation frequency (``round(f * 2^32 / 16000)``).
     pred   = rnd(pa * sn + pb * cs, 25)
     err    = sat24(i - pred)
     amp    = (|pa| + |pb|) >> 8
-    good   = amp >= LOCK_MIN and |err| <= (amp >> 3)
+    good   = amp >= LOCK_MIN and |err| <= (amp >> 3) and amp >= (peak >> 1)
+    was    = locked
     if good: bad_count = 0;  good_count = min(good_count + 1, 31)
              if good_count >= 16: locked = 1
     else:    good_count = 0; bad_count = min(bad_count + 1, 7)
              if bad_count >= 4: locked = 0
+    peak   = max(amp, peak - (peak >> 8)) if locked else amp
     push (theta, locked) into the history          # the oldest of nine drops out
-    pa     = sat32(pa + rnd(err * sn, 12))
-    pb     = sat32(pb + rnd(err * cs, 12))
-    integ  = sat32(integ + (pb >> KI))
-    theta  = theta + F0 + integ + (pb >> KP)      # modulo 2^32
+    if was and not locked:                          # lock lost: start again
+        pa = 0;  pb = 0;  integ = 0
+    else:
+        pa = sat32(pa + rnd(err * sn, 12))
+        pb = sat32(pb + rnd(err * cs, 12))
+    integ  = sat32(integ + rnd(pb, KI))
+    theta  = theta + F0 + integ + rnd(pb, KP)      # modulo 2^32
 
-``KP`` and ``KI`` are the two fields of register ``PLL_GAIN``. The fit follows
-the current within about 16 frames. ``pb`` is the current's phase lead over
-``theta`` times its amplitude, and the loop turns ``theta`` toward it. The
-regression does not need ``theta`` aligned with the current, only rotating at
-its frequency, because every harmonic has both a sine and a cosine reference.
+``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (1 to 31, and
+``rnd(a, 0)`` is ``a``). The fit follows the current within about 16 frames.
+``pb`` is the current's phase lead over ``theta`` times its amplitude, and the
+loop turns ``theta`` slowly toward it. The regression does not need ``theta``
+aligned with the current, only rotating at its frequency, because every
+harmonic has both a sine and a cosine reference. ``STIM_FREQ`` is programmed
+to the stimulator's frequency, so the loop only has to follow a slow drift,
+and the reset gains (``KP = 24``, ``KI = 30``) are weak on purpose. Stronger
+gains turn the reference frequency away by several percent while the fit is
+still settling. ``rnd`` rather than a plain shift keeps a small negative
+``pb`` from adding -1 to the integrator every frame.
 
-The residual test unlocks within four frames of the stimulation stopping,
-except near a zero crossing of the old current, where it waits for the
-crossing to pass. The amplitude test unlocks once the fit has decayed.
+When the stimulation stops, the fit decays with a time constant of about 16
+frames. The residual test unlocks within four frames, except near a zero
+crossing of the old current, and the drop test (``amp`` below half of
+``peak``) unlocks within about 15 frames at any phase. Losing lock clears the
+fit and the integrator, so a zero current can never lock again, which a
+decaying fit otherwise does near its own zero crossings. ``peak`` follows a
+slow fall of the stimulation amplitude (1/256 a frame), as in a tACS ramp.
 
 References for the frame being regressed (frame ``m-8``) come from the oldest
 history entry ``theta_h``. For harmonic ``h`` from 1 to 8::
@@ -335,7 +354,7 @@ initialization sequence runs before any frame is taken:
 
 * every delay-line word is written ``0x80000000`` (flagged, value 0), every
   ``A`` is 0 and every ``run`` is 9;
-* every covariance is set to ``P0 I``: the eight banks are written in parallel
+* every covariance is set to ``P0 I`` (``P0 = 2^29``): the eight banks are written in parallel
   on port B, 1,024 cycles;
 * the weights and notch weights are cleared and the sine table is written;
 * ``refgen`` clears ``theta``, the fit, the integrator, the counters and the

@@ -16,7 +16,7 @@ HISTORY = 9
 DELAY = 8
 OUTPUT_DELAY = 2
 
-P0 = 1 << 27
+P0 = 1 << 29
 CEIL = 1 << 29
 GAMMA_MIN = 1 << 19
 GAMMA_MAX = (1 << 24) - 1
@@ -25,8 +25,8 @@ FULL_SCALE = ((1 << 23) - 1, -(1 << 23))
 DEFAULTS = {
     "RLS_SHIFT": 12,
     "STIM_FREQ": 2684355,
-    "KP": 12,
-    "KI": 24,
+    "KP": 24,
+    "KI": 30,
     "LOCK_MIN": 4096,
     "NOTCH_MU": 6,
 }
@@ -41,6 +41,8 @@ ADDRESS_NOTCH_MU = 0x08
 # Rounding and saturation
 
 def rnd(value, shift):
+    if shift == 0:
+        return value
     return (value + (1 << (shift - 1))) >> shift
 
 
@@ -152,6 +154,7 @@ class Refgen:
         self.pa = 0
         self.pb = 0
         self.integ = 0
+        self.peak = 0
         self.good_count = 0
         self.bad_count = 0
         self.locked = 0
@@ -163,7 +166,8 @@ class Refgen:
         pred = rnd(self.pa * sn + self.pb * cs, 25)
         err = sat(current - pred, 24)
         amp = (abs(self.pa) + abs(self.pb)) >> 8
-        good = amp >= config["LOCK_MIN"] and abs(err) <= (amp >> 3)
+        good = amp >= config["LOCK_MIN"] and abs(err) <= (amp >> 3) and amp >= (self.peak >> 1)
+        was = self.locked
 
         if good:
             self.bad_count = 0
@@ -176,15 +180,25 @@ class Refgen:
             if self.bad_count >= 4:
                 self.locked = 0
 
+        if self.locked:
+            self.peak = max(amp, self.peak - (self.peak >> 8))
+        else:
+            self.peak = amp
+
         self.history.append((self.theta, self.locked))
 
         pa = self.pa + rnd(err * sn, 12)
         pb = self.pb + rnd(err * cs, 12)
-        self.pa = sat(pa, 32)
-        self.pb = sat(pb, 32)
-        integ = self.integ + (self.pb >> config["KI"])
+        if was and not self.locked:
+            self.pa = 0
+            self.pb = 0
+            self.integ = 0
+        else:
+            self.pa = sat(pa, 32)
+            self.pb = sat(pb, 32)
+        integ = self.integ + rnd(self.pb, config["KI"])
         self.integ = sat(integ, 32)
-        self.theta = (self.theta + config["STIM_FREQ"] + self.integ + (self.pb >> config["KP"])) & 0xFFFFFFFF
+        self.theta = (self.theta + config["STIM_FREQ"] + self.integ + rnd(self.pb, config["KP"])) & 0xFFFFFFFF
 
         if stats is not None:
             stats.saturation("refgen err", np.array(current - pred), 24)
