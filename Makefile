@@ -22,7 +22,7 @@ all: place
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SDC  ?= constraints/hoylake_func.sdc
+FLOW_SDC  ?= constraints/hoylake_flow.sdc
 export RTL_FILES FLOW_SDC
 
 SYNTH_DIR     := $(BUILD)/synth

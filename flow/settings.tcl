@@ -44,7 +44,7 @@ set netlist     $synth_dir/$design_top.v
 if {[info exists ::env(FLOW_SDC)]} {
   set flow_sdc $::env(FLOW_SDC)
 } else {
-  set flow_sdc constraints/hoylake_func.sdc
+  set flow_sdc constraints/hoylake_flow.sdc
 }
 
 # Runs repeat only at a fixed thread count.
