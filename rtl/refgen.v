@@ -52,6 +52,7 @@ module refgen (
     reg  signed [31:0] pa;
     reg  signed [31:0] pb;
     reg  signed [31:0] integ;
+    reg  [24:0] peak;
     reg  [4:0]  good_count;
     reg  [2:0]  bad_count;
 
@@ -66,7 +67,9 @@ module refgen (
     reg  [23:0] err;
     reg  [24:0] amp;
     reg         good;
+    reg         was_locked;
     reg  signed [31:0] term;
+    reg         term_round;
 
     reg         ram_en;
     reg         ram_we;
@@ -149,9 +152,15 @@ module refgen (
     wire [23:0] err_abs   = (err ^ {24{err[23]}}) + {23'd0, err[23]};
     wire [32:0] amp_sum   = {1'b0, term} + {1'b0, pb ^ {32{pb[31]}}} + {32'd0, pb[31]};
     wire signed [31:0] loop_word = step == 5'd17 ? pa : step == 5'd18 ? pb : integ;
-    wire signed [32:0] loop_sum  = loop_word + term;
+    wire signed [32:0] loop_sum  = loop_word + term + $signed({32'd0, term_round});
     wire        loop_over = loop_sum[32] != loop_sum[31];
     wire [31:0] loop_sat  = loop_over ? {loop_sum[32], {31{~loop_sum[32]}}} : loop_sum[31:0];
+    wire        lost      = was_locked && !locked;
+
+    // rnd(pb, n) = (pb >> n) + pb[n-1], and pb itself for n = 0. Shifting 2 pb brings pb[n-1]
+    // down to bit 0, which goes to the next adder as a carry so that no incrementer is needed.
+    wire [4:0]  gain_shift = step == 5'd19 ? cfg_ki : cfg_kp;
+    wire signed [32:0] pb_half   = $signed({pb, 1'b0}) >>> gain_shift;
 
     // Schedule
     always @(posedge clk_pll or negedge rst_n) begin
@@ -166,6 +175,7 @@ module refgen (
             pa         <= 32'sd0;
             pb         <= 32'sd0;
             integ      <= 32'sd0;
+            peak       <= 25'd0;
             good_count <= 5'd0;
             bad_count  <= 3'd0;
             locked     <= 1'b0;
@@ -175,7 +185,9 @@ module refgen (
             err        <= 24'd0;
             amp        <= 25'd0;
             good       <= 1'b0;
+            was_locked <= 1'b0;
             term       <= 32'sd0;
+            term_round <= 1'b0;
         end else begin
             if (frame_done)
                 ref_ready <= 1'b0;
@@ -213,9 +225,15 @@ module refgen (
 
             if (step == 5'd13)
                 err <= err_over ? {err_full[26], {23{~err_full[26]}}} : err_full[23:0];
-            if (step == 5'd14)
-                good <= amp >= {1'b0, cfg_lock_min} && err_abs <= {2'd0, amp[24:3]};
 
+            // Lock test, the amplitude compares first and the residual once err is known
+            if (step == 5'd11)
+                good <= amp >= {1'b0, cfg_lock_min} && amp >= {1'b0, peak[24:1]};
+            if (step == 5'd14)
+                good <= good && err_abs <= {2'd0, amp[24:3]};
+
+            if (step == 5'd15)
+                was_locked <= locked;
             if (step == 5'd15 && good) begin
                 bad_count  <= 3'd0;
                 good_count <= good_count + {4'd0, good_count != 5'd31};
@@ -229,27 +247,40 @@ module refgen (
                     locked <= 1'b0;
             end
 
+            // Held amplitude: the decay at step 15 and the max with amp, or amp alone, once
+            // the new lock flag is known
+            if (step == 5'd15)
+                peak <= peak - {8'd0, peak[24:8]};
+            if (step == 5'd16 && (!locked || amp > peak))
+                peak <= amp;
+
             // The current frame is the ninth history entry, so ref_active takes its flag here.
             if (step == 5'd16) begin
                 hist_lock  <= {hist_lock[6:0], locked};
                 ref_active <= locked && hist_lock == 8'hFF;
             end
 
-            // rnd(err sn, 12) and rnd(err cs, 12), then the loop shifts, all in one register
+            // rnd(err sn, 12) and rnd(err cs, 12), then the rounded loop gains, all in one register.
+            // A lost lock clears pa, pb and integ instead, and the zero pb then leaves integ at 0
+            // and theta to step by F0 alone.
             if (step == 5'd16 || step == 5'd17)
                 term <= (product + 50'sd2048) >>> 12;
-            if (step == 5'd17)
-                pa <= loop_sat;
+            if (step == 5'd17) begin
+                pa <= lost ? 32'sd0 : loop_sat;
+                if (lost)
+                    integ <= 32'sd0;
+            end
             if (step == 5'd18)
-                pb <= loop_sat;
+                pb <= lost ? 32'sd0 : loop_sat;
             if (step == 5'd19)
-                term <= pb >>> cfg_ki;
+                term <= pb_half[32:1];
             if (step == 5'd20) begin
                 integ <= loop_sat;
-                term  <= pb >>> cfg_kp;
+                term  <= pb_half[32:1];
             end
+            term_round <= (step == 5'd19 || step == 5'd20) && pb_half[0];
             if (step == 5'd21)
-                theta <= theta + cfg_f0 + integ + term;
+                theta <= theta + cfg_f0 + integ + term + term_round;
         end
     end
 

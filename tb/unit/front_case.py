@@ -30,12 +30,14 @@ def signed(word, bits):
 
 # Case
 
-def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip, error_scale):
+def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip, error_scale,
+              scale_from, scale):
     rng = random.Random(seed)
     config = dict(model.DEFAULTS)
     config.update(NOTCH_MU=mu, KP=kp, KI=ki, LOCK_MIN=lock_min)
 
-    # stimulation current near the programmed frequency, with a phase reversal, then off
+    # stimulation current near the programmed frequency, with a phase reversal and a change of
+    # amplitude, then off
     step = 2 * math.pi * (config["STIM_FREQ"] / 2**32 + offset / 16000)
     start = rng.uniform(0, 2 * math.pi)
     current = []
@@ -43,7 +45,8 @@ def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip,
         noise = rng.randint(-200, 200)
         phase = start + step * m + (math.pi if m >= flip else 0.0)
         if m < stop:
-            value = int(round(amplitude * math.sin(phase))) + noise
+            level = amplitude * (scale if m >= scale_from else 1.0)
+            value = int(round(level * math.sin(phase))) + noise
             current.append(max(min(value, FULL_POSITIVE), FULL_NEGATIVE))
         else:
             current.append(noise)
@@ -135,6 +138,8 @@ def check(folder, log_path):
 
     mismatches = []
     compared = {"staging": 0, "references": 0, "loop": 0, "host": 0, "lock": 0}
+    drops = 0
+    losses = 0
 
     def compare(kind, where, got, want):
         compared[kind] += 1
@@ -143,7 +148,11 @@ def check(folder, log_path):
 
     for m in range(frames):
         d, frozen = blanking.step(m, samples[m], flag[m] & 1)
+        amp = (abs(refgen.pa) + abs(refgen.pb)) >> 8
+        drops += amp < (refgen.peak >> 1)
+        was = refgen.locked
         refgen.step(current[m], config, stats)
+        losses += was and not refgen.locked
         x, active = refgen.oldest()
 
         if m not in refs or m not in timing:
@@ -187,6 +196,7 @@ def check(folder, log_path):
           f"references ready after at most {max_ref} cycles")
     print("frames locked: " + "".join(str(timing[m][3]) for m in sorted(timing)))
     print("frames active: " + "".join(str(refs[m][0]) for m in sorted(refs)))
+    print(f"amplitude below half the held peak in {drops} frames, lock lost {losses} times")
     print("saturated: " + ", ".join(f"{name} {count}" for name, count in sorted(stats.count.items())))
     for line in mismatches[:20]:
         print(line)
@@ -205,11 +215,13 @@ def main():
     make.add_argument("--mu", type=int, default=6)
     make.add_argument("--stop", type=int, default=80, help="frame where the stimulation stops")
     make.add_argument("--amplitude", type=float, default=600000.0)
-    make.add_argument("--kp", type=int, default=12)
-    make.add_argument("--ki", type=int, default=24)
+    make.add_argument("--kp", type=int, default=model.DEFAULTS["KP"])
+    make.add_argument("--ki", type=int, default=model.DEFAULTS["KI"])
     make.add_argument("--lock-min", type=int, default=4096)
     make.add_argument("--offset", type=float, default=0.0, help="stimulation minus programmed frequency, Hz")
     make.add_argument("--flip", type=int, default=10**6, help="frame where the current reverses")
+    make.add_argument("--scale-from", type=int, default=10**6, help="frame where the amplitude changes")
+    make.add_argument("--scale", type=float, default=1.0, help="amplitude from then on, relative")
     make.add_argument("--error-scale", type=float, default=1.0, help="scale of the errors sent to the notch")
     make.add_argument("--init-delay", type=int, default=100, help="cycles from front_init_done to init_done")
     verify = sub.add_parser("check", help="compare a bench log with the model")
@@ -219,7 +231,8 @@ def main():
 
     if args.command == "make":
         case = make_case(args.frames, args.seed, args.mu, args.stop, args.amplitude, args.kp, args.ki,
-                         args.lock_min, args.offset, args.flip, args.error_scale)
+                         args.lock_min, args.offset, args.flip, args.error_scale,
+                         args.scale_from, args.scale)
         write_case(args.folder, args.frames, *case, args.init_delay)
         return 0
     return check(args.folder, args.log or args.folder / "sim.log")
