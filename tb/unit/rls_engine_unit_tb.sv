@@ -129,6 +129,8 @@ module rls_engine_unit_tb;
     integer requests = 0;
     integer last_request = -100;
     integer frame_index = 0;
+    integer checking = 1;
+    integer restart_order = 0;
     integer channel_start = 0;
     integer channel_full = 0;
     integer channel_number = 0;
@@ -146,6 +148,11 @@ module rls_engine_unit_tb;
     integer gamma_first = -1;
     integer trace_start = 0;
     integer trace_write = 0;
+    integer gamma_last = -1;
+    integer request_step = -1;
+    integer skip_length = 0;
+    integer previous_start = 0;
+    integer previous_full = 0;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
@@ -155,12 +162,17 @@ module rls_engine_unit_tb;
                 errors = errors + 1;
             end
             last_request = cycle;
-            if (notch_ch != requests % 32 || notch_e != expect_e[frame_index*32 + notch_ch]) begin
+            if (!checking && notch_ch != restart_order) begin
+                $display("FAIL notch ch %0d after the restart, expected %0d", notch_ch, restart_order);
+                errors = errors + 1;
+            end
+            restart_order = (notch_ch + 1) % 32;
+            if (checking && (notch_ch != requests % 32 || notch_e != expect_e[frame_index*32 + notch_ch])) begin
                 $display("FAIL frame %0d notch ch %0d e %h expected ch %0d e %h", frame_index, notch_ch, notch_e,
                          requests % 32, expect_e[frame_index*32 + requests % 32]);
                 errors = errors + 1;
             end
-            if (notch_frozen != frame_frozen[notch_ch] || notch_active != ref_active) begin
+            if (checking && notch_frozen != frame_frozen[notch_ch] || notch_active != ref_active) begin
                 $display("FAIL frame %0d notch ch %0d flags", frame_index, notch_ch);
                 errors = errors + 1;
             end
@@ -175,6 +187,10 @@ module rls_engine_unit_tb;
                 if (last_write - channel_start + 1 < shortest_update)
                     shortest_update = last_write - channel_start + 1;
             end
+            if (!previous_full && channel_start > previous_start && cycle - channel_start < 100)
+                skip_length = cycle - channel_start;
+            previous_start = channel_start;
+            previous_full = channel_full;
             channel_start = cycle;
             channel_full = ref_active && !frame_frozen[stage_sel - 5'd1];
             channel_number = channel_number + 1;
@@ -206,6 +222,10 @@ module rls_engine_unit_tb;
                 gamma_first = cycle;
             if (bank_write != 8'd0)
                 trace_write = cycle;
+            if (dut.u_lane0.m2_op == 3'd2)
+                gamma_last = cycle;
+            if (notch_req)
+                request_step = cycle;
         end
     end
 
@@ -347,10 +367,78 @@ module rls_engine_unit_tb;
         $display("lanes %0d: %0d channel updates compared, %0d of them full", LANES, compared, full_updates);
         $display("update cycles: bench %0d to %0d, UPDATE_CYCLES %0d, FRAME_CYCLES %0d, overrun %0d",
                  shortest_update, longest_update, update_cycles_max, frame_cycles_max, overrun);
-        $display("schedule: start %0d first read %0d pass-1 reads end %0d gamma op %0d recip start %0d r valid %0d pass-2 reads %0d to %0d last write %0d",
-                 0, first_read - trace_start, read_gap_start - trace_start, gamma_first - trace_start,
-                 recip_start - trace_start, recip_done - trace_start, read_gap_end - trace_start,
-                 last_read - trace_start, trace_write - trace_start);
+        // A frame_done in mid-frame drops the rest of the frame, sets OVERRUN
+        // and starts the new frame from channel 0.
+        if ($test$plusargs("overrun")) begin
+            checking = 0;
+            if (overrun) begin
+                $display("FAIL overrun set before the test");
+                errors = errors + 1;
+            end
+            frame_done = 1'b1;
+            blank_done = 1'b0;
+            ref_ready = 1'b0;
+            @(negedge clk);
+            frame_done = 1'b0;
+            repeat (30) @(negedge clk);
+            blank_done = 1'b1;
+            ref_ready = 1'b1;
+            repeat (700) @(negedge clk);
+            frame_done = 1'b1;
+            blank_done = 1'b0;
+            ref_ready = 1'b0;
+            @(negedge clk);
+            frame_done = 1'b0;
+            // The channel in progress completes, so that its covariance stays symmetric.
+            while (dut.u_ctrl.state != 2'd1)
+                @(negedge clk);
+            restart_order = 0;
+            repeat (30) @(negedge clk);
+            blank_done = 1'b1;
+            ref_ready = 1'b1;
+            @(negedge clk);
+            while (dut.u_ctrl.state != 2'd0)
+                @(negedge clk);
+            if (!overrun || restart_order != 0) begin
+                $display("FAIL overrun %0d, next channel %0d after the restarted frame", overrun, restart_order);
+                errors = errors + 1;
+            end
+            clr_update = 1'b1;
+            clr_frame = 1'b1;
+            @(negedge clk);
+            clr_update = 1'b0;
+            clr_frame = 1'b0;
+            @(negedge clk);
+            if (update_cycles_max != 16'd0 || frame_cycles_max != 16'd0) begin
+                $display("FAIL maxima not cleared");
+                errors = errors + 1;
+            end
+            longest_update = 0;
+            mismatches = 0;
+            for (c = 0; c < 32; c = c + 1)
+                for (i = 0; i < 16; i = i + 1)
+                    for (j = 0; j < i; j = j + 1)
+                        if (p_word(c, i, j) != p_word(c, j, i))
+                            mismatches = mismatches + 1;
+            if (mismatches != 0) begin
+                $display("FAIL %0d covariance words not symmetric after the restart", mismatches);
+                errors = errors + 1;
+            end
+            $display("overrun test done");
+        end
+
+        // Cycle table of the first full update, in steps from its start
+        $display("schedule, lanes %0d:", LANES);
+        $display("  control, first read command      %4d", first_read - trace_start);
+        $display("  pass 1 reads                     %4d", read_gap_start - first_read);
+        $display("  pass 1 drain and x'u32 on lanes  %4d", gamma_last + 1 - read_gap_start);
+        $display("  reduce to gamma                  %4d", recip_start - gamma_last - 1);
+        $display("  reciprocal                       %4d", recip_done - recip_start);
+        $display("  v and k on the lanes             %4d", read_gap_end - recip_done);
+        $display("  pass 2 reads                     %4d", last_read + 1 - read_gap_end);
+        $display("  pass 2 drain to the last write   %4d", trace_write - last_read);
+        $display("  total                            %4d", trace_write + 1 - trace_start);
+        $display("  notch request at step %0d, skipped channel %0d cycles", request_step - trace_start, skip_length);
         if (errors == 0 && update_cycles_max == longest_update)
             $display("UNIT PASS");
         else
