@@ -326,25 +326,34 @@ Five lanes take four groups a pass, like four, and gain nothing.
 ======================================  ==========  ==========
 step (cycles)                            L = 4       L = 6
 ======================================  ==========  ==========
+control, first read command              1           1
 pass 1, 16 words a group                 64          48
-pass 1 drain (read, capture, multiply    5           5
-2, accumulate)
-``x' u32`` on the lanes, reduce          6           6
-``reciprocal``, one result bit a cycle   19          19
-``v``, ``k`` on the lanes, gather        8           8
+pass 1 drain, ``x' u32`` on the lanes    8           9
+reduce across the lanes to ``gamma``     3           3
+``reciprocal``, one result bit a cycle   17          17
+``v``, ``k`` on the lanes                10          7
 pass 2, 16 words a group                 64          48
-pass 2 drain to the last write           7           7
-control                                  4           4
-total                                    177         145
+pass 2 drain to the last write           4           6
+total                                    171         139
 limit ``512/L + 72``                     200         157
 ======================================  ==========  ==========
 
-The exact cycle counts are those of the RTL and are measured by the bench
-(``FIGURE update_cycles``). A channel that is inactive or frozen skips both
-passes and takes about 25 cycles for ``y`` and ``e``. Pass 2 reads a word on
-port A and writes it on port B several cycles later, so no bank is ever read
-and written at one address in one cycle, which the macro does not handle. An
-assertion in ``cov_store`` checks this.
+The counts were measured in the datapath's unit bench
+(``tb/unit/rls_engine_unit_tb.sv``), from the first cycle of a channel to its
+last covariance write, and the chip bench reports the same figure as
+``FIGURE update_cycles``. With six lanes the read data and the write data each
+pass a registered crossbar, which adds one cycle to the pass 1 drain and two
+to the pass 2 drain, while three groups leave fewer ``v`` and ``k`` products.
+Five lanes take 173 cycles against a limit of 174. A channel that is inactive
+or frozen skips both passes and takes 24 cycles (25 with the crossbar) for
+``y`` and ``e``. Every channel sends its notch request at step 23 (24 with the
+crossbar), as soon as ``e`` is known, so requests are at least 24 cycles
+apart. ``FRAME_CYCLES`` counts from ``frame_done`` to the write of channel
+31's result into the transmit bank, which the notch makes 9 cycles after the
+request (``NOTCH_LATENCY`` in ``rls_ctrl``). Pass 2 reads a word on port A and
+writes it on port B four cycles later (six with the crossbar), so no bank is
+ever read and written at one address in one cycle, which the macro does not
+handle. An assertion in ``cov_store`` checks this.
 
 Initialization
 ==============
