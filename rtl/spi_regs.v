@@ -40,8 +40,8 @@ module spi_regs #(
     localparam [3:0]  LANE_COUNT    = LANES;
     localparam [3:0]  SHIFT_RESET   = 4'd12;
     localparam [31:0] FREQ_RESET    = 32'd2684355;
-    localparam [4:0]  KP_RESET      = 5'd12;
-    localparam [4:0]  KI_RESET      = 5'd24;
+    localparam [4:0]  KP_RESET      = 5'd24;
+    localparam [4:0]  KI_RESET      = 5'd30;
     localparam [23:0] LOCK_RESET    = 24'd4096;
     localparam [3:0]  MU_RESET      = 4'd6;
 

@@ -199,7 +199,7 @@ module ctrl_spi_tb;
         expect_reg("STATUS", 7'h03, 32'd0);
         expect_reg("RLS_SHIFT", 7'h04, 32'd12);
         expect_reg("STIM_FREQ", 7'h05, 32'd2684355);
-        expect_reg("PLL_GAIN", 7'h06, 32'h0000180C);
+        expect_reg("PLL_GAIN", 7'h06, 32'h00001E18);
         expect_reg("LOCK_MIN", 7'h07, 32'd4096);
         expect_reg("NOTCH_MU", 7'h08, 32'd6);
         expect_reg("BIST_RESULT", 7'h09, 32'd0);
@@ -260,6 +260,8 @@ module ctrl_spi_tb;
         // Shadows follow frame_done
         check("cfg_f0 before frame_done", cfg_f0, 32'd2684355);
         check("cfg_s before frame_done", {28'd0, cfg_s}, 32'd12);
+        check("cfg_kp before frame_done", {27'd0, cfg_kp}, 32'd24);
+        check("cfg_ki before frame_done", {27'd0, cfg_ki}, 32'd30);
         @(posedge clk);
         frame_done = 1'b1;
         @(posedge clk);
