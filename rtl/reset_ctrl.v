@@ -19,7 +19,13 @@ module reset_ctrl (
         end
     end
 
-    // In test mode the pad resets the datapath directly, so scan controls it.
-    assign dp_rst_n = test_mode ? rst_n : hold_n;
+    // In test mode the pad resets the datapath directly, so scan controls it. The choice is a kit
+    // mux for the same reason as in reset_sync: from gates it gained the term rst_n & hold_n.
+    sg13g2_mux2_1 u_mux (
+        .A0 (hold_n),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (dp_rst_n)
+    );
 
 endmodule

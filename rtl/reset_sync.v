@@ -19,7 +19,14 @@ module reset_sync (
         end
     end
 
-    // Scan needs the pad to reach every flop's reset directly.
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // Scan needs the pad to reach every flop's reset directly. The choice is a kit mux, because
+    // synthesis built it from gates with the redundant term rst_n_in & stage2, which gives the pad
+    // a path around the two flops outside test mode, and the reset crossing check rejects that.
+    sg13g2_mux2_1 u_mux (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
