@@ -80,6 +80,12 @@ module frame_timer (
                 else $error("bit clock out of step with the divider phase %0d", phase);
             assert ($isunknown({capture, phase}) || !capture || phase == 5'd12)
                 else $error("receive capture in phase %0d instead of 12", phase);
+
+            // The transmit multicycle path rests on this check. The senders change their data only
+            // on launch, which must be high only in phase 24, the cycle before the edge that raises
+            // the bit clocks.
+            assert ($isunknown({launch, phase}) || !launch || phase == 5'd24)
+                else $error("transmit launch in phase %0d instead of 24", phase);
         end
     end
 
