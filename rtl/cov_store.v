@@ -75,7 +75,7 @@ module cov_store #(
         begin
             for (g = 0; g < 4; g = g + 1) begin
                 l = (row_of(g, b) >= 0) ? row_of(g, b) - g * LANES : b % LANES;
-                writer_table[3*g +: 3] = l;
+                writer_table[3*g +: 3] = l[2:0];
             end
         end
     endfunction
@@ -84,9 +84,12 @@ module cov_store #(
     function [11:0] source_table;
         input integer l;
         integer g;
+        integer bank;
         begin
-            for (g = 0; g < 4; g = g + 1)
-                source_table[3*g +: 3] = (g * LANES + l) % 8;
+            for (g = 0; g < 4; g = g + 1) begin
+                bank = (g * LANES + l) % 8;
+                source_table[3*g +: 3] = bank[2:0];
+            end
         end
     endfunction
 

@@ -25,10 +25,10 @@ module reciprocal (
     wire [55:0] top_square = {gamma, 32'd0} & {56{top_fits}};
 
     // Trial of bit k
-    wire [56:0] trial = square + cross_term + step_term;
+    wire [56:0] trial = {4'd0, square} + {1'b0, cross_term} + {3'd0, step_term};
     wire        fits  = ~|trial[56:53] & (~trial[52] | ~|trial[51:0]);
     wire [55:0] cross_keep = {1'b0, cross_term[55:1]};
-    wire [55:0] cross_take = cross_keep + step_term;
+    wire [55:0] cross_take = cross_keep + {2'd0, step_term};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -80,24 +80,30 @@ module rls_ctrl #(
     // A lane op decoded at step n reaches the lane multiplier at n + 2. A read
     // decoded at n is at the bank pins at n + 1 and its word at the lane at
     // n + 3, one cycle later with the registered crossbar.
-    localparam GROUPS       = (16 + LANES - 1) / LANES;
-    localparam WORDS        = 16 * GROUPS;
-    localparam CROSSBAR     = (LANES > 4) ? 1 : 0;
-    localparam PASS1_OP     = 1 + CROSSBAR;
-    localparam GAMMA_OP     = WORDS + 5 + CROSSBAR - GROUPS;
-    localparam GATHER       = WORDS + 9 + CROSSBAR;
-    localparam RECIP_START  = GATHER + 3;
-    localparam SCALE_OP     = RECIP_START + 17;
-    localparam GAIN_OP      = SCALE_OP + GROUPS;
-    localparam PASS2_OP     = GAIN_OP + GROUPS;
-    localparam PASS2_READ   = PASS2_OP + 1 - CROSSBAR;
-    localparam Y_READ       = CROSSBAR;
-    localparam Y_FIRST      = 5 + CROSSBAR;
-    localparam Y_ROUND      = Y_FIRST + 16;
-    localparam E_STAGE      = Y_ROUND + 1;
-    localparam SKIP_END     = E_STAGE + 1;
-    localparam WEIGHT_START = PASS2_OP + 4;
-    localparam FULL_END     = PASS2_OP + WORDS + 5 + CROSSBAR;
+    localparam GROUPS   = (16 + LANES - 1) / LANES;
+    localparam WORDS    = 16 * GROUPS;
+    localparam CROSSBAR = (LANES > 4) ? 1 : 0;
+
+    localparam [7:0] PASS1_OP     = 1 + CROSSBAR;
+    localparam [7:0] PASS1_END    = PASS1_OP + WORDS;
+    localparam [7:0] PASS1_READS  = WORDS;
+    localparam [7:0] GAMMA_OP     = WORDS + 5 + CROSSBAR - GROUPS;
+    localparam [7:0] GAMMA_END    = GAMMA_OP + GROUPS;
+    localparam [7:0] GATHER       = WORDS + 9 + CROSSBAR;
+    localparam [7:0] RECIP_START  = GATHER + 3;
+    localparam [7:0] SCALE_OP     = RECIP_START + 17;
+    localparam [7:0] GAIN_OP      = SCALE_OP + GROUPS;
+    localparam [7:0] PASS2_OP     = GAIN_OP + GROUPS;
+    localparam [7:0] PASS2_END    = PASS2_OP + WORDS;
+    localparam [7:0] PASS2_READ   = PASS2_OP + 1 - CROSSBAR;
+    localparam [7:0] PASS2_READ_END = PASS2_READ + WORDS;
+    localparam [7:0] Y_READ       = CROSSBAR;
+    localparam [7:0] Y_FIRST      = 5 + CROSSBAR;
+    localparam [7:0] Y_ROUND      = Y_FIRST + 16;
+    localparam [7:0] E_STAGE      = Y_ROUND + 1;
+    localparam [7:0] SKIP_END     = E_STAGE + 1;
+    localparam [7:0] WEIGHT_START = PASS2_OP + 4;
+    localparam [7:0] FULL_END     = PASS2_OP + WORDS + 5 + CROSSBAR;
 
     localparam IDLE = 2'd0;
     localparam WAIT = 2'd1;
@@ -194,8 +200,8 @@ module rls_ctrl #(
 
     // Covariance reads
     wire [7:0] pass2_read_index = step - PASS2_READ;
-    wire       pass1_read = updating && step < WORDS;
-    wire       pass2_read = updating && step >= PASS2_READ && step < PASS2_READ + WORDS;
+    wire       pass1_read = updating && step < PASS1_READS;
+    wire       pass2_read = updating && step >= PASS2_READ && step < PASS2_READ_END;
 
     assign cov_read    = pass1_read | pass2_read;
     assign cov_update  = pass2_read;
@@ -234,11 +240,11 @@ module rls_ctrl #(
     wire [7:0]  scale_index = step - SCALE_OP;
     wire [7:0]  gain_index  = step - GAIN_OP;
     wire [7:0]  pass2_index = step - PASS2_OP;
-    wire        pass1_span  = running && step >= PASS1_OP && step < PASS1_OP + WORDS;
-    wire        gamma_span  = updating && step >= GAMMA_OP && step < GAMMA_OP + GROUPS;
-    wire        scale_span  = updating && step >= SCALE_OP && step < SCALE_OP + GROUPS;
-    wire        gain_span   = updating && step >= GAIN_OP && step < GAIN_OP + GROUPS;
-    wire        pass2_span  = updating && step >= PASS2_OP && step < PASS2_OP + WORDS;
+    wire        pass1_span  = running && step >= PASS1_OP && step < PASS1_END;
+    wire        gamma_span  = updating && step >= GAMMA_OP && step < GAMMA_END;
+    wire        scale_span  = updating && step >= SCALE_OP && step < GAIN_OP;
+    wire        gain_span   = updating && step >= GAIN_OP && step < PASS2_OP;
+    wire        pass2_span  = updating && step >= PASS2_OP && step < PASS2_END;
     wire [31:0] below_wide  = {16'd0, below_rows};
     wire [17:0] column_v    = scaled_rows[18*pass2_index[3:0] +: 18];
     wire [LANES-1:0] pair_next;
@@ -340,11 +346,11 @@ module rls_ctrl #(
 
     wire signed [25:0] g_high   = g_sum[53:28];
     wire signed [25:0] g_half   = g_high >>> s_low;
-    wire signed [1:0]  g_carry  = {1'b0, g_half[0]};
+    wire signed [25:0] g_carry  = {25'd0, g_half[0]};
     wire signed [25:0] g_round  = (g_half >>> 1) + g_carry;
-    wire        [20:0] lambda   = 21'h100000 - (21'h100000 >> (s_low + 4'd8)) + (21'h100000 >> (2 * (s_low + 5'd8)));
-    wire signed [21:0] lambda_s = {1'b0, lambda};
-    wire signed [26:0] gamma_raw = lambda_s + g_round;
+    wire        [3:0]  s_value  = {1'b1, s_low};
+    wire        [20:0] lambda   = 21'h100000 - (21'h100000 >> s_value) + (21'h100000 >> {s_value, 1'b0});
+    wire signed [26:0] gamma_raw = {6'd0, lambda} + {g_round[25], g_round};
     wire        gamma_low  = gamma_raw[26] | ~|gamma_raw[25:19];
     wire [23:0] gamma_next = (gamma_raw[23:0] & {24{~gamma_low}}) | {4'd0, gamma_low, 19'd0};
 
@@ -413,7 +419,7 @@ module rls_ctrl #(
     wire       weight_read  = weight_span && weight_index[0] && weight_index < 8'd32;
     wire       weight_write = weight_span && !weight_index[0] && weight_index >= 8'd4;
     wire [7:0] y_index      = step - Y_READ;
-    wire       y_read       = running && step >= Y_READ && step < Y_READ + 16;
+    wire       y_read       = running && y_index < 8'd16;
 
     wire signed [49:0] product;
     reg  signed [30:0] increment;
@@ -481,7 +487,7 @@ module rls_ctrl #(
     // rnd(k e, 4 + s)
     wire signed [38:0] ke_high  = product[49:11];
     wire signed [38:0] ke_half  = ke_high >>> s_low;
-    wire signed [1:0]  ke_carry = {1'b0, ke_half[0]};
+    wire signed [38:0] ke_carry = {38'd0, ke_half[0]};
     wire signed [38:0] ke_round = (ke_half >>> 1) + ke_carry;
 
     always @(posedge clk or negedge rst_n) begin
@@ -516,7 +522,7 @@ module rls_ctrl #(
             y_sum <= 54'sd0;
             y     <= 24'd0;
         end else begin
-            if (running && step >= Y_FIRST && step < Y_FIRST + 16)
+            if (running && step >= Y_FIRST && step < Y_ROUND)
                 y_sum <= y_base + product_wide;
             if (running && step == Y_ROUND)
                 y <= y_saturated;

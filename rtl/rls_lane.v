@@ -90,6 +90,7 @@ module rls_lane #(
         for (s = 0; s < 4; s = s + 1) begin : g_slot
             localparam ROW = s * LANES + LANE;
             if (ROW < 16) begin : g_row
+                localparam [3:0] DIAGONAL = ROW[3:0];
                 reg [31:0] u_row;
                 reg [17:0] x_row;
                 reg [17:0] v_row;
@@ -104,9 +105,9 @@ module rls_lane #(
                         k_row     <= 18'd0;
                         below_row <= 1'b0;
                     end else begin
-                        if (in_op == OP_PASS1 && in_slot == 2'd0 && in_column == ROW)
+                        if (in_op == OP_PASS1 && in_slot == 2'd0 && in_column == DIAGONAL)
                             x_row <= in_data;
-                        if (in_op == OP_PASS1 && in_slot == s && in_column == ROW)
+                        if (in_op == OP_PASS1 && in_slot == s && in_column == DIAGONAL)
                             below_row <= word_below;
                         if (u_take && u_slot == s)
                             u_row <= u_saturated;
@@ -241,10 +242,9 @@ module rls_lane #(
     // Pass 2, first stage: t = P - rnd(v_i v_j, s)
     wire signed [28:0] square_high  = product[35:7];
     wire signed [28:0] square_half  = square_high >>> in_shift;
-    wire signed [1:0]  square_carry = {1'b0, square_half[0]};
+    wire signed [28:0] square_carry = {28'd0, square_half[0]};
     wire signed [28:0] square_round = (square_half >>> 1) + square_carry;
-    wire signed [31:0] word_signed  = word;
-    wire signed [32:0] difference   = word_signed - square_round;
+    wire signed [32:0] difference   = {word[31], word} - {{4{square_round[28]}}, square_round};
 
     reg signed [32:0] t_first;
     reg               t_pair;
@@ -265,10 +265,10 @@ module rls_lane #(
     end
 
     // Pass 2, second stage: t + (t >> s) below the ceiling, then sat32
-    wire signed [24:0] t_high   = t_first[32:8];
-    wire signed [24:0] t_shifted = t_high >>> in_shift;
-    wire signed [24:0] t_tail   = t_shifted & {25{t_pair}};
-    wire signed [33:0] t_second = t_first + t_tail;
+    wire signed [24:0] t_high      = t_first[32:8];
+    wire signed [24:0] t_shifted   = t_high >>> in_shift;
+    wire        [24:0] t_tail      = t_shifted & {25{t_pair}};
+    wire        [33:0] t_second    = {t_first[32], t_first} + {{9{t_tail[24]}}, t_tail};
     wire        [31:0] t_saturated;
 
     rls_saturate #(.IN(34), .OUT(32)) u_sat_p (
