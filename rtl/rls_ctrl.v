@@ -139,6 +139,10 @@ module rls_ctrl #(
         end else begin
             // blank_done and ref_ready are low by the cycle after frame_done
             frame_seen <= frame_done & init_done;
+
+            // A frame_done during a frame drops the channels not yet started.
+            // The channel in progress completes, because a covariance left
+            // half rewritten would no longer be symmetric.
             if (frame_seen && state != IDLE)
                 overrun <= 1'b1;
 
@@ -180,6 +184,7 @@ module rls_ctrl #(
     end
 
     // Channel inputs, taken as the channel starts
+    // s is 8 to 14, so its low three bits are s - 8.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             full   <= 1'b0;
