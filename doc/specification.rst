@@ -176,26 +176,27 @@ Reference generator
 ===================
 
 ``refgen`` runs once per frame ``m`` on the stimulation current ``i`` (slot 0 of
-``ref_sd``, 24 bits). It keeps the phase ``theta`` (32 bits, unit 2^-32 of a
-turn), a two-weight fit ``pa``, ``pb`` of the current (unit 2^-8 ADC LSB), a
-frequency integrator ``integ``, the amplitude held at lock ``peak``, two
-counters and a history of nine ``(theta, locked)`` pairs. ``F0`` is register
-``STIM_FREQ``, the phase step per frame of the programmed stimulation
-frequency (``round(f * 2^32 / 16000)``).
+``ref_sd``, 24 bits) and the previous frame's current ``ip``. It keeps the
+phase ``theta`` (32 bits, unit 2^-32 of a turn), a two-weight fit ``pa``,
+``pb`` of the current (unit 2^-8 ADC LSB), a frequency integrator ``integ``,
+``ip``, two counters and a history of nine ``(theta, locked)`` pairs. ``F0``
+is register ``STIM_FREQ``, the phase step per frame of the programmed
+stimulation frequency (``round(f * 2^32 / 16000)``).
 
 ::
 
     sn, cs = SIN(theta), COS(theta)
     pred   = rnd(pa * sn + pb * cs, 25)
     err    = sat24(i - pred)
-    amp    = (|pa| + |pb|) >> 8
-    good   = amp >= LOCK_MIN and |err| <= (amp >> 3) and amp >= (peak >> 1)
+    sh     = SIN(F0 >> 1)                           # about 2^17 sin(w/2)
+    S      = (i - ip)^2 + rnd(i * sh, 16) * rnd(ip * sh, 16)
+    V      = rnd(LOCK_MIN * sh, 16)
+    good   = S >= V * V
     was    = locked
     if good: bad_count = 0;  good_count = min(good_count + 1, 31)
              if good_count >= 16: locked = 1
     else:    good_count = 0; bad_count = min(bad_count + 1, 7)
              if bad_count >= 4: locked = 0
-    peak   = max(amp, peak - (peak >> 8)) if locked else amp
     push (theta, locked) into the history          # the oldest of nine drops out
     if was and not locked:                          # lock lost: start again
         pa = 0;  pb = 0;  integ = 0
@@ -204,26 +205,33 @@ frequency (``round(f * 2^32 / 16000)``).
         pb = sat32(pb + rnd(err * cs, 12))
     integ  = sat32(integ + rnd(pb, KI))
     theta  = theta + F0 + integ + rnd(pb, KP)      # modulo 2^32
+    ip     = i
+
+The lock test rests on an identity of sampled sines. For ``i = A sin(w m + p)``
+with ``w = 2 pi F0 / 2^32``, ``(i - ip)^2 + 4 sin^2(w/2) i ip`` equals
+``A^2 sin^2(w)`` in every frame, whatever the phase. ``S`` is that sum with
+``4 sin^2(w/2)`` formed from the sine table, and ``V^2`` is the same sum for a
+sine of amplitude ``LOCK_MIN``, so ``good`` means that the current is a sine of
+at least ``LOCK_MIN`` at about the programmed frequency. ``S`` has 51 bits and
+``V`` 26. Lock comes 16 frames after the stimulation starts. When the current
+stops, ``S`` falls to 0 one frame later at any phase, so lock is lost four
+frames later, which the eight frames of look-ahead in ``active`` cover. A zero
+current can never lock. At 1 Hz ``sh`` is only 26, so ``LOCK_MIN`` there is
+held to within about 25%.
 
 ``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (1 to 31, and
-``rnd(a, 0)`` is ``a``). The fit follows the current within about 16 frames.
-``pb`` is the current's phase lead over ``theta`` times its amplitude, and the
-loop turns ``theta`` slowly toward it. The regression does not need ``theta``
-aligned with the current, only rotating at its frequency, because every
-harmonic has both a sine and a cosine reference. ``STIM_FREQ`` is programmed
-to the stimulator's frequency, so the loop only has to follow a slow drift,
-and the reset gains (``KP = 24``, ``KI = 30``) are weak on purpose. Stronger
-gains turn the reference frequency away by several percent while the fit is
-still settling. ``rnd`` rather than a plain shift keeps a small negative
-``pb`` from adding -1 to the integrator every frame.
-
-When the stimulation stops, the fit decays with a time constant of about 16
-frames. The residual test unlocks within four frames, except near a zero
-crossing of the old current, and the drop test (``amp`` below half of
-``peak``) unlocks within about 15 frames at any phase. Losing lock clears the
-fit and the integrator, so a zero current can never lock again, which a
-decaying fit otherwise does near its own zero crossings. ``peak`` follows a
-slow fall of the stimulation amplitude (1/256 a frame), as in a tACS ramp.
+``rnd(a, 0)`` is ``a``). ``pb`` is the current's phase lead over ``theta``
+times its amplitude, and the loop turns ``theta`` slowly toward it. The
+regression does not need ``theta`` aligned with the current, only rotating at
+its frequency, because every harmonic has both a sine and a cosine reference.
+``STIM_FREQ`` is programmed to the stimulator's frequency, so the loop only has
+to follow a slow drift, and the reset gains (``KP = 24``, ``KI = 30``) are weak
+on purpose. A fit of two weights converges slowly at 1 to 100 Hz, because at
+16 kSPS the sine and cosine references stay nearly collinear for many frames,
+and stronger gains turn the reference frequency away by several percent while
+the fit settles. ``rnd`` rather than a plain shift keeps a small negative
+``pb`` from adding -1 to the integrator every frame. Losing lock clears the fit
+and the integrator.
 
 References for the frame being regressed (frame ``m-8``) come from the oldest
 history entry ``theta_h``. For harmonic ``h`` from 1 to 8::

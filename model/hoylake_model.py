@@ -154,7 +154,7 @@ class Refgen:
         self.pa = 0
         self.pb = 0
         self.integ = 0
-        self.peak = 0
+        self.previous = 0
         self.good_count = 0
         self.bad_count = 0
         self.locked = 0
@@ -165,8 +165,13 @@ class Refgen:
         cs = cosine(self.theta)
         pred = rnd(self.pa * sn + self.pb * cs, 25)
         err = sat(current - pred, 24)
-        amp = (abs(self.pa) + abs(self.pb)) >> 8
-        good = amp >= config["LOCK_MIN"] and abs(err) <= (amp >> 3) and amp >= (self.peak >> 1)
+        half = sine(config["STIM_FREQ"] >> 1)
+        scaled = rnd(current * half, 16)
+        scaled_previous = rnd(self.previous * half, 16)
+        step = current - self.previous
+        energy = step * step + scaled * scaled_previous
+        least = rnd(config["LOCK_MIN"] * half, 16)
+        good = energy >= least * least
         was = self.locked
 
         if good:
@@ -179,11 +184,6 @@ class Refgen:
             self.bad_count = min(self.bad_count + 1, 7)
             if self.bad_count >= 4:
                 self.locked = 0
-
-        if self.locked:
-            self.peak = max(amp, self.peak - (self.peak >> 8))
-        else:
-            self.peak = amp
 
         self.history.append((self.theta, self.locked))
 
@@ -199,6 +199,7 @@ class Refgen:
         integ = self.integ + rnd(self.pb, config["KI"])
         self.integ = sat(integ, 32)
         self.theta = (self.theta + config["STIM_FREQ"] + self.integ + rnd(self.pb, config["KP"])) & 0xFFFFFFFF
+        self.previous = current
 
         if stats is not None:
             stats.saturation("refgen err", np.array(current - pred), 24)
