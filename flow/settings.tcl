@@ -83,7 +83,7 @@ set layout_dont_use {
 # die adds the seal ring and bond pad (140), the I/O cells (180) and the gap
 # that holds the core ring (about 40). Both numbers are whole multiples of the
 # row height and the site width, so the rows fill the core exactly.
-set core_side   2630.88
+set core_side   2540.16
 set core_margin 362.88
 set die_side    [expr {$core_side + 2 * $core_margin}]
 set io_offset   140.0
@@ -127,7 +127,7 @@ set signal_layers Metal1-TopMetal2
 # The north channel takes what is left above row 1 and must not fall below
 # north_channel.
 set macro_halo     10.0
-set field_west     520.0
+set field_west     500.0
 set spine_width    160.0
 set south_strip    160.0
 set lane_channel   180.0
