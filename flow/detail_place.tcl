@@ -53,6 +53,6 @@ while {[llength $level_nets] > 0} {
   set level_nets $next_nets
   incr depth
 }
-puts "scan_en: $buffers buffers in $depth levels to $enables pins, largest fanout $widest"
+puts "scan_en: $buffers buffers in [expr {$depth - 1}] levels to $enables pins, largest fanout $widest"
 
 save_checkpoint detail_place
