@@ -72,4 +72,22 @@ place_bondpad -bond bondpad_70x70 -offset $bondpad_offset u_pad_*
 
 remove_io_rows
 
+# Pad placement for the integration notes, side by side in the order above
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set listing [open $layout_dir/pads.txt w]
+puts $listing [format "%-6s %3s %-18s %-20s %10s %10s %s" side pad instance master x y orient]
+foreach {side pads} [list north $pads_north east $pads_east south $pads_south west $pads_west] {
+  set index 0
+  foreach name $pads {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    puts $listing [format "%-6s %3d %-18s %-20s %10.3f %10.3f %s" $side $index $name \
+      [[$inst getMaster] getName] [expr {double([$box xMin]) / $dbu}] \
+      [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+    incr index
+  }
+}
+close $listing
+
 save_checkpoint floorplan
