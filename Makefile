@@ -56,6 +56,8 @@ $(LAYOUT_DIR)/%.odb: flow/%.tcl $(LAYOUT_COMMON)
 	$(PNR_RUN) $< > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
 	@grep -E "^(scan|scan_en|placed|global_place|detail_place|utilization|TM2.bR)" $(LAYOUT_DIR)/$*.log || true
 
+# The floorplan target runs through the power grid, and place through
+# detailed placement and the timing of each mode.
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 place: $(LAYOUT_DIR)/detail_place.odb timing
