@@ -252,6 +252,20 @@ while {[llength $pins] > $scan_enable_fanout} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
+
+    # The buffer goes to the pin nearest the middle of its group, because the
+    # middle itself can fall inside an SRAM.
+    set nearest ""
+    foreach pin $group {
+      set distance [expr {abs([lindex $pin 1] - $x) + abs([lindex $pin 2] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set near_x [lindex $pin 1]
+        set near_y [lindex $pin 2]
+      }
+    }
+    set x $near_x
+    set y $near_y
     set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$built"]
     set net [odb::dbNet_create $block "scan_en_tree_${level}_$built"]
     $buffer setLocation $x $y
