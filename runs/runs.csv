@@ -1,3 +1,8 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 001,2026-12-25,0e58e95,global_place,-0.484,-5.173,-0.662,0.0986,not run,3477798
 001,2026-12-25,0e58e95,detail_place,0.405,0.000,-0.644,0.0986,not run,3487436
+002,2026-12-25,fce6a93,global_place,-0.484,-5.173,-0.662,0.0986,not run,3477798
+002,2026-12-25,fce6a93,detail_place,0.462,0.000,-0.647,0.0986,not run,3487830
+003,2026-12-25,fce6a93,detail_place,-0.790,-9.146,-0.618,0.0986,not run,3480982
+004,2026-12-25,fce6a93,global_place,-221.894,-1768314.157,-0.633,0.0991,not run,3435189
+004,2026-12-25,fce6a93,detail_place,-2.121,-138.342,-0.562,0.0991,not run,3497562
