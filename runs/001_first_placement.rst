@@ -64,21 +64,21 @@ The bank field was placed from the settings in ``flow/settings.tcl``. The
 lane channels came out 177.9 um high after snapping to rows, and the north
 channel under the weights SRAM 268.6 um.
 
-=============================== ===== ==================== ====================
+=============================== ====== ==================== ====================
 SRAM                            Orient Lower left (um)      Upper right (um)
-=============================== ===== ==================== ====================
-bank 0                          R0    862.56, 2056.32      1548.05, 2441.69
-bank 1                          R0    1708.32, 2056.32     2393.81, 2441.69
-bank 4                          MX    862.56, 1493.10      1548.05, 1878.47
-bank 5                          MX    1708.32, 1493.10     2393.81, 1878.47
-bank 2                          R0    862.56, 1084.86      1548.05, 1470.23
-bank 3                          R0    1708.32, 1084.86     2393.81, 1470.23
-bank 6                          MX    862.56, 521.64       1548.05, 907.01
-bank 7                          MX    1708.32, 521.64      2393.81, 907.01
-delay line                      R0    362.88, 2782.08      779.52, 2900.86
-weights                         R0    1419.84, 2710.26     1836.48, 2901.60
-sine and notch states           R0    2486.40, 2782.08     2903.04, 2900.86
-=============================== ===== ==================== ====================
+=============================== ====== ==================== ====================
+bank 0                          R0     862.56, 2056.32      1548.05, 2441.69
+bank 1                          R0     1708.32, 2056.32     2393.81, 2441.69
+bank 4                          MX     862.56, 1493.10      1548.05, 1878.47
+bank 5                          MX     1708.32, 1493.10     2393.81, 1878.47
+bank 2                          R0     862.56, 1084.86      1548.05, 1470.23
+bank 3                          R0     1708.32, 1084.86     2393.81, 1470.23
+bank 6                          MX     862.56, 521.64       1548.05, 907.01
+bank 7                          MX     1708.32, 521.64      2393.81, 907.01
+delay line                      R0     362.88, 2782.08      779.52, 2900.86
+weights                         R0     1419.84, 2710.26     1836.48, 2901.60
+sine and notch states           R0     2486.40, 2782.08     2903.04, 2900.86
+=============================== ====== ==================== ====================
 
 The three small SRAMs are in R0, not in MX as the floorplan section of the
 architecture has them. Their LEFs put every signal pin on the bottom edge, so

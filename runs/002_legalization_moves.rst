@@ -1,5 +1,5 @@
 Runs 002 to 004: scan_en buffers and the cells that legalization moves far
-=========================================================================
+==========================================================================
 
 Run 001 left a largest legalization move of 345.7 um. We suspected the
 scan_en buffers, which the stitching put at the middle of their group of pins,
@@ -31,10 +31,10 @@ Runs 003 and 004 tried to keep those cells out of the field and were dropped:
 ======== ====================== ============== ============== ==============
 Run      Change                 WNS func (ns)  TNS func (ns)  Largest move
 ======== ====================== ============== ============== ==============
-001      (as committed)         +0.405          0.000          345.7 um
-002      scan_en buffers moved  +0.462          0.000          345.7 um
-003      incremental placement  -0.790         -9.146          348.8 um
-004      no placement repairs   -2.121       -138.342          304.1 um
+001      (as committed)         +0.405         0.000          345.7 um
+002      scan_en buffers moved  +0.462         0.000          345.7 um
+003      incremental placement  -0.790         -9.146         348.8 um
+004      no placement repairs   -2.121         -138.342       304.1 um
 ======== ====================== ============== ============== ==============
 
 Figures are after detailed placement, at the slow corner with ideal clocks.
