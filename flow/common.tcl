@@ -32,12 +32,13 @@ proc open_checkpoint {stage} {
   read_db $layout_dir/$stage.odb
 }
 
-# The DEF beside each database is what other tools read.
+# The DEF beside each database is what other tools read. The netlist leaves
+# out the bond pads, corners and I/O fillers, which have no logic model.
 proc save_checkpoint {stage} {
-  global layout_dir
+  global layout_dir io_fillers
   write_db $layout_dir/$stage.odb
   write_def $layout_dir/$stage.def
-  write_verilog $layout_dir/$stage.v
+  write_verilog -remove_cells [concat bondpad_70x70 sg13g2_Corner $io_fillers] $layout_dir/$stage.v
 }
 
 proc read_timing_setup {sdc} {
