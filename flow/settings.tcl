@@ -81,7 +81,7 @@ set layout_dont_use {
 # Floorplan
 # The core is sized for 53% utilization of the scan netlist. Each side of the
 # die adds the seal ring and bond pad (140), the I/O cells (180) and the gap
-# that holds the core ring (about 40). Both numbers are whole multiples of the
+# that holds the core ring (42.88). Both numbers are whole multiples of the
 # row height and the site width, so the rows fill the core exactly.
 set core_side   2540.16
 set core_margin 362.88
@@ -116,8 +116,8 @@ set io_fillers {
 }
 
 # Tracks
-# Metal1 to Metal5 follow the cells' own grid (0.48 by 0.42), not the pitches
-# of the technology LEF.
+# Metal1 to Metal5 take the cells' grid in both directions: the 0.48 um site
+# in x and a ninth of the 3.78 um row in y.
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers Metal1-TopMetal2
