@@ -59,7 +59,24 @@ foreach inst $plain_flops {
 puts "scan: $swapped flops swapped to $scan_flop"
 
 # Clock gates
-# The gates' test enables come from the RTL and must already be on scan_en.
+# The gates' test enables come from the RTL, and each must reach scan_en,
+# directly or through buffers that synthesis put in.
+proc driven_by {net root} {
+  while {$net ne "NULL" && $net ne $root} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net eq $root}]
+}
+
 set gates 0
 set loose {}
 foreach inst [$block getInsts] {
@@ -67,13 +84,13 @@ foreach inst [$block getInsts] {
     continue
   }
   incr gates
-  if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+  if {![driven_by [[$inst findITerm SCE] getNet] $scan_enable]} {
     lappend loose [$inst getName]
   }
 }
 puts "scan: $gates clock gates, [llength $loose] with SCE off scan_en"
-foreach name $loose {
-  puts "scan: clock gate $name has SCE off scan_en"
+if {[llength $loose] > 0} {
+  error "clock gates with SCE off scan_en: [join $loose {, }]"
 }
 
 # Utilization
