@@ -452,9 +452,11 @@ lower lane channel                    lane 2         lane 3
 
 A vertical spine between the columns carries ``rls_ctrl``, ``reciprocal`` and
 the broadcast root. ``refgen``, ``notch`` and the transmitters sit in the east
-strip beside the host pads. The three small SRAMs lie along the north strip in
-MX with pins facing south (DR-8): the delay line at the west end, the weights
-at the north end of the spine, and the sine and notch states at the east end.
+strip beside the host pads. The three small SRAMs lie along the north strip
+with their pins facing south (DR-8): the delay line at the west end, the
+weights at the north end of the spine, and the sine and notch states at the
+east end. Their pins lie on the bottom edge of the macro, as those of the
+banks do, so facing south means R0 for them, not the MX that the plan named.
 
 SRAM read data is registered by a flop under each ``*_DOUT`` pin with no logic
 before it, because the 1024-word access takes about 7.5 ns of the 9.434 ns
