@@ -1,9 +1,10 @@
 // Reference generator with the PLL on the stimulation current and the 16 harmonic references.
 // Each frame starts a fixed 26-step schedule. It reads the phase of frame m-8 from the history
-// words of the SRAM, stores the current phase in its place, and looks up sin and cos of theta
-// and of the eight harmonics of the old phase, one table read a cycle. The fit, lock and loop
-// update run between the lookups on the multiplier that the notch also uses, and the
-// references and ref_active are ready at the last step.
+// words of the SRAM, looks up sin and cos of theta, the half-step sine of F0 and the eight
+// harmonics of the old phase, one table read a cycle, and writes the current phase back into
+// the history slot. The fit, the lock test and the loop update run between the lookups on the
+// multiplier that the notch also uses, and the references and ref_active are ready at the
+// last step.
 module refgen (
     input             clk,
     input             rst_n,
@@ -52,7 +53,7 @@ module refgen (
     reg  signed [31:0] pa;
     reg  signed [31:0] pb;
     reg  signed [31:0] integ;
-    reg  [24:0] peak;
+    reg  signed [23:0] previous;
     reg  [4:0]  good_count;
     reg  [2:0]  bad_count;
 
@@ -65,8 +66,11 @@ module refgen (
 
     reg  signed [50:0] pred;
     reg  [23:0] err;
-    reg  [24:0] amp;
-    reg         good;
+    reg  [16:0] half;
+    reg  signed [25:0] wide_a;
+    reg  signed [25:0] wide_b;
+    reg  signed [25:0] least;
+    reg  signed [51:0] energy;
     reg         was_locked;
     reg  signed [31:0] term;
     reg         term_round;
@@ -105,6 +109,8 @@ module refgen (
             look_phase     <= theta[31:16];
         end else if (step == 5'd2) begin
             look_phase     <= theta[31:16] + 16'h4000;
+        end else if (step == 5'd3) begin
+            look_phase     <= {1'b0, cfg_f0[31:17]};
         end else if (step == 5'd4) begin
             look_phase     <= ram_rdata[31:16];
             theta_h        <= ram_rdata;
@@ -127,13 +133,26 @@ module refgen (
         .value      (sine_value)
     );
 
-    // Shared multiplier, for pa sn, pb cs, err sn and err cs here and four products in the notch
+    // Shared multiplier, for the fit and the lock test here and four products in the notch.
+    // A 26x26 product of the lock test takes two passes, wide_a times the low 17 bits of
+    // wide_b and then times its signed high part.
+    wire        wide_pass = step == 5'd2 || step == 5'd3 || (step >= 5'd16 && step <= 5'd19);
+    wire        wide_high = step == 5'd3 || step == 5'd17 || step == 5'd19;
+    wire        half_pass = step >= 5'd11 && step <= 5'd13;
+
     wire signed [31:0] mul_a = step == 5'd0 ? notch_mul_a
                              : step == 5'd9 ? pa
                              : step == 5'd10 ? pb
+                             : step == 5'd11 ? {{8{current[23]}}, current}
+                             : step == 5'd12 ? {{8{previous[23]}}, previous}
+                             : step == 5'd13 ? {8'd0, cfg_lock_min}
+                             : wide_pass ? {{6{wide_a[25]}}, wide_a}
                              : {{8{err[23]}}, err};
     wire signed [17:0] mul_b = step == 5'd0 ? notch_mul_b
                              : step == 5'd9 || step == 5'd14 ? sn
+                             : half_pass ? {1'b0, half}
+                             : wide_high ? {{9{wide_b[25]}}, wide_b[25:17]}
+                             : wide_pass ? {1'b0, wide_b[16:0]}
                              : cs;
 
     front_multiplier u_mul (
@@ -146,20 +165,31 @@ module refgen (
         .product (product)
     );
 
-    // Fit error, lock test and loop sums
+    // Fit error and loop sums
     wire signed [26:0] err_full  = $signed({{3{current[23]}}, current}) - $signed(pred[50:25]);
     wire        err_over  = err_full[26:23] != 4'b0000 && err_full[26:23] != 4'b1111;
-    wire [23:0] err_abs   = (err ^ {24{err[23]}}) + {23'd0, err[23]};
-    wire [32:0] amp_sum   = {1'b0, term} + {1'b0, pb ^ {32{pb[31]}}} + {32'd0, pb[31]};
     wire signed [31:0] loop_word = step == 5'd17 ? pa : step == 5'd18 ? pb : integ;
     wire signed [32:0] loop_sum  = loop_word + term + $signed({32'd0, term_round});
     wire        loop_over = loop_sum[32] != loop_sum[31];
     wire [31:0] loop_sat  = loop_over ? {loop_sum[32], {31{~loop_sum[32]}}} : loop_sum[31:0];
     wire        lost      = was_locked && !locked;
 
+    // Lock test
+    // energy collects (i - ip)^2 + rnd(i sh, 16) rnd(ip sh, 16) - V^2, so the frame is good when
+    // it ends non-negative. It needs 52 bits, as V^2 alone reaches 2^50.
+    wire signed [25:0] step_size   = $signed({{2{current[23]}}, current}) - $signed({{2{previous[23]}}, previous});
+    wire signed [41:0] scaled_sum  = product[41:0] + 42'sd32768;
+    wire signed [25:0] scaled      = scaled_sum[41:16];
+    wire signed [51:0] energy_term = step == 5'd5 || step == 5'd19 || step == 5'd21
+                                   ? {product[34:0], 17'd0}
+                                   : {{2{product[49]}}, product};
+    wire signed [51:0] energy_base = step == 5'd4 ? 52'sd0 : energy;
+    wire signed [51:0] energy_next = step >= 5'd20 ? energy_base - energy_term : energy_base + energy_term;
+    wire        good = !energy[51];
+
     // rnd(pb, n) = (pb >> n) + pb[n-1], and pb itself for n = 0. Shifting 2 pb brings pb[n-1]
     // down to bit 0, which goes to the next adder as a carry so that no incrementer is needed.
-    wire [4:0]  gain_shift = step == 5'd19 ? cfg_ki : cfg_kp;
+    wire [4:0]  gain_shift = step == 5'd24 ? cfg_ki : cfg_kp;
     wire signed [32:0] pb_half   = $signed({pb, 1'b0}) >>> gain_shift;
 
     // Schedule
@@ -175,7 +205,7 @@ module refgen (
             pa         <= 32'sd0;
             pb         <= 32'sd0;
             integ      <= 32'sd0;
-            peak       <= 25'd0;
+            previous   <= 24'sd0;
             good_count <= 5'd0;
             bad_count  <= 3'd0;
             locked     <= 1'b0;
@@ -183,8 +213,11 @@ module refgen (
             cs         <= 18'sd0;
             pred       <= 51'sd0;
             err        <= 24'd0;
-            amp        <= 25'd0;
-            good       <= 1'b0;
+            half       <= 17'd0;
+            wide_a     <= 26'sd0;
+            wide_b     <= 26'sd0;
+            least      <= 26'sd0;
+            energy     <= 52'sd0;
             was_locked <= 1'b0;
             term       <= 32'sd0;
             term_round <= 1'b0;
@@ -203,19 +236,13 @@ module refgen (
                 step <= step + 5'd1;
             end
 
-            if (step == 5'd4)
+            if (step == 5'd21)
                 hist_slot <= hist_slot + 3'd1;
 
             if (step == 5'd8)
                 sn <= sine_value;
             if (step == 5'd9)
                 cs <= sine_value;
-
-            // amp = (|pa| + |pb|) >> 8, before the fit moves
-            if (step == 5'd9)
-                term <= (pa ^ {32{pa[31]}}) + {31'd0, pa[31]};
-            if (step == 5'd10)
-                amp <= amp_sum[32:8];
 
             // pred = rnd(pa sn + pb cs, 25)
             if (step == 5'd11)
@@ -226,60 +253,72 @@ module refgen (
             if (step == 5'd13)
                 err <= err_over ? {err_full[26], {23{~err_full[26]}}} : err_full[23:0];
 
-            // Lock test, the amplitude compares first and the residual once err is known
-            if (step == 5'd11)
-                good <= amp >= {1'b0, cfg_lock_min} && amp >= {1'b0, peak[24:1]};
+            // Lock test operands
+            if (step == 5'd1) begin
+                wide_a <= step_size;
+                wide_b <= step_size;
+            end
+            if (step == 5'd10)
+                half <= sine_value[16:0];
+            if (step == 5'd12)
+                previous <= current;
+            if (step == 5'd13)
+                wide_a <= scaled;
             if (step == 5'd14)
-                good <= good && err_abs <= {2'd0, amp[24:3]};
-
+                wide_b <= scaled;
             if (step == 5'd15)
+                least <= scaled;
+            if (step == 5'd17) begin
+                wide_a <= least;
+                wide_b <= least;
+            end
+            if (step == 5'd4 || step == 5'd5 || (step >= 5'd18 && step <= 5'd21))
+                energy <= energy_next;
+
+            if (step == 5'd22)
                 was_locked <= locked;
-            if (step == 5'd15 && good) begin
+            if (step == 5'd22 && good) begin
                 bad_count  <= 3'd0;
                 good_count <= good_count + {4'd0, good_count != 5'd31};
                 if (good_count >= 5'd15)
                     locked <= 1'b1;
             end
-            if (step == 5'd15 && !good) begin
+            if (step == 5'd22 && !good) begin
                 good_count <= 5'd0;
                 bad_count  <= bad_count + {2'd0, bad_count != 3'd7};
                 if (bad_count >= 3'd3)
                     locked <= 1'b0;
             end
 
-            // Held amplitude: the decay at step 15 and the max with amp, or amp alone, once
-            // the new lock flag is known
-            if (step == 5'd15)
-                peak <= peak - {8'd0, peak[24:8]};
-            if (step == 5'd16 && (!locked || amp > peak))
-                peak <= amp;
-
             // The current frame is the ninth history entry, so ref_active takes its flag here.
-            if (step == 5'd16) begin
+            if (step == 5'd23) begin
                 hist_lock  <= {hist_lock[6:0], locked};
                 ref_active <= locked && hist_lock == 8'hFF;
             end
 
             // rnd(err sn, 12) and rnd(err cs, 12), then the rounded loop gains, all in one register.
-            // A lost lock clears pa, pb and integ instead, and the zero pb then leaves integ at 0
-            // and theta to step by F0 alone.
+            // The fit moves before the lock test has finished, so a lost lock clears pa, pb and
+            // integ afterwards at step 23. The zero pb then leaves integ at 0 and theta to step
+            // by F0 alone.
             if (step == 5'd16 || step == 5'd17)
                 term <= (product + 50'sd2048) >>> 12;
-            if (step == 5'd17) begin
-                pa <= lost ? 32'sd0 : loop_sat;
-                if (lost)
-                    integ <= 32'sd0;
-            end
+            if (step == 5'd17)
+                pa <= loop_sat;
             if (step == 5'd18)
-                pb <= lost ? 32'sd0 : loop_sat;
-            if (step == 5'd19)
+                pb <= loop_sat;
+            if (step == 5'd23 && lost) begin
+                pa    <= 32'sd0;
+                pb    <= 32'sd0;
+                integ <= 32'sd0;
+            end
+            if (step == 5'd24)
                 term <= pb_half[32:1];
-            if (step == 5'd20) begin
+            if (step == 5'd25) begin
                 integ <= loop_sat;
                 term  <= pb_half[32:1];
             end
-            term_round <= (step == 5'd19 || step == 5'd20) && pb_half[0];
-            if (step == 5'd21)
+            term_round <= (step == 5'd24 || step == 5'd25) && pb_half[0];
+            if (step == 5'd26)
                 theta <= theta + cfg_f0 + integ + term + term_round;
         end
     end
@@ -306,11 +345,11 @@ module refgen (
     assign x1    = refs[35:18];
 
     // SRAM commands
-    // The history word of the slot is read at step 1 and rewritten with theta at step 4. A notch
-    // pair may start only when no schedule runs or starts, since the schedule's first read is
-    // loaded at the end of its step 1.
+    // The history word of the slot is read at step 1 and rewritten with theta at step 21, after
+    // the last lookup. A notch pair may start only when no schedule runs or starts, since the
+    // schedule's first read is loaded at the end of its step 1.
     wire        look_issue = step >= 5'd2 && step <= 5'd20;
-    wire        hist_issue = step == 5'd1 || step == 5'd4;
+    wire        hist_issue = step == 5'd1 || step == 5'd21;
     wire [7:0]  hist_addr  = {5'b11100, hist_slot};
 
     assign ram_free = step == 5'd0 && !frame_done && !pending;
@@ -328,7 +367,7 @@ module refgen (
             ram_wdata <= rom_data;
         end else if (hist_issue) begin
             ram_en    <= 1'b1;
-            ram_we    <= step == 5'd4;
+            ram_we    <= step == 5'd21;
             ram_addr  <= hist_addr;
             ram_wdata <= theta;
         end else if (look_issue) begin

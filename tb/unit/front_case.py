@@ -5,6 +5,10 @@
     (simulate tb/unit/front_files.f with +case=build/front/case1, optionally +late=M
      +late_offset=0|2, +soft_reset=M or +force_active=1)
     front_case.py check build/front/case1
+
+    front_case.py suite build/front
+    (writes every case of the suite below, each in its own folder with the plusargs of its
+     run in the file plusargs)
 """
 
 import argparse
@@ -31,7 +35,7 @@ def signed(word, bits):
 # Case
 
 def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip, error_scale,
-              scale_from, scale):
+              scale_from, scale, stop_phase=None):
     rng = random.Random(seed)
     config = dict(model.DEFAULTS)
     config.update(NOTCH_MU=mu, KP=kp, KI=ki, LOCK_MIN=lock_min)
@@ -40,6 +44,8 @@ def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip,
     # amplitude, then off
     step = 2 * math.pi * (config["STIM_FREQ"] / 2**32 + offset / 16000)
     start = rng.uniform(0, 2 * math.pi)
+    if stop_phase is not None:
+        start = math.radians(stop_phase) - step * stop
     current = []
     for m in range(frames):
         noise = rng.randint(-200, 200)
@@ -48,8 +54,10 @@ def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip,
             level = amplitude * (scale if m >= scale_from else 1.0)
             value = int(round(level * math.sin(phase))) + noise
             current.append(max(min(value, FULL_POSITIVE), FULL_NEGATIVE))
-        else:
+        elif stop_phase is None:
             current.append(noise)
+        else:
+            current.append(0)
 
     # flag word: gaps of 8, 3 and 10 frames
     flag = [0] * frames
@@ -86,10 +94,10 @@ def make_case(frames, seed, mu, stop, amplitude, kp, ki, lock_min, offset, flip,
     return config, samples, current, flag, errors
 
 
-def write_case(folder, frames, config, samples, current, flag, errors, init_delay):
+def write_case(folder, frames, config, samples, current, flag, errors, init_delay, unlock_stop=0):
     folder.mkdir(parents=True, exist_ok=True)
     meta = [frames, config["STIM_FREQ"], config["KP"], config["KI"], config["LOCK_MIN"],
-            config["NOTCH_MU"], init_delay, 0]
+            config["NOTCH_MU"], init_delay, unlock_stop]
     (folder / "meta.hex").write_text("".join(f"{word:08x}\n" for word in meta))
     lines = []
     for m in range(frames):
@@ -109,13 +117,13 @@ def read_case(folder):
     samples = [words[40 * m:40 * m + 32] for m in range(frames)]
     current = [words[40 * m + 32] for m in range(frames)]
     flag = [words[40 * m + 33] & 0xFFFFFF for m in range(frames)]
-    return frames, config, samples, current, flag
+    return frames, config, samples, current, flag, meta[7]
 
 
 # Check
 
 def check(folder, log_path):
-    frames, config, samples, current, flag = read_case(folder)
+    frames, config, samples, current, flag, unlock_stop = read_case(folder)
     log = {}
     for line in log_path.read_text().splitlines():
         fields = line.split()
@@ -138,8 +146,7 @@ def check(folder, log_path):
 
     mismatches = []
     compared = {"staging": 0, "references": 0, "loop": 0, "host": 0, "lock": 0}
-    drops = 0
-    losses = 0
+    losses = []
 
     def compare(kind, where, got, want):
         compared[kind] += 1
@@ -148,11 +155,10 @@ def check(folder, log_path):
 
     for m in range(frames):
         d, frozen = blanking.step(m, samples[m], flag[m] & 1)
-        amp = (abs(refgen.pa) + abs(refgen.pb)) >> 8
-        drops += amp < (refgen.peak >> 1)
         was = refgen.locked
         refgen.step(current[m], config, stats)
-        losses += was and not refgen.locked
+        if was and not refgen.locked:
+            losses.append(m)
         x, active = refgen.oldest()
 
         if m not in refs or m not in timing:
@@ -191,18 +197,67 @@ def check(folder, log_path):
             for c in range(CHANNELS):
                 compare("host", f"output frame {k} channel {c}", got[c], expected_out[k][c])
 
+    # A current that stops at frame n must be locked up to frame n - 1, unlocked from frame n + 4
+    # on, and never lock again.
+    if unlock_stop:
+        locked = [timing[m][3] if m in timing else None for m in range(frames)]
+        compared["lock"] += 1
+        if locked[unlock_stop - 1] != 1 or any(state != 0 for state in locked[unlock_stop + 4:]):
+            mismatches.append(f"lock: not locked before the stop at frame {unlock_stop} "
+                              f"or locked from frame {unlock_stop + 4} on")
+
     latency, max_blank, max_ref = (int(word) for word in log["L"][0])
     print(f"notch latency {latency} cycles, longest blanking burst {max_blank} cycles, "
           f"references ready after at most {max_ref} cycles")
     print("frames locked: " + "".join(str(timing[m][3]) for m in sorted(timing)))
     print("frames active: " + "".join(str(refs[m][0]) for m in sorted(refs)))
-    print(f"amplitude below half the held peak in {drops} frames, lock lost {losses} times")
+    print("lock lost in frames: " + (", ".join(str(m) for m in losses) or "none")
+          + (f" (current stopped at frame {unlock_stop})" if unlock_stop else ""))
     print("saturated: " + ", ".join(f"{name} {count}" for name, count in sorted(stats.count.items())))
     for line in mismatches[:20]:
         print(line)
     print(", ".join(f"{count} {kind}" for kind, count in compared.items()) + " compared")
     print(f"{sum(compared.values()) - len(mismatches)} passed, {len(mismatches)} failed")
     return 1 if mismatches else 0
+
+
+# Suite
+# Each entry gives the options of make and the plusargs of the run. The first five share one
+# case. offset_flip reverses the current at frame 60, below_lock_min drops it from 1.5 to 0.68
+# times LOCK_MIN at frame 60, and stop_zero and stop_peak stop a clean current at a zero
+# crossing and at a peak. The other cases keep 200 LSB of noise on the current after the stop,
+# which the lock test takes for a signal, so they stay locked.
+SUITE = {
+    "base": ([], []),
+    "base_forced": ([], ["+force_active=1"]),
+    "base_late_notch": ([], ["+late=40", "+late_offset=0"]),
+    "base_late_schedule": ([], ["+late=41", "+late_offset=2"]),
+    "base_soft_reset": ([], ["+soft_reset=20"]),
+    "offset_flip": (["--frames", "120", "--seed", "2", "--kp", "6", "--ki", "2", "--mu", "0",
+                     "--init-delay", "7", "--offset", "3", "--flip", "60"], []),
+    "low_lock_min": (["--frames", "90", "--seed", "3", "--kp", "8", "--ki", "16", "--lock-min", "100",
+                      "--mu", "15", "--init-delay", "2113", "--scale-from", "50", "--scale", "0.3"], []),
+    "zero_gain": (["--frames", "60", "--seed", "4", "--kp", "0", "--ki", "0", "--mu", "3",
+                   "--init-delay", "4000", "--stop", "1000"], []),
+    "offset_low_gain": (["--frames", "80", "--seed", "5", "--kp", "1", "--ki", "1", "--init-delay", "333",
+                         "--offset", "-2", "--stop", "1000"], []),
+    "full_scale": (["--frames", "160", "--seed", "6", "--kp", "31", "--ki", "31", "--amplitude", "8000000",
+                    "--scale-from", "70", "--scale", "0.6", "--stop", "140", "--error-scale", "0.5"], []),
+    "amplitude_step": (["--frames", "200", "--seed", "7", "--amplitude", "300000", "--offset", "1",
+                        "--scale-from", "60", "--scale", "0.45", "--stop", "150"], []),
+    "below_lock_min": (["--frames", "120", "--seed", "10", "--amplitude", "300000", "--lock-min", "200000",
+                        "--scale-from", "60", "--scale", "0.45", "--stop", "1000"], []),
+    "stop_zero": (["--seed", "8", "--stop", "70", "--stop-phase", "0"], []),
+    "stop_peak": (["--seed", "9", "--stop", "70", "--stop-phase", "90"], []),
+}
+
+
+def make_folder(args):
+    case = make_case(args.frames, args.seed, args.mu, args.stop, args.amplitude, args.kp, args.ki,
+                     args.lock_min, args.offset, args.flip, args.error_scale,
+                     args.scale_from, args.scale, args.stop_phase)
+    unlock_stop = args.stop if args.stop_phase is not None else 0
+    write_case(args.folder, args.frames, *case, args.init_delay, unlock_stop)
 
 
 def main():
@@ -224,16 +279,22 @@ def main():
     make.add_argument("--scale", type=float, default=1.0, help="amplitude from then on, relative")
     make.add_argument("--error-scale", type=float, default=1.0, help="scale of the errors sent to the notch")
     make.add_argument("--init-delay", type=int, default=100, help="cycles from front_init_done to init_done")
+    make.add_argument("--stop-phase", type=float, help="phase of the current at the stop, degrees; the "
+                      "current is then exactly 0 from the stop on and the check expects lock to be lost")
     verify = sub.add_parser("check", help="compare a bench log with the model")
     verify.add_argument("folder", type=pathlib.Path)
     verify.add_argument("--log", type=pathlib.Path)
+    suite = sub.add_parser("suite", help="write every case of the suite")
+    suite.add_argument("folder", type=pathlib.Path)
     args = parser.parse_args()
 
     if args.command == "make":
-        case = make_case(args.frames, args.seed, args.mu, args.stop, args.amplitude, args.kp, args.ki,
-                         args.lock_min, args.offset, args.flip, args.error_scale,
-                         args.scale_from, args.scale)
-        write_case(args.folder, args.frames, *case, args.init_delay)
+        make_folder(args)
+        return 0
+    if args.command == "suite":
+        for name, (options, plusargs) in SUITE.items():
+            make_folder(parser.parse_args(["make", str(args.folder / name)] + options))
+            (args.folder / name / "plusargs").write_text(" ".join(plusargs) + "\n")
         return 0
     return check(args.folder, args.log or args.folder / "sim.log")
 
