@@ -139,7 +139,7 @@ addr     name               access  reset         fields
 0x05     ``STIM_FREQ``      RW      2684355       [31:0] phase step per frame, ``f * 2^32 / 16000``
                                                   (reset value: 10 Hz)
 0x06     ``PLL_GAIN``       RW      0x00001E18    [4:0] ``KP``, [12:8] ``KI``
-0x07     ``LOCK_MIN``       RW      4096          [23:0] least current amplitude for lock, ADC LSB
+0x07     ``LOCK_MIN``       RW      131072        [23:0] least current amplitude for lock, ADC LSB
 0x08     ``NOTCH_MU``       RW      6             [3:0] notch step shift
 0x09     ``BIST_RESULT``    RO      0             [10:0] one fail bit per SRAM: banks 0 to 7, then the
                                                   delay line, the weights, the sine and notch states

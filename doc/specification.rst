@@ -219,6 +219,14 @@ frames later, which the eight frames of look-ahead in ``active`` cover. A zero
 current can never lock. At 1 Hz ``sh`` is only 26, so ``LOCK_MIN`` there is
 held to within about 25%.
 
+Noise on the recorded current adds about twice its variance to ``S``, because
+``(i - ip)`` differences it, while the sine's part of ``S`` is only
+``A^2 sin^2(w)``. Lock is therefore lost after a stop only if the current's
+noise stays below about ``0.7 LOCK_MIN sin(w)`` rms: 360 LSB at 10 Hz and 36 LSB
+at 1 Hz with the reset value of ``LOCK_MIN``, 131,072 (a sixteenth of a typical
+current of 2^21). ``LOCK_MIN`` should be raised with a noisier current or a
+lower frequency. The cases carry a current with 100 LSB of uniform noise.
+
 ``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (1 to 31, and
 ``rnd(a, 0)`` is ``a``). ``pb`` is the current's phase lead over ``theta``
 times its amplitude, and the loop turns ``theta`` slowly toward it. The

@@ -46,8 +46,14 @@ def artifact(rng, phase, channels=model.CHANNELS):
     return total
 
 
-def current_wave(phase, amplitude=CURRENT_AMPLITUDE):
-    return np.round(amplitude * np.sin(2 * math.pi * phase)).astype(np.int64)
+CURRENT_NOISE = 100
+
+
+def current_wave(phase, amplitude=CURRENT_AMPLITUDE, rng=None):
+    wave = np.round(amplitude * np.sin(2 * math.pi * phase)).astype(np.int64)
+    if rng is not None:
+        wave += rng.integers(-CURRENT_NOISE, CURRENT_NOISE + 1, len(wave))
+    return wave
 
 
 def to_samples(values):
@@ -86,7 +92,7 @@ def workload(frames=160, seed=11, writes=(), start_turns=1 / 6):
     return {
         "writes": list(writes),
         "samples": samples,
-        "current": current_wave(phase),
+        "current": current_wave(phase, rng=rng),
         "flag_word": flag_word,
         "clean": clean,
         "artifact": artifact_part,
@@ -149,8 +155,8 @@ def stimstop(frames=170, stop=80, seed=31):
     clean = eeg_noise(rng, frames)
     artifact_part = artifact(rng, phase)
     artifact_part[stop:] = 0
-    current = current_wave(phase)
-    current[stop:] = 0
+    current = current_wave(phase, rng=rng)
+    current[stop:] = rng.integers(-CURRENT_NOISE, CURRENT_NOISE + 1, frames - stop)
     return {
         "writes": [],
         "samples": to_samples(clean + artifact_part),

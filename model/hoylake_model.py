@@ -27,7 +27,7 @@ DEFAULTS = {
     "STIM_FREQ": 2684355,
     "KP": 24,
     "KI": 30,
-    "LOCK_MIN": 4096,
+    "LOCK_MIN": 131072,
     "NOTCH_MU": 6,
 }
 

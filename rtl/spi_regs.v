@@ -42,7 +42,7 @@ module spi_regs #(
     localparam [31:0] FREQ_RESET    = 32'd2684355;
     localparam [4:0]  KP_RESET      = 5'd24;
     localparam [4:0]  KI_RESET      = 5'd30;
-    localparam [23:0] LOCK_RESET    = 24'd4096;
+    localparam [23:0] LOCK_RESET    = 24'd131072;
     localparam [3:0]  MU_RESET      = 4'd6;
 
     localparam [6:0] ADDR_ID            = 7'h00;

@@ -200,7 +200,7 @@ module ctrl_spi_tb;
         expect_reg("RLS_SHIFT", 7'h04, 32'd12);
         expect_reg("STIM_FREQ", 7'h05, 32'd2684355);
         expect_reg("PLL_GAIN", 7'h06, 32'h00001E18);
-        expect_reg("LOCK_MIN", 7'h07, 32'd4096);
+        expect_reg("LOCK_MIN", 7'h07, 32'd131072);
         expect_reg("NOTCH_MU", 7'h08, 32'd6);
         expect_reg("BIST_RESULT", 7'h09, 32'd0);
         expect_reg("UPDATE_CYCLES", 7'h0A, 32'd0);
