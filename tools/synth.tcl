@@ -35,6 +35,10 @@ set_design_rules -same_polarity
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Design
+# The lane count may be set for a trial; the design's default is four.
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+  read_rtl -parameter LANES=$::env(LANES)
+}
 read_rtl -top $top -include rtl {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $flow_sdc
 
