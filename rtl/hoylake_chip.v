@@ -1,6 +1,8 @@
 // Hoylake-ARF chip: hoylake_core inside its 56-pad ring
 
-module hoylake_chip (
+module hoylake_chip #(
+  parameter LANES = 4
+) (
   input  wire       clk,
   input  wire       rst_n,
   input  wire       spi_sclk,
@@ -45,7 +47,9 @@ module hoylake_chip (
   wire       core_bist_done;
   wire       core_bist_fail;
 
-  hoylake_core u_core (
+  hoylake_core #(
+    .LANES (LANES)
+  ) u_core (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .spi_sclk   (core_spi_sclk),
