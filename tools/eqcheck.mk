@@ -1,0 +1,3 @@
+# Equivalence of a placed netlist with the RTL, used by make ci
+
+EQUIV_RUN := bash tools/eqcheck_job.sh
