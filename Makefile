@@ -96,6 +96,74 @@ $(PICTURE): $(LAYOUT_DIR)/detail_place.odb flow/picture.py
 	  -rd png_file=$@ -r flow/picture.py
 
 #----------------------------------------------------------------------------
+# Continuous integration
+#----------------------------------------------------------------------------
+
+# Tool includes beyond the flow's, such as the equivalence job
+include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
+
+CI_BUILD := $(BUILD)/ci
+CI_LAYOUT := $(CI_BUILD)/layout
+CI_STEPS := function flow equivalence early floorplan
+SIGNOFF_CONFIG := signoff/hoylake.toml
+
+# Mutants join once the testbench passes.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# The steps run in order, and the first failure stops the rest.
+ci:
+	@results=""; passed=0; failed=0; skipped=0; \
+	for step in $(CI_STEPS); do \
+	  if [ $$failed -gt 0 ]; then \
+	    skipped=$$((skipped + 1)); \
+	    results="$$results  $$step: not run\n"; \
+	    continue; \
+	  fi; \
+	  echo "== ci-$$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); \
+	    result=passed; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    result=FAILED; \
+	  fi; \
+	  results="$$results  $$step: $$result in $$(( $$(date +%s) - start )) s\n"; \
+	done; \
+	printf "== ci steps\n$$results"; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+
+# The flow runs on through scan stitching and detailed placement, because
+# the equivalence proof and the early sign-off need stitched chains.
+ci-flow:
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) $(CI_LAYOUT)/detail_place.odb
+	$(call ci_check,flow)
+
+ci-equivalence:
+	@test -n "$(EQUIV_RUN)" || { echo "no equivalence job in tools/"; exit 1; }
+	$(EQUIV_RUN) $(CI_LAYOUT)/detail_place.v $(CI_BUILD)/equivalence
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT)/detail_place.def --out $(BUILD)/signoff/ci-early -j 4
+
+ci-floorplan:
+	$(call ci_check,targets)
+
+define ci_check
+	@rm -f $(CI_LAYOUT)/check_$(1).rpt
+	@CHECK_GROUP=$(1) FLOW_BUILD=$(CI_BUILD) $(PNR_RUN) flow/check_floorplan.tcl \
+	  > $(CI_LAYOUT)/check_$(1).log 2>&1; status=$$?; \
+	  cat $(CI_LAYOUT)/check_$(1).rpt 2>/dev/null || tail -30 $(CI_LAYOUT)/check_$(1).log; \
+	  exit $$status
+endef
+
+#----------------------------------------------------------------------------
 # Housekeeping
 #----------------------------------------------------------------------------
 
