@@ -1,0 +1,191 @@
+======================
+Continuous integration
+======================
+
+Every landing runs ``bash .ci/run`` in a fresh clone. The script installs the
+Debian packages that the checks use where they are missing, checks that the
+sign-off command and the PDK are on the machine, and then runs ``make ci``.
+The five steps below run in order and the first failure stops the run. The
+last line of the log counts the steps (``5 passed, 0 failed, 0 skipped``).
+Each step can also be run alone as ``make ci-STEP``. The flow builds in
+``build/ci`` and the sign-off runs write to ``build/signoff/ci-function`` and
+``build/signoff/ci-early``.
+
+Steps
+=====
+
+=============== ==================================================== =====================================================
+step            what it runs                                         fails on
+=============== ==================================================== =====================================================
+``function``    sign-off ``--only $(CI_FUNCTION_CHECKS)``, which is   SIGNOFF FAIL or ERROR (OPEN and PARTIAL pass)
+                ``lock,design,bench`` until the testbench passes
+``flow``        synthesis, floorplan, macros, scan swap, power grid, a failing stage, or a failing line of the flow
+                global placement, scan stitching and detailed         group of ``flow/check_floorplan.tcl``
+                placement, then the flow group of the check script
+``equivalence`` the placed, stitched netlist proved equal to the RTL  any result but a proof
+``early``       sign-off ``--early`` on the placed DEF                SIGNOFF FAIL or ERROR
+``floorplan``   the targets group of ``flow/check_floorplan.tcl``     any failing line
+=============== ==================================================== =====================================================
+
+The flow goes on past global placement because the proof and the early
+sign-off need stitched scan chains, and the two extra stages take a few
+seconds. Mutants join the function step once the testbench passes, by setting
+``CI_FUNCTION_CHECKS`` to ``lock,design,bench,mutants`` in the Makefile.
+
+Times
+=====
+
+These are the times of ``bash .ci/run`` in a fresh clone of commit 1145440 on
+the 15-core machine, with every tool limited to four threads. The run aims at
+20 minutes.
+
+=============== ========== ==================================================
+step            time (s)   note
+=============== ========== ==================================================
+``function``    1          lock only (see below)
+``flow``        24         synthesis takes about 9 s of it
+``equivalence`` 22         a second synthesis for the proof's stages and
+                           the reference (9 s), then the proof (13 s)
+``early``       102        all three modes at three corners
+``floorplan``   1
+total           150
+=============== ========== ==================================================
+
+A second run of the steps one by one gave 25, 27, 110 and 1 s.
+
+What fails now
+==============
+
+In a fresh clone of the current main, ``bash .ci/run`` stops in the first
+step with SIGNOFF FAIL, and the other steps do not run. ``design.json`` is not
+committed, so the design and bench checks cannot run. With a copy of the
+working checkout's ``design.json`` they still fail, because its ``bench``
+entry is null until the testbench passes. The early sign-off reads
+``design.json`` too and fails the same way without it.
+
+To time the other steps we ran ``.ci/run`` once more in the same clone with
+``CI_FUNCTION_CHECKS=lock`` and the copied ``design.json``. Every step then
+passed, and the times above are from that run.
+
+Flow group
+==========
+
+The flow group opens the detailed placement database, which holds the same
+macros, grid and constraints as global placement, and prints one line per
+check.
+
+===================== =========================================================
+check                 fails when
+===================== =========================================================
+sdc objects           reading the flow constraints gives any warning or error,
+                      such as an object that matches nothing
+unconstrained ends    ``check_setup -unconstrained_endpoints`` lists an
+                      endpoint that has no finite setup slack and is no clock
+                      source
+macros in core        a macro reaches outside the core
+macros on grid        a macro is off the site and row grid or the
+                      manufacturing grid
+macro overlap         two macros overlap
+macros off rows       a row runs under a macro
+supply pins           a power or ground pin of any instance is not on a net of
+                      that kind
+grid VDD, grid VSS    ``check_power_grid`` finds a shape or pin of the net that
+                      does not reach the grid, which covers every cell and
+                      every SRAM supply pin
+===================== =========================================================
+
+The timer lists three endpoints that we accept. ``adc_bclk`` and
+``host_bclk`` are output ports that carry generated clocks, and the D pin of
+the first ``bist_start`` synchronizer stage is bound only by the
+``set_max_delay`` from that unclocked input. That path has a finite setup
+slack (7.65 ns at global placement).
+
+Targets group
+=============
+
+The targets group holds the placed design and the flow settings to the
+floorplan and test targets of the specification (sections Floorplan and Test)
+and to the pins of the interface document (section Pins).
+
+===================== =========================================================
+check                 target
+===================== =========================================================
+utilization           standard cells and SRAMs of the scan netlist over the core
+                      area, 53% within 0.5%
+core square           core width equal to core height
+die margin            core to die on each side 360 um within 15 um
+routing layers        Metal1 to TopMetal2, in the settings and in the placed
+                      database
+pads SIDE             the signal pads of each side in the order below, each bus
+                      together in either bit order
+supply pads SIDE      the supply pads of each side as below, and no other pads
+bank positions        the eight banks in the rows and columns of the
+                      floorplan table
+bank orientation      signal pins of rows 1 and 3 on the bottom edge, of rows 2
+                      and 4 on the top edge, read from the placed pin shapes
+north strip           the delay line, weights and sine SRAMs above the bank
+                      field from west to east, pins on the bottom edge
+keep-outs             no row and no standard cell within the macro halo of the
+                      settings (10 um), which must be above zero
+scan chains           six chains from ``scan_in[i]`` to ``scan_out[i]``,
+                      traced through buffers, lengths within one flop
+flops on chains       every flip-flop on a chain
+chain ends            no chain ends on a synchronizer first stage
+===================== =========================================================
+
+The north and south sides are read from west to east, the east and west
+sides from north to south.
+
+======= =================================================== ====================
+side    signal pads in order                                supply pads
+======= =================================================== ====================
+north   clk, rst_n, spi_sclk, spi_cs_n, spi_mosi, spi_miso  2 VDD, 1 VSS
+west    adc_bclk, adc_fs, adc_sd[3:0], ref_sd               1 VDD, 2 VSS
+east    host_bclk, host_fs, host_sd[3:0]                    1 VDD, 2 VSS
+south   test_mode, scan_en, scan_in[5:0], scan_out[5:0],    2 VDD, 1 VSS
+        bist_start, bist_done, bist_fail
+======= =================================================== ====================
+
+Every side also has one IOVdd and one IOVss pad.
+
+Equivalence
+===========
+
+The job in ``tools/`` proves the netlist of detailed placement equal to the
+RTL, with ``scan_en`` held low. ``scan_out`` is taken off both sides, because
+the RTL ties it low and the netlist drives it from the chains. The pads are
+read as plain buffers, since a pad kept as a box would stop the ``scan_en``
+constant at the pad. With two clocks the proof runs with its glitch and
+crossing rule off, so clock and reset glitches and the crossings are not
+checked here. Registers are free, not paired by name, and every start state
+of the netlist must act as one of the RTL.
+
+Checks of the checks
+====================
+
+Each check was made to fail once by hand on a damaged copy, and none of
+these copies is kept in the repository.
+
+* With ``core_side`` set to 2600.64 um in the settings, the flow ran through
+  and the targets group failed one check (``FAIL utilization 50.76% of the
+  core at the scan netlist, target 53 +- 0.5``).
+* In a copy of the detailed placement database we turned bank 4 from MX to
+  R0, moved the delay-line SRAM by 0.1 um, took one cell's VDD pin off its net
+  and one flop's scan input off its chain. We also read a copy of the flow
+  constraints with a false path from a pin that does not exist and without the
+  ``scan_out`` output delays. The flow group failed six checks (sdc objects,
+  unconstrained ends with the six ``scan_out`` ports among seven, macros on
+  grid, macro overlap, macros off rows and supply pins). The targets group
+  failed bank orientation, keep-outs, scan chains (chain 4 stopped after 1,133
+  flops) and flops on chains.
+* With the Metal5 straps and vias of VDD removed over bank 0, grid VDD failed.
+* With one NAND2 of the placed netlist turned into a NOR2, the proof ended
+  without an answer (exit 2) when its 600 s budget ran out, after 8.5 minutes
+  in all. Only a proof passes, so the step failed.
+
+Not checked in CI
+=================
+
+CI does not time the layout, route it or extract it. Slack, hold, slew,
+routing, IR drop, DRC and LVS are left to ``make signoff``. The early
+sign-off judges the constraints of every mode but no slack.
