@@ -248,10 +248,9 @@ module frame_io (
         fail($sformatf("output frame %0d was to be checked but was not received whole", f));
   endfunction
 
-  // Frames between the first output frame and its lag carry the input
-  // unchanged while no channel is regressed, which holds for the first 16
-  // frames after any reset. The lag is the one delay at which every good
-  // sample of these frames comes out again.
+  // No channel is regressed in the first 16 frames taken in after any reset,
+  // so their good samples come out unchanged. The lag is the one delay at
+  // which every good sample of these frames comes out again.
   function automatic int measure_lag(int c, int first, int last);
     int found;
     int matched;

@@ -135,9 +135,9 @@ module hoylake_tb;
   // Resets
 
   // Expectations from before a reset no longer hold, including the frame
-  // that it cuts short.
-  // The first whole frame after rst_n starts 25 cycles after the release,
-  // before the initialization ends, so the chip takes in the one after it.
+  // that it cuts short. The first whole frame after rst_n starts 25 cycles
+  // after the release, before the initialization ends, so the chip takes in
+  // the one after it.
   task automatic reset_pulse(real length_ns, output int base);
     u_io.set_checks(frame, frame + u_io.MAX_FRAMES, CHECK_NONE);
     rst_n = 1'b0;
@@ -157,7 +157,6 @@ module hoylake_tb;
   // the first time allowed after rst_n. The configuration is copied at the
   // first frame's frame_done, so they must land before it.
   task automatic write_case_registers(int base);
-    logic [31:0] data;
     if (u_io.case_writes == 0)
       u_spi.expect_register(REG_ID, ID_VALUE, "first transfer after reset");
     for (int n = 0; n < u_io.case_writes; n++)
@@ -176,7 +175,7 @@ module hoylake_tb;
   endtask
 
   // Latency from the pins: for each channel the lag at which the input of the
-  // first 16 frames after reset comes out again.
+  // first 16 frames taken in comes out again.
   task automatic check_latency(int base, output int latency);
     int lag;
     latency = 0;
