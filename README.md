@@ -1,0 +1,61 @@
+# Hoylake-ARF
+
+Hoylake-ARF is a 32-channel stimulation-artifact rejection chip for tACS-EEG
+amplifiers in IHP SG13G2. Four 24-bit ADCs bring in 32 EEG channels and a
+fifth the stimulation current, all on TDM serial ports at 16 kSPS. Every
+channel is blanked, regressed against sixteen references that follow the
+stimulation current (recursive least squares on four MAC lanes) and notched,
+and the cleaned samples leave on four TDM ports ten frames later. The core
+runs at 106 MHz from a pad, with eleven SRAMs, inside a 56-pad ring.
+
+![placed layout](doc/layout_placed.png)
+
+The design is at the trial-netlist stage: the full RTL is synthesized and
+placed on its floorplan with scan and clock gates in. It has not been routed
+and is not signed off.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, slow corner, placed | 106 MHz, WNS no worse than -0.47 ns | +0.462 ns func and bist after detailed placement, -0.484 ns after global placement | runs/001, runs/002 (commit a7bd5a6) |
+| channel update | at most 512/L + 72 = 200 cycles | 171 cycles | datapath unit bench (commit e754f74) |
+| frame schedule | at most 6,625 cycles | see the bench | |
+| latency | at most 11 frames | 10 frames | see the bench |
+| cells | about 31,000 planned, 93,000 sign-off bar | 57,774 synthesized at four lanes | runs/003 |
+| utilization | 53% at the scan netlist | 53.0%, core 2,540.16 um, die 3,265.92 um | runs/001 |
+| setup/hold in every mode, DRC, LVS, IR drop, antennas | sign-off | not run yet: no routed layout | |
+
+## Open
+
+- Clock tree, routing, fill, seal ring and the merged GDS are not built yet,
+  so no full sign-off run exists.
+- The RTL is not frozen; the core and die outline will be derived again at
+  freeze.
+- Misses and their figures stand in `signoff/pending`.
+
+## Building
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow
+platform in `$FLOW_HOME`, and the machine's `signoff` command, which is the
+project's sign-off. The synthesis, layout, simulation and equivalence tools
+and their versions are listed in `tools/README.rst`, the only folder that
+names them.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: CI's checks (`doc/ci.rst`) |
+| `make synth` | synthesis of `hoylake_chip` into `build/synth` |
+| `make place` | floorplan, pad ring, macros, power grid, scan and placement into `build/layout`, with timing by mode |
+| `make picture` | the layout picture |
+| `python3 model/test_model.py` | the model's own checks |
+| `python3 model/gen_cases.py` | writes the bench cases into `tests/cases` |
+
+## Documents
+
+- `doc/specification.rst`: the specification, with its floorplan and clocking
+- `doc/interface.rst`: pins, serial ports, SPI and registers
+- `doc/design_review.rst`: the review findings and the test or run for each
+- `doc/constraints.rst`: the timing budgets and exceptions
+- `doc/model.rst`, `doc/verification.rst`, `doc/ci.rst`
+- `runs/`: the table of runs and a record of each run that decided something
