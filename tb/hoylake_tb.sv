@@ -229,6 +229,11 @@ module hoylake_tb;
       u_spi.read(REG_FRAME_CYCLES, frame_cycles);
       if (update_cycles == 0)
         fail("UPDATE_CYCLES is 0, so no full channel update was measured");
+
+      // Most of the case's later frames update all 32 channels, which run
+      // back to back, so the longest frame holds 32 full updates.
+      if (frame_cycles < 32 * update_cycles)
+        fail($sformatf("FRAME_CYCLES %0d is below 32 full updates of %0d cycles", frame_cycles, update_cycles));
       $display("FIGURE update_cycles %0d", update_cycles);
       $display("FIGURE lanes %0d", lanes[3:0]);
       $display("FIGURE frame_cycles %0d", frame_cycles);

@@ -97,9 +97,10 @@
     u_spi.write(REG_UPDATE_CYCLES, 32'hFFFFFFFF);
     u_spi.expect_register(REG_UPDATE_CYCLES, 32'h0, "after a write");
     wait_bit(start + 1, 1);
+    // no channel is active, and each takes 24 cycles for y and e
     u_spi.read(REG_FRAME_CYCLES, data);
-    if (data == 0)
-      fail("FRAME_CYCLES stays 0 after a frame");
+    if (data < 32 * 24)
+      fail($sformatf("FRAME_CYCLES is %0d after a frame of inactive channels", data));
 
     // unlisted addresses read 0 and change nothing
     unlisted = '{7'h0D, 7'h0E, 7'h0F, 7'h10, 7'h22, 7'h42, 7'h44, 7'h4B, 7'h7F};
