@@ -107,8 +107,8 @@ CI_LAYOUT := $(CI_BUILD)/layout
 CI_STEPS := function flow equivalence early floorplan
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
-# Mutants join once the testbench passes.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Mutants run since the testbench passes; coverage joins at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
