@@ -113,10 +113,10 @@ of a scan chain, which need not have a reset.
 Runs
 ====
 
-Results are from the RTL at commit ``d941bfd`` with this bench. Verilator times
-are from ``signoff run signoff/hoylake.toml --only design,bench`` with the
-bench entry below, which reported ``rtl_simulation_s=18.893`` for the eight
-runs together. Poppy times are for ``poppy sim -f tb/files.f --top hoylake_tb
+Results are from the RTL as of commit ``c18ffb7`` with the bench of commit
+``4c9d9f2``. Verilator times are from ``signoff run signoff/hoylake.toml
+--only design,bench`` with the bench entry below, which passed all eight runs
+and reported ``rtl_simulation_s=18.509`` for them together. Poppy times are for ``poppy sim -f tb/files.f --top hoylake_tb
 --seed 1 +test=NAME +period_ns=9.434`` in four states, from a warm compile
 cache.
 
@@ -134,19 +134,21 @@ cache.
      - The ``workload`` case, 160 frames, all 32 channels bit for bit. Reads
        ``CONFIG``, ``UPDATE_CYCLES`` and ``FRAME_CYCLES`` at the end and prints
        ``FIGURE update_cycles``, ``lanes``, ``frame_cycles`` and
-       ``latency_frames`` (171, 4, 5,500 and 10). ``OVERRUN`` must be clear.
-       This run gives the activity for power.
+       ``latency_frames`` (171, 4, 5,500 and 10). ``OVERRUN`` must be clear,
+       and ``FRAME_CYCLES`` must hold at least 32 full updates, because the
+       later frames of the case update every channel back to back. This run
+       gives the activity for power.
      - DR-1, DR-6, DR-10
      - pass
-     - 4.0 s
-     - 10.4 s
+     - 4.5 s
+     - 12.7 s
    * - ``blanking``
      - The ``blanking`` case bit for bit. The bench first checks that the case
        holds gaps of exactly 8 and 9 samples, a gap at start-up, both
        full-scale codes and a flagged frame.
      - DR-5
      - pass
-     - 1.4 s
+     - 1.8 s
      - 5.5 s
    * - ``stimstop``
      - The ``stimstop`` case bit for bit, with ``STATUS`` read late in every
@@ -155,22 +157,24 @@ cache.
        leave unchanged, so the channels subtract nothing.
      - DR-2, R2-1
      - pass
-     - 3.8 s
-     - 11.5 s
+     - 4.2 s
+     - 10.5 s
    * - ``shift8``
      - The ``shift8`` case, which writes ``RLS_SHIFT`` = 8 at the first
        allowed time, bit for bit, and reads the write back.
      - DR-1, DR-2
      - pass
-     - 3.3 s
-     - 9.4 s
+     - 3.0 s
+     - 8.7 s
    * - ``registers``
      - Pattern traffic with no current, so every output frame from the tenth
        must carry its input. Reset value of every register, ``STATUS`` = 0
        and ``FRAME_COUNT`` = 0 in the first transfer. Read and write of every
        field, ``RLS_SHIFT`` clamping (0, 7, 15, 0x109, 0x80000008,
        0xFFFFFFFF), writes to read-only registers ignored, ``UPDATE_CYCLES``
-       and ``FRAME_CYCLES`` cleared by a write, nine unlisted addresses read 0
+       and ``FRAME_CYCLES`` cleared by a write, ``FRAME_CYCLES`` at least 32
+       times the 24 cycles of an inactive channel after the next frame, nine
+       unlisted addresses read 0
        and change no register, writes cut at edges 1, 8, 20 and 39 write
        nothing, a read cut at edge 30, bits after the 40th ignored. A write of
        ``LOCK_MIN`` = 0 must make ``LOCKED`` rise at the 16th ``frame_done``
@@ -179,8 +183,8 @@ cache.
        counts one a frame.
      - DR-3
      - pass
-     - 1.1 s
-     - 2.0 s
+     - 0.8 s
+     - 2.9 s
    * - ``resets``
      - ``rst_n`` at 100 ns from the start state, and alone in mid-traffic, each
        followed by a transfer at the first allowed time and the case compared
@@ -195,8 +199,8 @@ cache.
        then the case compared for 32 frames.
      - DR-3, DR-6
      - pass
-     - 1.7 s
-     - 3.3 s
+     - 1.2 s
+     - 4.2 s
    * - ``softreset``
      - The case in traffic, ``FRAME_COUNT`` = 6 after six frames, then
        ``SOFT_RESET`` set and cleared by two back-to-back writes. The next
@@ -206,8 +210,8 @@ cache.
        frames. ``FRAME_COUNT`` = 4 four frames after the restart.
      - DR-5, DR-6
      - pass
-     - 1.0 s
-     - 2.7 s
+     - 0.8 s
+     - 2.6 s
    * - ``bist``
      - BIST started from SPI just after ``frame_done`` in mid-traffic.
        ``BIST_START`` reads 0, ``BIST_BUSY`` is set, a second request from SPI
@@ -220,8 +224,8 @@ cache.
        compared again for 32 frames.
      - DR-4, DR-5
      - pass
-     - 2.7 s
-     - 6.2 s
+     - 2.3 s
+     - 8.2 s
    * - ``accfull``
      - The ``accfull`` case, 440 frames, bit for bit. Not in the sign-off list
        (see below). Run by hand with the same Verilator build.
@@ -254,8 +258,7 @@ What is not checked
 ===================
 
 * ``accfull`` is left out of the sign-off runs. At 440 frames it takes about
-  19 s, which would bring the eight runs to about 38 s against the limit of
-  40 s, and by the model's own figures its largest pass-1 sum is 2^46, which a
+  19 s, which would bring the runs to about 37 s against the limit of 40 s, and by the model's own figures its largest pass-1 sum is 2^46, which a
   48-bit accumulator also holds. The full accumulator range of DR-7 cannot be
   reached from the pins. The stress vectors of the datapath unit bench
   (``tb/unit/rls_unit_vectors.py``) load full-scale covariances and
