@@ -231,12 +231,12 @@ cache.
        (see below). Run by hand with the same Verilator build.
      - DR-7
      - pass
-     - 18.8 s
+     - 14.7 s
      -
 
 The ``resets`` and ``bist`` runs also passed in Poppy from a random start
 state of the chip (``--seed 2 --two-state=random:7 --two-state-module
-hoylake_chip``), in 21 s and 44 s.
+hoylake_chip``), in 26 s and 40 s.
 
 Sign-off entry
 ==============
@@ -258,7 +258,8 @@ What is not checked
 ===================
 
 * ``accfull`` is left out of the sign-off runs. At 440 frames it takes about
-  19 s, which would bring the runs to about 37 s against the limit of 40 s, and by the model's own figures its largest pass-1 sum is 2^46, which a
+  15 to 19 s, which would bring the runs to 33 to 37 s against the limit of
+  40 s, and by the model's own figures its largest pass-1 sum is 2^46, which a
   48-bit accumulator also holds. The full accumulator range of DR-7 cannot be
   reached from the pins. The stress vectors of the datapath unit bench
   (``tb/unit/rls_unit_vectors.py``) load full-scale covariances and
