@@ -48,8 +48,10 @@ their data just after the rising bit clock edge, and hold the real bit only
 from 12.5 to 13.5 clk cycles after that edge. For the rest of the bit period
 they drive its complement, and in bits 192 to 264 they drive noise. A receiver
 that samples on any clk edge other than the 13th therefore reads wrong data
-(DR-10). Reference slots 2 to 7 and flag bits 1 to 23 carry noise in the
-runs without a case, so a receiver that reads them shows up as wrong output.
+(DR-10). In frames that carry no case, the sources send a pattern with no
+current and noise in reference slots 2 to 7 and flag bits 1 to 23, so every
+sample must pass through, and a receiver that reads the ignored bits shows up
+as wrong output.
 
 The host receiver samples ``host_sd`` on the falling bit clock edge, as the
 interface document says the host does. Frame numbers in the bench count
