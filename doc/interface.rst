@@ -61,8 +61,10 @@ syncs of the ADC side and the host side are identical.
   clock, 13 ``clk`` periods after the rising edge. Data must be valid from 45%
   of the bit period after the rising edge to the falling edge.
 
-After ``rst_n`` rises, the first bit period is bit 264 (frame sync high), so
-the frame after it is the first whole frame.
+While ``rst_n`` is low every output pin is low. The bit clocks first rise on
+the third rising ``clk`` edge after ``rst_n`` rises, and that first bit period
+is bit 264 (frame sync high), so the frame after it is the first whole frame.
+``spi_sclk`` must be low whenever ``spi_cs_n`` changes.
 
 ``ref_sd`` slot 0 carries the stimulation current. Slot 1 is a flag word from
 the stimulator's controller: bit 0 set marks every EEG sample of that frame as
@@ -76,8 +78,12 @@ leaves on ``host_sd[c div 8]`` in slot ``c mod 8`` exactly ten frames after the
 frame in which it came in.
 
 After any reset or BIST run, the first frame taken in is the first frame that
-starts after the initialization ends, which is about 1,030 ``clk`` cycles
-after the reset's release. After ``rst_n`` the first whole frame starts only
+starts after the initialization ends. The initialization ends exactly 1,027
+``clk`` cycles after the datapath's reset is released, which happens on the
+third rising ``clk`` edge after ``rst_n`` rises, on the ``clk`` edge after a
+write that clears ``SOFT_RESET`` takes effect, and on the ``clk`` edge after
+``bist_done`` rises. From the first rising bit-clock edge after a soft reset
+or a BIST start takes effect, ``host_sd`` carries zeros. After ``rst_n`` the first whole frame starts only
 25 cycles after the release, so the first frame taken in is the second whole
 frame. Frames that start before the initialization ends are ignored. Counting
 from the first frame taken in as frame 0, output frames 0 and 1 carry zeros
@@ -122,7 +128,8 @@ Registers
 =========
 
 All registers are 32 bits. Unlisted addresses read 0 and ignore writes. Writes
-to read-only registers are ignored, except where noted.
+to read-only registers are ignored, except where noted. Bits outside a
+register's fields read 0.
 
 =======  =================  ======  ============  ===================================================
 addr     name               access  reset         fields
@@ -147,17 +154,23 @@ addr     name               access  reset         fields
                                                   a write clears it
 0x0B     ``FRAME_CYCLES``   RO/W0   0             longest time from ``frame_done`` to the last channel's
                                                   result since cleared, cycles; a write clears it
-0x0C     ``FRAME_COUNT``    RO      0             frames taken in since the last datapath reset
+0x0C     ``FRAME_COUNT``    RO      0             frames taken in since the last datapath reset,
+                                                  counted at each ``frame_done``
 =======  =================  ======  ============  ===================================================
 
-``PLL_GAIN``'s reset value is ``KP = 24`` and ``KI = 30``.
+``PLL_GAIN``'s reset value is ``KP = 24`` and ``KI = 30``. ``STATUS.LOCKED`` is
+the lock flag of the newest frame, which changes about 30 cycles after each
+``frame_done``. ``INIT_DONE`` and ``LOCKED`` read 0 while the datapath is in
+reset, which includes a BIST run.
 
 Configuration timing
 --------------------
 
 The datapath takes a copy of ``RLS_SHIFT``, ``STIM_FREQ``, ``PLL_GAIN``,
 ``LOCK_MIN`` and ``NOTCH_MU`` at each ``frame_done``. A write that lands in
-the same ``clk`` cycle as ``frame_done`` takes effect one frame later. A
+the same ``clk`` cycle as ``frame_done`` takes effect one frame later. Writes
+that land before the first ``frame_done`` after a reset apply from the first
+frame taken in. A
 change of ``RLS_SHIFT`` changes the unit of the covariance (see the
 specification), so it should be followed by a soft reset.
 

@@ -385,7 +385,8 @@ initialization sequence runs before any frame is taken:
 * ``refgen`` clears ``theta``, the fit, the integrator, the counters and the
   history, so no channel is active for at least 16 frames.
 
-It takes 1,030 cycles, less than one frame. The receivers start at the next
+It ends exactly 1,027 cycles after the datapath's reset is released, less
+than one frame. The receivers start at the next
 frame boundary after it ends, and that frame is the first one processed. The
 first eight output frames after it carry flagged, zero samples, because the
 delay line holds no real samples yet (DR-5).
@@ -398,7 +399,7 @@ reset                     what it resets                               minimum l
 ========================  ===========================================  =================
 ``rst_n`` low             everything, asynchronously; release is       100 ns
                           synchronized to ``clk`` by ``reset_sync``
-soft reset (``CTRL``)     the ``clk`` datapath, not the register       one write
+soft reset (``CTRL``)     the ``clk`` datapath, not the register       while the bit is 1
                           file, the SPI slave, ``mbist`` or the frame
                           timer
 ``spi_cs_n`` high         the SPI slave's shift logic only             100 ns
@@ -426,8 +427,11 @@ Memory BIST
 up r0``) on all eleven SRAMs at once through their BIST ports, with the data
 backgrounds ``0x00000000`` and ``0xFFFFFFFF``. A two-port bank is written on
 port B and read on port A. The run takes ``10 * 1024`` operations plus the
-enable sequence, about 10,300 cycles. It is started by a write of
-``CTRL.BIST_START`` or by a rising edge on the ``bist_start`` pin (synchronized).
+enable sequence, between 10,240 and 10,300 cycles. It is started by a write of
+``CTRL.BIST_START`` or by a rising edge on the ``bist_start`` pin, which two
+flops synchronize, so the pin must stay low and then high for at least three
+``clk`` cycles each. ``bist_done`` rises at the end of the run, before the
+initialization that follows it.
 
 A BIST run holds the datapath in soft reset for its whole length (DR-4). It
 keeps every SRAM's ``MEN`` and ``BIST_MEN`` low for one cycle on each side of
