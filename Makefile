@@ -104,7 +104,7 @@ include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
-CI_STEPS := function flow equivalence early floorplan
+CI_STEPS := function flow timing equivalence early floorplan
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
 # Mutants run since the testbench passes; coverage joins at RTL freeze.
@@ -144,6 +144,19 @@ ci-function:
 ci-flow:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) $(CI_LAYOUT)/detail_place.odb
 	$(call ci_check,flow)
+
+# Placed timing of the trial netlist: worst setup slack at the slow corner
+# no worse than 5% of the period in func and bist.
+CI_WNS_FLOOR := -0.47
+
+ci-timing:
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) \
+	  $(CI_LAYOUT)/detail_place_func.timing.rpt $(CI_LAYOUT)/detail_place_bist.timing.rpt
+	@cat $(CI_LAYOUT)/detail_place_func.timing.summary $(CI_LAYOUT)/detail_place_bist.timing.summary
+	@awk -v floor=$(CI_WNS_FLOOR) '/WNS/ { found++; wns = ""; for (i = 1; i < NF && wns == ""; i++) if ($$i == "WNS") wns = $$(i + 1) + 0; \
+	  if (wns < floor) { print "setup WNS " wns " ns is below " floor " ns"; bad++ } } \
+	  END { if (found != 2) { print "expected two timing summaries, read " found; exit 1 } exit bad > 0 }' \
+	  $(CI_LAYOUT)/detail_place_func.timing.summary $(CI_LAYOUT)/detail_place_bist.timing.summary
 
 ci-equivalence:
 	@test -n "$(EQUIV_RUN)" || { echo "no equivalence job in tools/"; exit 1; }
