@@ -31,7 +31,9 @@ Findings
        once, pass 2 subtracts ``v[i] v[j]``, ``k = v r``. The ceiling test
        reads both diagonals, so it keeps the symmetry.
      - ``model/check_long.py`` checks exact symmetry over 100,000 updates;
-       the bench's ``workload`` run matches the model bit for bit.
+       the bench's ``workload`` and ``shift8`` runs match the model bit for
+       bit, and the datapath unit bench compares every ``P`` word after each
+       update. Passed (sign-off run ``func1``).
    * - DR-2
      - At ``s = 4`` and 10 Hz the references are nearly collinear and ``|P|``
        reaches 2.4e10 by frame 1,000. With stimulation off the references stop
@@ -41,7 +43,7 @@ Findings
        while both diagonals are below ``CEIL``, every channel inactive while
        the PLL is unlocked.
      - ``model/check_long.py`` at ``s = 8`` for 1 Hz, 100 Hz and stimulation
-       off; the bench's ``stimstop`` and ``shift8`` runs.
+       off; the bench's ``stimstop`` and ``shift8`` runs. Passed.
    * - DR-3
      - The SPI domain was released by a synchronizer on ``spi_sclk``, which
        only toggles inside a transfer, so the first two bits after reset were
@@ -50,8 +52,9 @@ Findings
      - The shift logic is reset by ``rst_n`` low or ``spi_cs_n`` high, an armed
        flag drops a transfer already under way at release, and the interface
        gives 100 ns from ``rst_n`` release to the first ``spi_cs_n`` fall.
-     - Bench run ``resets``: a write at the first allowed time after ``rst_n``,
-       and ``rst_n`` released in mid-transfer.
+     - Bench runs ``resets`` and ``registers``: a transfer at the first allowed
+       time after ``rst_n``, and ``rst_n`` released in mid-transfer at several
+       edges. Passed.
    * - DR-4
      - A BIST start from SPI during a frame raised ``BIST_EN`` while a lane
        read bank 0; March C- left every word at 0, and ``P = 0`` is a fixed
@@ -61,7 +64,7 @@ Findings
        around each ``BIST_EN`` change, the wrappers drive ``*_CLK`` and
        ``*_BIST_CLK`` from one net, and initialization runs after BIST.
      - Bench run ``bist``: BIST from SPI in mid-traffic and from
-       ``bist_start``, then output compared with the model again.
+       ``bist_start``, then output compared with the model again. Passed.
    * - DR-5
      - In the first eight frames after any reset the blanking unit read
        delay-line words that no frame had written; in four-state simulation
@@ -70,8 +73,10 @@ Findings
      - An initialization sequence (delay line flagged, ``P = P0 I``, weights and
        notch weights cleared, sine table written), and the first eight output
        frames are blanked.
-     - The four-state simulation of the bench shows no unknown output after
-       reset; gate-level runs start from random states.
+     - The bench checks in the four-state simulator that no output is unknown
+       after reset, and its ``blanking`` run covers a gap at start-up.
+       Gate-level runs from random states come with the first sign-off run
+       on a netlist.
    * - DR-6
      - With one receive word per channel, frame ``m+1`` overwrote frame ``m``
        before blanking read it (28 of 32 channels); with one transmit word,
@@ -79,15 +84,20 @@ Findings
      - serious
      - The blanking burst in the idle cycles after ``frame_done``, a staging
        buffer, and two transmit banks that swap at bit 192.
-     - Every bench run checks that each channel leaves exactly ten frames after
-       its input; ``FIGURE latency_frames``.
+     - Every bench run that compares with the model checks that each channel
+       leaves exactly ten frames after its input; ``FIGURE latency_frames``
+       is 10.
    * - DR-7
      - A 48-bit accumulator wraps on one product once ``P[i][j]`` exceeds 2^30
        with full-scale references, and ``gamma`` goes negative.
      - minor
      - 54-bit accumulator.
      - Model check with a full-scale diagonal and all cosine references at full
-       scale; the ``accfull`` case.
+       scale, and the datapath unit bench's stress vectors, which reach the
+       saturations of ``P``, ``u32``, ``v`` and ``k``. The chip cannot be
+       driven to a full-scale covariance from its pins (the ceiling holds the
+       diagonal near 2^29), so the ``accfull`` case, which passes by hand, only
+       reaches 2^46 and stays out of the sign-off runs.
    * - DR-8
      - With the delay-line and sine SRAMs in the side strips and the weights
        SRAM in the spine, a line across the core crosses 2,620 um of macro in a
@@ -109,9 +119,9 @@ Findings
      - minor
      - The bit clock is high for 13 cycles and data is sampled on the 13th
        edge, with ``-edges {1 27 51}`` and a multicycle of 13 (hold 12).
-     - Sign-off timing of ``adc_sd*`` and ``ref_sd`` in ``func`` and ``bist``; the
-       bench drives data valid only around the 13th edge; an assertion in
-       ``serial_rx`` on the sampling phase.
+     - Sign-off timing of ``adc_sd*`` and ``ref_sd`` in ``func`` and ``bist``
+       (after routing); the bench drives data valid only around the 13th edge;
+       an assertion in ``frame_timer`` on the sampling phase.
    * - R2-1
      - With stimulation off the PLL reports unlock about 160 updates later;
        a frozen regressor keeps subtracting ``w' x`` with ``w`` still at 99%, so
@@ -123,7 +133,8 @@ Findings
        inactive channel subtracts nothing in the regressor or the notch and
        updates nothing. The residual test unlocks within four frames.
      - Bench run ``stimstop`` against the model, whose output equals the
-       blanked input once the channels are inactive.
+       blanked input once the channels are inactive, and the model's stop
+       sweeps at 1, 10 and 100 Hz in ``model/check_long.py``. Passed.
 
 The plan's note that five lanes gain nothing over four stands: the
 specification's row map gives five lanes four groups a pass, like four.
