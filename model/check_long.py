@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Long model runs for the covariance symmetry and bounds (DR-1, DR-2, DR-7)."""
+"""Long model runs: covariance bounds (DR-1, DR-2, DR-7), refgen lock and the long workload."""
 
 import argparse
 import math
@@ -21,6 +21,10 @@ FRAME_RATE = 16000
 
 def phase_step(hertz):
     return round(hertz * 2 ** 32 / FRAME_RATE)
+
+
+def current_noise(rng, amplitude, frames):
+    return rng.integers(-amplitude, amplitude + 1, frames)
 
 
 def channel_inputs(seed, frames, channels, hertz):
@@ -101,11 +105,11 @@ def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2):
     config = model.configuration(writes)
     rng = np.random.default_rng(seed)
     phase = np.arange(frames, dtype=np.float64) * config["STIM_FREQ"] / 2.0 ** 32 + 1 / 6
-    current = gen_cases.current_wave(phase)
     clean = gen_cases.eeg_noise(rng, frames)
     artifact = gen_cases.artifact(rng, phase)
+    current = gen_cases.current_wave(phase, rng=rng)
     if stop is not None:
-        current[stop:] = 0
+        current[stop:] = current_noise(rng, gen_cases.CURRENT_NOISE, frames - stop)
         artifact[stop:] = 0
     samples = gen_cases.to_samples(clean + artifact)
 
@@ -131,9 +135,9 @@ def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2):
             changed += difference > 0
             largest_change = max(largest_change, difference)
 
-    label = f"chip, {hertz} Hz current, s = {config['RLS_SHIFT']}, {frames} frames"
+    label = f"chip, {hertz} Hz current with {gen_cases.CURRENT_NOISE} LSB noise, s = {config['RLS_SHIFT']}, {frames} frames"
     if stop is not None:
-        label += f", current zero from frame {stop}"
+        label += f", noise alone from frame {stop}"
     lines = [f"{label}, {time.time() - start:.0f} s",
              f"  first locked {chip.first_locked}, first active {chip.first_active}, "
              f"active in {active_frames} frames, last active {last_active}"]
@@ -148,54 +152,132 @@ def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2):
 
 # Reference generator alone
 
-def lock_sweep(gain, hertz=10, frames=20000):
-    config = model.configuration([(model.ADDRESS_PLL_GAIN, gain), (model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+def sine_current(step, frames, start_turns, rng=None, noise=0):
+    phase = np.arange(frames, dtype=np.float64) * step / 2.0 ** 32 + start_turns
+    current = np.round(gen_cases.CURRENT_AMPLITUDE * np.sin(2 * math.pi * phase)).astype(np.int64)
+    if noise:
+        current += current_noise(rng, noise, frames)
+    return current
+
+
+def lock_sweep(gain=None, hertz=10, frames=20000):
+    writes = [(model.ADDRESS_STIM_FREQ, phase_step(hertz))]
+    if gain is not None:
+        writes.append((model.ADDRESS_PLL_GAIN, gain))
+    config = model.configuration(writes)
     step = config["STIM_FREQ"]
-    lines = [f"refgen, {hertz} Hz current at eight start phases, KP {config['KP']}, KI {config['KI']}, {frames} frames"]
+    name = "reset gains" if gain is None else f"PLL_GAIN 0x{gain:04X}"
+    lines = [f"refgen, {hertz} Hz current at eight start phases, {name} (KP {config['KP']}, KI {config['KI']}), "
+             f"{frames} frames"]
     passed = True
     for degrees in range(0, 360, 45):
         refgen = model.Refgen()
         first = None
         unlocked = 0
         worst = 0
-        for n in range(frames):
-            current = round(gen_cases.CURRENT_AMPLITUDE * math.sin(2 * math.pi * (n * step / 2 ** 32 + degrees / 360)))
+        for n, current in enumerate(sine_current(step, frames, degrees / 360)):
             theta = refgen.theta
-            refgen.step(current, config)
+            refgen.step(int(current), config)
             if first is None and refgen.locked:
                 first = n
             if first is not None:
                 unlocked += not refgen.locked
                 worst = max(worst, abs(((refgen.theta - theta) & 0xFFFFFFFF) - step))
-        passed &= first is not None and first <= 40 and unlocked == 0
+        passed &= first is not None and first <= 16 and unlocked == 0
         lines.append(f"  start {degrees:3d} degrees: locked at frame {first}, unlocked afterwards in {unlocked} frames, "
                      f"largest phase step error {100 * worst / step:.2f}%, integ at the end {refgen.integ}")
     return passed, lines
 
 
-def stop_sweep(hertz=10, stop=400, frames=3400):
-    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+def stop_trial(config, stop, frames, degrees, rng=None, noise=0):
+    # The current is at the given phase in the frame of the stop, and only noise follows.
     step = config["STIM_FREQ"]
-    lines = [f"refgen, {hertz} Hz current stopped at frame {stop} at twelve phases, {frames} frames"]
+    current = sine_current(step, frames, degrees / 360 - stop * step / 2 ** 32, rng, noise)
+    if noise:
+        current[stop:] = current_noise(rng, noise, frames - stop)
+    else:
+        current[stop:] = 0
+    refgen = model.Refgen()
+    unlocked = relocked = None
+    relocks = 0
+    for n in range(frames):
+        was = refgen.locked
+        refgen.step(int(current[n]), config)
+        if n >= stop and unlocked is None and not refgen.locked:
+            unlocked = n
+        if unlocked is not None and refgen.locked and not was:
+            relocks += 1
+            if relocked is None:
+                relocked = n
+    return unlocked, relocked, relocks, refgen
+
+
+def stop_sweep(hertz=10, noise=0, stop=400, frames=3400, seed=5):
+    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+    rng = np.random.default_rng(seed)
+    current = f"{noise} LSB noise" if noise else "no noise"
+    lines = [f"refgen, {hertz} Hz current with {current} stopped at frame {stop} at twelve phases, "
+             f"LOCK_MIN {config['LOCK_MIN']}, {frames} frames"]
     passed = True
     for degrees in range(0, 360, 30):
-        refgen = model.Refgen()
-        start = degrees / 360 - stop * step / 2 ** 32
-        unlocked = relocked = None
-        for n in range(frames):
-            current = 0
-            if n < stop:
-                current = round(gen_cases.CURRENT_AMPLITUDE * math.sin(2 * math.pi * (n * step / 2 ** 32 + start)))
-            refgen.step(current, config)
-            if n >= stop and unlocked is None and not refgen.locked:
-                unlocked = n
-            if unlocked is not None and relocked is None and refgen.locked:
-                relocked = n
+        unlocked, relocked, relocks, refgen = stop_trial(config, stop, frames, degrees, rng, noise)
         amplitude = (abs(refgen.pa) + abs(refgen.pb)) >> 8
         passed &= unlocked is not None and unlocked <= stop + 4 and relocked is None
-        lines.append(f"  stop at {degrees:3d} degrees: unlocked at frame {unlocked}, relocked at frame {relocked}, "
-                     f"fit amplitude at the end {amplitude} LSB")
+        lines.append(f"  stop at {degrees:3d} degrees: unlocked at frame {unlocked}, relocked {relocks} times "
+                     f"(first at frame {relocked}), fit amplitude at the end {amplitude} LSB")
     return passed, lines
+
+
+def zero_current(hertz=10, noise=100, frames=1000000, seed=7):
+    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+    rng = np.random.default_rng(seed)
+    current = current_noise(rng, noise, frames)
+    refgen = model.Refgen()
+    locked = 0
+    first = None
+    longest = 0
+    for n in range(frames):
+        refgen.step(int(current[n]), config)
+        longest = max(longest, refgen.good_count)
+        locked += refgen.locked
+        if first is None and refgen.locked:
+            first = n
+    lines = [f"refgen, no stimulation, {noise} LSB noise, {hertz} Hz STIM_FREQ, LOCK_MIN {config['LOCK_MIN']}, "
+             f"{frames} frames",
+             f"  locked in {locked} frames (first at frame {first}), longest run of good frames {longest} of the 16 "
+             f"that lock"]
+    return locked == 0, lines
+
+
+def noise_after_stop(hertz=1, levels=(10, 20, 25, 30, 40, 50, 60, 80, 100, 150), stop=400, frames=3400, seeds=4):
+    # A report: how often lock outlasts the look-ahead after a stop, against the noise on the current.
+    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+    omega = 2 * math.pi * config["STIM_FREQ"] / 2 ** 32
+    guide = 0.7 * config["LOCK_MIN"] * math.sin(omega)
+    trials = 12 * seeds
+    lines = [f"refgen, {hertz} Hz current stopped at frame {stop}, uniform noise, LOCK_MIN {config['LOCK_MIN']}, "
+             f"{trials} stops per level, {frames - stop} frames after each",
+             f"  0.7 LOCK_MIN sin(w) = {guide:.1f} LSB rms"]
+    for level in levels:
+        rms = math.sqrt(level * (level + 1) / 3)
+        delays = []
+        never = 0
+        relocks = 0
+        for seed in range(seeds):
+            rng = np.random.default_rng(100 + seed)
+            for degrees in range(0, 360, 30):
+                unlocked, _, count, _ = stop_trial(config, stop, frames, degrees, rng, level)
+                relocks += count
+                if unlocked is None:
+                    never += 1
+                else:
+                    delays.append(unlocked - stop)
+        past_rule = never + sum(delay > 4 for delay in delays)
+        past_look_ahead = never + sum(delay > model.DELAY for delay in delays)
+        lines.append(f"  +-{level} LSB ({rms:.1f} rms): lock kept past 4 frames after {past_rule} of {trials} stops, "
+                     f"past 8 frames after {past_look_ahead}, never lost in {never}, slowest loss {max(delays, default=None)} "
+                     f"frames, {relocks} relocks")
+    return None, lines
 
 
 # What the rules prevent
@@ -207,6 +289,7 @@ def small_shift_run(frames=2000, hertz=10, channels=8, seed=3):
     step = phase_step(hertz)
     marks = (100, 250, 500, 1000, 2000)
     lines = [f"s = 4 at {hertz} Hz, {channels} channels (not a legal setting)"]
+    passed = True
 
     for ceiling in (False, True):
         regressor = model.Regressor(channels=channels, shift=shift, ceiling=ceiling)
@@ -224,6 +307,8 @@ def small_shift_run(frames=2000, hertz=10, channels=8, seed=3):
         lines.append(f"  fixed point {name}: largest |P| by frame {', '.join(row)}; "
                      f"first saturated write at update {first_saturated}")
         lines += ["    " + line for line in saturation_lines(stats)]
+        if ceiling:
+            passed = stats.count["P"] == 0
 
     # Exact arithmetic without any bound, in real units (P word = P * 2^(24+s)).
     forget = 1 / (1 + 2.0 ** -shift)
@@ -238,25 +323,35 @@ def small_shift_run(frames=2000, hertz=10, channels=8, seed=3):
             largest = np.abs(P).max()
             row.append(f"{n + 1}: {largest:.2e} (2^{math.log2(largest) + 24 + shift:.1f} words)")
     lines.append(f"  floating point, no bound, real units: largest |P| by frame {', '.join(row)}")
-    return True, lines
+    return passed, lines
 
 
 def still_references(frames=12000, shift=12):
     # Active channels whose references stop rotating, as with the PLL held locked.
     x = model.references(0x12345678)
     lines = [f"still references, s = {shift}, {frames} updates"]
+    passed = True
     for ceiling in (False, True):
         regressor = model.Regressor(channels=1, shift=shift, ceiling=ceiling)
         stats = model.Statistics()
         growth = []
+        largest = 0
+        first_saturated = None
         for n in range(frames):
             regressor.step([1000], [False], x, True, 6, stats)
+            largest = max(largest, int(np.diagonal(regressor.P[0]).max()))
+            if first_saturated is None and stats.count["P"]:
+                first_saturated = n
             if (n + 1) % 2839 == 0:
                 growth.append(int(np.diagonal(regressor.P[0]).max()))
         name = "with the ceiling" if ceiling else "without the ceiling"
         ratios = ", ".join(f"{value / model.P0:.2f}" for value in growth)
-        lines.append(f"  {name}: largest diagonal / P0 every 2,839 updates: {ratios}")
-    return True, lines
+        lines.append(f"  {name}: largest diagonal / P0 every 2,839 updates: {ratios}; "
+                     f"first saturated write at update {first_saturated}")
+        lines += ["    " + line for line in saturation_lines(stats)]
+        if ceiling:
+            passed = stats.count["P"] == 0 and largest <= model.CEIL + (model.CEIL >> shift)
+    return passed, lines
 
 
 # DR-7
@@ -296,33 +391,47 @@ def workload_run(frames, writes, label, ideal=False):
     config = model.configuration(writes)
     start = time.time()
     if ideal:
+        # Lock and active come from refgen as on the chip, the references from the exact phase.
+        refgen = model.Refgen()
         regressor = model.Regressor(shift=config["RLS_SHIFT"])
         expected = np.zeros((frames, model.CHANNELS), dtype=np.int64)
         blanking = model.Blanking()
         for m in range(frames):
             d, frozen = blanking.step(m, case["samples"][m], case["flag_word"][m] & 1)
+            refgen.step(int(case["current"][m]), config)
+            _, active = refgen.oldest()
             theta = round(((m - model.DELAY) * config["STIM_FREQ"] / 2 ** 32 + 1 / 6) * 2 ** 32) & 0xFFFFFFFF
-            result = regressor.step(d, frozen, model.references(theta), m >= 41, config["NOTCH_MU"])
+            result = regressor.step(d, frozen, model.references(theta), active, config["NOTCH_MU"])
             if m + model.OUTPUT_DELAY < frames:
                 expected[m + model.OUTPUT_DELAY] = result["out"]
     else:
-        expected, _ = model.run(config, case["samples"], case["current"], case["flag_word"])
+        expected, chip = model.run(config, case["samples"], case["current"], case["flag_word"])
     lines = [f"workload, {label}, {frames} frames, {time.time() - start:.0f} s"]
-    for first, last in ((52, 160), (160, 1600), (1600, 4000), (4000, 8000), (8000, 16000), (16000, 32000)):
+    if not ideal:
+        integ = chip.refgen.integ
+        lines.append(f"  refgen integ at the end {integ}, {100 * integ / config['STIM_FREQ']:.3f}% of STIM_FREQ")
+    for first, last in ((25, 160), (160, 1600), (1600, 4000), (4000, 8000), (8000, 16000), (16000, 32000)):
         if last <= frames:
             samples = slice(first - 10, last - 10)
             residual = expected[first:last] - case["clean"][samples]
             ratio = 10 * math.log10(np.mean(residual.astype(np.float64) ** 2) / np.mean(case["artifact"][samples] ** 2))
             lines.append(f"  output frames {first} to {last - 1}: residual {ratio:.1f} dB of the artifact")
-    return True, lines
+    return None, lines
 
 
+# The stronger gains of PLL_GAIN 0x180C are kept beside the reset gains
+# because they show the frequency pull that made the reset gains weak.
 JOBS = {
     "refgen": [
+        (lock_sweep, ()),
         (lock_sweep, (0x180C,)),
-        (lock_sweep, (0x1E18,)),
-        (lock_sweep, (0x1F1F,)),
         (stop_sweep, ()),
+        (stop_sweep, (1, gen_cases.CURRENT_NOISE)),
+        (stop_sweep, (10, gen_cases.CURRENT_NOISE)),
+        (stop_sweep, (100, gen_cases.CURRENT_NOISE)),
+        (zero_current, (10, 100)),
+        (zero_current, (10, 300)),
+        (noise_after_stop, ()),
     ],
     "regressor": [
         (regressor_run, (8, 1)),
@@ -335,6 +444,7 @@ JOBS = {
         (chip_run, (1, 8)),
         (chip_run, (100, 8)),
         (chip_run, (10, 8, UPDATES + 2000, 2000)),
+        (chip_run, (1, 12, 20000, 16000)),
     ],
     "bounds": [
         (small_shift_run, ()),
@@ -343,8 +453,8 @@ JOBS = {
     ],
     "workload": [
         (workload_run, (32000, [], "default registers")),
-        (workload_run, (32000, [(model.ADDRESS_PLL_GAIN, 0x1E18)], "KP 24, KI 30")),
-        (workload_run, (32000, [], "ideal references from frame 41", True)),
+        (workload_run, (32000, [(model.ADDRESS_PLL_GAIN, 0x180C)], "PLL_GAIN 0x180C (KP 12, KI 24)")),
+        (workload_run, (32000, [], "ideal references", True)),
     ],
 }
 
@@ -364,13 +474,18 @@ def main():
     start = time.time()
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(run_job, jobs, chunksize=1)
-    failed = 0
+    failed = reports = 0
     for passed, lines in results:
-        print(("PASS " if passed else "FAIL ") + lines[0])
+        if passed is None:
+            print("INFO " + lines[0])
+            reports += 1
+        else:
+            print(("PASS " if passed else "FAIL ") + lines[0])
+            failed += not passed
         for line in lines[1:]:
             print(line)
-        failed += not passed
-    print(f"{len(results) - failed} passed, {failed} failed, {time.time() - start:.0f} s")
+    checks = len(results) - reports
+    print(f"{checks - failed} passed, {failed} failed, {reports} reports only, {time.time() - start:.0f} s")
     return 1 if failed else 0
 
 
