@@ -30,7 +30,8 @@ command                                              what it does
                                                      per frame and channel
 ``python3 model/test_model.py [--wrong CHECK]``      quick self-checks, last line ``N passed, N failed``
 ``python3 model/check_long.py [GROUP ...]``          long checks, run outside CI (about 2.5 minutes on four
-                                                     processes)
+                                                     processes), last line ``N passed, N failed, N reports
+                                                     only``
 ===================================================  =============================================================
 
 The generator uses fixed seeds, so running it again gives the same files.
@@ -49,7 +50,8 @@ is the processing frame, so its sample is input frame ``m-8`` and it leaves in
 output frame ``m+2``.
 
 Register writes in ``regs.hex`` are made before frame 0 and apply from frame 0
-on. A write of ``RLS_SHIFT`` is clamped to 8 to 14, as on the chip.
+on. A write of ``RLS_SHIFT`` is clamped to 8 to 14 (see Open points for a
+difference from the chip).
 
 Case files
 ==========
@@ -73,42 +75,53 @@ file            content
 Cases
 =====
 
+The figures below are printed by ``python3 model/gen_cases.py``. The
+currents of ``workload``, ``stimstop`` and ``shift8`` are sines of 2^21 LSB at
+exactly ``STIM_FREQ`` plus uniform noise of up to 100 LSB either way. Every
+case with a current locks at frame 15 and has its channels active from frame
+23, so the first regressed sample leaves in output frame 25.
+
 =============  ======  ===============================  ==========================================================
 case           frames  register writes                  content and model figures
 =============  ======  ===============================  ==========================================================
-``workload``   160     none                             All 32 channels: low-pass noise of 2,000 to 4,000 LSB rms
-                                                        plus an artifact at 10 Hz and harmonics 2 to 8 (fundamental
-                                                        150,000 to 600,000 LSB), a 10 Hz current of 2^21 LSB at
-                                                        exactly ``STIM_FREQ``, four flagged frames and four runs of
-                                                        full-scale codes. Locked at frame 33, active from frame 41.
-                                                        Residual artifact -7.7 dB over every active sample and
-                                                        -12.4 dB over the last 40 output frames.
+``workload``   160     none                             All 32 channels carry low-pass noise of 2,000 to 4,000 LSB
+                                                        rms plus an artifact at 10 Hz and harmonics 2 to 8
+                                                        (fundamental 150,000 to 600,000 LSB), with four flagged
+                                                        frames and four runs of full-scale codes. Residual
+                                                        artifact -11.4 dB over every active sample and -16.8 dB
+                                                        over the last 40 output frames.
 ``blanking``   60      none                             No current, so every sample leaves as blanked. Gaps of 1 to
                                                         9 samples, a start-up gap on every channel, gaps of 8
                                                         between the extreme good codes, both full-scale codes,
                                                         flagged frames, a channel gap joined to flagged frames, and
                                                         flag words with bit 0 clear.
 ``stimstop``   170     none                             The workload's kind of input with the current and the
-                                                        artifact stopped at input frame 80. The loop unlocks at
-                                                        frame 83 and relocks on the zero current at frame 116, and
-                                                        the channels subtract again from frame 124 (see below). This
-                                                        case fails its own check.
+                                                        artifact stopped at input frame 80, after which the current
+                                                        carries the noise alone. The loop unlocks at frame 84 and
+                                                        never locks again, and every sample from frame 80 on leaves
+                                                        unchanged.
 ``accfull``    440     ``STIM_FREQ`` 0, ``PLL_GAIN``    A positive direct current holds ``theta`` at 0, so every
-                       0x1F1F, ``RLS_SHIFT`` 8          cosine reference is 131071 and every sine 0. The
-                                                        diagonals of the unexcited rows climb from ``P0`` and the
-                                                        first reaches ``CEIL`` after frame 395. Largest ``P`` word
-                                                        537,741,870, largest pass-1 partial sum 2^46.0.
-``shift8``     120     ``RLS_SHIFT`` 8                  As ``workload`` with other seeds. Residual -13.3 dB over
-                                                        every active sample and -21.1 dB over the last 40 output
+                       0x1F1F, ``RLS_SHIFT`` 8          cosine reference is 131071 and every sine 0. The diagonals
+                                                        start at ``CEIL``. Largest ``P`` word 538,963,569, largest
+                                                        pass-1 partial sum 2^46.0.
+``shift8``     120     ``RLS_SHIFT`` 8                  As ``workload`` with other seeds. Residual -17.4 dB over
+                                                        every active sample and -24.0 dB over the last 40 output
                                                         frames.
 =============  ======  ===============================  ==========================================================
 
-No saturation or clamp is reached in any case.
+No saturation or clamp is reached in any case. Running the generator again
+leaves every case file as committed.
+
+In ``stimstop`` the last four samples with artifact (input frames 76 to 79)
+also leave unregressed, because their look-ahead of eight frames reaches the
+unlock at frame 84. ``accfull`` locks although its current is not a sine.
+With ``STIM_FREQ`` 0 the threshold ``V`` of the lock test is 0, so every frame
+counts as good.
 
 The workload is kept at 160 frames so that the bench stays short. That is
-long enough to lock and to regress 117 frames, but not to reach steady state.
-The regressor forgets over ``2^s`` frames and starts from ``P0``, so at
-``s = 12`` it needs thousands of frames, as the long checks below show.
+long enough to lock and to regress 137 frames, but not to reach steady state.
+The regressor forgets over ``2^s`` frames, so at ``s = 12`` it needs thousands
+of frames, as the long checks below show.
 
 Self-checks
 ===========
@@ -137,63 +150,82 @@ check              what it compares                                       wrong 
                    lines written out in plain Python integers
 =================  =====================================================  ====================================
 
+The self-checks do not cover ``refgen``. Its lock rule is covered by the long
+checks and by the cases.
+
 Long checks
 ===========
 
-The results below come from one run of ``python3 model/check_long.py``, which
-took 2 minutes 20 seconds of wall time on four processes and printed ``13
-passed, 5 failed``. Each regressor run took 47 to 51 s of one process, each
-chip run 64 to 75 s and each long workload run 11 to 21 s. The regressor runs
-take the references from an ideal phase ``n * STIM_FREQ`` on 8 channels, and
-the chip runs take them from ``refgen`` locked to a current of 2^21 LSB on 32
-channels. Every channel carries noise plus artifact. The bound on a diagonal is ``CEIL + (CEIL >> s)``, which is 538,968,064 at
-``s = 8``.
+The results below come from one run of ``python3 model/check_long.py`` on four
+processes. It took 2 minutes 23 seconds of wall time and ended with ``18
+passed, 2 failed, 4 reports only, 143 s``. Both failures are 1 Hz stops with a
+noisy current (see Noise on the current). A report prints figures and has no
+pass condition. Each regressor run took 47 to 55 s of one process, each chip
+run of about 100,000 frames 48 to 66 s and each long workload 13 to 23 s. The
+``refgen`` group took 21 s in all in a separate run on one process.
+
+The regressor runs take the references from an ideal phase ``n * STIM_FREQ``
+on 8 channels. The chip runs take them from ``refgen`` on 32 channels, with a
+current of 2^21 LSB plus 100 LSB of uniform noise, as in the cases. Every
+channel carries noise plus artifact.
 
 Covariance symmetry and bounds (DR-1, DR-2)
 -------------------------------------------
 
-=================================================  ======  ==========  ===========  ==============  =========
-run                                                result  asymmetric  largest      saturations     residual
-                                                           updates     diagonal
-=================================================  ======  ==========  ===========  ==============  =========
-regressor, ``s = 8``, 1 Hz, 100,000 updates        pass    0           538,967,914  none            -39.0 dB
-regressor, ``s = 8``, 10 Hz, 100,000 updates       pass    0           538,967,673  none            -37.5 dB
-regressor, ``s = 8``, 100 Hz, 100,000 updates      pass    0           139,866,439  none            -42.6 dB
-regressor, ``s = 12``, 10 Hz, 100,000 updates      pass    0           137,127,795  none            -41.6 dB
-regressor, ``s = 14``, 10 Hz, 100,000 updates      pass    0           134,777,532  none            -42.3 dB
-chip, 1 Hz current, ``s = 8``, 100,000 frames      pass    0           538,967,912  none
-chip, 100 Hz current, ``s = 8``, 100,000 frames    pass    0           142,348,479  none
-chip, 10 Hz current stopped at frame 2,000,        fail    0           538,968,011  832 of ``v``
-``s = 8``, 102,000 frames
-=================================================  ======  ==========  ===========  ==============  =========
+The bound on a diagonal is ``CEIL + (CEIL >> s)``, which is 538,968,064 at
+``s = 8``. The residual is over the last 10,000 updates, against the artifact
+power.
 
-The residual is over the last 10,000 updates, against the artifact power. At
-``s = 8`` and 1 or 10 Hz the references barely turn within the memory of 256
-frames, so the unexcited diagonals sit at the ceiling. They never pass the
-bound and no ``P`` write saturates. In the stopped run ``P`` also stays bounded
-and symmetric, but it does not stay put. The loop relocks on the zero current,
-the channels are active again in 57,213 frames after the stop, and those
-outputs differ from the blanked input by up to 628,013 LSB. They only go
-inactive after frame 60,311, when the fit's amplitude has decayed below
-``LOCK_MIN``.
+===================================================  ======  ==========  ===========  ===========  =========
+run                                                  result  asymmetric  largest      saturations  residual
+                                                             updates     diagonal
+===================================================  ======  ==========  ===========  ===========  =========
+regressor, ``s = 8``, 1 Hz, 100,000 updates          pass    0           538,968,036  none         -39.0 dB
+regressor, ``s = 8``, 10 Hz, 100,000 updates         pass    0           538,967,644  none         -37.5 dB
+regressor, ``s = 8``, 100 Hz, 100,000 updates        pass    0           538,695,772  none         -42.6 dB
+regressor, ``s = 12``, 10 Hz, 100,000 updates        pass    0           537,001,699  none         -41.6 dB
+regressor, ``s = 14``, 10 Hz, 100,000 updates        pass    0           536,903,603  none         -42.3 dB
+chip, 1 Hz, ``s = 8``, 100,000 frames                pass    0           538,967,960  none
+chip, 100 Hz, ``s = 8``, 100,000 frames              pass    0           538,308,748  none
+chip, 10 Hz stopped at frame 2,000, ``s = 8``,       pass    0           538,959,807  none
+102,000 frames
+chip, 1 Hz stopped at frame 16,000, ``s = 12``,      fail    0           537,001,741  none
+20,000 frames
+===================================================  ======  ==========  ===========  ===========  =========
+
+``P`` starts at ``CEIL``, and at ``s = 8`` and 1 or 10 Hz the references
+barely turn within the memory of 256 frames, so the unexcited diagonals stay
+at the ceiling. They never pass the bound and no ``P`` write saturates.
+
+In the stopped runs the current carries the noise alone after the stop. At
+10 Hz the channels were last active at frame 2,003, ``P`` never changed after
+the stop, and every output from the stop on equals the blanked input. At
+1 Hz the lock outlasts the look-ahead. The channels stay active up to frame
+16,012, so samples 16,000 to 16,004 are regressed with the old weights and
+leave up to 1,052,715 LSB away from the blanked input. This is the failure
+explained under Noise on the current.
 
 What the rules prevent
 ----------------------
 
 We ran ``s = 4``, which the register does not allow, at 10 Hz on 8 channels
-for 2,000 updates. Without the ceiling the first ``P`` write saturates at
-update 45 and ``P`` stays at 2^31, and ``u32``, ``v``, ``k``, ``w``, ``y``,
-``e`` and ``out`` all saturate from then on. With the ceiling the largest word
-stays at 2^29.1 and nothing saturates. The same updates in floating point with
-no bound give ``|P|`` of 2.1e2 at update 100, 1.3e6 at 250, 5.0e8 at 500 and
-5.9e8 at 1,000 in real units, which is 2^57 in the 2^-28 unit of ``P`` at
-``s = 4``. The design review quotes 2.4e10 by frame 1,000 for its own
-formats. We do not reach that figure, but both are far beyond the 32-bit word.
+for 2,000 updates. Without the ceiling the 23rd update saturates a ``P``
+write, ``P`` stays at 2^31, and ``u32``, ``v``, ``k``, ``w``, ``y``, ``e`` and
+``out`` all saturate from then on. With the ceiling the largest word stays at
+2^29.1 and no ``P`` write saturates, although ``gamma`` clamps at 2^24-1
+eight times. The same updates in floating point with no bound give ``|P|`` of
+8.2e2 at update 100, 5.1e6 at 250, 5.0e8 at 500 and 5.9e8 at 1,000 in real
+units, which is 2^57.1 in the unit of ``P`` at ``s = 4``. The design review
+quotes 2.4e10 by frame 1,000 for its own formats. We do not reach that figure,
+but both are far beyond the 32-bit word.
 
 With references that stop turning and the channel kept active at ``s = 12``,
-the largest diagonal doubles every 2,839 updates without the ceiling (2.00,
-4.00, 8.00 and 15.99 times ``P0``), as the design review states, and stops at 4 times
-``P0``, which is ``CEIL``, with it.
+the largest diagonal doubles every 2,839 updates without the ceiling (2.00
+and 4.00 times ``P0``), as the design review states. A ``P`` write first
+saturates in update 5,680, after which ``P`` falls apart. Every diagonal
+ends at -2^31, and ``u32``, ``v``, ``k``, ``w``, ``y`` and ``e`` saturate.
+With the ceiling the diagonals never grow past ``P0``, which is ``CEIL``, and
+nothing saturates.
 
 Accumulator width (DR-7)
 ------------------------
@@ -216,8 +248,9 @@ every ``P`` word 2^31-1, every     4,503,565,265,534,992         ``u32[1]`` 2,14
 ``x`` 131071                       (2^52.0)                      ``gamma`` 9,433,040, ``r`` 21,850, ``v[1]``
                                                                  131,071, ``k[1]`` 43,700
 every ``P`` word -2^31, every      4,503,565,267,632,128         ``g`` negative, so ``gamma`` clamps to 2^19
-``x`` -131071                      (2^52.0)                      and ``r`` is 92,681; ``v[1]`` and ``k[1]``
-                                                                 131,071, ``P`` words stay at -2^31
+``x`` -131071                      (2^52.0)                      and ``r`` is 92,681. ``v[1]`` and ``k[1]``
+                                                                 are 131,071, and the ``P`` words stay at
+                                                                 -2^31.
 =================================  ============================  ===========================================
 
 Every partial sum fits 54 bits, whose limit is 2^53.
@@ -225,70 +258,146 @@ Every partial sum fits 54 bits, whose limit is 2^53.
 Reference generator
 -------------------
 
-With default registers a 10 Hz current locks at frame 31 to 33 from six of
-eight start phases, and at frame 80 when it starts at a zero crossing (0 and
-180 degrees). From 0 degrees the loop then drops lock in 488 frames of the
-next 20,000. The phase step of ``theta`` departs from ``STIM_FREQ`` by up to
-11.4% in those 20,000 frames. The cause is the two-weight fit: with a step of
-1/8 and references that turn by only 2 pi / 1600 a frame, its error settles
-within about 16 frames, but ``pa`` and ``pb`` settle only with a time constant
-of about ``mu / omega^2``, which is 8,100 frames, so ``pb`` is not yet a
-phase error.
+A 10 Hz current without noise was started at eight phases and run for 20,000
+frames, with the reset gains and with the stronger gains of ``PLL_GAIN``
+0x180C. Lock comes at frame 15, or at frame 16 for a start at a zero crossing,
+and is never lost afterwards. The gains only change how far the phase step of
+``theta`` strays from ``STIM_FREQ``.
 
-That wander limits the regression. On the workload's input over 32,000 frames
-the residual is as follows.
+=================================  ==================  =========================  ===========================
+gains                              locked at frame     largest phase step error   ``integ`` at the end
+=================================  ==================  =========================  ===========================
+reset, ``KP`` 24, ``KI`` 30        15 or 16            0.00% to 0.28%             -6,800 to 7,456
+0x180C, ``KP`` 12, ``KI`` 24       15 or 16            4.89% to 11.35%            -115,218 to 21,840
+=================================  ==================  =========================  ===========================
 
-========================  =============  ================  ==================
-output frames             default gains  ``KP`` 24,        ideal references
-                                         ``KI`` 30
-========================  =============  ================  ==================
-52 to 159                 -9.3 dB        -9.3 dB           -9.3 dB
-160 to 1,599              -13.4 dB       -13.9 dB          -13.9 dB
-1,600 to 3,999            -11.6 dB       -22.0 dB          -22.0 dB
-4,000 to 7,999            -11.7 dB       -31.7 dB          -31.7 dB
-8,000 to 15,999           -16.7 dB       -40.9 dB          -40.9 dB
-16,000 to 31,999          -18.0 dB       -43.4 dB          -43.4 dB
-========================  =============  ================  ==================
+The stop sweeps stop the current at frame 400 at twelve phases and run 3,000
+frames more. A sweep passes if lock is lost within four frames of the stop at
+every phase and never comes back.
 
-Large shifts have their own fault. Because ``>>`` is a floor, ``pb >> KI``
-is -1 for every negative ``pb``, so at ``KI`` 30 or 31 the integrator falls
-by one each frame (-20,000 after 20,000 frames from three start phases), and
-the phase step ends 0.75% low.
+=============================  =========================  ==========================================  ======
+current                        lock lost at frame         locked again                                result
+=============================  =========================  ==========================================  ======
+10 Hz, no noise                404 at every phase         never                                       pass
+1 Hz, 100 LSB noise            404 to 467                 once, at frame 2,592 (stop at 30 degrees)   fail
+10 Hz, 100 LSB noise           404 at every phase         never                                       pass
+100 Hz, 100 LSB noise          404 at every phase         never                                       pass
+=============================  =========================  ==========================================  ======
 
-When the current stops, the residual test unlocks three frames later
-(frame 403 for a stop at frame 400) at ten of twelve stop phases. At all ten
-it relocks 18 to 32 frames later on the zero current, because the fit's error
-decays within a few frames while its amplitude decays only slowly. A stop at a
-zero crossing (0 or 180 degrees) never unlocks within 3,000 frames.
+A current of noise alone, with ``STIM_FREQ`` at 10 Hz and the reset
+``LOCK_MIN``, never locked in 1,000,000 frames. With 100 LSB of noise no frame
+passed the test, and with 300 LSB the longest run of good frames was 5 of the
+16 that lock.
 
-Open points in the specification
-================================
+Noise on the current
+--------------------
 
-These are rules the model follows as written, where we think the
-specification needs a decision.
+At 1 Hz ``sh`` is 25 and the threshold ``V`` is 50 LSB. Once the current
+stops, ``S`` is about the square of the difference of two noise samples, so a
+frame counts as bad only while two successive samples differ by less than
+50 LSB, and lock falls only after four bad frames in a row. With the cases'
+100 LSB of noise that takes up to 67 frames, and a run of 16 good frames
+sometimes locks the loop again. The report below repeats the 1 Hz stop at
+12 phases with 4 noise seeds for each level of uniform noise.
 
-#. **Relock after the stimulation stops.** The specification expects the
-   residual test to unlock within four frames and the amplitude test to keep
-   the loop unlocked once the fit has decayed. In the model the fit's
-   amplitude takes tens of thousands of frames to decay, so the loop relocks
-   18 to 33 frames after the unlock, and a channel that becomes active
-   again subtracts its old artifact model (263,564 LSB in ``stimstop``, up
-   to 628,013 LSB in the long run). This is the fault that the second review
-   case was meant to remove. One candidate rule is to clear ``pa``, ``pb`` and
-   ``integ`` whenever ``locked`` falls, so that the amplitude test holds the
-   loop unlocked until a real current is fitted again. A stop at a zero
-   crossing also needs a test that notices a fit whose prediction stays near
-   zero for longer than a crossing lasts.
-#. **Loop gains.** The default ``KP`` 12 and ``KI`` 24 let the fit's slow
-   settling pull the references up to 11% off frequency, and the residual
-   stays near -12 to -18 dB for two seconds. Larger shifts track as well as
-   ideal references on this input, but the floor bias above makes a plain
-   ``>>`` unsuitable there. ``rnd`` in place of ``>>`` for both loop terms
-   would remove the bias.
-#. **Range of ``r``.** ``isqrt(2^52 // 2^19)`` is 92,681, not 92,682 as the
-   number formats table gives.
+=============  ========  =================  =================  ============  =======
+noise (LSB)    rms       lock kept past     lock kept past     slowest loss  relocks
+                         4 frames           8 frames           (frames)
+=============  ========  =================  =================  ============  =======
+±10            6.1       0 of 48            0 of 48            4             0
+±20            11.8      0 of 48            0 of 48            4             0
+±25            14.7      0 of 48            0 of 48            4             0
+±30            17.6      5 of 48            1 of 48            9             0
+±40            23.4      20 of 48           6 of 48            17            0
+±50            29.2      33 of 48           14 of 48           21            0
+±60            34.9      39 of 48           26 of 48           39            0
+±80            46.5      45 of 48           41 of 48           75            0
+±100           58.0      48 of 48           48 of 48           142           7
+±150           86.9      48 of 48           48 of 48           656           112
+=============  ========  =================  =================  ============  =======
+
+The specification's guide, ``0.7 LOCK_MIN sin(w)``, is 36.0 LSB rms at 1 Hz.
+At that level lock outlasted the four frames at 39 of 48 stops and the
+look-ahead of eight frames at 26. Lock was lost within four frames at every
+stop only up to 14.7 LSB rms, which is about ``0.29 LOCK_MIN sin(w)``. At
+10 Hz and 100 Hz the same 100 LSB of noise stays well inside the limit.
+
+Long workload
+-------------
+
+The workload's input was run for 32,000 frames with the reset gains, with
+``PLL_GAIN`` 0x180C, and with ideal references. In the ideal run ``refgen``
+still decides lock and ``active``, but the references come from the exact
+phase. The residual is against the artifact power.
+
+========================  =============  =====================  ==================
+output frames             reset gains    ``PLL_GAIN`` 0x180C    ideal references
+========================  =============  =====================  ==================
+25 to 159                 -11.4 dB       -11.4 dB               -11.4 dB
+160 to 1,599              -17.9 dB       -16.7 dB               -17.8 dB
+1,600 to 3,999            -28.8 dB       -11.4 dB               -28.8 dB
+4,000 to 7,999            -37.4 dB       -11.7 dB               -40.2 dB
+8,000 to 15,999           -32.5 dB       -16.6 dB               -43.2 dB
+16,000 to 31,999          -30.4 dB       -17.9 dB               -43.4 dB
+========================  =============  =====================  ==================
+
+With the reset gains ``integ`` ends at 3,186, which runs the references 0.119%
+fast although the current is exactly at ``STIM_FREQ``. ``rnd(pb, 30)`` is 0
+while ``|pb|`` is below 2^29, that is while the fit's cosine weight is below
+2^21 LSB, the whole current amplitude. The integrator therefore keeps what it
+gathered while the fit settled, and the residual gets worse again after frame
+8,000 instead of following the ideal references.
+
+Points settled by the specification
+===================================
+
+The first version of this document listed points where the model showed a
+fault or the specification needed a decision. The specification has since
+settled them as follows.
+
+#. **Relock after the stimulation stops.** The old lock test read the fit's
+   amplitude and residual. The fit decayed over tens of thousands of frames,
+   so after a stop the loop relocked on the zero current within about 30
+   frames and the channels subtracted their old artifact model again. A stop
+   at a zero crossing did not unlock within 3,000 frames. Lock is now decided
+   from the two-frame sine identity ``S >= V^2``, which measures the amplitude
+   in every frame at any phase, and losing lock clears ``pa``, ``pb`` and
+   ``integ``. ``stimstop`` now passes.
+#. **Loop gains.** The old reset gains (``KP`` 12, ``KI`` 24) let the fit's
+   slow settling pull the references several percent off frequency, and a
+   plain ``>>`` added -1 to the integrator every frame for any negative
+   ``pb``. Both loop terms now use ``rnd``, and the reset gains are ``KP`` 24
+   and ``KI`` 30 (``PLL_GAIN`` 0x1E18).
+#. **LOCK_MIN.** Its reset value was raised from 4,096 to 131,072. The
+   identity differences the current, and with 4,096 the threshold ``V`` at
+   10 Hz is only 16 LSB, so noise of about 11 LSB rms would hold the lock
+   after a stop.
+#. **P0.** ``P`` now starts at ``CEIL`` (2^29), which is as large as ``v``
+   allows and shortens convergence.
+#. **Range of r.** The number formats now give 92,681, which is
+   ``isqrt(2^52 // 2^19)``.
 #. **Full-scale covariance.** DR-7's condition cannot be reached from the
-   ports (see above), so its test must be at unit level.
-#. **Order in** ``refgen``. The model follows the listing line by line: the
-   history takes the ``theta`` used for this frame's ``SIN`` and ``COS``, and
-   ``integ`` and ``theta`` use the ``pb`` and ``integ`` just updated.
+   ports, so its test is the unit-level vectors above and the datapath unit
+   bench.
+#. **Order in refgen.** The listing now fixes the order that the model
+   follows. The history takes the ``theta`` used for this frame's ``SIN`` and
+   ``COS``, and ``integ`` and ``theta`` use the ``pb`` and ``integ`` just
+   updated.
+
+Open points
+===========
+
+#. **Noise at low frequencies.** With the reset ``LOCK_MIN`` and the cases'
+   current noise, a 1 Hz stop keeps the lock past the look-ahead and the
+   channels subtract a false artifact of up to 1,052,715 LSB. The guide of
+   ``0.7 LOCK_MIN sin(w)`` marks where lock is usually kept, not the noise
+   below which it is reliably lost (about ``0.29 LOCK_MIN sin(w)`` in the
+   table above). The rule for choosing ``LOCK_MIN`` needs the lower figure.
+#. **Frequency offset with the reset gains.** The integrator keeps an offset
+   of 0.119% on the workload, and the residual over frames 16,000 to 31,999
+   is -30.4 dB against -43.4 dB with ideal references.
+#. **sh at 1 Hz.** The specification gives ``sh`` as 26 at 1 Hz. The model
+   computes ``SIN(134217)`` as 25.
+#. **RLS_SHIFT writes.** The model clamps bits [3:0] of the written word, while
+   the interface clamps the whole word (0x10 gives 14 on the chip and 8 in the
+   model). No case writes a value above 15.
