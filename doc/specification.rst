@@ -216,16 +216,19 @@ at least ``LOCK_MIN`` at about the programmed frequency. ``S`` has 51 bits and
 ``V`` 26. Lock comes 16 frames after the stimulation starts. When the current
 stops, ``S`` falls to 0 one frame later at any phase, so lock is lost four
 frames later, which the eight frames of look-ahead in ``active`` cover. A zero
-current can never lock. At 1 Hz ``sh`` is only 26, so ``LOCK_MIN`` there is
+current can never lock. At 1 Hz ``sh`` is only 25, so ``LOCK_MIN`` there is
 held to within about 25%.
 
 Noise on the recorded current adds about twice its variance to ``S``, because
 ``(i - ip)`` differences it, while the sine's part of ``S`` is only
-``A^2 sin^2(w)``. Lock is therefore lost after a stop only if the current's
-noise stays below about ``0.7 LOCK_MIN sin(w)`` rms: 360 LSB at 10 Hz and 36 LSB
-at 1 Hz with the reset value of ``LOCK_MIN``, 131,072 (a sixteenth of a typical
-current of 2^21). ``LOCK_MIN`` should be raised with a noisier current or a
-lower frequency. The cases carry a current with 100 LSB of uniform noise.
+``A^2 sin^2(w)``. Noise alone can hold ``S`` above ``V^2`` for a frame or two,
+which resets the count of bad frames. The model's stop sweeps lose lock within
+four frames at every phase only while the noise stays below about
+``0.29 LOCK_MIN sin(w)`` rms: 150 LSB at 10 Hz and 15 LSB at 1 Hz with the
+reset value of ``LOCK_MIN``, 131,072 (a sixteenth of a typical current of
+2^21). ``LOCK_MIN`` must therefore be at least ``3.5 sigma / sin(w)`` for a
+current with ``sigma`` of noise, which is 520,000 for 58 LSB rms at 1 Hz. The
+cases carry a current with 100 LSB of uniform noise (58 LSB rms) at 10 Hz.
 
 ``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (1 to 31, and
 ``rnd(a, 0)`` is ``a``). ``pb`` is the current's phase lead over ``theta``
@@ -344,32 +347,39 @@ step (cycles)                            L = 4       L = 6
 ======================================  ==========  ==========
 control, first read command              1           1
 pass 1, 16 words a group                 64          48
-pass 1 drain, ``x' u32`` on the lanes    8           9
+pass 1 drain, ``x' u32`` on the lanes    10          11
 reduce across the lanes to ``gamma``     3           3
 ``reciprocal``, one result bit a cycle   17          17
-``v``, ``k`` on the lanes                10          7
+``v``, ``k`` on the lanes                11          9
 pass 2, 16 words a group                 64          48
 pass 2 drain to the last write           4           6
-total                                    171         139
+total                                    174         143
 limit ``512/L + 72``                     200         157
 ======================================  ==========  ==========
 
 The counts were measured in the datapath's unit bench
 (``tb/unit/rls_engine_unit_tb.sv``), from the first cycle of a channel to its
 last covariance write, and the chip bench reports the same figure as
-``FIGURE update_cycles``. With six lanes the read data and the write data each
-pass a registered crossbar, which adds one cycle to the pass 1 drain and two
-to the pass 2 drain, while three groups leave fewer ``v`` and ``k`` products.
-Five lanes take 173 cycles against a limit of 174. A channel that is inactive
-or frozen skips both passes and takes 24 cycles (25 with the crossbar) for
-``y`` and ``e``. Every channel sends its notch request at step 23 (24 with the
-crossbar), as soon as ``e`` is known, so requests are at least 24 cycles
-apart. ``FRAME_CYCLES`` counts from ``frame_done`` to the write of channel
-31's result into the transmit bank, which the notch makes 9 cycles after the
-request (``NOTCH_LATENCY`` in ``rls_ctrl``). Pass 2 reads a word on port A and
-writes it on port B four cycles later (six with the crossbar), so no bank is
-ever read and written at one address in one cycle, which the macro does not
-handle. An assertion in ``cov_store`` checks this.
+``FIGURE update_cycles``. Each lane registers both multiplier operands after
+its operand select, because the bank word comes a few hundred um from the bank
+edge and would otherwise share a cycle with the multiplier's first stage. Every
+lane result therefore arrives one cycle later. The pass 1 drain pays for this
+twice, since the ``x' u32`` products must wait for the last row of ``u``, and
+pass 2 reads start one cycle later so that each word still meets its product.
+With six lanes the read data and the write data each pass a registered
+crossbar, which adds one cycle to the pass 1 drain and two to the pass 2 drain.
+Three groups leave fewer ``v`` and ``k`` products there, but the ``k`` product
+of a slot must wait for its ``v``, so one step between them stays empty. Five
+lanes take 176 cycles, two over their limit of 174, and are not used. A channel
+that is inactive or frozen skips both passes and takes 24 cycles (25 with the
+crossbar) for ``y`` and ``e``. Every channel sends its notch request at step 23
+(24 with the crossbar), as soon as ``e`` is known, so requests are at least 24
+cycles apart. ``FRAME_CYCLES`` counts from ``frame_done`` to the write of
+channel 31's result into the transmit bank, which the notch makes 9 cycles
+after the request (``NOTCH_LATENCY`` in ``rls_ctrl``). Pass 2 reads a word on
+port A and writes it on port B four cycles later (six with the crossbar), so no
+bank is ever read and written at one address in one cycle, which the macro does
+not handle. An assertion in ``cov_store`` checks this.
 
 Initialization
 ==============

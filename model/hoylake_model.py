@@ -108,7 +108,7 @@ def configuration(writes=()):
     config = dict(DEFAULTS)
     for address, data in writes:
         if address == ADDRESS_RLS_SHIFT:
-            config["RLS_SHIFT"] = min(max(data & 0xF, 8), 14)
+            config["RLS_SHIFT"] = min(max(data & 0xFFFFFFFF, 8), 14)
         elif address == ADDRESS_STIM_FREQ:
             config["STIM_FREQ"] = data & 0xFFFFFFFF
         elif address == ADDRESS_PLL_GAIN:
