@@ -6,3 +6,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 003,2026-12-25,fce6a93,detail_place,-0.790,-9.146,-0.618,0.0986,not run,3480982
 004,2026-12-25,fce6a93,global_place,-221.894,-1768314.157,-0.633,0.0991,not run,3435189
 004,2026-12-25,fce6a93,detail_place,-2.121,-138.342,-0.562,0.0991,not run,3497562
+005,2026-12-25,89882bb,synth LANES=4,,,,,not run,975730
+005,2026-12-25,89882bb,synth LANES=5,,,,,not run,1064150
+005,2026-12-25,89882bb,synth LANES=6,,,,,not run,1124457

@@ -1,4 +1,4 @@
-Run 003: lane count
+Run 005: lane count
 ===================
 
 The requirements let the lane count move from four to six after the first
