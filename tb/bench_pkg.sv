@@ -48,6 +48,12 @@ package bench_pkg;
   localparam int FRAME_DONE_BIT   = 192;
   localparam int LATENCY          = 10;
 
+  // Loop bounds that Verilator must not unroll. As constants, the channel and
+  // lag loops of the checks were unrolled into every caller, and the bench
+  // took minutes to compile.
+  int channel_count = 32;
+  int lag_limit = 15;
+
   // how an output frame is judged
   typedef enum int {CHECK_NONE, CHECK_ZERO, CHECK_MODEL, CHECK_THROUGH} check_t;
 

@@ -207,7 +207,7 @@ module frame_io (
     string first;
     wrong = 0;
     first = "";
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channel_count; c++) begin
       got = seen[f * CHANNELS + c];
       expected = got;
       case (check_kind[f])
@@ -256,7 +256,7 @@ module frame_io (
     int matched;
     bit fits;
     found = -1;
-    for (int lag = 1; lag <= 15; lag++) begin
+    for (int lag = 1; lag <= lag_limit; lag++) begin
       matched = 0;
       fits = 1;
       for (int n = first; n <= last; n++) begin

@@ -179,7 +179,7 @@ module hoylake_tb;
   task automatic check_latency(int base, output int latency);
     int lag;
     latency = 0;
-    for (int c = 0; c < 32; c++) begin
+    for (int c = 0; c < channel_count; c++) begin
       lag = u_io.measure_lag(c, base, base + 15);
       if (lag != LATENCY)
         fail($sformatf("channel %0d leaves %0d frames after its input (negative: not found or not unique)",
@@ -252,7 +252,7 @@ module hoylake_tb;
     bit flagged = 0;
     logic [23:0] word;
     bit bad;
-    for (int c = 0; c < 32; c++) begin
+    for (int c = 0; c < channel_count; c++) begin
       run = 0;
       for (int f = 0; f < u_io.case_frames; f++) begin
         word = u_io.stim_words[f * 40 + c];
@@ -309,7 +309,7 @@ module hoylake_tb;
     fork
       begin
         wait_bit(n + LATENCY, FRAME_DONE_BIT);
-        for (int c = 0; c < 32; c++)
+        for (int c = 0; c < channel_count; c++)
           if (u_io.good_sample(n, c) && u_io.seen[(n + LATENCY) * 32 + c] !== u_io.sent[n * 40 + c])
             fail($sformatf("frame %0d channel %0d was not regressed yet changed (%06h to %06h)", n, c,
                            u_io.sent[n * 40 + c], u_io.seen[(n + LATENCY) * 32 + c]));

@@ -52,46 +52,88 @@ module spi_master (
   // holds spi_miso just before edge e. The first edge comes lead_ns after
   // spi_cs_n falls, and spi_cs_n rises tail_ns after the last edge. With
   // `anytime` set the spacing rules are not waited for.
+  //
+  // The task only hands the request to the driver process below. Verilator
+  // copies a task's body into every call, and with the whole transfer in
+  // here the few hundred transfers of the runs took minutes to compile.
+  logic [47:0] request_bits;
+  int          request_edges;
+  real         request_lead_ns;
+  real         request_tail_ns;
+  bit          request_anytime;
+  logic [47:0] reply;
+  int          requests = 0;
+  int          finished = 0;
+
   task automatic transfer(input logic [47:0] bits, input int edges, input real lead_ns, input real tail_ns,
                           input bit anytime, output logic [47:0] sampled);
     while (busy)
       #(HALF_NS);
     edge_count = 0;
     busy = 1;
-    if (!anytime)
+    request_bits = bits;
+    request_edges = edges;
+    request_lead_ns = lead_ns;
+    request_tail_ns = tail_ns;
+    request_anytime = anytime;
+    requests++;
+    @(finished);
+    sampled = reply;
+  endtask
+
+  // Driver. spi_miso must be low outside read data: in a write, before edge
+  // 17 of a read, and in every transfer that rst_n cuts, since the slave
+  // ignores it. Only the first wrong edge of a transfer is reported.
+  bit reset_inside = 0;
+  bit miso_wrong = 0;
+
+  always @(negedge rst_n)
+    if (busy)
+      reset_inside = 1;
+
+  always begin
+    @(requests);
+    if (!request_anytime)
       wait_allowed();
-    sampled = '0;
+    reset_inside = !rst_n;
+    miso_wrong = 0;
+    reply = '0;
     cs_n = 1'b0;
-    mosi = bits[47];
-    #(lead_ns);
-    for (int e = 1; e <= edges; e++) begin
-      sampled[48 - e] = miso;
+    mosi = request_bits[47];
+    #(request_lead_ns);
+    for (int e = 1; e <= request_edges; e++) begin
+      reply[48 - e] = miso;
+      if (miso !== 1'b0 && (!request_bits[47] || e <= 16 || reset_inside) && !miso_wrong) begin
+        miso_wrong = 1;
+        fail($sformatf("spi_miso is %b before edge %0d of a %s", miso, e, request_bits[47] ? "read" : "write"));
+      end
       sclk = 1'b1;
       edge_count = e;
       edge_time = $realtime;
-      if (e == edges)
+      if (e == request_edges)
         break;
       #(HALF_NS);
       sclk = 1'b0;
-      mosi = bits[47 - e];
+      mosi = request_bits[47 - e];
       #(HALF_NS);
     end
 
     // spi_cs_n may rise while spi_sclk is still high, for the short tails
-    if (tail_ns < HALF_NS) begin
-      #(tail_ns);
+    if (request_tail_ns < HALF_NS) begin
+      #(request_tail_ns);
       sclk = 1'b0;
       cs_n = 1'b1;
     end else begin
       #(HALF_NS);
       sclk = 1'b0;
-      #(tail_ns - HALF_NS);
+      #(request_tail_ns - HALF_NS);
       cs_n = 1'b1;
     end
     mosi = 1'b0;
     cs_rise_time = $realtime;
     busy = 0;
-  endtask
+    finished++;
+  end
 
   function automatic logic [47:0] write_bits(logic [6:0] address, logic [31:0] data);
     return {1'b0, address, data, 8'h00};
@@ -101,25 +143,14 @@ module spi_master (
     return {1'b1, address, 40'h0};
   endfunction
 
-  // spi_miso must stay low outside read data
-  task automatic check_quiet(logic [47:0] sampled, int first, int last, string what);
-    for (int e = first; e <= last; e++)
-      if (sampled[48 - e] !== 1'b0) begin
-        fail($sformatf("spi_miso is %b before edge %0d of a %s", sampled[48 - e], e, what));
-        break;
-      end
-  endtask
-
   task automatic write(input logic [6:0] address, input logic [31:0] data);
     logic [47:0] sampled;
     transfer(write_bits(address, data), 40, HALF_NS, 2 * HALF_NS, 0, sampled);
-    check_quiet(sampled, 1, 40, "write");
   endtask
 
   task automatic read(input logic [6:0] address, output logic [31:0] data);
     logic [47:0] sampled;
     transfer(read_bits(address), 48, HALF_NS, 2 * HALF_NS, 0, sampled);
-    check_quiet(sampled, 1, 16, "read");
     data = sampled[31:0];
     if ($isunknown(data))
       fail($sformatf("read of register 0x%02h returned %h", address, data));
