@@ -46,7 +46,17 @@ package bench_pkg;
   localparam int BITS_PER_FRAME   = 265;
   localparam int CYCLES_PER_FRAME = CYCLES_PER_BIT * BITS_PER_FRAME;
   localparam int FRAME_DONE_BIT   = 192;
+  localparam int FRAME_DONE_CYCLE = 4788;
   localparam int LATENCY          = 10;
+
+  // Initialization, counted from the datapath's release, and the cycles
+  // within which an SPI write takes effect after its 40th edge
+  localparam int INIT_CYCLES  = 1027;
+  localparam int WRITE_CYCLES = 6;
+
+  // BIST run length in cycles
+  localparam int BIST_MIN = 10240;
+  localparam int BIST_MAX = 10300;
 
   // Loop bounds that Verilator must not unroll. As constants, the channel and
   // lag loops of the checks were unrolled into every caller, and the bench

@@ -185,7 +185,25 @@ module frame_io (
   // host receiver, sampling at the falling bit clock edge
   logic [23:0] shift_word [4];
 
+  // From the first bit clock edge after a soft reset or BIST start takes
+  // effect, host_sd carries zeros. The frame checks take over at the next
+  // frame.
+  realtime quiet_from = 0.0;
+  realtime quiet_until = 0.0;
+  realtime launch_time = 0.0;
+
+  function automatic void expect_quiet(realtime first, realtime last);
+    quiet_from = first;
+    quiet_until = last;
+  endfunction
+
+  always @(posedge host_bclk)
+    launch_time = $realtime;
+
   always @(negedge host_bclk) begin
+    if (rst_n && launch_time > quiet_from && launch_time < quiet_until && host_sd !== 4'b0000)
+      fail($sformatf("host_sd is %b in bit %0d of frame %0d, after the datapath was stopped", host_sd,
+                     bit_index, frame));
     if (rst_n && frame >= 0 && frame < MAX_FRAMES && bit_index < FRAME_DONE_BIT) begin
       for (int p = 0; p < 4; p++) begin
         shift_word[p] = {shift_word[p][22:0], host_sd[p]};

@@ -10,6 +10,7 @@ module frame_monitor (
   input  logic       host_fs,
   input  logic [3:0] host_sd,
   input  logic       spi_miso,
+  input  logic [5:0] scan_out,
   input  logic       bist_done,
   input  logic       bist_fail,
   output int         frame,
@@ -75,7 +76,7 @@ module frame_monitor (
   // Bit clock waveform, judged from the times of its edges so that no check
   // runs in every clk cycle. Frame sync and host_sd may change only at a
   // rising edge, in the same time step.
-  realtime release_time = 0.0;
+  realtime third_edge = 0.0;
   realtime rise_time = -1.0;
   realtime fall_time = -1.0;
   bit      running = 0;
@@ -85,20 +86,31 @@ module frame_monitor (
     return length > cycles(count - 0.01) && length < cycles(count + 0.01);
   endfunction
 
+  // The first rise is on the third rising clk edge after rst_n rises. A
+  // release in the time step of a clk edge is not judged, because the order
+  // of the two is then up to the simulator.
+  bit judge_first = 0;
+
   always @(posedge rst_n) begin
-    release_time = $realtime;
+    real phase;
     running = 0;
-    #(cycles(9));
+    phase = ($realtime / period_ns) - 0.5;
+    phase = phase - $floor(phase);
+    judge_first = phase > 0.001 && phase < 0.999;
+    repeat (3) @(posedge clk);
+    third_edge = $realtime;
+    #(cycles(1));
     if (rst_n && !running)
-      fail("no bit clock within 8 cycles of reset release");
+      fail("no bit clock on the third clk edge after reset release");
   end
 
   always @(posedge adc_bclk) begin
     if (released && rst_n) begin
       if (!running) begin
         running = 1;
-        if ($realtime - release_time > cycles(8.5))
-          fail("first bit clock edge more than 8 cycles after reset release");
+        if (judge_first && $realtime != third_edge)
+          fail($sformatf("first bit clock edge %0.2f cycles after the third clk edge after reset release",
+                         ($realtime - third_edge) / period_ns));
       end else if (!lasts($realtime - fall_time, 12)) begin
         fail($sformatf("bit clock low for %0.2f cycles before bit %0d", ($realtime - fall_time) / period_ns,
                        bit_index));
@@ -147,5 +159,20 @@ module frame_monitor (
 
   always @(spi_miso or bist_done or bist_fail)
     check_known();
+
+  // Every output is low while rst_n is low. The check waits a moment after
+  // each change, so that outputs falling in one time step are seen together.
+  int low_reports = 0;
+
+  always @(negedge rst_n or adc_bclk or adc_fs or host_bclk or host_fs or host_sd or spi_miso or scan_out
+           or bist_done or bist_fail) begin
+    #(0.001);
+    if (!rst_n && {adc_bclk, adc_fs, host_bclk, host_fs, host_sd, spi_miso, scan_out, bist_done, bist_fail} !== '0
+        && low_reports < 5) begin
+      low_reports++;
+      fail($sformatf("output high with rst_n low: bclk %b fs %b host %b%b sd %b miso %b scan %b bist %b%b",
+                     adc_bclk, adc_fs, host_bclk, host_fs, host_sd, spi_miso, scan_out, bist_done, bist_fail));
+    end
+  end
 
 endmodule

@@ -78,6 +78,7 @@ module hoylake_tb;
     .host_fs     (host_fs),
     .host_sd     (host_sd),
     .spi_miso    (spi_miso),
+    .scan_out    (scan_out),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail),
     .frame       (frame),
@@ -118,6 +119,39 @@ module hoylake_tb;
   function automatic realtime start_of(int f);
     return frame_start + (f - frame) * cycles(CYCLES_PER_FRAME);
   endfunction
+
+  function automatic realtime frame_done_of(int f);
+    return start_of(f) + cycles(FRAME_DONE_CYCLE);
+  endfunction
+
+  task automatic wait_until(realtime moment);
+    if (moment < $realtime)
+      fail($sformatf("the run was to act at %0.1f ns and got there late", moment));
+    else
+      #(moment - $realtime);
+  endtask
+
+  // Transfers placed in time. The edge e of a transfer comes 50 + 100 (e - 1)
+  // ns after spi_cs_n falls, and the master waits 1 ps before it lowers
+  // spi_cs_n.
+  task automatic check_placed(realtime cs_fall);
+    if (u_spi.cs_fall_time < cs_fall - 0.01 || u_spi.cs_fall_time > cs_fall + 0.01)
+      fail($sformatf("a transfer meant to start at %0.1f ns started at %0.1f ns", cs_fall, u_spi.cs_fall_time));
+  endtask
+
+  // write whose 40th edge comes at `landing`
+  task automatic write_landing(realtime landing, logic [6:0] address, logic [31:0] data);
+    wait_until(landing - 3950.001);
+    u_spi.write(address, data);
+    check_placed(landing - 3950.0);
+  endtask
+
+  // read that samples the register between edges 8 and 16, from `window` on
+  task automatic read_sampled_at(realtime window, logic [6:0] address, output logic [31:0] data);
+    wait_until(window - 750.001);
+    u_spi.read(address, data);
+    check_placed(window - 750.0);
+  endtask
 
   // The first frame that starts after the initialization, which ends between
   // `earliest` and `latest`. Both must fall in one frame, or the frame that
@@ -170,7 +204,7 @@ module hoylake_tb;
   task automatic expect_status_bit(int position, logic value, string what);
     logic [31:0] data;
     u_spi.read(REG_STATUS, data);
-    if (data[position] !== value)
+    if (data[position] !== value || data[31:6] != 0)
       fail($sformatf("%s: STATUS is 0x%08h, bit %0d should be %b", what, data, position, value));
   endtask
 

@@ -75,6 +75,12 @@
     check_write(REG_RLS_SHIFT, 32'h00000109, 32'd14);
     check_write(REG_RLS_SHIFT, 32'h80000008, 32'd14);
     check_write(REG_RLS_SHIFT, 32'hFFFFFFFF, 32'd14);
+
+    // bits outside the fields read 0
+    check_write(REG_PLL_GAIN, 32'hFFFFFFFF, 32'h00001F1F);
+    check_write(REG_LOCK_MIN, 32'hFFFFFFFF, 32'h00FFFFFF);
+    check_write(REG_NOTCH_MU, 32'hFFFFFFFF, 32'h0000000F);
+    check_write(REG_CTRL, 32'hFFFFFFFC, 32'h0);
     restore_configuration();
 
     // read-only registers ignore writes

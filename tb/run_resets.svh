@@ -52,11 +52,12 @@
     check_write(REG_STIM_FREQ, 32'd5000 + count, 32'd5000 + count);
   endtask
 
-  // spi_cs_n rising in any cycle after the 40th edge keeps the write
+  // spi_cs_n rising as spi_sclk falls after the 40th edge, or in any cycle
+  // after that, keeps the write
   task automatic cs_after_write(int count);
     logic [47:0] sampled;
-    u_spi.transfer(u_spi.write_bits(REG_NOTCH_MU, count + 1), 40, 50.0, (count + 0.3) * period_ns, 0, sampled);
-    u_spi.expect_register(REG_NOTCH_MU, count + 1, $sformatf("spi_cs_n high %0d cycles after a write", count));
+    u_spi.transfer(u_spi.write_bits(REG_NOTCH_MU, count + 1), 40, 50.0, 50.0 + count * period_ns, 0, sampled);
+    u_spi.expect_register(REG_NOTCH_MU, count + 1, $sformatf("spi_cs_n high %0d cycles after spi_sclk fell", count));
   endtask
 
   task automatic run_resets();
@@ -107,12 +108,13 @@
     // All resets together at their minimum length in mid-traffic: the soft
     // reset is set, and rst_n falls as spi_cs_n rises in the middle of a write.
     u_spi.write(REG_CTRL, SOFT_RESET);
+    u_io.expect_quiet(u_spi.edge_time + cycles(WRITE_CYCLES), start_of(frame + 1));
     fork
-      u_spi.transfer(u_spi.write_bits(REG_NOTCH_MU, 32'd13), 20, 50.0, 25.0, 0, sampled);
+      u_spi.transfer(u_spi.write_bits(REG_NOTCH_MU, 32'd13), 20, 50.0, 50.0, 0, sampled);
       begin
         wait (u_spi.busy);
         wait (u_spi.edge_count == 20);
-        #(25.0);
+        #(50.0);
         rst_n = 1'b0;
         #(RESET_NS);
         rst_n = 1'b1;

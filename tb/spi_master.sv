@@ -18,6 +18,7 @@ module spi_master (
   int      edge_count = 0;
   realtime edge_time = 0.0;
 
+  realtime cs_fall_time = -1.0e6;
   realtime cs_rise_time = -1.0e6;
   realtime reset_rise_time = -1.0e6;
   bit      busy = 0;
@@ -50,8 +51,9 @@ module spi_master (
 
   // One transfer of `edges` rising edges with bits[47] first. sampled[48-e]
   // holds spi_miso just before edge e. The first edge comes lead_ns after
-  // spi_cs_n falls, and spi_cs_n rises tail_ns after the last edge. With
-  // `anytime` set the spacing rules are not waited for.
+  // spi_cs_n falls, and spi_cs_n rises tail_ns after the last edge, but not
+  // before spi_sclk has fallen. With `anytime` set the spacing rules are not
+  // waited for.
   //
   // The task only hands the request to the driver process below. Verilator
   // copies a task's body into every call, and with the whole transfer in
@@ -99,6 +101,7 @@ module spi_master (
     miso_wrong = 0;
     reply = '0;
     cs_n = 1'b0;
+    cs_fall_time = $realtime;
     mosi = request_bits[47];
     #(request_lead_ns);
     for (int e = 1; e <= request_edges; e++) begin
@@ -118,17 +121,13 @@ module spi_master (
       #(HALF_NS);
     end
 
-    // spi_cs_n may rise while spi_sclk is still high, for the short tails
-    if (request_tail_ns < HALF_NS) begin
-      #(request_tail_ns);
-      sclk = 1'b0;
-      cs_n = 1'b1;
-    end else begin
-      #(HALF_NS);
-      sclk = 1'b0;
+    // spi_sclk is low whenever spi_cs_n changes, so the tail is at least
+    // half a period
+    #(HALF_NS);
+    sclk = 1'b0;
+    if (request_tail_ns > HALF_NS)
       #(request_tail_ns - HALF_NS);
-      cs_n = 1'b1;
-    end
+    cs_n = 1'b1;
     mosi = 1'b0;
     cs_rise_time = $realtime;
     busy = 0;
