@@ -77,9 +77,11 @@ module rls_ctrl #(
     localparam OP_PASS2 = 3'd5;
 
     // Schedule, in steps of a channel update
-    // A lane op decoded at step n reaches the lane multiplier at n + 2. A read
-    // decoded at n is at the bank pins at n + 1 and its word at the lane at
-    // n + 3, one cycle later with the registered crossbar.
+    // A lane op decoded at step n is at the lane's operand select at n + 2,
+    // and its product is out of the multiplier at n + 5. A read decoded at n
+    // is at the bank pins at n + 1 and its word at the lane at n + 3, one
+    // cycle later with the registered crossbar. A pass 1 word meets its op
+    // at the operand select and a pass 2 word meets its product.
     localparam GROUPS   = (16 + LANES - 1) / LANES;
     localparam WORDS    = 16 * GROUPS;
     localparam CROSSBAR = (LANES > 4) ? 1 : 0;
@@ -87,15 +89,19 @@ module rls_ctrl #(
     localparam [7:0] PASS1_OP     = 1 + CROSSBAR;
     localparam [7:0] PASS1_END    = PASS1_OP + WORDS;
     localparam [7:0] PASS1_READS  = WORDS;
-    localparam [7:0] GAMMA_OP     = WORDS + 5 + CROSSBAR - GROUPS;
+    localparam [7:0] GAMMA_OP     = WORDS + 6 + CROSSBAR - GROUPS;
     localparam [7:0] GAMMA_END    = GAMMA_OP + GROUPS;
-    localparam [7:0] GATHER       = WORDS + 9 + CROSSBAR;
+    localparam [7:0] GATHER       = WORDS + 11 + CROSSBAR;
     localparam [7:0] RECIP_START  = GATHER + 3;
     localparam [7:0] SCALE_OP     = RECIP_START + 17;
-    localparam [7:0] GAIN_OP      = SCALE_OP + GROUPS;
+    localparam [7:0] SCALE_END    = SCALE_OP + GROUPS;
+    // The gain op of a slot needs that slot's v, which is back in the lane
+    // register six steps after its scale op, so with three groups a step is
+    // left empty between the two.
+    localparam [7:0] GAIN_OP      = SCALE_OP + 4;
     localparam [7:0] PASS2_OP     = GAIN_OP + GROUPS;
     localparam [7:0] PASS2_END    = PASS2_OP + WORDS;
-    localparam [7:0] PASS2_READ   = PASS2_OP + 1 - CROSSBAR;
+    localparam [7:0] PASS2_READ   = PASS2_OP + 2 - CROSSBAR;
     localparam [7:0] PASS2_READ_END = PASS2_READ + WORDS;
     localparam [7:0] Y_READ       = CROSSBAR;
     localparam [7:0] Y_FIRST      = 5 + CROSSBAR;
@@ -103,7 +109,7 @@ module rls_ctrl #(
     localparam [7:0] E_STAGE      = Y_ROUND + 1;
     localparam [7:0] SKIP_END     = E_STAGE + 1;
     localparam [7:0] WEIGHT_START = PASS2_OP + 4;
-    localparam [7:0] FULL_END     = PASS2_OP + WORDS + 5 + CROSSBAR;
+    localparam [7:0] FULL_END     = PASS2_OP + WORDS + 6 + CROSSBAR;
 
     localparam IDLE = 2'd0;
     localparam WAIT = 2'd1;
@@ -247,7 +253,7 @@ module rls_ctrl #(
     wire [7:0]  pass2_index = step - PASS2_OP;
     wire        pass1_span  = running && step >= PASS1_OP && step < PASS1_END;
     wire        gamma_span  = updating && step >= GAMMA_OP && step < GAMMA_END;
-    wire        scale_span  = updating && step >= SCALE_OP && step < GAIN_OP;
+    wire        scale_span  = updating && step >= SCALE_OP && step < SCALE_END;
     wire        gain_span   = updating && step >= GAIN_OP && step < PASS2_OP;
     wire        pass2_span  = updating && step >= PASS2_OP && step < PASS2_END;
     wire [31:0] below_wide  = {16'd0, below_rows};

@@ -138,15 +138,32 @@ module rls_lane #(
     wire signed [17:0] x_slot_word = x_flat[18*in_slot +: 18];
     wire signed [17:0] v_slot_word = v_flat[18*in_slot +: 18];
 
-    reg  signed [31:0] operand_a;
-    wire signed [17:0] operand_b = (in_op == OP_GAMMA) ? x_slot_word : in_data;
+    reg  signed [31:0] operand_a_next;
+    wire signed [17:0] operand_b_next = (in_op == OP_GAMMA) ? x_slot_word : in_data;
 
     always @* begin
         case (in_op)
-            OP_PASS1:           operand_a = word;
-            OP_GAMMA, OP_SCALE: operand_a = u_slot_word;
-            default:            operand_a = {{14{v_slot_word[17]}}, v_slot_word};
+            OP_PASS1:           operand_a_next = word;
+            OP_GAMMA, OP_SCALE: operand_a_next = u_slot_word;
+            default:            operand_a_next = {{14{v_slot_word[17]}}, v_slot_word};
         endcase
+    end
+
+    // Operand registers
+    // The operands are registered after the select, because the bank word
+    // comes a few hundred um from the bank edge through the bank choice and
+    // would otherwise share a cycle with the multiplier's first stage.
+    reg signed [31:0] operand_a;
+    reg signed [17:0] operand_b;
+
+    always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_a <= 32'sd0;
+            operand_b <= 18'sd0;
+        end else begin
+            operand_a <= operand_a_next;
+            operand_b <= operand_b_next;
+        end
     end
 
     wire signed [49:0] product;
@@ -159,7 +176,12 @@ module rls_lane #(
         .product (product)
     );
 
-    // Op tokens beside the multiplier
+    // Op tokens beside the operands and the multiplier
+    reg [2:0] sel_op;
+    reg [1:0] sel_slot;
+    reg       sel_first;
+    reg       sel_last;
+    reg       sel_pair;
     reg [2:0] m1_op;
     reg [1:0] m1_slot;
     reg       m1_first;
@@ -171,27 +193,37 @@ module rls_lane #(
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            m1_op    <= 3'd0;
-            m1_slot  <= 2'd0;
-            m1_first <= 1'b0;
-            m1_last  <= 1'b0;
-            m1_pair  <= 1'b0;
-            m2_op    <= 3'd0;
-            m2_slot  <= 2'd0;
-            m2_first <= 1'b0;
-            m2_last  <= 1'b0;
-            m2_pair  <= 1'b0;
+            sel_op    <= 3'd0;
+            sel_slot  <= 2'd0;
+            sel_first <= 1'b0;
+            sel_last  <= 1'b0;
+            sel_pair  <= 1'b0;
+            m1_op     <= 3'd0;
+            m1_slot   <= 2'd0;
+            m1_first  <= 1'b0;
+            m1_last   <= 1'b0;
+            m1_pair   <= 1'b0;
+            m2_op     <= 3'd0;
+            m2_slot   <= 2'd0;
+            m2_first  <= 1'b0;
+            m2_last   <= 1'b0;
+            m2_pair   <= 1'b0;
         end else begin
-            m1_op    <= in_op;
-            m1_slot  <= in_slot;
-            m1_first <= (in_op == OP_PASS1) ? (in_column == 4'd0) : (in_slot == 2'd0);
-            m1_last  <= in_column == 4'd15;
-            m1_pair  <= in_pair;
-            m2_op    <= m1_op;
-            m2_slot  <= m1_slot;
-            m2_first <= m1_first;
-            m2_last  <= m1_last;
-            m2_pair  <= m1_pair;
+            sel_op    <= in_op;
+            sel_slot  <= in_slot;
+            sel_first <= (in_op == OP_PASS1) ? (in_column == 4'd0) : (in_slot == 2'd0);
+            sel_last  <= in_column == 4'd15;
+            sel_pair  <= in_pair;
+            m1_op     <= sel_op;
+            m1_slot   <= sel_slot;
+            m1_first  <= sel_first;
+            m1_last   <= sel_last;
+            m1_pair   <= sel_pair;
+            m2_op     <= m1_op;
+            m2_slot   <= m1_slot;
+            m2_first  <= m1_first;
+            m2_last   <= m1_last;
+            m2_pair   <= m1_pair;
         end
     end
 
