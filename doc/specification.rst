@@ -328,8 +328,9 @@ cycle 4,800 of frame ``m`` to cycle 4,800 of frame ``m+1`` leave in frame
 ten frames after its input, within the limit of eleven (DR-6).
 
 If the regressor has not finished when the next ``frame_done`` comes, the
-sticky ``OVERRUN`` status bit is set. The schedule below leaves about 600
-cycles of margin, so this does not happen in operation.
+sticky ``OVERRUN`` status bit is set. The bench measures 5,593 cycles from
+``frame_done`` to the last result (``FRAME_CYCLES``), which leaves about 1,000
+cycles of the 6,625 as margin, so this does not happen in operation.
 
 Channel update schedule
 =======================

@@ -18,11 +18,11 @@ and is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | 106 MHz, WNS no worse than -0.47 ns | +0.462 ns func and bist after detailed placement, -0.484 ns after global placement | runs/001, runs/002 (commit a7bd5a6) |
-| channel update | at most 512/L + 72 = 200 cycles | 171 cycles | datapath unit bench (commit e754f74) |
-| frame schedule | at most 6,625 cycles | see the bench | |
-| latency | at most 11 frames | 10 frames | see the bench |
-| cells | about 31,000 planned, 93,000 sign-off bar | 57,774 synthesized at four lanes | runs/003 |
+| core clock, slow corner, placed | 106 MHz, WNS no worse than -0.47 ns | +0.632 ns func and bist after detailed placement, before the clock tree | `make place` (commit 4bc7be3) |
+| channel update | at most 512/L + 72 = 200 cycles | 174 cycles | chip bench `workload`, FIGURE update_cycles (commit 4bc7be3) |
+| frame schedule | at most 6,625 cycles | 5,593 cycles | chip bench `workload`, FIGURE frame_cycles (commit 4bc7be3) |
+| latency | at most 11 frames | 10 frames | chip bench, FIGURE latency_frames (commit 4bc7be3) |
+| cells | about 31,000 planned, 93,000 sign-off bar | 57,774 synthesized at four lanes | runs/005 |
 | utilization | 53% at the scan netlist | 53.0%, core 2,540.16 um, die 3,265.92 um | runs/001 |
 | setup/hold in every mode, DRC, LVS, IR drop, antennas | sign-off | not run yet: no routed layout | |
 
