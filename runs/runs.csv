@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005,2026-12-25,89882bb,synth LANES=4,,,,,not run,975730
 005,2026-12-25,89882bb,synth LANES=5,,,,,not run,1064150
 005,2026-12-25,89882bb,synth LANES=6,,,,,not run,1124457
+006,2026-12-25,4bc7be3,detail_place,0.632,0.000,-0.561,,not run,
