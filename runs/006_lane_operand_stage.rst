@@ -20,7 +20,7 @@ the limit of 200.
 worst setup slack                          +0.085 ns   +0.632 ns
 lane multiplier, first stage               +0.085 ns   +1.07 ns
 hold before the clock tree                 -0.667 ns   -0.561 ns
-utilization at the scan netlist            53.3%       53.45%
+utilization at the scan netlist            53.20%      53.45%
 channel update at four lanes               171         174
 =========================================  ==========  ==========
 
