@@ -1,0 +1,25 @@
+# Detailed routing on Metal1 to TopMetal2
+
+source flow/corners.tcl
+open_corners global_route
+read_tree_timing
+
+detailed_route -output_drc $layout_dir/detail_route.drc.rpt -verbose 1
+set markers [finish_route]
+puts "detail_route: $markers router violations left"
+
+# Antennas
+# The router mends antennas with bridges as it goes. What is left gets
+# diodes and another pass of the router.
+set violations [check_antennas -report_file $layout_dir/detail_route.antenna.rpt]
+if {$violations > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $layout_dir/detail_route.drc.rpt -verbose 1
+  set markers [finish_route]
+  set violations [check_antennas -report_file $layout_dir/detail_route.antenna.rpt]
+}
+puts "antenna: $violations nets over the limit after routing"
+puts "detail_route: $markers router violations, [check_wiring] wiring faults"
+
+save_checkpoint detail_route

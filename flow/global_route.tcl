@@ -1,0 +1,51 @@
+# Global routing, repair on routed wires, antennas and decap
+
+source flow/corners.tcl
+open_corners post_cts
+read_tree_timing
+
+# Capacity
+# Metal2 and Metal3 carry the pin access of the rows and most short nets, so
+# their capacity is cut hardest. The detailed router then finds the tracks
+# that the global route promised. Cuts of 0.65 and 0.5 left a few edges over
+# at the mouths of the lane channels, so both are eased by 0.1.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+
+global_route -congestion_report_file $layout_dir/global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners global_route_before_repair
+
+# Repair
+# The nets that the repair changes are routed again at the end.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $layout_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+# Diodes go in on the global routes, where they can still be placed. The
+# detailed router mends what remains with bridges.
+repair_antennas sg13g2_antennanp -ratio_margin 10
+global_connect
+puts "antenna: [check_antennas -report_file $layout_dir/global_route.antenna.rpt] nets over the limit on global routes"
+
+# Decap and fill
+# The kit's decap cells break M1.b when they are dropped into a routed
+# design, so they go into the free sites now and the router works around
+# them. The filler takes the widest cell that fits first, so plain fill only
+# closes the gaps of one to three sites that no decap cell fits.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners global_route
+
+save_checkpoint global_route
