@@ -23,10 +23,16 @@ module spi_master (
   realtime reset_rise_time = -1.0e6;
   bit      busy = 0;
 
+  // spi_cs_n starts low and rises as the first reset begins, so that the
+  // reset of the slave's shift logic falls once. A gate-level model whose
+  // flops reset only on an edge would otherwise leave that logic in its
+  // random start state when spi_cs_n is high from time zero.
   initial begin
     sclk = 1'b0;
-    cs_n = 1'b1;
+    cs_n = 1'b0;
     mosi = 1'b0;
+    @(negedge rst_n);
+    cs_n = 1'b1;
   end
 
   always @(posedge rst_n)
@@ -108,7 +114,8 @@ module spi_master (
       reply[48 - e] = miso;
       if (miso !== 1'b0 && (!request_bits[47] || e <= 16 || reset_inside) && !miso_wrong) begin
         miso_wrong = 1;
-        fail($sformatf("spi_miso is %b before edge %0d of a %s", miso, e, request_bits[47] ? "read" : "write"));
+        fail($sformatf("spi_miso is %b before edge %0d of a transfer with header %02h", miso, e,
+                       request_bits[47:40]));
       end
       sclk = 1'b1;
       edge_count = e;
