@@ -83,6 +83,99 @@ endef
 $(foreach stage,$(STAGES),$(foreach mode,$(MODES),$(eval $(call timing_rule,$(stage),$(mode)))))
 
 #----------------------------------------------------------------------------
+# Back end
+#----------------------------------------------------------------------------
+
+# Spare cells, clock tree, repair on the tree, global and detailed routing,
+# each a checkpoint made from the one before. The final database gets the
+# views that sign-off reads, and the GDS gets the seal ring and fill.
+BACK_STAGES := spares cts post_cts global_route detail_route
+BACK_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
+
+$(LAYOUT_DIR)/spares.odb:       $(LAYOUT_DIR)/detail_place.odb
+$(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/spares.odb $(SDC_FILES)
+$(LAYOUT_DIR)/post_cts.odb:     $(LAYOUT_DIR)/cts.odb $(SDC_FILES)
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/post_cts.odb $(SDC_FILES)
+$(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $(SDC_FILES)
+
+BACK_SUMMARY := ^(spares|cts|post_cts|global_route|detail_route|antenna|wiring|decap|routing)
+
+$(BACK_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl $(BACK_COMMON)
+	@mkdir -p $(LAYOUT_DIR)
+	$(PNR_RUN) $< > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
+	@grep -E "$(BACK_SUMMARY)" $(LAYOUT_DIR)/$*.log || true
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/detail_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+	$(PNR_RUN) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -30 $(LAYOUT_DIR)/finish.log; exit 1; }
+	@grep -E "$(BACK_SUMMARY)" $(LAYOUT_DIR)/finish.log || true
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
+# Routed timing by mode, both corners, on extracted wires
+ROUTED_MODES := func shift bist
+SDC_shift ?= constraints/hoylake_shift.sdc
+ROUTED_REPORTS := $(ROUTED_MODES:%=$(LAYOUT_DIR)/final_%.corners.summary)
+
+define routed_rule
+$(LAYOUT_DIR)/final_$(1).corners.summary: $(LAYOUT_DIR)/final.odb $$(SDC_$(1)) flow/report_routed.tcl $(BACK_COMMON)
+	REPORT_MODE=$(1) REPORT_SDC=$$(SDC_$(1)) \
+	  $(PNR_RUN) flow/report_routed.tcl > $(LAYOUT_DIR)/final_$(1).timing.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/final_$(1).timing.log; exit 1; }
+endef
+$(foreach mode,$(ROUTED_MODES),$(eval $(call routed_rule,$(mode))))
+
+# Seal ring and GDS
+# The kit's seal ring script needs the kit's KLayout set-up and technology.
+# The ring is drawn on the die of the final DEF.
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(LAYOUT_DIR)/sealring.gds: $(LAYOUT_DIR)/final.def
+	read width height < <(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  /^DIEAREA/ { print ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $<); \
+	$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$$width -rd height=$$height -rd output=$(abspath $@) \
+	  > $(LAYOUT_DIR)/sealring.log 2>&1 || { tail -30 $(LAYOUT_DIR)/sealring.log; exit 1; }
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/sealring.gds flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$(LAYOUT_DIR)/final.def -rd seal_file=$(LAYOUT_DIR)/sealring.gds -rd gds_file=$@ \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -30 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(LAYOUT_DIR)/gds.log
+
+# Tapeout targets that sign-off does not measure
+$(LAYOUT_DIR)/check_tapeout.rpt: $(LAYOUT_DIR)/final.odb flow/check_tapeout.tcl $(LAYOUT_COMMON)
+	@rm -f $@
+	@$(PNR_RUN) flow/check_tapeout.tcl > $(LAYOUT_DIR)/check_tapeout.log 2>&1; status=$$?; \
+	  cat $@ 2>/dev/null || tail -30 $(LAYOUT_DIR)/check_tapeout.log; \
+	  exit $$status
+
+.PHONY: cts route final gds tapeout signoff signoff-quick
+
+cts: $(LAYOUT_DIR)/post_cts.odb
+route: $(LAYOUT_DIR)/detail_route.odb
+final: $(LAYOUT_DIR)/final.odb $(ROUTED_REPORTS)
+	@cat $(ROUTED_REPORTS)
+gds: $(LAYOUT_DIR)/final.gds
+tapeout: $(LAYOUT_DIR)/check_tapeout.rpt
+
+# Sign-off reads the netlist, final database and GDS of this build. The
+# project's own checks run after it, and each part runs even when one
+# before it fails.
+SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake
+SIGNOFF_JOBS ?= 4
+
+signoff: final gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory tapeout || status=1; \
+	exit $$status
+
+# Timing and clocks alone, for a quick look between layouts
+signoff-quick: final
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack,electrical,clocks \
+	  --out $(BUILD)/signoff/quick -j $(SIGNOFF_JOBS)
+
+#----------------------------------------------------------------------------
 # Pictures
 #----------------------------------------------------------------------------
 

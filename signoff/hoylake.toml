@@ -1,10 +1,14 @@
 include = "signoff/hoylake.limits.toml"
 design = "design.json"
 
+# The build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hoylake_chip.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/hoylake_chip.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # The views that the layout flow reads, pads included
 [platform]
