@@ -8,6 +8,11 @@ SYNTH_RUN  := $(SYNTH) tools/synth.tcl
 PNR        := laypnr
 PNR_RUN    := $(PNR) -exit
 
+# The tree builder spends skew on data paths unless a bound stops it. A
+# tenth of a nanosecond keeps the SRAM read path and the lane loops close to
+# their placed timing.
+export TREE_TOOL_OPTIONS := -max_skew 0.1
+
 # Simulation and equivalence
 SIM        := poppy
 EQUIV      := eqcheck
