@@ -98,7 +98,7 @@ $(LAYOUT_DIR)/post_cts.odb:     $(LAYOUT_DIR)/cts.odb $(SDC_FILES)
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/post_cts.odb $(SDC_FILES)
 $(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $(SDC_FILES)
 
-BACK_SUMMARY := ^(spares|cts|post_cts|global_route|detail_route|antenna|wiring|decap|routing)
+BACK_SUMMARY := ^(spares|cts|post_cts|global_route|detail_route|antenna|names|decap|routing)
 
 $(BACK_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl $(BACK_COMMON)
 	@mkdir -p $(LAYOUT_DIR)

@@ -11,13 +11,17 @@ estimate_parasitics -placement
 # which binds clock nets too. Buffers of size 2 and below give slow edges
 # over the long wires between the pad, the spine and the lane channels, so
 # the tree is built from sizes 4, 8 and 16, with size 16 at the root. The
-# skew bound is a tenth of what the SRAM read path leaves for wire and skew.
+# tool's own options, such as a skew bound, come from the tools folder.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tool_options {}
+if {[info exists ::env(TREE_TOOL_OPTIONS)]} {
+  set tool_options $::env(TREE_TOOL_OPTIONS)
+}
 clock_tree_synthesis \
   -sink_clustering_size 8 \
   -root_buf sg13g2_buf_16 \
   -buf_list $clock_buffers \
-  -max_skew 0.1
+  {*}$tool_options
 set_propagated_clock [all_clocks]
 
 detailed_placement

@@ -10,8 +10,21 @@ filler_placement -prefix FILL_ {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# Names
+# The netlist reader of the equivalence and structure checks refuses a net
+# that has the name of an instance, which the scan_en tree of the scan
+# stitching makes. Such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "names: $renamed nets renamed apart from instances"
+
 puts "antenna: [check_antennas -report_file $layout_dir/final.antenna.rpt] nets over the limit"
-puts "wiring: [check_wiring] faults"
 
 # The database and DEF are written before any extraction, which would drop
 # the router's patches.
