@@ -29,9 +29,9 @@ file                       content
 ``tb/frame_io.sv``         ADC and reference sources, host receiver, case files, the check
                            of every output frame and the latency measurement
 ``tb/frame_monitor.sv``    frame and bit count, bit clock and frame sync waveform, idle
-                           ``host_sd``, unknown outputs
+                           ``host_sd``, outputs in reset, unknown outputs
 ``tb/spi_master.sv``       SPI master, mode 0 at 10 MHz, with the 100 ns spacing rules
-``tb/bench_pkg.sv``        register map, reset values, error count
+``tb/bench_pkg.sv``        register map, reset values, interface timing, error count
 ``tb/files.f``             file list for the four-state simulator, with the kit's models
 =========================  ==================================================================
 
@@ -59,31 +59,53 @@ frames from the first reset on and keep counting across later resets.
 
 The SPI master keeps ``spi_cs_n`` high for exactly 100 ns between transfers
 and starts the first transfer exactly 100 ns after ``rst_n`` rises, so every
-transfer after a reset or a cut transfer is at the first allowed time. Reads
-sample ``spi_miso`` just before each rising edge.
+transfer after a reset or a cut transfer is at the first allowed time.
+``spi_sclk`` is low whenever ``spi_cs_n`` changes, so ``spi_cs_n`` rises at
+the earliest as ``spi_sclk`` falls after the last edge. Reads sample
+``spi_miso`` just before each rising edge. Some checks need a transfer at a
+given time: a write whose 40th edge lands a given number of cycles after
+``frame_done``, or a read whose sampling window (edges 8 to 16) lies just
+before or after an event. The runs place such transfers from the frame timing
+and fail if the master could not start one on time.
 
 Case alignment
 ==============
 
 Case frame 0 goes in on the first frame taken in. After ``rst_n`` that is the
-second whole frame, because the initialization ends about 1,030 cycles after
-the release and the first whole frame starts 25 cycles after it. Output frame
-``n`` of the case is compared with bench frame ``base + n``, so the ten-frame
+second whole frame. The datapath is released on the third clk edge after
+``rst_n`` rises and the initialization ends 1,027 cycles later, while the
+first whole frame starts only 25 cycles after the release. Output frame ``n``
+of the case is compared with bench frame ``base + n``, so the ten-frame
 latency is part of every comparison. Register writes of ``regs.hex`` start at
 the first allowed time after ``rst_n`` and must land before the first taken
 frame's ``frame_done``. A case without writes gets a read of ``ID`` there
 instead.
 
 After a soft reset or a BIST run the first frame taken in is the first one
-that starts after the initialization. The interface gives its length only as
-about 1,030 cycles, and the bench cannot see its end. It takes the end to lie
-between the release (the 40th edge of the write that clears ``SOFT_RESET``,
-or the rise of ``bist_done``) and 1,100 cycles later, and fails if a frame
-starts inside that window. The runs place their soft reset and BIST start so
-that the window falls well inside a frame. From the frame after the one in
-which the datapath stopped, up to ten frames after the restart frame, every
-output frame must be zero. From there the case's output is compared again
-from its tenth frame, with the case's input replayed from the restart frame.
+that starts after the initialization. The bench knows when the initialization
+ends to within the time a write takes to cross into the clk domain:
+
+==============================  ===============================  =================================
+datapath restart                release                          initialization ends
+==============================  ===============================  =================================
+write clearing ``SOFT_RESET``   clk edge after the write takes   1,028 to 1,034 cycles after the
+                                effect, which is within six      write's 40th edge
+                                cycles of its 40th edge
+end of a BIST run               clk edge after ``bist_done``     1,028 cycles after ``bist_done``
+                                rises                            rises
+==============================  ===============================  =================================
+
+A run fails if a frame starts inside that window, because the frame that the
+chip restarts on would then be unknown. The bench allows six cycles for a
+soft reset or BIST start to take effect after the 40th edge of its write or
+the rise of ``bist_start``, which the interface gives for a write and which
+also covers the pin's two synchronizer flops. From the next rising bit clock
+edge ``host_sd`` must be zero,
+and every output frame after the one in which it landed must be zero up to
+ten frames after the restart frame. From there the case's output is compared
+again from its tenth frame, with the case's input replayed from the restart
+frame. A frame whose data bits were all sent before the stop is compared
+whole.
 
 Checks in every run
 ===================
@@ -92,15 +114,22 @@ Checks in every run
 check                                     rule
 ========================================  =====================================================
 bit clock                                 high exactly 13 and low exactly 12 clk cycles, first
-                                          rise within 8 cycles of the release of ``rst_n``
+                                          rise on the third rising clk edge after ``rst_n``
+                                          rises
 frame sync                                high in bit 264 only, 265 bits a frame, the first
                                           bit period after ``rst_n`` is bit 264
 host side                                 ``host_bclk`` and ``host_fs`` equal the ADC side
 launch                                    ``adc_fs`` and ``host_sd`` change only in the time step
                                           of a rising bit clock edge
 idle bits                                 ``host_sd`` is 0 in bits 192 to 264
+outputs in reset                          every output, ``scan_out`` included, is low while
+                                          ``rst_n`` is low, checked as ``rst_n`` falls and at
+                                          every change of an output
 ``spi_miso``                              0 outside read data: with ``spi_cs_n`` high, in
-                                          writes, and before edge 17 of a read
+                                          writes, before edge 17 of a read, and in every
+                                          transfer that ``rst_n`` cuts
+``host_sd`` after a stop                  0 from the first rising bit clock edge after a soft
+                                          reset or BIST start takes effect
 unknown outputs                           no output but ``scan_out`` is unknown after the first
                                           reset, checked on every change and every bit clock edge
                                           (four-state simulator only)
@@ -109,17 +138,21 @@ latency                                   in every run with a case, each channel
                                           frames later and at no other lag
 ========================================  =====================================================
 
-``scan_out`` is left out of the unknown check because it carries the last flop
-of a scan chain, which need not have a reset.
+``scan_out`` is left out of the unknown check, because outside reset it
+carries the last flop of a scan chain, which the interface does not give.
+The first bit clock rise is not judged after a release of ``rst_n`` in the
+time step of a clk edge, because the simulator then decides which of the two
+comes first.
 
 Runs
 ====
 
-Results are from the RTL as of commit ``c18ffb7`` with the bench of commit
-``4c9d9f2``. Verilator times are from ``signoff run signoff/hoylake.toml
---only design,bench`` with the bench entry below, which passed all eight runs
-and reported ``rtl_simulation_s=18.509`` for them together. Poppy times are for ``poppy sim -f tb/files.f --top hoylake_tb
---seed 1 +test=NAME +period_ns=9.434`` in four states, from a warm compile
+Results are from the bench of this commit on the RTL of commit ``4bc7be3``.
+Verilator times are the run times in ``signoff run signoff/hoylake.toml -j 4
+--only design,bench --out build/signoff/tb2-bench``, which passed all eight
+runs and reported ``rtl_simulation_s=20.268`` for them together. Poppy
+times are for ``poppy sim -f tb/files.f --top hoylake_tb --seed 1 +test=NAME
++period_ns=9.434`` in four states, for the whole command with a warm compile
 cache.
 
 .. list-table::
@@ -136,22 +169,23 @@ cache.
      - The ``workload`` case, 160 frames, all 32 channels bit for bit. Reads
        ``CONFIG``, ``UPDATE_CYCLES`` and ``FRAME_CYCLES`` at the end and prints
        ``FIGURE update_cycles``, ``lanes``, ``frame_cycles`` and
-       ``latency_frames`` (171, 4, 5,500 and 10). ``OVERRUN`` must be clear,
-       and ``FRAME_CYCLES`` must hold at least 32 full updates, because the
-       later frames of the case update every channel back to back. This run
-       gives the activity for power.
+       ``latency_frames`` (174, 4, 5,593 and 10 on the RTL of commit
+       ``4bc7be3``). ``OVERRUN`` must be clear, and ``FRAME_CYCLES``
+       must hold at least 32 full updates, because the later frames of the
+       case update every channel back to back. This run gives the activity
+       for power.
      - DR-1, DR-6, DR-10
      - pass
-     - 4.5 s
-     - 12.7 s
+     - 4.4 s
+     - 11.0 s
    * - ``blanking``
      - The ``blanking`` case bit for bit. The bench first checks that the case
        holds gaps of exactly 8 and 9 samples, a gap at start-up, both
        full-scale codes and a flagged frame.
      - DR-5
      - pass
-     - 1.8 s
-     - 5.5 s
+     - 1.7 s
+     - 3.5 s
    * - ``stimstop``
      - The ``stimstop`` case bit for bit, with ``STATUS`` read late in every
        frame. ``LOCKED`` must rise and then fall after the stop, and while it
@@ -159,34 +193,36 @@ cache.
        leave unchanged, so the channels subtract nothing.
      - DR-2, R2-1
      - pass
-     - 4.2 s
-     - 10.5 s
+     - 4.0 s
+     - 9.5 s
    * - ``shift8``
      - The ``shift8`` case, which writes ``RLS_SHIFT`` = 8 at the first
        allowed time, bit for bit, and reads the write back.
      - DR-1, DR-2
      - pass
-     - 3.0 s
-     - 8.7 s
+     - 3.5 s
+     - 8.6 s
    * - ``registers``
      - Pattern traffic with no current, so every output frame from the tenth
        must carry its input. Reset value of every register, ``STATUS`` = 0
        and ``FRAME_COUNT`` = 0 in the first transfer. Read and write of every
        field, ``RLS_SHIFT`` clamping (0, 7, 15, 0x109, 0x80000008,
-       0xFFFFFFFF), writes to read-only registers ignored, ``UPDATE_CYCLES``
+       0xFFFFFFFF), bits outside the fields read 0 after all-ones writes to
+       ``PLL_GAIN``, ``LOCK_MIN`` and ``NOTCH_MU`` and a write of 0xFFFFFFFC
+       to ``CTRL``, writes to read-only registers ignored, ``UPDATE_CYCLES``
        and ``FRAME_CYCLES`` cleared by a write, ``FRAME_CYCLES`` at least 32
        times the 24 cycles of an inactive channel after the next frame, nine
-       unlisted addresses read 0
-       and change no register, writes cut at edges 1, 8, 20 and 39 write
-       nothing, a read cut at edge 30, bits after the 40th ignored. A write of
-       ``LOCK_MIN`` = 0 must make ``LOCKED`` rise at the 16th ``frame_done``
-       after it, and restoring it must make ``LOCKED`` fall at the 4th, so a
-       configuration write takes effect within one frame. ``FRAME_COUNT``
-       counts one a frame.
+       unlisted addresses read 0 and change no register, writes cut at edges
+       1, 8, 20 and 39 write nothing, a read cut at edge 30, bits after the
+       40th ignored. A write of ``LOCK_MIN`` = 0 must make ``LOCKED`` rise at
+       the 16th ``frame_done`` after it, and restoring it must make
+       ``LOCKED`` fall at the 4th, so a configuration write takes effect
+       within one frame. ``FRAME_COUNT`` counts one a frame. Bits 31 to 6 of
+       ``STATUS`` read 0 in every read of it, in this run and the others.
      - DR-3
      - pass
-     - 0.8 s
-     - 2.9 s
+     - 0.7 s
+     - 2.0 s
    * - ``resets``
      - ``rst_n`` at 100 ns from the start state, and alone in mid-traffic, each
        followed by a transfer at the first allowed time and the case compared
@@ -195,50 +231,59 @@ cache.
        long reset, are ignored. ``rst_n`` in each of the 8 clk cycles after the
        40th edge of a write and after the 8th edge of a read loses that
        transfer and leaves the next one intact. ``spi_cs_n`` high alone at
-       edge 20, and rising 0 to 6 cycles after the 40th edge, which must keep
-       the write. Then all three resets together in mid-traffic: soft reset
-       set, ``rst_n`` falling as ``spi_cs_n`` rises in the middle of a write,
-       then the case compared for 32 frames.
+       edge 20, and rising as ``spi_sclk`` falls after the 40th edge or up
+       to 6 cycles later, which must keep the write. Then all three resets
+       together in mid-traffic: soft reset set (``host_sd`` zero from the
+       next bit), ``rst_n`` falling as ``spi_cs_n`` rises in the middle of a
+       write, then the case compared for 32 frames.
      - DR-3, DR-6
      - pass
      - 1.2 s
-     - 4.2 s
+     - 3.6 s
    * - ``softreset``
-     - The case in traffic, ``FRAME_COUNT`` = 6 after six frames, then
-       ``SOFT_RESET`` set and cleared by two back-to-back writes. The next
-       transfer must read ``STATUS`` = 0 (initialization running), the other
-       registers must keep their values, the output must be zero until ten
-       frames after the restart and then match the case restarted, for 32
-       frames. ``FRAME_COUNT`` = 4 four frames after the restart.
+     - The ``blanking`` case in traffic. ``FRAME_COUNT`` reads 4 when sampled
+       ending 10 cycles before the fifth taken frame's ``frame_done`` and 6
+       from 10 cycles after the sixth one's. Two soft resets follow, each
+       set by a write landing in the blanking burst (40 and then 42 cycles
+       after ``frame_done``) and cleared by a second write, with ``STATUS`` =
+       0 read in between and the case compared for 32 frames after each
+       restart. The first is cleared 600 cycles before a frame starts, so that
+       frame is ignored and the next one taken. ``CTRL`` reads 0 and
+       ``STATUS`` is still 0 when sampled until 20 cycles before the
+       initialization ends. ``FRAME_COUNT`` = 4 four frames after the restart.
+       The second is cleared 1,037 cycles before the second frame after it
+       starts, which is 3 cycles after the latest end of the initialization,
+       so that frame is taken. ``STATUS`` reads 1 from 20 cycles after that
+       end.
      - DR-5, DR-6
      - pass
-     - 0.8 s
-     - 2.6 s
+     - 1.6 s
+     - 4.3 s
    * - ``bist``
      - BIST started from SPI just after ``frame_done`` in mid-traffic.
-       ``BIST_START`` reads 0, ``BIST_BUSY`` is set, a second request from SPI
-       and one from the pin are ignored, the run takes 10,240 to 10,700 cycles
-       (10,256 measured), ``bist_fail`` and ``BIST_RESULT`` stay 0. The output
-       is zero until ten frames after the restart and then matches the case
-       restarted for 60 frames, which reaches the regressed output frames
-       (from output frame 51 of the case). Then BIST from ``bist_start``:
-       ``bist_done`` falls, a request from SPI is ignored, and the case is
-       compared again for 32 frames.
+       ``BIST_START`` reads 0, ``STATUS`` reads 0x4 (``BIST_BUSY`` alone), a
+       second request from SPI and one from the pin are ignored, the run
+       takes 10,240 to 10,306 cycles from the 40th edge (10,255 measured),
+       ``bist_fail`` stays 0, and ``STATUS`` reads 0x8 with ``BIST_RESULT`` = 0
+       after it. The output is zero until ten frames after the restart and
+       then matches the case restarted for 60 frames, which reaches the
+       regressed output frames (from output frame 51 of the case). Then, with
+       ``STATUS`` = 0xB (locked), BIST from a ``bist_start`` pulse of three
+       cycles in the middle of slot 4: ``host_sd`` is zero from the next bit,
+       ``bist_done`` falls, a request from SPI is ignored, ``STATUS`` reads
+       0x4, the run takes 10,240 to 10,306 cycles from the pin's rise (10,255
+       measured), and the case is compared again for 32 frames.
      - DR-4, DR-5
      - pass
-     - 2.3 s
-     - 8.2 s
+     - 3.1 s
+     - 8.7 s
    * - ``accfull``
      - The ``accfull`` case, 440 frames, bit for bit. Not in the sign-off list
        (see below). Run by hand with the same Verilator build.
      - DR-7
      - pass
-     - 14.7 s
+     - 11.5 s
      -
-
-The ``resets`` and ``bist`` runs also passed in Poppy from a random start
-state of the chip (``--seed 2 --two-state=random:7 --two-state-module
-hoylake_chip``), in 26 s and 40 s.
 
 Sign-off entry
 ==============
@@ -252,29 +297,177 @@ The bench entry of ``design.json``::
               "plusargs": ["+test=workload", "+test=blanking", "+test=stimstop", "+test=shift8",
                            "+test=registers", "+test=resets", "+test=softreset", "+test=bist"]}
 
-The ``softreset``, ``resets`` and ``bist`` runs replay the ``workload`` case.
-``+case=NAME`` picks another, and ``+cases=DIR`` reads the cases from another
-folder.
+The ``resets`` and ``bist`` runs replay the ``workload`` case and the
+``softreset`` run the ``blanking`` case. ``+case=NAME`` picks another, and
+``+cases=DIR`` reads the cases from another folder.
+
+Random start states and netlists
+================================
+
+The ``resets`` and ``bist`` runs also passed in Poppy from a random start
+state of the chip (``--seed 2 --two-state=random:7 --two-state-module
+hoylake_chip``), in 22 s and 49 s. From other start states the RTL's own
+assertions in ``rtl/frame_timer.v`` (lines 80 and 88) fire at the first clk
+edge, before the first reset, because the phase counter starts outside its
+range (``random:4`` and ``random:5`` in the ``registers`` run give ``bit clock
+out of step with the divider phase 27``). Poppy then exits with 1, although
+every check of the bench passes.
+
+All eight runs passed in Verilator from all ones and from three random starts
+(``+verilator+rand+reset+1``, and ``+2`` with seeds 1 to 3) on the flattened
+netlist that the mutant check builds, with no mutant selected. In such a
+netlist the flops reset only on an edge of their reset. The bench therefore
+holds ``spi_cs_n`` low until the first reset starts. With ``spi_cs_n`` high
+from time zero, the reset of the SPI shift logic would be low from the start,
+never fall, and leave the first read wrong.
+
+A four-state run of ``resets`` on the placed, scan-stitched netlist of an
+earlier layout run (``build/layout/detail_place.v``) gave ``scan 00x0x0``
+whenever ``rst_n`` was low. Chains 1 and 3 end on read data capture flops of
+covariance banks 6 and 7 (``g_bank[6].u_bank.dout_q[12]`` and
+``g_bank[7].u_bank.dout_q[24]``), which have no reset, so that netlist breaks
+the interface's rule that every output is low while ``rst_n`` is low. The
+same run also differed from the cases from output frame 69 on, which is
+expected, because that netlist predates the current lock decision in
+``refgen`` and the current reset value of ``LOCK_MIN``.
+
+Build time
+==========
+
+Verilator copies a task or function into every call and unrolls loops with
+constant bounds. In the first version of the bench the loops over channels
+and lags in the frame check and the latency measurement were unrolled into
+every caller, and every SPI access carried the whole transfer, so the runs'
+initial block became one C++ file of 21.7 MB. The SPI transfer now runs in
+one driver process that the access tasks hand their requests to, and the
+channel and lag loops take their bounds from variables (``channel_count`` and
+``lag_limit`` in ``bench_pkg``). That change alone left the checks as they
+were.
+
+Both were measured with ``signoff run signoff/hoylake.toml -j 4 --only
+design,bench --out build/signoff/NAME``. The second includes the checks added
+since the first, which are listed under Runs.
+
+==========================  ======================  ======================
+\                           before                  after
+==========================  ======================  ======================
+``NAME``                    ``tb2-bench-before``    ``tb2-bench``
+bench                       commit ``4c9d9f2``      this commit
+RTL                         commit ``c18ffb7``      commit ``4bc7be3``
+bench check                 242 s                   28.8 s
+of which the eight runs     19.5 s                  20.3 s
+largest generated C++ file  21.7 MB                 1.5 MB
+==========================  ======================  ======================
+
+The gate-level and mutant checks build the bench again for each netlist, so
+they gain the same time on every build.
+
+Mutants
+=======
+
+``signoff run signoff/hoylake.toml -j 4 --only mutants --out
+build/signoff/NAME`` draws 30 mutants over all modules and 20 more in control
+logic, and needs 26 and 14 of them caught. A mutant that is proved equivalent
+or set aside is replaced by another. The first column is the bench of commit
+``4c9d9f2`` on the RTL of commit ``c18ffb7``, and the second the bench of this
+commit on the RTL of commit ``4bc7be3``, which took 511 s on four cores.
+
+=============  ==============================  ==============================
+draw           before (``NAME`` = ``func1``)   after (``tb2-mutants``)
+=============  ==============================  ==============================
+all            27 of 30 caught, survivors 5,   27 of 30 caught, survivors 5,
+               10 and 16                       10 and 16
+control        18 of 20 caught, survivors 103  20 of 20 caught, 108 proved
+               and 105, 108 proved             equivalent, 99 set aside
+               equivalent, 99 set aside
+=============  ==============================  ==============================
+
+Survivors
+---------
+
+A survivor gets a better test. Where no test at the pins can tell the mutant
+from the design, the reason is given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 65
+
+   * - mutant
+     - change
+     - outcome
+   * - 103
+     - ``rtl/blanking.v:179``: ``written`` is never reset
+     - Caught by ``softreset``. The second soft reset lands part way through
+       the blanking burst and leaves the count of written channels there, so
+       after the restart the unit fetches the last good value and run length
+       of another channel, and the gaps of channel 17 close wrong (output
+       frame 68, ``1 channels wrong, first channel 17 is 19d32f, expected
+       d6c81d``).
+   * - 105
+     - ``rtl/cov_store.v:113``: ``init_done`` inverted in ``init_done <=
+       1'b1``
+     - Caught by ``softreset``. The initialization ends early: ``STATUS``
+       reads 0x1 twenty cycles before its end, the frame that starts 600
+       cycles after the release is taken, ``FRAME_COUNT`` reads 5 four frames
+       later, and the output comes a frame early.
+   * - 5
+     - ``rtl/cov_store.v:168``: ``g_bank[7].rd_en`` is never reset
+     - Survives, and no pin-level test can catch it. ``rd_en`` is loaded in
+       every clk cycle from the controller's read command, which the
+       controller's own reset holds at 0, and the clock runs through every
+       datapath reset (at least ten cycles). After the first clk edge of a
+       reset the mutant therefore holds the same 0 as the design. Before that
+       edge it can leave at most one read of bank 7 on port A, which changes
+       no word. Its data goes to the bank's capture flop, which no lane takes
+       until the controller issues reads after the release, and during BIST
+       the macro takes its BIST pins instead.
+   * - 10
+     - ``rtl/reciprocal.v:41``: bit 20 of ``square`` stuck at 0 in the start
+       branch
+     - Survives, and no pin-level test can catch it. The start branch loads
+       ``square`` from ``{gamma, 32'd0}`` masked by ``top_fits``, so bits 31
+       to 0 are 0 for every ``gamma`` and the mutant changes nothing. The
+       check's own proof did not decide it in its time.
+   * - 16
+     - ``rtl/clock_gate.v:9``: ``clk_in`` inverted at the clock gate of
+       ``u_tx0.g_word[2]``
+     - Survives, and no pin-level test can catch it. With the inverted clock
+       the gate's latch opens while clk is high and the gated clock pulses
+       while clk is low, so word 2 of port 0's transmit bank (channel 2)
+       takes the same result half a cycle early, on the falling edge after
+       the write, and holds it as the design does. The word is read only
+       when the bank is copied to the sender at the launch of bit 191, 13
+       cycles before ``frame_done`` and so 6,612 cycles after the one
+       before. Channel 2's result is written within
+       about 950 cycles after ``frame_done`` (a blanking burst of about 330
+       cycles, three updates of at most 200 and the notch's 9), so the write
+       and the copy never fall in one cycle. In reset the word is held by its
+       asynchronous reset in both. The half-cycle shift would matter only for
+       timing, which the bench does not model.
 
 What is not checked
 ===================
 
-* ``accfull`` is left out of the sign-off runs. At 440 frames it takes about
-  15 to 19 s, which would bring the runs to 33 to 37 s against the limit of
-  40 s, and by the model's own figures its largest pass-1 sum is 2^46, which a
-  48-bit accumulator also holds. The full accumulator range of DR-7 cannot be
-  reached from the pins. The stress vectors of the datapath unit bench
+* ``accfull`` is left out of the sign-off runs. At 440 frames it takes
+  11.5 s, which would bring the eight runs from 20.3 s to 32 s against the
+  limit of 40 s, and by the model's own figures its largest pass-1 sum is
+  2^46, which a 48-bit accumulator also holds. The full accumulator range of
+  DR-7 cannot be reached from the pins. The stress vectors of the datapath
+  unit bench
   (``tb/unit/rls_unit_vectors.py``) load full-scale covariances and
   references instead.
 * A write that lands in the clk cycle of ``frame_done`` takes effect one frame
   later. The bench cannot place a write on one clk cycle from the pins, so it
   checks only that a write made well before ``frame_done`` acts at it.
-* The output of the frame in which a reset or BIST start lands, the first
-  whole frame after ``rst_n``, and the outputs while ``rst_n`` is low are not
-  judged, because the interface does not give them.
-* ``INIT_DONE`` and ``LOCKED`` during a BIST run are not judged, for the same
-  reason.
-* ``scan_out``, ``test_mode`` and ``scan_en`` are held at 0 and not checked
-  here. Scan has its own simulation.
+* The bits of the frame in which a reset or BIST start lands that were sent
+  before the stop, the first whole frame after ``rst_n``, and the outputs
+  other than their level while ``rst_n`` is low are not judged, because the
+  interface does not give them.
+* ``STATUS.LOCKED`` is said to change about 30 cycles after ``frame_done``, so
+  the bench reads it only late in a frame.
+* ``test_mode`` and ``scan_en`` are held at 0. Scan has its own simulation.
+  ``scan_out`` is checked only for its level in reset, which the RTL meets
+  by tying it to 0 and the stitched netlist does not (see Random start
+  states and netlists).
 * The runs of the case ``workload`` are 160 frames long, so they end before
   the regressor reaches its steady state.
