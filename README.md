@@ -10,9 +10,10 @@ runs at 106 MHz from a pad, with eleven SRAMs, inside a 56-pad ring.
 
 ![placed layout](doc/layout_placed.png)
 
-The design is at the trial-netlist stage: the full RTL is synthesized and
-placed on its floorplan with scan and clock gates in. It has not been routed
-and is not signed off.
+The design is at the trial-netlist stage: the full RTL passes its chip bench
+and is synthesized and placed on its floorplan with scan and clock gates in.
+The back-end stages (clock tree, routing, fill, seal ring, GDS) are scripted
+but no routed run is recorded yet, and the design is not signed off.
 
 ## Targets and results
 
@@ -22,16 +23,24 @@ and is not signed off.
 | channel update | at most 512/L + 72 = 200 cycles | 174 cycles | chip bench `workload`, FIGURE update_cycles (commit 4bc7be3) |
 | frame schedule | at most 6,625 cycles | 5,593 cycles | chip bench `workload`, FIGURE frame_cycles (commit 4bc7be3) |
 | latency | at most 11 frames | 10 frames | chip bench, FIGURE latency_frames (commit 4bc7be3) |
-| cells | about 31,000 planned, 93,000 sign-off bar | 57,774 synthesized at four lanes | runs/005 |
-| utilization | 53% at the scan netlist | 53.0%, core 2,540.16 um, die 3,265.92 um | runs/001 |
-| setup/hold in every mode, DRC, LVS, IR drop, antennas | sign-off | not run yet: no routed layout | |
+| cells | about 31,000 planned, 93,000 sign-off bar | 57,774 synthesized at four lanes (commit 89882bb) | runs/005 |
+| utilization | 53% at the scan netlist | 53.45%, core 2,540.16 um, die 3,265.92 um | CI floorplan check (commit 4bc7be3); outline from runs/001 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off run tb2-mutants (RTL 4bc7be3, bench ab3db0b) |
+| coverage | 90% lines and branches | passed | sign-off run func1 (commit ac09eba) |
+| setup/hold in every mode, DRC, LVS, IR drop, antennas, decap, spares | sign-off and own checks | not recorded yet | |
 
 ## Open
 
-- Clock tree, routing, fill, seal ring and the merged GDS are not built yet,
-  so no full sign-off run exists.
-- The RTL is not frozen; the core and die outline will be derived again at
-  freeze.
+- No routed layout has been recorded or signed off yet, so setup and hold in
+  every mode, DRC, LVS, antennas, IR drop and power are unmeasured.
+- The RTL is not frozen. The core was sized at the first synthesis and the
+  current netlist fills it to 53.45%, the edge of CI's 53 +- 0.5% check; the
+  outline is derived again at freeze.
+- Mutants: 27 of 30 and 20 of 20 caught; the three survivors change nothing
+  at the pins (`doc/verification.rst`).
+- At 1 Hz the lock test needs `LOCK_MIN` raised for a noisy current
+  (`doc/specification.rst`, reference generator); the model's long checks
+  list two such misses.
 - Misses and their figures stand in `signoff/pending`.
 
 ## Building
@@ -47,6 +56,8 @@ names them.
 | `make ci` | the test command: CI's checks (`doc/ci.rst`) |
 | `make synth` | synthesis of `hoylake_chip` into `build/synth` |
 | `make place` | floorplan, pad ring, macros, power grid, scan and placement into `build/layout`, with timing by mode |
+| `make route`, `make final`, `make gds` | clock tree, routing, the final database with routed timing, the merged GDS with seal ring and fill |
+| `make tapeout`, `make signoff` | the project's own tapeout checks, and the full sign-off run with them |
 | `make picture` | the layout picture |
 | `python3 model/test_model.py` | the model's own checks |
 | `python3 model/gen_cases.py` | writes the bench cases into `tests/cases` |
