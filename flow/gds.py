@@ -75,23 +75,23 @@ def fill_layer(layout, top, name):
         elif "srams" in kept_kind and cell_name.startswith("RM_IHPSG13_"):
             kept.insert(instance.bbox())
     kept.merge()
-    inset = int(seal_margin / dbu)
+    inset = round(seal_margin / dbu)
     allowed = pya.Region(die.enlarged(-inset, -inset)) - kept
 
     fill_cell = layout.create_cell(f"fill_{name}")
     patterns = []
     for index, (width, height, space) in enumerate(passes):
-        shape = pya.Box(0, 0, int(width / dbu), int(height / dbu))
+        shape = pya.Box(0, 0, round(width / dbu), round(height / dbu))
         pattern = layout.create_cell(f"fill_{name}_{index}")
         pattern.shapes(layout.layer(*filler)).insert(shape)
-        patterns.append((pattern, shape, pya.Vector(int((width + space) / dbu), 0),
-                         pya.Vector(0, int((height + space) / dbu)), int(space / dbu)))
+        patterns.append((pattern, shape, pya.Vector(round((width + space) / dbu), 0),
+                         pya.Vector(0, round((height + space) / dbu)), round(space / dbu)))
 
     layers = [layout.layer(*pair) for pair in blocking + [nofill] + no_metal_fill]
     own_layers = [layout.layer(*pair) for pair in blocking if pair[0] == filler[0]]
     origin = pya.Point(die.left, die.bottom)
-    margin = int(3 * clearance / dbu) + 1
-    tile = int(tile_um / dbu)
+    margin = round(3 * clearance / dbu) + 1
+    tile = round(tile_um / dbu)
     area = {}
     for column, x in enumerate(range(die.left, die.right, tile)):
         for row, y in enumerate(range(die.bottom, die.top, tile)):
@@ -107,9 +107,10 @@ def fill_layer(layout, top, name):
             area[column, row] = [(own & pya.Region(window)).area(), window.area()]
             free = allowed & pya.Region(window)
             if not free.is_empty():
-                free -= taken.sized(int(clearance / dbu))
+                free -= taken.sized(round(clearance / dbu))
             for pattern, shape, row_step, column_step, space in patterns:
-                free &= pya.Region(window.enlarged(-(space // 2) - 1, -(space // 2) - 1))
+                edge = 5 * (space // 10 + 1)
+                free &= pya.Region(window.enlarged(-edge, -edge))
                 if free.is_empty():
                     break
                 remaining = pya.Region()
