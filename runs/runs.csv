@@ -10,3 +10,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005,2026-12-25,89882bb,synth LANES=5,,,,,not run,1064150
 005,2026-12-25,89882bb,synth LANES=6,,,,,not run,1124457
 006,2026-12-25,4bc7be3,detail_place,0.632,0.000,-0.561,,not run,
+007,2026-12-25,367bc5c,post_cts,0.587,0.000,0.100,,not run,
+007,2026-12-25,367bc5c,global_route,0.641,0.000,0.097,0,not run,
+007,2026-12-25,367bc5c,detail_route,0.366,0.000,0.050,0,0,3576535
+008,2026-12-25,12eebcc,signoff,0.724,0.000,0.061,0,1306756,3576535
+009,2026-12-25,0baf51a,post_cts,0.558,0.000,0.100,,not run,3586581
+009,2026-12-25,0baf51a,global_route,0.822,0.000,0.099,6,not run,3602587
+009,2026-12-25,0baf51a,detail_route,0.579,0.000,0.049,6,0,3602593
