@@ -149,7 +149,16 @@ $(LAYOUT_DIR)/check_tapeout.rpt: $(LAYOUT_DIR)/final.odb flow/check_tapeout.tcl 
 	  cat $@ 2>/dev/null || tail -30 $(LAYOUT_DIR)/check_tapeout.log; \
 	  exit $$status
 
-.PHONY: cts route final gds tapeout signoff signoff-quick
+.PHONY: cts route final gds tapeout signoff signoff-quick picture-routed
+
+# Routed layout picture
+ROUTED_PICTURE ?= doc/layout_routed.png
+
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture_routed.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/final.def \
+	  -rd png_file=$@ -r flow/picture_routed.py
 
 cts: $(LAYOUT_DIR)/post_cts.odb
 route: $(LAYOUT_DIR)/detail_route.odb
