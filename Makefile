@@ -176,7 +176,8 @@ SIGNOFF_JOBS ?= 4
 signoff: final gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory tapeout || status=1; \
+	$(PNR_RUN) flow/check_tapeout.tcl > $(LAYOUT_DIR)/check_tapeout.log 2>&1 || status=1; \
+	cat $(LAYOUT_DIR)/check_tapeout.rpt 2>/dev/null || tail -30 $(LAYOUT_DIR)/check_tapeout.log; \
 	exit $$status
 
 # Timing and clocks alone, for a quick look between layouts
