@@ -75,11 +75,27 @@ The worst setup path is now the SRAM read into its capture flop (bank 5,
 of bank 1. The flow's own extraction read setup 0.26 ns worse and hold
 9 ps worse than sign-off.
 
-The second run takes ``drc``, ``lvs``, ``power``, ``ir``, ``gatesim`` and the
-layout checks. Its results are below where it finished.
+The second run took ``drc``, ``lvs``, ``power``, ``ir``, ``gatesim``,
+``routing``, ``antenna``, ``clocks``, ``electrical``, ``placement``, ``grid``
+and ``macros``. Within the 50 minutes that it had before this record was
+written, placement, antenna, grid and LVS passed:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 34 s
+   PASS  antenna      1 of 1 items passed, 76 s
+   PASS  grid         11 of 11 items passed, 165 s
+   PASS  lvs          26 of 26 items passed, 2333 s
+
+The decks were still running then (run 008 spent 100 minutes in them), and
+gatesim, power and ir had not started. Their rows in ``signoff/pending``
+stay as run 008 left them.
 
 Unchecked
 ---------
 
 Lock, design, bench, coverage, mutants and goals were not run on this
-layout. Their last results are those of run 008.
+layout, and DRC with the rounded fill, the gate-level bench on the final
+netlist, power and IR drop have no result on it yet. The fill's own count
+of density, with the same windows as the deck, gave Metal2 36.3% of the chip
+and 26.4% in its emptiest 800 um window, the least margin of any layer.
