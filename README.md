@@ -12,8 +12,9 @@ runs at 106 MHz from a pad, with eleven SRAMs, inside a 56-pad ring.
 
 The design is at the trial-netlist stage: the full RTL passes its chip bench
 and is synthesized and placed on its floorplan with scan and clock gates in.
-The back-end stages (clock tree, routing, fill, seal ring, GDS) are scripted
-but no routed run is recorded yet, and the design is not signed off.
+It has also been routed to a merged GDS with pads, seal ring, decap, spares
+and fill (runs 007 to 009), but the first full sign-off failed (run 008) and
+the rebuilt layout has only partial sign-off runs, so it is not signed off.
 
 ## Targets and results
 
@@ -27,12 +28,18 @@ but no routed run is recorded yet, and the design is not signed off.
 | utilization | 53% at the scan netlist | 53.45%, core 2,540.16 um, die 3,265.92 um | CI floorplan check (commit 4bc7be3); outline from runs/001 |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off run tb2-mutants (RTL 4bc7be3, bench ab3db0b) |
 | coverage | 90% lines and branches | passed | sign-off run func1 (commit ac09eba) |
-| setup/hold in every mode, DRC, LVS, IR drop, antennas, decap, spares | sign-off and own checks | not recorded yet | |
+| setup and hold, every mode, slow and fast | slack not negative | func/bist +0.843 ns setup, +0.059 ns hold; shift +25.20 / +0.059 ns | sign-off slack, run 009 (commit 0baf51a) |
+| full sign-off | SIGNOFF PASS | FAIL: netlist names and off-grid fill; timing, LVS, antennas, routing passed | run 008 |
+| decap, spares | 60% of filler sites, 200 um | 96.7%, 188.0 um | make tapeout, run 009 |
+| DRC, IR drop, power, gate-level bench | sign-off | not yet run on the run-009 layout | signoff/pending |
 
 ## Open
 
-- No routed layout has been recorded or signed off yet, so setup and hold in
-  every mode, DRC, LVS, antennas, IR drop and power are unmeasured.
+- The run-009 layout still needs a full sign-off: DRC with the rounded fill,
+  gate-level runs, power and IR drop have not run on it, and global routing
+  left 6 gcell edges over the adjusted capacity.
+- Two scan chains end on flops without reset, so `scan_out` is not low while
+  `rst_n` is low on the netlist; the gate-level bench will see it.
 - The RTL is not frozen. The core was sized at the first synthesis and the
   current netlist fills it to 53.45%, the edge of CI's 53 +- 0.5% check; the
   outline is derived again at freeze.
