@@ -12,17 +12,18 @@ check_placement -verbose
 
 # Names
 # The netlist reader of the equivalence and structure checks refuses a net
-# that has the name of an instance, which the scan_en tree of the scan
-# stitching makes. Such nets get a suffix.
+# that has the name of an instance, so such a net stops the stage.
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
+    lappend clashes [$net getName]
   }
 }
-puts "names: $renamed nets renamed apart from instances"
+puts "names: [llength $clashes] nets named like an instance"
+if {[llength $clashes] > 0} {
+  error "nets named like an instance: [lrange $clashes 0 9]"
+}
 
 puts "antenna: [check_antennas -report_file $layout_dir/final.antenna.rpt] nets over the limit"
 

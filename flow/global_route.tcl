@@ -7,12 +7,14 @@ read_tree_timing
 # Capacity
 # Metal2 and Metal3 carry the pin access of the rows and most short nets, so
 # their capacity is cut hardest. The detailed router then finds the tracks
-# that the global route promised. Cuts of 0.65 and 0.5 left a few edges over
-# at the mouths of the lane channels, so both are eased by 0.1.
-set_global_routing_layer_adjustment Metal2 0.5
+# that the global route promised. A Metal2 cut of 0.5 left a gcell or two
+# over at the SRAMs' top and bottom edges, where a gcell that the macro
+# covers in part kept one track. At 0.4 they keep two.
+set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 
+file delete $layout_dir/global_route.congestion.rpt
 global_route -congestion_report_file $layout_dir/global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners global_route_before_repair
@@ -26,7 +28,25 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Detailed routing starts only from a global route with no gcell over its
+# capacity. The router writes its congestion report only when an edge is
+# over, so the old one is removed first.
+file delete $layout_dir/global_route.congestion.rpt
 global_route -end_incremental -congestion_report_file $layout_dir/global_route.congestion.rpt
+set over 0
+if {[file exists $layout_dir/global_route.congestion.rpt]} {
+  set congestion_file [open $layout_dir/global_route.congestion.rpt]
+  set over [regexp -all -line {^violation type:} [read $congestion_file]]
+  close $congestion_file
+  if {$over == 0} {
+    error "unreadable congestion report $layout_dir/global_route.congestion.rpt"
+  }
+}
+puts "routing: $over gcell edges over capacity after the global route"
+if {$over > 0} {
+  error "$over gcell edges over capacity, see $layout_dir/global_route.congestion.rpt"
+}
 estimate_parasitics -global_routing
 
 # Antennas

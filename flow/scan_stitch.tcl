@@ -60,6 +60,19 @@ proc split_even {items parts} {
   return $result
 }
 
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Chain order
 # The die is cut into one band per chain, west to east, with equal flop
 # counts. Each band is cut again into an even number of strips, which the
@@ -83,15 +96,18 @@ foreach band $bands {
   }
 
   # A chain must not end on a synchronizer, whose first stage would then
-  # drive the scan output as well.
+  # drive the scan output as well. It must also end on a flop that the reset
+  # clears, so that scan_out is low while rst_n is low. A flop without a
+  # reset has its RESET_B on a tie cell.
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $sync_first_stage [[lindex $order $index] getName]]} {
+    set candidate [lindex $order $index]
+    if {![string match $sync_first_stage [$candidate getName]] && [has_reset $candidate]} {
       break
     }
   }
   if {$index < 0} {
-    error "a scan chain holds only synchronizer flops"
+    error "a scan chain holds no flop that can end it"
   }
   if {$index != $last} {
     set moved [lindex $order $index]
@@ -266,7 +282,7 @@ while {[llength $pins] > $scan_enable_fanout} {
     }
     set x $near_x
     set y $near_y
-    set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$built"]
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$built"]
     set net [odb::dbNet_create $block "scan_en_tree_${level}_$built"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
