@@ -1,0 +1,11 @@
+# Gate-level simulation of the final netlist
+
+GATE_SIM := poppy
+
+# The netlist carries no time unit, and the cells run without their specify
+# blocks, so every cell delay is zero.
+GATE_SIM_OPTIONS := sim -nospecify --timescale 1ns/1ps --threads 4
+
+# $(call GATE_SIM_RUN,top,work folder): compile and run in four states, exit
+# 1 on $error. Compiled images are kept in the work folder.
+GATE_SIM_RUN = $(GATE_SIM) $(GATE_SIM_OPTIONS) --cache $(2)/cache --top $(1)
