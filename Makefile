@@ -285,3 +285,60 @@ endef
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
+
+#----------------------------------------------------------------------------
+# Hand-off views
+#----------------------------------------------------------------------------
+
+# Views of the finished chip for its integration, from the final database and
+# the merged GDS. Each layout session takes four threads, so the views are
+# made one after another.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_TOP     := $(HANDOFF_DIR)/hoylake_chip
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift bist
+
+HANDOFF_PARASITICS  := $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)_%.spef)
+HANDOFF_MODELS      := $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)_%.lib)
+HANDOFF_MODE_SDC    := $(HANDOFF_MODES:%=$(HANDOFF_TOP)_%.sdc)
+HANDOFF_SDC_SOURCES := $(SDC_FILES:constraints/%=$(HANDOFF_DIR)/constraints/%)
+HANDOFF_VIEWS       := $(HANDOFF_TOP).gds $(HANDOFF_TOP).v $(HANDOFF_TOP).pg.v $(HANDOFF_TOP).lef \
+  $(HANDOFF_MODELS) $(HANDOFF_PARASITICS) $(HANDOFF_MODE_SDC) $(HANDOFF_SDC_SOURCES)
+
+.PHONY: handoff
+.NOTPARALLEL: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@tclsh flow/handoff_check.tcl $(HANDOFF_DIR) hoylake_chip $(HANDOFF_VIEWS)
+
+# Merged GDS, netlist and source constraints as built
+$(HANDOFF_TOP).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP).v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_SDC_SOURCES): $(HANDOFF_DIR)/constraints/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Netlist with supplies, abstract and parasitics of each corner
+$(HANDOFF_TOP).pg.v $(HANDOFF_TOP).lef $(HANDOFF_PARASITICS) &: $(LAYOUT_DIR)/final.odb flow/handoff_views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 || { tail -30 $(HANDOFF_DIR)/views.log; exit 1; }
+
+# Timing model of each corner, in a session of its own
+$(HANDOFF_MODELS): $(HANDOFF_TOP)_%.lib: $(HANDOFF_TOP)_%.spef $(LAYOUT_DIR)/final.odb $(SDC_FILES) flow/handoff_model.tcl $(LAYOUT_COMMON)
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(SDC_func) \
+	  $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+	@grep "^model:" $(HANDOFF_DIR)/model_$*.log
+
+# Constraints of each mode as read on the final database
+$(HANDOFF_MODE_SDC): $(HANDOFF_TOP)_%.sdc: $(LAYOUT_DIR)/final.odb $(SDC_FILES) flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	HANDOFF_MODE=$* HANDOFF_SDC=$(SDC_$*) \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
