@@ -40,7 +40,8 @@ read_spef $handoff_dir/${design_top}_$corner.spef
 
 # Constraints without driving cells
 # The constraints are read from a copy without set_driving_cell, because one
-# that names the slow library stops the typical and fast sessions (STA-0115).
+# that names the slow library stops the typical and fast sessions, which have
+# no such library.
 set sdc_dir $handoff_dir/model_sdc_$corner
 file mkdir $sdc_dir
 set dropped 0
