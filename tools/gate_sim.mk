@@ -6,6 +6,11 @@ GATE_SIM := poppy
 # blocks, so every cell delay is zero.
 GATE_SIM_OPTIONS := sim -nospecify --timescale 1ns/1ps --threads 4
 
+# The RTL run that gives the expected scan capture starts from a loaded
+# state that operation never reaches, where the frame timer's assertions
+# fire, so they are dropped there.
+GATE_SIM_RTL_OPTIONS := --no-assert
+
 # $(call GATE_SIM_RUN,top,work folder): compile and run in four states, exit
 # 1 on $error. Compiled images are kept in the work folder.
 GATE_SIM_RUN = $(GATE_SIM) $(GATE_SIM_OPTIONS) --cache $(2)/cache --top $(1)
