@@ -84,13 +84,15 @@ def main():
                         help="tie the scan input of a chain's flop to 0")
     parser.add_argument("--swap", nargs=4, type=int, metavar=("CHAIN", "POSITION", "OTHER", "OTHER_POSITION"),
                         help="swap the scan inputs of two flops")
+    parser.add_argument("--tie-d", nargs=3, type=int, metavar=("CHAIN", "POSITION", "VALUE"),
+                        help="tie the data input of a chain's flop to a constant")
     parser.add_argument("--no-reset", metavar="PAD", help="tie off the reset of the flop behind an output pad")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
-    if args.cut or args.swap:
+    if args.cut or args.swap or args.tie_d:
         if not args.chains:
-            sys.exit("--cut and --swap need --chains")
+            sys.exit("--cut, --swap and --tie-d need --chains")
         chains = read_chains(args.chains)
     if args.cut:
         flop = chains[args.cut[0]][args.cut[1]]
@@ -103,6 +105,11 @@ def main():
         netlist.connect(second, "SCD", netlist.instances[first][1]["SCD"])
         print(f"break: scan inputs of {first} (chain {args.swap[0]}, flop {args.swap[1]}) "
               f"and {second} (chain {args.swap[2]}, flop {args.swap[3]}) swapped")
+    if args.tie_d:
+        chain, position, value = args.tie_d
+        flop = chains[chain][position]
+        netlist.connect(flop, "D", f"1'b{value}")
+        print(f"break: data input of {flop} (chain {chain}, flop {position}) tied to {value}")
     if args.no_reset:
         flop = output_flop(netlist, args.no_reset)
         netlist.connect(flop, "RESET_B", "1'b1")

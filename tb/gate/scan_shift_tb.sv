@@ -1,22 +1,21 @@
-// Scan shift through every chain of the final netlist
+// Scan shift and capture through every chain of the final netlist
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  localparam real PERIOD_NS   = 50.0;
-  localparam int  CHAINS      = 6;
-  localparam int  RUN_LENGTH  = 128;
-  localparam int  PRBS_TAIL   = 128;
+  import scan_pattern_pkg::*;
+
+  localparam real PERIOD_NS    = 50.0;
   localparam int  MIN_COMPARED = 64;
 
-  logic             clk = 1'b0;
-  logic             rst_n = 1'b1;
-  logic             test_mode = 1'b1;
-  logic             scan_en = 1'b1;
+  logic              clk = 1'b0;
+  logic              rst_n = 1'b1;
+  logic              test_mode = 1'b1;
+  logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
-  wire              adc_bclk, adc_fs, host_bclk, host_fs, spi_miso, bist_done, bist_fail;
-  wire  [3:0]       host_sd;
+  wire               adc_bclk, adc_fs, host_bclk, host_fs, spi_miso, bist_done, bist_fail;
+  wire  [3:0]        host_sd;
 
   hoylake_chip dut (
     .clk        (clk),
@@ -43,40 +42,14 @@ module scan_shift_tb;
 
   int   lengths [CHAINS];
   int   cycles;
+  int   failures = 0;
   logic sent     [CHAINS][$];
   logic received [CHAINS][$];
 
-  // Chain lengths
-  // Each must come from the chain list, so a missing one stops the run.
-  task automatic read_lengths();
-    int chain_count;
-    if (!$value$plusargs("chain_count=%d", chain_count) || chain_count != CHAINS) begin
-      $error("the chain list gives %0d chains, the netlist has %0d scan ports", chain_count, CHAINS);
-      $display("SCAN FAIL");
-      $finish;
-    end
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      string name = $sformatf("chain_length%0d=%%d", chain);
-      if (!$value$plusargs(name, lengths[chain]) || lengths[chain] < 1) begin
-        $error("no length for chain %0d", chain);
-        $display("SCAN FAIL");
-        $finish;
-      end
-    end
+  task automatic clock_cycle();
+    #(PERIOD_NS / 2) clk = 1'b1;
+    #(PERIOD_NS / 2) clk = 1'b0;
   endtask
-
-  // Pattern
-  // A PRBS-23 fills each chain, then runs of ones and zeros and more PRBS
-  // follow. Each chain starts the sequence from its own state, so two chains
-  // crossed over show up too.
-  function automatic logic pattern_bit(int chain, int cycle, int fill, inout logic [22:0] lfsr);
-    if (cycle >= fill && cycle < fill + RUN_LENGTH)
-      return 1'b1;
-    if (cycle >= fill + RUN_LENGTH && cycle < fill + 2 * RUN_LENGTH)
-      return 1'b0;
-    lfsr = {lfsr[21:0], lfsr[22] ^ lfsr[17]};
-    return lfsr[0];
-  endfunction
 
   // Delay at which a chain gives back its input, or -1
   function automatic int matching_delay(int chain, int source);
@@ -90,33 +63,7 @@ module scan_shift_tb;
     return -1;
   endfunction
 
-  initial begin
-    automatic logic [22:0] lfsr [CHAINS];
-    automatic int longest = 0;
-    automatic int failures = 0;
-
-    read_lengths();
-    foreach (lengths[chain])
-      longest = lengths[chain] > longest ? lengths[chain] : longest;
-    cycles = longest + 2 * RUN_LENGTH + PRBS_TAIL;
-    foreach (lfsr[chain])
-      lfsr[chain] = 23'h5a5a5 + 23'h1f3d7 * (chain + 1);
-    $display("scan: %0d shift cycles at %0.1f ns", cycles, PERIOD_NS);
-
-    // Shift
-    // The input changes and the output is sampled at the falling clk edge,
-    // so the output in cycle n is the last flop after rising edge n - 1.
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        received[chain].push_back(scan_out[chain]);
-        sent[chain].push_back(pattern_bit(chain, cycle, longest, lfsr[chain]));
-        scan_in[chain] = sent[chain][cycle];
-      end
-      #(PERIOD_NS / 2) clk = 1'b1;
-      #(PERIOD_NS / 2) clk = 1'b0;
-    end
-
-    // Compare
+  task automatic compare_shift();
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int mismatches = 0;
       automatic int first = -1;
@@ -143,6 +90,104 @@ module scan_shift_tb;
         end
       end
     end
+  endtask
+
+  // Capture
+  // The expected state after one capture clock comes from the RTL, loaded
+  // with the state that the shift leaves, as lines of chain, position from
+  // scan_in, value after and value before. Bits that the RTL leaves unknown
+  // are not compared.
+  task automatic capture(string expected_file);
+    logic expected [CHAINS][$];
+    int   file;
+    int   chain, position;
+    logic value, loaded;
+    int   longest = 0;
+
+    foreach (lengths[index]) begin
+      longest = lengths[index] > longest ? lengths[index] : longest;
+      for (int bit_index = 0; bit_index < lengths[index]; bit_index++)
+        expected[index].push_back(1'bx);
+    end
+    file = $fopen(expected_file, "r");
+    if (file == 0) begin
+      $error("cannot read %s", expected_file);
+      failures++;
+      return;
+    end
+    while ($fscanf(file, "%d %d %b %b\n", chain, position, value, loaded) == 4)
+      expected[chain][position] = value;
+    $fclose(file);
+
+    scan_en = 1'b0;
+    clock_cycle();
+    scan_en = 1'b1;
+
+    // Shift out: the last flop first
+    for (int chain = 0; chain < CHAINS; chain++)
+      received[chain].delete();
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++)
+        received[chain].push_back(scan_out[chain]);
+      scan_in = '0;
+      clock_cycle();
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      automatic int compared = 0;
+      automatic int mismatches = 0;
+      for (int cycle = 0; cycle < lengths[chain]; cycle++) begin
+        automatic int flop = lengths[chain] - 1 - cycle;
+        if ($isunknown(expected[chain][flop]))
+          continue;
+        compared++;
+        if (received[chain][cycle] !== expected[chain][flop]) begin
+          if (mismatches == 0)
+            $error("capture: chain %0d flop %0d got %b, expected %b", chain, flop,
+                   received[chain][cycle], expected[chain][flop]);
+          mismatches++;
+        end
+      end
+      $display("capture: chain %0d, %0d of %0d flops compared, %0d wrong",
+               chain, compared, lengths[chain], mismatches);
+      if (mismatches > 0 || compared == 0)
+        failures++;
+    end
+  endtask
+
+  initial begin
+    automatic logic [22:0] lfsr [CHAINS];
+    automatic int longest = 0;
+    automatic string expected_file;
+
+    if (!read_lengths(lengths)) begin
+      $display("SCAN FAIL");
+      $finish;
+    end
+    foreach (lengths[chain])
+      longest = lengths[chain] > longest ? lengths[chain] : longest;
+    cycles = shift_cycles(longest);
+    foreach (lfsr[chain])
+      lfsr[chain] = first_state(chain);
+    $display("scan: %0d shift cycles at %0.1f ns", cycles, PERIOD_NS);
+
+    // Shift
+    // The input changes and the output is sampled at the falling clk edge,
+    // so the output in cycle n is the last flop after rising edge n - 1.
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        received[chain].push_back(scan_out[chain]);
+        sent[chain].push_back(pattern_bit(cycle, lfsr[chain]));
+        scan_in[chain] = sent[chain][cycle];
+      end
+      clock_cycle();
+    end
+    compare_shift();
+
+    if ($value$plusargs("capture=%s", expected_file))
+      capture(expected_file);
+    else
+      $display("capture: not run");
 
     if (failures == 0)
       $display("SCAN PASS");
