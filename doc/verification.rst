@@ -331,6 +331,155 @@ same run also differed from the cases from output frame 69 on, which is
 expected, because that netlist predates the current lock decision in
 ``refgen`` and the current reset value of ``LOCK_MIN``.
 
+Gate-level runs on the final netlist
+====================================
+
+Two runs check the final netlist of the layout (``$(BUILD)/layout/final.v``)
+in the four-state simulator, with the kit's cell, I/O and SRAM models and
+without their specify blocks, so every cell delay is zero. Their targets are
+in ``tb/gate/gate.mk`` and the simulator's command line is in
+``tools/gate_sim.mk``. Logs go to ``$(BUILD)/gate``.
+
+=========================  ======================================================
+target                     what it runs
+=========================  ======================================================
+``gate-scan``              the chain list check, the RTL run that gives the
+                           expected capture, and the scan shift and capture on
+                           the netlist (``scan_shift_tb``)
+``gate-xcheck``            the reset and unknown-output run (``xcheck_tb``)
+``gate-scan-badinput``     ``scan_shift_tb`` on three broken netlist copies, each
+                           of which it must fail
+``gate-xcheck-badinput``   ``xcheck_tb`` on a copy with one reset tied off, which
+                           it must fail
+=========================  ======================================================
+
+A target fails when the simulator exits with anything but 0, when the log has
+no ``SCAN PASS``, ``CAPTURE PASS`` or ``XCHECK PASS`` line, when an input file
+is missing, or when the run is stopped after ``GATE_TIMEOUT`` (900 s).
+``GATE_CHECKS`` names the two checks for the sign-off recipe.
+
+Scan shift and capture
+----------------------
+
+``tb/gate/scan_chains.py`` reads ``scan_chains.txt`` first. Every chain from
+``scan_in[0]`` to ``scan_in[5]`` must be listed once, with a header length
+equal to the number of flops listed under it, and every ``sg13g2_sdfrbp``
+flop of the netlist must be on exactly one chain. The lengths go to the bench
+as plusargs, and the bench stops if one is missing.
+
+The bench holds ``test_mode`` and ``scan_en`` high and ``rst_n`` high, and
+shifts at the 50 ns period of the shift mode. Each chain gets 128 ones, 128
+zeros and then a PRBS-23 from a start state of its own, for 2,106 cycles in
+all (the longest chain plus 384). The input changes and the output is
+sampled at the falling clk edge. ``scan_out[i]`` must equal ``scan_in[i]``
+delayed by exactly the chain's length over the 384 or 385 cycles after the
+chain is full, with no unknown bit. When a chain fails, the bench looks for
+the delay at which it does match its own or another chain's input and prints
+it.
+
+The shift leaves every flop holding a known PRBS bit. Then ``scan_en`` is low
+for one clk cycle, and the chains are shifted out and compared with what the
+RTL captures from the same state. ``tb/gate/capture_rtl_tb.sv`` loads that
+state into the register bit of each scan flop (the flop name without its
+``$_DFF...`` suffix, inverted for the 118 flops that reset to 1 and hold the
+complement), applies one clk edge with ``test_mode`` high, and writes the
+result. Bits that the RTL leaves unknown are not compared. These are the 352
+read data capture flops of the eleven SRAMs, because the memories hold no
+known data. The RTL's assertions are dropped for this run, because the frame
+timer's checks fire on the loaded phase count. The capture also checks the
+flop order of ``scan_chains.txt``, because each bit is loaded and read back
+by its position in the list.
+
+Unknown outputs after reset
+---------------------------
+
+``xcheck_tb`` starts from X with ``test_mode``, ``scan_en`` and ``spi_cs_n``
+held, and clk running at 9.434 ns. After three cycles ``rst_n`` is low for
+100 ns, the shortest reset in the Resets table. The run then goes on for
+1,100 cycles and 13 frames (87,235 cycles in all), so that it covers the
+initialization, the first frame taken in and the first ten-frame latency.
+The ADC ports carry pseudo-random bits and the reference port stays at 0,
+so that every sample passes through. At every falling clk edge from the
+first one after ``rst_n`` falls, ``adc_bclk``, ``adc_fs``, ``host_bclk``,
+``host_fs``, ``spi_miso``, ``bist_done``, ``bist_fail`` and ``scan_out`` must
+be neither X nor Z. ``host_sd`` is reported but not judged, with the number
+of samples in which it is unknown and in which it is not zero.
+
+Results
+-------
+
+On the run-010 layout (``build/r010/layout/final.v``), with the benches of
+commit ``e1c3fba``, run as ``make -f Makefile -f tb/gate/gate.mk
+BUILD=build/r010 GATE_DIR=DIR -o build/r010/layout/final.v TARGET``, where
+``-o`` keeps make from rebuilding the layout. Times are the whole make
+command with a new ``GATE_DIR``, compilation included.
+
+==========================  ======================================================  ======
+target                      result                                                  time
+==========================  ======================================================  ======
+``gate-scan``               pass: six chains of 1,722, 1,722, 1,722, 1,722, 1,721   2.3 s
+                            and 1,721 (10,330 flops), no wrong bit in the shift;
+                            9,978 captured bits compared (1,659 of them changed
+                            by the capture), none wrong
+``gate-xcheck``             pass: every control output known in all 87,235          10.6 s
+                            samples; ``host_sd`` known in every sample and not
+                            zero in 10,075, first at 687,889.5 ns, which is
+                            output frame 10
+``gate-scan-badinput``      the three broken copies fail as below                   9.6 s
+``gate-xcheck-badinput``    the broken copy fails as below                          13.0 s
+==========================  ======================================================  ======
+
+The same benches on the final netlist of the layout before commit ``f879579``
+pass the scan run, but fail the unknown-output run with ``scan_out unknown in
+87235 samples``, ``scan_out`` reading ``10x0x0`` at the end. Chains 1 and 3
+of that layout end on read data capture flops, which have no reset, as the
+four-state run of ``resets`` on the placed netlist showed (see Random start
+states and netlists). The run-010 layout ends every chain on a flop that the
+reset clears.
+
+How the checks were seen to fail
+--------------------------------
+
+``tb/gate/break_netlist.py`` writes each broken copy. The bad-input targets
+pass only when the bench fails with the message given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - broken copy
+     - message
+   * - ``SCD`` of flop 900 of chain 2 tied to 0 (``--cut 2 900``)
+     - ``chain 2: first wrong bit in cycle 1722, got 0, expected 1``
+   * - ``SCD`` of flop 500 of chain 1 and of flop 1200 of chain 4 swapped
+       (``--swap 1 500 4 1200``)
+     - ``chain 4 gives back scan_in[1] after 1021 cycles``, and chain 1 reads
+       unknown bits
+   * - ``D`` of the first flop of chain 3 that the RTL shows capturing a 1
+       over a loaded 0, tied to 0 (``--tie-d``), here flop 406,
+       ``u_rls.u_ctrl.increment[29]``
+     - ``capture: chain 3 flop 406 got 0, expected 1``
+   * - ``RESET_B`` of the flop behind ``bist_done`` tied high (``--no-reset
+       u_pad_bist_done``)
+     - ``bist_done unknown in 87235 samples, first at 28.3 ns``
+
+A wrong length was also tried by hand, with ``+chain_length0=1721`` on an
+earlier form of the bench, which gave ``chain 0 gives back its input after
+1722 cycles, not 1721``. A chain list with one flop line removed stops
+``scan_chains.py`` with ``chain 2 gives length 1722 but lists 1721 flops``
+and ``1 scan flops of the netlist are on no chain``, and a time-out of 2 s
+stopped ``gate-xcheck`` with exit 124.
+
+Limits
+------
+
+* Every cell delay is zero, so these runs say nothing of timing. Shift and
+  capture timing is the shift mode of the routed timing.
+* The capture is compared with the RTL for one clock only, and not for the
+  SRAM read data flops.
+* ``host_sd`` is reported but is not compared with the cases, which the
+  chip bench does on the RTL and sign-off on the netlist.
+
 Build time
 ==========
 
@@ -465,9 +614,10 @@ What is not checked
   interface does not give them.
 * ``STATUS.LOCKED`` is said to change about 30 cycles after ``frame_done``, so
   the bench reads it only late in a frame.
-* ``test_mode`` and ``scan_en`` are held at 0. Scan has its own simulation.
-  ``scan_out`` is checked only for its level in reset, which the RTL meets
-  by tying it to 0 and the stitched netlist does not (see Random start
-  states and netlists).
+* ``test_mode`` and ``scan_en`` are held at 0. Scan has its own simulation
+  (see Gate-level runs on the final netlist). ``scan_out`` is checked only
+  for its level in reset, which the RTL meets by tying it to 0 and the
+  stitched netlists of the layouts before commit ``f879579`` did not (see
+  Random start states and netlists).
 * The runs of the case ``workload`` are 160 frames long, so they end before
   the regressor reaches its steady state.
