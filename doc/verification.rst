@@ -480,6 +480,143 @@ Limits
 * ``host_sd`` is reported but is not compared with the cases, which the
   chip bench does on the RTL and sign-off on the netlist.
 
+Tapeout checks
+==============
+
+``flow/check_tapeout.tcl`` measures the layout figures that sign-off does not
+judge. ``make tapeout`` runs it on the final database, and ``make signoff``
+runs it after sign-off. It writes ``$(BUILD)/layout/check_tapeout.rpt`` with
+one line per figure, marked ``pass``, ``FAIL``, ``info`` (reported only) or
+``none`` (nothing to judge), and stops with an error when any line is a
+``FAIL``. The targets and their reasons are in the specification (Clock
+tree and final utilization).
+
+================================  =====================================  ==================================
+figure                            read on                                target
+================================  =====================================  ==================================
+utilization, scan netlist         ``scan_swap``                          53 +- 0.5%, CI's floorplan rule
+utilization, final                ``final``, fill and decap left out     at most 57%
+``clk`` arrival and spread        ``final``, mode ``func``, slow, fast   spread 0.2 ns, slow arrival 2.0 to 2.5 ns
+``spi_sclk`` arrival and spread   ``final``, mode ``func``, slow, fast   spread 0.2 ns
+clock gate pins of ``clk``        ``final``, mode ``func``, slow, fast   reported only
+clock-path slew                   ``final``, every mode, slow, fast      each limit that the mode sets
+decap, spares, TM2.bR             ``final``                              60%, 200 um, no fault
+================================  =====================================  ==================================
+
+The wires are extracted as for the routed timing, with the kit's rules and
+the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+Each mode's own constraints are read into a mode of their own with a slow
+and a fast scene, so every mode is timed in one session. The clock figures
+are read pin by pin with ``report_arrival``, as the latest arrival of the
+clock's rising edge, with the derates of ``func`` set to one. A line of that
+report that the script cannot read stops it. ``report_clock_skew`` is not
+used, because it pairs a flop with the clock pin of the clock gate that its
+enable path ends on, and that pin lies a whole subtree ahead of the flops.
+On the run-010 database it gives 1.569 ns of setup skew in the routed timing
+report, from ``u_rctl.hold_n`` (2.484 ns with the late derate) to the clock
+pin of ``u_front.u_rxref.u_gate`` (1.089 ns).
+
+The script notes every ``set_max_transition`` as a mode's constraints are
+read. A limit on a clock (unless it names data paths alone) or on the whole
+design binds that mode's clock tree, and is then held at every cell pin of
+every clock net at both corners. The pins include the clock pads, whose
+input sees the board edge of the constraints (1.354 ns at the ``clk`` pad
+at the slow corner). A limit on ports binds only the ports. Constraints that
+cannot be read give a ``FAIL``, and so does extraction that stops.
+
+Results
+-------
+
+The layout tool ran the script with ``FLOW_BUILD`` pointing at copies of the
+``scan_swap``, ``detail_place`` and ``final`` checkpoints of each layout
+(``build/measure/r009`` and ``build/measure/r010``), with four threads, in
+about 15 s each. The script is that of commit ``84b7978``.
+
+=============================  ==========================  ==========================  ======================
+figure                         run 009 (commit 0baf51a)    run 010 (commit f879579)    target
+=============================  ==========================  ==========================  ======================
+utilization, scan netlist      53.45%                      53.45%                      53 +- 0.5%
+utilization, final             55.83%                      55.75%                      at most 57%
+``clk`` slow                   2.124 to 2.276 ns           2.203 to 2.400 ns           2.0 to 2.5 ns
+``clk`` slow spread            0.152 ns                    0.197 ns                    at most 0.200 ns
+``clk`` fast                   0.889 to 0.951 ns           0.889 to 0.993 ns           reported
+``clk`` fast spread            0.062 ns                    0.105 ns                    at most 0.200 ns
+clock gate pins, slow          1.089 to 1.681 ns           1.161 to 1.821 ns           reported
+clock gate pins, fast          0.464 to 0.713 ns           0.474 to 0.735 ns           reported
+``spi_sclk`` slow              1.082 to 1.095 ns           1.114 to 1.122 ns           spread at most 0.200 ns
+``spi_sclk`` fast              0.445 to 0.451 ns           0.476 to 0.479 ns           spread at most 0.200 ns
+clock-path slew                no limit in any mode        no limit in any mode        none to judge
+decap share                    96.7%                       96.7%                       at least 60%
+farthest cell from a spare     188.0 um                    188.1 um                    at most 200 um
+TM2.bR faults                  0 of 363 shapes             0 of 346 shapes             none
+=============================  ==========================  ==========================  ======================
+
+Each ``clk`` figure covers 10,205 flops and the 38 clock pins of the SRAMs
+(``*_CLK`` and ``*_BIST_CLK``), and each ``spi_sclk`` figure 125 flops. On
+run 010 the earliest flop at the slow corner is ``u_rls.u_ctrl.sample[1]``
+and the latest ``u_front.u_notch.sum[35]``. The slow spread of run 010 is
+3 ps under its target and 45 ps more than that of run 009. Its cause was not
+looked into.
+
+A copy of the script that printed the worst slack of the ``bist`` and
+``shift`` scenes gave the figures of the routed timing of run 010 (+0.503 ns
+setup at the slow corner, +0.054 ns hold at the fast), so each scene reads
+its own libraries and wires.
+
+How the checks were seen to fail
+--------------------------------
+
+``flow/check_tapeout_bad.tcl`` makes the bad inputs from a copy of the
+run-010 checkpoints (here ``build/measure/mk/tapeout-bad``): a database with
+a late clock leaf, one with 3,000 extra buffers, and copies of the mode
+constraints. ``TAPEOUT_STAGE`` and ``TAPEOUT_SCAN_STAGE`` name the
+checkpoints that the script reads in place of ``final`` and ``scan_swap``,
+and ``SDC_func``, ``SDC_shift`` and ``SDC_bist`` the constraints of each
+mode. Every run below exited with an error and gave the line shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input and setting
+     - report line
+   * - the placed database as the scan netlist
+       (``TAPEOUT_SCAN_STAGE=detail_place``)
+     - ``FAIL utilization 54.39% of the core at detail_place, target 53 +- 0.5``
+   * - 3,000 unconnected ``sg13g2_buf_16`` placed in the middle of the core
+       (``TAPEOUT_STAGE=bad_crowded``)
+     - ``FAIL utilization 57.86% of the core at bad_crowded, fill and decap
+       left out (at most 57%)``
+   * - leaf buffer ``clkbuf_leaf_0__000623_`` turned into a
+       ``sg13g2_dlygate4sd1_1`` and its two nets routed again, with no router
+       violation (``TAPEOUT_STAGE=bad_late_leaf``)
+     - ``FAIL clk slow 10205 flops and 38 SRAM clock pins, 2.203 to 2.548 ns,
+       spread 0.345 ns``, latest ``u_front.u_notch.ref_cos[17]``. The fast
+       corner passed at 0.176 ns.
+   * - the placed database, with no tree and no wires
+       (``TAPEOUT_STAGE=detail_place``)
+     - ``FAIL clk no arrivals: no parasitics from detail_place``, the same for
+       ``spi_sclk`` and the clock slew, since extraction stops on the
+       unrouted nets. Decap and spares fail too.
+   * - every mode with ``set_max_transition 0.15 -clock_path [get_clocks clk]``
+       added (``SDC_<mode>=.../bad_<mode>_tight.sdc``)
+     - ``FAIL slew func 44 of 56116 pin edges on clock nets over their limits,
+       worst 1.354 ns rise at u_pad_clk/pad``, and the same for ``shift``
+       (44 of 56,844) and ``bist``. 35 of the 44 are in the core, at the slow
+       corner, on the outputs of clock gates and the buffer inputs behind
+       them, up to 0.169 ns (``clkbuf_4_2__f__000609_/A``).
+   * - ``func`` with ``set_max_transitions`` for ``set_max_transition``
+       (``SDC_func=.../bad_func_misspelt.sdc``)
+     - ``FAIL clock slew cannot tell, constraints not read``, with the
+       command that was refused, and ``FAIL clk no arrivals: the func
+       constraints were not read``
+
+With a limit of 1.5 ns in every mode (``bad_<mode>_loose.sdc``) the same
+run passed: ``pass slew func 56116 pin edges on clock nets at slow and fast
+within their limits, closest 1.354 ns rise at u_pad_clk/pad``. The
+``spi_sclk`` lines were seen to fail only on the placed database. Their
+figures come from the same code as those of ``clk``.
+
 Build time
 ==========
 
