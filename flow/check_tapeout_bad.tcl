@@ -2,34 +2,67 @@
 
 source flow/common.tcl
 
-# Late leaf
-# The first size-4 leaf buffer of the clock tree, by name, becomes a delay
-# cell of the same width, and its two nets are routed again. Its flops then
-# arrive late at both corners.
+# Late leaves
+# A leaf buffer of the clock tree becomes a delay cell no wider than itself,
+# and its two nets are routed again. Its flops then arrive late at both
+# corners.
+proc delay_leaf {leaf database} {
+  global layout_dir signal_layers
+  set delay_cell sg13g2_dlygate4sd3_1
+  if {[[$leaf getMaster] getWidth] < [[[ord::get_db] findMaster $delay_cell] getWidth]} {
+    set delay_cell sg13g2_dlygate4sd1_1
+  }
+  set_routing_layers -signal $signal_layers
+  global_route -start_incremental
+  set nets [list [[$leaf findITerm A] getNet] [[$leaf findITerm X] getNet]]
+  $leaf swapMaster [[ord::get_db] findMaster $delay_cell]
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/$database.drc.rpt
+  set drc [open $layout_dir/$database.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+  puts "$database: [$leaf getName] is $delay_cell, $violations router violations"
+  write_db $layout_dir/$database.odb
+  ord::clear
+}
+
+# clk: the first size-4 leaf by name
 open_checkpoint final
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers
-global_route -start_incremental
 set names {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"} {
     lappend names [$inst getName]
   }
 }
-set leaf [$block findInst [lindex [lsort $names] 0]]
-set nets [list [[$leaf findITerm A] getNet] [[$leaf findITerm X] getNet]]
-$leaf swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-foreach net $nets {
-  odb::dbWire_destroy [$net getWire]
+delay_leaf [$block findInst [lindex [lsort $names] 0]] bad_late_leaf
+
+# spi_sclk: the first leaf below the clock mux, going down the first buffer
+# of each net
+open_checkpoint final
+set block [ord::get_db_block]
+set net [[[$block findInst u_core.u_spiclk.u_cell] findITerm X] getNet]
+set leaf ""
+while {$leaf eq ""} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set leaf [[$net getFirstOutput] getInst]
+      break
+    }
+    if {$next eq "" && [string match clkbuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$leaf eq "" && $next eq ""} {
+    error "no leaf buffer below the clock mux"
+  }
+  set net $next
 }
-global_route -end_incremental
-detailed_route -output_drc $layout_dir/bad_late_leaf.drc.rpt
-set drc [open $layout_dir/bad_late_leaf.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
-puts "bad_late_leaf: [$leaf getName] is sg13g2_dlygate4sd1_1, $violations router violations"
-write_db $layout_dir/bad_late_leaf.odb
-ord::clear
+delay_leaf $leaf bad_late_spi_leaf
 
 # Crowded
 # 3,000 more buffers of size 16 at the middle of the core, unconnected,
