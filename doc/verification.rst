@@ -568,11 +568,12 @@ How the checks were seen to fail
 
 ``flow/check_tapeout_bad.tcl`` makes the bad inputs from a copy of the
 run-010 checkpoints (here ``build/measure/mk/tapeout-bad``): a database with
-a late clock leaf, one with 3,000 extra buffers, and copies of the mode
-constraints. ``TAPEOUT_STAGE`` and ``TAPEOUT_SCAN_STAGE`` name the
-checkpoints that the script reads in place of ``final`` and ``scan_swap``,
-and ``SDC_func``, ``SDC_shift`` and ``SDC_bist`` the constraints of each
-mode. Every run below exited with an error and gave the line shown.
+a late ``clk`` leaf, one with a late ``spi_sclk`` leaf, one with 3,000 extra
+buffers, and copies of the mode constraints. ``TAPEOUT_STAGE`` and
+``TAPEOUT_SCAN_STAGE`` name the checkpoints that the script reads in place
+of ``final`` and ``scan_swap``, and ``SDC_func``, ``SDC_shift`` and
+``SDC_bist`` the constraints of each mode. Every run below exited with an
+error and gave the line shown.
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +594,12 @@ mode. Every run below exited with an error and gave the line shown.
      - ``FAIL clk slow 10205 flops and 38 SRAM clock pins, 2.203 to 2.548 ns,
        spread 0.345 ns``, latest ``u_front.u_notch.ref_cos[17]``. The fast
        corner passed at 0.176 ns.
+   * - the first leaf below the SPI clock mux, ``clkbuf_leaf_0__000614_``,
+       turned into a ``sg13g2_dlygate4sd3_1`` and routed again
+       (``TAPEOUT_STAGE=bad_late_spi_leaf``)
+     - ``FAIL spi_sclk slow 125 flops, 1.110 to 1.685 ns, spread 0.575 ns``
+       and ``FAIL spi_sclk fast 125 flops, 0.474 to 0.722 ns, spread
+       0.248 ns``, latest ``u_spi.u_slave.data_out[2]``
    * - the placed database, with no tree and no wires
        (``TAPEOUT_STAGE=detail_place``)
      - ``FAIL clk no arrivals: no parasitics from detail_place``, the same for
@@ -613,9 +620,9 @@ mode. Every run below exited with an error and gave the line shown.
 
 With a limit of 1.5 ns in every mode (``bad_<mode>_loose.sdc``) the same
 run passed: ``pass slew func 56116 pin edges on clock nets at slow and fast
-within their limits, closest 1.354 ns rise at u_pad_clk/pad``. The
-``spi_sclk`` lines were seen to fail only on the placed database. Their
-figures come from the same code as those of ``clk``.
+within their limits, closest 1.354 ns rise at u_pad_clk/pad``. All runs
+took about 2.5 minutes together, the inputs included. The inputs are made
+by the script of commit ``0ec02c8``.
 
 Build time
 ==========
