@@ -528,9 +528,10 @@ Results
 -------
 
 The layout tool ran the script with ``FLOW_BUILD`` pointing at copies of the
-``scan_swap``, ``detail_place`` and ``final`` checkpoints of each layout
-(``build/measure/r009`` and ``build/measure/r010``), with four threads, in
-about 15 s each. The script is that of commit ``84b7978``.
+``scan_swap``, ``detail_place`` and ``final`` checkpoints of ``build/back``
+(run 009) and ``build/r010`` (run 010), in ``build/measure/r009`` and
+``build/measure/r010``, with four threads, in about 15 s each. The script is
+that of commit ``84b7978``.
 
 =============================  ==========================  ==========================  ======================
 figure                         run 009 (commit 0baf51a)    run 010 (commit f879579)    target
@@ -609,9 +610,11 @@ error and gave the line shown.
        added (``SDC_<mode>=.../bad_<mode>_tight.sdc``)
      - ``FAIL slew func 44 of 56116 pin edges on clock nets over their limits,
        worst 1.354 ns rise at u_pad_clk/pad``, and the same for ``shift``
-       (44 of 56,844) and ``bist``. 35 of the 44 are in the core, at the slow
-       corner, on the outputs of clock gates and the buffer inputs behind
-       them, up to 0.169 ns (``clkbuf_4_2__f__000609_/A``).
+       (44 of 56,844) and ``bist``. A copy of the script that listed each pin
+       over its limit put 35 of the 44 in the core, at the slow corner, on
+       clock gate outputs, the upper buffers of the tree and the buffer
+       inputs that these drive, up to 0.169 ns
+       (``clkbuf_4_2__f__000609_/A``).
    * - ``func`` with ``set_max_transitions`` for ``set_max_transition``
        (``SDC_func=.../bad_func_misspelt.sdc``)
      - ``FAIL clock slew cannot tell, constraints not read``, with the
