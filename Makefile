@@ -167,6 +167,11 @@ final: $(LAYOUT_DIR)/final.odb $(ROUTED_REPORTS)
 gds: $(LAYOUT_DIR)/final.gds
 tapeout: $(LAYOUT_DIR)/check_tapeout.rpt
 
+# Gate-level runs on the final netlist: scan shift and capture, unknown
+# outputs after reset, and memory BIST with a stuck bit in each SRAM
+include tb/gate/gate.mk tb/gate/bist.mk
+OWN_GATE_CHECKS := $(GATE_CHECKS) gate-bist
+
 # Sign-off reads the netlist, final database and GDS of this build. The
 # project's own checks run after it, and each part runs even when one
 # before it fails.
@@ -178,6 +183,11 @@ signoff: final gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	$(PNR_RUN) flow/check_tapeout.tcl > $(LAYOUT_DIR)/check_tapeout.log 2>&1 || status=1; \
 	cat $(LAYOUT_DIR)/check_tapeout.rpt 2>/dev/null || tail -30 $(LAYOUT_DIR)/check_tapeout.log; \
+	for check in $(OWN_GATE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; \
+	else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
 # Timing and clocks alone, for a quick look between layouts
@@ -210,8 +220,8 @@ CI_LAYOUT := $(CI_BUILD)/layout
 CI_STEPS := function flow timing equivalence early floorplan
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
-# Mutants run since the testbench passes; coverage joins at RTL freeze.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage runs since RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 

@@ -480,6 +480,85 @@ Limits
 * ``host_sd`` is reported but is not compared with the cases, which the
   chip bench does on the RTL and sign-off on the netlist.
 
+Memory BIST on the final netlist
+================================
+
+``tb/gate/bist_tb.sv`` runs the chip's March C- on the final netlist
+(``build/layout/final.v``) with the kit's cell, I/O and SRAM models, in four
+states from X and without specify blocks, so every cell delay is zero. The ADC
+and reference inputs are held low, and ``test_mode`` and ``scan_en`` at 0.
+After ``rst_n`` the bench checks that ``bist_done`` and ``bist_fail`` are low
+and reads ``ID`` and ``BIST_RESULT`` = 0.
+
+``make gate-bist`` runs the simulator once for each run below. It fails on a
+non-zero exit, a log whose last line is not ``BENCH PASS``, a missing netlist,
+or a run longer than 600 s. The bench's own watchdog fails a run in which
+``bist_done`` has not risen 20,600 cycles after the start. Each run prints the
+clk edges from the request to the rise of ``bist_done`` (``FIGURE
+bist_cycles_pin`` or ``bist_cycles_spi``), which must lie between 10,240 and
+10,306.
+
+================  ===========================================  =============================================
+run               what it does                                 passes when
+================  ===========================================  =============================================
+``good``          BIST from a ``bist_start`` pulse of three    ``bist_fail`` never rises, ``bist_done`` falls
+                  cycles, then from a write of                 at the SPI start, ``STATUS`` reads
+                  ``CTRL.BIST_START`` once the first run has   ``BIST_BUSY`` during that run, and after each
+                  finished                                     run it reads ``BIST_DONE`` alone, with
+                                                               ``BIST_RESULT`` = 0
+``fault_S_B_V``   bit ``B`` of SRAM ``S``'s read data held at  ``bist_fail`` rises, ``STATUS`` reads
+                  ``V``, BIST from the pin                     ``BIST_FAIL``, and ``BIST_RESULT`` has bit
+                                                               ``S`` set and no other
+================  ===========================================  =============================================
+
+The stuck bit is a force from the bench on the ``A_DOUT`` port of the SRAM's
+kit model, which then carries the model's read register with that bit held.
+The plusargs ``+fault_sram``, ``+fault_bit`` and ``+fault_value`` choose it at
+run time. SRAMs are numbered as in ``BIST_RESULT``. Every one of the eleven is
+run stuck at 0 and stuck at 1, on bits spread over the word (22 runs, listed
+in ``tb/gate/bist.mk``).
+
+Results
+-------
+
+The runs below used the final netlist of layout run 010 (commit f879579) and
+the bench of commit 4ce0ac4, with ``make BUILD=build/r010 gate-bist``. All 23
+runs took 67 s together with the scan and unknown-output runs, on four
+threads. The good run took 6 s, including the netlist's compile, and each
+fault run took 1 to 5 s.
+
+===============  =================================  ==========================  ======
+run              cycles                             ``BIST_RESULT``             result
+===============  =================================  ==========================  ======
+``good``         10,255 from the pin, 10,256 from   0 after both runs           pass
+                 the 40th edge of the write
+fault runs       10,255                             0x001 to 0x400, the faulty  22 of 22
+                                                    SRAM's bit alone            pass
+===============  =================================  ==========================  ======
+
+Icarus, run by hand on the same netlist, gave the same two cycle counts and
+a pass for ``good`` in 43 s. It evaluates the expression of a force only
+once, so the fault runs cannot run there.
+
+``make gate-bist-negative`` shows that both checks fail on bad inputs. The
+good run with bit 23 of bank 3 stuck at 0 failed with ``bist_fail rose in a
+run that expects no fault`` and ``BIST_RESULT is 0x00000008 after the run from
+pin, expected 0x00000000``. A fault run on a copy of the netlist in which bank
+3's mismatch flop takes a constant 0 failed with ``bist_fail never rose in the
+run from pin`` and ``BIST_RESULT is 0x00000000 ... expected 0x00000008``. A
+netlist copy with the input of ``u_pad_bist_done`` tied low, run by hand, ended
+with ``watchdog: bist_done is 0 20600 cycles after the start from pin``.
+
+Not checked
+-----------
+
+* The fault is on the read port alone. Faults in the write path, the address
+  decoding and coupling between cells are not injected.
+* BIST during ADC traffic, and the datapath's restart after it, are covered
+  by the RTL testbench's ``bist`` run only.
+* The runs start from X with zero delays. Random start states and timing
+  from SDF were not run.
+
 Tapeout checks
 ==============
 
