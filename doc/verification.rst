@@ -150,10 +150,10 @@ Runs
 Results are from the bench of this commit on the RTL of commit ``4bc7be3``.
 Verilator times are the run times in ``signoff run signoff/hoylake.toml -j 4
 --only design,bench --out build/signoff/tb2-bench``, which passed all eight
-runs and reported ``rtl_simulation_s=20.268`` for them together. Poppy
-times are for ``poppy sim -f tb/files.f --top hoylake_tb --seed 1 +test=NAME
-+period_ns=9.434`` in four states, for the whole command with a warm compile
-cache.
+runs and reported ``rtl_simulation_s=20.268`` for them together. Four-state
+times are for the simulator named in ``tools/`` on ``tb/files.f``, top
+``hoylake_tb``, seed 1, ``+test=NAME +period_ns=9.434``, for the whole command
+with a warm compile cache.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,7 @@ cache.
      - covers
      - result
      - Verilator
-     - Poppy
+     - four-state
    * - ``workload``
      - The ``workload`` case, 160 frames, all 32 channels bit for bit. Reads
        ``CONFIG``, ``UPDATE_CYCLES`` and ``FRAME_CYCLES`` at the end and prints
@@ -304,13 +304,13 @@ The ``resets`` and ``bist`` runs replay the ``workload`` case and the
 Random start states and netlists
 ================================
 
-The ``resets`` and ``bist`` runs also passed in Poppy from a random start
-state of the chip (``--seed 2 --two-state=random:7 --two-state-module
-hoylake_chip``), in 22 s and 49 s. From other start states the RTL's own
+The ``resets`` and ``bist`` runs also passed in the four-state simulator from
+a random two-state start of the chip (seed 2, random start 7), in 22 s and
+49 s. From other start states the RTL's own
 assertions in ``rtl/frame_timer.v`` (lines 80 and 88) fire at the first clk
 edge, before the first reset, because the phase counter starts outside its
-range (``random:4`` and ``random:5`` in the ``registers`` run give ``bit clock
-out of step with the divider phase 27``). Poppy then exits with 1, although
+range (random starts 4 and 5 in the ``registers`` run give ``bit clock
+out of step with the divider phase 27``). The simulator then exits with 1, although
 every check of the bench passes.
 
 All eight runs passed in Verilator from all ones and from three random starts
