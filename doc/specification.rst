@@ -486,9 +486,64 @@ before it, because the 1024-word access takes about 7.5 ns of the 9.434 ns
 period at the slow corner.
 
 The core is square and sized for 53% utilization at the scan netlist. The die
-adds about 360 um a side for the bond pads, the seal ring, the I/O cells and
-the core ring (DR-9). The outline is derived in the run records from the
-counted cells and frozen at RTL freeze.
+adds 362.88 um a side for the bond pads, the seal ring, the I/O cells and the
+core ring (DR-9). The outline was fixed at RTL freeze (below).
+
+Clock tree and final utilization
+================================
+
+``clk`` enters at its pad on the north side, and the layout tool's tree
+builder takes it to about 10,200 flops, the 38 clock pins of the SRAMs
+(``*_CLK`` and ``*_BIST_CLK``) and the 52 clock gates. Leaves drive eight
+pins at most, and the builder holds the skew of its own estimate, on placed
+wires, to 0.1 ns (``tools/flow.mk``). ``spi_sclk`` reaches the 125 flops of
+the SPI slave through the clock mux.
+
+The final database is held to the figures below, in mode ``func`` on
+extracted wires, at the libraries' own delays with no derate. The arrival is
+the latest arrival of the clock's rising edge at a pin, counted from the
+edge at the clock's port, and the spread is the latest minus the earliest
+over all flop and SRAM clock pins of the clock.
+
+=========================  ==================  ==================
+figure                     slow corner         fast corner
+=========================  ==================  ==================
+``clk`` spread             at most 0.2 ns      at most 0.2 ns
+``clk`` arrival            2.0 to 2.5 ns       reported
+``spi_sclk`` spread        at most 0.2 ns      at most 0.2 ns
+``spi_sclk`` arrival       reported            reported
+clock gate pins            reported            reported
+=========================  ==================  ==================
+
+The builder's bound covers its estimate before routing, and the routed wires
+add to the spread, so the routed tree is allowed as much again. The 0.2 ns
+is a fifth of the 1.0 ns that the SRAM read path leaves for wire and skew
+(``doc/constraints.rst``). The builder balances the tree at the slow corner
+only, and at the fast corner the wires take a larger share of the delay.
+Skew there only eats into hold, which the routed timing checks with the real
+tree, so the fast corner has the same bound.
+
+The port budgets in ``doc/constraints.rst`` assume that the clock reaches the
+flops about 2 to 2.5 ns after its pad at the slow corner, as the trees of
+runs 007 and 009 did. A tree outside that range changes what the budgets
+assumed, and they must be looked at again. A clock gate's clock pin lies
+above its own part of the tree, so it is reached 0.4 to 1.2 ns before the
+flops, and these pins are only reported.
+
+The constraints set no limit on clock-path slew (``set_max_transition
+-clock_path``). The tree's slews are held by the libraries' own limits, which
+sign-off checks. A limit added to a mode binds every pin of its clock nets,
+the pad inputs included, so it must allow for the board edge there (1.35 ns
+at the ``clk`` pad's input at the slow corner).
+
+The final database also adds the clock tree, the hold buffers, the spare
+groups and the ``scan_en`` buffers to the scan netlist, which took the
+utilization from 53.45% to 55.8% in run 009 and 55.75% in run 010, with
+fill and decap left out. Both routed with no violation, but the global route
+of run 010 keeps every gcell within its capacity only with Metal2 cut to
+0.4. The final figure is therefore held to 57%, about half that growth
+again, and a layout above it needs its routing looked at before the bound is
+raised.
 
 Power grid
 ==========
@@ -507,3 +562,30 @@ Full scan with six chains balanced by length, stitched by location after
 global placement. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
 ``scan_en``. In test mode the reset synchronizer and the soft reset are
 bypassed, and ``test_mode`` clocks the SPI domain from ``clk``.
+
+A chain ends on a flop that the reset clears, so every ``scan_out`` is low
+while ``rst_n`` is low, and never on a synchronizer's first stage.
+
+RTL freeze
+==========
+
+The RTL was frozen with the lane operand stage (commit 4bc7be3) at four
+lanes. Synthesis gives 57,797 standard cells, of which 10,330 are flip-flops
+and 2,280 buffers, besides the eleven SRAMs and 56 pads. The scan netlist
+holds 1,156,787 um2 of standard cells and 2,292,035 um2 of SRAM, so 53%
+utilization asks for a core of 6,507,211 um2, or 2,550.92 um a side.
+
+Rows fill a square core exactly only on a step of 30.24 um (63 sites of
+0.48 um and 8 rows of 3.78 um). The nearest step is 2,540.16 um, which gives
+53.45%, while 2,570.40 um would give 52.2%. The outline is therefore:
+
+=======================  ==========================  ============
+item                     size                        area (um2)
+=======================  ==========================  ============
+core                     2,540.16 x 2,540.16 um      6,452,413
+die                      3,265.92 x 3,265.92 um      10,666,233
+=======================  ==========================  ============
+
+Any later change to the RTL needs a reason from a report, a review finding
+or a failing test, and is listed here with it. None has been made since the
+freeze.
