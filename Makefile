@@ -143,11 +143,40 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/sealring.gds flow
 	@grep "^gds:" $(LAYOUT_DIR)/gds.log
 
 # Tapeout targets that sign-off does not measure
-$(LAYOUT_DIR)/check_tapeout.rpt: $(LAYOUT_DIR)/final.odb flow/check_tapeout.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/check_tapeout.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_swap.odb $(SDC_FILES) \
+    flow/check_tapeout.tcl $(LAYOUT_COMMON)
 	@rm -f $@
 	@$(PNR_RUN) flow/check_tapeout.tcl > $(LAYOUT_DIR)/check_tapeout.log 2>&1; status=$$?; \
 	  cat $@ 2>/dev/null || tail -30 $(LAYOUT_DIR)/check_tapeout.log; \
 	  exit $$status
+
+# Tapeout checks on bad inputs
+# Each run must fail with a FAIL line of its own. The bad inputs are made
+# from copies of this build's checkpoints, in a folder of their own.
+TAPEOUT_BAD := $(BUILD)/tapeout-bad
+TAPEOUT_BAD_LAYOUT := $(TAPEOUT_BAD)/layout
+
+define tapeout_bad_run
+	@rm -f $(TAPEOUT_BAD_LAYOUT)/check_tapeout.rpt
+	@! env $(2) FLOW_BUILD=$(TAPEOUT_BAD) $(PNR_RUN) flow/check_tapeout.tcl \
+	  > $(TAPEOUT_BAD_LAYOUT)/check_tapeout_$(1).log 2>&1 || { echo "$(1): the checks passed"; exit 1; }
+	@grep -E "^FAIL  $(3)" $(TAPEOUT_BAD_LAYOUT)/check_tapeout.rpt || { echo "$(1): no FAIL line for $(3)"; exit 1; }
+endef
+
+.PHONY: tapeout-badinput
+tapeout-badinput: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/detail_place.odb \
+    flow/check_tapeout.tcl flow/check_tapeout_bad.tcl
+	@mkdir -p $(TAPEOUT_BAD_LAYOUT)
+	cp $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/detail_place.odb $(TAPEOUT_BAD_LAYOUT)/
+	FLOW_BUILD=$(TAPEOUT_BAD) $(PNR_RUN) flow/check_tapeout_bad.tcl > $(TAPEOUT_BAD_LAYOUT)/check_tapeout_bad.log 2>&1 \
+	  || { tail -30 $(TAPEOUT_BAD_LAYOUT)/check_tapeout_bad.log; exit 1; }
+	$(call tapeout_bad_run,scan_stage,TAPEOUT_SCAN_STAGE=detail_place,utilization .* at detail_place)
+	$(call tapeout_bad_run,crowded,TAPEOUT_STAGE=bad_crowded,utilization .* at bad_crowded)
+	$(call tapeout_bad_run,late_leaf,TAPEOUT_STAGE=bad_late_leaf,clk slow)
+	$(call tapeout_bad_run,late_spi_leaf,TAPEOUT_STAGE=bad_late_spi_leaf,spi_sclk (slow|fast))
+	$(call tapeout_bad_run,unrouted,TAPEOUT_STAGE=detail_place,clk )
+	$(call tapeout_bad_run,tight,$(foreach mode,func shift bist,SDC_$(mode)=$(TAPEOUT_BAD_LAYOUT)/bad_$(mode)_tight.sdc),slew (func|shift|bist))
+	$(call tapeout_bad_run,misspelt,SDC_func=$(TAPEOUT_BAD_LAYOUT)/bad_func_misspelt.sdc,clock slew)
 
 .PHONY: cts route final gds tapeout signoff signoff-quick picture-routed
 
