@@ -12,6 +12,34 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# SPI armed latch
+# Its enable is the clock spi_select, and its driver sat by the spi_cs_n pad,
+# about a millimetre away, which gave the latch's GATE pin a slow edge. The
+# driver goes next to the latch, so the long wire lies ahead of it, and later
+# repairs must leave the pair alone, because they moved the latch back onto a
+# buffer by the pad.
+set spi_arm_latch u_core.u_spi.u_slave.u_arm.u_cell
+set block [ord::get_db_block]
+set latch [$block findInst $spi_arm_latch]
+if {$latch eq "NULL"} {
+  error "no instance $spi_arm_latch"
+}
+set enable_net [[$latch findITerm GATE] getNet]
+set enable_driver ""
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set enable_driver [$iterm getInst]
+  }
+}
+if {$enable_driver eq "" || ![regexp {^sg13g2_buf_} [[$enable_driver getMaster] getName]]} {
+  error "the enable of $spi_arm_latch has no buffer of its own"
+}
+lassign [$latch getLocation] latch_x latch_y
+$enable_driver setLocation $latch_x $latch_y
+$enable_driver setPlacementStatus PLACED
+$enable_driver setDoNotTouch 1
+$enable_net setDoNotTouch 1
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

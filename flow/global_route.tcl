@@ -7,10 +7,10 @@ read_tree_timing
 # Capacity
 # Metal2 and Metal3 carry the pin access of the rows and most short nets, so
 # their capacity is cut hardest. The detailed router then finds the tracks
-# that the global route promised. A Metal2 cut of 0.5 left a gcell or two
-# over at the SRAMs' top and bottom edges, where a gcell that the macro
-# covers in part kept one track. At 0.4 they keep two.
-set_global_routing_layer_adjustment Metal2 0.4
+# that the global route promised. A gcell that an SRAM's edge covers in part
+# keeps only two or three Metal2 tracks, and a cut of 0.35 or more leaves it
+# one (runs 010 and 011).
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 
@@ -20,8 +20,6 @@ estimate_parasitics -global_routing
 report_corners global_route_before_repair
 
 # Repair
-# The nets that the repair changes are routed again at the end.
-global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
@@ -29,11 +27,23 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Routes after repair
+# The repair touches nets all over the die. Routed again incrementally, they
+# left 4 to 11 gcells over capacity beside the SRAM edges, so every net is
+# routed again from scratch, and only the hold repair on the new routes goes
+# in incrementally.
+global_route -congestion_report_file $layout_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+file delete $layout_dir/global_route.congestion.rpt
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $layout_dir/global_route.congestion.rpt
+
 # Detailed routing starts only from a global route with no gcell over its
 # capacity. The router writes its congestion report only when an edge is
-# over, so the old one is removed first.
-file delete $layout_dir/global_route.congestion.rpt
-global_route -end_incremental -congestion_report_file $layout_dir/global_route.congestion.rpt
+# over, so the old one was removed first.
 set over 0
 if {[file exists $layout_dir/global_route.congestion.rpt]} {
   set congestion_file [open $layout_dir/global_route.congestion.rpt]
