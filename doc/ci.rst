@@ -5,8 +5,8 @@ Continuous integration
 Every landing runs ``bash .ci/run`` in a fresh clone. The script installs the
 Debian packages that the checks use where they are missing, checks that the
 sign-off command and the PDK are on the machine, and then runs ``make ci``.
-The five steps below run in order and the first failure stops the run. The
-last line of the log counts the steps (``5 passed, 0 failed, 0 skipped``).
+The six steps below run in order and the first failure stops the run. The
+last line of the log counts the steps (``6 passed, 0 failed, 0 skipped``).
 Each step can also be run alone as ``make ci-STEP``. The flow builds in
 ``build/ci`` and the sign-off runs write to ``build/signoff/ci-function`` and
 ``build/signoff/ci-early``.
@@ -18,10 +18,13 @@ Steps
 step            what it runs                                         fails on
 =============== ==================================================== =====================================================
 ``function``    sign-off ``--only $(CI_FUNCTION_CHECKS)``, which is   SIGNOFF FAIL or ERROR (OPEN and PARTIAL pass)
-                ``lock,design,bench`` until the testbench passes
+                ``lock,design,bench,coverage,mutants`` since RTL
+                freeze
 ``flow``        synthesis, floorplan, macros, scan swap, power grid, a failing stage, or a failing line of the flow
                 global placement, scan stitching and detailed         group of ``flow/check_floorplan.tcl``
                 placement, then the flow group of the check script
+``timing``      placed timing of func and bist at the slow corner    a setup WNS below -0.47 ns (5% of the period) in
+                                                                     either mode, or a summary missing
 ``equivalence`` the placed, stitched netlist proved equal to the RTL  any result but a proof
 ``early``       sign-off ``--early`` on the placed DEF                SIGNOFF FAIL or ERROR
 ``floorplan``   the targets group of ``flow/check_floorplan.tcl``     any failing line
@@ -29,43 +32,28 @@ step            what it runs                                         fails on
 
 The flow goes on past global placement because the proof and the early
 sign-off need stitched scan chains, and the two extra stages take a few
-seconds. Mutants join the function step once the testbench passes, by setting
-``CI_FUNCTION_CHECKS`` to ``lock,design,bench,mutants`` in the Makefile.
+seconds. Mutants joined the function step once the testbench passed, and
+coverage at RTL freeze.
 
 Times
 =====
 
-These are the times of ``bash .ci/run`` in a fresh clone of commit 1145440 on
-the 15-core machine, with every tool limited to four threads. The run aims at
-20 minutes.
+These are the times of ``bash .ci/run`` in a fresh clone of commit 6a61304
+on the 15-core machine, with every tool limited to four threads and a full
+sign-off running beside it. All six steps passed in 7 minutes 47 seconds.
 
 =============== ========== ==================================================
 step            time (s)   note
 =============== ========== ==================================================
-``function``    1          lock only (see below)
-``flow``        24         synthesis takes about 9 s of it
-``equivalence`` 22         a second synthesis for the proof's stages and
-                           the reference (9 s), then the proof (13 s)
-``early``       102        all three modes at three corners
-``floorplan``   1
-total           150
+``function``    281        mutants take 280 s of it, coverage 34 s
+``flow``        25         synthesis takes about 9 s of it
+``timing``      1          +0.632 ns in func and bist
+``equivalence`` 27         a second synthesis for the proof's stages and
+                           the reference, then the proof
+``early``       133        all three modes at three corners
+``floorplan``   0
+total           467
 =============== ========== ==================================================
-
-A second run of the steps one by one gave 25, 27, 110 and 1 s.
-
-What fails now
-==============
-
-In a fresh clone of the current main, ``bash .ci/run`` stops in the first
-step with SIGNOFF FAIL, and the other steps do not run. ``design.json`` is not
-committed, so the design and bench checks cannot run. With a copy of the
-working checkout's ``design.json`` they still fail, because its ``bench``
-entry is null until the testbench passes. The early sign-off reads
-``design.json`` too and fails the same way without it.
-
-To time the other steps we ran ``.ci/run`` once more in the same clone with
-``CI_FUNCTION_CHECKS=lock`` and the copied ``design.json``. Every step then
-passed, and the times above are from that run.
 
 Flow group
 ==========

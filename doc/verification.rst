@@ -638,6 +638,13 @@ and the latest ``u_front.u_notch.sum[35]``. The slow spread of run 010 is
 3 ps under its target and 45 ps more than that of run 009. Its cause was not
 looked into.
 
+Run 011 (commit 6a61304, ``make tapeout`` in ``build/r011``) fails the slow
+spread. Its ``clk`` arrivals span 2.204 to 2.413 ns, 0.209 ns, from the clock
+pin of bank 0 to flops of lane 0, and 0.888 to 1.000 ns at the fast corner.
+Utilization at the final database is 55.88%, the decap share 96.7%, the
+farthest cell 188.1 um from a spare group, and no TopMetal2 shape of 375
+breaks TM2.bR. The miss stands in ``signoff/pending`` as ``clock-tree-spread``.
+
 A copy of the script that printed the worst slack of the ``bist`` and
 ``shift`` scenes gave the figures of the routed timing of run 010 (+0.503 ns
 setup at the slow corner, +0.054 ns hold at the fast), so each scene reads

@@ -18,3 +18,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 009,2026-12-25,0baf51a,global_route,0.822,0.000,0.099,6,not run,3602587
 009,2026-12-25,0baf51a,detail_route,0.579,0.000,0.049,6,0,3602593
 009,2026-12-25,0baf51a,signoff --only timing and logic,0.843,0.000,0.059,6,not run,3602593
+010,2026-12-25,f879579,post_cts,0.575,0.000,0.100,,not run,
+010,2026-12-25,f879579,global_route,0.768,0.000,0.100,0,not run,
+010,2026-12-25,f879579,detail_route,0.503,0.000,0.054,0,0,3597220
+010,2026-12-25,f879579,signoff stopped at mutants (clocks failed),,,,0,0,3597220
