@@ -184,3 +184,8 @@ the setup slack of the routed ``func`` timing on the same layout. As a
 read-back, the layout tool read the abstract (one library cell) and the three
 models without an error. No other tool has read the views, and none of them
 has been through sign-off.
+
+On the run-011 layout (commit 6a61304, ``build/r011``) ``make handoff`` wrote
+every view again in 23 s and its check passed (``handoff: 19 views
+checked``). The GDS was then 161,940,744 bytes, the abstract 983,365 and each
+SPEF about 111.1 MB. The delays above were not read again on it.
