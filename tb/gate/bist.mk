@@ -8,7 +8,7 @@ BUILD ?= build
 
 GATE_BIST_DIR     ?= $(BUILD)/gate_bist
 GATE_BIST_NETLIST ?= $(BUILD)/layout/final.v
-GATE_BIST_SOURCES := tb/gate/bist_files.f tb/gate/bist_tb.sv tb/bench_pkg.sv tb/spi_master.sv
+GATE_BIST_SOURCES := tb/gate/bist_files.f tb/gate/cells.f tb/gate/bist_tb.sv tb/bench_pkg.sv tb/spi_master.sv
 GATE_BIST_PERIOD  ?= 9.434
 GATE_BIST_LIMIT   ?= 600
 
