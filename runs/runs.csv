@@ -22,3 +22,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 010,2026-12-25,f879579,global_route,0.768,0.000,0.100,0,not run,
 010,2026-12-25,f879579,detail_route,0.503,0.000,0.054,0,0,3597220
 010,2026-12-25,f879579,signoff stopped at mutants (clocks failed),,,,0,0,3597220
+011,2026-12-25,6a61304,post_cts,0.617,0.000,0.100,,not run,
+011,2026-12-25,6a61304,global_route,0.767,0.000,0.100,0,not run,
+011,2026-12-25,6a61304,detail_route,0.787,0.000,0.058,0,0,3605608
+011,2026-12-25,6a61304,signoff slack,0.849,0.000,0.061,0,not reported,3605608

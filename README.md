@@ -8,46 +8,56 @@ stimulation current (recursive least squares on four MAC lanes) and notched,
 and the cleaned samples leave on four TDM ports ten frames later. The core
 runs at 106 MHz from a pad, with eleven SRAMs, inside a 56-pad ring.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout_routed.png)
 
-The design is at the trial-netlist stage: the full RTL passes its chip bench
-and is synthesized and placed on its floorplan with scan and clock gates in.
-It has also been routed to a merged GDS with pads, seal ring, decap, spares
-and fill (runs 007 to 009), but the first full sign-off failed (run 008) and
-the rebuilt layout has only partial sign-off runs, so it is not signed off.
+The RTL is frozen (see the specification, RTL freeze) and the chip has been
+built from it to a merged GDS with pads, seal ring, decap, spares and fill
+(run 011, commit 6a61304). Its full sign-off run was still going when this README was written: every check that had reported by then passed, among them timing in every mode, LVS, equivalence and the bench, and DRC, gate-level runs, power, IR drop and mutants had not reported. The project's own gate-level scan,
+unknown-output and memory BIST runs pass on the final netlist, and its
+tapeout check misses one target, the clock tree's spread, by 9 ps. The chip
+is not signed off.
 
 ## Targets and results
 
+Figures without another run named come from run 011: the layout built at
+commit 6a61304 in `build/r011`, its sign-off run with `--record`, and
+`make tapeout`, `gate-scan`, `gate-xcheck` and `gate-bist` on it.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | 106 MHz, WNS no worse than -0.47 ns | +0.632 ns func and bist after detailed placement, before the clock tree | `make place` (commit 4bc7be3) |
-| channel update | at most 512/L + 72 = 200 cycles | 174 cycles | chip bench `workload`, FIGURE update_cycles (commit 4bc7be3) |
-| frame schedule | at most 6,625 cycles | 5,593 cycles | chip bench `workload`, FIGURE frame_cycles (commit 4bc7be3) |
-| latency | at most 11 frames | 10 frames | chip bench, FIGURE latency_frames (commit 4bc7be3) |
-| cells | about 31,000 planned, 93,000 sign-off bar | 57,774 synthesized at four lanes (commit 89882bb) | runs/005 |
-| utilization | 53% at the scan netlist | 53.45%, core 2,540.16 um, die 3,265.92 um | CI floorplan check (commit 4bc7be3); outline from runs/001 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off run tb2-mutants (RTL 4bc7be3, bench ab3db0b) |
-| coverage | 90% lines and branches | passed | sign-off run func1 (commit ac09eba) |
-| setup and hold, every mode, slow and fast | slack not negative | func/bist +0.843 ns setup, +0.059 ns hold; shift +25.20 / +0.059 ns | sign-off slack, run 009 (commit 0baf51a) |
-| full sign-off | SIGNOFF PASS | FAIL: netlist names and off-grid fill; timing, LVS, antennas, routing passed | run 008 |
-| decap, spares | 60% of filler sites, 200 um | 96.7%, 188.0 um | make tapeout, run 009 |
-| DRC, IR drop, power, gate-level bench | sign-off | not yet run on the run-009 layout | signoff/pending |
+| core clock, slow corner | 106 MHz, no negative slack | +0.849 ns func and bist, +21.60 ns shift | sign-off slack, run 011 |
+| hold, every mode, fast corner | no negative slack | +0.061 ns at the fast corner, +0.118 ns typical, +0.205 ns slow | sign-off slack, run 011 |
+| channel update | at most 512/L + 72 = 200 cycles | 174 cycles | chip bench `workload`, FIGURE update_cycles (RTL 4bc7be3) |
+| frame schedule | at most 6,625 cycles | 5,593 cycles | chip bench `workload`, FIGURE frame_cycles (RTL 4bc7be3) |
+| latency | at most 11 frames | 10 frames | chip bench, FIGURE latency_frames (RTL 4bc7be3) |
+| cells | about 31,000 planned, 93,000 sign-off bar | 57,797 synthesized, 70,831 placed standard cells | RTL freeze (specification); `make tapeout`, run 011 |
+| utilization | 53% at the scan netlist | 53.45%, core 2,540.16 um, die 3,265.92 um (10,666,233 um2) | RTL freeze (specification), CI floorplan check |
+| IR drop | 1.6% per rail at the workload's power | not reported yet on run 011; 0.22% on VDD at 40.3 mW on run 010 | sign-off ir, run 011 |
+| decap, spares | 60% of filler sites, 200 um | 96.7%, 188.1 um | `make tapeout`, run 011 |
+| TM2.bR | 5 um beside wide TopMetal2 over 50 um | no fault in 375 shapes | `make tapeout`, run 011 |
+| clock tree | spread at most 0.2 ns, arrival 2.0 to 2.5 ns (slow) | 2.204 to 2.413 ns, spread 0.209 ns: missed | `make tapeout`, run 011 |
+| DRC, LVS | clean on the merged GDS | LVS 26 of 26 items; DRC not reported yet on run 011, clean on run 010 but for the 749 bond-pad markers that sign-off notes | sign-off drc, lvs, run 011 |
+| scan shift, final netlist | every chain | 6 chains, 10,330 flops, shift and capture pass | `make gate-scan`, run 011 |
+| unknown outputs after reset | none | none in 87,235 samples | `make gate-xcheck`, run 011 |
+| memory BIST, final netlist | all eleven SRAMs pass | pass from pin and SPI; a stuck bit in each SRAM flagged alone | `make gate-bist`, run 011 |
+| coverage | 90% lines and branches | passed | sign-off coverage, run 011 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 (sign-off run tb2-mutants, RTL 4bc7be3); not reported yet on run 011 | sign-off mutants, run 011 |
+| full sign-off | SIGNOFF PASS | run 011 not finished; run 010 failed one clock pin's slew, mended in run 011 | run 011 |
 
 ## Open
 
-- The run-009 layout still needs a full sign-off: DRC with the rounded fill,
-  gate-level runs, power and IR drop have not run on it, and global routing
-  left 6 gcell edges over the adjusted capacity.
-- Two scan chains end on flops without reset, so `scan_out` is not low while
-  `rst_n` is low on the netlist; the gate-level bench will see it.
-- The RTL is not frozen. The core was sized at the first synthesis and the
-  current netlist fills it to 53.45%, the edge of CI's 53 +- 0.5% check; the
-  outline is derived again at freeze.
-- Mutants: 27 of 30 and 20 of 20 caught; the three survivors change nothing
-  at the pins (`doc/verification.rst`).
+- The full sign-off of run 011 had not finished when this was written.
+- The clock tree of `clk` spreads 0.209 ns at the slow corner, 9 ps over the
+  specification's bound. The tree builder's own estimate was 71 ps, and
+  routing added the rest. Evening the routed tree cut the spread to 0.139 ns
+  but took the latest arrival to 2.656 ns, over the 2.5 ns that the port
+  budgets assume (`signoff/pending`, `runs/011`).
 - At 1 Hz the lock test needs `LOCK_MIN` raised for a noisy current
   (`doc/specification.rst`, reference generator); the model's long checks
   list two such misses.
+- The frame timer's RTL assertions fire before the first reset when the
+  four-state simulator starts from some random states.
+- Mutants: the survivors change nothing at the pins (`doc/verification.rst`).
 - Misses and their figures stand in `signoff/pending`.
 
 ## Building
@@ -64,8 +74,11 @@ names them.
 | `make synth` | synthesis of `hoylake_chip` into `build/synth` |
 | `make place` | floorplan, pad ring, macros, power grid, scan and placement into `build/layout`, with timing by mode |
 | `make route`, `make final`, `make gds` | clock tree, routing, the final database with routed timing, the merged GDS with seal ring and fill |
-| `make tapeout`, `make signoff` | the project's own tapeout checks, and the full sign-off run with them |
-| `make picture` | the layout picture |
+| `make tapeout`, `make tapeout-badinput` | the project's own layout measurements, and each of them failing on a bad input |
+| `make gate-scan`, `make gate-xcheck`, `make gate-bist` | scan shift and capture, unknown outputs after reset, and memory BIST on the final netlist |
+| `make signoff` | the full sign-off run, then the tapeout check and the three gate-level runs |
+| `make handoff` | the hand-off views: GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode (`doc/integration.rst`) |
+| `make picture`, `make picture-routed` | the placed and routed layout pictures |
 | `python3 model/test_model.py` | the model's own checks |
 | `python3 model/gen_cases.py` | writes the bench cases into `tests/cases` |
 
@@ -75,5 +88,6 @@ names them.
 - `doc/interface.rst`: pins, serial ports, SPI and registers
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/constraints.rst`: the timing budgets and exceptions
+- `doc/integration.rst`: the hand-off views
 - `doc/model.rst`, `doc/verification.rst`, `doc/ci.rst`
 - `runs/`: the table of runs and a record of each run that decided something
