@@ -69,12 +69,26 @@ use it. The miss stands in ``signoff/pending``.
 Sign-off
 --------
 
-``signoff run signoff/hoylake.toml -D build=build/r011 -j 4 --record``
-started at 11:43. By 13:05 these checks had passed: lock, design, size,
-structure, crossings, bench, antenna, equiv, placement, coverage, lvs,
-parasitics, electrical, slack, corners and grid. DRC, routing, clocks, power,
-IR drop, gate-level runs, mutants and the record had not reported. Setup and
-hold by mode and corner:
+``signoff run signoff/hoylake.toml -D build=build/r011 -j 4 --record`` took
+116 minutes and gave the first pass of the chip:
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed, 5014 s
+   PASS  drc          3 of 3 items passed, 6337 s
+   PASS  ir           2 of 2 items passed, 6708 s
+   PASS  mutants      2 of 2 items passed, 6945 s
+   SIGNOFF PASS hoylake: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+The armed latch's edge now passes ``clocks``. DRC found nothing beyond the
+749 bond-pad markers inside the kit's pad cells, which sign-off notes and
+does not count, and LVS passed 26 of 26 items. The static drop was 0.22% on
+VDD and 0.25% on VSS at 44.2 mW, against 1.6%. Mutants: 27 of 30 and 20 of
+20 caught, with the same three survivors as before. The bench passed on the
+synthesized and final netlists from random starts (gatesim, 16 items). The
+run wrote its figures to ``runs/signoff.csv``. Setup and hold by mode and
+corner:
 
 ====== ============ ============== ============
 Mode   Corner       Setup (ns)     Hold (ns)

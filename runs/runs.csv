@@ -25,4 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011,2026-12-25,6a61304,post_cts,0.617,0.000,0.100,,not run,
 011,2026-12-25,6a61304,global_route,0.767,0.000,0.100,0,not run,
 011,2026-12-25,6a61304,detail_route,0.787,0.000,0.058,0,0,3605608
-011,2026-12-25,6a61304,signoff slack,0.849,0.000,0.061,0,not reported,3605608
+011,2026-12-25,6a61304,signoff PASS,0.849,0.000,0.061,0,0,3605608

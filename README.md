@@ -12,10 +12,11 @@ runs at 106 MHz from a pad, with eleven SRAMs, inside a 56-pad ring.
 
 The RTL is frozen (see the specification, RTL freeze) and the chip has been
 built from it to a merged GDS with pads, seal ring, decap, spares and fill
-(run 011, commit 6a61304). Its full sign-off run was still going when this README was written: every check that had reported by then passed, among them timing in every mode, LVS, equivalence and the bench, and DRC, gate-level runs, power, IR drop and mutants had not reported. The project's own gate-level scan,
+(run 011, commit 6a61304). Its full sign-off run gave SIGNOFF PASS, with 29
+checks passed and 5 not applicable (runs/011). The project's own gate-level scan,
 unknown-output and memory BIST runs pass on the final netlist, and its
-tapeout check misses one target, the clock tree's spread, by 9 ps. The chip
-is not signed off.
+tapeout check misses one target, the clock tree's spread, by 9 ps, so the
+chip is not yet signed off by `make signoff` as a whole.
 
 ## Targets and results
 
@@ -32,21 +33,22 @@ commit 6a61304 in `build/r011`, its sign-off run with `--record`, and
 | latency | at most 11 frames | 10 frames | chip bench, FIGURE latency_frames (RTL 4bc7be3) |
 | cells | about 31,000 planned, 93,000 sign-off bar | 57,797 synthesized, 70,831 placed standard cells | RTL freeze (specification); `make tapeout`, run 011 |
 | utilization | 53% at the scan netlist | 53.45%, core 2,540.16 um, die 3,265.92 um (10,666,233 um2) | RTL freeze (specification), CI floorplan check |
-| IR drop | 1.6% per rail at the workload's power | not reported yet on run 011; 0.22% on VDD at 40.3 mW on run 010 | sign-off ir, run 011 |
+| IR drop | 1.6% per rail at the workload's power | 0.22% on VDD, 0.25% on VSS, at 44.2 mW | sign-off ir, run 011 |
 | decap, spares | 60% of filler sites, 200 um | 96.7%, 188.1 um | `make tapeout`, run 011 |
 | TM2.bR | 5 um beside wide TopMetal2 over 50 um | no fault in 375 shapes | `make tapeout`, run 011 |
 | clock tree | spread at most 0.2 ns, arrival 2.0 to 2.5 ns (slow) | 2.204 to 2.413 ns, spread 0.209 ns: missed | `make tapeout`, run 011 |
-| DRC, LVS | clean on the merged GDS | LVS 26 of 26 items; DRC not reported yet on run 011, clean on run 010 but for the 749 bond-pad markers that sign-off notes | sign-off drc, lvs, run 011 |
+| DRC, LVS | clean on the merged GDS | clean: DRC 3 of 3 decks, LVS 26 of 26 items (749 bond-pad markers inside the kit's pad cells noted, not counted) | sign-off drc, lvs, run 011 |
 | scan shift, final netlist | every chain | 6 chains, 10,330 flops, shift and capture pass | `make gate-scan`, run 011 |
 | unknown outputs after reset | none | none in 87,235 samples | `make gate-xcheck`, run 011 |
 | memory BIST, final netlist | all eleven SRAMs pass | pass from pin and SPI; a stuck bit in each SRAM flagged alone | `make gate-bist`, run 011 |
 | coverage | 90% lines and branches | passed | sign-off coverage, run 011 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 (sign-off run tb2-mutants, RTL 4bc7be3); not reported yet on run 011 | sign-off mutants, run 011 |
-| full sign-off | SIGNOFF PASS | run 011 not finished; run 010 failed one clock pin's slew, mended in run 011 | run 011 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off mutants, run 011 |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS (115 minutes, 4 cores) | run 011 |
 
 ## Open
 
-- The full sign-off of run 011 had not finished when this was written.
+- `make signoff` fails on the project's own tapeout check until the clock
+  spread below is met, although the sign-off command passes.
 - The clock tree of `clk` spreads 0.209 ns at the slow corner, 9 ps over the
   specification's bound. The tree builder's own estimate was 71 ps, and
   routing added the rest. Evening the routed tree cut the spread to 0.139 ns
