@@ -94,3 +94,9 @@ max = 6625
 [[goal]]
 figure = "bench_latency_frames"
 max = 11
+
+# Outline fixed at RTL freeze: die 3,265.92 um square, core 2,540.16 um square (the row-grid square nearest to 53%)
+[[goal]]
+figure = "die_area_um2"
+min = 10666233
+max = 10666234
