@@ -381,3 +381,39 @@ $(HANDOFF_MODE_SDC): $(HANDOFF_TOP)_%.sdc: $(LAYOUT_DIR)/final.odb $(SDC_FILES) 
 	HANDOFF_MODE=$* HANDOFF_SDC=$(SDC_$*) \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+#----------------------------------------------------------------------------
+# Pin order and integration figures
+#----------------------------------------------------------------------------
+
+# The pad table of the final database, checked against the board's sides and
+# written into the pin order document. The bad input is a copy of the final
+# database with one pad moved to the wrong side, which must fail the check.
+PINOUT_DOC ?= doc/pinout.rst
+PINOUT_BAD := $(BUILD)/pinout-bad
+PINOUT_BAD_CASE := tests/cases/pinout_wrong_side
+
+.PHONY: pinout pinout-badinput handoff-figures
+
+pinout: $(LAYOUT_DIR)/final.odb flow/pinout.tcl $(LAYOUT_COMMON)
+	PINOUT_DOC=$(PINOUT_DOC) $(PNR_RUN) flow/pinout.tcl > $(LAYOUT_DIR)/pinout.log 2>&1 \
+	  || { grep "^pinout:" $(LAYOUT_DIR)/pinout.log || tail -30 $(LAYOUT_DIR)/pinout.log; exit 1; }
+	@grep "^pinout:" $(LAYOUT_DIR)/pinout.log
+
+pinout-badinput: $(LAYOUT_DIR)/final.odb flow/pinout.tcl $(PINOUT_BAD_CASE)/move_pad.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(PINOUT_BAD)/layout
+	cp $(LAYOUT_DIR)/final.odb $(PINOUT_BAD)/layout/final.odb
+	FLOW_BUILD=$(PINOUT_BAD) $(PNR_RUN) $(PINOUT_BAD_CASE)/move_pad.tcl > $(PINOUT_BAD)/layout/move_pad.log 2>&1 \
+	  || { tail -30 $(PINOUT_BAD)/layout/move_pad.log; exit 1; }
+	@grep "^move_pad:" $(PINOUT_BAD)/layout/move_pad.log
+	@! FLOW_BUILD=$(PINOUT_BAD) $(PNR_RUN) flow/pinout.tcl > $(PINOUT_BAD)/layout/pinout.log 2>&1 \
+	  || { echo "pinout-badinput: the check passed"; exit 1; }
+	@grep "^pinout: FAIL u_pad_host_sd2 (host_sd\[2\]) lies on the west side" $(PINOUT_BAD)/layout/pinout.log \
+	  || { echo "pinout-badinput: no FAIL line for u_pad_host_sd2"; tail -30 $(PINOUT_BAD)/layout/pinout.log; exit 1; }
+
+# Edges, delays and port timing at the pins, on the extracted wires of the
+# routed timing in mode func, one figure a line
+handoff-figures: $(LAYOUT_DIR)/final_func.corners.summary flow/handoff_figures.tcl $(BACK_COMMON)
+	$(PNR_RUN) flow/handoff_figures.tcl > $(LAYOUT_DIR)/handoff_figures.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/handoff_figures.log; exit 1; }
+	@cat $(LAYOUT_DIR)/handoff_figures.txt
