@@ -27,6 +27,16 @@ def current_noise(rng, amplitude, frames):
     return rng.integers(-amplitude, amplitude + 1, frames)
 
 
+def settings(hertz, lock_min=None, writes=()):
+    writes = [(model.ADDRESS_STIM_FREQ, phase_step(hertz))] + list(writes)
+    if lock_min is not None:
+        writes.append((model.ADDRESS_LOCK_MIN, lock_min))
+    return model.configuration(writes)
+
+
+RULE_LOCK_MIN = gen_cases.rule_lock_min(phase_step(1))
+
+
 def channel_inputs(seed, frames, channels, hertz):
     rng = np.random.default_rng(seed)
     phase = np.arange(frames, dtype=np.float64) * phase_step(hertz) / 2.0 ** 32
@@ -100,9 +110,8 @@ def regressor_run(shift, hertz, updates=UPDATES, channels=8, seed=1):
 
 # Whole chip with the PLL
 
-def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2):
-    writes = [(model.ADDRESS_RLS_SHIFT, shift), (model.ADDRESS_STIM_FREQ, phase_step(hertz))]
-    config = model.configuration(writes)
+def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2, lock_min=None):
+    config = settings(hertz, lock_min, [(model.ADDRESS_RLS_SHIFT, shift)])
     rng = np.random.default_rng(seed)
     phase = np.arange(frames, dtype=np.float64) * config["STIM_FREQ"] / 2.0 ** 32 + 1 / 6
     clean = gen_cases.eeg_noise(rng, frames)
@@ -135,7 +144,8 @@ def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2):
             changed += difference > 0
             largest_change = max(largest_change, difference)
 
-    label = f"chip, {hertz} Hz current with {gen_cases.CURRENT_NOISE} LSB noise, s = {config['RLS_SHIFT']}, {frames} frames"
+    label = (f"chip, {hertz} Hz current with {gen_cases.CURRENT_NOISE} LSB noise, s = {config['RLS_SHIFT']}, "
+             f"LOCK_MIN {config['LOCK_MIN']}, {frames} frames")
     if stop is not None:
         label += f", noise alone from frame {stop}"
     lines = [f"{label}, {time.time() - start:.0f} s",
@@ -202,6 +212,9 @@ def stop_trial(config, stop, frames, degrees, rng=None, noise=0):
     relocks = 0
     for n in range(frames):
         was = refgen.locked
+        if n == stop and not was:
+            # not locked at the stop: no loss to time
+            return None, None, 0, refgen
         refgen.step(int(current[n]), config)
         if n >= stop and unlocked is None and not refgen.locked:
             unlocked = n
@@ -212,24 +225,31 @@ def stop_trial(config, stop, frames, degrees, rng=None, noise=0):
     return unlocked, relocked, relocks, refgen
 
 
-def stop_sweep(hertz=10, noise=0, stop=400, frames=3400, seed=5):
-    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+def stop_sweep(hertz=10, noise=0, lock_min=None, stop=400, frames=3400, seed=5):
+    config = settings(hertz, lock_min)
     rng = np.random.default_rng(seed)
     current = f"{noise} LSB noise" if noise else "no noise"
     lines = [f"refgen, {hertz} Hz current with {current} stopped at frame {stop} at twelve phases, "
              f"LOCK_MIN {config['LOCK_MIN']}, {frames} frames"]
     passed = True
+    slowest = 0
     for degrees in range(0, 360, 30):
         unlocked, relocked, relocks, refgen = stop_trial(config, stop, frames, degrees, rng, noise)
+        if unlocked is None and not refgen.locked:
+            passed = False
+            lines.append(f"  stop at {degrees:3d} degrees: not locked when the current stopped")
+            continue
         amplitude = (abs(refgen.pa) + abs(refgen.pb)) >> 8
         passed &= unlocked is not None and unlocked <= stop + 4 and relocked is None
+        slowest = max(slowest, frames if unlocked is None else unlocked - stop)
         lines.append(f"  stop at {degrees:3d} degrees: unlocked at frame {unlocked}, relocked {relocks} times "
                      f"(first at frame {relocked}), fit amplitude at the end {amplitude} LSB")
+    lines.append(f"  slowest loss {slowest} frames after the stop, look-ahead {model.DELAY} frames")
     return passed, lines
 
 
-def zero_current(hertz=10, noise=100, frames=1000000, seed=7):
-    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+def zero_current(hertz=10, noise=100, lock_min=None, frames=1000000, seed=7):
+    config = settings(hertz, lock_min)
     rng = np.random.default_rng(seed)
     current = current_noise(rng, noise, frames)
     refgen = model.Refgen()
@@ -249,26 +269,31 @@ def zero_current(hertz=10, noise=100, frames=1000000, seed=7):
     return locked == 0, lines
 
 
-def noise_after_stop(hertz=1, levels=(10, 20, 25, 30, 40, 50, 60, 80, 100, 150), stop=400, frames=3400, seeds=4):
+def noise_after_stop(hertz=1, levels=(10, 20, 25, 30, 40, 50, 60, 80, 100, 150), lock_min=None, stop=400,
+                     frames=3400, seeds=4):
     # A report: how often lock outlasts the look-ahead after a stop, against the noise on the current.
-    config = model.configuration([(model.ADDRESS_STIM_FREQ, phase_step(hertz))])
+    config = settings(hertz, lock_min)
     omega = 2 * math.pi * config["STIM_FREQ"] / 2 ** 32
     guide = 0.7 * config["LOCK_MIN"] * math.sin(omega)
+    rule = config["LOCK_MIN"] * math.sin(omega) / 3.5
     trials = 12 * seeds
     lines = [f"refgen, {hertz} Hz current stopped at frame {stop}, uniform noise, LOCK_MIN {config['LOCK_MIN']}, "
              f"{trials} stops per level, {frames - stop} frames after each",
-             f"  0.7 LOCK_MIN sin(w) = {guide:.1f} LSB rms"]
+             f"  0.7 LOCK_MIN sin(w) = {guide:.1f} LSB rms, 0.29 LOCK_MIN sin(w) = {rule:.1f} LSB rms"]
     for level in levels:
-        rms = math.sqrt(level * (level + 1) / 3)
+        rms = gen_cases.uniform_rms(level)
         delays = []
         never = 0
         relocks = 0
+        unlocked_at_stop = 0
         for seed in range(seeds):
             rng = np.random.default_rng(100 + seed)
             for degrees in range(0, 360, 30):
-                unlocked, _, count, _ = stop_trial(config, stop, frames, degrees, rng, level)
+                unlocked, _, count, refgen = stop_trial(config, stop, frames, degrees, rng, level)
                 relocks += count
-                if unlocked is None:
+                if unlocked is None and not refgen.locked:
+                    unlocked_at_stop += 1
+                elif unlocked is None:
                     never += 1
                 else:
                     delays.append(unlocked - stop)
@@ -276,7 +301,7 @@ def noise_after_stop(hertz=1, levels=(10, 20, 25, 30, 40, 50, 60, 80, 100, 150),
         past_look_ahead = never + sum(delay > model.DELAY for delay in delays)
         lines.append(f"  +-{level} LSB ({rms:.1f} rms): lock kept past 4 frames after {past_rule} of {trials} stops, "
                      f"past 8 frames after {past_look_ahead}, never lost in {never}, slowest loss {max(delays, default=None)} "
-                     f"frames, {relocks} relocks")
+                     f"frames, {relocks} relocks, not locked at {unlocked_at_stop} stops")
     return None, lines
 
 
@@ -429,9 +454,13 @@ JOBS = {
         (stop_sweep, (1, gen_cases.CURRENT_NOISE)),
         (stop_sweep, (10, gen_cases.CURRENT_NOISE)),
         (stop_sweep, (100, gen_cases.CURRENT_NOISE)),
+        (stop_sweep, (1, gen_cases.CURRENT_NOISE, RULE_LOCK_MIN)),
         (zero_current, (10, 100)),
         (zero_current, (10, 300)),
+        (zero_current, (1, 100)),
+        (zero_current, (1, 100, RULE_LOCK_MIN)),
         (noise_after_stop, ()),
+        (noise_after_stop, (1, (40, 60, 80, 100, 120, 150, 200), RULE_LOCK_MIN)),
     ],
     "regressor": [
         (regressor_run, (8, 1)),
@@ -445,6 +474,7 @@ JOBS = {
         (chip_run, (100, 8)),
         (chip_run, (10, 8, UPDATES + 2000, 2000)),
         (chip_run, (1, 12, 20000, 16000)),
+        (chip_run, (1, 12, 20000, 16000, 2, RULE_LOCK_MIN)),
     ],
     "bounds": [
         (small_shift_run, ()),

@@ -49,6 +49,15 @@ def artifact(rng, phase, channels=model.CHANNELS):
 CURRENT_NOISE = 100
 
 
+def uniform_rms(level):
+    return math.sqrt(level * (level + 1) / 3)
+
+
+def rule_lock_min(step, noise=CURRENT_NOISE):
+    """Least LOCK_MIN that loses lock within four frames of a stop, 3.5 sigma / sin(w)."""
+    return round(3.5 * uniform_rms(noise) / math.sin(2 * math.pi * step / 2 ** 32))
+
+
 def current_wave(phase, amplitude=CURRENT_AMPLITUDE, rng=None):
     wave = np.round(amplitude * np.sin(2 * math.pi * phase)).astype(np.int64)
     if rng is not None:
@@ -148,9 +157,9 @@ def blanking():
     }
 
 
-def stimstop(frames=170, stop=80, seed=31):
+def stimstop(frames=170, stop=80, seed=31, writes=()):
     rng = np.random.default_rng(seed)
-    config = model.configuration()
+    config = model.configuration(writes)
     phase = stimulation_phase(frames, config["STIM_FREQ"], 1 / 6)
     clean = eeg_noise(rng, frames)
     artifact_part = artifact(rng, phase)
@@ -158,13 +167,20 @@ def stimstop(frames=170, stop=80, seed=31):
     current = current_wave(phase, rng=rng)
     current[stop:] = rng.integers(-CURRENT_NOISE, CURRENT_NOISE + 1, frames - stop)
     return {
-        "writes": [],
+        "writes": list(writes),
         "samples": to_samples(clean + artifact_part),
         "current": current,
         "flag_word": np.zeros(frames, dtype=np.int64),
         "clean": clean,
         "artifact": artifact_part,
     }
+
+
+def low_writes(lock_min=None):
+    step = round(2 ** 32 / FRAME_RATE)
+    if lock_min is None:
+        lock_min = rule_lock_min(step)
+    return [(model.ADDRESS_STIM_FREQ, step), (model.ADDRESS_LOCK_MIN, lock_min)]
 
 
 def accfull(frames=440, seed=41):
@@ -199,6 +215,11 @@ CASES = {
         stimstop,
         "10 Hz stimulation and artifact that stop at input frame 80, after which every sample "
         "should leave unchanged",
+    ),
+    "stimstop1hz": (
+        lambda: stimstop(seed=61, writes=low_writes()),
+        f"as stimstop at 1 Hz, with STIM_FREQ written to {low_writes()[0][1]} and LOCK_MIN to "
+        f"{low_writes()[1][1]}, which is 3.5 times the current's noise of 58 LSB rms over sin(w)",
     ),
     "accfull": (
         accfull,
@@ -278,6 +299,7 @@ CHECKS = {
     "workload": check_workload,
     "shift8": check_workload,
     "stimstop": check_stimstop,
+    "stimstop1hz": check_stimstop,
     "accfull": check_accfull,
     "blanking": check_blanking,
 }
