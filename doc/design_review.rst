@@ -135,6 +135,77 @@ Findings
      - Bench run ``stimstop`` against the model, whose output equals the
        blanked input once the channels are inactive, and the model's stop
        sweeps at 1, 10 and 100 Hz in ``model/check_long.py``. Passed.
+   * - R2-2
+     - The plan applied the ``1/lambda`` step while a row's own diagonal was
+       below ``CEIL``. Word ``(i,j)`` is then scaled and ``(j,i)`` is not
+       whenever one diagonal is below the ceiling and the other is not, which
+       happens in normal operation as the diagonals leave ``P0 = CEIL``. With
+       ``P[0][0] = 2^29 - 1``, ``P[1][1] = 2^29`` and ``s = 11``, one update
+       leaves ``P[0][1]`` at 55,314,352 and ``P[1][0]`` at 55,287,357. Pass 2
+       subtracts only the symmetric ``v v'``, so the difference stays and
+       grows as in DR-1.
+     - serious
+     - The test reads both diagonals as pass 1 found them. Each lane keeps a
+       below-ceiling flag for each of its rows from the diagonal word of pass
+       1 (``rls_lane``), and ``rls_ctrl`` sends every pass 2 word the AND of
+       its row's and its column's flags (``pair_next``).
+     - Datapath unit bench on its stress vectors (``rls_unit_vectors.py DIR
+       stress 12 5``), which compares every ``P`` word after each frame;
+       3,988 of the 72,192 words written in its 282 updates have one diagonal
+       below the ceiling and the other not. ``UNIT PASS`` at 62d8078. With
+       the column's flag taken out of ``pair_next`` in a scratch copy, the
+       same run gives ``UNIT FAIL: 24943 errors``, the first ``P[0][1] =
+       034c07b0 expected 034b9e3d``. The steady vectors pass that copy,
+       because there every diagonal leaves the ceiling in the same update.
+   * - R2-3
+     - A write of ``RLS_SHIFT`` that reaches the lanes during pass 2 splits the
+       update. At ``s = 12``, a write of 8 after the first two groups leaves
+       rows 0 to 7 rewritten with 12 and rows 8 to 15 with 8, while ``gamma``
+       and ``k`` were formed with 12. Worked through the specification's
+       arithmetic on frame 2 of the unit bench's steady vectors (channel 0),
+       this puts ``P[1][14]`` at -3,235,882 and ``P[14][1]`` at -60,675,379
+       after one update.
+     - serious
+     - ``spi_regs`` passes ``RLS_SHIFT`` to the datapath only in the copy
+       that it takes at ``frame_done`` (``cfg_s``), and ``rls_ctrl`` takes
+       ``s`` once, as a channel starts (``s_low``), for every lane op and the
+       weight update of that channel. The channel in progress therefore keeps
+       its ``s`` even when an overrun brings a new copy in mid-update. The
+       interface asks for a soft reset after a change, because the unit of
+       ``P`` moves with ``s``.
+     - New bench ``tb/unit/rls_shift_write_tb.sv``, which wraps the datapath
+       unit bench and in every full update changes ``cfg_s`` to another legal
+       value at a step of pass 2, then puts it back three steps before the
+       update ends. Every ``P`` and ``w`` word must still match the vectors.
+       ``SHIFT PASS`` at 62d8078 on the stress and steady vectors (282 and
+       287 updates). With ``lane_shift`` taken straight from ``cfg_s`` in a
+       scratch copy of ``rls_ctrl`` it gives ``SHIFT FAIL`` (89,177 and
+       98,595 wrong words), while the plain unit bench passes that copy,
+       since it changes ``s`` only between frames. The copy at ``frame_done``
+       is checked by ``tb/unit/ctrl_spi_tb.sv`` (``BENCH PASS``), which
+       fails with ``MISMATCH cfg_s before frame_done: got 0000000a want
+       0000000c`` when the copy is taken in every cycle.
+   * - R2-4
+     - A gap longer than eight samples closes after its first sample has
+       left, and the plan gave no rule for it. A four-bit count that wraps
+       takes a gap of 20 for a gap of 4, and the last four samples leave on a
+       ramp from the good value 21 frames back (-50,382 to 1,552,601 where
+       -584,710 is held). Bridging a run of 9 as well ramps the eight
+       start-up frames after every reset from 0 to the first good sample
+       (559,456 where 0 must leave, see DR-5).
+     - minor
+     - ``run`` saturates at 9, which means too long to bridge, and is 9 after
+       every reset. Only a run of 1 to 8 starts a rewrite (``blanking``,
+       ``fetch_gap`` and ``next_run``), so a longer gap leaves as the last
+       good value, flagged.
+     - Bench run ``blanking``, whose case holds gaps of 8, 9 and 20 samples
+       and a start-up gap: ``BENCH PASS`` in the four-state simulator at
+       62d8078 (60 frames checked). In scratch copies of ``blanking`` a count
+       that wraps at 16 fails it on channel 16 (``output frame 42 ... is
+       ff3b32, expected f713fa``, 4 frames wrong), and bridging a run of 9
+       fails it from output frame 6 (25 frames wrong). The model's
+       ``interpolation`` check in ``model/test_model.py`` fails when its gap
+       is 9.
 
 The plan's note that five lanes gain nothing over four stands: the
 specification's row map gives five lanes four groups a pass, like four.
