@@ -52,6 +52,243 @@ fast     1.32 V 3.6 V  -40 C       ``fast_1p32V_m55C``     x 0.88
 The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
 -55 C, as the routed timing does.
 
+Pads and supplies
+=================
+
+The order of the 56 pads round the die, the centre of every bond pad, the
+die and the seal ring are given in *Hoylake-ARF pin order and pad placement*.
+Every pad's board side works at the I/O supply. The I/O library relates the
+``pad`` pin of each input and output cell to ``iovdd`` and ``iovss``, so the
+pins swing between ``IOVSS`` and ``IOVDD`` (3.3 V typical, 3.0 to 3.6 V over
+the corners), while the core runs at 1.2 V. The interface document's Pins
+section calls them core-level logic, which does not match the library.
+
+Power-up and reset
+==================
+
+``rst_n`` must be held low for at least 100 ns (the specification, section
+Resets). It clears every flop at once, and its release reaches the core clock
+domain through a synchronizer. While it is low every output pin is low, so
+the bit clocks stand still and the ADCs see no frame. We suggest this order
+at power-up:
+
+1. Bring up ``VDD`` and ``IOVDD`` with ``rst_n`` low, ``spi_cs_n`` high,
+   ``spi_sclk`` low and the test pins tied as below.
+2. Start ``clk`` at 106 MHz.
+3. Release ``rst_n`` once the supplies and ``clk`` are stable, and at least
+   100 ns after that.
+4. Let ``spi_cs_n`` fall no earlier than 100 ns after ``rst_n`` rises.
+
+The synchronizer releases on ``clk``'s rising edges, and flops that see runt
+pulses from a starting oscillator can take any value, so ``rst_n`` should
+rise only after ``clk`` runs cleanly. A transfer whose ``spi_cs_n`` fell
+before ``rst_n`` rose is ignored whole, which is why ``spi_cs_n`` stays high
+through the reset. The specification gives no order for ``VDD`` and
+``IOVDD``, and we have not looked for one in the kit's documents.
+
+The bit clocks first rise on the third rising ``clk`` edge after ``rst_n``
+rises, with frame sync high. The datapath then initializes for 1,027 cycles
+(9.7 us), and the first frame taken in is the second whole frame. Its
+cleaned samples leave ten frames later, and the output frames before them
+carry zeros or flagged zero samples (the interface document, section Sample
+flow and latency).
+
+SPI at the pins
+===============
+
+The slave uses SPI mode 0 with ``spi_sclk`` at 10 MHz or less. Transfers and
+registers are described in the interface document, section SPI. At the pins:
+
+* ``spi_cs_n`` stays high for at least 100 ns between transfers,
+* ``spi_sclk`` is low whenever ``spi_cs_n`` changes,
+* the master may change ``spi_mosi`` and ``spi_cs_n`` up to 45 ns after a
+  rising edge of ``spi_sclk``,
+* the master samples ``spi_miso`` on the next rising edge, and the
+  constraints leave it 40 ns of that period for its own setup and the board.
+
+The routed layout needs far less than these budgets. The windows below are
+counted from ``spi_sclk``'s edge at the chip's pin, with the constraints'
+derates and clock uncertainty, and leave out the board. A negative hold
+means that the input may change that long before the edge.
+
+===================================================  ===============  ===============
+figure (ns), run 011                                 slow             fast
+===================================================  ===============  ===============
+``spi_mosi``, ``spi_cs_n`` setup before the rise     2.868            1.752
+``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.742           -0.251
+``spi_miso`` changes after the rise                  5.955 to 6.427   2.283 to 2.700
+===================================================  ===============  ===============
+
+Serial ports at the pins
+========================
+
+Every output pad is a 16 mA cell driving the board's 10 pF. The pad's Liberty
+limit is 2.1 pF, but its delay tables reach 15 pF, so the load lies inside
+them, and the sign-off configuration accepts these pins for that reason
+(``signoff/hoylake.toml``). The extracted net from the pad cell to its bond
+pad adds 1.81 pF at the slow corner and 1.43 pF at the fast one. These
+figures come from the routed layout with extracted wires. Delays are at the
+libraries' own values without derate, and edges are 10 to 90%.
+
+===================================================  ===============  ===============
+figure (ns), run 011                                 slow             fast
+===================================================  ===============  ===============
+load on each output (pF)                             11.81            11.43
+bit clock edge at its pin, rise and fall             3.463, 3.278     1.544, 1.450
+slowest edge of any output                           3.464            1.544
+``adc_bclk`` rises after ``clk`` at its pin          7.877 to 7.938   3.290 to 3.328
+``host_bclk`` rises after ``clk`` at its pin         7.596 to 7.686   3.157 to 3.203
+bit clock high time (122.64 ns nominal)              122.259          122.250
+``adc_fs`` changes after ``adc_bclk`` rises          0.489 to 1.236   -0.167 to 0.366
+``host_fs``, ``host_sd`` change after                -0.622 to 0.346  -0.494 to 0.107
+``host_bclk`` rises
+``adc_sd``, ``ref_sd`` valid by, after the rise      114.487          118.624
+``adc_sd``, ``ref_sd`` may change, after the rise    -5.485           -2.273
+===================================================  ===============  ===============
+
+The high time is that of ``adc_bclk``. The receive window counts from the
+bit clock's rising edge at the chip's pin, with the constraints' derates and
+uncertainty. The budget of the constraints is 106.13 ns (45% of the bit
+period), so the routed layout leaves 8.4 ns beyond it at the slow corner.
+
+Each output thus has a 3.5 ns edge at the slow corner and 1.5 ns at the fast
+one, the same on every pin within 3 ps. For ADCs clocked by ``adc_bclk``
+this matters in two ways. Frame sync and data change within 1.3 ns of the
+bit clock's rise at the pins and are sampled on the fall, 122 ns later, so
+the edge costs at most its own length against a margin of more than 100 ns.
+The ADC's bit clock input, however, must take a 3.5 ns edge at 3.0 V
+cleanly. An ADC whose data sheet asks for a faster clock edge, or whose
+clock input has no hysteresis, needs a buffer on the board, or a shorter
+trace and a lighter load. The edges were measured with the 10 pF as one
+lumped load, so ringing on a long trace is not in them.
+
+Timing the ports from the models
+================================
+
+The models carry the SPI ports' arcs against ``spi_sclk`` and the serial
+ports' arcs against ``clk``, but none of the exceptions that the chip is
+signed off with. An integrator must time these ports in one of two ways.
+
+* From the windows above, counted from the bit clocks and ``spi_sclk`` at
+  the chip's pins, with the model's arcs on the serial ports set aside. The
+  serial ports' data is then timed against the board's own copy of the bit
+  clock.
+* In a timing run with the model, by giving the exceptions of
+  ``constraints/hoylake_interfaces.sdc`` again. The bit clocks are generated
+  clocks on the model's ``adc_bclk`` and ``host_bclk`` pins, from ``clk``
+  with ``-edges {1 27 51}``. The receive ports take a multicycle of 13 for
+  setup and 12 for hold (``-end``) to ``clk``. Frame sync and transmit data
+  take 13 for setup and 24 for hold (``-start``) from ``clk``. Without them
+  the model times ``adc_sd`` and ``ref_sd`` in a single core cycle, twelve
+  fewer than the capture has.
+
+The crossings between ``spi_sclk`` and ``clk`` lie inside the chip. They are
+signed off with a bound of one core period and cannot be timed from outside.
+A read relies on eight ``spi_sclk`` periods between edges 8 and 16 for the
+core's answer, so the bus must keep ``spi_sclk`` at 10 MHz or less while
+``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk`` (5.379 ns
+at the slow corner) covers only the slave's own registers and is no limit for
+the bus. ``rst_n`` and ``bist_start`` are asynchronous and synchronized
+inside, and ``bist_done`` and ``bist_fail`` are static levels, so none of the
+four needs a timed path on the board.
+
+The figures of the sections SPI at the pins and Serial ports at the pins
+come from ``make handoff-figures``, which reads the final database and the
+extracted wires of the routed ``func`` timing (``flow/handoff_figures.tcl``)
+and prints one figure a line. It ran at commit 6012507 on run 011's
+``final.odb`` and ``func`` SPEF, copied into ``build/h_pinout/r011``::
+
+   make BUILD=build/h_pinout/r011 -o build/h_pinout/r011/layout/final.odb \
+     -o build/h_pinout/r011/layout/final_func.corners.summary handoff-figures
+
+It printed 146 figures in 3 s. On a copy without the SPEF it stopped with
+``figures: .../spef/final_func_slow.spef is missing``.
+
+Power and IR drop
+=================
+
+Sign-off's power check of run 011 gave 44.16 mW on the workload run, in mode
+``func`` at the typical corner.
+
+===================  =========
+part                 mW
+===================  =========
+internal             30.36
+switching            13.63
+leakage              0.18
+total                44.16
+clock network        10.46
+flops                18.93
+logic                6.30
+SRAMs                4.78
+pad cells            3.70
+===================  =========
+
+The static drop, with ideal supplies at the six pads of each rail, was
+2.62 mV (0.22%) on ``VDD`` and 3.02 mV (0.25%) on ``VSS``, against the
+specification's 1.6%. That analysis took 40.3 mW, the total without the pad
+cells' own current, and left ``IOVDD`` and ``IOVSS`` out because they feed
+no logic cell. We have not checked whether the pad figure includes the
+charge of the 10 pF board loads from ``IOVDD``. As an estimate, each bit
+clock takes about 0.46 mW from a 3.3 V ``IOVDD`` for its load (``C V^2 f``
+at 4.24 MHz), and a data pin no more than half that. The figures are in
+``runs/signoff.csv`` and the record of run 011.
+
+Test pins in operation
+======================
+
+=================  ========================  ==============================================
+pin                on the board              reason
+=================  ========================  ==============================================
+``test_mode``      tied to ``IOVSS``         high bypasses the reset synchronizer and the
+                                             soft reset, and clocks the SPI slave from
+                                             ``clk``
+``scan_en``        tied to ``IOVSS``         high makes every flop shift its scan input
+``scan_in[5:0]``   tied to ``IOVSS``         ignored while ``scan_en`` is low, tied so that
+                                             no input floats
+``bist_start``     low, or a controller's    a rising edge starts a BIST run
+                   output
+``scan_out[5:0]``  open, or lightly loaded   each follows the last flop of its chain, so
+                                             it toggles in operation
+``bist_done``,     read, or open             levels that hold from the end of a run to the
+``bist_fail``                                next start
+=================  ========================  ==============================================
+
+The timing of mode ``func`` takes ``test_mode`` and ``scan_en`` as 0, so the
+chip is only signed off with both tied low.
+
+Memory BIST
+===========
+
+A BIST run tests all eleven SRAMs with March C- and takes 10,240 to 10,300
+``clk`` cycles (about 97 us). It holds the datapath in soft reset, so the host
+ports carry zeros from the next frame on, and the registers and the SPI slave
+go on working. From the pin:
+
+1. Hold ``bist_start`` low for at least three ``clk`` cycles, then high for
+   at least three.
+2. Wait for ``bist_done`` to rise. ``bist_fail`` is high with it if any SRAM
+   failed.
+3. Bring ``bist_start`` low again before the next run.
+
+From SPI:
+
+1. Write ``CTRL`` (address 0x02) with bit 1, ``BIST_START``, set and bit 0,
+   ``SOFT_RESET``, clear: data 0x00000002.
+2. Read ``STATUS`` (0x03) until bit 3, ``BIST_DONE``, is set. Bit 2,
+   ``BIST_BUSY``, is set while the run lasts, and bit 4, ``BIST_FAIL``,
+   gives the result.
+3. Read ``BIST_RESULT`` (0x09), whose bits 0 to 7 flag the covariance banks
+   and bits 8 to 10 the delay line, the weights and the sine and notch
+   states.
+
+Either way the result stays on the pins and in the registers until the next
+start, and a second request during a run is ignored. After the run the
+datapath initializes again and takes frames as after a reset. The
+gate-level run ``make gate-bist`` on run 011's final netlist started BIST
+from the pin and from ``CTRL.BIST_START`` and passed, and flagged a stuck
+bit in each SRAM alone.
+
 How they are made
 =================
 
@@ -88,8 +325,8 @@ The layout tool warns that a model leaves out path exceptions that have
 ``-through`` or ``-to``. In ``func`` these are the multicycle paths of the
 serial ports, the bounds on ``bist_done``, ``bist_fail`` and ``scan_out``,
 and the SPI crossings, so a design that times the chip from the model must
-give the port exceptions again, as ``constraints/hoylake_interfaces.sdc``
-does. We have not compared the models with flat timing of the chip.
+give the port exceptions again (see Timing the ports from the models). We
+have not compared the models with flat timing of the chip.
 
 The constraints of each mode are read on the final database in a session of
 their own, clocks are set propagated, and the layout tool writes them out.
@@ -167,25 +404,28 @@ view                            bytes
 ``constraints/*.sdc``           9,102 (six files)
 =============================== ============
 
-The models give these delays, from the first entry of each table.
-
-=================================== ======== ======== ========
-figure (ns)                         slow     typical  fast
-=================================== ======== ======== ========
-slowest clock to output             7.034    4.183    2.738
-minimum period of ``clk``           8.855    5.529    3.745
-clock tree delay of ``clk``         2.256    1.428    0.944
-minimum period of ``spi_sclk``      5.417    3.447    2.314
-clock tree delay of ``spi_sclk``    1.074    0.674    0.442
-=================================== ======== ======== ========
-
-The slow minimum period of ``clk`` leaves 0.579 ns of the 9.434 ns period,
-the setup slack of the routed ``func`` timing on the same layout. As a
-read-back, the layout tool read the abstract (one library cell) and the three
-models without an error. No other tool has read the views, and none of them
-has been through sign-off.
+As a read-back, the layout tool read the abstract (one library cell) and the
+three models of run 009 without an error. No other tool has read the views,
+and none of them has been through sign-off.
 
 On the run-011 layout (commit 6a61304, ``build/r011``) ``make handoff`` wrote
 every view again in 23 s and its check passed (``handoff: 19 views
 checked``). The GDS was then 161,940,744 bytes, the abstract 983,365 and each
-SPEF about 111.1 MB. The delays above were not read again on it.
+SPEF about 111.1 MB. The check prints the delays below from the first entry
+of each table of the models, and it printed the same on a second reading of
+run 011's views (``tclsh flow/handoff_check.tcl`` on ``build/r011/handoff``).
+
+=================================== ======== ======== ========
+figure (ns), run 011                slow     typical  fast
+=================================== ======== ======== ========
+slowest clock to output             7.312    4.333    2.808
+minimum period of ``clk``           8.647    5.497    3.695
+clock tree delay of ``clk``         2.393    1.506    0.993
+minimum period of ``spi_sclk``      5.379    3.425    2.302
+clock tree delay of ``spi_sclk``    1.095    0.697    0.468
+=================================== ======== ======== ========
+
+The slow minimum period of ``clk`` leaves 0.787 ns of the 9.434 ns period,
+which is the setup slack of run 011's routed ``func`` timing. Run 009's
+models had given 7.034, 8.855 and 2.256 ns for the first three figures at the
+slow corner.
