@@ -7,8 +7,9 @@ artifacts from 32 EEG channels. Five TDM serial receivers bring in the 32 EEG
 channels and the recorded stimulation current at 16 kSPS. Every channel is
 blanked, regressed against 16 stimulation references and notched, and the
 cleaned samples leave on four TDM transmitters. The chip is one flat level in
-IHP SG13G2, about 31,000 standard cells and eleven SRAMs inside a 56-pad ring,
-clocked at 106 MHz from a pad.
+IHP SG13G2, 57,797 standard cells (10,330 flip-flops) and eleven SRAMs inside a
+56-pad ring, clocked at 106 MHz from a pad. The plan's estimate of about 31,000
+cells was low, and Cells by unit below shows where they go.
 
 What is seen at the ports and registers is specified in the interface
 document (``doc/interface.rst``). This document gives the arithmetic, the
@@ -565,6 +566,61 @@ bypassed, and ``test_mode`` clocks the SPI domain from ``clk``.
 
 A chain ends on a flop that the reset clears, so every ``scan_out`` is low
 while ``rst_n`` is low, and never on a synchronizer's first stage.
+
+Cells by unit
+=============
+
+Synthesis of the frozen RTL gives 57,797 standard cells, of which 10,330 are
+flip-flops (``sg13g2_dfrbp_1``, the only flop that synthesis may use). That is
+about 1.9 times the plan's estimate of 31,000. The flops are 18% of the cells
+but 55% of the cell area (543,540 of 987,803 um2).
+
+=============================  ======  ======  ==============================================
+unit                           cells   flops   largest registers
+=============================  ======  ======  ==============================================
+receivers (four and ``ref``)   802     793     a whole frame of each port
+``blanking``                   5,749   2,017   ``A`` and ``run`` of every channel (896), the
+                                               staging buffer (800)
+``refgen``                     9,148   1,108   the 16 references (288), its multiplier, the
+                                               lock test
+``notch``                      1,920   218     weights, sum and sample of one channel
+transmitters (four)            3,404   1,540   two 192-bit banks a port (1,536)
+``frame_timer``                70      20      phase and bit counters
+``rls_ctrl``                   8,032   645     its multiplier, ``y``, ``gamma`` and the lane
+                                               partial sums
+``reciprocal``                 1,601   185     the root, its square and the step terms
+lane 0                         6,126   695     ``u``, ``x``, ``v`` and ``k`` of four rows, the
+                                               operand stage, the multiplier
+lane 1                         6,045   695     as lane 0
+lane 2                         6,047   695     as lane 0
+lane 3                         6,083   695     as lane 0
+``cov_store``                  658     236     bank addresses and enables
+SPI registers                  1,051   314     registers, their ``clk`` copies, the SPI slave
+BIST (``mbist``, pin sync)     501     72      March C- sequencer
+reset and clock wrappers       9       3       reset synchronizer and soft reset
+SRAM wrappers (eleven)         369     352     read data capture, 32 bits a macro
+the rest                       182     47      frame counter, initialization state
+total                          57,797  10,330
+=============================  ======  ======  ==============================================
+
+The four lanes hold 42% of the cells. Each has its own 32x18 multiplier, the
+operand registers added for timing before the freeze, and ``u``, ``x``, ``v``
+and ``k`` of its rows in flops. Beside the lanes, the words that are kept in
+flops rather than SRAM add up. The blanking unit's channel state and staging
+buffer (1,696), both transmit banks of every port (1,536), the receivers'
+frames (793) and the references (288) come to 4,313 flops, each with its load
+and read multiplexers. Synthesis also keeps every register as written
+(``tools/synth.tcl``), so none is merged or dropped.
+
+The table was made by ``python3 flow/unit_cells.py`` on the netlist of ``make
+synth`` at commit 62d8078, with the RTL as frozen. Registers, clock gates and
+macros keep their hierarchy path in the netlist, but every other gate has a
+made-up name. The script therefore counts a gate with the unit whose
+registers or SRAM pins its output reaches. It counts a gate that reaches
+several units with the unit that drives it (215 gates), and leaves 5 gates
+that neither rule places in the rest. A multiplexer that selects one unit's
+registers for another is thus counted with the reader, so the staging
+buffer's read port and the references' select are counted with ``rls_ctrl``.
 
 RTL freeze
 ==========
