@@ -163,6 +163,16 @@ the lock flag of the newest frame, which changes about 30 cycles after each
 ``frame_done``. ``INIT_DONE`` and ``LOCKED`` read 0 while the datapath is in
 reset, which includes a BIST run.
 
+``LOCK_MIN`` must be at least ``3.5 sigma / sin(w)``, where ``sigma`` is the
+rms noise on the recorded current in ADC LSB and ``w = 2 pi STIM_FREQ / 2^32``.
+The reset value meets this at the reset ``STIM_FREQ`` for noise of up to
+147 LSB rms. At low frequencies the host must write ``LOCK_MIN`` from the rule
+along with ``STIM_FREQ``, because otherwise noise can hold the lock past the
+eight frames of look-ahead after the stimulation stops, and the channels then
+subtract an artifact that has gone. For 58 LSB rms the reset value serves from
+3.95 Hz up, and at 1 Hz (``STIM_FREQ`` 268435) the rule gives 517141. The
+specification derives the rule under Reference generator.
+
 Configuration timing
 --------------------
 

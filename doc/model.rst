@@ -29,7 +29,7 @@ command                                              what it does
                                                      ``gamma``, ``r``, ``v[0]``, ``k[0]``, ``out`` and ``P[0][0]``
                                                      per frame and channel
 ``python3 model/test_model.py [--wrong CHECK]``      quick self-checks, last line ``N passed, N failed``
-``python3 model/check_long.py [GROUP ...]``          long checks, run outside CI (about 2.5 minutes on four
+``python3 model/check_long.py [GROUP ...]``          long checks, run outside CI (about 2 minutes on four
                                                      processes), last line ``N passed, N failed, N reports
                                                      only``
 ===================================================  =============================================================
@@ -76,38 +76,44 @@ Cases
 =====
 
 The figures below are printed by ``python3 model/gen_cases.py``. The
-currents of ``workload``, ``stimstop`` and ``shift8`` are sines of 2^21 LSB at
-exactly ``STIM_FREQ`` plus uniform noise of up to 100 LSB either way. Every
+currents of ``workload``, ``stimstop``, ``stimstop1hz`` and ``shift8`` are
+sines of 2^21 LSB at exactly ``STIM_FREQ`` plus uniform noise of up to 100 LSB
+either way. Every
 case with a current locks at frame 15 and has its channels active from frame
 23, so the first regressed sample leaves in output frame 25.
 
-=============  ======  ===============================  ==========================================================
-case           frames  register writes                  content and model figures
-=============  ======  ===============================  ==========================================================
-``workload``   160     none                             All 32 channels carry low-pass noise of 2,000 to 4,000 LSB
-                                                        rms plus an artifact at 10 Hz and harmonics 2 to 8
-                                                        (fundamental 150,000 to 600,000 LSB), with four flagged
-                                                        frames and four runs of full-scale codes. Residual
-                                                        artifact -11.4 dB over every active sample and -16.8 dB
-                                                        over the last 40 output frames.
-``blanking``   60      none                             No current, so every sample leaves as blanked. Gaps of 1 to
-                                                        9 samples, a start-up gap on every channel, gaps of 8
-                                                        between the extreme good codes, both full-scale codes,
-                                                        flagged frames, a channel gap joined to flagged frames, and
-                                                        flag words with bit 0 clear.
-``stimstop``   170     none                             The workload's kind of input with the current and the
-                                                        artifact stopped at input frame 80, after which the current
-                                                        carries the noise alone. The loop unlocks at frame 84 and
-                                                        never locks again, and every sample from frame 80 on leaves
-                                                        unchanged.
-``accfull``    440     ``STIM_FREQ`` 0, ``PLL_GAIN``    A positive direct current holds ``theta`` at 0, so every
-                       0x1F1F, ``RLS_SHIFT`` 8          cosine reference is 131071 and every sine 0. The diagonals
-                                                        start at ``CEIL``. Largest ``P`` word 538,963,569, largest
-                                                        pass-1 partial sum 2^46.0.
-``shift8``     120     ``RLS_SHIFT`` 8                  As ``workload`` with other seeds. Residual -17.4 dB over
-                                                        every active sample and -24.0 dB over the last 40 output
-                                                        frames.
-=============  ======  ===============================  ==========================================================
+===============  ======  ===============================  ==========================================================
+case             frames  register writes                  content and model figures
+===============  ======  ===============================  ==========================================================
+``workload``     160     none                             All 32 channels carry low-pass noise of 2,000 to 4,000 LSB
+                                                          rms plus an artifact at 10 Hz and harmonics 2 to 8
+                                                          (fundamental 150,000 to 600,000 LSB), with four flagged
+                                                          frames and four runs of full-scale codes. Residual
+                                                          artifact -11.4 dB over every active sample and -16.8 dB
+                                                          over the last 40 output frames.
+``blanking``     60      none                             No current, so every sample leaves as blanked. Gaps of 1 to
+                                                          9 samples, a start-up gap on every channel, gaps of 8
+                                                          between the extreme good codes, both full-scale codes,
+                                                          flagged frames, a channel gap joined to flagged frames, and
+                                                          flag words with bit 0 clear.
+``stimstop``     170     none                             The workload's kind of input with the current and the
+                                                          artifact stopped at input frame 80, after which the current
+                                                          carries the noise alone. The loop unlocks at frame 84 and
+                                                          never locks again, and every sample from frame 80 on leaves
+                                                          unchanged.
+``stimstop1hz``  170     ``STIM_FREQ`` 268435,            As ``stimstop`` with other seeds and a 1 Hz current and
+                         ``LOCK_MIN`` 517141              artifact. ``LOCK_MIN`` is written from the rule of the
+                                                          specification for the current's noise. The loop unlocks at
+                                                          frame 84 and never locks again, and every sample from
+                                                          frame 80 on leaves unchanged.
+``accfull``      440     ``STIM_FREQ`` 0, ``PLL_GAIN``    A positive direct current holds ``theta`` at 0, so every
+                         0x1F1F, ``RLS_SHIFT`` 8          cosine reference is 131071 and every sine 0. The diagonals
+                                                          start at ``CEIL``. Largest ``P`` word 538,963,569, largest
+                                                          pass-1 partial sum 2^46.0.
+``shift8``       120     ``RLS_SHIFT`` 8                  As ``workload`` with other seeds. Residual -17.4 dB over
+                                                          every active sample and -24.0 dB over the last 40 output
+                                                          frames.
+===============  ======  ===============================  ==========================================================
 
 No saturation or clamp is reached in any case. Running the generator again
 leaves every case file as committed.
@@ -117,6 +123,13 @@ also leave unregressed, because their look-ahead of eight frames reaches the
 unlock at frame 84. ``accfull`` locks although its current is not a sine.
 With ``STIM_FREQ`` 0 the threshold ``V`` of the lock test is 0, so every frame
 counts as good.
+
+``stimstop1hz`` needs its ``LOCK_MIN`` write. With the reset value the same
+input unlocks only at frame 95, and the generator's check fails, because the
+channels regress sample 80 on with a false artifact of up to 1,152,091 LSB. A
+copy of the case without the ``LOCK_MIN`` write failed the bench in the
+four-state simulator on the RTL of commit 62d8078 with 11 output frames wrong
+(87 to 97), while the case as written passed there.
 
 The workload is kept at 160 frames so that the bench stays short. That is
 long enough to lock and to regress 137 frames, but not to reach steady state.
@@ -157,12 +170,14 @@ Long checks
 ===========
 
 The results below come from one run of ``python3 model/check_long.py`` on four
-processes. It took 2 minutes 23 seconds of wall time and ended with ``18
-passed, 2 failed, 4 reports only, 143 s``. Both failures are 1 Hz stops with a
-noisy current (see Noise on the current). A report prints figures and has no
-pass condition. Each regressor run took 47 to 55 s of one process, each chip
-run of about 100,000 frames 48 to 66 s and each long workload 13 to 23 s. The
-``refgen`` group took 21 s in all in a separate run on one process.
+processes at commit a247626. It took 2 minutes 5 seconds of wall time and
+ended with ``21 passed, 3 failed, 5 reports only, 124 s``. All three failures
+are 1 Hz runs with a noisy current and the reset ``LOCK_MIN``, and the same
+runs pass with ``LOCK_MIN`` written from the specification's rule (see Noise
+on the current). A report prints figures and has no pass condition. Each
+regressor run took 40 to 41 s of one process, each chip run of about 100,000
+frames 41 to 59 s and each long workload 11 to 18 s. The ``refgen`` group took
+31 s in all in a separate run on one process.
 
 The regressor runs take the references from an ideal phase ``n * STIM_FREQ``
 on 8 channels. The chip runs take them from ``refgen`` on 32 channels, with a
@@ -191,6 +206,7 @@ chip, 10 Hz stopped at frame 2,000, ``s = 8``,       pass    0           538,959
 102,000 frames
 chip, 1 Hz stopped at frame 16,000, ``s = 12``,      fail    0           537,001,741  none
 20,000 frames
+chip, as above with ``LOCK_MIN`` 517,141             pass    0           537,001,741  none
 ===================================================  ======  ==========  ===========  ===========  =========
 
 ``P`` starts at ``CEIL``, and at ``s = 8`` and 1 or 10 Hz the references
@@ -203,7 +219,9 @@ the stop, and every output from the stop on equals the blanked input. At
 1 Hz the lock outlasts the look-ahead. The channels stay active up to frame
 16,012, so samples 16,000 to 16,004 are regressed with the old weights and
 leave up to 1,052,715 LSB away from the blanked input. This is the failure
-explained under Noise on the current.
+explained under Noise on the current. With ``LOCK_MIN`` at 517,141 the same
+run was last active at frame 16,003, ``P`` never changed after the stop, and
+every output from the stop on equals the blanked input.
 
 What the rules prevent
 ----------------------
@@ -272,55 +290,72 @@ reset, ``KP`` 24, ``KI`` 30        15 or 16            0.00% to 0.28%           
 =================================  ==================  =========================  ===========================
 
 The stop sweeps stop the current at frame 400 at twelve phases and run 3,000
-frames more. A sweep passes if lock is lost within four frames of the stop at
-every phase and never comes back.
+frames more. A sweep passes if the loop was locked when the current stopped,
+and lock is then lost within four frames at every phase and never comes back.
+``LOCK_MIN`` is the reset value unless the table names another.
 
-=============================  =========================  ==========================================  ======
-current                        lock lost at frame         locked again                                result
-=============================  =========================  ==========================================  ======
-10 Hz, no noise                404 at every phase         never                                       pass
-1 Hz, 100 LSB noise            404 to 467                 once, at frame 2,592 (stop at 30 degrees)   fail
-10 Hz, 100 LSB noise           404 at every phase         never                                       pass
-100 Hz, 100 LSB noise          404 at every phase         never                                       pass
-=============================  =========================  ==========================================  ======
+==========================================  =========================  ==========================================  ======
+current                                     lock lost at frame         locked again                                result
+==========================================  =========================  ==========================================  ======
+10 Hz, no noise                             404 at every phase         never                                       pass
+1 Hz, 100 LSB noise                         404 to 467                 once, at frame 2,592 (stop at 30 degrees)   fail
+10 Hz, 100 LSB noise                        404 at every phase         never                                       pass
+100 Hz, 100 LSB noise                       404 at every phase         never                                       pass
+1 Hz, 100 LSB noise, ``LOCK_MIN`` 517,141   404 at every phase         never                                       pass
+==========================================  =========================  ==========================================  ======
 
-A current of noise alone, with ``STIM_FREQ`` at 10 Hz and the reset
-``LOCK_MIN``, never locked in 1,000,000 frames. With 100 LSB of noise no frame
-passed the test, and with 300 LSB the longest run of good frames was 5 of the
-16 that lock.
+A current of noise alone with the reset ``LOCK_MIN`` and ``STIM_FREQ`` at
+10 Hz never locked in 1,000,000 frames. With 100 LSB of noise no frame passed
+the test, and with 300 LSB the longest run of good frames was 5 of the 16 that
+lock. At 1 Hz the same 100 LSB of noise locked the loop in 3,292 of the
+1,000,000 frames, first at frame 4,231, with runs of up to 25 good frames.
+This check fails. With ``LOCK_MIN`` at 517,141 no run was longer than 2 good
+frames, and the loop never locked.
 
 Noise on the current
 --------------------
 
-At 1 Hz ``sh`` is 25 and the threshold ``V`` is 50 LSB. Once the current
+At 1 Hz ``sh`` is 25 and the threshold ``V`` is 50 LSB with the reset
+``LOCK_MIN``. Once the current
 stops, ``S`` is about the square of the difference of two noise samples, so a
 frame counts as bad only while two successive samples differ by less than
 50 LSB, and lock falls only after four bad frames in a row. With the cases'
 100 LSB of noise that takes up to 67 frames, and a run of 16 good frames
 sometimes locks the loop again. The report below repeats the 1 Hz stop at
-12 phases with 4 noise seeds for each level of uniform noise.
+12 phases with 4 noise seeds for each level of uniform noise, with the reset
+``LOCK_MIN`` of 131,072 and with 517,141, which is ``3.5 sigma / sin(w)`` for
+the cases' 58.0 LSB rms. The loop was locked at every stop.
 
-=============  ========  =================  =================  ============  =======
-noise (LSB)    rms       lock kept past     lock kept past     slowest loss  relocks
-                         4 frames           8 frames           (frames)
-=============  ========  =================  =================  ============  =======
-±10            6.1       0 of 48            0 of 48            4             0
-±20            11.8      0 of 48            0 of 48            4             0
-±25            14.7      0 of 48            0 of 48            4             0
-±30            17.6      5 of 48            1 of 48            9             0
-±40            23.4      20 of 48           6 of 48            17            0
-±50            29.2      33 of 48           14 of 48           21            0
-±60            34.9      39 of 48           26 of 48           39            0
-±80            46.5      45 of 48           41 of 48           75            0
-±100           58.0      48 of 48           48 of 48           142           7
-±150           86.9      48 of 48           48 of 48           656           112
-=============  ========  =================  =================  ============  =======
+===========  =============  ========  ==========================  ==========================  ============  =======
+LOCK_MIN     noise (LSB)    rms       lock kept past 4 frames     lock kept past 8 frames     slowest loss  relocks
+                                                                                              (frames)
+===========  =============  ========  ==========================  ==========================  ============  =======
+131,072      ±10            6.1       0 of 48                     0 of 48                     4             0
+131,072      ±20            11.8      0 of 48                     0 of 48                     4             0
+131,072      ±25            14.7      0 of 48                     0 of 48                     4             0
+131,072      ±30            17.6      5 of 48                     1 of 48                     9             0
+131,072      ±40            23.4      20 of 48                    6 of 48                     17            0
+131,072      ±50            29.2      33 of 48                    14 of 48                    21            0
+131,072      ±60            34.9      39 of 48                    26 of 48                    39            0
+131,072      ±80            46.5      45 of 48                    41 of 48                    75            0
+131,072      ±100           58.0      48 of 48                    48 of 48                    142           7
+131,072      ±150           86.9      48 of 48                    48 of 48                    656           112
+517,141      ±40            23.4      0 of 48                     0 of 48                     4             0
+517,141      ±60            34.9      0 of 48                     0 of 48                     4             0
+517,141      ±80            46.5      0 of 48                     0 of 48                     4             0
+517,141      ±100           58.0      0 of 48                     0 of 48                     4             0
+517,141      ±120           69.6      5 of 48                     1 of 48                     9             0
+517,141      ±150           86.9      15 of 48                    3 of 48                     15            0
+517,141      ±200           115.8     33 of 48                    14 of 48                    21            0
+===========  =============  ========  ==========================  ==========================  ============  =======
 
-The specification's guide, ``0.7 LOCK_MIN sin(w)``, is 36.0 LSB rms at 1 Hz.
-At that level lock outlasted the four frames at 39 of 48 stops and the
-look-ahead of eight frames at 26. Lock was lost within four frames at every
-stop only up to 14.7 LSB rms, which is about ``0.29 LOCK_MIN sin(w)``. At
-10 Hz and 100 Hz the same 100 LSB of noise stays well inside the limit.
+With either value, lock was lost within four frames at every stop up to
+``0.29 LOCK_MIN sin(w)`` rms (14.7 LSB at 131,072 and 58.0 LSB at 517,141),
+which is where the specification's rule of ``3.5 sigma / sin(w)`` comes from.
+Above that, the share of stops that keep the lock grows in the same way for
+both values, so the rule has no margin beyond the ``sigma`` it is given. At
+10 Hz and 100 Hz the same 100 LSB of noise stays well inside the rule with the
+reset value.
 
 Long workload
 -------------
@@ -383,21 +418,22 @@ settled them as follows.
    follows. The history takes the ``theta`` used for this frame's ``SIN`` and
    ``COS``, and ``integ`` and ``theta`` use the ``pb`` and ``integ`` just
    updated.
+#. **Noise at low frequencies.** With the reset ``LOCK_MIN`` and the cases'
+   current noise, a 1 Hz stop kept the lock past the look-ahead, and the
+   channels subtracted a false artifact of up to 1,052,715 LSB. The
+   specification now asks the host to write ``LOCK_MIN`` of at least
+   ``3.5 sigma / sin(w)`` along with ``STIM_FREQ``, which is 517,141 at 1 Hz,
+   and keeps the reset value and the lock test as they were. The long checks
+   at the reset value stay in and fail, and the same checks at 517,141 pass.
+#. **sh at 1 Hz.** The specification gives ``sh`` as 25 at 1 Hz, which is
+   ``SIN(134217)`` in the model.
 
 Open points
 ===========
 
-#. **Noise at low frequencies.** With the reset ``LOCK_MIN`` and the cases'
-   current noise, a 1 Hz stop keeps the lock past the look-ahead and the
-   channels subtract a false artifact of up to 1,052,715 LSB. The guide of
-   ``0.7 LOCK_MIN sin(w)`` marks where lock is usually kept, not the noise
-   below which it is reliably lost (about ``0.29 LOCK_MIN sin(w)`` in the
-   table above). The rule for choosing ``LOCK_MIN`` needs the lower figure.
 #. **Frequency offset with the reset gains.** The integrator keeps an offset
    of 0.119% on the workload, and the residual over frames 16,000 to 31,999
    is -30.4 dB against -43.4 dB with ideal references.
-#. **sh at 1 Hz.** The specification gives ``sh`` as 26 at 1 Hz. The model
-   computes ``SIN(134217)`` as 25.
 #. **RLS_SHIFT writes.** The model clamps bits [3:0] of the written word, while
    the interface clamps the whole word (0x10 gives 14 on the chip and 8 in the
    model). No case writes a value above 15.

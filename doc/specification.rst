@@ -220,16 +220,54 @@ frames later, which the eight frames of look-ahead in ``active`` cover. A zero
 current can never lock. At 1 Hz ``sh`` is only 25, so ``LOCK_MIN`` there is
 held to within about 25%.
 
-Noise on the recorded current adds about twice its variance to ``S``, because
-``(i - ip)`` differences it, while the sine's part of ``S`` is only
-``A^2 sin^2(w)``. Noise alone can hold ``S`` above ``V^2`` for a frame or two,
-which resets the count of bad frames. The model's stop sweeps lose lock within
-four frames at every phase only while the noise stays below about
-``0.29 LOCK_MIN sin(w)`` rms: 150 LSB at 10 Hz and 15 LSB at 1 Hz with the
-reset value of ``LOCK_MIN``, 131,072 (a sixteenth of a typical current of
-2^21). ``LOCK_MIN`` must therefore be at least ``3.5 sigma / sin(w)`` for a
-current with ``sigma`` of noise, which is 520,000 for 58 LSB rms at 1 Hz. The
-cases carry a current with 100 LSB of uniform noise (58 LSB rms) at 10 Hz.
+Noise on the recorded current enters ``S`` through the difference ``i - ip``,
+whose variance is twice that of the noise, while the sine's part of ``S`` is
+only ``A^2 sin^2(w)``. Once the current stops, ``S`` is about the square of
+the difference of two noise samples, and a frame counts as bad only while that
+difference stays below ``V``, which is about ``LOCK_MIN sin(w)``. A frame or
+two of good noise resets the count of bad frames, and 16 in a row lock the
+loop again. ``LOCK_MIN`` must therefore be at least ``3.5 sigma / sin(w)``
+for a current with ``sigma`` rms of noise, so that lock is lost within four
+frames of a stop at every phase.
+
+The reset value of ``LOCK_MIN``, 131,072 (a sixteenth of a typical current of
+2^21), meets this rule at the reset ``STIM_FREQ`` of 10 Hz for noise of up to
+147 LSB rms. For the cases' current, which carries 100 LSB of uniform noise
+(58 LSB rms), it meets the rule from 3.95 Hz up. Below that the host must
+write ``LOCK_MIN`` from the rule whenever it writes ``STIM_FREQ``. At 1 Hz
+(``STIM_FREQ`` 268,435, ``sin(w)`` = 3.927e-4) the rule gives 517,141 for the
+cases' noise, and ``V`` is then 197. A current must then reach about a
+quarter of the typical amplitude to lock, because its sine part of ``S`` has
+to clear the noise.
+
+The reset value is kept, and the test is not changed. A single reset value
+for the whole band of 1 to 100 Hz would have to be as large as the 1 Hz
+figure, and it would then refuse currents below 517,141 at 10 and 100 Hz,
+where the test sees them far above the noise. The noise is also set by the
+board's recording of the current, so no value fixed in the chip fits every
+board, while the host already programs ``STIM_FREQ`` for every frequency but
+the reset one. The rule leaves no margin for noise above its own ``sigma``.
+The host should use the noise that it measures on the current.
+
+The model's long checks (``python3 model/check_long.py`` on four processes,
+commit a247626) gave these figures for the cases' noise at 1 Hz.
+
+=============================================  ===========================  ===========================
+1 Hz, 58 LSB rms on the current                ``LOCK_MIN`` 131,072         ``LOCK_MIN`` 517,141
+=============================================  ===========================  ===========================
+stop at twelve phases, frames to lose lock     4 to 67, one relock          4 at every phase, no relock
+stops kept past four frames (48, four seeds)   48                           0
+chip run stopped at frame 16,000, ``s`` = 12   5 frames regressed with old  none, last active 16,003
+                                               weights (up to 1,052,715
+                                               LSB), last active 16,012
+noise alone, 1,000,000 frames                  locked in 3,292 frames       never locked
+=============================================  ===========================  ===========================
+
+At 517,141 lock was lost within four frames at all 48 stops for noise of up to
+58.0 LSB rms, but at 69.6 LSB rms it was kept past four frames at 5 of 48 and
+past the look-ahead at 1. The cases carry the noisy current at 10 Hz with the
+reset registers, and case ``stimstop1hz`` carries it at 1 Hz with
+``STIM_FREQ`` and ``LOCK_MIN`` written from the rule.
 
 ``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (1 to 31, and
 ``rnd(a, 0)`` is ``a``). ``pb`` is the current's phase lead over ``theta``
