@@ -71,22 +71,34 @@ module frame_timer (
                 adc_fs  <= 1'b1;
                 host_fs <= 1'b1;
             end
+        end
+    end
 
-            // The receive path is a multicycle path of 13 cycles from the bit clock's rising
-            // edge. These checks are its proof. Capture is only high in phase 12, so the
-            // receivers load on the 13th edge after the rise, the one that lowers the bit clock.
-            // They wait for the first reset, before which the flops are unknown.
-            assert ($isunknown(phase) || (adc_bclk == (phase < 5'd13) && host_bclk == adc_bclk))
+    // Multicycle path checks
+    // The receive path is a multicycle path of 13 cycles from the bit clock's rising edge, and
+    // these checks are its proof. Capture is only high in phase 12, so the receivers load on the
+    // 13th edge after the rise, the one that lowers the bit clock. The senders change their data
+    // only on launch, which must be high only in phase 24, the cycle before the edge that raises
+    // the bit clocks, and the transmit multicycle path rests on that.
+    //
+    // The checks hold from the first reset on, because a simulator may start the flops from any
+    // value, known or not. The flag is set by the reset branch, and it has a start value so that
+    // a random two-state start of the chip leaves it clear.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
+            assert (adc_bclk == (phase < 5'd13) && host_bclk == adc_bclk)
                 else $error("bit clock out of step with the divider phase %0d", phase);
-            assert ($isunknown({capture, phase}) || !capture || phase == 5'd12)
+            assert (!capture || phase == 5'd12)
                 else $error("receive capture in phase %0d instead of 12", phase);
-
-            // The transmit multicycle path rests on this check. The senders change their data only
-            // on launch, which must be high only in phase 24, the cycle before the edge that raises
-            // the bit clocks.
-            assert ($isunknown({launch, phase}) || !launch || phase == 5'd24)
+            assert (!launch || phase == 5'd24)
                 else $error("transmit launch in phase %0d instead of 24", phase);
         end
     end
+`endif
 
 endmodule
