@@ -1,4 +1,6 @@
 // Frame timer alone, with a fault after reset that each of its checks must catch
+`timescale 1ns/1ps
+
 module frame_timer_tb;
 
   logic       clk = 1'b0;
