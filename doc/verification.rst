@@ -304,14 +304,104 @@ The ``resets`` and ``bist`` runs replay the ``workload`` case and the
 Random start states and netlists
 ================================
 
-The ``resets`` and ``bist`` runs also passed in the four-state simulator from
-a random two-state start of the chip (seed 2, random start 7), in 22 s and
-49 s. From other start states the RTL's own
-assertions in ``rtl/frame_timer.v`` (lines 80 and 88) fire at the first clk
-edge, before the first reset, because the phase counter starts outside its
-range (random starts 4 and 5 in the ``registers`` run give ``bit clock
-out of step with the divider phase 27``). The simulator then exits with 1, although
-every check of the bench passes.
+The four-state simulator can also start the chip from random two-state
+values. Every register of ``hoylake_chip`` without a start value of its own
+then holds a known 0 or 1 until the first reset. The runs below used the
+simulator named in ``tools/`` on ``tb/files.f``, top ``hoylake_tb``, seed 2,
+``+test=NAME +period_ns=9.434``, with ``hoylake_chip`` as the two-state part
+and random starts 1 to 8.
+
+The frame timer's three checks in ``rtl/frame_timer.v`` (bit clock, receive
+capture and transmit launch) used to fire at the first clk edge of such a run,
+4.717 ns after the start and before the first reset. They were held off by
+``$isunknown`` of the phase and the strobes, which covers a start from X only.
+A random start gives the timer known values in combinations that operation
+never reaches. A probe that printed the timer's flops 1 ns after the start
+read phase 11 with ``capture`` high in random start 3, and phase 27 with
+``launch`` high in starts 4 and 5, with the two bit clocks apart in start 4.
+The ``registers``, ``resets`` and ``bist`` runs failed from these three starts
+with the lines below and exited with 1, while every check of the bench passed.
+
+=====  ==================================================================
+start  lines at 4.717 ns, commit 62d8078
+=====  ==================================================================
+3      ``bit clock out of step with the divider phase 11``, ``receive
+       capture in phase 11 instead of 12``, ``transmit launch in phase 11
+       instead of 24``
+4      ``bit clock out of step with the divider phase 27``, ``transmit
+       launch in phase 27 instead of 24``
+5      ``transmit launch in phase 27 instead of 24``
+=====  ==================================================================
+
+The checks now wait for the first reset in their own terms (commit 45692aa).
+They run in an always block of their own with the timer's clock and reset,
+behind a simulation-only flag, ``reset_seen``, which that block's reset branch
+sets. The flag is therefore set exactly when the timer's flops are reset, and
+the checks run at every later clk edge with ``rst_n`` high. The flag has a
+start value of 0, and the simulator's random start leaves a register with a
+start value alone. The probe read the flag as 0 in starts 3, 4 and 5 beside
+the phases above, and a small module with registers with and without start
+values showed the same in starts 1 to 8. The ``$isunknown`` guards are gone,
+so an unknown phase or strobe after reset now fails a check as well.
+
+The flag and the checks sit under ``ifndef SYNTHESIS``. ``make synth``, each
+in a build folder of its own, gave byte-identical netlists from the RTL of
+commits 62d8078 and 45692aa, with 57,797 standard cells and 10,330
+flip-flops, in 8 s and 7 s. The equivalence job that ``make ci-equivalence``
+runs, given the netlist of commit 62d8078 and the RTL of commit 45692aa,
+proved the two equal (exit 0) in 18 s.
+
+=============  ================================  ===========  ================
+run            commit 62d8078                    commit       time per run,
+                                                 45692aa      45692aa
+=============  ================================  ===========  ================
+``registers``  fail in 3, 4, 5, pass in others   8 of 8 pass  11 to 12 s
+``resets``     fail in 3, 4, 5, pass in others   8 of 8 pass  20 to 23 s
+``bist``       fail in 3, 4, 5, pass in others   8 of 8 pass  42 to 60 s
+``workload``   not run                           8 of 8 pass  67 to 87 s
+``blanking``   not run                           8 of 8 pass  19 to 22 s
+``stimstop``   not run                           8 of 8 pass  60 to 67 s
+``shift8``     not run                           8 of 8 pass  48 to 52 s
+``softreset``  not run                           8 of 8 pass  24 to 27 s
+=============  ================================  ===========  ================
+
+Times are for the whole command with a warm compile cache, on one core. From X
+without a random start, seed 1, ``registers`` and ``resets`` pass in 2.0 s
+and 3.0 s as before. In sign-off the bench runs in Verilator. On an exported
+copy of commit 45692aa, ``signoff run signoff/hoylake.toml --only
+lock,design,bench`` passed design and bench (bench 12 of 12 items in 23 s),
+while lock needs the repository and was not applicable there.
+
+``tb/frame_timer_tb.sv`` (commit 26419b8) shows each check failing on a bad
+input. It runs the frame timer alone on a 10 ns clock, with three clk cycles
+before a reset of 100 ns, and two whole frames after it. Then
+``+fault=NAME`` forces one signal out of step from a falling clk edge in a
+given phase to the next one, and a third frame follows. Its command is the
+simulator named in ``tools/`` on ``rtl/frame_timer.v tb/frame_timer_tb.sv``,
+top ``frame_timer_tb``, seed 1 and ``+fault=NAME``. A fault run passes only
+when the simulator exits with 1 and the log holds its check's line. An unknown
+name stops the bench with ``unknown fault``.
+
+===========  ===========================  ==============================================  ====
+``NAME``     forced                       log                                             exit
+===========  ===========================  ==============================================  ====
+``none``     nothing                      ``frame timer run none ends at cycle 19887``    0
+``phase``    ``phase`` to 20 in phase 5   ``bit clock out of step with the divider        1
+                                          phase 20``
+``capture``  ``capture`` high in phase 3  ``receive capture in phase 3 instead of 12``,   1
+                                          and again in phase 4
+``launch``   ``launch`` high in phase 7   ``transmit launch in phase 7 instead of 24``,   1
+                                          and again in phase 8
+===========  ===========================  ==============================================  ====
+
+The forced strobe holds its value for one more edge after the release, which
+is why the capture and launch checks fire twice. Each run took under 0.1 s.
+The three faults fired the same lines from random start 4 of the timer alone.
+With ``none``, the bench passed from random starts 1 to 8 of the timer alone,
+and with the checks of commit 62d8078 it failed from all eight, for example
+``bit clock out of step with the divider phase 25`` in start 1 and
+``transmit launch in phase 9 instead of 24`` in start 6. No make target runs
+the fault runs yet, so neither ``make ci`` nor sign-off repeats them.
 
 All eight runs passed in Verilator from all ones and from three random starts
 (``+verilator+rand+reset+1``, and ``+2`` with seeds 1 to 3) on the flattened
