@@ -681,5 +681,5 @@ die                      3,265.92 x 3,265.92 um      10,666,233
 =======================  ==========================  ============
 
 Any later change to the RTL needs a reason from a report, a review finding
-or a failing test, and is listed here with it. None has been made since the
-freeze.
+or a failing test, and is listed here with it. Since the freeze only the frame
+timer's three assertions have changed (commit 45692aa), because they fired before the first reset when the four-state simulator started the chip from random two-state values. They now wait for a simulation-only flag that the first reset sets. ``make synth`` gave the same netlist, byte for byte, as the frozen RTL (57,797 standard cells), and the equivalence job of ``make ci-equivalence``, run on the frozen RTL's netlist, proved it equal to the changed RTL (verification document, Random start states and netlists).
