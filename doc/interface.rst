@@ -10,8 +10,10 @@ specification (``doc/specification.rst``), whose reference model
 Pins
 ====
 
-All signal pins are 1.2 V core-level logic through the kit's I/O cells
-(``sg13g2_IOPadIn`` inputs, ``sg13g2_IOPadOut16mA`` outputs, 10 pF board load).
+All signal pins pass through the kit's I/O cells (``sg13g2_IOPadIn``
+inputs, ``sg13g2_IOPadOut16mA`` outputs, 10 pF board load), which swing
+between ``IOVSS`` and ``IOVDD`` (3.3 V typical), not at the 1.2 V of the core.
+The integration notes give the levels and the power-up order.
 
 ===================  ====  =========  =====================================================
 pin                  dir   side       function
