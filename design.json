@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=blanking",
       "+test=stimstop",
+      "+test=stimstop1hz",
       "+test=shift8",
       "+test=registers",
       "+test=resets",

@@ -247,7 +247,7 @@ module hoylake_tb;
     write_case_registers(base);
     last = base + u_io.case_checked - 1;
 
-    if (name == "stimstop")
+    if (name == "stimstop" || name == "stimstop1hz")
       follow_lock(base, last);
     wait_bit(last, FRAME_DONE_BIT + 1);
     u_io.check_received(base, last);
