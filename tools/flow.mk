@@ -13,6 +13,9 @@ PNR_RUN    := $(PNR) -exit
 # their placed timing.
 export TREE_TOOL_OPTIONS := -max_skew 0.1
 
+# The routed tree is balanced again by the layout tool's own command.
+export CLOCK_BALANCE_HOOK := tools/clock_balance.tcl
+
 # Simulation and equivalence
 SIM        := poppy
 EQUIV      := eqcheck
