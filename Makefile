@@ -86,10 +86,11 @@ $(foreach stage,$(STAGES),$(foreach mode,$(MODES),$(eval $(call timing_rule,$(st
 # Back end
 #----------------------------------------------------------------------------
 
-# Spare cells, clock tree, repair on the tree, global and detailed routing,
-# each a checkpoint made from the one before. The final database gets the
-# views that sign-off reads, and the GDS gets the seal ring and fill.
-BACK_STAGES := spares cts post_cts global_route detail_route
+# Spare cells, clock tree, repair on the tree, global and detailed routing and
+# the clock balance on the routed tree, each a checkpoint made from the one
+# before. The final database gets the views that sign-off reads, and the GDS
+# gets the seal ring and fill.
+BACK_STAGES := spares cts post_cts global_route detail_route clock_balance
 BACK_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
 $(LAYOUT_DIR)/spares.odb:       $(LAYOUT_DIR)/detail_place.odb
@@ -97,15 +98,16 @@ $(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/spares.odb $(SDC_FILES)
 $(LAYOUT_DIR)/post_cts.odb:     $(LAYOUT_DIR)/cts.odb $(SDC_FILES)
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/post_cts.odb $(SDC_FILES)
 $(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $(SDC_FILES)
+$(LAYOUT_DIR)/clock_balance.odb: $(LAYOUT_DIR)/detail_route.odb $(SDC_FILES) $(CLOCK_BALANCE_HOOK)
 
-BACK_SUMMARY := ^(spares|cts|post_cts|global_route|detail_route|antenna|names|decap|routing)
+BACK_SUMMARY := ^(spares|cts|post_cts|global_route|detail_route|clock_balance|antenna|names|decap|routing)
 
 $(BACK_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl $(BACK_COMMON)
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR_RUN) $< > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/$*.log; exit 1; }
 	@grep -E "$(BACK_SUMMARY)" $(LAYOUT_DIR)/$*.log || true
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/detail_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/clock_balance.odb flow/finish.tcl $(LAYOUT_COMMON)
 	$(PNR_RUN) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || { tail -30 $(LAYOUT_DIR)/finish.log; exit 1; }
 	@grep -E "$(BACK_SUMMARY)" $(LAYOUT_DIR)/finish.log || true
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
@@ -190,7 +192,7 @@ $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture_routed.py
 	  -rd png_file=$@ -r flow/picture_routed.py
 
 cts: $(LAYOUT_DIR)/post_cts.odb
-route: $(LAYOUT_DIR)/detail_route.odb
+route: $(LAYOUT_DIR)/clock_balance.odb
 final: $(LAYOUT_DIR)/final.odb $(ROUTED_REPORTS)
 	@cat $(ROUTED_REPORTS)
 gds: $(LAYOUT_DIR)/final.gds
@@ -199,6 +201,28 @@ tapeout: $(LAYOUT_DIR)/check_tapeout.rpt
 # Gate-level runs on the final netlist: scan shift and capture, unknown
 # outputs after reset, and memory BIST with a stuck bit in each SRAM
 include tb/gate/gate.mk tb/gate/bist.mk
+
+# Frame timer checks on bad inputs
+# Each fault that the timer's own bench forces after reset must stop it with
+# the message of the check that it breaks, and the run without a fault must
+# pass.
+FRAME_TIMER_DIR := $(BUILD)/frame_timer
+FRAME_TIMER_FAULTS := phase:bit_clock_out_of_step capture:receive_capture_in_phase launch:transmit_launch_in_phase
+
+.PHONY: frame-timer-badinput
+frame-timer-badinput: rtl/frame_timer.v tb/frame_timer_tb.sv
+	@test -n '$(UNIT_SIM_RUN)' || { echo "no simulator in tools/"; exit 1; }
+	@mkdir -p $(FRAME_TIMER_DIR)
+	@$(call UNIT_SIM_RUN,frame_timer_tb) rtl/frame_timer.v tb/frame_timer_tb.sv +fault=none \
+	  > $(FRAME_TIMER_DIR)/none.log 2>&1 || { tail -5 $(FRAME_TIMER_DIR)/none.log; echo "none: the run without a fault failed"; exit 1; }
+	@echo "none: passed"
+	@for item in $(FRAME_TIMER_FAULTS); do \
+	  fault=$${item%%:*}; message=$$(echo $${item#*:} | tr _ ' '); \
+	  if $(call UNIT_SIM_RUN,frame_timer_tb) rtl/frame_timer.v tb/frame_timer_tb.sv +fault=$$fault \
+	      > $(FRAME_TIMER_DIR)/$$fault.log 2>&1; then echo "$$fault: the run passed"; exit 1; fi; \
+	  grep -q "$$message" $(FRAME_TIMER_DIR)/$$fault.log || { echo "$$fault: no '$$message' in the log"; exit 1; }; \
+	  echo "$$fault: stopped with '$$message'"; \
+	done
 OWN_GATE_CHECKS := $(GATE_CHECKS) gate-bist
 
 # Sign-off reads the netlist, final database and GDS of this build. The
@@ -206,10 +230,12 @@ OWN_GATE_CHECKS := $(GATE_CHECKS) gate-bist
 # before it fails.
 SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake
 SIGNOFF_JOBS ?= 4
+# More options of the sign-off command, such as --record for the table of runs
+SIGNOFF_ARGS ?=
 
 signoff: final gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(PNR_RUN) flow/check_tapeout.tcl > $(LAYOUT_DIR)/check_tapeout.log 2>&1 || status=1; \
 	cat $(LAYOUT_DIR)/check_tapeout.rpt 2>/dev/null || tail -30 $(LAYOUT_DIR)/check_tapeout.log; \
 	for check in $(OWN_GATE_CHECKS); do \

@@ -61,6 +61,22 @@ proc macros {} {
 }
 
 # The pad instance whose pad pin carries a top-level port
+# The y of a macro's edge that holds its signal pins
+proc pin_edge_y {inst} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      return [$box yMin]
+    }
+    return [$box yMax]
+  }
+  error "[plain_name $inst] has no signal pin"
+}
+
 proc pad_of_port {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -146,6 +162,8 @@ if {$group eq "flow"} {
   set grid_x [lindex [$row getOrigin] 0]
   set grid_y [lindex $core 1]
   set manufacturing [[ord::get_db_tech] getManufacturingGrid]
+  set gcell [expr {round($gcell_size * [$block getDbUnitsPerMicron])}]
+  set pin_offset [expr {round($pin_edge_offset * [$block getDbUnitsPerMicron])}]
   set all_macros [macros]
   foreach inst $all_macros {
     set box [box_of $inst]
@@ -155,7 +173,8 @@ if {$group eq "flow"} {
       lappend outside [plain_name $inst]
     }
     lassign [$inst getLocation] x y
-    if {($x - $grid_x) % $site_width || ($y - $grid_y) % $row_height || $x % $manufacturing || $y % $manufacturing} {
+    if {($x - $grid_x) % $site_width || $x % $manufacturing || $y % $manufacturing
+        || [pin_edge_y $inst] % $gcell != $pin_offset && [pin_edge_y $inst] % $gcell != $gcell - $pin_offset} {
       lappend off_grid [plain_name $inst]
     }
     foreach other $all_macros {
@@ -174,7 +193,7 @@ if {$group eq "flow"} {
   record "macros in core" [expr {[llength $outside] == 0}] \
     "[llength $outside] of $count outside the core[expr {[llength $outside] ? ": [some $outside]" : ""}]"
   record "macros on grid" [expr {[llength $off_grid] == 0}] \
-    "[llength $off_grid] of $count off the site and row grid[expr {[llength $off_grid] ? ": [some $off_grid]" : ""}]"
+    "[llength $off_grid] of $count off the site grid or with the pin edge not $pin_edge_offset um from a gcell line[expr {[llength $off_grid] ? ": [some $off_grid]" : ""}]"
   record "macro overlap" [expr {[llength $overlaps] == 0}] \
     "[llength $overlaps] overlapping pairs[expr {[llength $overlaps] ? ": [some $overlaps]" : ""}]"
   record "macros off rows" [expr {[llength $on_rows] == 0}] \

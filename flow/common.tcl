@@ -42,9 +42,10 @@ proc save_checkpoint {stage} {
 }
 
 proc read_timing_setup {sdc} {
-  global rc_script layout_dont_use
+  global rc_script layout_dont_use clock_rc_layer
   read_sdc $sdc
   source $rc_script
+  set_wire_rc -clock -layer $clock_rc_layer
   set_dont_use $layout_dont_use
 }
 

@@ -19,11 +19,11 @@ proc open_corners {stage} {
 # The constraints are read again after the tree, so that port budgets
 # follow its latency.
 proc read_tree_timing {} {
-  global flow_sdc signal_layers
+  global flow_sdc signal_layers clock_layers
   set ::clock_tree_built 1
   read_timing_setup $flow_sdc
   set_propagated_clock [all_clocks]
-  set_routing_layers -signal $signal_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 # Setup and hold of each corner, one line for the table of runs

@@ -1,7 +1,7 @@
 # Final database and the views for sign-off
 
 source flow/common.tcl
-open_checkpoint detail_route
+open_checkpoint clock_balance
 
 # Fill
 # Decap and fill went in before routing. Any gap that the router's repairs

@@ -7,9 +7,13 @@ read_tree_timing
 # Capacity
 # Metal2 and Metal3 carry the pin access of the rows and most short nets, so
 # their capacity is cut hardest. The detailed router then finds the tracks
-# that the global route promised. A gcell that an SRAM's edge covers in part
-# keeps only two or three Metal2 tracks, and a cut of 0.35 or more leaves it
-# one (runs 010 and 011).
+# that the global route promised. The SRAMs block Metal1 to Metal3 whole, and
+# their obstructions and supply pins cover 97 to 99% of Metal4, so the router
+# leaves a gcell inside a macro one or two vertical tracks. Every pin edge
+# stands just outside a gcell line (flow/macros.tcl), so no gcell that holds
+# pins is partly covered, and the cuts stand only for the rows' pin access
+# and vias. With a Metal2 cut of 0.55 the route then overflows only where the
+# spine meets the upper lane channel, which is real demand (runs 012, 013).
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
@@ -21,25 +25,24 @@ report_corners global_route_before_repair
 
 # Repair
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
 
 # Routes after repair
 # The repair touches nets all over the die. Routed again incrementally, they
-# left 4 to 11 gcells over capacity beside the SRAM edges, so every net is
-# routed again from scratch, and only the hold repair on the new routes goes
-# in incrementally.
+# left 4 to 11 gcells over capacity beside the SRAM edges, and the hold
+# repair on the new routes left one more over a bank (runs 010 to 012), so
+# every net is routed again from scratch after each repair.
 global_route -congestion_report_file $layout_dir/global_route.congestion.rpt
 estimate_parasitics -global_routing
-file delete $layout_dir/global_route.congestion.rpt
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $layout_dir/global_route.congestion.rpt
+file delete $layout_dir/global_route.congestion.rpt
+global_route -congestion_report_file $layout_dir/global_route.congestion.rpt
 
 # Detailed routing starts only from a global route with no gcell over its
 # capacity. The router writes its congestion report only when an edge is

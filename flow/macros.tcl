@@ -77,12 +77,31 @@ proc snap {value pitch} {
 set row_height 3.78
 set site_width 0.48
 
-# Places an instance at core coordinates, snapped to sites and rows
+# Gcell lines
+# A gcell that a macro covers in part keeps only the tracks beside it, and the
+# capacity cut of its layer then leaves one or two (runs 009 to 011). With the
+# pin edge on a gcell line, the pins fall into the macro's own gcells, whose
+# edge toward the channel keeps two vertical tracks at most, and three pin
+# nets overflowed there (run 012). Every pin edge therefore stands
+# pin_edge_offset past a gcell line, toward the channel, so that its pins lie
+# in a gcell that the macro covers only by that much.
+proc gcell_line {value {rounding nearest}} {
+  global gcell_size
+  set count [expr {$value / $gcell_size}]
+  switch $rounding {
+    nearest { set count [expr {round($count)}] }
+    floor   { set count [expr {floor($count + 1e-6)}] }
+    ceil    { set count [expr {ceil($count - 1e-6)}] }
+  }
+  return [expr {$count * $gcell_size}]
+}
+
+# Places an instance at die coordinates, x on the site grid
 proc place_at {inst x y orientation} {
-  global core_x0 core_y0 row_height site_width
-  set x [expr {$core_x0 + [snap $x $site_width]}]
-  set y [expr {$core_y0 + [snap $y $row_height]}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  global core_x0 site_width
+  set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] \
+    -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -93,22 +112,28 @@ proc place_at {inst x y orientation} {
 
 # Covariance field
 # Rows 1 and 3 face down and rows 2 and 4 face up, so each pair of rows faces
-# one lane channel. Rows 2 and 3 stand back to back across bank_gap.
+# one lane channel. Rows 2 and 3 stand back to back across bank_gap. A bank is
+# 53 gcells and 3.77 um high, and what is left over goes to its back edge. It
+# is 95 gcells and 1.49 um wide, split between its two sides.
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set bank_w [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_h [expr {double([$bank_master getHeight]) / $dbu}]
 
-set row_y(4) $south_strip
-set row_y(3) [expr {$row_y(4) + $bank_h + $lane_channel}]
-set row_y(2) [expr {$row_y(3) + $bank_h + $bank_gap}]
-set row_y(1) [expr {$row_y(2) + $bank_h + $lane_channel}]
+set row_top(4) [expr {[gcell_line [expr {$core_y0 + $south_strip + $bank_h}]] + $pin_edge_offset}]
+set row_y(4)   [expr {$row_top(4) - $bank_h}]
+set row_y(3)   [expr {[gcell_line [expr {$row_top(4) + $lane_channel}]] - $pin_edge_offset}]
+set row_top(2) [expr {[gcell_line [expr {$row_y(3) + 2 * $bank_h + $bank_gap}] ceil] + $pin_edge_offset}]
+set row_y(2)   [expr {$row_top(2) - $bank_h}]
+set row_y(1)   [expr {[gcell_line [expr {$row_top(2) + $lane_channel}]] - $pin_edge_offset}]
 set row_facing(1) down
 set row_facing(2) up
 set row_facing(3) down
 set row_facing(4) up
 
-set column_x(west) $field_west
-set column_x(east) [expr {$field_west + $bank_w + $spine_width}]
+set side_excess [expr {$bank_w - floor($bank_w / $gcell_size) * $gcell_size}]
+set side_offset [snap [expr {$side_excess / 2}] $site_width]
+set column_x(west) [expr {[gcell_line [expr {$core_x0 + $field_west}]] - $side_offset}]
+set column_x(east) [expr {[gcell_line [expr {$column_x(west) + $bank_w + $spine_width}] ceil] - $side_offset}]
 
 foreach {bank row column} {
   0 1 west  1 1 east
@@ -124,7 +149,7 @@ foreach {bank row column} {
 # The small SRAMs lie flush with the top of the core, pins facing south: the
 # delay line above the blanking unit, the weights at the head of the spine and
 # the sine and notch states above the reference generator.
-set spine_center [expr {$field_west + $bank_w + $spine_width / 2}]
+set spine_center [expr {($column_x(west) + $bank_w + $column_x(east)) / 2}]
 foreach {pattern master where} {
   {u_blank\.u_ram\.}  RM_IHPSG13_1P_256x32_c2_bm_bist west
   {u_ctrl\.u_ram\.}   RM_IHPSG13_1P_512x32_c2_bm_bist spine
@@ -135,11 +160,11 @@ foreach {pattern master where} {
   set width  [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
   switch $where {
-    west  { set x 0.0 }
+    west  { set x $core_x0 }
     spine { set x [expr {$spine_center - $width / 2}] }
-    east  { set x [expr {$core_w - $width}] }
+    east  { set x [expr {$core_x0 + $core_w - $width}] }
   }
-  set y [snap [expr {$core_h - $height}] $row_height]
+  set y [expr {[gcell_line [expr {$core_y0 + $core_h - $height}] floor] - $pin_edge_offset}]
   place_at $inst $x $y [facing $master down]
   set north_bottom($where) $y
 }

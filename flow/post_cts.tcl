@@ -7,7 +7,7 @@ estimate_parasitics -placement
 report_corners cts_before_repair
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # The SRAMs need 0.1 ns of hold in hand, because their setup and hold
 # tables move more between corners than the flops' do.

@@ -122,10 +122,23 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers Metal1-TopMetal2
 
+# Clock nets above the leaves route on Metal4 and Metal5, whose 0.63 and
+# 0.68 ohm/um are a quarter of Metal2's. Spread over Metal2 to Metal5 as the
+# signals are, the tree's routes were up to 0.2 ns faster than its estimate,
+# and unevenly so (run 011). The estimates take Metal4, the one of the two
+# with more capacitance.
+set clock_layers   Metal4-Metal5
+set clock_rc_layer Metal4
+
 # Macros
 # Core coordinates of the bank field, from the south-west corner of the core.
 # The north channel takes what is left above row 1 and must not fall below
-# north_channel.
+# north_channel. Each macro's pin edge is then moved to just outside a line
+# of the global router's grid, whose gcells are 7.2 um squares (15 Metal2
+# tracks) from the die origin: 0.5 um, deeper than the pins' 0.26 um, so
+# that the pins lie in the gcell outside the macro.
+set gcell_size     7.2
+set pin_edge_offset 0.5
 set macro_halo     10.0
 set field_west     500.0
 set spine_width    160.0
@@ -160,3 +173,11 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Placement
 set place_density 0.60
+
+# Repair
+# Setup is repaired to a margin after the tree and at global route. Repaired
+# only to zero, run 012 kept an 8 ns multiplier path in refgen on a weak
+# a21oi_1 with five loads, and ended 0.2 ns short of run 011's routed slack.
+set setup_margin       0.3
+set route_setup_margin 0.3
+set route_hold_margin  0.1
