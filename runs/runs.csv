@@ -26,3 +26,12 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011,2026-12-25,6a61304,global_route,0.767,0.000,0.100,0,not run,
 011,2026-12-25,6a61304,detail_route,0.787,0.000,0.058,0,0,3605608
 011,2026-12-25,6a61304,signoff PASS,0.849,0.000,0.061,0,0,3605608
+012,2026-12-25,uncommitted,global_route,0.753,0.000,0.078,0,not run,
+013,2026-12-25,uncommitted,global_route,0.737,0.000,0.078,0,not run,
+013,2026-12-25,uncommitted,detail_route,0.495,0.000,0.089,0,0,3588399
+014,2026-12-25,uncommitted,global_route,0.827,0.000,0.091,0,not run,
+014,2026-12-25,uncommitted,detail_route,0.641,0.000,0.054,0,0,3591068
+015,2026-12-25,uncommitted,global_route,0.820,0.000,0.127,0,not run,
+015,2026-12-25,uncommitted,detail_route,0.746,0.000,0.098,0,0,3625122
+016,2026-12-25,91a8eaf,global_route,0.827,0.000,0.080,0,not run,
+016,2026-12-25,91a8eaf,detail_route,0.792,0.000,0.078,0,0,3589130
