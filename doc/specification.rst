@@ -531,12 +531,25 @@ core ring (DR-9). The outline was fixed at RTL freeze (below).
 Clock tree and final utilization
 ================================
 
-``clk`` enters at its pad on the north side, and the layout tool's tree
-builder takes it to about 10,200 flops, the 38 clock pins of the SRAMs
-(``*_CLK`` and ``*_BIST_CLK``) and the 52 clock gates. Leaves drive eight
-pins at most, and the builder holds the skew of its own estimate, on placed
-wires, to 0.1 ns (``tools/flow.mk``). ``spi_sclk`` reaches the 125 flops of
-the SPI slave through the clock mux.
+``clk`` enters at its pad on the north side and reaches about 10,200 flops,
+the 38 clock pins of the SRAMs (``*_CLK`` and ``*_BIST_CLK``) and the 52
+clock gates. The top of the tree is our own (``flow/cts.tcl``). A root
+buffer at the core's edge below the pad drives a trunk to the head of the
+spine and down the spine to its centre between rows 2 and 3. From there one
+branch buffer reaches each tap, so that every tap is the same number of
+stages from the pad. The taps stand on the spine in the north strip and in
+the upper and lower lane channels, and each takes the clock pins of its band
+of the die, SRAM pins and clock gates included. Each clock gate is placed in
+the middle of its own flops. The south strip's flops all sit behind clock
+gates, so it needs no tap.
+
+Below the taps the layout tool's tree builder takes the whole clock at once.
+It balances the gated branches against the rest, its leaves drive eight pins
+at most, and it holds the skew of its own estimate to 0.1 ns
+(``tools/flow.mk``). The tree's nets above the leaves route on Metal4 and
+Metal5. Once routed, the tree is balanced again on its extracted wires
+(``flow/clock_balance.tcl``). ``spi_sclk`` reaches the 125 flops of the SPI
+slave through the clock mux.
 
 The final database is held to the figures below, in mode ``func`` on
 extracted wires, at the libraries' own delays with no derate. The arrival is
@@ -564,7 +577,8 @@ tree, so the fast corner has the same bound.
 
 The port budgets in ``doc/constraints.rst`` assume that the clock reaches the
 flops about 2 to 2.5 ns after its pad at the slow corner, as the trees of
-runs 007 and 009 did. A tree outside that range changes what the budgets
+runs 007 and 009 did, and the designed tree of run 016 does (2.199 to
+2.352 ns). A tree outside that range changes what the budgets
 assumed, and they must be looked at again. A clock gate's clock pin lies
 above its own part of the tree, so it is reached 0.4 to 1.2 ns before the
 flops, and these pins are only reported.
