@@ -400,8 +400,14 @@ The three faults fired the same lines from random start 4 of the timer alone.
 With ``none``, the bench passed from random starts 1 to 8 of the timer alone,
 and with the checks of commit 62d8078 it failed from all eight, for example
 ``bit clock out of step with the divider phase 25`` in start 1 and
-``transmit launch in phase 9 instead of 24`` in start 6. No make target runs
-the fault runs yet, so neither ``make ci`` nor sign-off repeats them.
+``transmit launch in phase 9 instead of 24`` in start 6. ``make
+frame-timer-badinput`` repeats the four runs and passes only when ``none``
+passes and each fault stops the bench with its check's line. Neither ``make
+ci`` nor sign-off runs it.
+
+The notch's check in ``rtl/notch.v`` (a notch request only in step 0) keeps
+the same ``$isunknown`` guard and so has the same weakness from a random
+start. It did not fire in the 64 runs above, and it is left as it is.
 
 All eight runs passed in Verilator from all ones and from three random starts
 (``+verilator+rand+reset+1``, and ``+2`` with seeds 1 to 3) on the flattened
