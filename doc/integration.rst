@@ -60,8 +60,7 @@ die and the seal ring are given in *Hoylake-ARF pin order and pad placement*.
 Every pad's board side works at the I/O supply. The I/O library relates the
 ``pad`` pin of each input and output cell to ``iovdd`` and ``iovss``, so the
 pins swing between ``IOVSS`` and ``IOVDD`` (3.3 V typical, 3.0 to 3.6 V over
-the corners), while the core runs at 1.2 V. The interface document's Pins
-section calls them core-level logic, which does not match the library.
+the corners), while the core runs at 1.2 V.
 
 Power-up and reset
 ==================
@@ -112,11 +111,11 @@ derates and clock uncertainty, and leave out the board. A negative hold
 means that the input may change that long before the edge.
 
 ===================================================  ===============  ===============
-figure (ns), run 011                                 slow             fast
+figure (ns), run 016 (commit 3977e15)                slow             fast
 ===================================================  ===============  ===============
-``spi_mosi``, ``spi_cs_n`` setup before the rise     2.868            1.752
-``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.742           -0.251
-``spi_miso`` changes after the rise                  5.955 to 6.427   2.283 to 2.700
+``spi_mosi``, ``spi_cs_n`` setup before the rise     6.967            3.345
+``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.686           -0.274
+``spi_miso`` changes after the rise                  6.113 to 6.578   2.318 to 2.731
 ===================================================  ===============  ===============
 
 Serial ports at the pins
@@ -130,30 +129,33 @@ pad adds 1.81 pF at the slow corner and 1.43 pF at the fast one. These
 figures come from the routed layout with extracted wires. Delays are at the
 libraries' own values without derate, and edges are 10 to 90%.
 
-===================================================  ===============  ===============
-figure (ns), run 011                                 slow             fast
-===================================================  ===============  ===============
-load on each output (pF)                             11.81            11.43
-bit clock edge at its pin, rise and fall             3.463, 3.278     1.544, 1.450
-slowest edge of any output                           3.464            1.544
-``adc_bclk`` rises after ``clk`` at its pin          7.877 to 7.938   3.290 to 3.328
-``host_bclk`` rises after ``clk`` at its pin         7.596 to 7.686   3.157 to 3.203
-bit clock high time (122.64 ns nominal)              122.259          122.250
-``adc_fs`` changes after ``adc_bclk`` rises          0.489 to 1.236   -0.167 to 0.366
-``host_fs``, ``host_sd`` change after                -0.622 to 0.346  -0.494 to 0.107
+===================================================  ================  ===============
+figure (ns), run 016 (commit 3977e15)                slow              fast
+===================================================  ================  ===============
+load on each output (pF)                             11.81             11.43
+bit clock edge at its pin, rise and fall             3.463, 3.277      1.544, 1.450
+slowest edge of any output                           3.464             1.544
+``adc_bclk`` rises after ``clk`` at its pin          8.359 to 8.416    3.444 to 3.481
+``host_bclk`` rises after ``clk`` at its pin         7.574 to 7.668    3.187 to 3.239
+bit clock high time (122.64 ns nominal)              122.101           122.201
+``adc_fs`` changes after ``adc_bclk`` rises          -0.546 to -0.019  -0.444 to 0.026
+``host_fs``, ``host_sd`` change after                -0.576 to 0.414   -0.490 to 0.130
 ``host_bclk`` rises
-``adc_sd``, ``ref_sd`` valid by, after the rise      114.487          118.624
-``adc_sd``, ``ref_sd`` may change, after the rise    -5.485           -2.273
-===================================================  ===============  ===============
+``adc_sd``, ``ref_sd`` valid by, after the rise      114.016           118.517
+``adc_sd``, ``ref_sd`` may change, after the rise    -5.892            -2.373
+===================================================  ================  ===============
 
-The high time is that of ``adc_bclk``. The receive window counts from the
-bit clock's rising edge at the chip's pin, with the constraints' derates and
-uncertainty. The budget of the constraints is 106.13 ns (45% of the bit
-period), so the routed layout leaves 8.4 ns beyond it at the slow corner.
+The edges and the high time are those of ``adc_bclk``, and ``host_bclk``'s
+edges differ from them by 1 ps at most. A negative change time means that
+the output changes before the bit clock's rise at the pins. The receive
+window counts from the bit clock's rising edge at the chip's pin, with the
+constraints' derates and uncertainty. The budget of the constraints is
+106.13 ns (45% of the bit period), so the routed layout leaves 7.9 ns beyond
+it at the slow corner.
 
 Each output thus has a 3.5 ns edge at the slow corner and 1.5 ns at the fast
 one, the same on every pin within 3 ps. For ADCs clocked by ``adc_bclk``
-this matters in two ways. Frame sync and data change within 1.3 ns of the
+this matters in two ways. Frame sync and data change within 0.6 ns of the
 bit clock's rise at the pins and are sampled on the fall, 122 ns later, so
 the edge costs at most its own length against a margin of more than 100 ns.
 The ADC's bit clock input, however, must take a 3.5 ns edge at 3.0 V
@@ -186,22 +188,20 @@ The crossings between ``spi_sclk`` and ``clk`` lie inside the chip. They are
 signed off with a bound of one core period and cannot be timed from outside.
 A read relies on eight ``spi_sclk`` periods between edges 8 and 16 for the
 core's answer, so the bus must keep ``spi_sclk`` at 10 MHz or less while
-``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk`` (5.379 ns
-at the slow corner) covers only the slave's own registers and is no limit for
-the bus. ``rst_n`` and ``bist_start`` are asynchronous and synchronized
-inside, and ``bist_done`` and ``bist_fail`` are static levels, so none of the
-four needs a timed path on the board.
+``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk``, 5.714 ns
+at the slow corner in run 016 (commit 3977e15), covers only the slave's own
+registers and is no limit for the bus. ``rst_n`` and ``bist_start`` are
+asynchronous and synchronized inside, and ``bist_done`` and ``bist_fail`` are
+static levels, so none of the four needs a timed path on the board.
 
 The figures of the sections SPI at the pins and Serial ports at the pins
 come from ``make handoff-figures``, which reads the final database and the
 extracted wires of the routed ``func`` timing (``flow/handoff_figures.tcl``)
-and prints one figure a line. It ran at commit 6012507 on run 011's
-``final.odb`` and ``func`` SPEF, copied into ``build/h_pinout/r011``::
-
-   make BUILD=build/h_pinout/r011 -o build/h_pinout/r011/layout/final.odb \
-     -o build/h_pinout/r011/layout/final_func.corners.summary handoff-figures
-
-It printed 146 figures in 3 s. On a copy without the SPEF it stopped with
+and prints one figure a line. For run 016, the release build (commit
+3977e15), it ran as plain ``make handoff-figures`` in a clean checkout of
+that commit, on the final database and ``func`` SPEF that the build's
+``make signoff`` had made, and printed 146 figures. Its run time was not
+recorded. On a copy of run 011's database without the SPEF it stopped with
 ``figures: .../spef/final_func_slow.spef is missing``.
 
 Power and IR drop
@@ -287,7 +287,8 @@ start, and a second request during a run is ignored. After the run the
 datapath initializes again and takes frames as after a reset. The
 gate-level run ``make gate-bist`` on run 011's final netlist started BIST
 from the pin and from ``CTRL.BIST_START`` and passed, and flagged a stuck
-bit in each SRAM alone.
+bit in each SRAM alone. The same run on the release build's netlist belongs
+to that build's ``make signoff`` and is not reported here.
 
 How they are made
 =================
@@ -301,10 +302,11 @@ scaling that ``flow/report_routed.tcl`` applies for the routed timing.
 Each timing model is written in a session of its own that loads only its
 corner's libraries and SPEF, with the ``func`` constraints and propagated
 clocks. This matters because a session with both corners loaded gives the
-fast model some of the slow corner's delays. We tried it on this layout, and
-the fast model then had a minimum period of 8.855 ns on ``clk`` (the slow
-corner's) where its own session gives 3.745 ns. The clock-to-output arcs came
-out right in both cases, so a check of those alone would not have caught it.
+fast model some of the slow corner's delays. We tried it on run 009's
+layout, and the fast model then had a minimum period of 8.855 ns on ``clk``
+(the slow corner's) where its own session gives 3.745 ns. The clock-to-output
+arcs came out right in both cases, so a check of those alone would not have
+caught it. The trial was not repeated on the release build.
 
 The model reads the constraints from a copy in ``build/handoff`` with every
 ``set_driving_cell`` left out, because a driving cell that names the slow
@@ -359,8 +361,8 @@ size and fails the target when any of these does not hold:
   tree delay of each clock all fall from slow to typical to fast,
 * each written SDC sets at least one propagated clock.
 
-Each check was seen to fail once, on the run below, by spoiling one view and
-running ``make handoff`` again:
+Each check was seen to fail once, on run 009's views (commit 3502768), by
+spoiling one view and running ``make handoff`` again:
 
 ======================================================= ===========================================================================
 bad input                                               message
@@ -374,58 +376,66 @@ fast model from a session with both corners loaded      ``handoff: minimum perio
 ======================================================= ===========================================================================
 
 Each time the target ended with ``handoff: N failed`` and make stopped with an
-error. The checks read the files as text. They do not prove that the abstract
-matches the GDS, or that the models and SPEF agree with sign-off's timing.
+error. The views of the release build were not spoiled in this way, and its
+check passed. The checks read the files as text. They do not prove that the
+abstract matches the GDS, or that the models and SPEF agree with sign-off's
+timing.
 
 Run
 ===
 
-These figures come from the run-009 layout (``build/back/layout``), copied to
-``build/handoff/layout``, with every view written anew by the command above at
-commit 3502768. ``make handoff`` took 15.9 s of wall time (47 s of CPU), and
-the views came out as follows.
+The views below are those of run 016, the release build (commit 3977e15).
+``make handoff`` wrote every view in a clean checkout of that commit, after
+its ``make signoff`` had built the layout, and the check passed
+(``handoff: 19 views checked``). The run's wall time was not recorded.
 
 =============================== ============
 view                            bytes
 =============================== ============
-``hoylake_chip.gds``            161,851,130
-``hoylake_chip.v``              18,630,177
-``hoylake_chip.pg.v``           26,542,474
-``hoylake_chip.lef``            962,407
-``hoylake_chip_slow.lib``       70,707
-``hoylake_chip_typical.lib``    68,017
-``hoylake_chip_fast.lib``       67,582
-``hoylake_chip_slow.spef``      111,060,324
-``hoylake_chip_typical.spef``   111,060,321
-``hoylake_chip_fast.spef``      111,060,324
+``hoylake_chip.gds``            160,170,114
+``hoylake_chip.v``              18,786,392
+``hoylake_chip.pg.v``           26,830,509
+``hoylake_chip.lef``            952,936
+``hoylake_chip_slow.lib``       67,418
+``hoylake_chip_typical.lib``    68,007
+``hoylake_chip_fast.lib``       67,536
+``hoylake_chip_slow.spef``      109,644,869
+``hoylake_chip_typical.spef``   109,644,866
+``hoylake_chip_fast.spef``      109,644,869
 ``hoylake_chip_func.sdc``       9,950
 ``hoylake_chip_shift.sdc``      6,998
 ``hoylake_chip_bist.sdc``       9,950
 ``constraints/*.sdc``           9,102 (six files)
 =============================== ============
 
-As a read-back, the layout tool read the abstract (one library cell) and the
-three models of run 009 without an error. No other tool has read the views,
-and none of them has been through sign-off.
+The check prints the delays below from the first entry of each table of the
+models.
 
-On the run-011 layout (commit 6a61304, ``build/r011``) ``make handoff`` wrote
-every view again in 23 s and its check passed (``handoff: 19 views
-checked``). The GDS was then 161,940,744 bytes, the abstract 983,365 and each
-SPEF about 111.1 MB. The check prints the delays below from the first entry
-of each table of the models, and it printed the same on a second reading of
-run 011's views (``tclsh flow/handoff_check.tcl`` on ``build/r011/handoff``).
+=====================================  ========  ========  ========
+figure (ns), run 016 (commit 3977e15)  slow      typical   fast
+=====================================  ========  ========  ========
+slowest clock to output                6.615     3.969     2.649
+minimum period of ``clk``              8.642     5.481     3.723
+clock tree delay of ``clk``            2.331     1.502     1.026
+minimum period of ``spi_sclk``         5.714     3.637     2.429
+clock tree delay of ``spi_sclk``       1.235     0.764     0.493
+=====================================  ========  ========  ========
 
-=================================== ======== ======== ========
-figure (ns), run 011                slow     typical  fast
-=================================== ======== ======== ========
-slowest clock to output             7.312    4.333    2.808
-minimum period of ``clk``           8.647    5.497    3.695
-clock tree delay of ``clk``         2.393    1.506    0.993
-minimum period of ``spi_sclk``      5.379    3.425    2.302
-clock tree delay of ``spi_sclk``    1.095    0.697    0.468
-=================================== ======== ======== ========
+The slow minimum period of ``clk`` leaves 0.792 ns of the 9.434 ns period,
+which is the setup slack of the same build's routed ``func`` timing
+(+0.792 ns). The clock tree is the designed one of the specification
+(section Clock tree and final utilization). A trunk runs from a root buffer
+below the ``clk`` pad down the spine, one branch buffer feeds each tap, the
+tree builder works below the taps, and the routed tree is balanced again on
+its extracted wires. The tapeout check of run 016 at commit 91a8eaf, whose
+final DEF and netlist the release build made again byte for byte, measured
+the routed arrivals of ``clk`` at the slow corner as 2.199 to 2.352 ns
+(spread 0.153 ns). The model's slow tree delay of 2.331 ns lies inside that
+range, and both lie inside the 2.0 to 2.5 ns that the port budgets of
+``doc/constraints.rst`` assume.
 
-The slow minimum period of ``clk`` leaves 0.787 ns of the 9.434 ns period,
-which is the setup slack of run 011's routed ``func`` timing. Run 009's
-models had given 7.034, 8.855 and 2.256 ns for the first three figures at the
-slow corner.
+As a read-back, the layout tool read run 016's abstract (one cell of
+3,265.92 um square with 40 pins) and its three models without an error. It
+warned only that the three models hold the same cell. No other tool has read
+the views. Of the views, only ``hoylake_chip.gds`` and ``constraints/*.sdc``
+are copies of files that sign-off reads.
