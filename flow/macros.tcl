@@ -191,6 +191,23 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
+# Metal1 beside the macros' long edges
+# The router keeps its own spacing of 0.18 um from a macro's obstruction, but
+# a 0.16 um Metal1 wire beside a wide shape needs 0.22 um (M1.e). Along four
+# bank pin edges it ran on a track 0.28 um out, 0.2 um from the macro
+# (run 016's sign-off). A strip of Metal1 obstruction 0.3 um wide outside
+# both long edges of every macro keeps the wires a track further away.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set strip [expr {round(0.3 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]
+  odb::dbObstruction_create $block $metal1 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
+}
+
 # Read data capture
 # The read access takes most of the period, so the flop that registers each
 # DOUT pin is put in the first two rows outside the halo, under its pin.
