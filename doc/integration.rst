@@ -207,32 +207,35 @@ recorded. On a copy of run 011's database without the SPEF it stopped with
 Power and IR drop
 =================
 
-Sign-off's power check of run 011 gave 44.16 mW on the workload run, in mode
-``func`` at the typical corner.
+Sign-off's power check of run 016, the release build (commit 3977e15), gave
+47.35 mW on the workload run, in mode ``func`` at the typical corner.
 
 ===================  =========
 part                 mW
 ===================  =========
-internal             30.36
-switching            13.63
+internal             29.27
+switching            17.90
 leakage              0.18
-total                44.16
-clock network        10.46
-flops                18.93
-logic                6.30
+total                47.35
+clock network        8.57
+flops                18.85
+logic                6.32
 SRAMs                4.78
-pad cells            3.70
+pad cells            8.83
 ===================  =========
 
 The static drop, with ideal supplies at the six pads of each rail, was
-2.62 mV (0.22%) on ``VDD`` and 3.02 mV (0.25%) on ``VSS``, against the
-specification's 1.6%. That analysis took 40.3 mW, the total without the pad
-cells' own current, and left ``IOVDD`` and ``IOVSS`` out because they feed
-no logic cell. We have not checked whether the pad figure includes the
-charge of the 10 pF board loads from ``IOVDD``. As an estimate, each bit
-clock takes about 0.46 mW from a 3.3 V ``IOVDD`` for its load (``C V^2 f``
-at 4.24 MHz), and a data pin no more than half that. The figures are in
-``runs/signoff.csv`` and the record of run 011.
+2.22 mV (0.185%) on ``VDD`` and 3.52 mV (0.294%) on ``VSS``, against the
+specification's 1.6%. The analysis leaves out the pad cells' own current and
+``IOVDD`` and ``IOVSS``, which feed no logic cell. The pad cells took 3.70 mW
+in run 011 and 8.83 mW here. The scan outputs follow the last flop of each
+chain in operation, and the chains run in another order in this layout, which
+may explain the rise; it was not looked into. We have not checked whether
+the pad figure includes the charge of the 10 pF board loads from ``IOVDD``.
+As an estimate, each bit clock takes about 0.46 mW from a 3.3 V ``IOVDD``
+for its load (``C V^2 f`` at 4.24 MHz), and a data pin no more than half
+that. The figures are in ``runs/signoff.csv`` and
+``runs/016_release_build.rst``.
 
 Test pins in operation
 ======================
@@ -285,10 +288,10 @@ From SPI:
 Either way the result stays on the pins and in the registers until the next
 start, and a second request during a run is ignored. After the run the
 datapath initializes again and takes frames as after a reset. The
-gate-level run ``make gate-bist`` on run 011's final netlist started BIST
-from the pin and from ``CTRL.BIST_START`` and passed, and flagged a stuck
-bit in each SRAM alone. The same run on the release build's netlist belongs
-to that build's ``make signoff`` and is not reported here.
+gate-level run ``make gate-bist`` on the final netlist of run 016, the
+release build, started BIST from the pin and from ``CTRL.BIST_START`` and
+passed, and flagged a stuck bit in each SRAM alone (23 runs, in that build's
+``make signoff``).
 
 How they are made
 =================
