@@ -739,7 +739,15 @@ spread. Its ``clk`` arrivals span 2.204 to 2.413 ns, 0.209 ns, from the clock
 pin of bank 0 to flops of lane 0, and 0.888 to 1.000 ns at the fast corner.
 Utilization at the final database is 55.88%, the decap share 96.7%, the
 farthest cell 188.1 um from a spare group, and no TopMetal2 shape of 375
-breaks TM2.bR. The miss stands in ``signoff/pending`` as ``clock-tree-spread``.
+breaks TM2.bR. That miss stood in ``signoff/pending`` as ``clock-tree-spread``.
+
+Run 016, with the designed tree and its routed balance (``make tapeout`` in
+the clean-checkout ``make signoff`` of commit 3977e15), meets every item.
+``clk`` arrives at 2.199 to 2.352 ns at the slow corner, a spread of
+0.153 ns, and at 0.948 to 1.036 ns at the fast corner. Utilization at the
+final database is 55.62%, the decap share 95.9%, the farthest cell 189.9 um
+from a spare group, and no TopMetal2 shape of 288 breaks TM2.bR. Run 018,
+with Metal1 kept away from the macros, gave 2.212 to 2.345 ns (0.134 ns).
 
 A copy of the script that printed the worst slack of the ``bist`` and
 ``shift`` scenes gave the figures of the routed timing of run 010 (+0.503 ns
