@@ -35,3 +35,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 015,2026-12-25,uncommitted,detail_route,0.746,0.000,0.098,0,0,3625122
 016,2026-12-25,91a8eaf,global_route,0.827,0.000,0.080,0,not run,
 016,2026-12-25,91a8eaf,detail_route,0.792,0.000,0.078,0,0,3589130
+016,2026-12-25,3977e15,signoff FAIL (drc),0.872,0.000,0.084,0,5,3589130
+017,2026-12-25,uncommitted,global_route,,,,1,not run,
+018,2026-12-25,c4a4eb5,detail_route,0.807,0.000,0.080,0,0,3589358
