@@ -38,21 +38,24 @@ coverage at RTL freeze.
 Times
 =====
 
-These are the times of ``bash .ci/run`` in a fresh clone of commit 6a61304
-on the 15-core machine, with every tool limited to four threads and a full
-sign-off running beside it. All six steps passed in 7 minutes 47 seconds.
+These are the times of ``bash .ci/run`` in a fresh clone of commit c8c956b
+on the 15-core machine, with every tool limited to four threads and a
+partial sign-off running beside it. All six steps passed in 5 minutes 38
+seconds.
 
 =============== ========== ==================================================
 step            time (s)   note
 =============== ========== ==================================================
-``function``    281        mutants take 280 s of it, coverage 34 s
-``flow``        25         synthesis takes about 9 s of it
-``timing``      1          +0.632 ns in func and bist
-``equivalence`` 27         a second synthesis for the proof's stages and
+``function``    217        the bench now runs nine cases, ``stimstop1hz``
+                           among them
+``flow``        18         synthesis takes about 9 s of it
+``timing``      1          +0.906 ns in func
+``equivalence`` 18         a second synthesis for the proof's stages and
                            the reference, then the proof
-``early``       133        all three modes at three corners
-``floorplan``   0
-total           467
+``early``       83         all three modes at three corners
+``floorplan``   1
+total           338
+=============== ========== ==================================================
 =============== ========== ==================================================
 
 Flow group
