@@ -162,9 +162,9 @@ def chip_run(hertz, shift, frames=UPDATES, stop=None, seed=2, lock_min=None):
 
 # Reference generator alone
 
-def sine_current(step, frames, start_turns, rng=None, noise=0):
+def sine_current(step, frames, start_turns, rng=None, noise=0, amplitude=gen_cases.CURRENT_AMPLITUDE):
     phase = np.arange(frames, dtype=np.float64) * step / 2.0 ** 32 + start_turns
-    current = np.round(gen_cases.CURRENT_AMPLITUDE * np.sin(2 * math.pi * phase)).astype(np.int64)
+    current = np.round(amplitude * np.sin(2 * math.pi * phase)).astype(np.int64)
     if noise:
         current += current_noise(rng, noise, frames)
     return current
@@ -303,6 +303,81 @@ def noise_after_stop(hertz=1, levels=(10, 20, 25, 30, 40, 50, 60, 80, 100, 150),
                      f"past 8 frames after {past_look_ahead}, never lost in {never}, slowest loss {max(delays, default=None)} "
                      f"frames, {relocks} relocks, not locked at {unlocked_at_stop} stops")
     return None, lines
+
+
+# One LOCK_MIN for the whole band
+
+RESET_LOCK_MIN = model.DEFAULTS["LOCK_MIN"]
+SMALL_CURRENTS = (1 << 17, 1 << 18, 1 << 19, 1 << 21)
+
+
+def band_trial(config, amplitude, degrees, rng, stop, frames):
+    noise = gen_cases.CURRENT_NOISE
+    current = sine_current(config["STIM_FREQ"], frames, degrees / 360, rng, noise, amplitude)
+    current[stop:] = current_noise(rng, noise, frames - stop)
+    refgen = model.Refgen()
+    first = unlocked = None
+    dropped = relocks = 0
+    locked_at_stop = False
+    for n in range(frames):
+        was = refgen.locked
+        if n == stop:
+            locked_at_stop = bool(was)
+        refgen.step(int(current[n]), config)
+        if first is None and refgen.locked:
+            first = n
+        if n < stop:
+            dropped += was and not refgen.locked
+        elif locked_at_stop and unlocked is None and not refgen.locked:
+            unlocked = n
+        elif unlocked is not None and refgen.locked and not was:
+            relocks += 1
+    return first, dropped, locked_at_stop, unlocked, relocks
+
+
+def band_sweep(lock_min, hertz, claims, amplitudes=SMALL_CURRENTS, stop=2000, frames=5000, seed=11):
+    # A claim of None: never locks. A frame: locks by then at every phase, holds to the stop,
+    # loses lock within four frames and never relocks. Other amplitudes are only reported.
+    config = settings(hertz, lock_min)
+    lines = [f"refgen, {hertz} Hz currents with {gen_cases.CURRENT_NOISE} LSB noise at twelve start phases, "
+             f"stopped at frame {stop}, LOCK_MIN {config['LOCK_MIN']}, {frames} frames"]
+    passed = set(claims) <= set(amplitudes)
+    for amplitude in amplitudes:
+        rng = np.random.default_rng(seed)
+        trials = [band_trial(config, amplitude, degrees, rng, stop, frames) for degrees in range(0, 360, 30)]
+        firsts = [first for first, *_ in trials if first is not None]
+        losses = [unlocked - stop for _, _, _, unlocked, _ in trials if unlocked is not None]
+        held = sum(at_stop for _, _, at_stop, _, _ in trials)
+        kept = sum(at_stop and unlocked is None for _, _, at_stop, unlocked, _ in trials)
+        dropped = sum(trial[1] for trial in trials)
+        relocks = sum(trial[4] for trial in trials)
+
+        line = f"  2^{amplitude.bit_length() - 1} LSB: locked at {len(firsts)} of 12 phases"
+        if firsts:
+            line += (f", first at frame {min(firsts)} to {max(firsts)}, lost before the stop {dropped} times, "
+                     f"locked at the stop at {held}, lost {min(losses, default=None)} to "
+                     f"{max(losses, default=None)} frames after it, kept to the end at {kept}, {relocks} relocks")
+
+        if amplitude not in claims:
+            line += " (no claim)"
+        elif claims[amplitude] is None:
+            line += " (claim: never locks)"
+            passed &= not firsts
+        else:
+            line += f" (claim: locks by frame {claims[amplitude]}, loses lock within 4 frames)"
+            passed &= (len(firsts) == 12 and max(firsts) <= claims[amplitude] and dropped == 0 and held == 12
+                       and len(losses) == 12 and max(losses) <= 4 and relocks == 0)
+        lines.append(line)
+    return (passed if claims else None), lines
+
+
+def wrong_claim(job):
+    # Lock comes at frame 15 or 16 here, so a claim of frame 14 must fail.
+    function, arguments = job
+    if function is band_sweep and arguments[:2] == (RESET_LOCK_MIN, 10):
+        lock_min, hertz, claims = arguments
+        return function, (lock_min, hertz, {**claims, 1 << 21: 14})
+    return job
 
 
 # What the rules prevent
@@ -462,6 +537,14 @@ JOBS = {
         (noise_after_stop, ()),
         (noise_after_stop, (1, (40, 60, 80, 100, 120, 150, 200), RULE_LOCK_MIN)),
     ],
+    "band": [
+        (band_sweep, (RULE_LOCK_MIN, 1, {1 << 17: None, 1 << 18: None, 1 << 21: 16})),
+        (band_sweep, (RULE_LOCK_MIN, 10, {1 << 17: None, 1 << 18: None, 1 << 21: 16})),
+        (band_sweep, (RULE_LOCK_MIN, 100, {1 << 17: None, 1 << 18: None, 1 << 19: 16, 1 << 21: 16})),
+        (band_sweep, (RESET_LOCK_MIN, 1, {})),
+        (band_sweep, (RESET_LOCK_MIN, 10, {1 << 18: 16, 1 << 19: 16, 1 << 21: 16})),
+        (band_sweep, (RESET_LOCK_MIN, 100, {1 << 18: 16, 1 << 19: 16, 1 << 21: 16})),
+    ],
     "regressor": [
         (regressor_run, (8, 1)),
         (regressor_run, (8, 10)),
@@ -498,9 +581,13 @@ def main():
     parser = argparse.ArgumentParser(description="Long model checks, run outside CI.")
     parser.add_argument("groups", nargs="*", default=list(JOBS), help=f"groups to run: {', '.join(JOBS)}")
     parser.add_argument("--jobs", type=int, default=4, help="worker processes (default 4)")
+    parser.add_argument("--wrong", action="store_true",
+                        help="claim lock by frame 14 for the 10 Hz current of 2^21 at the reset LOCK_MIN")
     args = parser.parse_args()
 
     jobs = [job for group in args.groups for job in JOBS[group]]
+    if args.wrong:
+        jobs = [wrong_claim(job) for job in jobs]
     start = time.time()
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(run_job, jobs, chunksize=1)
