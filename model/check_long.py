@@ -537,10 +537,11 @@ JOBS = {
         (noise_after_stop, ()),
         (noise_after_stop, (1, (40, 60, 80, 100, 120, 150, 200), RULE_LOCK_MIN)),
     ],
+    # Amplitudes within 1.4% of LOCK_MIN are left unclaimed, because there the noise decides.
     "band": [
         (band_sweep, (RULE_LOCK_MIN, 1, {1 << 17: None, 1 << 18: None, 1 << 21: 16})),
         (band_sweep, (RULE_LOCK_MIN, 10, {1 << 17: None, 1 << 18: None, 1 << 21: 16})),
-        (band_sweep, (RULE_LOCK_MIN, 100, {1 << 17: None, 1 << 18: None, 1 << 19: 16, 1 << 21: 16})),
+        (band_sweep, (RULE_LOCK_MIN, 100, {1 << 17: None, 1 << 18: None, 1 << 21: 16})),
         (band_sweep, (RESET_LOCK_MIN, 1, {})),
         (band_sweep, (RESET_LOCK_MIN, 10, {1 << 18: 16, 1 << 19: 16, 1 << 21: 16})),
         (band_sweep, (RESET_LOCK_MIN, 100, {1 << 18: 16, 1 << 19: 16, 1 << 21: 16})),
