@@ -357,6 +357,68 @@ both values, so the rule has no margin beyond the ``sigma`` it is given. At
 10 Hz and 100 Hz the same 100 LSB of noise stays well inside the rule with the
 reset value.
 
+One LOCK_MIN for the whole band
+-------------------------------
+
+Raising the reset ``LOCK_MIN`` to the 1 Hz figure would fix the 1 Hz
+failures without a host write, so we ran the lock test with 517,141 as if it
+were the reset value, and with 131,072 beside it. Every current carries the
+cases' 100 LSB of uniform noise (58.0 LSB rms) and starts at twelve phases.
+It is stopped at frame 2,000, after which the noise alone runs for 3,000
+frames. The figures come from ``python3 model/check_long.py band --jobs 4``
+at commit 7ed162a, which took 2 s. The full ``python3 model/check_long.py
+--jobs 4`` at the same commit ended with ``26 passed, 3 failed, 6 reports
+only, 123 s``, with the same three failures as above.
+
+Each cell gives the frames at which lock came over the twelve phases and,
+after the slash, how many frames after the stop it was lost. "Never" means
+that lock did not come at any phase in 2,000 frames.
+
+========  =========  ==================  ==================  ==================  ================  ======
+LOCK_MIN  frequency  2^17 LSB            2^18 LSB            2^19 LSB            2^21 LSB          result
+========  =========  ==================  ==================  ==================  ================  ======
+517,141   1 Hz       never               never               15 to 851 at 4      15 to 16 / 4      pass
+                                                             phases, held to
+                                                             the stop at 1 / 4
+517,141   10 Hz      never               never               15 to 621 / 3 to 4  15 to 16 / 4      pass
+517,141   100 Hz     never               never               15 to 16 / 4        15 to 16 / 4      pass
+131,072   1 Hz       15 to 2,485, held   15 to 336 / 4 to    15 / 4 to 86,       15 / 4 to 86,     report
+                     to the stop at 5 /  86, 5 relocks       5 relocks           5 relocks
+                     16 to 74, 1 relock
+131,072   10 Hz      130 to 804, held    15 to 16 / 4        15 to 16 / 4        15 to 16 / 4      pass
+                     to the stop at 7 /
+                     3 to 4
+131,072   100 Hz     never               15 to 16 / 4        15 to 16 / 4        15 to 16 / 4      pass
+========  =========  ==================  ==================  ==================  ================  ======
+
+A claimed cell passes if the current never locks, or if it locks by frame 16
+at every phase, holds the lock to the stop, loses it within four frames and
+never locks again. Every cell is claimed except these, which are reported
+only:
+
+* the amplitudes within 1.4% of ``LOCK_MIN`` (2^17 at 131,072 and 2^19 at
+  517,141), because there the noise decides,
+* the 1 Hz row at 131,072, on which the stop sweep above already fails.
+
+With ``--wrong`` the run claims lock by frame 14 for 2^21 at 10 Hz and
+131,072. That run printed ``4 passed, 1 failed, 1 reports only``, and only
+that sweep failed.
+
+At 10 and 100 Hz, 517,141 refuses currents that the test sees far above the
+noise. Noise adds about 82 LSB rms to ``i - ip``, while the sine part
+``A sin(w)`` of a 2^18 LSB current is 1,029 LSB at 10 Hz and 10,292 LSB at
+100 Hz. With 131,072 the same currents lock at frame 15 or 16 and lose lock
+four frames after the stop. At 1 Hz, 517,141 refuses 2^17 and 2^18 as well,
+but there their ``A sin(w)`` of 51 and 103 LSB is close to the noise. The
+runs therefore confirm the specification's argument for a host-written
+value. A current of 2^19 lies 1.4% above 517,141 and locks late at some
+phases at 1 and 10 Hz.
+
+The losses at 131,072 and 1 Hz do not depend on the amplitude, because every
+amplitude sees the same noise after the stop. They reach 86 frames here,
+against 67 in the stop sweep above, which uses other seeds and stops at
+frame 400.
+
 Long workload
 -------------
 
@@ -425,6 +487,8 @@ settled them as follows.
    ``3.5 sigma / sin(w)`` along with ``STIM_FREQ``, which is 517,141 at 1 Hz,
    and keeps the reset value and the lock test as they were. The long checks
    at the reset value stay in and fail, and the same checks at 517,141 pass.
+   A reset value of 517,141 was run too, and it never locked currents of
+   2^17 and 2^18 LSB at 10 and 100 Hz (see One LOCK_MIN for the whole band).
 #. **sh at 1 Hz.** The specification gives ``sh`` as 25 at 1 Hz, which is
    ``SIN(134217)`` in the model.
 

@@ -241,27 +241,40 @@ quarter of the typical amplitude to lock, because its sine part of ``S`` has
 to clear the noise.
 
 The reset value is kept, and the test is not changed. A single reset value
-for the whole band of 1 to 100 Hz would have to be as large as the 1 Hz
-figure, and it would then refuse currents below 517,141 at 10 and 100 Hz,
-where the test sees them far above the noise. The noise is also set by the
-board's recording of the current, so no value fixed in the chip fits every
-board, while the host already programs ``STIM_FREQ`` for every frequency but
-the reset one. The rule leaves no margin for noise above its own ``sigma``.
-The host should use the noise that it measures on the current.
+for the whole band of 1 to 100 Hz would have to be the 1 Hz figure of
+517,141. In the model's lock test with that value, currents of 2^17 and
+2^18 LSB never locked at 10 or 100 Hz at any of twelve start phases, although
+the sine part ``A sin(w)`` of 2^18 LSB is 1,029 LSB at 10 Hz and 10,292 LSB
+at 100 Hz against 82 LSB rms of noise on ``i - ip``. With the reset value the
+same currents lock at frame 15 or 16 and lose lock four frames after a stop.
+The noise is also set by the board's recording of the current, so no value
+fixed in the chip fits every board, while the host already programs
+``STIM_FREQ`` for every frequency but the reset one. The rule leaves no margin
+for noise above its own ``sigma``. The host should use the noise that it
+measures on the current.
 
-The model's long checks (``python3 model/check_long.py`` on four processes,
-commit a247626) gave these figures for the cases' noise at 1 Hz.
+The model's long checks (``python3 model/check_long.py --jobs 4``) gave these
+figures for the cases' noise of 58 LSB rms. The 1 Hz rows come from commit
+a247626, and a run at commit 7ed162a gave them again along with the rows of
+small currents.
 
-=============================================  ===========================  ===========================
-1 Hz, 58 LSB rms on the current                ``LOCK_MIN`` 131,072         ``LOCK_MIN`` 517,141
-=============================================  ===========================  ===========================
-stop at twelve phases, frames to lose lock     4 to 67, one relock          4 at every phase, no relock
-stops kept past four frames (48, four seeds)   48                           0
-chip run stopped at frame 16,000, ``s`` = 12   5 frames regressed with old  none, last active 16,003
-                                               weights (up to 1,052,715
-                                               LSB), last active 16,012
-noise alone, 1,000,000 frames                  locked in 3,292 frames       never locked
-=============================================  ===========================  ===========================
+====================================================  =============================  =============================
+58 LSB rms on the current                             ``LOCK_MIN`` 131,072           ``LOCK_MIN`` 517,141
+====================================================  =============================  =============================
+1 Hz, stop at twelve phases, frames to lose lock      4 to 67, one relock            4 at every phase, no relock
+1 Hz, stops kept past four frames (48, four seeds)    48                             0
+1 Hz, chip run stopped at frame 16,000, ``s`` = 12    5 frames regressed with old    none, last active 16,003
+                                                      weights (up to 1,052,715
+                                                      LSB), last active 16,012
+1 Hz, noise alone, 1,000,000 frames                   locked in 3,292 frames         never locked
+10 Hz, 2^18 LSB at twelve phases                      locked at frame 15 or 16,      never locked
+                                                      lost 4 frames after a stop
+100 Hz, 2^18 LSB at twelve phases                     locked at frame 15 or 16,      never locked
+                                                      lost 4 frames after a stop
+10 and 100 Hz, 2^17 LSB at twelve phases              locked late at 10 Hz and       never locked
+                                                      never at 100 Hz, because
+                                                      2^17 is ``LOCK_MIN`` itself
+====================================================  =============================  =============================
 
 At 517,141 lock was lost within four frames at all 48 stops for noise of up to
 58.0 LSB rms, but at 69.6 LSB rms it was kept past four frames at 5 of 48 and
