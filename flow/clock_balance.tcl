@@ -3,6 +3,7 @@
 source flow/corners.tcl
 open_corners detail_route
 read_tree_timing
+restore_via_resistance
 
 # The tree is balanced on estimated wires. Routed, its branches came out up
 # to 0.12 ns faster and 0.05 ns slower than the estimate, which spread the

@@ -41,6 +41,46 @@ proc save_checkpoint {stage} {
   write_verilog -remove_cells [concat bondpad_70x70 sg13g2_Corner $io_fillers] $layout_dir/$stage.v
 }
 
+# The platform's RC script gives every via a tenth of the resistance that
+# the kit's technology LEF gives it (2 ohms for 20 on Via1 to Via4). Clock
+# trunks that climb between Metal4 and Metal5 then read about 0.1 ns early at
+# the fast corner, and hold that sign-off finds 0.03 ns short looked met
+# (run 018). From the global route on, and before every extraction, the vias
+# get the LEF's figures back. Placement and the tree keep the script's
+# figures, which were fitted together with its wire resistance for estimates
+# without routes. With the LEF's figures there, hold repair after the tree
+# turned buffers of the reset tree into delay cells and took 2 ns from its
+# recovery paths (run 034).
+proc restore_via_resistance {} {
+  global tech_lef
+  set input [open $tech_lef]
+  set layer ""
+  set cut 0
+  set count 0
+  set vias {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      lappend vias "$layer $ohms"
+      incr count
+      set cut 0
+    } elseif {[regexp {^\s*END\s} $line]} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $input
+  if {$count == 0} {
+    error "no cut layer resistance read from $tech_lef"
+  }
+  puts "via resistance (ohms): [join $vias {, }]"
+}
+
 proc read_timing_setup {sdc} {
   global rc_script layout_dont_use clock_rc_layer
   read_sdc $sdc

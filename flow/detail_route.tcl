@@ -3,6 +3,7 @@
 source flow/corners.tcl
 open_corners global_route
 read_tree_timing
+restore_via_resistance
 
 # Violations left by the router, counted from its report
 proc router_violations {} {

@@ -16,6 +16,7 @@ write_abstract_lef $handoff_dir/$design_top.lef
 # Parasitics by corner
 # One extraction with the kit's nominal rules serves every corner, with the
 # capacitance unit scaled as in the routed timing reports.
+restore_via_resistance
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $handoff_dir/$design_top.spef
 set input [open $handoff_dir/$design_top.spef]

@@ -13,6 +13,7 @@ open_corners final
 set rules $platform_dir/IHP_rcx_patterns.rules
 set spef_dir $layout_dir/spef
 file mkdir $spef_dir
+restore_via_resistance
 extract_parasitics -ext_model_file $rules
 write_spef $spef_dir/final_$mode.spef
 set input [open $spef_dir/final_$mode.spef]
