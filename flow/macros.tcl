@@ -114,7 +114,7 @@ proc place_at {inst x y orientation} {
 # Rows 1 and 3 face down and rows 2 and 4 face up, so each pair of rows faces
 # one lane channel. Rows 2 and 3 stand back to back across bank_gap. A bank is
 # 53 gcells and 3.77 um high, and what is left over goes to its back edge. It
-# is 95 gcells and 1.49 um wide, split between its two sides.
+# is 95 gcells and 1.49 um wide.
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set bank_w [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_h [expr {double([$bank_master getHeight]) / $dbu}]
@@ -130,10 +130,17 @@ set row_facing(2) up
 set row_facing(3) down
 set row_facing(4) up
 
-set side_excess [expr {$bank_w - floor($bank_w / $gcell_size) * $gcell_size}]
-set side_offset [snap [expr {$side_excess / 2}] $site_width]
-set column_x(west) [expr {[gcell_line [expr {$core_x0 + $field_west}]] - $side_offset}]
-set column_x(east) [expr {[gcell_line [expr {$column_x(west) + $bank_w + $spine_width}] ceil] - $side_offset}]
+# The spine carries most of the vertical traffic, so both columns keep their
+# spine edge on a gcell line and put the 1.49 um of width over 95 gcells on
+# their outer side. Split between the sides, it covered 1.01 um of the
+# spine's first gcell, whose capacity fell from 15 to 9, and that gcell
+# overflowed where the spine meets the upper lane channel (run 019).
+set spine_west [gcell_line [expr {$core_x0 + $field_west + $bank_w}]]
+set column_x(west) [expr {$spine_west - [snap [expr {$bank_w + $site_width - 1e-6}] $site_width]}]
+if {$column_x(west) + $bank_w > $spine_west} {
+  set column_x(west) [expr {$column_x(west) - $site_width}]
+}
+set column_x(east) [gcell_line [expr {$spine_west + $spine_width}] ceil]
 
 foreach {bank row column} {
   0 1 west  1 1 east

@@ -19,7 +19,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -offset $tm1_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset $tm2_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each via stack from a rail to a TopMetal1 strap is three cuts wide, not the
+# strap's ten. At full width the stacks close 8 of the 15 Metal2 and Metal4
+# tracks of every gcell under a strap, six straps cross the spine, and the
+# global route overflowed there by one track (run 020). The rails carry a few
+# microamperes a stack, so the extra resistance is of no account.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grids
