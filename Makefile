@@ -96,7 +96,7 @@ BACK_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 $(LAYOUT_DIR)/spares.odb:       $(LAYOUT_DIR)/detail_place.odb
 $(LAYOUT_DIR)/cts.odb:          $(LAYOUT_DIR)/spares.odb $(SDC_FILES)
 $(LAYOUT_DIR)/post_cts.odb:     $(LAYOUT_DIR)/cts.odb $(SDC_FILES)
-$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/post_cts.odb $(SDC_FILES)
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/post_cts.odb $(SDC_FILES) $(TRUNK_ROUTING_HOOK)
 $(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $(SDC_FILES)
 $(LAYOUT_DIR)/clock_balance.odb: $(LAYOUT_DIR)/detail_route.odb $(SDC_FILES) $(CLOCK_BALANCE_HOOK)
 

@@ -222,6 +222,61 @@ clock_tree_synthesis \
   {*}$tool_options
 set_propagated_clock [all_clocks]
 
+# Buffers on the trunk
+# The tree builder puts a root buffer of its own behind the pad and a level
+# of buffers between the trunk centre and the branches, which the trunk
+# already drives. Each stage cost 0.12 to 0.16 ns on every clock path at the
+# slow corner and took the arrivals past 2.5 ns (run 025), so both are taken
+# out again. Only buffers that drive nothing but trunk cells go.
+set trunk_names [lmap inst $trunk_cells {$inst getName}]
+set extra {}
+foreach driver [list $clock_pad $center] {
+  foreach output [$driver getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set only_trunk 1
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal] && [lsearch -exact $trunk_names [[$load getInst] getName]] < 0} {
+          set only_trunk 0
+        }
+      }
+      if {$only_trunk} {
+        lappend extra [$inst getName]
+      }
+    }
+  }
+}
+# The buffer command refuses clock buffers, so each one is bypassed by hand:
+# its loads go to its input net, and the buffer and its output net go.
+if {[llength $extra] > 0} {
+  puts "cts: [llength $extra] buffers of the tree builder taken off the trunk: [join $extra {, }]"
+  foreach name $extra {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load isInputSignal]} {
+        set load_inst [$load getInst]
+        set kept [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $load disconnect
+        $load connect $input_net
+        $load_inst setDoNotTouch $kept
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+} else {
+  puts "cts: no buffer of the tree builder on the trunk"
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

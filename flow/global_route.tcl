@@ -3,6 +3,7 @@
 source flow/corners.tcl
 open_corners post_cts
 read_tree_timing
+restore_via_resistance
 
 # Capacity
 # Metal2 and Metal3 carry the pin access of the rows and most short nets, so
@@ -16,7 +17,36 @@ read_tree_timing
 # spine meets the upper lane channel, which is real demand (runs 012, 013).
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment TopMetal2 0.15
+
+# Over a bank TopMetal1 is the only vertical layer left, two tracks to a
+# gcell between the straps. A cut of 0.15 rounds that down to one, and two
+# nets that crossed a bank in the same column overflowed it (runs 019 and
+# 030). TopMetal1 has no pins and few vias, so it keeps its full capacity.
+
+# Trunk on the top metals
+# The trunk's nets run 250 to 1,160 um from the root to the taps. On Metal4
+# and Metal5 each jog past a strap's via stack costs two 20 ohm vias, and
+# the trunk alone took 0.82 ns of the slow corner's arrival (run 030).
+# TopMetal1 and TopMetal2 carry them with a twentieth of the resistance. The
+# command that keeps a net to its layers is the layout tool's own, so it
+# stands in the tools folder, named by TRUNK_ROUTING_HOOK.
+set trunk_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clk_(root|trunk_north|trunk_center|branch_[a-z]+)[0-9]*$} [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  error "no trunk net found"
+}
+if {[info exists ::env(TRUNK_ROUTING_HOOK)] && $::env(TRUNK_ROUTING_HOOK) ne ""} {
+  source $::env(TRUNK_ROUTING_HOOK)
+  puts "routing: [llength $trunk_nets] trunk nets on TopMetal1 and TopMetal2"
+} else {
+  puts "routing: no trunk routing hook, the [llength $trunk_nets] trunk nets route on the clock layers"
+}
 
 file delete $layout_dir/global_route.congestion.rpt
 global_route -congestion_report_file $layout_dir/global_route.congestion.rpt -verbose
