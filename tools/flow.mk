@@ -16,6 +16,10 @@ export TREE_TOOL_OPTIONS := -max_skew 0.1
 # The routed tree is balanced again by the layout tool's own command.
 export CLOCK_BALANCE_HOOK := tools/clock_balance.tcl
 
+# The trunk of the clock tree is kept to the top metals by the layout tool's
+# own command.
+export TRUNK_ROUTING_HOOK := tools/trunk_routing.tcl
+
 # Simulation and equivalence
 SIM        := poppy
 EQUIV      := eqcheck
