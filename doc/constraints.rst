@@ -73,6 +73,20 @@ port                   clock             input or output delay  modes
 The specification gives no tester budget for the scan pins. We give each side
 40% of the 50 ns shift period, as for the serial ports' outputs.
 
+The budgets were set for a ``clk`` tree that reaches the flops 2.0 to 2.5 ns
+after its pad at the slow corner, and looked at again when the range moved
+to 2.2 to 2.7 ns (specification, clock tree and final utilization). The
+serial ports' bit clocks, frame syncs and data leave registers of the same
+tree and are sampled by registers of it, so only the tree's spread of 0.2 ns
+enters their budgets, whatever the arrival. A scan output leaves 2.7 ns
+(tree) + 0.5 ns (register) + 4.8 ns (pad) after the edge at the ``clk`` pin
+and must be valid 20 ns before the next one, 50 ns on, which leaves about
+22 ns. A scan input may change at the edge and reaches its flop through one
+pad while the clock takes 2.7 ns, so hold repair delays it by about that
+much, as for the SPI inputs below. The SPI ports have a tree of their own,
+and the pins without a clock are bounded from the pad. Sign-off times all of
+them on the routed tree.
+
 ``rst_n``, ``bist_start``, ``bist_done`` and ``bist_fail`` have no clock at
 the pin. Each is bounded to one core period of its mode instead, with no hold
 check. The same bound covers the pins that a mode does not use: the scan pins

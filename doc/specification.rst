@@ -554,7 +554,10 @@ stages from the pad. The taps stand on the spine in the north strip and in
 the upper and lower lane channels, and each takes the clock pins of its band
 of the die, SRAM pins and clock gates included. Each clock gate is placed in
 the middle of its own flops. The south strip's flops all sit behind clock
-gates, so it needs no tap.
+gates, so it needs no tap. The trunk's nets, from the root to the taps, are
+routed on TopMetal1 and TopMetal2, and the buffers that the tree builder puts
+behind the pad and between the trunk centre and the branches are taken out
+again.
 
 Below the taps the layout tool's tree builder takes the whole clock at once.
 It balances the gated branches against the rest, its leaves drive eight pins
@@ -574,7 +577,7 @@ over all flop and SRAM clock pins of the clock.
 figure                     slow corner         fast corner
 =========================  ==================  ==================
 ``clk`` spread             at most 0.2 ns      at most 0.2 ns
-``clk`` arrival            2.0 to 2.5 ns       reported
+``clk`` arrival            2.2 to 2.7 ns       reported
 ``spi_sclk`` spread        at most 0.2 ns      at most 0.2 ns
 ``spi_sclk`` arrival       reported            reported
 clock gate pins            reported            reported
@@ -589,12 +592,15 @@ Skew there only eats into hold, which the routed timing checks with the real
 tree, so the fast corner has the same bound.
 
 The port budgets in ``doc/constraints.rst`` assume that the clock reaches the
-flops about 2 to 2.5 ns after its pad at the slow corner, as the trees of
-runs 007 and 009 did, and the designed tree of run 016 does (2.199 to
-2.352 ns). A tree outside that range changes what the budgets
-assumed, and they must be looked at again. A clock gate's clock pin lies
-above its own part of the tree, so it is reached 0.4 to 1.2 ns before the
-flops, and these pins are only reported.
+flops 2.2 to 2.7 ns after its pad at the slow corner. Up to run 018 the
+range was 2.0 to 2.5 ns, but every arrival was read with the vias of the
+platform's RC script, at 2 ohms a tenth of the kit's technology LEF, which
+sign-off extracts with. At the LEF's 20 ohms run 018's tree reached its flops
+at 2.399 to 2.598 ns, where the flow had read 2.212 to 2.345 ns. The range
+was therefore moved up with the tree, at the same width, and the budgets were
+looked at again for it (``doc/constraints.rst``). A clock gate's clock pin
+lies above its own part of the tree, so it is reached 0.4 to 1.2 ns before
+the flops, and these pins are only reported.
 
 The constraints set no limit on clock-path slew (``set_max_transition
 -clock_path``). The tree's slews are held by the libraries' own limits, which

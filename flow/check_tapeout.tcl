@@ -85,6 +85,7 @@ set libraries(fast) [concat [list $cell_lib_fast $io_lib_fast] $sram_libs_fast]
 set parasitics_problem ""
 set spef_dir $layout_dir/spef
 file mkdir $spef_dir
+restore_via_resistance
 if {[catch {extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules} message]} {
   set parasitics_problem "no parasitics from $stage ([string trim $message])"
 } else {
@@ -194,7 +195,7 @@ proc range_text {range} {
 # Targets by clock and corner: the spread, then the arrival range where
 # there is one.
 set tree_targets {
-  clk      {slow {0.200 2.0 2.5} fast {0.200 {} {}}}
+  clk      {slow {0.200 2.2 2.7} fast {0.200 {} {}}}
   spi_sclk {slow {0.200 {} {}} fast {0.200 {} {}}}
 }
 set clock_problem $parasitics_problem
