@@ -38,3 +38,21 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016,2026-12-25,3977e15,signoff FAIL (drc),0.872,0.000,0.084,0,5,3589130
 017,2026-12-25,uncommitted,global_route,,,,1,not run,
 018,2026-12-25,c4a4eb5,detail_route,0.807,0.000,0.080,0,0,3589358
+019,2026-12-25,uncommitted,global_route,,,,1,not run,
+020,2026-12-25,uncommitted,global_route,,,,1,not run,
+021,2026-12-25,uncommitted,global_route,,,,1,not run,
+022,2026-12-25,uncommitted,final,0.585,0.000,0.058,0,not run,3601030
+023,2026-12-25,uncommitted,global_route,,,,1,not run,
+024,2026-12-25,uncommitted,global_route,,,,1,not run,
+025,2026-12-25,uncommitted,final,0.467,0.000,0.080,0,not run,3592476
+026,2026-12-25,uncommitted,final,0.484,0.000,0.071,0,not run,3593488
+027,2026-12-25,uncommitted,final,0.405,0.000,0.069,0,not run,3592310
+028,2026-12-25,uncommitted,global_route,,,,3,not run,
+029,2026-12-25,uncommitted,global_route,,,,1,not run,
+030,2026-12-25,uncommitted,final,0.453,0.000,0.053,0,not run,3581308
+031,2026-12-25,uncommitted,final,0.481,0.000,0.077,0,not run,3590237
+034,2026-12-25,uncommitted,final,-0.014,-0.014,0.073,0,not run,3596219
+035,2026-12-25,uncommitted,final,0.785,0.000,0.068,0,not run,3586454
+036,2026-12-25,uncommitted,final,0.559,0.000,0.063,0,not run,3584997
+037,2026-12-25,uncommitted,final,0.490,0.000,0.074,0,not run,3589763
+038,2026-12-25,82abe14,final,0.785,0.000,0.068,0,not run,3586454
