@@ -7,7 +7,11 @@ whose only pins are its 56 bond pads on TopMetal2. ``make handoff`` writes
 the views that a package, a board or a larger design needs into
 ``build/handoff``, from the final database and the merged GDS of the same
 build. Timing views come in the three corners of the kit below, and the
-constraints in the three modes of ``doc/constraints.rst``.
+constraints in the three modes of ``doc/constraints.rst``. The figures of
+these notes come from the release build (clean-checkout ``make signoff`` of
+commit 82abe14), unless another run is named. That build ended with
+``SIGNOFF PASS`` (29 checks passed, five not applicable), and the tapeout
+check and the three gate-level runs that follow it passed.
 
 Views
 =====
@@ -111,11 +115,11 @@ derates and clock uncertainty, and leave out the board. A negative hold
 means that the input may change that long before the edge.
 
 ===================================================  ===============  ===============
-figure (ns), run 016 (commit 3977e15)                slow             fast
+figure (ns), release build (commit 82abe14)          slow             fast
 ===================================================  ===============  ===============
-``spi_mosi``, ``spi_cs_n`` setup before the rise     6.967            3.345
-``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.686           -0.274
-``spi_miso`` changes after the rise                  6.113 to 6.578   2.318 to 2.731
+``spi_mosi``, ``spi_cs_n`` setup before the rise     3.780            2.156
+``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.619           -0.233
+``spi_miso`` changes after the rise                  6.011 to 6.495   2.303 to 2.723
 ===================================================  ===============  ===============
 
 Serial ports at the pins
@@ -130,19 +134,19 @@ figures come from the routed layout with extracted wires. Delays are at the
 libraries' own values without derate, and edges are 10 to 90%.
 
 ===================================================  ================  ===============
-figure (ns), run 016 (commit 3977e15)                slow              fast
+figure (ns), release build (commit 82abe14)          slow              fast
 ===================================================  ================  ===============
 load on each output (pF)                             11.81             11.43
-bit clock edge at its pin, rise and fall             3.463, 3.277      1.544, 1.450
+bit clock edge at its pin, rise and fall             3.463, 3.278      1.544, 1.450
 slowest edge of any output                           3.464             1.544
-``adc_bclk`` rises after ``clk`` at its pin          8.359 to 8.416    3.444 to 3.481
-``host_bclk`` rises after ``clk`` at its pin         7.574 to 7.668    3.187 to 3.239
-bit clock high time (122.64 ns nominal)              122.101           122.201
-``adc_fs`` changes after ``adc_bclk`` rises          -0.546 to -0.019  -0.444 to 0.026
-``host_fs``, ``host_sd`` change after                -0.576 to 0.414   -0.490 to 0.130
+``adc_bclk`` rises after ``clk`` at its pin          8.326 to 8.388    3.460 to 3.500
+``host_bclk`` rises after ``clk`` at its pin         7.798 to 7.892    3.266 to 3.317
+bit clock high time (122.64 ns nominal)              122.220           122.236
+``adc_fs`` changes after ``adc_bclk`` rises          -0.096 to 0.652   -0.307 to 0.228
+``host_fs``, ``host_sd`` change after                -0.611 to 0.369   -0.475 to 0.137
 ``host_bclk`` rises
-``adc_sd``, ``ref_sd`` valid by, after the rise      114.016           118.517
-``adc_sd``, ``ref_sd`` may change, after the rise    -5.892            -2.373
+``adc_sd``, ``ref_sd`` valid by, after the rise      114.036           118.422
+``adc_sd``, ``ref_sd`` may change, after the rise    -5.683            -2.335
 ===================================================  ================  ===============
 
 The edges and the high time are those of ``adc_bclk``, and ``host_bclk``'s
@@ -155,7 +159,7 @@ it at the slow corner.
 
 Each output thus has a 3.5 ns edge at the slow corner and 1.5 ns at the fast
 one, the same on every pin within 3 ps. For ADCs clocked by ``adc_bclk``
-this matters in two ways. Frame sync and data change within 0.6 ns of the
+this matters in two ways. Frame sync and data change within 0.7 ns of the
 bit clock's rise at the pins and are sampled on the fall, 122 ns later, so
 the edge costs at most its own length against a margin of more than 100 ns.
 The ADC's bit clock input, however, must take a 3.5 ns edge at 3.0 V
@@ -188,54 +192,58 @@ The crossings between ``spi_sclk`` and ``clk`` lie inside the chip. They are
 signed off with a bound of one core period and cannot be timed from outside.
 A read relies on eight ``spi_sclk`` periods between edges 8 and 16 for the
 core's answer, so the bus must keep ``spi_sclk`` at 10 MHz or less while
-``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk``, 5.714 ns
-at the slow corner in run 016 (commit 3977e15), covers only the slave's own
-registers and is no limit for the bus. ``rst_n`` and ``bist_start`` are
-asynchronous and synchronized inside, and ``bist_done`` and ``bist_fail`` are
-static levels, so none of the four needs a timed path on the board.
+``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk``, 4.925 ns
+at the slow corner, covers only the slave's own registers and is no limit
+for the bus. ``rst_n`` and ``bist_start`` are asynchronous and synchronized
+inside, and ``bist_done`` and ``bist_fail`` are static levels, so none of the
+four needs a timed path on the board.
 
 The figures of the sections SPI at the pins and Serial ports at the pins
 come from ``make handoff-figures``, which reads the final database and the
 extracted wires of the routed ``func`` timing (``flow/handoff_figures.tcl``)
-and prints one figure a line. For run 016, the release build (commit
-3977e15), it ran as plain ``make handoff-figures`` in a clean checkout of
-that commit, on the final database and ``func`` SPEF that the build's
-``make signoff`` had made, and printed 146 figures. Its run time was not
-recorded. On a copy of run 011's database without the SPEF it stopped with
+and prints one figure a line. For the release build it ran with ``BUILD``
+set to a copy of that build's ``synth`` and ``layout`` folders, in a
+checkout whose flow, constraints and Makefile equal commit 82abe14, so make
+rebuilt nothing and the script read the final database and ``func`` SPEF
+that the build's ``make signoff`` had made. It printed 146 figures in 3 s.
+On a copy of run 011's database without the SPEF it stopped with
 ``figures: .../spef/final_func_slow.spef is missing``.
 
 Power and IR drop
 =================
 
-Sign-off's power check of run 016, the release build (commit 3977e15), gave
-47.35 mW on the workload run, in mode ``func`` at the typical corner.
+Sign-off's power check of the release build gave 43.09 mW on the workload
+run, in mode ``func`` at the typical corner.
 
 ===================  =========
 part                 mW
 ===================  =========
-internal             29.27
-switching            17.90
+internal             28.61
+switching            14.29
 leakage              0.18
-total                47.35
-clock network        8.57
-flops                18.85
-logic                6.32
+total                43.09
+clock network        8.28
+flops                18.88
+logic                6.29
 SRAMs                4.78
-pad cells            8.83
+pad cells            4.86
 ===================  =========
 
-The static drop, with ideal supplies at the six pads of each rail, was
-2.22 mV (0.185%) on ``VDD`` and 3.52 mV (0.294%) on ``VSS``, against the
-specification's 1.6%. The analysis leaves out the pad cells' own current and
-``IOVDD`` and ``IOVSS``, which feed no logic cell. The pad cells took 3.70 mW
-in run 011 and 8.83 mW here. The scan outputs follow the last flop of each
-chain in operation, and the chains run in another order in this layout, which
-may explain the rise; it was not looked into. We have not checked whether
-the pad figure includes the charge of the 10 pF board loads from ``IOVDD``.
-As an estimate, each bit clock takes about 0.46 mW from a 3.3 V ``IOVDD``
-for its load (``C V^2 f`` at 4.24 MHz), and a data pin no more than half
-that. The figures are in ``runs/signoff.csv`` and
-``runs/016_release_build.rst``.
+The static drop of the same run, with ideal supplies at the six pads of each
+rail, was 2.56 mV (0.214%) on ``VDD`` and 4.03 mV (0.336%) on ``VSS``,
+against the specification's 1.6%. The worst point on ``VDD`` is the north
+tap of the clock tree (1634.2, 2574.7) and on ``VSS`` a clock gate in the
+upper lane channel beside the spine (2022.2, 1890.3). The analysis leaves
+out the pad cells' own current and ``IOVDD`` and ``IOVSS``, which feed no
+logic cell.
+
+The pad cells took 3.70 mW in run 011, 8.83 mW in run 016 and 4.86 mW here.
+The scan outputs follow the last flop of each chain in operation, and the
+chains run in another order in each layout, which may explain the spread.
+It was not looked into. We have not checked whether the pad figure includes
+the charge of the 10 pF board loads from ``IOVDD``. As an estimate, each bit
+clock takes about 0.46 mW from a 3.3 V ``IOVDD`` for its load (``C V^2 f``
+at 4.24 MHz), and a data pin no more than half that.
 
 Test pins in operation
 ======================
@@ -287,20 +295,22 @@ From SPI:
 
 Either way the result stays on the pins and in the registers until the next
 start, and a second request during a run is ignored. After the run the
-datapath initializes again and takes frames as after a reset. The
-gate-level run ``make gate-bist`` on the final netlist of run 016, the
-release build, started BIST from the pin and from ``CTRL.BIST_START`` and
-passed, and flagged a stuck bit in each SRAM alone (23 runs, in that build's
-``make signoff``).
+datapath initializes again and takes frames as after a reset. In the
+release build's ``make signoff``, the gate-level run ``make gate-bist`` on
+the final netlist started BIST from the pin and from ``CTRL.BIST_START`` and
+passed in 10,255 and 10,256 cycles, and flagged a stuck bit in each SRAM
+alone (23 runs).
 
 How they are made
 =================
 
 One layout session reads the final database and writes the netlist with
 supplies, the abstract and the parasitics. The wires are extracted once with
-the kit's nominal rules (``IHP_rcx_patterns.rules``), and the slow and fast
-files differ from the typical one only in their capacitance unit, the same
-scaling that ``flow/report_routed.tcl`` applies for the routed timing.
+the kit's nominal rules (``IHP_rcx_patterns.rules``) and the vias' resistance
+from the kit's technology LEF (20 ohms on Via1 to Via4), which the platform's
+RC script would otherwise set to a tenth of that. The slow and fast files
+differ from the typical one only in their capacitance unit, the same scaling
+that ``flow/report_routed.tcl`` applies for the routed timing.
 
 Each timing model is written in a session of its own that loads only its
 corner's libraries and SPEF, with the ``func`` constraints and propagated
@@ -387,24 +397,24 @@ timing.
 Run
 ===
 
-The views below are those of run 016, the release build (commit 3977e15).
-``make handoff`` wrote every view in a clean checkout of that commit, after
-its ``make signoff`` had built the layout, and the check passed
-(``handoff: 19 views checked``). The run's wall time was not recorded.
+The views below are those of the release build. ``make handoff`` wrote them
+in 22 s, with ``BUILD`` set to a copy of the build's ``synth`` and ``layout``
+folders as for the figures above, and the check passed (``handoff: 19 views
+checked``).
 
 =============================== ============
 view                            bytes
 =============================== ============
-``hoylake_chip.gds``            160,170,114
-``hoylake_chip.v``              18,786,392
-``hoylake_chip.pg.v``           26,830,509
-``hoylake_chip.lef``            952,936
-``hoylake_chip_slow.lib``       67,418
-``hoylake_chip_typical.lib``    68,007
-``hoylake_chip_fast.lib``       67,536
-``hoylake_chip_slow.spef``      109,644,869
-``hoylake_chip_typical.spef``   109,644,866
-``hoylake_chip_fast.spef``      109,644,869
+``hoylake_chip.gds``            157,342,522
+``hoylake_chip.v``              18,740,486
+``hoylake_chip.pg.v``           26,760,027
+``hoylake_chip.lef``            1,049,265
+``hoylake_chip_slow.lib``       74,250
+``hoylake_chip_typical.lib``    74,224
+``hoylake_chip_fast.lib``       74,510
+``hoylake_chip_slow.spef``      115,208,677
+``hoylake_chip_typical.spef``   115,208,674
+``hoylake_chip_fast.spef``      115,208,677
 ``hoylake_chip_func.sdc``       9,950
 ``hoylake_chip_shift.sdc``      6,998
 ``hoylake_chip_bist.sdc``       9,950
@@ -414,31 +424,48 @@ view                            bytes
 The check prints the delays below from the first entry of each table of the
 models.
 
-=====================================  ========  ========  ========
-figure (ns), run 016 (commit 3977e15)  slow      typical   fast
-=====================================  ========  ========  ========
-slowest clock to output                6.615     3.969     2.649
-minimum period of ``clk``              8.642     5.481     3.723
-clock tree delay of ``clk``            2.331     1.502     1.026
-minimum period of ``spi_sclk``         5.714     3.637     2.429
-clock tree delay of ``spi_sclk``       1.235     0.764     0.493
-=====================================  ========  ========  ========
+===========================================  ========  ========  ========
+figure (ns), release build (commit 82abe14)  slow      typical   fast
+===========================================  ========  ========  ========
+slowest clock to output                      7.182     4.305     2.840
+minimum period of ``clk``                    8.649     5.490     3.648
+clock tree delay of ``clk``                  2.530     1.613     1.087
+minimum period of ``spi_sclk``               4.925     3.147     2.127
+clock tree delay of ``spi_sclk``             1.120     0.712     0.476
+===========================================  ========  ========  ========
 
-The slow minimum period of ``clk`` leaves 0.792 ns of the 9.434 ns period,
+The slow minimum period of ``clk`` leaves 0.785 ns of the 9.434 ns period,
 which is the setup slack of the same build's routed ``func`` timing
-(+0.792 ns). The clock tree is the designed one of the specification
-(section Clock tree and final utilization). A trunk runs from a root buffer
-below the ``clk`` pad down the spine, one branch buffer feeds each tap, the
-tree builder works below the taps, and the routed tree is balanced again on
-its extracted wires. The tapeout check of run 016 at commit 91a8eaf, whose
-final DEF and netlist the release build made again byte for byte, measured
-the routed arrivals of ``clk`` at the slow corner as 2.199 to 2.352 ns
-(spread 0.153 ns). The model's slow tree delay of 2.331 ns lies inside that
-range, and both lie inside the 2.0 to 2.5 ns that the port budgets of
-``doc/constraints.rst`` assume.
+(+0.785 ns), where sign-off's slack check read +0.884 ns. The clock tree is
+the designed one of the specification (section Clock tree and final
+utilization). A root buffer below the ``clk`` pad drives a trunk down the
+spine to its centre, and from there one branch buffer feeds each tap. The
+trunk's nets, from the root to the taps, are routed on TopMetal1 and
+TopMetal2, and the buffers that the tree builder puts behind the pad and
+between the trunk centre and the branches are taken out again. The tree
+builder works below the taps, and the routed tree is balanced again on its
+extracted wires.
 
-As a read-back, the layout tool read run 016's abstract (one cell of
-3,265.92 um square with 40 pins) and its three models without an error. It
-warned only that the three models hold the same cell. No other tool has read
-the views. Of the views, only ``hoylake_chip.gds`` and ``constraints/*.sdc``
-are copies of files that sign-off reads.
+The tapeout check in the release build's ``make signoff``, which extracts
+with the via resistance of the kit's technology LEF as sign-off does,
+measured the routed arrivals of ``clk`` at 2.387 to 2.542 ns (spread
+0.155 ns) at the slow corner and 1.002 to 1.095 ns (spread 0.093 ns) at the
+fast one. The model's slow tree delay of 2.530 ns lies inside that range,
+and both lie inside the 2.2 to 2.7 ns of the specification, which the port
+budgets of ``doc/constraints.rst`` assume. The model's fast tree delay of
+1.087 ns lies inside the fast range too. For ``spi_sclk`` the check gave
+1.118 to 1.135 ns at the slow corner, against the model's 1.120 ns.
+
+As a read-back, the layout tool read the kit's technology LEF, the release
+build's abstract and then its slow, typical and fast models in one session.
+The abstract gave one cell, ``hoylake_chip``, of 3,265.92 um square with
+40 pins (36 signal pins and the four supply nets), and the models gave the
+libraries ``hoylake_chip_slow``, ``hoylake_chip_typical`` and
+``hoylake_chip_fast``. Nothing stopped with an error, and the only warnings
+were that the typical and fast models hold the same cell as the slow one.
+The same session stopped with an error on a copy of the abstract cut off
+after 500,000 bytes (``the file ends too early``) and on a copy of the fast
+model cut off after 30,000 bytes (``a string has no end``). The read-back
+checks that the views parse, not what they hold. No other tool has read the
+views. Of the views, only ``hoylake_chip.gds`` and ``constraints/*.sdc`` are
+copies of files that sign-off reads.
