@@ -155,9 +155,10 @@ Both multicycles rest on the fixed phase of the one divider. In
 ``rtl/frame_timer.v`` the ``capture`` strobe is high only in phase 12, so the
 receivers load on the edge that sets phase 13, and the ``launch`` strobe is
 high only in phase 24, so the transmitters and frame syncs change on the edge
-that sets phase 0. The frame timer asserts, in every simulation, that the bit
-clocks follow the phase and that ``capture`` is high only in phase 12. The
-``launch`` strobe has no such assertion yet.
+that sets phase 0. The frame timer asserts, in every simulation after reset,
+that the bit clocks follow the phase, that ``capture`` is high only in phase
+12 and that ``launch`` is high only in phase 24 (``make
+frame-timer-badinput`` shows each of these firing on a fault).
 
 SPI
 ===

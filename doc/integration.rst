@@ -237,13 +237,17 @@ upper lane channel beside the spine (2022.2, 1890.3). The analysis leaves
 out the pad cells' own current and ``IOVDD`` and ``IOVSS``, which feed no
 logic cell.
 
-The pad cells took 3.70 mW in run 011, 8.83 mW in run 016 and 4.86 mW here.
-The scan outputs follow the last flop of each chain in operation, and the
-chains run in another order in each layout, which may explain the spread.
-It was not looked into. We have not checked whether the pad figure includes
-the charge of the 10 pF board loads from ``IOVDD``. As an estimate, each bit
-clock takes about 0.46 mW from a 3.3 V ``IOVDD`` for its load (``C V^2 f``
-at 4.24 MHz), and a data pin no more than half that.
+The pad cells took 3.70 mW in run 011, 8.83 mW in run 016 and 4.86 mW here. By
+instance in the same power run, the six ``scan_out`` pads take 3.53 mW of it
+(``scan_out[4]`` 1.70, ``scan_out[1]`` 1.17 and ``scan_out[3]`` 0.58 mW), and
+the two bit clocks 0.52 mW each. The scan outputs follow the last flop of each
+chain in operation, and the chains end on other flops in each layout, which
+fits the spread (run 016 was not broken down by pad). Holding them low outside
+shift would save most of it, but that is a change to the scan stitching after
+this release. We have not checked whether the pad figure includes the charge
+of the 10 pF board loads from ``IOVDD``. As an estimate, each bit clock takes
+about 0.46 mW from a 3.3 V ``IOVDD`` for its load (``C V^2 f`` at 4.24 MHz),
+and a data pin no more than half that.
 
 Test pins in operation
 ======================

@@ -3,18 +3,18 @@ hoylake,bench_frame_cycles,5593
 hoylake,bench_lanes,4
 hoylake,bench_latency_frames,10
 hoylake,bench_update_cycles,174
-hoylake,cell_area_um2,1.29709e+06
+hoylake,cell_area_um2,1.29442e+06
 hoylake,core_area_um2,6.45241e+06
 hoylake,die_area_um2,1.06662e+07
-hoylake,excepted_endpoints,22254
+hoylake,excepted_endpoints,22190
 hoylake,exceptions,30
-hoylake,hold_slack_ns,0.084322
+hoylake,hold_slack_ns,0.087842
 hoylake,max_delays_ns,59.434
 hoylake,multicycles,49
 hoylake,period_ns,9.434
-hoylake,power_mw,47.3475
-hoylake,setup_slack_ns,0.872136
+hoylake,power_mw,43.0878
+hoylake,setup_slack_ns,0.884499
 hoylake,synth_cells,57833
 hoylake,timed_endpoints,95613
 hoylake,update_budget_cycles,46
-hoylake,wire_length_um,4.2251e+06
+hoylake,wire_length_um,4.25033e+06

@@ -12,72 +12,75 @@ runs at 106 MHz from a pad, with eleven SRAMs, inside a 56-pad ring.
 
 The RTL is frozen (see the specification, RTL freeze) and the chip has been
 built from it to a merged GDS with pads, seal ring, decap, spares and fill.
-The clock tree is designed from the data flow: a trunk from the `clk` pad
-down the spine to taps in the north strip and the two lane channels, with
-the routed tree balanced again (runs 012 and 016).
+The clock tree is designed from the data flow: a trunk from the `clk` pad on
+the top metals down the spine to taps in the north strip and the two lane
+channels, with the routed tree balanced again (runs 012, 016 and 038).
 
-**Not signed off.** The last full `make signoff` from a clean checkout
-(commit 3977e15, run 016, 125 minutes) gave SIGNOFF FAIL on one check: DRC
-found five Metal1 wires 0.2 um below the row-1 banks, against the 0.22 um of
-rule M1.e. All other 28 checks and every own check passed. The fix, a Metal1
-obstruction along the macros' long edges (commit c4a4eb5, run 018), passed
-DRC, slack, clocks and the electrical checks in a partial sign-off, with
-hold at the fast corner down to +0.050 ns; its full clean-checkout `make
-signoff` has not been run. See Open below.
+**Release 1.0 is signed off.** A full `make signoff` from a clean checkout of
+commit 82abe14 (run 039, 113 minutes) gave SIGNOFF PASS with 29 checks
+passed and five not applicable, and the tapeout check and the three
+gate-level runs that follow it passed. The hand-off views, the integration
+notes and the pin order were made from that build. The release bars
+(`--release`) were not run, because `signoff/pending` still lists the lock
+test at 1 Hz with the reset `LOCK_MIN` (see Open below). The record is
+`runs/039_release_1_0.rst`.
 
 ## Targets and results
 
-Figures come from run 016 as built from a clean checkout of commit 3977e15
-by `make signoff SIGNOFF_ARGS=--record` (`runs/016_release_build.rst`,
-`runs/signoff.csv`), unless another run is named.
+Figures come from run 039, the release build, made from a clean checkout of
+commit 82abe14 by `make signoff SIGNOFF_ARGS=--record`
+(`runs/039_release_1_0.rst`, `runs/signoff.csv`), unless another run is
+named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 106 MHz, no negative slack | +0.872 ns func and bist, +21.20 ns shift | sign-off slack, run 016 |
-| hold, every mode | no negative slack | +0.084 ns fast, +0.151 ns typical, +0.254 ns slow | sign-off slack, run 016 |
-| channel update | at most 512/L + 72 = 200 cycles | 174 cycles | chip bench `workload`, FIGURE update_cycles, run 016 |
-| frame schedule | at most 6,625 cycles | 5,593 cycles | chip bench `workload`, FIGURE frame_cycles, run 016 |
-| latency | at most 11 frames | 10 frames | chip bench, FIGURE latency_frames, run 016 |
-| cells | about 31,000 planned (an estimate), 93,000 sign-off bar | 57,797 synthesized (10,330 flip-flops), 70,548 placed standard cells; by unit in the specification, Cells by unit | `make synth`; `make tapeout`, run 016 |
-| utilization | 53% at the scan netlist | 53.45%, core 2,540.16 um, die 3,265.92 um (10,666,233 um2) | CI floorplan check; sign-off goals, run 016 |
-| IR drop | 1.6% per rail at the workload's power | 0.185% on VDD, 0.294% on VSS, at 47.35 mW | sign-off ir, run 016 |
-| decap, spares | 60% of filler sites, 200 um | 95.9%, 189.9 um | `make tapeout`, run 016 |
-| TM2.bR | 5 um beside wide TopMetal2 over 50 um | no fault in 288 shapes | `make tapeout`, run 016 |
-| clock tree, slow | spread at most 0.2 ns, arrival 2.0 to 2.5 ns | 2.199 to 2.352 ns, spread 0.153 ns | `make tapeout`, run 016 |
-| clock tree, fast | spread at most 0.2 ns | 0.948 to 1.036 ns, spread 0.088 ns | `make tapeout`, run 016 |
-| DRC | clean on the merged GDS | **5 M1.e markers** in run 016; clean in run 018 with the fix (3 of 3 items; 749 bond-pad markers inside the kit's pad cells noted, not counted) | sign-off drc, runs 016 and 018 |
-| LVS | clean | 26 of 26 items | sign-off lvs, run 016 |
-| scan shift, final netlist | every chain | 6 chains, 10,330 flops, shift and capture pass | `make gate-scan`, run 016 |
-| unknown outputs after reset | none | none | `make gate-xcheck`, run 016 |
-| memory BIST, final netlist | all eleven SRAMs pass | 23 runs pass, from pin and SPI, a stuck bit in each SRAM flagged alone | `make gate-bist`, run 016 |
-| coverage | 90% lines and branches | passed | sign-off coverage, run 016 |
-| mutants | 26 of 30 and 14 of 20 | passed (survivors 5, 10 and 16) | sign-off mutants, run 016 |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc alone | run 016, commit 3977e15 |
+| core clock, slow corner | 106 MHz, no negative slack | +0.884 ns func and bist, +21.59 ns shift | sign-off slack, run 039 |
+| hold, every mode | no negative slack | +0.088 ns fast, +0.166 ns typical, +0.275 ns slow | sign-off slack, run 039 |
+| channel update | at most 512/L + 72 = 200 cycles | 174 cycles | chip bench `workload`, FIGURE update_cycles, run 039 |
+| frame schedule | at most 6,625 cycles | 5,593 cycles | chip bench `workload`, FIGURE frame_cycles, run 039 |
+| latency | at most 11 frames | 10 frames | chip bench, FIGURE latency_frames, run 039 |
+| cells | about 31,000 planned (an estimate), 93,000 sign-off bar | 57,797 synthesized (10,330 flip-flops; sign-off counts 57,833), 71,332 placed; by unit in the specification, Cells by unit | `make synth`; sign-off size and placement, run 039 |
+| utilization | 53% at the scan netlist | 53.45%, core 2,540.16 um, die 3,265.92 um (10,666,233 um2) | CI floorplan check; sign-off goals, run 039 |
+| power | reported | 43.09 mW on the workload, 4.86 mW of it in the pad cells | sign-off power, run 039 |
+| IR drop | 1.6% per rail at the workload's power | 0.214% on VDD, 0.336% on VSS | sign-off ir, run 039 |
+| decap, spares | 60% of filler sites, 200 um | 96.0%, 189.3 um | `make tapeout`, run 039 |
+| TM2.bR | 5 um beside wide TopMetal2 over 50 um | no fault in 316 shapes | `make tapeout`, run 039 |
+| clock tree, slow | spread at most 0.2 ns, arrival 2.2 to 2.7 ns | 2.387 to 2.542 ns, spread 0.155 ns | `make tapeout`, run 039 |
+| clock tree, fast | spread at most 0.2 ns | 1.002 to 1.095 ns, spread 0.093 ns | `make tapeout`, run 039 |
+| DRC | clean on the merged GDS | clean, 3 of 3 items (749 bond-pad markers inside the kit's pad cells noted, not counted) | sign-off drc, run 039 |
+| LVS | clean | 26 of 26 items | sign-off lvs, run 039 |
+| scan shift, final netlist | every chain | 6 chains, 10,330 flops, shift and capture pass | `make gate-scan`, run 039 |
+| unknown outputs after reset | none | none | `make gate-xcheck`, run 039 |
+| memory BIST, final netlist | all eleven SRAMs pass | 23 runs pass, from pin and SPI, a stuck bit in each SRAM flagged alone | `make gate-bist`, run 039 |
+| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | sign-off coverage, run 039 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 (survivors 5, 10 and 16) | sign-off mutants, run 039 |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | run 039, commit 82abe14 |
+
+The clock arrival range was 2.0 to 2.5 ns until run 038. Every arrival up to
+run 018 had been read with the vias of the platform's RC script, a tenth of
+the kit's resistance, and read with the kit's, runs 016 and 018 reached their
+flops at up to 2.539 and 2.598 ns. The range moved up with the tree, at the
+same width, and the port budgets were looked at again
+(`runs/038_via_resistance_and_trunk.rst`, `doc/constraints.rst`).
 
 ## Open
 
-- The landing head has no full clean-checkout `make signoff`. Run 016's
-  (commit 3977e15) failed on DRC alone, with five 0.16 um Metal1 wires 0.2 um
-  from the row-1 banks (rule M1.e asks 0.22 um). The fix of commit c4a4eb5
-  passed DRC and timing in a partial sign-off in run 018
-  (`runs/018_metal1_beside_macros.rst`), where hold at the fast corner fell
-  to +0.050 ns, 11 ps under run 011's. A full run of the head is the next
-  work (`signoff/pending`).
-- Release 1.0 is not made: the release bars (`--release`) need an empty
-  `signoff/pending`, and the hand-off views and integration notes are those
-  of run 016, the layout with the DRC fault.
 - At 1 Hz the lock test needs `LOCK_MIN` raised for a noisy current. The
-  specification now has the host write `LOCK_MIN` of at least 3.5 sigma /
-  sin(w) below 3.95 Hz, and the model's long checks pass at that value. The
-  three checks at the reset value still fail and stay listed
-  (`signoff/pending`, `model-long-checks`).
-- The power in the pad cells rose from 3.70 to 8.83 mW between runs 011 and
-  016, probably because the scan outputs follow the chains' last flops in
-  operation and the chains run in a new order. It was not looked into.
+  specification has the host write `LOCK_MIN` of at least 3.5 sigma / sin(w)
+  below 3.95 Hz, and the model's long checks pass at that value. The three
+  checks at the reset value still fail and stay listed (`signoff/pending`,
+  `model-long-checks`, with three attempts). So the release bars
+  (`--release`) were not run on release 1.0.
+- The static drop on VSS rose to 0.336% (run 016: 0.294%, run 011 about
+  0.25%), most likely with the power grid's via stacks cut to three cuts to
+  free routing tracks. It is a fifth of the limit, and it was not separated
+  from the other changes of run 038.
+- The scan outputs follow the chains' last flops in operation and take
+  3.53 mW of the pad cells' 4.86 mW. Holding them low outside shift is a
+  change to the scan stitching that was not made.
 - The notch's RTL check keeps an unknown-value guard, which a random
   two-state start can get past, as the frame timer's did.
 - Mutants: the survivors change nothing at the pins (`doc/verification.rst`).
-- Misses and their figures stand in `signoff/pending`.
 
 ## Building
 
