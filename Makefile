@@ -180,7 +180,7 @@ tapeout-badinput: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_D
 	$(call tapeout_bad_run,tight,$(foreach mode,func shift bist,SDC_$(mode)=$(TAPEOUT_BAD_LAYOUT)/bad_$(mode)_tight.sdc),slew (func|shift|bist))
 	$(call tapeout_bad_run,misspelt,SDC_func=$(TAPEOUT_BAD_LAYOUT)/bad_func_misspelt.sdc,clock slew)
 
-.PHONY: cts route final gds tapeout signoff signoff-quick picture-routed
+.PHONY: cts route final gds tapeout signoff-1.0 signoff-quick picture-routed
 
 # Routed layout picture
 ROUTED_PICTURE ?= doc/layout_routed.png
@@ -225,15 +225,16 @@ frame-timer-badinput: rtl/frame_timer.v tb/frame_timer_tb.sv
 	done
 OWN_GATE_CHECKS := $(GATE_CHECKS) gate-bist
 
-# Sign-off reads the netlist, final database and GDS of this build. The
-# project's own checks run after it, and each part runs even when one
-# before it fails.
+# Release 1.0's sign-off reads the netlist, final database and GDS of this
+# build. The project's own checks run after it, and each part runs even when
+# one before it fails. Release 1.1's sign-off is the target signoff, in the
+# ECO section below.
 SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake
 SIGNOFF_JOBS ?= 4
 # More options of the sign-off command, such as --record for the table of runs
 SIGNOFF_ARGS ?=
 
-signoff: final gds
+signoff-1.0: final gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(PNR_RUN) flow/check_tapeout.tcl > $(LAYOUT_DIR)/check_tapeout.log 2>&1 || status=1; \
@@ -272,7 +273,7 @@ include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
-CI_STEPS := function flow timing equivalence early floorplan
+CI_STEPS := function flow timing equivalence early floorplan eco
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
 # Coverage runs since RTL freeze.
@@ -443,3 +444,123 @@ handoff-figures: $(LAYOUT_DIR)/final_func.corners.summary flow/handoff_figures.t
 	$(PNR_RUN) flow/handoff_figures.tcl > $(LAYOUT_DIR)/handoff_figures.log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/handoff_figures.log; exit 1; }
 	@cat $(LAYOUT_DIR)/handoff_figures.txt
+
+#----------------------------------------------------------------------------
+# Release 1.1: ECO on the routed release 1.0 database
+#----------------------------------------------------------------------------
+
+# The frozen tree above still builds release 1.0. The ECO's RTL, bench, model
+# and case changes are patches in eco/, applied to a copy of the tree, which
+# is synthesized for the equivalence checks. The layout change is a script on
+# release 1.0's final database that builds the new logic from spare cells by
+# metal changes alone.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BUILD   := $(BUILD)/eco
+ECO_TREE    := $(ECO_BUILD)/tree
+ECO_LAYOUT  := $(ECO_BUILD)/layout
+ECO_SYNTH   := $(ECO_BUILD)/synth/hoylake_chip.v
+ECO_DESIGN  := $(ECO_BUILD)/design.json
+ECO_SOURCES := $(shell find rtl tb model tests constraints flow tools -type f) $(wildcard doc/*.rst) design.json Makefile
+ECO_SIGNOFF_CONFIG := signoff/hoylake_eco.toml
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_eco
+
+# Release 1.0's final DEF, from run 039
+RELEASE_1_0_DEF_SHA256 := eco/release_1_0_def.sha256
+
+.PHONY: eco-tree eco-synth eco eco-gds signoff release-1.0-def ci-eco
+
+# Patched copy of the tree
+$(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	@test -n '$(ECO_PATCHES)' || { echo "no patch in eco/"; exit 1; }
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	tar cf - rtl tb model tests constraints flow tools doc design.json Makefile | tar xf - -C $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(ECO_TREE) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_DESIGN): $(ECO_TREE)/.patched eco/design_json.py
+	python3 eco/design_json.py $(ECO_TREE) $@
+
+eco-tree: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, which the equivalence checks compare with
+$(ECO_SYNTH): $(ECO_TREE)/.patched
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(ECO_BUILD)) synth
+
+eco-synth: $(ECO_SYNTH)
+
+# Metal-only change on the final database
+# The scan checkpoint and chain list stay those of release 1.0, whose cells
+# and chains the ECO leaves as they are.
+$(ECO_LAYOUT)/start.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_swap.odb
+	@mkdir -p $(ECO_LAYOUT)
+	cp $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT)/
+	cp $< $@
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/start.odb flow/eco_lock_floor.tcl $(BACK_COMMON)
+	FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/eco_lock_floor.tcl > $(ECO_LAYOUT)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
+	@grep -E "^(eco|antenna):" $(ECO_LAYOUT)/eco.log | grep -v " drives " || true
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
+
+ECO_ROUTED_REPORTS := $(ROUTED_MODES:%=$(ECO_LAYOUT)/final_%.corners.summary)
+
+define eco_routed_rule
+$(ECO_LAYOUT)/final_$(1).corners.summary: $(ECO_LAYOUT)/final.odb $$(SDC_$(1)) flow/report_routed.tcl $(BACK_COMMON)
+	FLOW_BUILD=$(ECO_BUILD) REPORT_MODE=$(1) REPORT_SDC=$$(SDC_$(1)) \
+	  $(PNR_RUN) flow/report_routed.tcl > $(ECO_LAYOUT)/final_$(1).timing.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/final_$(1).timing.log; exit 1; }
+endef
+$(foreach mode,$(ROUTED_MODES),$(eval $(call eco_routed_rule,$(mode))))
+
+eco: $(ECO_LAYOUT)/final.odb $(ECO_ROUTED_REPORTS)
+	@cat $(ECO_ROUTED_REPORTS)
+
+# Seal ring and GDS of the changed layout
+$(ECO_LAYOUT)/sealring.gds: $(ECO_LAYOUT)/final.def
+	read width height < <(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  /^DIEAREA/ { print ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $<); \
+	$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$$width -rd height=$$height -rd output=$(abspath $@) \
+	  > $(ECO_LAYOUT)/sealring.log 2>&1 || { tail -30 $(ECO_LAYOUT)/sealring.log; exit 1; }
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/sealring.gds flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$(ECO_LAYOUT)/final.def -rd seal_file=$(ECO_LAYOUT)/sealring.gds -rd gds_file=$@ \
+	  > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -30 $(ECO_LAYOUT)/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_LAYOUT)/gds.log
+
+eco-gds: $(ECO_LAYOUT)/final.gds
+
+# The rebuilt release 1.0 layout must be run 039's, byte for byte.
+release-1.0-def: $(LAYOUT_DIR)/final.def
+	@expected=$$(cut -d ' ' -f 1 $(RELEASE_1_0_DEF_SHA256)); \
+	built=$$(sha256sum < $< | cut -d ' ' -f 1); \
+	if [ "$$built" = "$$expected" ]; then echo "release 1.0 DEF: $$built, equal to run 039's"; \
+	else echo "release 1.0 DEF: $$built, run 039's was $$expected"; exit 1; fi
+
+# Release 1.1's sign-off: release 1.0 rebuilt and compared, the ECO applied,
+# and the ECO configuration's sign-off with the project's own checks on the
+# result. The gate-level checks run in the patched copy, so that the scan
+# capture is predicted from the patched RTL.
+ECO_GATE_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(ECO_BUILD)) \
+  -o $(abspath $(ECO_LAYOUT))/final.odb
+
+signoff: release-1.0-def eco-tree eco-synth eco eco-gds
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/check_tapeout.tcl > $(ECO_LAYOUT)/check_tapeout.log 2>&1 || status=1; \
+	cat $(ECO_LAYOUT)/check_tapeout.rpt 2>/dev/null || tail -30 $(ECO_LAYOUT)/check_tapeout.log; \
+	for check in $(OWN_GATE_CHECKS); do \
+	  $(ECO_GATE_MAKE) $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: release 1.1 sign-off and own checks passed"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+# The ECO configuration's quick checks on the patched copy, for CI
+ci-eco: eco-tree
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/ci-eco

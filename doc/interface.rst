@@ -165,15 +165,27 @@ the lock flag of the newest frame, which changes about 30 cycles after each
 ``frame_done``. ``INIT_DONE`` and ``LOCKED`` read 0 while the datapath is in
 reset, which includes a BIST run.
 
-``LOCK_MIN`` must be at least ``3.5 sigma / sin(w)``, where ``sigma`` is the
-rms noise on the recorded current in ADC LSB and ``w = 2 pi STIM_FREQ / 2^32``.
-The reset value meets this at the reset ``STIM_FREQ`` for noise of up to
-147 LSB rms. At low frequencies the host must write ``LOCK_MIN`` from the rule
-along with ``STIM_FREQ``, because otherwise noise can hold the lock past the
-eight frames of look-ahead after the stimulation stops, and the channels then
-subtract an artifact that has gone. For 58 LSB rms the reset value serves from
-3.95 Hz up, and at 1 Hz (``STIM_FREQ`` 268435) the rule gives 517141. The
-specification derives the rule under Reference generator.
+The lock test compares the current with a sine of amplitude ``LOCK_MIN``,
+but never with one whose part ``LOCK_MIN sin(w)`` is below 255 LSB, where
+``w = 2 pi STIM_FREQ / 2^32``. This floor keeps lock from outlasting a stop
+for a current with up to 72.9 LSB rms of noise at any frequency, so the reset
+value of ``LOCK_MIN`` serves from 1 to 100 Hz. Only for a noisier current
+must the host write ``LOCK_MIN`` of at least ``3.5 sigma / sin(w)`` at the
+lowest frequency that it uses, where ``sigma`` is the rms noise on the
+recorded current in ADC LSB. Otherwise noise can hold the lock past the eight
+frames of look-ahead after the stimulation stops, and the channels then
+subtract an artifact that has gone. At 1 Hz the floor asks for a current of
+about 650,000 LSB to lock. Release 1.0 had no floor, and its host had to write
+``LOCK_MIN`` at low frequencies. The specification derives the rule and the
+floor under Reference generator.
+
+A write to ``STIM_FREQ`` or ``LOCK_MIN`` takes effect from the reference
+generator's next run, which starts at the next ``frame_done``, and clears
+neither the lock flag nor its counts. A ``LOCK_MIN`` of 0 no longer locks a
+zero current, as it did in release 1.0, because ``V`` stays at 255 or more.
+``STIM_FREQ`` is meant for 1 to 100 Hz. Values of 2^31 and above are half a
+turn per frame or more, where ``SIN(STIM_FREQ >> 1)`` leaves the table's
+first half and the lock test is not specified.
 
 Configuration timing
 --------------------

@@ -24,6 +24,12 @@ command                                              what it does
 ``python3 model/gen_cases.py [NAME ...]``            writes ``tests/cases/NAME/`` for every case (or the named
                                                      ones), prints lock, saturation and residual figures, and
                                                      exits 1 if a case fails its own check
+``... --folder DIR``                                 writes the case folders under ``DIR`` instead, to compare
+                                                     them with the committed ones
+``... --floor 0 --dry-run``                          runs the cases with release 1.0's lock test, which the 1 Hz
+                                                     lock cases must fail
+``python3 model/gen_cases.py --search``              prints the seeds, phases and stops of the 1 Hz lock cases,
+                                                     searched with release 1.0's lock test
 ``python3 model/hoylake_model.py tests/cases/NAME``  runs a case from its files and compares with ``expect.hex``
 ``... --trace --channels 3 --frames 40:60``          also prints ``d``, ``frozen``, ``active``, ``y``, ``e``,
                                                      ``gamma``, ``r``, ``v[0]``, ``k[0]``, ``out`` and ``P[0][0]``
@@ -56,8 +62,9 @@ difference from the chip).
 Case files
 ==========
 
-Every case folder holds five files, all written by ``model/gen_cases.py``.
-The hex files are read with ``$readmemh``.
+Every case folder holds five files, and the 1 Hz lock cases hold a sixth,
+all written by ``model/gen_cases.py``. The hex files are read with
+``$readmemh``.
 
 ==============  ==============================================================================
 file            content
@@ -69,18 +76,22 @@ file            content
                 7, ``adc_sd[1]``, ``adc_sd[2]``, ``adc_sd[3]``, then ``ref_sd`` slots 0 to 7
                 (current, flag word, six zeros)
 ``expect.hex``  one line per output frame of 32 words of 6 hex digits, channels 0 to 31
-``README``      one line on what the case holds
+``lock.hex``    three words: the first input frame without stimulation, the frame in which lock
+                comes and the frame in which it is lost after the stop, ``ffffffff`` where there
+                is none (1 Hz lock cases only)
+``README``      what the case holds, and for the 1 Hz lock cases what the chip does with the
+                floor of ``V`` and what release 1.0 does
 ==============  ==============================================================================
 
 Cases
 =====
 
 The figures below are printed by ``python3 model/gen_cases.py``. The
-currents of ``workload``, ``stimstop``, ``stimstop1hz`` and ``shift8`` are
-sines of 2^21 LSB at exactly ``STIM_FREQ`` plus uniform noise of up to 100 LSB
-either way. Every
-case with a current locks at frame 15 and has its channels active from frame
-23, so the first regressed sample leaves in output frame 25.
+currents of ``workload``, ``stimstop``, ``stimstop1hz``, ``stoplock1hz``,
+``regress1hz`` and ``shift8`` are sines of 2^21 LSB at exactly ``STIM_FREQ``
+plus uniform noise of up to 100 LSB either way. Every case with such a current
+locks at frame 15 and has its channels active from frame 23, so the first
+regressed sample leaves in output frame 25.
 
 ===============  ======  ===============================  ==========================================================
 case             frames  register writes                  content and model figures
@@ -101,13 +112,29 @@ case             frames  register writes                  content and model figu
                                                           carries the noise alone. The loop unlocks at frame 84 and
                                                           never locks again, and every sample from frame 80 on leaves
                                                           unchanged.
-``stimstop1hz``  170     ``STIM_FREQ`` 268435,            As ``stimstop`` with other seeds and a 1 Hz current and
-                         ``LOCK_MIN`` 517141              artifact. ``LOCK_MIN`` is written from the rule of the
-                                                          specification for the current's noise. The loop unlocks at
-                                                          frame 84 and never locks again, and every sample from
-                                                          frame 80 on leaves unchanged.
-``accfull``      440     ``STIM_FREQ`` 0, ``PLL_GAIN``    A positive direct current holds ``theta`` at 0, so every
-                         0x1F1F, ``RLS_SHIFT`` 8          cosine reference is 131071 and every sine 0. The diagonals
+``stimstop1hz``  60      ``STIM_FREQ`` 268435             As ``stimstop`` with seed 63 and a 1 Hz current and
+                                                          artifact, stopped at input frame 32. The loop unlocks at
+                                                          frame 36 and never locks again, and every sample from
+                                                          frame 28 on leaves unchanged. Release 1.0 unlocks at frame
+                                                          46, and 10 output frames differ.
+``stoplock1hz``  70      ``STIM_FREQ`` 268435             As ``stimstop1hz`` with seed 37, stopped at input frame 28
+                                                          at a zero crossing. The loop unlocks at frame 32. Release
+                                                          1.0 keeps lock to frame 65 and regresses samples 28 to 56
+                                                          with old weights, and 33 output frames differ.
+``regress1hz``   56      ``STIM_FREQ`` 268435,            As ``stimstop1hz`` with seed 6, stopped at input frame 24,
+                         ``RLS_SHIFT`` 12                 the frame after the channels first become active. The loop
+                                                          unlocks at frame 28, so only samples 15 to 19 are
+                                                          regressed. Release 1.0 regresses samples 24 to 34 with the
+                                                          weights of nine updates, up to 304,767 LSB off, and 15
+                                                          output frames differ.
+``noise1hz``     60      ``STIM_FREQ`` 268435             No stimulation and no artifact. The current is frames 4,211
+                                                          to 4,270 of the 1 Hz noise that the long checks run alone.
+                                                          The loop never locks. Release 1.0 locks at frame 20, its
+                                                          channels are active in frames 28 to 48 and subtract up to
+                                                          15,338 LSB, and 20 output frames differ.
+``accfull``      440     ``STIM_FREQ`` 0, ``PLL_GAIN``    A positive direct current that steps by 256 LSB every
+                         0x1F1F, ``RLS_SHIFT`` 8          frame holds ``theta`` at 0, so every cosine reference is
+                                                          131071 and every sine 0. The diagonals
                                                           start at ``CEIL``. Largest ``P`` word 538,963,569, largest
                                                           pass-1 partial sum 2^46.0.
 ``shift8``       120     ``RLS_SHIFT`` 8                  As ``workload`` with other seeds. Residual -17.4 dB over
@@ -120,16 +147,36 @@ leaves every case file as committed.
 
 In ``stimstop`` the last four samples with artifact (input frames 76 to 79)
 also leave unregressed, because their look-ahead of eight frames reaches the
-unlock at frame 84. ``accfull`` locks although its current is not a sine.
-With ``STIM_FREQ`` 0 the threshold ``V`` of the lock test is 0, so every frame
-counts as good.
+unlock at frame 84. In release 1.0 ``accfull`` locks although its current is
+not a sine, because with ``STIM_FREQ`` 0 the threshold ``V`` of the lock test
+is 0 and every frame counts as good. With the floor of ``V`` a plain direct
+current would never lock, so the current steps by 256 LSB every frame and
+``S`` is 256^2 (Open points).
 
-``stimstop1hz`` needs its ``LOCK_MIN`` write. With the reset value the same
-input unlocks only at frame 95, and the generator's check fails, because the
-channels regress sample 80 on with a false artifact of up to 1,152,091 LSB. A
-copy of the case without the ``LOCK_MIN`` write failed the bench in the
-four-state simulator on the RTL of commit 62d8078 with 11 output frames wrong
-(87 to 97), while the case as written passed there.
+The four 1 Hz lock cases use the reset ``LOCK_MIN``, which release 1.0 needed
+the host to raise at 1 Hz, and each is one that release 1.0 fails. Their
+seeds, phases and stops come from ``gen_cases.py --search``, which runs
+release 1.0's lock test. ``stimstop1hz`` takes the first seed from 61 on at
+which release 1.0 keeps lock more than four frames after the stop.
+``stoplock1hz`` is the stop, out of stops at frames 28, 30 and 32, seeds 0 to
+63 and twelve phases, at which release 1.0 keeps lock longest while still
+losing it inside 70 frames. Its release 1.0 run already regresses samples after
+the stop with old weights, so ``regress1hz`` stops the current one frame after
+the channels first become active. Release 1.0 then regresses with the barely
+trained weights of the first nine updates. Its ``RLS_SHIFT`` write of 12 is
+the reset value, written as in the long chip run at 1 Hz.
+``noise1hz`` starts 20 frames before release 1.0's first lock in the long
+check's noise run (frame 4,231). The lock test reads only ``i`` and ``ip``,
+so the window replays that lock from reset. Each README gives both
+behaviours, and ``--floor 0 --dry-run`` fails all four cases' own checks.
+
+The cases were also run through the chip in Verilator 5.046, with release
+1.0's testbench from commit 2c4c621 and plain behavioural models of the pads,
+the clock gate, the latch and the multiplexer cell. On the ECO's ``refgen``
+all four passed, as did ``workload``, ``blanking``, ``stimstop`` and
+``shift8``. On release 1.0's ``refgen`` they failed with 10, 33, 15 and 20
+output frames wrong, exactly the frames that the model gives. A case took 1.1
+to 2.2 s there, against 3.8 s for the old ``stimstop1hz`` of 170 frames.
 
 The workload is kept at 160 frames so that the bench stays short. That is
 long enough to lock and to regress 137 frames, but not to reach steady state.
@@ -174,10 +221,12 @@ processes at commit a247626. It took 2 minutes 5 seconds of wall time and
 ended with ``21 passed, 3 failed, 5 reports only, 124 s``. All three failures
 are 1 Hz runs with a noisy current and the reset ``LOCK_MIN``, and the same
 runs pass with ``LOCK_MIN`` written from the specification's rule (see Noise
-on the current). A report prints figures and has no pass condition. Each
-regressor run took 40 to 41 s of one process, each chip run of about 100,000
-frames 41 to 59 s and each long workload 11 to 18 s. The ``refgen`` group took
-31 s in all in a separate run on one process.
+on the current). These are release 1.0's figures, without the floor of ``V``,
+and Noise floor of the lock test below gives the rows that the floor changes.
+A report prints figures and has no pass condition. Each regressor run took 40
+to 41 s of one process, each chip run of about 100,000 frames 41 to 59 s and
+each long workload 11 to 18 s. The ``refgen`` group took 31 s in all in a
+separate run on one process.
 
 The regressor runs take the references from an ideal phase ``n * STIM_FREQ``
 on 8 channels. The chip runs take them from ``refgen`` on 32 channels, with a
@@ -419,6 +468,71 @@ amplitude sees the same noise after the stop. They reach 86 frames here,
 against 67 in the stop sweep above, which uses other seeds and stops at
 frame 400.
 
+Noise floor of the lock test
+----------------------------
+
+Release 1.1 gives the threshold a floor, ``V = max(rnd(LOCK_MIN * sh, 16),
+255)``, which is ``LOCK_FLOOR`` in the model. After a stop ``S`` is about the
+square of the difference of two noise samples at any frequency, so the rule
+``LOCK_MIN >= 3.5 sigma / sin(w)`` is really the bound ``V >= 3.5 sigma`` on
+``V`` alone. ``rnd(LOCK_MIN * sh, 16)`` falls with the frequency while the
+bound does not, and a floor of 255 meets it everywhere for noise of up to
+72.9 LSB rms. With the reset ``LOCK_MIN``, ``V`` is ``2 sh``, which is below
+the floor for ``STIM_FREQ`` under 1,441,792 (5.37 Hz). At 10 Hz ``V`` is 502
+and at 100 Hz 5,126, so there the floor never acts. At 1 Hz the reset value
+(``V`` 50) and the host's 517,141 (``V`` 197) both give 255 now, and their rows
+print the same figures.
+
+The RTL applies the floor where ``refgen`` reads ``least`` for ``V^2`` at step
+17, and the model applies it to ``least`` itself, which gives the same value.
+``Refgen``, ``Chip`` and ``run`` take a ``floor`` argument, and 0 gives release
+1.0's test. The checks below and the case generator use it to run both.
+
+The figures come from ``python3 model/check_long.py --jobs 4``, once on the
+release tree at commit 2c4c621 and once on the ECO's working copy on top of
+it. Both took 2 minutes 27 seconds of wall time. Every current carries the
+cases' 100 LSB of uniform noise, and ``LOCK_MIN`` is the reset value.
+
+=================================================  ===============================  ===============================
+1 Hz unless named                                  release 1.0, commit 2c4c621      floor of 255, ECO working copy
+=================================================  ===============================  ===============================
+stop at twelve phases, frames to lose lock         4 to 67, one relock (fail)       4 at every phase (pass)
+stops kept past four frames, 48 at ±100 LSB        48                               0
+stops kept past four frames, 48 at ±150 LSB        48                               4
+chip run at ``s = 12`` stopped at frame 16,000     last active 16,012, 5 output     last active 16,003, none
+                                                   frames off by up to 1,052,715    (pass)
+                                                   LSB (fail)
+noise alone, 1,000,000 frames                      locked in 3,292 frames (fail)    no good frame, never locked
+                                                                                    (pass)
+2^21 LSB at twelve phases, stopped at 2,000        lock at 15, lost 4 to 86         lock at 15 or 16, lost after
+                                                   frames after the stop, 5         4, no relock (pass)
+                                                   relocks (report)
+2^17 and 2^18 LSB at twelve phases                 lock at every phase (report)     never (pass)
+10 and 100 Hz, lock and unlock frames compared     no check                         equal at every phase (pass)
+whole run                                          26 passed, 3 failed, 6 reports   32 passed, 0 failed, 5 reports
+                                                   only, 147 s                      only, 147 s
+=================================================  ===============================  ===============================
+
+The 1 Hz row of the band group is now a check. 2^17 and 2^18 LSB, whose
+``A sin(w)`` of 51 and 103 LSB lies well below 255, must never lock. 2^19 LSB
+(206 LSB) is left unclaimed and did not lock either. The comparison runs
+2^17, 2^18, 2^19 and 2^21 LSB at twelve phases with the floor and with 0, and
+it found every lock and unlock frame equal. Over the twelve phases at
+10 Hz, 2^17 LSB locked 28 times and the other currents 12 times each. 2^17 is
+the reset ``LOCK_MIN`` itself, so at 100 Hz it never locks with the floor or
+without it, and that row only shows that both agree on it.
+
+The noise report now prints ``V`` and ``V / 3.5`` and also runs ±120 and
+±200 LSB. With the floor, lock was lost within four frames at every stop up
+to ±120 LSB (69.6 LSB rms). Above 72.9 LSB rms the host must still raise
+``LOCK_MIN``.
+
+With ``--wrong`` the band group (``python3 model/check_long.py band --jobs 4
+--wrong``) also compares the floor with 0 at 1 Hz instead of 10 Hz. That run
+printed ``6 passed, 2 failed, 0 reports only``. The claim of frame 14 failed,
+and so did the comparison, with the frames differing at all twelve phases of
+every current.
+
 Long workload
 -------------
 
@@ -489,6 +603,8 @@ settled them as follows.
    at the reset value stay in and fail, and the same checks at 517,141 pass.
    A reset value of 517,141 was run too, and it never locked currents of
    2^17 and 2^18 LSB at 10 and 100 Hz (see One LOCK_MIN for the whole band).
+   Release 1.1 puts a floor of 255 under ``V`` instead, and the checks at the
+   reset value now pass (see Noise floor of the lock test).
 #. **sh at 1 Hz.** The specification gives ``sh`` as 25 at 1 Hz, which is
    ``SIN(134217)`` in the model.
 
@@ -501,3 +617,10 @@ Open points
 #. **RLS_SHIFT writes.** The model clamps bits [3:0] of the written word, while
    the interface clamps the whole word (0x10 gives 14 on the chip and 8 in the
    model). No case writes a value above 15.
+#. **accfull with the floor.** A direct current gives ``S`` = 0 after the
+   first frame, which fails the test once ``V`` is 255, so with release 1.0's
+   current the case never locks. Its current of 2^21 LSB now steps by 256 LSB
+   every frame, which keeps ``|i - ip|`` at 256 and ``theta`` at 0. The case
+   locks at frame 15 as before, with the same largest ``P`` word
+   (538,963,569), partial sum (2^46.01) and ``expect.hex``. Only its
+   ``stim.hex`` changed.

@@ -191,7 +191,7 @@ stimulation frequency (``round(f * 2^32 / 16000)``).
     err    = sat24(i - pred)
     sh     = SIN(F0 >> 1)                           # about 2^17 sin(w/2)
     S      = (i - ip)^2 + rnd(i * sh, 16) * rnd(ip * sh, 16)
-    V      = rnd(LOCK_MIN * sh, 16)
+    V      = max(rnd(LOCK_MIN * sh, 16), 255)
     good   = S >= V * V
     was    = locked
     if good: bad_count = 0;  good_count = min(good_count + 1, 31)
@@ -224,42 +224,36 @@ Noise on the recorded current enters ``S`` through the difference ``i - ip``,
 whose variance is twice that of the noise, while the sine's part of ``S`` is
 only ``A^2 sin^2(w)``. Once the current stops, ``S`` is about the square of
 the difference of two noise samples, and a frame counts as bad only while that
-difference stays below ``V``, which is about ``LOCK_MIN sin(w)``. A frame or
-two of good noise resets the count of bad frames, and 16 in a row lock the
-loop again. ``LOCK_MIN`` must therefore be at least ``3.5 sigma / sin(w)``
-for a current with ``sigma`` rms of noise, so that lock is lost within four
-frames of a stop at every phase.
+difference stays below ``V``. A frame or two of good noise resets the count of
+bad frames, and 16 in a row lock the loop again. For a current with ``sigma``
+rms of noise, ``V`` must therefore be at least ``3.5 sigma``, so that lock is
+lost within four frames of a stop at every phase. This bound is on ``V``
+alone, whatever the frequency.
 
-The reset value of ``LOCK_MIN``, 131,072 (a sixteenth of a typical current of
-2^21), meets this rule at the reset ``STIM_FREQ`` of 10 Hz for noise of up to
-147 LSB rms. For the cases' current, which carries 100 LSB of uniform noise
-(58 LSB rms), it meets the rule from 3.95 Hz up. Below that the host must
-write ``LOCK_MIN`` from the rule whenever it writes ``STIM_FREQ``. At 1 Hz
-(``STIM_FREQ`` 268,435, ``sin(w)`` = 3.927e-4) the rule gives 517,141 for the
-cases' noise, and ``V`` is then 197. A current must then reach about a
-quarter of the typical amplitude to lock, because its sine part of ``S`` has
-to clear the noise.
+``rnd(LOCK_MIN * sh, 16)`` is about ``LOCK_MIN sin(w)``, which falls with the
+frequency while the noise does not, so a single ``LOCK_MIN`` misses the bound
+at one end of the band or the other. ``V`` therefore has a floor of 255,
+which meets the bound for noise of up to 72.9 LSB rms at every frequency. The
+cases' current carries 100 LSB of uniform noise (58 LSB rms), whose bound is
+203. With the reset ``LOCK_MIN`` of 131,072 (a sixteenth of a typical current
+of 2^21) the floor sets ``V`` below about 5 Hz (``sh`` below 128), and
+``LOCK_MIN`` sets it above. At 10 and 100 Hz the lock test is thus the same as
+without the floor.
 
-The reset value is kept, and the test is not changed. A single reset value
-for the whole band of 1 to 100 Hz would have to be the 1 Hz figure of
-517,141. In the model's lock test with that value, currents of 2^17 and
-2^18 LSB never locked at 10 or 100 Hz at any of twelve start phases, although
-the sine part ``A sin(w)`` of 2^18 LSB is 1,029 LSB at 10 Hz and 10,292 LSB
-at 100 Hz against 82 LSB rms of noise on ``i - ip``. With the reset value the
-same currents lock at frame 15 or 16 and lose lock four frames after a stop.
-The noise is also set by the board's recording of the current, so no value
-fixed in the chip fits every board, while the host already programs
-``STIM_FREQ`` for every frequency but the reset one. The rule leaves no margin
-for noise above its own ``sigma``. The host should use the noise that it
-measures on the current.
+The floor also sets the smallest current that can lock at low frequencies.
+At 1 Hz (``STIM_FREQ`` 268,435, ``sin(w)`` = 3.927e-4) the sine part
+``A sin(w)`` must clear 255, so a current needs about 650,000 LSB, a third of
+the typical amplitude. The host writes ``LOCK_MIN`` only for a board whose
+current is noisier than 72.9 LSB rms, from ``LOCK_MIN >= 3.5 sigma / sin(w)``
+at the lowest frequency that it uses, with the noise that it measures on the
+current. Release 1.0 had no floor, and its host had to write ``LOCK_MIN``
+from that rule at low frequencies.
 
-The model's long checks (``python3 model/check_long.py --jobs 4``) gave these
-figures for the cases' noise of 58 LSB rms. The 1 Hz rows come from commit
-a247626, and a run at commit 7ed162a gave them again along with the rows of
-small currents.
+The model's long checks (``python3 model/check_long.py --jobs 4``) give these
+figures for the cases' noise of 58 LSB rms, both with the reset registers.
 
 ====================================================  =============================  =============================
-58 LSB rms on the current                             ``LOCK_MIN`` 131,072           ``LOCK_MIN`` 517,141
+58 LSB rms on the current, reset ``LOCK_MIN``         release 1.0, no floor          floor of 255
 ====================================================  =============================  =============================
 1 Hz, stop at twelve phases, frames to lose lock      4 to 67, one relock            4 at every phase, no relock
 1 Hz, stops kept past four frames (48, four seeds)    48                             0
@@ -267,20 +261,22 @@ small currents.
                                                       weights (up to 1,052,715
                                                       LSB), last active 16,012
 1 Hz, noise alone, 1,000,000 frames                   locked in 3,292 frames         never locked
-10 Hz, 2^18 LSB at twelve phases                      locked at frame 15 or 16,      never locked
+1 Hz, 2^21 LSB at twelve phases                       locked at frame 15 or 16,      the same
                                                       lost 4 frames after a stop
-100 Hz, 2^18 LSB at twelve phases                     locked at frame 15 or 16,      never locked
+10 and 100 Hz, 2^18 and 2^21 LSB at twelve phases     locked at frame 15 or 16,      the same
                                                       lost 4 frames after a stop
-10 and 100 Hz, 2^17 LSB at twelve phases              locked late at 10 Hz and       never locked
+10 and 100 Hz, 2^17 LSB at twelve phases              locked late at 10 Hz and       the same
                                                       never at 100 Hz, because
                                                       2^17 is ``LOCK_MIN`` itself
 ====================================================  =============================  =============================
 
-At 517,141 lock was lost within four frames at all 48 stops for noise of up to
-58.0 LSB rms, but at 69.6 LSB rms it was kept past four frames at 5 of 48 and
-past the look-ahead at 1. The cases carry the noisy current at 10 Hz with the
-reset registers, and case ``stimstop1hz`` carries it at 1 Hz with
-``STIM_FREQ`` and ``LOCK_MIN`` written from the rule.
+With the floor, lock was lost within four frames at all 48 stops at 1 Hz for
+noise of up to 69.6 LSB rms. At 86.9 LSB rms it was kept past four frames at
+4 of 48 stops, which is why the host raises ``LOCK_MIN`` for such a board.
+The cases carry the noisy current at 10 Hz and at 1 Hz with the reset
+registers, and the 1 Hz cases include a stop at the phase where release 1.0
+kept lock longest, a chip run that release 1.0 regressed after the stop, and
+a stretch of noise alone that release 1.0 locked on.
 
 ``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (1 to 31, and
 ``rnd(a, 0)`` is ``a``). ``pb`` is the current's phase lead over ``theta``
@@ -716,3 +712,14 @@ die                      3,265.92 x 3,265.92 um      10,666,233
 Any later change to the RTL needs a reason from a report, a review finding
 or a failing test, and is listed here with it. Since the freeze only the frame
 timer's three assertions have changed (commit 45692aa), because they fired before the first reset when the four-state simulator started the chip from random two-state values. They now wait for a simulation-only flag that the first reset sets. ``make synth`` gave the same netlist, byte for byte, as the frozen RTL (57,797 standard cells), and the equivalence job of ``make ci-equivalence``, run on the frozen RTL's netlist, proved it equal to the changed RTL (verification document, Random start states and netlists).
+
+Release 1.1 changes the RTL once more, as an ECO on release 1.0's routed
+database. The model's long checks showed that with the reset ``LOCK_MIN`` a
+noisy 1 Hz current kept lock up to 67 frames after a stop, regressed five
+frames with old weights and locked on noise alone (table above), so the
+lock test got its floor. In ``refgen`` the operands of ``V^2`` now read
+``max(least, 255)`` at step 17, where they read ``least`` before. The
+frozen tree is left as it is, so that it still builds release 1.0. The
+change to the RTL, the bench, the model and the cases is a patch in
+``eco/``, which make applies to a copy of the tree. The new logic is built
+from spare cells by metal changes alone (section Release 1.1 ECO).
