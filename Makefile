@@ -561,6 +561,12 @@ signoff: release-1.0-def eco-tree eco-synth eco eco-gds
 	else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
+# Hand-off views and figures of the changed layout, by the rules above on the
+# ECO's build folder. Its final database is the ECO's, never remade here.
+.PHONY: eco-handoff
+eco-handoff: eco eco-gds
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_LAYOUT)/final.odb handoff handoff-figures
+
 # The ECO configuration's quick checks on the patched copy, for CI
 ci-eco: eco-tree
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/ci-eco

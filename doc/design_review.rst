@@ -209,3 +209,102 @@ Findings
 
 The plan's note that five lanes gain nothing over four stands: the
 specification's row map gives five lanes four groups a pass, like four.
+
+Release 1.1
+===========
+
+The lock test's noise floor (specification, Reference generator and Release
+1.1 ECO) was read before the ECO was written, by a reviewer who had no part
+in the change and got only the specification, the interface and the change
+itself. The reviewer worked the cases below through a model of the lock test
+written from the specification's arithmetic. Writes of ``STIM_FREQ`` and
+``LOCK_MIN`` while locked, an SPI-domain reset alone and the stop at 1 Hz
+with the cases' noise worked as specified. At 1, 10 and 100 Hz ``sh`` is 25,
+251 and 2,563, so ``V`` is 255, 502 and 5,126, and no word overflows (the
+largest ``least`` is 33,554,174, below 2^25). The gate tree of the layout
+change gave ``max(least, 255)`` for all 2^26 values of ``least`` in every mix
+of cell forms. The findings were fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R3-1
+     - The host's rule ``LOCK_MIN >= 3.5 sigma / sin(w)`` ignores that ``V``
+       is formed from ``sh``, which the sine table steps every 2^17 of
+       ``STIM_FREQ``. At ``STIM_FREQ`` 393,215 (1.4648 Hz) ``sh`` is still
+       25, and with 80.25 LSB rms the rule gives 488,284, so ``V`` stays at
+       the floor of 255 where 281 is needed. 13 of 480 stops kept lock past
+       four frames.
+     - moderate
+     - The specification and the interface state the rule on ``sh``:
+       ``LOCK_MIN >= (ceil(3.5 sigma) 2^16 - 2^15) / sh`` at the lowest
+       ``STIM_FREQ`` in use.
+     - Model long check at 1.4648 Hz with 80.25 LSB rms and ``LOCK_MIN``
+       from the rule on ``sh`` (``model/check_long.py``, group ``refgen``).
+   * - R3-2
+     - "About 650,000 LSB" at 1 Hz is the current that gains lock. Holding
+       it needs ``|i| >= 667,157`` at the peaks without noise, and with
+       58 LSB rms a current of 700,000 lost lock 689 times in 96 runs of four
+       cycles. Each loss clears the fit and turns the channels off.
+     - moderate
+     - The specification gives both figures and says that a current between
+       them locks and drops lock within each cycle.
+     - Model long check at 1 Hz with 58 LSB rms: loss counts from 650,000 to
+       750,000 and a current that never loses lock
+       (``model/check_long.py``, group ``refgen``).
+   * - R3-3
+     - For ``STIM_FREQ`` of 2^31 and above, ``SIN(STIM_FREQ >> 1)`` leaves
+       the first half of the table and the specification's ``V`` and the
+       chip's disagree.
+     - minor
+     - The interface states that ``STIM_FREQ`` is meant for 1 to 100 Hz and
+       that the lock test is not specified from 2^31 up.
+     - None needed; the band's ends are checked at 1 and 100 Hz by the
+       model's ``band`` group.
+   * - R3-4
+     - The change cited a section Release 1.1 ECO that did not exist.
+     - minor
+     - The section was written.
+     - Read in the specification.
+   * - R3-5
+     - Release 1.0's threshold of 3.95 Hz is really 4.39 Hz, because ``sh``
+       steps with the table.
+     - minor
+     - The figure was taken out of the text.
+     - Read in the specification and the interface.
+   * - R3-6
+     - The layout change moved every reader of ``least[7:0]`` but the scan
+       inputs. Where synthesis holds ``least`` with a multiplexer from its
+       own output, that load moves too, and the register loads the floor.
+     - minor
+     - ``flow/eco_lock_floor.tcl`` moves only the loads whose logic reaches
+       no ``least`` register, keeps the one hold load of each bit, and stops
+       on a load that reaches both.
+     - The ECO configuration's ``equiv`` check, which found 8 of 10,331
+       registers (``least[0]`` to ``least[7]``) differing on the first
+       version of the script and passes since.
+   * - R3-7
+     - The script uses an XNOR as an inverter without checking that its
+       other input is on its group's tie-low.
+     - minor
+     - The script stops unless that pin is on the tie-low net and the net is
+       driven by the tie-low cell.
+     - On a copy of release 1.0's final database with the second input of
+       every spare XNOR moved to a net of its own, the script stops with
+       ``spare_93_10/B is not on a tie-low net``. The ECO configuration's
+       ``equiv`` and ``rtl`` checks prove the built function.
+   * - R3-8
+     - The interface did not say what a ``STIM_FREQ`` or ``LOCK_MIN`` write
+       does to lock.
+     - minor
+     - The interface states that a write takes effect from the next run of
+       the reference generator and clears neither the lock flag nor its
+       counts, and that a ``LOCK_MIN`` of 0 no longer locks a zero current.
+     - Bench run ``registers``, which switches ``LOCK_MIN`` under a 10 Hz
+       current and checks ``STATUS.LOCKED`` frame by frame.

@@ -165,19 +165,22 @@ the lock flag of the newest frame, which changes about 30 cycles after each
 ``frame_done``. ``INIT_DONE`` and ``LOCKED`` read 0 while the datapath is in
 reset, which includes a BIST run.
 
-The lock test compares the current with a sine of amplitude ``LOCK_MIN``,
-but never with one whose part ``LOCK_MIN sin(w)`` is below 255 LSB, where
-``w = 2 pi STIM_FREQ / 2^32``. This floor keeps lock from outlasting a stop
-for a current with up to 72.9 LSB rms of noise at any frequency, so the reset
-value of ``LOCK_MIN`` serves from 1 to 100 Hz. Only for a noisier current
-must the host write ``LOCK_MIN`` of at least ``3.5 sigma / sin(w)`` at the
-lowest frequency that it uses, where ``sigma`` is the rms noise on the
-recorded current in ADC LSB. Otherwise noise can hold the lock past the eight
-frames of look-ahead after the stimulation stops, and the channels then
-subtract an artifact that has gone. At 1 Hz the floor asks for a current of
-about 650,000 LSB to lock. Release 1.0 had no floor, and its host had to write
-``LOCK_MIN`` at low frequencies. The specification derives the rule and the
-floor under Reference generator.
+The lock test compares the current with a sine of amplitude ``LOCK_MIN``
+through ``V = rnd(LOCK_MIN sh, 16)``, where ``sh = SIN(STIM_FREQ >> 1)`` is
+read from the sine table (about ``2^17 sin(w/2)`` with
+``w = 2 pi STIM_FREQ / 2^32``), but ``V`` is never below 255. This floor
+keeps lock from outlasting a stop for a current with up to 72.9 LSB rms of
+noise at any frequency, so the reset value of ``LOCK_MIN`` serves from 1 to
+100 Hz. Only for a noisier current must the host write
+``LOCK_MIN >= (ceil(3.5 sigma) 2^16 - 2^15) / sh`` at the lowest
+``STIM_FREQ`` that it uses, where ``sigma`` is the rms noise on the recorded
+current in ADC LSB. Otherwise noise can hold the lock past the eight frames
+of look-ahead after the stimulation stops, and the channels then subtract an
+artifact that has gone. At 1 Hz the floor asks for a current of about
+650,000 LSB to gain lock and about 667,000 LSB without noise to hold it.
+Release 1.0 had no floor, and its host had to write ``LOCK_MIN`` at low
+frequencies. The specification derives the rule and the floor under
+Reference generator.
 
 A write to ``STIM_FREQ`` or ``LOCK_MIN`` takes effect from the reference
 generator's next run, which starts at the next ``frame_done``, and clears

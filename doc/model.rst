@@ -35,7 +35,7 @@ command                                              what it does
                                                      ``gamma``, ``r``, ``v[0]``, ``k[0]``, ``out`` and ``P[0][0]``
                                                      per frame and channel
 ``python3 model/test_model.py [--wrong CHECK]``      quick self-checks, last line ``N passed, N failed``
-``python3 model/check_long.py [GROUP ...]``          long checks, run outside CI (about 2 minutes on four
+``python3 model/check_long.py [GROUP ...]``          long checks, run outside CI (about 3 minutes on four
                                                      processes), last line ``N passed, N failed, N reports
                                                      only``
 ===================================================  =============================================================
@@ -489,9 +489,13 @@ The RTL applies the floor where ``refgen`` reads ``least`` for ``V^2`` at step
 1.0's test. The checks below and the case generator use it to run both.
 
 The figures come from ``python3 model/check_long.py --jobs 4``, once on the
-release tree at commit 2c4c621 and once on the ECO's working copy on top of
-it. Both took 2 minutes 27 seconds of wall time. Every current carries the
-cases' 100 LSB of uniform noise, and ``LOCK_MIN`` is the reset value.
+release tree at commit 2c4c621, which took 2 minutes 27 seconds of wall time,
+and once on the ECO's working copy on top of it. The working copy's run that
+gave the right-hand column already holds the stop at a coarse ``sh`` and the
+hold checks described below, and it took 3 minutes 19 seconds. The rows that
+the table held before those checks came out the same in it. Every current
+carries the cases' 100 LSB of uniform noise, and ``LOCK_MIN`` is the reset
+value, unless the row names other values.
 
 =================================================  ===============================  ===============================
 1 Hz unless named                                  release 1.0, commit 2c4c621      floor of 255, ECO working copy
@@ -509,8 +513,19 @@ noise alone, 1,000,000 frames                      locked in 3,292 frames (fail)
                                                    relocks (report)
 2^17 and 2^18 LSB at twelve phases                 lock at every phase (report)     never (pass)
 10 and 100 Hz, lock and unlock frames compared     no check                         equal at every phase (pass)
-whole run                                          26 passed, 3 failed, 6 reports   32 passed, 0 failed, 5 reports
-                                                   only, 147 s                      only, 147 s
+1.4648 Hz, ±139 LSB, 48 stops, ``sh`` rule         no check                         none kept past four frames at
+                                                                                    737,936 (pass)
+as above, 480 stops, ``sin(w)`` rule               no check                         15 kept past four frames and
+                                                                                    one past eight at 490,037
+                                                                                    (report)
+800,000 LSB, 96 runs of four cycles after lock     no check                         lock at 15 to 3,299, by frame
+                                                                                    16 in 48, never lost (pass)
+1,200,000 LSB, as above                            no check                         lock at 15 or 16, never lost
+                                                                                    (pass)
+losses at 650,000, 700,000 and 750,000 LSB         no check                         3 (2 runs locked), 723 and 3
+                                                                                    (report)
+whole run                                          26 passed, 3 failed, 6 reports   35 passed, 0 failed, 9 reports
+                                                   only, 147 s                      only, 198 s
 =================================================  ===============================  ===============================
 
 The 1 Hz row of the band group is now a check. 2^17 and 2^18 LSB, whose
@@ -532,6 +547,69 @@ With ``--wrong`` the band group (``python3 model/check_long.py band --jobs 4
 printed ``6 passed, 2 failed, 0 reports only``. The claim of frame 14 failed,
 and so did the comparison, with the frames differing at all twelve phases of
 every current.
+
+The host's rule for a noisier current has to be taken on ``sh`` rather than
+on ``sin(w)``. The table gives ``sh = SIN(STIM_FREQ >> 1)`` in steps of 2^17
+of ``STIM_FREQ``, so ``sh`` stays at 25 from ``STIM_FREQ`` 262,144 (0.977 Hz)
+to 393,215 (1.4648 Hz), where ``2^17 sin(w/2)`` has grown to 37.7. The bound
+``V >= 3.5 sigma`` then needs::
+
+    LOCK_MIN >= (ceil(3.5 sigma) * 2^16 - 2^15) / sh
+
+which ``sh_rule_lock_min`` in ``check_long.py`` computes. At ``STIM_FREQ``
+393,215 with uniform noise of ±139 LSB (80.54 LSB rms, so ``3.5 sigma`` is
+281.9) it gives 737,936 and ``V`` = 282. The ``sin(w)`` rule gives 490,037,
+for which ``rnd(LOCK_MIN * sh, 16)`` is only 187, so ``V`` stays on the floor
+at 255. The check stops the current at twelve phases with four seeds at
+737,936, and lock was lost exactly four frames after every stop. This does not
+depend on the seeds, because after a stop ``|i - ip|`` is at most 278 and the
+product term is 0, so no frame can clear a ``V`` of 279 or more. The report
+runs 490,037 over 40 seeds. There 15 of 480 stops kept lock past four frames
+(one of them within the check's four seeds), and one kept it past the eight
+frames of look-ahead. Note that the model takes the rms of the discrete
+uniform noise, ``sqrt(a (a + 1) / 3)``. With ``139 / sqrt(3)`` = 80.25 LSB the
+rule gives 735,314 and ``V`` = 281, which loses lock in the same way.
+
+The specification's figure of about 650,000 LSB for a 1 Hz current is
+``255 / sin(w)``, the level at which ``S`` clears ``V^2`` near the zero
+crossings. At the peaks ``S`` is ``rnd(i sh, 16) rnd(ip sh, 16)`` with ``sh``
+25 rather than 25.7, so holding lock without noise needs about
+``255 * 2^16 / 25`` = 668,467 LSB. A current in between locks and then drops
+lock near the peaks, and every drop clears the fit and the integrator. The
+hold checks (group ``hold``) run 1 Hz currents with the cases' noise and the
+reset registers at twelve phases with eight seeds, and follow each run for
+four cycles (64,000 frames) after its own first lock.
+
+============  ==================  ==========================  ================  ======
+current       runs locked         first lock (frame)          losses of lock    result
+(LSB)         (by frame 16)
+============  ==================  ==========================  ================  ======
+650,000       2 of 96 (0)         4,107 to 8,948              3 in 2 runs       report
+700,000       96 of 96 (16)       15 to 5,899                 723 in 96 runs    report
+750,000       96 of 96 (17)       15 to 5,432                 3 in 3 runs       report
+800,000       96 of 96 (48)       15 to 3,299                 none              pass
+1,200,000     96 of 96 (96)       15 to 16                    none              pass
+============  ==================  ==========================  ================  ======
+
+We also called ``lock_hold`` at 755,000, 760,000 and 775,000 LSB from Python
+on the same working copy, and none of the three lost lock in its 96 runs, so
+755,000 LSB is the smallest current that we saw hold lock. The check is made at 800,000 LSB, which leaves
+some margin over that. Near the minimum lock also comes late. At 800,000 LSB
+only half the runs locked by frame 16, and a start near a zero crossing waited
+up to 3,299 frames. There the difference term is about 314 LSB against a
+``V`` of 255, and ``i - ip`` carries 82 LSB rms of noise, so 16 good frames in
+a row seldom come before the phase moves towards a peak. The 800,000 LSB check
+therefore asks for lock within a quarter cycle (frame 4,000). Lock by frame 16
+in every run needed 1,200,000 LSB, which the second check claims.
+
+The full run with ``--wrong`` (``python3 model/check_long.py --jobs 4
+--wrong``) on the same working copy printed ``30 passed, 5 failed, 9 reports
+only, 186 s``. Besides the two band checks above, three checks failed as
+meant. The stop at 1.4648 Hz with the ``sin(w)`` rule's 490,037 kept lock for
+7 frames at one of its 48 stops. The hold claim of 800,000 LSB, made for
+750,000 LSB, saw three losses and a first lock at frame 5,432. The claim of
+frame 16, made for 1,100,000 LSB, saw four runs lock later, the last at
+frame 31.
 
 Long workload
 -------------

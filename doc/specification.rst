@@ -242,12 +242,23 @@ without the floor.
 
 The floor also sets the smallest current that can lock at low frequencies.
 At 1 Hz (``STIM_FREQ`` 268,435, ``sin(w)`` = 3.927e-4) the sine part
-``A sin(w)`` must clear 255, so a current needs about 650,000 LSB, a third of
-the typical amplitude. The host writes ``LOCK_MIN`` only for a board whose
-current is noisier than 72.9 LSB rms, from ``LOCK_MIN >= 3.5 sigma / sin(w)``
-at the lowest frequency that it uses, with the noise that it measures on the
-current. Release 1.0 had no floor, and its host had to write ``LOCK_MIN``
-from that rule at low frequencies.
+``A sin(w)`` must clear 255 near the zero crossings, so a current needs about
+650,000 LSB to gain lock. Near the peaks ``S`` is the product
+``rnd(i sh, 16) rnd(ip sh, 16)``, which clears 255^2 only from about
+667,000 LSB, so a current between the two locks and loses lock within each
+cycle, and every loss clears the fit. With the cases' noise a current of
+775,000 LSB never lost lock over four cycles at any phase (table below).
+
+The host writes ``LOCK_MIN`` only for a board whose current is noisier than
+72.9 LSB rms. It must then hold ``V >= 3.5 sigma`` with the chip's own
+``sh``, which the sine table steps every 2^17 of ``STIM_FREQ`` (0.49 Hz), so
+the rule is ``LOCK_MIN >= (ceil(3.5 sigma) 2^16 - 2^15) / sh`` at the lowest
+``STIM_FREQ`` in use, with the noise that the host measures on the current.
+``3.5 sigma / sin(w)`` falls short between the table's steps. At 1.4648 Hz
+(``STIM_FREQ`` 393,215) ``sh`` is still 25, and for 80.25 LSB rms that rule
+gives 488,284, which leaves ``V`` at the floor of 255 where 281 is needed.
+Release 1.0 had no floor, and its host had to write ``LOCK_MIN`` at low
+frequencies.
 
 The model's long checks (``python3 model/check_long.py --jobs 4``) give these
 figures for the cases' noise of 58 LSB rms, both with the reset registers.

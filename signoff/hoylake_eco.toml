@@ -19,5 +19,57 @@ start = "$build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 reason = "the lock test's noise floor is built from spare cells by metal changes alone on release 1.0's routed database"
 
-# Power takes the workload run by its name, which the cases folder of the
-# patched copy lengthens.
+# Power takes its default, the run whose name holds workload. Every run's
+# plusargs here also name the patched copy's cases folder.
+
+# Mutants of the new logic, each of which the bench must catch. The patches
+# edit the patched copy of the tree in the build folder, so they assume the
+# build folder of make's default, build.
+
+[[fault]]
+patch = "eco/faults/least_small_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/least_small_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/least_small_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/level0_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/level0_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/level1_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/level7_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/level7_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/level8_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/level8_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/zero_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/zero_bit17.patch"
+fails = "bench"

@@ -1,0 +1,15 @@
+deliberate test bug: the == of least_small inverted in refgen (mutant least_small_inverted)
+The floor is dropped below 256 and the low byte is set to ones above it.
+For patch -p1 at the project's root, on the patched tree that make eco-tree writes.
+
+--- a/build/eco/tree/rtl/refgen.v
++++ b/build/eco/tree/rtl/refgen.v
+@@ -189,7 +189,7 @@
+ 
+     // V is held at 255 or more, the noise floor of the lock test. least is never negative, so
+     // below 256 the floor is its low byte set to ones.
+-    wire        least_small = least[25:8] == 18'd0;
++    wire        least_small = least[25:8] != 18'd0;
+     wire [25:0] level       = {least[25:8], least[7:0] | {8{least_small}}};
+ 
+     // rnd(pb, n) = (pb >> n) + pb[n-1], and pb itself for n = 0. Shifting 2 pb brings pb[n-1]
