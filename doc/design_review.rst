@@ -245,8 +245,10 @@ of cell forms. The findings were fixed as follows.
      - The specification and the interface state the rule on ``sh``:
        ``LOCK_MIN >= (ceil(3.5 sigma) 2^16 - 2^15) / sh`` at the lowest
        ``STIM_FREQ`` in use.
-     - Model long check at 1.4648 Hz with 80.25 LSB rms and ``LOCK_MIN``
-       from the rule on ``sh`` (``model/check_long.py``, group ``refgen``).
+     - Model long check at 1.4648 Hz with 80.54 LSB rms and ``LOCK_MIN``
+       737,936 from the rule on ``sh``: lock lost four frames after each of 48
+       stops (``model/check_long.py``, group ``refgen``). With 490,037 from
+       the old rule 15 of 480 stops kept lock past four frames (reported).
    * - R3-2
      - "About 650,000 LSB" at 1 Hz is the current that gains lock. Holding
        it needs ``|i| >= 667,157`` at the peaks without noise, and with
@@ -255,9 +257,11 @@ of cell forms. The findings were fixed as follows.
      - moderate
      - The specification gives both figures and says that a current between
        them locks and drops lock within each cycle.
-     - Model long check at 1 Hz with 58 LSB rms: loss counts from 650,000 to
-       750,000 and a current that never loses lock
-       (``model/check_long.py``, group ``refgen``).
+     - Model long checks at 1 Hz with 58 LSB rms (``model/check_long.py``,
+       group ``hold``): 800,000 LSB locks within a quarter cycle and never
+       loses lock in 96 runs of four cycles, 1,200,000 LSB locks by frame 16;
+       loss counts at 650,000, 700,000 and 750,000 LSB are reported (3, 723
+       and 3).
    * - R3-3
      - For ``STIM_FREQ`` of 2^31 and above, ``SIN(STIM_FREQ >> 1)`` leaves
        the first half of the table and the specification's ``V`` and the

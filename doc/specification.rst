@@ -246,8 +246,12 @@ At 1 Hz (``STIM_FREQ`` 268,435, ``sin(w)`` = 3.927e-4) the sine part
 650,000 LSB to gain lock. Near the peaks ``S`` is the product
 ``rnd(i sh, 16) rnd(ip sh, 16)``, which clears 255^2 only from about
 667,000 LSB, so a current between the two locks and loses lock within each
-cycle, and every loss clears the fit. With the cases' noise a current of
-775,000 LSB never lost lock over four cycles at any phase (table below).
+cycle, and every loss clears the fit. With the cases' noise the model's
+currents of 755,000 LSB and more never lost lock over four cycles, in 96
+runs each (model document, Noise floor of the lock test). Near these levels
+a start close to a zero crossing locks up to a quarter cycle late, so lock
+comes 16 frames after the start only for currents well above them
+(1,200,000 LSB at 1 Hz).
 
 The host writes ``LOCK_MIN`` only for a board whose current is noisier than
 72.9 LSB rms. It must then hold ``V >= 3.5 sigma`` with the chip's own
@@ -255,8 +259,11 @@ The host writes ``LOCK_MIN`` only for a board whose current is noisier than
 the rule is ``LOCK_MIN >= (ceil(3.5 sigma) 2^16 - 2^15) / sh`` at the lowest
 ``STIM_FREQ`` in use, with the noise that the host measures on the current.
 ``3.5 sigma / sin(w)`` falls short between the table's steps. At 1.4648 Hz
-(``STIM_FREQ`` 393,215) ``sh`` is still 25, and for 80.25 LSB rms that rule
-gives 488,284, which leaves ``V`` at the floor of 255 where 281 is needed.
+(``STIM_FREQ`` 393,215) ``sh`` is still 25, and for 80.54 LSB rms that rule
+gives 490,037, which leaves ``V`` at the floor of 255 where 282 is needed,
+and 15 of 480 stops kept lock past four frames. The rule on ``sh`` gives
+737,936 and ``V`` = 282, and lock was then lost four frames after every
+stop.
 Release 1.0 had no floor, and its host had to write ``LOCK_MIN`` at low
 frequencies.
 
