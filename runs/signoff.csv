@@ -18,3 +18,22 @@ hoylake,synth_cells,57833
 hoylake,timed_endpoints,95613
 hoylake,update_budget_cycles,46
 hoylake,wire_length_um,4.25033e+06
+hoylake-eco,bench_frame_cycles,5593
+hoylake-eco,bench_lanes,4
+hoylake-eco,bench_latency_frames,10
+hoylake-eco,bench_update_cycles,174
+hoylake-eco,cell_area_um2,1.29442e+06
+hoylake-eco,core_area_um2,6.45241e+06
+hoylake-eco,die_area_um2,1.06662e+07
+hoylake-eco,excepted_endpoints,22190
+hoylake-eco,exceptions,30
+hoylake-eco,hold_slack_ns,0.087842
+hoylake-eco,max_delays_ns,59.434
+hoylake-eco,multicycles,49
+hoylake-eco,period_ns,9.434
+hoylake-eco,power_mw,43.0884
+hoylake-eco,setup_slack_ns,0.884499
+hoylake-eco,synth_cells,57718
+hoylake-eco,timed_endpoints,95613
+hoylake-eco,update_budget_cycles,46
+hoylake-eco,wire_length_um,4.25914e+06
