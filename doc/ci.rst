@@ -5,11 +5,12 @@ Continuous integration
 Every landing runs ``bash .ci/run`` in a fresh clone. The script installs the
 Debian packages that the checks use where they are missing, checks that the
 sign-off command and the PDK are on the machine, and then runs ``make ci``.
-The six steps below run in order and the first failure stops the run. The
-last line of the log counts the steps (``6 passed, 0 failed, 0 skipped``).
+The seven steps below run in order and the first failure stops the run. The
+last line of the log counts the steps (``7 passed, 0 failed, 0 skipped``).
 Each step can also be run alone as ``make ci-STEP``. The flow builds in
-``build/ci`` and the sign-off runs write to ``build/signoff/ci-function`` and
-``build/signoff/ci-early``.
+``build/ci``, the patched copy of release 1.1 in ``build/eco/tree``, and the
+sign-off runs write to ``build/signoff/ci-function``, ``ci-early`` and
+``ci-eco``.
 
 Steps
 =====
@@ -28,6 +29,10 @@ step            what it runs                                         fails on
 ``equivalence`` the placed, stitched netlist proved equal to the RTL  any result but a proof
 ``early``       sign-off ``--early`` on the placed DEF                SIGNOFF FAIL or ERROR
 ``floorplan``   the targets group of ``flow/check_floorplan.tcl``     any failing line
+``eco``         ``make eco-tree``, which applies                      a patch that does not apply, SIGNOFF FAIL or ERROR
+                ``eco/lock_floor.patch`` to a copy of the tree, then
+                sign-off ``--only lock,design,bench`` of
+                ``signoff/hoylake_eco.toml`` on that copy
 =============== ==================================================== =====================================================
 
 The flow goes on past global placement because the proof and the early
@@ -35,27 +40,33 @@ sign-off need stitched scan chains, and the two extra stages take a few
 seconds. Mutants joined the function step once the testbench passed, and
 coverage at RTL freeze.
 
+The first six steps check the tree as it is, which is release 1.0. The
+``eco`` step checks release 1.1's design file and its bench of twelve runs on
+the patched RTL and cases (verification document, Release 1.1). It builds no
+layout and needs nothing that the steps before it build.
+
 Times
 =====
 
-These are the times of ``bash .ci/run`` in a fresh clone of commit c8c956b
-on the 15-core machine, with every tool limited to four threads and a
-partial sign-off running beside it. All six steps passed in 5 minutes 38
-seconds.
+These are the times of ``bash .ci/run`` in a fresh clone of commit 91b1742
+on the 15-core machine, with every tool limited to four threads and the
+full sign-off of run 040 running beside it with eight jobs. All seven steps
+passed in 9 minutes 16 seconds.
 
 =============== ========== ==================================================
 step            time (s)   note
 =============== ========== ==================================================
-``function``    217        the bench now runs nine cases, ``stimstop1hz``
-                           among them
-``flow``        18         synthesis takes about 9 s of it
-``timing``      1          +0.906 ns in func
+``function``    393        release 1.0's nine bench runs with coverage and
+                           mutants, slowed by the sign-off run beside it
+``flow``        23
+``timing``      1
 ``equivalence`` 18         a second synthesis for the proof's stages and
                            the reference, then the proof
-``early``       83         all three modes at three corners
+``early``       93         all three modes at three corners
 ``floorplan``   1
-total           338
-=============== ========== ==================================================
+``eco``         26         the patched copy, then lock, design and the
+                           twelve bench runs of release 1.1
+total           556        the whole script, with the steps above
 =============== ========== ==================================================
 
 Flow group
@@ -180,3 +191,8 @@ Not checked in CI
 CI does not time the layout, route it or extract it. Slack, hold, slew,
 routing, IR drop, DRC and LVS are left to ``make signoff``. The early
 sign-off judges the constraints of every mode but no slack.
+
+For release 1.1, CI runs the bench alone. Coverage, the mutant draw and the
+twelve mutants of the lock floor (the ``[[fault]]`` entries of the ECO
+configuration), the gate-level runs, and the ECO's layout change with its
+equivalence and ``frozen`` checks all run only in ``make signoff``.

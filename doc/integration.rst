@@ -3,15 +3,26 @@ Integration views
 ==================
 
 The chip is handed on as one flat cell, ``hoylake_chip``, 3,265.92 um square,
-whose only pins are its 56 bond pads on TopMetal2. ``make handoff`` writes
-the views that a package, a board or a larger design needs into
-``build/handoff``, from the final database and the merged GDS of the same
-build. Timing views come in the three corners of the kit below, and the
-constraints in the three modes of ``doc/constraints.rst``. The figures of
-these notes come from the release build (clean-checkout ``make signoff`` of
-commit 82abe14), unless another run is named. That build ended with
-``SIGNOFF PASS`` (29 checks passed, five not applicable), and the tapeout
-check and the three gate-level runs that follow it passed.
+whose only pins are its 56 bond pads on TopMetal2. Release 1.1 changes the
+lock test of the reference generator alone, by metal changes to spare cells
+on release 1.0's routed layout (specification, section Release 1.1 ECO), and
+its views are those of the ECO's layout.
+
+``make eco-handoff`` writes release 1.1's views, which a package, a board or
+a larger design needs, into ``build/eco/handoff`` from the ECO's final
+database and merged GDS. Release 1.0's views still come from
+``make handoff``, which writes them by the same rules into
+``build/handoff``. Timing views come in the three corners of the kit below,
+and the constraints in the three modes of ``doc/constraints.rst``.
+
+The figures of these notes come from run 040, the clean-checkout
+``make signoff`` of commit 91b1742 that built release 1.1, and from
+``make eco-handoff`` in the same build, unless another run is named. That
+build ended with ``SIGNOFF PASS`` (31 checks passed, three not applicable),
+and the tapeout check and the three gate-level runs that follow it passed.
+Its timing figures differ from those of release 1.0 (run 039, commit
+82abe14) by 4 ps at most, and its power, drop and pad figures are the same to
+the digits given.
 
 Views
 =====
@@ -115,7 +126,7 @@ derates and clock uncertainty, and leave out the board. A negative hold
 means that the input may change that long before the edge.
 
 ===================================================  ===============  ===============
-figure (ns), release build (commit 82abe14)          slow             fast
+figure (ns), run 040 (commit 91b1742)                slow             fast
 ===================================================  ===============  ===============
 ``spi_mosi``, ``spi_cs_n`` setup before the rise     3.780            2.156
 ``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.619           -0.233
@@ -134,19 +145,19 @@ figures come from the routed layout with extracted wires. Delays are at the
 libraries' own values without derate, and edges are 10 to 90%.
 
 ===================================================  ================  ===============
-figure (ns), release build (commit 82abe14)          slow              fast
+figure (ns), run 040 (commit 91b1742)                slow              fast
 ===================================================  ================  ===============
 load on each output (pF)                             11.81             11.43
 bit clock edge at its pin, rise and fall             3.463, 3.278      1.544, 1.450
 slowest edge of any output                           3.464             1.544
-``adc_bclk`` rises after ``clk`` at its pin          8.326 to 8.388    3.460 to 3.500
-``host_bclk`` rises after ``clk`` at its pin         7.798 to 7.892    3.266 to 3.317
+``adc_bclk`` rises after ``clk`` at its pin          8.328 to 8.389    3.461 to 3.501
+``host_bclk`` rises after ``clk`` at its pin         7.801 to 7.895    3.268 to 3.318
 bit clock high time (122.64 ns nominal)              122.220           122.236
 ``adc_fs`` changes after ``adc_bclk`` rises          -0.096 to 0.652   -0.307 to 0.228
-``host_fs``, ``host_sd`` change after                -0.611 to 0.369   -0.475 to 0.137
+``host_fs``, ``host_sd`` change after                -0.614 to 0.366   -0.476 to 0.136
 ``host_bclk`` rises
-``adc_sd``, ``ref_sd`` valid by, after the rise      114.036           118.422
-``adc_sd``, ``ref_sd`` may change, after the rise    -5.683            -2.335
+``adc_sd``, ``ref_sd`` valid by, after the rise      114.035           118.421
+``adc_sd``, ``ref_sd`` may change, after the rise    -5.684            -2.336
 ===================================================  ================  ===============
 
 The edges and the high time are those of ``adc_bclk``, and ``host_bclk``'s
@@ -201,19 +212,20 @@ four needs a timed path on the board.
 The figures of the sections SPI at the pins and Serial ports at the pins
 come from ``make handoff-figures``, which reads the final database and the
 extracted wires of the routed ``func`` timing (``flow/handoff_figures.tcl``)
-and prints one figure a line. For the release build it ran with ``BUILD``
-set to a copy of that build's ``synth`` and ``layout`` folders, in a
-checkout whose flow, constraints and Makefile equal commit 82abe14, so make
-rebuilt nothing and the script read the final database and ``func`` SPEF
-that the build's ``make signoff`` had made. It printed 146 figures in 3 s.
-On a copy of run 011's database without the SPEF it stopped with
+and prints one figure a line. For release 1.1, ``make eco-handoff`` ran it
+with ``BUILD`` set to ``build/eco`` in run 040's checkout, whose flow,
+constraints and Makefile equal commit 91b1742. Make rebuilt nothing there, so
+the script read the ECO's final database and the ``func`` SPEF that run 040's
+``make signoff`` had made, and it printed 146 figures
+(``build/eco/layout/handoff_figures.txt``). On a copy of run 011's database
+without the SPEF it stopped with
 ``figures: .../spef/final_func_slow.spef is missing``.
 
 Power and IR drop
 =================
 
-Sign-off's power check of the release build gave 43.09 mW on the workload
-run, in mode ``func`` at the typical corner.
+Sign-off's power check of run 040 gave 43.09 mW on the workload run, in mode
+``func`` at the typical corner.
 
 ===================  =========
 part                 mW
@@ -232,22 +244,45 @@ pad cells            4.86
 The static drop of the same run, with ideal supplies at the six pads of each
 rail, was 2.56 mV (0.214%) on ``VDD`` and 4.03 mV (0.336%) on ``VSS``,
 against the specification's 1.6%. The worst point on ``VDD`` is the north
-tap of the clock tree (1634.2, 2574.7) and on ``VSS`` a clock gate in the
-upper lane channel beside the spine (2022.2, 1890.3). The analysis leaves
-out the pad cells' own current and ``IOVDD`` and ``IOVSS``, which feed no
-logic cell.
+tap of the clock tree (1634.2, 2574.7) and on ``VSS`` a read-data flop of
+covariance bank 5 (1980.8, 1890.3). In release 1.0 the worst point on
+``VSS`` was a clock gate 41 um to the right of it, at the same 4.03 mV. The
+analysis leaves out the pad cells' own current and ``IOVDD`` and ``IOVSS``,
+which feed no logic cell.
 
-The pad cells took 3.70 mW in run 011, 8.83 mW in run 016 and 4.86 mW here. By
-instance in the same power run, the six ``scan_out`` pads take 3.53 mW of it
-(``scan_out[4]`` 1.70, ``scan_out[1]`` 1.17 and ``scan_out[3]`` 0.58 mW), and
-the two bit clocks 0.52 mW each. The scan outputs follow the last flop of each
-chain in operation, and the chains end on other flops in each layout, which
-fits the spread (run 016 was not broken down by pad). Holding them low outside
-shift would save most of it, but that is a change to the scan stitching after
-this release. We have not checked whether the pad figure includes the charge
-of the 10 pF board loads from ``IOVDD``. As an estimate, each bit clock takes
-about 0.46 mW from a 3.3 V ``IOVDD`` for its load (``C V^2 f`` at 4.24 MHz),
-and a data pin no more than half that.
+The pad cells took 3.70 mW in run 011, 8.83 mW in run 016 and 4.86 mW in runs
+039 and 040. By instance in run 040's power run, the six ``scan_out`` pads take
+3.53 mW of it (``scan_out[4]`` 1.70, ``scan_out[1]`` 1.17 and ``scan_out[3]``
+0.58 mW), and the two bit clocks 0.52 mW each. The scan outputs follow the last
+flop of each chain in operation, and the chains end on other flops in each
+layout, which fits the spread (run 016 was not broken down by pad). Holding
+them low outside shift would save most of it, but that is a change to the scan
+stitching after this release. We have not checked whether the pad figure
+includes the charge of the 10 pF board loads from ``IOVDD``. As an estimate,
+each bit clock takes about 0.46 mW from a 3.3 V ``IOVDD`` for its load
+(``C V^2 f`` at 4.24 MHz), and a data pin no more than half that.
+
+Stimulation current and lock
+============================
+
+The reference generator locks to the recorded stimulation current on
+``ref_sd`` slot 0. From release 1.1 its lock test holds ``V``, the part of
+the current that a frame must clear, at 255 LSB or more, so the reset
+registers serve from 1 to 100 Hz for a current that carries up to 72.9 LSB
+rms of noise. The host writes ``STIM_FREQ`` for its frequency and leaves
+``LOCK_MIN`` at its reset value. Only a board whose recorded current is
+noisier must raise ``LOCK_MIN`` to at least
+``(ceil(3.5 sigma) 2^16 - 2^15) / sh``, with ``sh = SIN(STIM_FREQ >> 1)``
+from the sine table at the lowest frequency used (the interface document,
+section Registers). Release 1.0's host had to write ``LOCK_MIN`` below about
+4 Hz, and a host that still does so keeps working, since a larger
+``LOCK_MIN`` only raises ``V``.
+
+At low frequencies the floor sets the smallest current that the chip follows.
+At 1 Hz a current needs about 650,000 LSB to gain lock and, with 58 LSB rms
+of noise, about 755,000 LSB to keep it through every cycle. A smaller current
+locks and drops lock within each cycle, and the channels then subtract
+nothing. A ``LOCK_MIN`` of 0 no longer locks a zero current.
 
 Test pins in operation
 ======================
@@ -299,9 +334,9 @@ From SPI:
 
 Either way the result stays on the pins and in the registers until the next
 start, and a second request during a run is ignored. After the run the
-datapath initializes again and takes frames as after a reset. In the
-release build's ``make signoff``, the gate-level run ``make gate-bist`` on
-the final netlist started BIST from the pin and from ``CTRL.BIST_START`` and
+datapath initializes again and takes frames as after a reset. In run 040's
+``make signoff``, the gate-level run ``make gate-bist`` on the ECO's final
+netlist started BIST from the pin and from ``CTRL.BIST_START`` and
 passed in 10,255 and 10,256 cycles, and flagged a stuck bit in each SRAM
 alone (23 runs).
 
@@ -323,7 +358,7 @@ fast model some of the slow corner's delays. We tried it on run 009's
 layout, and the fast model then had a minimum period of 8.855 ns on ``clk``
 (the slow corner's) where its own session gives 3.745 ns. The clock-to-output
 arcs came out right in both cases, so a check of those alone would not have
-caught it. The trial was not repeated on the release build.
+caught it. The trial was not repeated on either release.
 
 The model reads the constraints from a copy in ``build/handoff`` with every
 ``set_driving_cell`` left out, because a driving cell that names the slow
@@ -365,6 +400,13 @@ write the views of a finished layout without building it again, copy
 
 The views then land in ``$H/handoff``.
 
+Release 1.1's views come from ``make eco-handoff``. It first brings the ECO's
+final database and merged GDS up to date (``make eco`` and ``make eco-gds``),
+and then runs ``make handoff handoff-figures`` with ``BUILD`` set to
+``build/eco`` and ``-o`` on the ECO's ``final.odb``. The ``-o`` keeps the
+ordinary layout rules from remaking that database, which only the ECO script
+writes. The views land in ``build/eco/handoff``.
+
 Checks
 ======
 
@@ -393,32 +435,31 @@ fast model from a session with both corners loaded      ``handoff: minimum perio
 ======================================================= ===========================================================================
 
 Each time the target ended with ``handoff: N failed`` and make stopped with an
-error. The views of the release build were not spoiled in this way, and its
-check passed. The checks read the files as text. They do not prove that the
+error. Release 1.1's views were not spoiled in this way, and their check
+passed. The checks read the files as text. They do not prove that the
 abstract matches the GDS, or that the models and SPEF agree with sign-off's
 timing.
 
 Run
 ===
 
-The views below are those of the release build. ``make handoff`` wrote them
-in 22 s, with ``BUILD`` set to a copy of the build's ``synth`` and ``layout``
-folders as for the figures above, and the check passed (``handoff: 19 views
-checked``).
+The views below are release 1.1's. In run 040's build, ``make eco-handoff``
+wrote them and printed the figures above in 22 s, and the check passed
+(``handoff: 19 views checked``).
 
 =============================== ============
 view                            bytes
 =============================== ============
-``hoylake_chip.gds``            157,342,522
-``hoylake_chip.v``              18,740,486
-``hoylake_chip.pg.v``           26,760,027
-``hoylake_chip.lef``            1,049,265
-``hoylake_chip_slow.lib``       74,250
-``hoylake_chip_typical.lib``    74,224
-``hoylake_chip_fast.lib``       74,510
-``hoylake_chip_slow.spef``      115,208,677
-``hoylake_chip_typical.spef``   115,208,674
-``hoylake_chip_fast.spef``      115,208,677
+``hoylake_chip.gds``            157,381,684
+``hoylake_chip.v``              18,742,666
+``hoylake_chip.pg.v``           26,762,207
+``hoylake_chip.lef``            1,048,120
+``hoylake_chip_slow.lib``       74,261
+``hoylake_chip_typical.lib``    74,226
+``hoylake_chip_fast.lib``       74,491
+``hoylake_chip_slow.spef``      115,327,296
+``hoylake_chip_typical.spef``   115,327,293
+``hoylake_chip_fast.spef``      115,327,296
 ``hoylake_chip_func.sdc``       9,950
 ``hoylake_chip_shift.sdc``      6,998
 ``hoylake_chip_bist.sdc``       9,950
@@ -429,18 +470,18 @@ The check prints the delays below from the first entry of each table of the
 models.
 
 ===========================================  ========  ========  ========
-figure (ns), release build (commit 82abe14)  slow      typical   fast
+figure (ns), run 040 (commit 91b1742)        slow      typical   fast
 ===========================================  ========  ========  ========
-slowest clock to output                      7.182     4.305     2.840
-minimum period of ``clk``                    8.649     5.490     3.648
+slowest clock to output                      7.184     4.306     2.841
+minimum period of ``clk``                    8.651     5.491     3.648
 clock tree delay of ``clk``                  2.530     1.613     1.087
 minimum period of ``spi_sclk``               4.925     3.147     2.127
 clock tree delay of ``spi_sclk``             1.120     0.712     0.476
 ===========================================  ========  ========  ========
 
-The slow minimum period of ``clk`` leaves 0.785 ns of the 9.434 ns period,
+The slow minimum period of ``clk`` leaves 0.783 ns of the 9.434 ns period,
 which is the setup slack of the same build's routed ``func`` timing
-(+0.785 ns), where sign-off's slack check read +0.884 ns. The clock tree is
+(+0.783 ns), where sign-off's slack check read +0.884 ns. The clock tree is
 the designed one of the specification (section Clock tree and final
 utilization). A root buffer below the ``clk`` pad drives a trunk down the
 spine to its centre, and from there one branch buffer feeds each tap. The
@@ -450,22 +491,22 @@ between the trunk centre and the branches are taken out again. The tree
 builder works below the taps, and the routed tree is balanced again on its
 extracted wires.
 
-The tapeout check in the release build's ``make signoff``, which extracts
-with the via resistance of the kit's technology LEF as sign-off does,
-measured the routed arrivals of ``clk`` at 2.387 to 2.542 ns (spread
-0.155 ns) at the slow corner and 1.002 to 1.095 ns (spread 0.093 ns) at the
-fast one. The model's slow tree delay of 2.530 ns lies inside that range,
-and both lie inside the 2.2 to 2.7 ns of the specification, which the port
-budgets of ``doc/constraints.rst`` assume. The model's fast tree delay of
-1.087 ns lies inside the fast range too. For ``spi_sclk`` the check gave
-1.118 to 1.135 ns at the slow corner, against the model's 1.120 ns.
+The tapeout check in run 040's ``make signoff``, which extracts with the via
+resistance of the kit's technology LEF as sign-off does, measured the routed
+arrivals of ``clk`` at 2.387 to 2.542 ns (spread 0.155 ns) at the slow corner
+and 1.006 to 1.095 ns (spread 0.089 ns) at the fast one. The model's slow tree
+delay of 2.530 ns lies inside that range, and both lie inside the 2.2 to 2.7 ns
+of the specification, which the port budgets of ``doc/constraints.rst`` assume.
+The model's fast tree delay of 1.087 ns lies inside the fast range too. For
+``spi_sclk`` the check gave 1.118 to 1.135 ns at the slow corner, against the
+model's 1.120 ns.
 
-As a read-back, the layout tool read the kit's technology LEF, the release
-build's abstract and then its slow, typical and fast models in one session.
-The abstract gave one cell, ``hoylake_chip``, of 3,265.92 um square with
-40 pins (36 signal pins and the four supply nets), and the models gave the
-libraries ``hoylake_chip_slow``, ``hoylake_chip_typical`` and
-``hoylake_chip_fast``. Nothing stopped with an error, and the only warnings
+As a read-back, the layout tool read the kit's technology LEF, release 1.1's
+abstract and then its slow, typical and fast models (``build/eco/handoff`` of
+run 040) in one session. The abstract gave one cell, ``hoylake_chip``, of
+3,265.92 um square with 40 pins (36 signal pins and the four supply nets),
+and the models gave the libraries ``hoylake_chip_slow``,
+``hoylake_chip_typical`` and ``hoylake_chip_fast``. Nothing stopped with an error, and the only warnings
 were that the typical and fast models hold the same cell as the slow one.
 The same session stopped with an error on a copy of the abstract cut off
 after 500,000 bytes (``the file ends too early``) and on a copy of the fast

@@ -741,3 +741,50 @@ frozen tree is left as it is, so that it still builds release 1.0. The
 change to the RTL, the bench, the model and the cases is a patch in
 ``eco/``, which make applies to a copy of the tree. The new logic is built
 from spare cells by metal changes alone (section Release 1.1 ECO).
+
+Release 1.1 ECO
+===============
+
+The ECO (``flow/eco_lock_floor.tcl``) starts from release 1.0's final
+database, which make rebuilds from the frozen scripts and checks against run
+039's DEF byte for byte (``make release-1.0-def``). It finds the 26 ``least``
+registers by name. For each of the low eight bits it follows every load of
+the register's output through the logic to the registers it reaches.
+Synthesis holds ``least`` with a multiplexer from its own output, and that
+one load keeps reading ``least``, as do the scan inputs. Every other load
+reaches only ``wide_a`` and ``wide_b`` and moves to the new level bit. A load
+that reached both would stop the script, since metal alone cannot split it.
+
+The new logic is ``small = (least[25:8] == 0)``, made of nine NOR gates over
+pairs of bits, four NAND gates, two NOR gates, a NAND gate, an inverter and a
+NOR gate, and one OR of ``least[i]`` and ``small`` for each low bit. The spare
+groups (``flow/spares.tcl``) hold two inverters, a buffer, two NAND2, two
+NOR2, an A21OI, an O21AI, a MUX2 and an XNOR2 each, so the script also uses
+an A21OI or O21AI with both A inputs joined as a NOR or NAND, an XNOR with
+its other input on the group's tie-low as an inverter, and a MUX2 whose
+select and upper input are both ``a`` as ``a | b``. An OR without a MUX2
+within 200 um becomes a NOR and an inverter. Each gate takes the nearest free
+spare to its drivers and loads. Every net that gained or lost a pin loses its
+wires, and the incremental global route and the detailed router route those
+nets again. No cell is added, moved or removed, and the base layers are
+unchanged, which the ECO configuration's ``frozen`` check holds
+(``signoff/hoylake_eco.toml``).
+
+Run 040 gave these figures (``build/eco/layout/eco.log`` and the ECO
+configuration's report).
+
+==========================================  ==========================================================
+figure                                      run 040
+==========================================  ==========================================================
+spare cells used                            31 in 6 of the 143 groups, the farthest connection 376.8 um
+nets routed again by the script             63
+router violations and antenna violations    0 and 0
+cells added, removed, resized and moved     0, 0, 0 and 0
+nets whose wires changed (``frozen``)       67
+==========================================  ==========================================================
+
+The slowest path through the new logic, from ``least[14]`` to ``wide_b[6]``,
+has 4.574 ns of setup slack at the slow corner in the flow's routed timing of
+run 040's database. The chip's worst slacks in sign-off are release 1.0's
+(+0.884 ns setup and +0.088 ns hold), and the clock tree's cells are
+untouched.

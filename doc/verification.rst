@@ -153,7 +153,9 @@ Verilator times are the run times in ``signoff run signoff/hoylake.toml -j 4
 runs and reported ``rtl_simulation_s=20.268`` for them together. Four-state
 times are for the simulator named in ``tools/`` on ``tb/files.f``, top
 ``hoylake_tb``, seed 1, ``+test=NAME +period_ns=9.434``, for the whole command
-with a warm compile cache.
+with a warm compile cache. The table describes release 1.0's bench. Release
+1.1 changes ``stimstop``, ``stimstop1hz``, ``registers`` and the ``accfull``
+case, and adds three runs (see Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +192,22 @@ with a warm compile cache.
      - The ``stimstop`` case bit for bit, with ``STATUS`` read late in every
        frame. ``LOCKED`` must rise and then fall after the stop, and while it
        reads 0 the good samples of that frame and the eight before it must
-       leave unchanged, so the channels subtract nothing.
+       leave unchanged, so the channels subtract nothing. Release 1.1 checks
+       the stop more strictly (see Release 1.1, Lock cases).
      - DR-2, R2-1
      - pass
      - 4.0 s
      - 9.5 s
+   * - ``stimstop1hz``
+     - Release 1.0's ``stimstop1hz`` case, 170 frames of a 1 Hz current with
+       ``STIM_FREQ`` = 268,435 and ``LOCK_MIN`` = 517,141 written, bit for
+       bit, with ``LOCKED`` followed as in ``stimstop``. This run came after
+       the figures above, so its result and time are those of run 039.
+       Release 1.1 replaces the case (see Release 1.1, Lock cases).
+     - DR-2
+     - pass
+     - 3.5 s
+     -
    * - ``shift8``
      - The ``shift8`` case, which writes ``RLS_SHIFT`` = 8 at the first
        allowed time, bit for bit, and reads the write back.
@@ -219,6 +232,8 @@ with a warm compile cache.
        ``LOCKED`` fall at the 4th, so a configuration write takes effect
        within one frame. ``FRAME_COUNT`` counts one a frame. Bits 31 to 6 of
        ``STATUS`` read 0 in every read of it, in this run and the others.
+       Release 1.1 replaces the lock checks (see Release 1.1, Registers
+       run).
      - DR-3
      - pass
      - 0.7 s
@@ -279,7 +294,8 @@ with a warm compile cache.
      - 8.7 s
    * - ``accfull``
      - The ``accfull`` case, 440 frames, bit for bit. Not in the sign-off list
-       (see below). Run by hand with the same Verilator build.
+       (see below). Run by hand with the same Verilator build. Release 1.1
+       changes its current (see Release 1.1).
      - DR-7
      - pass
      - 11.5 s
@@ -294,12 +310,309 @@ The bench entry of ``design.json``::
               "files": ["tb/bench_pkg.sv", "tb/spi_master.sv", "tb/frame_monitor.sv",
                         "tb/frame_io.sv", "tb/hoylake_tb.sv"],
               "inc": ["tb"], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 30,
-              "plusargs": ["+test=workload", "+test=blanking", "+test=stimstop", "+test=shift8",
-                           "+test=registers", "+test=resets", "+test=softreset", "+test=bist"]}
+              "plusargs": ["+test=workload", "+test=blanking", "+test=stimstop", "+test=stimstop1hz",
+                           "+test=shift8", "+test=registers", "+test=resets", "+test=softreset",
+                           "+test=bist"]}
 
 The ``resets`` and ``bist`` runs replay the ``workload`` case and the
 ``softreset`` run the ``blanking`` case. ``+case=NAME`` picks another, and
-``+cases=DIR`` reads the cases from another folder.
+``+cases=DIR`` reads the cases from another folder. Release 1.1's entry is
+written by make (see Release 1.1, The patched copy).
+
+Release 1.1
+===========
+
+Release 1.1 gives the lock test of ``refgen`` a floor of 255 on ``V``
+(specification, Reference generator and Release 1.1 ECO). The tree in the
+repository still builds and verifies release 1.0, and the sections above and
+below describe that release. This section gives what changes for release 1.1
+and what was run on it.
+
+The patched copy
+----------------
+
+The ECO's changes to the RTL, the bench, the model and the cases are one
+patch, ``eco/lock_floor.patch``. ``make eco-tree`` copies the tree to
+``build/eco/tree``, applies the patch there, and has ``eco/design_json.py``
+write ``build/eco/design.json`` with every path pointing into the copy. The
+sign-off command runs the bench from the project's root, so each run also gets
+``+cases=build/eco/tree/tests/cases`` and reads the patched cases instead of
+the frozen ones. The ECO configuration ``signoff/hoylake_eco.toml`` reads this
+design file, and its runs are named ``test=NAME,cases=cases`` in the sign-off
+logs.
+
+======================== ==============================================================
+file                     change in the patched copy
+======================== ==============================================================
+``tb/frame_io.sv``       the pattern current, which is 0 in release 1.0, can carry a
+                         sine of ``pattern_amplitude`` whose phase advances by
+                         ``pattern_step`` a frame, plus a constant ``pattern_offset``,
+                         rounded to the nearest LSB
+``tb/hoylake_tb.sv``     the stop frame, ``LOCKED`` recorded in every case frame, and
+                         the checks of the lock cases
+``tb/run_registers.svh`` the lock checks of ``registers``, and a watchdog of 170 frames
+                         instead of 60
+``design.json``          three more runs, ``stoplock1hz``, ``regress1hz`` and
+                         ``noise1hz``
+``model``                the floor in the model that writes the cases, and its long
+                         checks (model document)
+``tests/cases``          ``stimstop1hz`` replaced, ``stoplock1hz``, ``regress1hz`` and
+                         ``noise1hz`` added, and the current of ``accfull`` stepping by
+                         256 LSB a frame
+======================== ==============================================================
+
+Only ``registers`` uses the new pattern current. Every other run without a
+case keeps the zero current of release 1.0.
+
+Bench runs
+----------
+
+The bench now has twelve runs, which is the most that sign-off allows, so a
+new run needs an old one merged or dropped. Times are the simulator's wall
+time of each run in the bench check of run 040 (the clean-checkout ``make
+signoff`` of commit 91b1742), which passed all 16 items. Together they give
+``rtl_simulation_s`` = 25.565 against the limit of 40 s, where release 1.0's
+nine runs gave 20.155 in run 039.
+
+=================  ==========================================================  =========
+run                in release 1.1                                              Verilator
+=================  ==========================================================  =========
+``workload``       as in release 1.0                                           4.6 s
+``blanking``       as in release 1.0                                           1.1 s
+``stimstop``       the same case, now with the lock loss check below           3.6 s
+``stimstop1hz``    a new case of 60 frames, with the reset ``LOCK_MIN``        1.3 s
+``stoplock1hz``    new, 70 frames                                              1.4 s
+``regress1hz``     new, 56 frames                                              1.1 s
+``noise1hz``       new, 60 frames                                              1.2 s
+``shift8``         as in release 1.0                                           3.3 s
+``registers``      new lock checks (see Registers run)                         2.4 s
+``resets``         as in release 1.0                                           1.2 s
+``softreset``      as in release 1.0                                           1.4 s
+``bist``           as in release 1.0                                           3.1 s
+=================  ==========================================================  =========
+
+Lock cases
+----------
+
+The four 1 Hz cases write ``STIM_FREQ`` = 268,435 and leave ``LOCK_MIN`` at
+its reset value. Three carry a current of 2^21 LSB that stops part way, and
+``noise1hz`` carries noise alone. The current's noise is uniform and within
+100 LSB either way, as in every case. Each case was picked as one that
+release 1.0 fails (model document, Cases). Besides ``expect.hex`` each has a
+``lock.hex`` with three frames from the model: the stop, the lock and the
+loss of lock, all ones where there is none.
+
+The bench takes the stop as the first case frame from which the current
+stays within the noise of +-100 LSB. Note that a last sine sample that
+happens to fall inside the noise puts the stop one frame early. The step from
+that sample to the next is then below the floor as well, so lock is also lost
+a frame earlier and the four-frame rule still holds. ``STATUS`` is read late
+in every frame of a lock case (bit 205), and while ``LOCKED`` reads 0 the good
+samples of that frame and the eight before it must leave unchanged, as in
+release 1.0. On top of that:
+
+=================================  ================================================================
+check                              rule
+=================================  ================================================================
+``lock.hex`` (1 Hz cases)          the file's stop is the bench's, and ``LOCKED`` reads 1 from the
+                                   lock frame up to the loss frame and 0 in every other case frame
+lock loss (``stimstop``,           ``LOCKED`` is set in the frame before the stop, falls within four
+``stimstop1hz``, ``stoplock1hz``)  frames of it and is never set again
+regression (``regress1hz``)        ``LOCKED`` is set in the frame before the stop, at least one good
+                                   sample before the stop was regressed, and no sample from the stop
+                                   on changed
+noise alone (``noise1hz``)         the current never leaves the noise and ``LOCKED`` is never set
+=================================  ================================================================
+
+A run fails if its stop leaves too few frames to judge (four for a lock loss,
+the ten-frame latency for ``regress1hz``), and ``regress1hz`` fails on a bad
+sample after the stop, which it cannot judge. In release 1.0 ``stimstop``
+only had to see ``LOCKED`` rise and fall.
+
+The last column comes from the release 1.1 bench and cases run on a copy of
+the patched tree with release 1.0's RTL put back (``signoff run
+signoff/hoylake.toml --only bench`` in that copy), which failed 5 of 16
+items in 36 s.
+
+=================  ======  ====  ====  ====  ============================================================
+case               frames  stop  lock  loss  release 1.0's RTL
+=================  ======  ====  ====  ====  ============================================================
+``stimstop1hz``    60      32    15    36    ``LOCKED fell 14 frames after the stop in case frame 32``,
+                                             10 output frames wrong
+``stoplock1hz``    70      28    15    32    ``LOCKED fell 37 frames after the stop in case frame 28``,
+                                             33 output frames wrong
+``regress1hz``     56      24    15    28    ``352 samples of case frames 24 to 34 changed after the
+                                             stop``, 15 output frames wrong
+``noise1hz``       60      none  none  none  ``LOCKED is set in 29 of 60 frames of noise alone, first in
+                                             case frame 20``, 20 output frames wrong
+=================  ======  ====  ====  ====  ============================================================
+
+``regress1hz`` also writes ``RLS_SHIFT`` = 12, its reset value. In run 040
+the runs printed ``current stopped in case frame 32, LOCKED fell 4 frames
+later`` (``stimstop1hz``), the same for frame 28 (``stoplock1hz``) and frame
+80 (``stimstop``), and ``128 samples regressed before the stop in case frame
+24, none changed after it`` (``regress1hz``).
+
+Registers run
+-------------
+
+Release 1.0's run locked a zero current with ``LOCK_MIN`` = 0 to show that a
+configuration write acts within one frame. With the floor a zero current can
+never lock, so the run now checks three things:
+
+1. ``LOCK_MIN`` = 0 with the zero pattern current. ``LOCKED`` must read 0 for
+   17 frames. ``FRAME_COUNT`` is checked in the same frames as before.
+2. Write timing. ``LOCK_MIN`` is set to 0xFFFFFF, which puts ``V`` (64,256 at
+   10 Hz) above any 10 Hz sine that the 24-bit current can carry, and the
+   pattern current becomes a 10 Hz sine of 2^21 LSB. A write of the reset
+   value must make ``LOCKED`` rise at the 16th ``frame_done`` after it, and a
+   write of 0xFFFFFF must make it fall at the 4th. Output frames are no longer
+   compared from the first locked frame that is regressed.
+3. Threshold steps. A constant current ``c`` makes ``i = ip = c``, so ``S =
+   rnd(c sh, 16)^2`` exactly, and a frame is good exactly when ``rnd(c sh,
+   16) >= V``. Each step holds its current for 18 frames, with ``STIM_FREQ``
+   and ``LOCK_MIN`` written in the frame before.
+
+=====  ====  ============  ===  =========  ===============  =======================================
+step   sh    ``LOCK_MIN``  V    c          rnd(c sh, 16)    ``LOCKED``
+=====  ====  ============  ===  =========  ===============  =======================================
+10 Hz  251   66,711        256  66,710     255              never set
+10 Hz  251   66,711        256  66,711     256              set from the 16th frame of the step
+1 Hz   25    0             255  667,156    254              lost in the 4th frame, never set again
+1 Hz   25    0             255  667,157    255              set from the 16th frame of the step
+=====  ====  ============  ===  =========  ===============  =======================================
+
+The first frame of a step up is bad, because ``S = 1 + V (V - 1)`` is below
+``V^2`` there, so lock comes in the 16th frame and not the 15th. The step down
+from the locked 10 Hz current to the 1 Hz one is a single good frame, and lock
+is lost four frames later. ``V`` = 256 has a clear low byte and bit 8 set,
+while the floor of 255 has every low bit set and bit 8 clear, so each bit of
+the new logic is seen at both values right at a threshold. This is what
+catches the mutants of the floor (see Mutants of the new logic).
+
+On release 1.0's RTL (the copy above) the run failed with ``frame 15 after
+LOCK_MIN = 0 with no current: STATUS is 0x00000003, bit 1 should be 0``,
+kept lock through the write timing, and never lost lock at the 1 Hz step to
+254 (``1 Hz, current at 254 against V = 255``, frames 4 to 16).
+
+Mutants of the new logic
+------------------------
+
+The new logic is two lines of ``rtl/refgen.v`` (``least_small`` and
+``level``). The mutant draw over the whole design seldom lands there, and in
+run 040 it drew the same mutants as for release 1.0, none of them in the new
+logic. The ECO configuration therefore lists twelve single-bit mutants of it
+as ``[[fault]]`` entries, each with ``fails = "bench"``. The faults check
+applies each patch of ``eco/faults/`` to the patched copy, runs the bench, and
+passes only when the bench fails. The patches name
+``build/eco/tree/rtl/refgen.v``, so they assume make's default build folder.
+``make signoff`` runs them with the rest of sign-off, and after ``make
+eco-tree`` they run alone with ``signoff run signoff/hoylake_eco.toml --only
+faults``.
+
+The runs that fail are from the bench on copies of the patched tree, each
+with one patch applied (``signoff run signoff/hoylake.toml --only bench``).
+The same copy without a patch passed all 16 items.
+
+==========================  =====================================  ==================================================
+patch                       change                                 runs that fail
+==========================  =====================================  ==================================================
+``least_small_stuck0``      ``least_small`` = 0, which is release  ``stimstop1hz``, ``stoplock1hz``, ``regress1hz``,
+                            1.0's lock test                        ``noise1hz``, ``registers``
+``least_small_inverted``    ``least[25:8] != 0``                   the same five
+``zero_bit0``               ``least[25:8] == 1``                   the same five
+``zero_bit17``              ``least[25:8] == 0x20000``             the same five
+``least_small_stuck1``      ``least_small`` = 1                    ``registers``: the 10 Hz current at 256 never locks
+``level0_stuck0``           ``level[0]`` = 0, a floor of 254       ``registers``: the 1 Hz current at 254 locks
+``level0_stuck1``           ``level[0]`` = 1                       ``registers``: the 10 Hz current at 256 never locks
+``level1_stuck1``           ``level[1]`` = 1                       ``registers``: the 10 Hz current at 256 never locks
+``level7_stuck0``           ``level[7]`` = 0, a floor of 127       ``stoplock1hz``, ``regress1hz``, ``registers``
+``level7_stuck1``           ``level[7]`` = 1                       ``registers``: the 10 Hz current at 256 never locks
+``level8_stuck0``           ``level[8]`` = 0                       ``registers``: the 10 Hz current at 255 locks
+``level8_stuck1``           ``level[8]`` = 1                       ``registers``: the 1 Hz current at 255 never locks
+==========================  =====================================  ==================================================
+
+The faults check alone, on a copy of commit 91b1742's tree, gave ``PASS
+faults 12 of 12 items passed, 299 s``. The same twelve on the patched tree of
+commit 97e9475, whose ``registers`` run had no threshold steps, left seven
+with the bench passing all 16 items: ``least_small`` stuck at 1, ``level[0]``
+stuck at 0 and at 1, ``level[1]`` stuck at 1, ``level[7]`` stuck at 1 and
+``level[8]`` stuck at 0 and at 1. These are the seven that only
+``registers`` catches now.
+
+Gate-level checks on the ECO's netlist
+--------------------------------------
+
+``make signoff`` runs ``gate-scan``, ``gate-xcheck`` and ``gate-bist`` in the
+patched copy (``make -C build/eco/tree BUILD=build/eco``, with ``-o`` on the
+ECO's final database so that make never rebuilds it), on
+``build/eco/layout/final.v``. The scan capture is then predicted from the
+patched RTL, which is what the netlist now holds. The chain list is release
+1.0's, copied into ``build/eco/layout`` with the scan checkpoint, because the
+ECO moves no flop and changes no chain. The benches and their pass rules are
+those of Gate-level runs on the final netlist and Memory BIST on the final
+netlist.
+
+Results of run 040
+------------------
+
+Run 040 is the clean-checkout ``make signoff`` of commit 91b1742, with
+``SIGNOFF_ARGS=--record``. It rebuilt release 1.0 and found its DEF equal to
+run 039's, applied the ECO, and ended with ``SIGNOFF PASS hoylake-eco: 31
+passed; not applicable: rebuilt, levels, record`` and ``make signoff: release
+1.1 sign-off and own checks passed``, after 92 minutes. Run 039 is release
+1.0's build (``runs/039_release_1_0.rst``).
+
+==========================  ======================================  ======================================
+check                       run 039, release 1.0                    run 040, release 1.1
+==========================  ======================================  ======================================
+bench                       13 of 13 items, 9 runs                  16 of 16 items, 12 runs
+``rtl_simulation_s``        20.155                                  25.565
+coverage, lines             99.18%, 1,214 of 1,224                  99.18%, 1,214 of 1,224
+coverage, branches          98.58%, 625 of 634                      98.58%, 625 of 634
+mutants, all                27 of 30, survivors 5, 10 and 16        27 of 30, survivors 5, 10 and 16
+mutants, control            20 of 20, 108 proved equivalent, 99     20 of 20, 108 proved equivalent, 99
+                            set aside                               set aside
+gatesim                     18 of 18 items                          24 of 24 items
+faults                      not applicable                          12 of 12 items, 157 s
+``gate-scan``               six chains, 0 wrong bits, 9,945         six chains, 0 wrong bits, 9,945
+                            captured bits compared, none wrong      captured bits compared, none wrong
+``gate-xcheck``             pass, ``host_sd`` not zero in 10,075    pass, ``host_sd`` not zero in 10,075
+                            samples                                 samples
+``gate-bist``               23 runs passed                          23 runs passed, 10,255 cycles from the
+                                                                    pin and 10,256 from SPI
+==========================  ======================================  ======================================
+
+Each gatesim item is one run on the synthesized netlist or on the final
+one, and every item passed from random starts 1 to 3 and from all ones. The
+mutants of run 040 are drawn over the patched RTL. All 52 are the same
+changes with the same verdicts as in run 039, so the survivors are those of
+release 1.0 (see Mutants, Survivors). Coverage misses the same points as in
+run 039, with those of ``rtl/refgen.v`` five lines lower because of the new
+logic. Both runs count 1,224 lines, so the two lines of the floor are not
+among the counted points, and the faults check covers them instead.
+
+The tapeout check on the ECO's database passed every item. At the slow
+corner its ``clk`` figures equal run 039's (``2.387 to 2.542 ns, spread
+0.155 ns``). At the fast corner the earliest flop arrives at 1.006 ns
+instead of 1.002 ns, which gives a spread of 0.089 ns instead of 0.093 ns.
+
+Not run for release 1.1
+-----------------------
+
+* ``accfull`` stays out of the sign-off list, which is full. Run by hand with
+  run 040's bench build (``+test=accfull +cases=build/eco/tree/tests/cases``
+  from the checkout), it passed in 10.8 s.
+* The bad-input targets of the gate-level checks (``gate-scan-badinput``,
+  ``gate-xcheck-badinput`` and ``gate-bist-negative``) were not run on the
+  ECO's netlist, and the four-state and random-start runs of Random start
+  states and netlists were not repeated.
+* The bench checks the floor at 1 and 10 Hz with the cases' noise. 100 Hz, the
+  rest of the band, noisier currents and a ``LOCK_MIN`` raised by the host
+  for a noisy board are covered by the model's long checks only (model
+  document).
+* Release 1.0's ``stimstop1hz``, with ``LOCK_MIN`` = 517,141 written at 1 Hz,
+  is no longer run.
 
 Random start states and netlists
 ================================
@@ -870,7 +1183,8 @@ Mutants
 ``signoff run signoff/hoylake.toml -j 4 --only mutants --out
 build/signoff/NAME`` draws 30 mutants over all modules and 20 more in control
 logic, and needs 26 and 14 of them caught. A mutant that is proved equivalent
-or set aside is replaced by another. The first column is the bench of commit
+or set aside is replaced by another. Release 1.1's draw is in Release 1.1,
+Results of run 040. The first column is the bench of commit
 ``4c9d9f2`` on the RTL of commit ``c18ffb7``, and the second the bench of this
 commit on the RTL of commit ``4bc7be3``, which took 511 s on four cores.
 
