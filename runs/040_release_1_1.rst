@@ -119,10 +119,25 @@ the floor, and each keeps at least four free cells.
 Release bars
 ------------
 
-The release bars (``signoff run signoff/hoylake_eco.toml --release``) run on
-the same build after ``make signoff``, since the sign-off command writes the
-record and judges a release only in runs of their own. Their verdict is not
-in yet at this commit.
+The release bars ran on the same build after ``make signoff``, in a run of
+their own, because the sign-off command writes the record and judges a
+release only in separate runs. ``signoff/pending`` was empty, and the record
+of run 040 (commit e600790, which adds only ``runs/signoff.csv`` to 91b1742)
+was in place.
+
+.. code-block:: text
+
+   signoff run signoff/hoylake_eco.toml --release -D build=build -j 8 --out build/signoff/hoylake_eco_release
+   PASS  drc          3 of 3 items passed, 2705 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  faults       12 of 12 items passed, 208 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hoylake-eco: 32 passed; not applicable: rebuilt, levels
+   real  48m42s
+
+``report.json`` of the run gives ``"release": true``. The kit's extra DRC
+rules were left out by the sign-off command itself for a design of this
+size, and were not run by other means.
 
 Not checked
 -----------

@@ -30,7 +30,7 @@ to a copy of the frozen tree. A full `make signoff` from a clean checkout of
 commit 91b1742 (run 040, 92 minutes) rebuilt release 1.0 with the same final
 DEF as run 039, applied the ECO, and gave SIGNOFF PASS for release 1.1 with
 31 checks passed and three not applicable. The tapeout check and the three
-gate-level runs on the ECO's netlist passed. The release bars (`--release`) run on the same build after it; their verdict is not in yet at this commit. The record is
+gate-level runs on the ECO's netlist passed. The release bars (`signoff run --release`) then passed on the same build (SIGNOFF PASS, 32 passed, the record within 2%), with `signoff/pending` empty. The record is
 `runs/040_release_1_1.rst`.
 
 Release 1.0 (commit 82abe14, run 039, `runs/039_release_1_0.rst`) still
@@ -86,6 +86,9 @@ named. Every margin is release 1.0's.
   100 Hz, in either release. At 1 Hz a current needs about 650,000 LSB to
   gain lock and about 755,000 LSB, with the cases' noise, to keep it
   (specification, Reference generator).
+- The release run's DRC ran the kit's deck of 591 rules and density. The
+  sign-off command leaves out the kit's extra rules for a design of over
+  10,000 cells, and they were not run by other means.
 - The fast corner's earliest clock arrival moved by 4 ps with the ECO's
   wires, although no clock net was rerouted. It was not traced further.
 
