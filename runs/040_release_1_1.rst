@@ -37,6 +37,7 @@ command                                                  where                 t
 ``make -j 2 signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``  clean checkout     92 min
 ``make eco-handoff``                                     the same build        22 s
 ``bash .ci/run`` on a fresh clone of 91b1742             empty ``HOME``        9 min 16 s
+``bash .ci/run`` on a fresh clone of 5004bba             empty ``HOME``        8 min 37 s
 =======================================================  ====================  ==========
 
 ``make signoff`` ran synthesis and the release 1.0 layout (about 3 min), the
@@ -138,6 +139,21 @@ was in place.
 ``report.json`` of the run gives ``"release": true``. The kit's extra DRC
 rules were left out by the sign-off command itself for a design of this
 size, and were not run by other means.
+
+Release 1.0 from the same build
+-------------------------------
+
+``make signoff-1.0 SIGNOFF_JOBS=8`` then signed release 1.0 from the same
+build (its layout is run 039's, byte for byte), after the release 1.0 GDS
+was made there (``make gds``).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4251 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hoylake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: sign-off and own checks passed
+   real  72m33s
 
 Not checked
 -----------

@@ -34,7 +34,9 @@ gate-level runs on the ECO's netlist passed. The release bars (`signoff run --re
 `runs/040_release_1_1.rst`.
 
 Release 1.0 (commit 82abe14, run 039, `runs/039_release_1_0.rst`) still
-builds and signs from this tree with `make signoff-1.0`.
+builds and signs from this tree with `make signoff-1.0`, which on run 040's
+build gave SIGNOFF PASS (30 passed, the record within 2% of run 039's) and
+passed its own checks.
 
 ## Targets and results
 
