@@ -1,9 +1,11 @@
 include = ["signoff/hoylake.limits.toml", "signoff/hoylake_common.toml"]
 design = "design.json"
 
-# The build folder, which make passes as -D build=$(BUILD)
+# The build folder, which make passes as -D build=$(BUILD), and the folder
+# of the modes' constraints
 [vars]
 build = "build"
+constraints = "constraints"
 
 [files]
 synth = "$build/synth/hoylake_chip.v"

@@ -24,18 +24,19 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Modes
+# Each configuration names the folder of its constraints.
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hoylake_func.sdc"]
+sdc = ["$constraints/hoylake_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/hoylake_shift.sdc"]
+sdc = ["$constraints/hoylake_shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/hoylake_bist.sdc"]
+sdc = ["$constraints/hoylake_bist.sdc"]
 
 # SRAMs
 

@@ -8,6 +8,7 @@ design = "$build/eco/design.json"
 
 [vars]
 build = "build"
+constraints = "constraints"
 
 [files]
 synth = "$build/eco/synth/hoylake_chip.v"
