@@ -273,7 +273,7 @@ include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
-CI_STEPS := function flow timing equivalence early floorplan eco
+CI_STEPS := function flow timing equivalence early floorplan eco hold
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
 # Coverage runs since RTL freeze.
@@ -454,7 +454,7 @@ handoff-figures: $(LAYOUT_DIR)/final_func.corners.summary flow/handoff_figures.t
 # is synthesized for the equivalence checks. The layout change is a script on
 # release 1.0's final database that builds the new logic from spare cells by
 # metal changes alone.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/lock_floor.patch
 ECO_BUILD   := $(BUILD)/eco
 ECO_TREE    := $(ECO_BUILD)/tree
 ECO_LAYOUT  := $(ECO_BUILD)/layout
@@ -467,7 +467,7 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_eco
 # Release 1.0's final DEF, from run 039
 RELEASE_1_0_DEF_SHA256 := eco/release_1_0_def.sha256
 
-.PHONY: eco-tree eco-synth eco eco-gds signoff release-1.0-def ci-eco
+.PHONY: eco-tree eco-synth eco eco-gds signoff-1.1 release-1.0-def ci-eco
 
 # Patched copy of the tree
 $(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
@@ -549,7 +549,7 @@ release-1.0-def: $(LAYOUT_DIR)/final.def
 ECO_GATE_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(abspath $(ECO_BUILD)) \
   -o $(abspath $(ECO_LAYOUT))/final.odb
 
-signoff: release-1.0-def eco-tree eco-synth eco eco-gds
+signoff-1.1: release-1.0-def eco-tree eco-synth eco eco-gds
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/check_tapeout.tcl > $(ECO_LAYOUT)/check_tapeout.log 2>&1 || status=1; \
@@ -570,3 +570,118 @@ eco-handoff: eco eco-gds
 # The ECO configuration's quick checks on the patched copy, for CI
 ci-eco: eco-tree
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/ci-eco
+
+#----------------------------------------------------------------------------
+# Release 1.2: scan outputs held low in operation, ECO on release 1.1
+#----------------------------------------------------------------------------
+
+# The RTL stays release 1.1's, whose synthesized netlist is the reference.
+# The bench's new check and the functional constraints of the gated scan
+# outputs are patches applied after release 1.1's, to a copy of its tree.
+HOLD_PATCHES := eco/scan_out_hold_bench.patch eco/scan_out_hold_sdc.patch
+HOLD_BUILD   := $(BUILD)/scan_hold
+HOLD_TREE    := $(HOLD_BUILD)/tree
+HOLD_LAYOUT  := $(HOLD_BUILD)/layout
+HOLD_DESIGN  := $(HOLD_BUILD)/design.json
+HOLD_SIGNOFF_CONFIG := signoff/hoylake_scan_hold.toml
+HOLD_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_scan_hold
+HOLD_SIGNOFF_VARS = -D build=$(BUILD) -D constraints=$(HOLD_TREE)/constraints
+HOLD_SDC_func  := $(HOLD_TREE)/constraints/hoylake_func.sdc
+HOLD_SDC_shift := $(HOLD_TREE)/constraints/hoylake_shift.sdc
+HOLD_SDC_bist  := $(HOLD_TREE)/constraints/hoylake_bist.sdc
+
+# Release 1.1's final DEF, from run 040
+RELEASE_1_1_DEF_SHA256 := eco/release_1_1_def.sha256
+
+.PHONY: hold-tree hold hold-gds hold-handoff signoff release-1.1-def ci-hold
+
+$(HOLD_TREE)/.patched: $(ECO_TREE)/.patched $(HOLD_PATCHES)
+	rm -rf $(HOLD_TREE)
+	mkdir -p $(HOLD_TREE)
+	cd $(ECO_TREE) && tar cf - --exclude .patched . | tar xf - -C $(abspath $(HOLD_TREE))
+	for patch in $(HOLD_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(HOLD_TREE) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(HOLD_DESIGN): $(HOLD_TREE)/.patched eco/design_json.py
+	python3 eco/design_json.py $(HOLD_TREE) $@
+
+hold-tree: $(HOLD_DESIGN)
+
+# Metal-only change on release 1.1's final database, whose scan checkpoint
+# and chain list stay those of release 1.0
+$(HOLD_LAYOUT)/start.odb: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(HOLD_LAYOUT)
+	cp $(ECO_LAYOUT)/scan_swap.odb $(ECO_LAYOUT)/scan_chains.txt $(HOLD_LAYOUT)/
+	cp $< $@
+
+$(HOLD_LAYOUT)/final.odb: $(HOLD_LAYOUT)/start.odb flow/eco_scan_out_hold.tcl $(BACK_COMMON)
+	FLOW_BUILD=$(HOLD_BUILD) $(PNR_RUN) flow/eco_scan_out_hold.tcl > $(HOLD_LAYOUT)/eco.log 2>&1 \
+	  || { tail -30 $(HOLD_LAYOUT)/eco.log; exit 1; }
+	@grep -E "^(eco|antenna):" $(HOLD_LAYOUT)/eco.log
+$(HOLD_LAYOUT)/final.def $(HOLD_LAYOUT)/final.v: $(HOLD_LAYOUT)/final.odb
+
+HOLD_ROUTED_REPORTS := $(ROUTED_MODES:%=$(HOLD_LAYOUT)/final_%.corners.summary)
+
+define hold_routed_rule
+$(HOLD_LAYOUT)/final_$(1).corners.summary: $(HOLD_LAYOUT)/final.odb $(HOLD_TREE)/.patched flow/report_routed.tcl $(BACK_COMMON)
+	FLOW_BUILD=$(HOLD_BUILD) REPORT_MODE=$(1) REPORT_SDC=$$(HOLD_SDC_$(1)) \
+	  $(PNR_RUN) flow/report_routed.tcl > $(HOLD_LAYOUT)/final_$(1).timing.log 2>&1 \
+	  || { tail -30 $(HOLD_LAYOUT)/final_$(1).timing.log; exit 1; }
+endef
+$(foreach mode,$(ROUTED_MODES),$(eval $(call hold_routed_rule,$(mode))))
+
+hold: $(HOLD_LAYOUT)/final.odb $(HOLD_ROUTED_REPORTS)
+	@cat $(HOLD_ROUTED_REPORTS)
+
+# Seal ring and GDS of the changed layout
+$(HOLD_LAYOUT)/sealring.gds: $(HOLD_LAYOUT)/final.def
+	read width height < <(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  /^DIEAREA/ { print ($$7 - $$3) / units, ($$8 - $$4) / units; exit }' $<); \
+	$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$$width -rd height=$$height -rd output=$(abspath $@) \
+	  > $(HOLD_LAYOUT)/sealring.log 2>&1 || { tail -30 $(HOLD_LAYOUT)/sealring.log; exit 1; }
+
+$(HOLD_LAYOUT)/final.gds: $(HOLD_LAYOUT)/final.def $(HOLD_LAYOUT)/sealring.gds flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$(HOLD_LAYOUT)/final.def -rd seal_file=$(HOLD_LAYOUT)/sealring.gds -rd gds_file=$@ \
+	  > $(HOLD_LAYOUT)/gds.log 2>&1 || { tail -30 $(HOLD_LAYOUT)/gds.log; exit 1; }
+	@grep "^gds:" $(HOLD_LAYOUT)/gds.log
+
+hold-gds: $(HOLD_LAYOUT)/final.gds
+
+# The rebuilt release 1.1 layout must be run 040's, byte for byte.
+release-1.1-def: $(ECO_LAYOUT)/final.def
+	@expected=$$(cut -d ' ' -f 1 $(RELEASE_1_1_DEF_SHA256)); \
+	built=$$(sha256sum < $< | cut -d ' ' -f 1); \
+	if [ "$$built" = "$$expected" ]; then echo "release 1.1 DEF: $$built, equal to run 040's"; \
+	else echo "release 1.1 DEF: $$built, run 040's was $$expected"; exit 1; fi
+
+# Release 1.2's sign-off: releases 1.0 and 1.1 rebuilt and compared, the ECO
+# applied, and its configuration's sign-off with the project's own checks on
+# the result. The gate-level checks and the hand-off run in the patched copy,
+# with its constraints.
+HOLD_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(HOLD_TREE) BUILD=$(abspath $(HOLD_BUILD)) \
+  -o $(abspath $(HOLD_LAYOUT))/final.odb
+
+signoff: release-1.0-def release-1.1-def eco-synth hold-tree hold hold-gds
+	@status=0; \
+	signoff run $(HOLD_SIGNOFF_CONFIG) $(HOLD_SIGNOFF_VARS) --out $(HOLD_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	FLOW_BUILD=$(HOLD_BUILD) $(PNR_RUN) flow/check_tapeout.tcl > $(HOLD_LAYOUT)/check_tapeout.log 2>&1 || status=1; \
+	cat $(HOLD_LAYOUT)/check_tapeout.rpt 2>/dev/null || tail -30 $(HOLD_LAYOUT)/check_tapeout.log; \
+	for check in $(OWN_GATE_CHECKS); do \
+	  $(HOLD_MAKE) $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: release 1.2 sign-off and own checks passed"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+# Hand-off views and figures of the changed layout, made in the patched copy
+hold-handoff: hold hold-gds
+	$(HOLD_MAKE) handoff handoff-figures
+
+# The configuration's quick checks on the patched copy, for CI
+ci-hold: hold-tree
+	signoff run $(HOLD_SIGNOFF_CONFIG) $(HOLD_SIGNOFF_VARS) --only lock,design,bench --out $(BUILD)/signoff/ci-hold
