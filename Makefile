@@ -635,6 +635,23 @@ $(foreach mode,$(ROUTED_MODES),$(eval $(call hold_routed_rule,$(mode))))
 hold: $(HOLD_LAYOUT)/final.odb $(HOLD_ROUTED_REPORTS)
 	@cat $(HOLD_ROUTED_REPORTS)
 
+# Slew and load of test_mode's tree, which no sign-off mode times
+.PHONY: hold-test-mode
+hold-test-mode: $(HOLD_LAYOUT)/final_func.corners.summary flow/report_test_mode.tcl
+	FLOW_BUILD=$(HOLD_BUILD) $(PNR_RUN) flow/report_test_mode.tcl > $(HOLD_LAYOUT)/test_mode.log 2>&1 \
+	  || { tail -30 $(HOLD_LAYOUT)/test_mode.log; exit 1; }
+	@grep "^test_mode:" $(HOLD_LAYOUT)/test_mode.log
+
+# The ECO must stop on a chain end whose reset is tied off.
+.PHONY: hold-badinput
+hold-badinput: $(HOLD_LAYOUT)/start.odb flow/eco_scan_out_hold.tcl flow/eco_scan_out_hold_bad.tcl
+	@rm -rf $(HOLD_BUILD)/bad
+	FLOW_BUILD=$(HOLD_BUILD) BAD_BUILD=$(HOLD_BUILD)/bad $(PNR_RUN) flow/eco_scan_out_hold_bad.tcl \
+	  > $(HOLD_BUILD)/bad.log 2>&1 || { tail -30 $(HOLD_BUILD)/bad.log; exit 1; }
+	@if FLOW_BUILD=$(HOLD_BUILD)/bad $(PNR_RUN) flow/eco_scan_out_hold.tcl > $(HOLD_BUILD)/bad/eco.log 2>&1; then \
+	  echo "the ECO ran on a chain end without reset"; exit 1; fi
+	@grep "is tied off" $(HOLD_BUILD)/bad/eco.log && echo "hold-badinput: the ECO stopped as it must"
+
 # Seal ring and GDS of the changed layout
 $(HOLD_LAYOUT)/sealring.gds: $(HOLD_LAYOUT)/final.def
 	read width height < <(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
@@ -666,17 +683,28 @@ release-1.1-def: $(ECO_LAYOUT)/final.def
 HOLD_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(HOLD_TREE) BUILD=$(abspath $(HOLD_BUILD)) \
   -o $(abspath $(HOLD_LAYOUT))/final.odb
 
+HOLD_GATE_CHECKS := $(OWN_GATE_CHECKS) gate-scan-out
+
 signoff: release-1.0-def release-1.1-def eco-synth hold-tree hold hold-gds
 	@status=0; \
 	signoff run $(HOLD_SIGNOFF_CONFIG) $(HOLD_SIGNOFF_VARS) --out $(HOLD_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	FLOW_BUILD=$(HOLD_BUILD) $(PNR_RUN) flow/check_tapeout.tcl > $(HOLD_LAYOUT)/check_tapeout.log 2>&1 || status=1; \
 	cat $(HOLD_LAYOUT)/check_tapeout.rpt 2>/dev/null || tail -30 $(HOLD_LAYOUT)/check_tapeout.log; \
-	for check in $(OWN_GATE_CHECKS); do \
+	for check in $(HOLD_GATE_CHECKS); do \
 	  $(HOLD_MAKE) $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: release 1.2 sign-off and own checks passed"; \
 	else echo "make signoff: FAILED"; fi; \
 	exit $$status
+
+# The scan outputs against test_mode, scan_en and reset on the final
+# netlist, and on release 1.1's, where they follow the chains in operation
+.PHONY: hold-gate-scan-out hold-gate-badinput
+hold-gate-scan-out:
+	$(HOLD_MAKE) gate-scan-out
+
+hold-gate-badinput:
+	$(HOLD_MAKE) gate-scan-out-badinput GATE_SCAN_OUT_BAD=$(abspath $(ECO_LAYOUT))/final.v
 
 # Hand-off views and figures of the changed layout, made in the patched copy
 hold-handoff: hold hold-gds

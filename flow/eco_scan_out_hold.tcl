@@ -124,14 +124,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$after % 2} {
     error "scan_out\[$chain\]: $after inverters after the gate would hold the pad high"
   }
+
+  # Reset must clear the pad in test mode too: the flop's Q reaches the pad
+  # through an even count of inverters, and its RESET_B is on a driven net.
+  set output [[driver_of $net] getMTerm]
+  if {[$output getName] ne "Q"} {
+    error "scan_out\[$chain\]: the pad follows [$flop getName]/[$output getName], not Q"
+  }
+  if {$inversions % 2} {
+    error "scan_out\[$chain\]: $inversions inverters between [$flop getName] and the pad"
+  }
   set reset [$flop findITerm RESET_B]
   if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
     error "scan_out\[$chain\]: the chain's last flop [$flop getName] has no reset"
+  }
+  set reset_driver [[driver_of [$reset getNet]] getInst]
+  if {[regexp {^sg13g2_tie} [[$reset_driver getMaster] getName]]} {
+    error "scan_out\[$chain\]: the reset of [$flop getName] is tied off"
   }
   dict set ends $chain [dict create flop $flop net $branch_net pin $branch_pin \
     driver [[driver_of $branch_net] getInst]]
   puts "eco: scan_out\[$chain\] ends on [$flop getName], gate on [$branch_net getName] ahead of\
     [[$branch_pin getInst] getName]/[[$branch_pin getMTerm] getName], [expr {[llength $path] - 1}] repeaters to the pad"
+}
+
+# The walk must end on the flops that scan stitching put last.
+set chain_list [open $layout_dir/scan_chains.txt]
+while {[gets $chain_list line] >= 0} {
+  if {[regexp {^chain (\d+) } $line -> chain]} {
+    set listed($chain) ""
+  } elseif {[string trim $line] ne ""} {
+    set listed($chain) [string trim $line]
+  }
+}
+close $chain_list
+dict for {chain end} $ends {
+  set name [[dict get $end flop] getName]
+  if {![info exists listed($chain)] || $listed($chain) ne $name} {
+    error "scan_out\[$chain\] follows $name, but the chain list ends on [expr {[info exists listed($chain)] ? $listed($chain) : "nothing"}]"
+  }
 }
 
 # test_mode's tree

@@ -42,3 +42,12 @@ patch = "eco/faults/scan_out_hold_ungated.patch"
 build = "make -o build/scan_hold/layout/start.odb build/scan_hold/layout/final.odb"
 needs = ["build/scan_hold/layout/start.odb"]
 fails = "gatesim:final/test=workload,cases=cases"
+
+# A gate on scan_en in place of test_mode passes the bench, since every run
+# keeps both pins low. The gate-level scan output run catches it.
+[[fault]]
+patch = "eco/faults/scan_out_hold_scan_en.patch"
+build = "make -o build/scan_hold/layout/start.odb build/scan_hold/layout/final.odb"
+needs = ["build/scan_hold/layout/start.odb"]
+command = "make hold-gate-scan-out"
+says = "test_mode low: scan_out"

@@ -4,7 +4,7 @@ For patch -p1 at the project's root.
 
 --- a/flow/eco_scan_out_hold.tcl
 +++ b/flow/eco_scan_out_hold.tcl
-@@ -263,6 +263,9 @@
+@@ -294,6 +294,9 @@
  set touched {}
  set longest 0.0
  foreach chain [dict keys $ends] {
