@@ -92,6 +92,14 @@ the pin. Each is bounded to one core period of its mode instead, with no hold
 check. The same bound covers the pins that a mode does not use: the scan pins
 in ``func`` and ``bist``, and the functional pins in ``shift``.
 
+Release 1.2 gates each scan output with ``test_mode`` at its chain's end, so
+in ``func`` and ``bist``, where case analysis holds ``test_mode`` at 0, the
+six outputs are constant 0 and carry no path. Its functional constraints
+(``eco/scan_out_hold_sdc.patch``, applied to the patched copy of the tree)
+therefore bound only the scan inputs, and an output bound would match
+nothing. In ``shift`` the gate adds one cell to each chain's path to its pad,
+0.34 ns in the flow's routed timing of the slow corner.
+
 Serial ports
 ============
 
@@ -261,7 +269,7 @@ paths from ``spi_select``: bound, no hold    func, bist       flag still while `
 ``spi_sclk`` and ``clk``: bound, no hold     func, bist       handshakes by toggle and synchronizer
 receive multicycle 13, hold 12               func, bist       sampling on the 13th core edge
 transmit multicycle 13, hold 24 (start)      func, bist       launch on the rise, far end on the fall
-scan pins: bound, no hold                    func, bist       chains idle
+scan pins: bound, no hold                    func, bist       chains idle; outputs constant from 1.2
 functional pins: bound, no hold              shift            masked by the tester
 case analysis on ``test_mode``,              all              board ties, tester holds
 ``scan_en``, ``spi_cs_n``

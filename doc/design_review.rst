@@ -312,3 +312,96 @@ of cell forms. The findings were fixed as follows.
        counts, and that a ``LOCK_MIN`` of 0 no longer locks a zero current.
      - Bench run ``registers``, which switches ``LOCK_MIN`` under a 10 Hz
        current and checks ``STATUS.LOCKED`` frame by frame.
+
+Release 1.2
+===========
+
+The gating of the scan outputs (specification, Test and Release 1.2 ECO) was
+read by a reviewer who had no part in the change and got only the
+specification, the interface and the change: the ECO script with its log,
+the bench and constraint patches, the fault and the sign-off configuration.
+The reviewer worked five cases through. In a functional run with both test
+pins low each gate passes its tie-low input from power-up on, whatever the
+chain's end holds, no functional load is cut, and both gate forms are
+non-inverting. In shift and capture ``test_mode`` is 1 by case analysis, so
+the chain's path through the gate is timed against the shift budget, and the
+first bit after capture is on the pad at the capture edge. ``bist_done`` and
+``bist_fail`` are untouched. Under reset in test mode the last flops are
+cleared directly and both inputs of each gate are 0, so a ``test_mode``
+change there cannot glitch a pad. The power goals agree with run 040's
+instance table (43.09 - 3.53 = 39.56 mW, and 4.86 - 3.53 = 1.33 mW for the
+pads). The findings were fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R4-1
+     - Three gates tap one net of ``test_mode``'s tree (``net14300``) from
+       287 to 543 um away, and ``net12476`` gains 1,186 um. These nets also
+       lead to the select pins of the clock and reset bypass multiplexers,
+       and no sign-off mode times their edges, since every mode holds
+       ``test_mode`` by case analysis.
+     - moderate
+     - No change to the layout. The edges were measured with the pin free
+       (``flow/report_test_mode.tcl``, ``make hold-test-mode``) and are far
+       inside the library's 2.507 ns limit. The wire does not toggle in
+       operation.
+     - ``make hold-test-mode`` on run 041's database: the worst slew on the
+       tree is 0.675 ns at the three far gates (0.280 ns in release 1.1),
+       the bypass multiplexers' selects keep 0.038 to 0.042 ns, and
+       ``net14300`` and ``net12476`` carry 212 and 308 fF. Sign-off
+       ``electrical`` passes, run 041.
+   * - R4-2
+     - The script checked only the inverters after the gate and that the
+       last flop's reset pin is connected. A chain end read from ``Q_N``, an
+       odd count of inverters before the gate or a reset on a tie cell
+       would leave ``scan_out`` high while ``rst_n`` is low in test mode.
+     - low
+     - The script now stops unless the pad follows ``Q`` through an even
+       count of inverters in all, the flop's reset net is driven by other
+       than a tie cell, and the flop is the last of its chain in the chain
+       list of scan stitching. The DEF it writes is unchanged.
+     - ``make hold-badinput``: with chain 0's last flop on a tie-low reset,
+       the script stops with ``the reset of ... is tied off``.
+   * - R4-3
+     - The bench's new check sees only ``test_mode`` and ``scan_en`` low,
+       the state of every bench run. A gate on ``scan_en`` in place of
+       ``test_mode`` would pass it, the fault and the scan shift run, which
+       reads the chains only after ``scan_en`` has risen.
+     - low
+     - A gate-level bench of its own in the bench patch
+       (``tb/gate/scan_out_hold_tb.sv``, ``make gate-scan-out``) holds reset
+       in test mode, shifts with ``test_mode`` low and ``scan_en`` high, and
+       compares each ``scan_out`` with its chain's last flop in shift and
+       just after each capture edge.
+     - ``make gate-scan-out`` passes on release 1.2's final netlist and fails
+       on release 1.1's and on a copy of release 1.2's with one gate's select
+       on ``scan_en`` (``make signoff``, run 041).
+   * - R4-4
+     - The specification listed a BIST run in test mode, where the soft
+       reset is bypassed, so the datapath would not be held in reset, and no
+       mode signs that state off.
+     - low
+     - The specification and the interface state that BIST runs with
+       ``test_mode`` low.
+     - Read in both documents.
+   * - R4-5
+     - The documents placed the gate beside the last flop. It sits at the
+       nearest spare group, 43.6 to 151.1 um from the branch's driver, which
+       for chains 1, 3 and 4 is a buffer that keeps toggling for its other
+       loads. The gate's MUX2 now drives the existing wire to the pad, up to
+       1,121.6 um. The script also leaves the used spares without
+       ``dont_touch``.
+     - note
+     - The specification says where the gate sits and which buffers stand
+       still. The wire to the pad is timed in mode ``shift`` (+20.74 ns at
+       the slow corner in the flow's routed timing, 0.34 ns less than
+       release 1.1). The used spares are ordinary cells from here on, as
+       after release 1.1.
+     - Sign-off ``slack`` in mode ``shift``, run 041.

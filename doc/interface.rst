@@ -34,13 +34,38 @@ pin                  dir   side       function
 ``test_mode``        in    south      1 for scan; 0 in operation
 ``scan_en``          in    south      scan shift enable; 0 in operation
 ``scan_in[5:0]``     in    south      scan chain inputs
-``scan_out[5:0]``    out   south      scan chain outputs
+``scan_out[5:0]``    out   south      scan chain outputs, held low while ``test_mode`` is low
 ``bist_start``       in    south      a rising edge starts memory BIST
 ``bist_done``        out   south      high once a BIST run has finished, until the next start
 ``bist_fail``        out   south      high if that run found a fault
 ===================  ====  =========  =====================================================
 
 There are also six core VDD, six core VSS and four pairs of I/O supply pads.
+
+Test pins
+---------
+
+The board ties ``test_mode`` and ``scan_en`` low in operation. A tester sets
+``test_mode`` high for a whole scan session and changes it only while
+``rst_n`` is low. Memory BIST, from SPI or from ``bist_start``, runs with
+``test_mode`` low. Each ``scan_out`` then depends on the test pins as below
+(release 1.2 on; up to release 1.1 a scan output followed its chain in
+operation as well).
+
+=====================  =============  ===========  =========================================
+state                  ``test_mode``  ``scan_en``  ``scan_out[k]``
+=====================  =============  ===========  =========================================
+``rst_n`` low          any            any          0
+operation              0              0            0, BIST runs included
+scan shift             1              1            last flop of chain ``k``
+scan capture           1              0            last flop of chain ``k``
+=====================  =============  ===========  =========================================
+
+In test mode the chain's first bit after capture is on ``scan_out`` once the
+capture edge has passed, so no wait for ``scan_en`` is needed before the
+first strobe. In scan shift at 20 MHz a tester may drive ``scan_in`` up to
+20 ns after a rising ``clk`` edge, and each ``scan_out`` is valid from 30 ns
+after the edge to the next one.
 
 Serial ports
 ============

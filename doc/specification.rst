@@ -652,6 +652,43 @@ bypassed, and ``test_mode`` clocks the SPI domain from ``clk``.
 A chain ends on a flop that the reset clears, so every ``scan_out`` is low
 while ``rst_n`` is low, and never on a synchronizer's first stage.
 
+From release 1.2 a gate on each chain's output passes the chain to its pad
+only while ``test_mode`` is high. It sits at the spare group nearest to the
+point where the pad's branch leaves the functional nets, which is the chain's
+last flop or a buffer beside it. In operation the six pads therefore stand
+still at 0, and so do the buffers between the gate and the pad. Up to release
+1.1 each ``scan_out`` followed its chain's last flop in operation as well and
+drove the board's 10 pF for no purpose (3.53 mW on the workload in run 040).
+
+========================  =============  ===========  ====================================
+state                     ``test_mode``  ``scan_en``  ``scan_out``
+========================  =============  ===========  ====================================
+``rst_n`` low             any            any          0
+operation, BIST included  0              0            0
+scan shift                1              1            the chain's last flop
+scan capture              1              0            the chain's last flop
+========================  =============  ===========  ====================================
+
+The gate takes ``test_mode`` and not ``scan_en``, for these reasons:
+
+* ``test_mode`` is static for a whole test, and is held by case analysis in
+  every signed-off mode, so the gate adds no timed path. The shift mode's
+  output budget sees one more gate on each chain's path to its pad.
+* The first bit after capture is on ``scan_out`` as soon as the capture edge
+  has passed, as before. Gated by ``scan_en``, it would appear only after
+  ``scan_en`` had risen through its own buffer tree (several nanoseconds at
+  the slow corner), a path that no signed-off mode times, and the tester
+  would have to wait for it before the first strobe.
+* BIST from the test pins (``bist_start``, ``bist_done`` and ``bist_fail``)
+  runs with ``test_mode`` low, as in operation, so the scan outputs stay at
+  0 with either gate. In test mode the soft reset is bypassed, so a BIST run
+  there would not hold the datapath in reset, and it is not a supported
+  state.
+
+The price is wiring: ``test_mode`` feeds only the clock and reset bypass
+multiplexers, so each gate takes it from the nearest net of that pin's buffer
+tree, up to about 1.2 mm away. That wire never toggles in operation.
+
 Cells by unit
 =============
 
@@ -742,6 +779,14 @@ change to the RTL, the bench, the model and the cases is a patch in
 ``eco/``, which make applies to a copy of the tree. The new logic is built
 from spare cells by metal changes alone (section Release 1.1 ECO).
 
+Release 1.2 leaves the RTL as it is. The scan outputs are ports of the RTL
+tied low, which the layout flow stitches to the chains' ends, so the gates
+that now hold them low in operation change the scan netlist alone. They are
+built on release 1.1's routed database (section Release 1.2 ECO). The reason
+is power: in run 040 the six scan output pads took 3.53 mW of the workload's
+43.09 mW, driving the board's 10 pF from chain ends that toggle with the
+data.
+
 Release 1.1 ECO
 ===============
 
@@ -788,3 +833,42 @@ has 4.574 ns of setup slack at the slow corner in the flow's routed timing of
 run 040's database. The chip's worst slacks in sign-off are release 1.0's
 (+0.884 ns setup and +0.088 ns hold), and the clock tree's cells are
 untouched.
+
+Release 1.2 ECO
+===============
+
+The ECO (``flow/eco_scan_out_hold.tcl``) starts from release 1.1's final
+database, which make rebuilds and checks against run 040's DEF byte for byte
+(``make release-1.1-def``). From each ``scan_out`` pad it walks back through
+the buffers and inverters that repair put on the chain's output, to the
+chain's last flop. The gate goes on the first net of that walk, seen from the
+pad, that also has a functional load, so that only the pad's branch lies
+behind it, and on the flop's output where the branch has no other load. The
+script stops if anything but a repeater lies on the way, if an odd number of
+inverters follows the gate (the pad would then be held high), or if the last
+flop has no reset.
+
+Each gate is the MUX2 of the nearest spare group, with its lower input left
+on the group's tie-low, its upper input on the branch and its select on
+``test_mode``, so that it gives ``test_mode ? branch : 0``. A NAND and an
+inverter of one group would stand in where the nearest MUX2 is more than
+200 um farther than the nearest NAND. ``test_mode`` reaches only the clock and
+reset bypass multiplexers, through a tree of 23 buffer and delay cell nets,
+and each gate takes the nearest net of that tree, a gate built before it
+included. Every net that gained or lost a pin is routed again.
+
+=========================================================  =====================================================
+figure                                                      run 041
+=========================================================  =====================================================
+gates                                                       6 MUX2 spares, one in each of 6 of the 143 groups
+free cells left in each group that gave one                 10 of 11
+gate to the driver of its branch                            43.6 to 151.1 um
+``test_mode`` wire to a gate                                81.2 to 1,186.1 um
+nets routed again by the script                             22
+router violations and antenna violations                    0 and 0
+=========================================================  =====================================================
+
+The branches differ. Chain 0's last flop drives its pad through eight
+inverters across 2.5 mm, and that whole string now stands still in
+operation. Chains 2 and 4 drive their pads from the flop or its buffer
+directly, so the gate's output takes over the existing wire to the pad.
