@@ -66,35 +66,34 @@ def read_netlist(path):
     return cells
 
 
-def main():
-    cells = read_netlist(sys.argv[1])
+def is_standard(master):
+    return master.startswith("sg13g2_") and not master.startswith("sg13g2_IOPad")
 
-    # Kinds of cell
-    def is_standard(master):
-        return master.startswith("sg13g2_") and not master.startswith("sg13g2_IOPad")
 
-    def is_made_up(name):
-        return name.startswith("_")
-
-    # Each named cell's unit; pads take part in no unit
-    named_unit = {}
-    for index, (master, name, _) in enumerate(cells):
-        if master.startswith("sg13g2_IOPad"):
-            named_unit[index] = None
-        elif not is_made_up(name):
-            named_unit[index] = unit_of(name, macro=master.startswith("RM_"))
-
-    # Drivers and readers of every net
+def connect(cells):
     driver = {}
     readers = collections.defaultdict(list)
     output_net = {}
-    for index, (master, name, connections) in enumerate(cells):
+    for index, (master, _, connections) in enumerate(cells):
+        standard = is_standard(master)
         for pin, net in connections:
-            if is_standard(master) and pin in OUTPUT_PINS:
+            if standard and pin in OUTPUT_PINS:
                 driver[net] = index
                 output_net[index] = net
             else:
                 readers[net].append(index)
+    return driver, readers, output_net
+
+
+def attribute(cells, is_made_up, outside=()):
+    # Units of named cells, none for pads and the cells outside
+    named_unit = {}
+    for index, (master, name, _) in enumerate(cells):
+        if master.startswith("sg13g2_IOPad") or index in outside:
+            named_unit[index] = None
+        elif not is_made_up(name):
+            named_unit[index] = unit_of(name, macro=master.startswith("RM_"))
+    driver, readers, output_net = connect(cells)
 
     # Only registers, clock gates and macros keep their hierarchy path. A gate with a
     # made-up name (_051799_) goes with the unit of the registers and SRAM pins that
@@ -132,29 +131,41 @@ def main():
             backward_memo[index] = frozenset(reached - {None})
         return backward_memo[index]
 
-    sys.setrecursionlimit(200000)
+    # Unit and rule of every standard cell
+    sys.setrecursionlimit(400000)
+    placed = {}
+    for index, (master, _, _) in enumerate(cells):
+        if not is_standard(master):
+            continue
+        if index in outside:
+            placed[index] = (None, "outside")
+            continue
+        if index in named_unit:
+            placed[index] = (named_unit[index], "name")
+            continue
+        reached, rule = forward(index), "reach"
+        if len(reached) != 1:
+            reached, rule = backward(index), "driver"
+        if len(reached) != 1:
+            rule = "shared"
+        placed[index] = (next(iter(reached)) if len(reached) == 1 else REST, rule)
+    return placed
+
+
+def main():
+    cells = read_netlist(sys.argv[1])
+    placed = attribute(cells, lambda name: name.startswith("_"))
+
     counts = collections.Counter()
     flops = collections.Counter()
     rules = collections.Counter()
     total = total_flops = 0
-    for index, (master, name, _) in enumerate(cells):
-        if not is_standard(master):
-            continue
+    for index, (unit, rule) in placed.items():
         total += 1
-        if index in named_unit:
-            unit = named_unit[index]
-        else:
-            reached = forward(index)
-            rule = "reach"
-            if len(reached) != 1:
-                reached = backward(index)
-                rule = "driver"
-            if len(reached) != 1:
-                rule = "shared"
-            unit = next(iter(reached)) if len(reached) == 1 else REST
+        if rule != "name":
             rules[rule] += 1
         counts[unit] += 1
-        if FLOP.match(master):
+        if FLOP.match(cells[index][0]):
             flops[unit] += 1
             total_flops += 1
 
