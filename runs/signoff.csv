@@ -37,3 +37,22 @@ hoylake-eco,synth_cells,57718
 hoylake-eco,timed_endpoints,95613
 hoylake-eco,update_budget_cycles,46
 hoylake-eco,wire_length_um,4.25914e+06
+hoylake-scan-hold,bench_frame_cycles,5593
+hoylake-scan-hold,bench_lanes,4
+hoylake-scan-hold,bench_latency_frames,10
+hoylake-scan-hold,bench_update_cycles,174
+hoylake-scan-hold,cell_area_um2,1.29442e+06
+hoylake-scan-hold,core_area_um2,6.45241e+06
+hoylake-scan-hold,die_area_um2,1.06662e+07
+hoylake-scan-hold,excepted_endpoints,22166
+hoylake-scan-hold,exceptions,28
+hoylake-scan-hold,hold_slack_ns,0.087843
+hoylake-scan-hold,max_delays_ns,59.434
+hoylake-scan-hold,multicycles,49
+hoylake-scan-hold,period_ns,9.434
+hoylake-scan-hold,power_mw,39.5531
+hoylake-scan-hold,setup_slack_ns,0.884504
+hoylake-scan-hold,synth_cells,57718
+hoylake-scan-hold,timed_endpoints,95601
+hoylake-scan-hold,update_budget_cycles,46
+hoylake-scan-hold,wire_length_um,4.26318e+06

@@ -44,10 +44,12 @@ needs = ["build/scan_hold/layout/start.odb"]
 fails = "gatesim:final/test=workload,cases=cases"
 
 # A gate on scan_en in place of test_mode passes the bench, since every run
-# keeps both pins low. The gate-level scan output run catches it.
+# keeps both pins low. The gate-level scan output run catches it. Its run
+# without the fault reads the final netlist, which a copy of a large build
+# holds only when named.
 [[fault]]
 patch = "eco/faults/scan_out_hold_scan_en.patch"
 build = "make -o build/scan_hold/layout/start.odb build/scan_hold/layout/final.odb"
-needs = ["build/scan_hold/layout/start.odb"]
+needs = ["build/scan_hold/layout/start.odb", "build/scan_hold/layout/final.v"]
 command = "make hold-gate-scan-out"
 says = "test_mode low: scan_out"
