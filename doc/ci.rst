@@ -5,12 +5,12 @@ Continuous integration
 Every landing runs ``bash .ci/run`` in a fresh clone. The script installs the
 Debian packages that the checks use where they are missing, checks that the
 sign-off command and the PDK are on the machine, and then runs ``make ci``.
-The seven steps below run in order and the first failure stops the run. The
-last line of the log counts the steps (``7 passed, 0 failed, 0 skipped``).
+The eight steps below run in order and the first failure stops the run. The
+last line of the log counts the steps (``8 passed, 0 failed, 0 skipped``).
 Each step can also be run alone as ``make ci-STEP``. The flow builds in
-``build/ci``, the patched copy of release 1.1 in ``build/eco/tree``, and the
-sign-off runs write to ``build/signoff/ci-function``, ``ci-early`` and
-``ci-eco``.
+``build/ci``, the patched copies of release 1.1 in ``build/eco/tree`` and of
+release 1.2 in ``build/scan_hold/tree``, and the sign-off runs write to
+``build/signoff/ci-function``, ``ci-early``, ``ci-eco`` and ``ci-hold``.
 
 Steps
 =====
@@ -33,6 +33,10 @@ step            what it runs                                         fails on
                 ``eco/lock_floor.patch`` to a copy of the tree, then
                 sign-off ``--only lock,design,bench`` of
                 ``signoff/hoylake_eco.toml`` on that copy
+``hold``        ``make hold-tree``, which applies release 1.2's       a patch that does not apply, SIGNOFF FAIL or ERROR
+                bench and constraint patches to a copy of release
+                1.1's, then sign-off ``--only lock,design,bench`` of
+                ``signoff/hoylake_scan_hold.toml`` on that copy
 =============== ==================================================== =====================================================
 
 The flow goes on past global placement because the proof and the early
@@ -42,31 +46,36 @@ coverage at RTL freeze.
 
 The first six steps check the tree as it is, which is release 1.0. The
 ``eco`` step checks release 1.1's design file and its bench of twelve runs on
-the patched RTL and cases (verification document, Release 1.1). It builds no
-layout and needs nothing that the steps before it build.
+the patched RTL and cases (verification document, Release 1.1), and the
+``hold`` step the same bench with release 1.2's scan output check
+(verification document, Release 1.2). They build no layout and need nothing
+that the steps before them build, except that ``hold`` starts from
+``eco``'s copy.
 
 Times
 =====
 
-These are the times of ``bash .ci/run`` in a fresh clone of commit 91b1742
+These are the times of ``bash .ci/run`` in a fresh clone of commit d27f0f4
 on the 15-core machine, with every tool limited to four threads and the
-full sign-off of run 040 running beside it with eight jobs. All seven steps
-passed in 9 minutes 16 seconds.
+full sign-off of run 042 running beside it with eight jobs. All eight steps
+passed in 7 minutes 43 seconds.
 
 =============== ========== ==================================================
 step            time (s)   note
 =============== ========== ==================================================
-``function``    393        release 1.0's nine bench runs with coverage and
+``function``    269        release 1.0's nine bench runs with coverage and
                            mutants, slowed by the sign-off run beside it
-``flow``        23
+``flow``        20
 ``timing``      1
-``equivalence`` 18         a second synthesis for the proof's stages and
+``equivalence`` 21         a second synthesis for the proof's stages and
                            the reference, then the proof
-``early``       93         all three modes at three corners
-``floorplan``   1
-``eco``         26         the patched copy, then lock, design and the
+``early``       103        all three modes at three corners
+``floorplan``   0
+``eco``         25         the patched copy, then lock, design and the
                            twelve bench runs of release 1.1
-total           556        the whole script, with the steps above
+``hold``        24         release 1.2's copy, then lock, design and the
+                           twelve bench runs with its scan output check
+total           463        the whole script, with the steps above
 =============== ========== ==================================================
 
 Flow group

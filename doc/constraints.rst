@@ -55,20 +55,20 @@ Port budgets
 All budgets count from the clock's edge at its own pin, since every port has a
 pad.
 
-=====================  ================  =====================  ==============
-port                   clock             input or output delay  modes
-=====================  ================  =====================  ==============
-``spi_mosi``,          ``spi_sclk`` rise in 0 to 45 ns           func, bist
+=================  ==================  =======================  ==========
+port               clock               input or output delay    modes
+=================  ==================  =======================  ==========
+``spi_mosi``,      ``spi_sclk`` rise   in 0 to 45 ns            func, bist
 ``spi_cs_n``
-``spi_miso``           ``spi_sclk`` rise out 0 to 40 ns          func, bist
-``adc_sd[3:0]``,       ``adc_bclk`` rise in 0 to 106.13 ns (45%) func, bist
+``spi_miso``       ``spi_sclk`` rise   out 0 to 40 ns           func, bist
+``adc_sd[3:0]``,   ``adc_bclk`` rise   in 0 to 106.13 ns (45%)  func, bist
 ``ref_sd``
-``adc_fs``             ``adc_bclk`` fall out 0 to 94.34 ns (40%) func, bist
-``host_fs``,           ``host_bclk`` fall out 0 to 94.34 ns (40%) func, bist
+``adc_fs``         ``adc_bclk`` fall   out 0 to 94.34 ns (40%)  func, bist
+``host_fs``,       ``host_bclk`` fall  out 0 to 94.34 ns (40%)  func, bist
 ``host_sd[3:0]``
-``scan_in[5:0]``       ``clk`` rise      in 0 to 20 ns           shift
-``scan_out[5:0]``      ``clk`` rise      out 0 to 20 ns          shift
-=====================  ================  =====================  ==============
+``scan_in[5:0]``   ``clk`` rise        in 0 to 20 ns            shift
+``scan_out[5:0]``  ``clk`` rise        out 0 to 20 ns           shift
+=================  ==================  =======================  ==========
 
 The specification gives no tester budget for the scan pins. We give each side
 40% of the 50 ns shift period, as for the serial ports' outputs.

@@ -353,7 +353,8 @@ pads). The findings were fixed as follows.
        inside the library's 2.507 ns limit. The wire does not toggle in
        operation.
      - ``make hold-test-mode`` on run 041's database: the worst slew on the
-       tree is 0.675 ns at the three far gates (0.280 ns in release 1.1),
+       tree is 0.675 ns at the three far gates (0.280 ns on run 040's
+       release 1.1 database),
        the bypass multiplexers' selects keep 0.038 to 0.042 ns, and
        ``net14300`` and ``net12476`` carry 212 and 308 fF. Sign-off
        ``electrical`` passes, run 041.
@@ -380,9 +381,11 @@ pads). The findings were fixed as follows.
        in test mode, shifts with ``test_mode`` low and ``scan_en`` high, and
        compares each ``scan_out`` with its chain's last flop in shift and
        just after each capture edge.
-     - ``make gate-scan-out`` passes on release 1.2's final netlist and fails
-       on release 1.1's and on a copy of release 1.2's with one gate's select
-       on ``scan_en`` (``make signoff``, run 041).
+     - ``make gate-scan-out`` passes on release 1.2's final netlist in
+       ``make signoff`` (runs 041 and 042). It fails on release 1.1's
+       (``make hold-gate-badinput``) and on a copy of release 1.2's with one
+       gate's select on ``scan_en``, and the fault ``scan_out_hold_scan_en``
+       builds such a netlist (verification document, Release 1.2).
    * - R4-4
      - The specification listed a BIST run in test mode, where the soft
        reset is bypassed, so the datapath would not be held in reset, and no
@@ -404,4 +407,5 @@ pads). The findings were fixed as follows.
        the slow corner in the flow's routed timing, 0.34 ns less than
        release 1.1). The used spares are ordinary cells from here on, as
        after release 1.1.
-     - Sign-off ``slack`` in mode ``shift``, run 041.
+     - Sign-off ``slack`` in mode ``shift`` (+21.262 ns at the slow corner),
+       runs 041 and 042.

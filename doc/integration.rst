@@ -3,26 +3,31 @@ Integration views
 ==================
 
 The chip is handed on as one flat cell, ``hoylake_chip``, 3,265.92 um square,
-whose only pins are its 56 bond pads on TopMetal2. Release 1.1 changes the
-lock test of the reference generator alone, by metal changes to spare cells
-on release 1.0's routed layout (specification, section Release 1.1 ECO), and
-its views are those of the ECO's layout.
+whose only pins are its 56 bond pads on TopMetal2. Release 1.2 is release
+1.1 with the scan outputs held at 0 outside test. Both releases change
+release 1.0 by metal changes to spare cells on its routed layout
+(specification, sections Release 1.1 ECO and Release 1.2 ECO), and the views
+are those of the last ECO's layout.
 
-``make eco-handoff`` writes release 1.1's views, which a package, a board or
-a larger design needs, into ``build/eco/handoff`` from the ECO's final
-database and merged GDS. Release 1.0's views still come from
-``make handoff``, which writes them by the same rules into
-``build/handoff``. Timing views come in the three corners of the kit below,
-and the constraints in the three modes of ``doc/constraints.rst``.
+``make hold-handoff`` writes release 1.2's views, which a package, a board or
+a larger design needs, into ``build/scan_hold/handoff`` from the ECO's final
+database and merged GDS, with release 1.2's constraints. ``make eco-handoff``
+and ``make handoff`` still write release 1.1's and release 1.0's views by the
+same rules into ``build/eco/handoff`` and ``build/handoff``. Timing views come
+in the three corners of the kit below, and the constraints in the three modes
+of ``doc/constraints.rst``.
 
-The figures of these notes come from run 040, the clean-checkout
-``make signoff`` of commit 91b1742 that built release 1.1, and from
-``make eco-handoff`` in the same build, unless another run is named. That
-build ended with ``SIGNOFF PASS`` (31 checks passed, three not applicable),
-and the tapeout check and the three gate-level runs that follow it passed.
-Its timing figures differ from those of release 1.0 (run 039, commit
-82abe14) by 4 ps at most, and its power, drop and pad figures are the same to
-the digits given.
+The figures of these notes come from run 041, the clean-checkout
+``make signoff`` of commit 431bb6f that built release 1.2, and from
+``make hold-handoff`` in the same build, unless another run is named. That
+build's sign-off failed only its faults check, through a fault of the
+configuration, and the tapeout check and the gate-level runs that follow it
+passed. Run 042, the clean-checkout ``make signoff`` of commit 3353d2b that
+signed release 1.2 with the release bars, rebuilt the same final DEF byte for
+byte and gave the same power, hand-off figures and power tables. Its timing figures at the pins differ from those
+of release 1.1 (run 040, commit 91b1742) by 1 ps at most, except that the
+scan outputs now show no edge in mode ``func``, where they are constant. In
+shift their pads drive the same load as every other output.
 
 Views
 =====
@@ -126,7 +131,7 @@ derates and clock uncertainty, and leave out the board. A negative hold
 means that the input may change that long before the edge.
 
 ===================================================  ===============  ===============
-figure (ns), run 040 (commit 91b1742)                slow             fast
+figure (ns), run 041 (commit 431bb6f)                slow             fast
 ===================================================  ===============  ===============
 ``spi_mosi``, ``spi_cs_n`` setup before the rise     3.780            2.156
 ``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.619           -0.233
@@ -145,7 +150,7 @@ figures come from the routed layout with extracted wires. Delays are at the
 libraries' own values without derate, and edges are 10 to 90%.
 
 ===================================================  ================  ===============
-figure (ns), run 040 (commit 91b1742)                slow              fast
+figure (ns), run 041 (commit 431bb6f)                slow              fast
 ===================================================  ================  ===============
 load on each output (pF)                             11.81             11.43
 bit clock edge at its pin, rise and fall             3.463, 3.278      1.544, 1.450
@@ -212,55 +217,183 @@ four needs a timed path on the board.
 The figures of the sections SPI at the pins and Serial ports at the pins
 come from ``make handoff-figures``, which reads the final database and the
 extracted wires of the routed ``func`` timing (``flow/handoff_figures.tcl``)
-and prints one figure a line. For release 1.1, ``make eco-handoff`` ran it
-with ``BUILD`` set to ``build/eco`` in run 040's checkout, whose flow,
-constraints and Makefile equal commit 91b1742. Make rebuilt nothing there, so
-the script read the ECO's final database and the ``func`` SPEF that run 040's
-``make signoff`` had made, and it printed 146 figures
-(``build/eco/layout/handoff_figures.txt``). On a copy of run 011's database
+and prints one figure a line. For release 1.2, ``make hold-handoff`` ran it in
+the patched copy of the tree with ``BUILD`` set to ``build/scan_hold`` in run
+041's checkout. Make rebuilt nothing there, so the script read the ECO's
+final database and the ``func`` SPEF that run 041's ``make signoff`` had
+made, and it printed 146 figures
+(``build/scan_hold/layout/handoff_figures.txt``). On a copy of run 011's database
 without the SPEF it stopped with
 ``figures: .../spef/final_func_slow.spef is missing``.
 
 Power and IR drop
 =================
 
-Sign-off's power check of run 040 gave 43.09 mW on the workload run, in mode
-``func`` at the typical corner.
+Sign-off's power check of run 041 (release 1.2) gave 39.55 mW on the
+workload run, in mode ``func`` at the typical corner. Release 1.1 took
+43.09 mW on the same run (run 040).
 
-===================  =========
-part                 mW
-===================  =========
-internal             28.61
-switching            14.29
-leakage              0.18
-total                43.09
-clock network        8.28
-flops                18.88
-logic                6.29
-SRAMs                4.78
-pad cells            4.86
-===================  =========
+===================  =========  =========
+part                 run 040    run 041
+===================  =========  =========
+internal             28.61      28.19
+switching            14.29      11.18
+leakage              0.18       0.18
+total                43.09      39.55
+clock network        8.28       8.28
+flops                18.88      18.88
+logic                6.29       6.28
+SRAMs                4.78       4.78
+pad cells            4.86       1.33
+===================  =========  =========
 
-The static drop of the same run, with ideal supplies at the six pads of each
-rail, was 2.56 mV (0.214%) on ``VDD`` and 4.03 mV (0.336%) on ``VSS``,
-against the specification's 1.6%. The worst point on ``VDD`` is the north
+The saving of 3.535 mW is the six ``scan_out`` pads, which now stand still
+at 0 in operation: 3.530 mW by instance in run 040's table (``scan_out[4]``
+1.70, ``scan_out[1]`` 1.17, ``scan_out[3]`` 0.58 and ``scan_out[0]``
+0.08 mW), against 0.85 nW each in run 041's. The buffers behind the gates
+gave 5 uW more, and every other instance moved by less than 0.3 uW. The
+estimate from run 040 (4.86 - 3.53 = 1.33 mW for the pads) was met exactly.
+Each pad's power was almost all switching, which is the pad driving the
+board's 10 pF at the pin, so it follows the toggle rate of each chain's last
+flop. The two bit clocks now take most of the pad power (0.52 mW each). We
+have not checked whether the pad figure includes the charge of the board load
+from ``IOVDD``. As an estimate, each bit clock takes about 0.46 mW from a
+3.3 V ``IOVDD`` for its load (``C V^2 f`` at 4.24 MHz).
+
+The static drop of run 041, with ideal supplies at the six pads of each rail,
+was 2.56 mV (0.214%) on ``VDD`` and 4.03 mV (0.336%) on ``VSS``, against the
+specification's 1.6%, as in run 040. The worst point on ``VDD`` is the north
 tap of the clock tree (1634.2, 2574.7) and on ``VSS`` a read-data flop of
-covariance bank 5 (1980.8, 1890.3). In release 1.0 the worst point on
-``VSS`` was a clock gate 41 um to the right of it, at the same 4.03 mV. The
-analysis leaves out the pad cells' own current and ``IOVDD`` and ``IOVSS``,
-which feed no logic cell.
+covariance bank 5 (1980.8, 1890.3), both as in run 040. The analysis leaves
+out the pad cells' own current and ``IOVDD`` and ``IOVSS``, which feed no
+logic cell, so the saving at the pads does not show in it.
 
-The pad cells took 3.70 mW in run 011, 8.83 mW in run 016 and 4.86 mW in runs
-039 and 040. By instance in run 040's power run, the six ``scan_out`` pads take
-3.53 mW of it (``scan_out[4]`` 1.70, ``scan_out[1]`` 1.17 and ``scan_out[3]``
-0.58 mW), and the two bit clocks 0.52 mW each. The scan outputs follow the last
-flop of each chain in operation, and the chains end on other flops in each
-layout, which fits the spread (run 016 was not broken down by pad). Holding
-them low outside shift would save most of it, but that is a change to the scan
-stitching after this release. We have not checked whether the pad figure
-includes the charge of the 10 pF board loads from ``IOVDD``. As an estimate,
-each bit clock takes about 0.46 mW from a 3.3 V ``IOVDD`` for its load
-(``C V^2 f`` at 4.24 MHz), and a data pin no more than half that.
+Where the power goes
+--------------------
+
+The tables split run 041's instance table by unit and by kind of cell. They
+come from ``flow/power_tables.py``, which reads the power folder of the
+sign-off run, the final netlist and the activity. Registers, clock gates and
+SRAMs carry their unit's name, and every other cell goes with the unit of the
+registers it reaches, as in the specification's Cells by unit. The clock tree,
+the pads and the SRAM macros have rows of their own.
+
+====================================  =====  =====
+unit                                  mW     share
+====================================  =====  =====
+lanes 0 to 3 (3.57 to 3.68 each)      14.58  36.9%
+``rls_ctrl``                          3.97   10.0%
+``reciprocal``                        0.74   1.9%
+``cov_store``                         1.54   3.9%
+SRAM wrappers (eleven)                1.66   4.2%
+front end (six units)                 1.19   3.0%
+SPI registers                         0.86   2.2%
+BIST                                  0.34   0.9%
+reset and clock wrappers, the rest    0.22   0.6%
+SRAMs (eleven)                        4.78   12.1%
+pads (56)                             1.33   3.4%
+clock tree                            8.18   20.7%
+fill, decap and antenna               0.16   0.4%
+total                                 39.55  100%
+====================================  =====  =====
+
+The front end is the receivers, blanking, ``refgen``, ``notch``, the
+transmitters and the frame timer, which take 0.08 to 0.28 mW each.
+
+================================  =======  =====  =====
+kind                              cells    mW     share
+================================  =======  =====  =====
+flip-flops                        10,330   18.88  47.7%
+clock tree buffers and inverters  1,835    8.18   20.7%
+clock gates                       52       0.10   0.2%
+other logic                       59,113   6.13   15.5%
+SRAMs                             11       4.78   12.1%
+pad cells, ``scan_out``           6        0.00   0.0%
+pad cells, the others             50       1.33   3.4%
+fill, decap and antenna           244,800  0.16   0.4%
+total                             316,573  39.55  100%
+================================  =======  =====  =====
+
+The flops and the tree that clocks them take two thirds of the chip.
+Sign-off's own groups (clock network 8.28, flops 18.88, logic 6.28, SRAMs
+4.78 and pad cells 1.33 mW) are the same figures cut another way: its clock
+network also holds the clock gates and the SPI clock mux, and its logic the
+decap cells' leakage.
+
+Clock gating
+------------
+
+Of the 10,330 flops, 8,368 (81%) sit behind one of the 52 clock gates, but
+they take only 57.5% of the flops' power (10.87 of 18.88 mW). The 1,837
+flops on ``clk`` without a gate take 8.02 mW, and the 125 of the SPI slave on
+``spi_sclk`` almost nothing. A gate's enable duty below is the share of
+``clk`` cycles in which it passed a pulse over the workload run, read from
+the power run's own activity. It equals the share of time its enable pin was
+high for every gate, no gate sits behind another, and the test enable was
+low throughout.
+
+=========================================  =====  =====  ===========  ========
+clock gates                                gates  flops  enabled      flops mW
+=========================================  =====  =====  ===========  ========
+lanes 0 to 3                               4      2,780  68.42%       10.27
+``notch``                                  1      218    7.57%        0.06
+``refgen`` multiplier                      1      132    7.00%        0.05
+transmitters 0 to 3, ports                 4      768    2.91%        0.13
+receivers 0 to 3                           4      768    2.88%        0.21
+blanking, channel state                    1      279    1.06%        0.02
+blanking, rotate and staging               2      1,696  0.48%        0.08
+``refgen``                                 1      646    0.41%        0.02
+receiver of ``ref``                        1      25     0.38%        0.00
+``refgen`` references                      1      288    0.24%        0.01
+transmit words (eight a port)              32     768    0.02%        0.03
+=========================================  =====  =====  ===========  ========
+
+The lanes' gates open in 68% of cycles, the update's share of the frame, and
+their flops take more than half of all flop power. Every other gate is open
+in under 8% of cycles.
+
+Finer clock gating, an estimate
+-------------------------------
+
+A derivative could save about 8.6 to 14.9 mW (22 to 38% of run 041's
+39.55 mW) with a clock gate for each register whose data seldom changes.
+This is an estimate from run 041's activity and instance table, not a
+sign-off figure. Each flop's internal power was split into a part for each
+clock pulse (3.44 uW at the full ``clk`` rate for ``sg13g2_sdfrbp_1``) and a
+part for each change of Q (12.7 uW per change a cycle), by a fit over all
+flops. A new gate on a register saves the clock part and the register's share
+of the leaf buffers in the cycles that it is off, less 1.58 uW for the gate.
+Its enable is taken as high at least in the cycles of the register's busiest
+bit and at most in the sum of its bits' cycles, which gives the range.
+
+==========================================  =====  =========  =============
+flops                                       count  new gates  saving mW
+==========================================  =====  =========  =============
+on ``clk`` without a gate                   1,837  198        4.20 to 7.36
+behind a gate, with a finer gate below it   8,368  331        4.35 to 7.50
+both                                                529        8.55 to 14.86
+==========================================  =====  =========  =============
+
+Half of it is in flops on ``clk`` without a gate, of which the pair sums of
+``rls_ctrl`` (108 flops, 0.48 mW), the SPI configuration copies (0.14 to
+0.18 mW a register) and the frame counter (0.17 mW) change in under 3% of
+cycles. The other half is the row registers inside the lanes (``u``, ``x``,
+``v`` and ``k``), which change in under 1% of cycles but are clocked in 68%,
+about 0.1 mW each. The estimate leaves out the enable logic and the tree
+above the leaves, and assumes that the RTL can give an enable as tight as the
+data.
+
+The cost would be a new RTL freeze and a new layout, not an ECO. In the RTL
+each register needs an enable, most of which the code already computes as
+the register's load condition, so synthesis can map it to a gate, while the
+pair sums and row registers need new ones. That touches ``rls_ctrl``, the
+lanes and the SPI registers, with their benches, coverage and mutants. In the
+layout 529 ``sg13g2_slgcp_1`` cells add about 16,300 um2, 1.4% of the standard
+cells, which would take the final utilization from 55.8% to about 57%, the
+bound that the specification sets before routing must be looked at again.
+The tree would have 581 gated branches instead of 52 to balance, against
+the spread limit of 0.2 ns, and the lanes' enables would be new setup paths
+at 106 MHz. Release 1.2 makes no RTL change for this.
 
 Stimulation current and lock
 ============================
@@ -334,8 +467,8 @@ From SPI:
 
 Either way the result stays on the pins and in the registers until the next
 start, and a second request during a run is ignored. After the run the
-datapath initializes again and takes frames as after a reset. In run 040's
-``make signoff``, the gate-level run ``make gate-bist`` on the ECO's final
+datapath initializes again and takes frames as after a reset. In run 041's
+``make signoff``, the gate-level run ``make gate-bist`` on release 1.2's final
 netlist started BIST from the pin and from ``CTRL.BIST_START`` and
 passed in 10,255 and 10,256 cycles, and flagged a stuck bit in each SRAM
 alone (23 runs).
@@ -443,34 +576,38 @@ timing.
 Run
 ===
 
-The views below are release 1.1's. In run 040's build, ``make eco-handoff``
-wrote them and printed the figures above in 22 s, and the check passed
+The views below are release 1.2's. In run 041's build, ``make hold-handoff``
+wrote them and printed the figures above in 18 s, and the check passed
 (``handoff: 19 views checked``).
 
 =============================== ============
 view                            bytes
 =============================== ============
-``hoylake_chip.gds``            157,381,684
-``hoylake_chip.v``              18,742,666
-``hoylake_chip.pg.v``           26,762,207
-``hoylake_chip.lef``            1,048,120
-``hoylake_chip_slow.lib``       74,261
-``hoylake_chip_typical.lib``    74,226
-``hoylake_chip_fast.lib``       74,491
-``hoylake_chip_slow.spef``      115,327,296
-``hoylake_chip_typical.spef``   115,327,293
-``hoylake_chip_fast.spef``      115,327,296
-``hoylake_chip_func.sdc``       9,950
+``hoylake_chip.gds``            157,393,662
+``hoylake_chip.v``              18,743,022
+``hoylake_chip.pg.v``           26,762,563
+``hoylake_chip.lef``            1,048,728
+``hoylake_chip_slow.lib``       66,518
+``hoylake_chip_typical.lib``    66,483
+``hoylake_chip_fast.lib``       66,721
+``hoylake_chip_slow.spef``      115,344,656
+``hoylake_chip_typical.spef``   115,344,653
+``hoylake_chip_fast.spef``      115,344,656
+``hoylake_chip_func.sdc``       9,447
 ``hoylake_chip_shift.sdc``      6,998
-``hoylake_chip_bist.sdc``       9,950
-``constraints/*.sdc``           9,102 (six files)
+``hoylake_chip_bist.sdc``       9,447
+``constraints/*.sdc``           9,051 (six files)
 =============================== ============
+
+The models are written from the ``func`` constraints, where the scan outputs
+are now constant, so they carry no arcs to ``scan_out`` and are 8 KB smaller
+than release 1.1's. A scan test does not time the chip from these models.
 
 The check prints the delays below from the first entry of each table of the
 models.
 
 ===========================================  ========  ========  ========
-figure (ns), run 040 (commit 91b1742)        slow      typical   fast
+figure (ns), run 041 (commit 431bb6f)        slow      typical   fast
 ===========================================  ========  ========  ========
 slowest clock to output                      7.184     4.306     2.841
 minimum period of ``clk``                    8.651     5.491     3.648
@@ -491,7 +628,7 @@ between the trunk centre and the branches are taken out again. The tree
 builder works below the taps, and the routed tree is balanced again on its
 extracted wires.
 
-The tapeout check in run 040's ``make signoff``, which extracts with the via
+The tapeout check in run 041's ``make signoff``, which extracts with the via
 resistance of the kit's technology LEF as sign-off does, measured the routed
 arrivals of ``clk`` at 2.387 to 2.542 ns (spread 0.155 ns) at the slow corner
 and 1.006 to 1.095 ns (spread 0.089 ns) at the fast one. The model's slow tree
@@ -503,7 +640,8 @@ model's 1.120 ns.
 
 As a read-back, the layout tool read the kit's technology LEF, release 1.1's
 abstract and then its slow, typical and fast models (``build/eco/handoff`` of
-run 040) in one session. The abstract gave one cell, ``hoylake_chip``, of
+run 040) in one session, which was not repeated on release 1.2's views. The
+abstract gave one cell, ``hoylake_chip``, of
 3,265.92 um square with 40 pins (36 signal pins and the four supply nets),
 and the models gave the libraries ``hoylake_chip_slow``,
 ``hoylake_chip_typical`` and ``hoylake_chip_fast``. Nothing stopped with an error, and the only warnings

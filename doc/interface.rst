@@ -249,8 +249,8 @@ shared sine and notch SRAM               ``refgen`` uses it in the first 80 cycl
 SPI access during initialization         taken as at any other time; ``STATUS.INIT_DONE``
                                          reads 0; configuration is copied at the first
                                          ``frame_done`` after it
-``bist_start`` pin and ``CTRL.BIST_START``  one run; the second request is ignored
-in one run
+``bist_start`` pin and                   one run; the second request is ignored
+``CTRL.BIST_START`` in one run
 SPI transfer during ``rst_n`` low        ignored, also after ``rst_n`` rises, until
                                          ``spi_cs_n`` has been high
 =======================================  ======================================================

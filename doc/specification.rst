@@ -858,7 +858,7 @@ and each gate takes the nearest net of that tree, a gate built before it
 included. Every net that gained or lost a pin is routed again.
 
 =========================================================  =====================================================
-figure                                                      run 041
+figure                                                      runs 041 and 042
 =========================================================  =====================================================
 gates                                                       6 MUX2 spares, one in each of 6 of the 143 groups
 free cells left in each group that gave one                 10 of 11
@@ -866,7 +866,15 @@ gate to the driver of its branch                            43.6 to 151.1 um
 ``test_mode`` wire to a gate                                81.2 to 1,186.1 um
 nets routed again by the script                             22
 router violations and antenna violations                    0 and 0
+cells added, removed, resized and moved                     0, 0, 0 and 0
+nets whose wires changed (``frozen``)                       23
 =========================================================  =====================================================
+
+The ``frozen`` check's 23 nets are the 22 that the script routed again and
+one neighbour that the router moved (``_039681_``), and no clock net. The
+chip's worst setup and hold slacks in sign-off are release 1.1's (+0.884 ns
+and +0.088 ns). In mode ``shift`` the slow corner's setup slack fell from
++21.587 ns to +21.262 ns, the gate on the chain's path to its pad.
 
 The branches differ. Chain 0's last flop drives its pad through eight
 inverters across 2.5 mm, and that whole string now stands still in

@@ -614,6 +614,165 @@ Not run for release 1.1
 * Release 1.0's ``stimstop1hz``, with ``LOCK_MIN`` = 517,141 written at 1 Hz,
   is no longer run.
 
+Release 1.2
+===========
+
+Release 1.2 holds every ``scan_out`` low while ``test_mode`` is low
+(specification, Test and Release 1.2 ECO). The RTL is release 1.1's, so the
+bench runs, the cases and the model are too. The bench is locked, and the
+checks of this release are a patch of their own, ``eco/scan_out_hold_bench.patch``,
+which ``make hold-tree`` applies after release 1.1's patch in
+``build/scan_hold/tree``, together with ``eco/scan_out_hold_sdc.patch`` for the
+functional constraints. The configuration ``signoff/hoylake_scan_hold.toml``
+reads that copy's design file and constraints.
+
+Scan output check in the bench
+------------------------------
+
+The patch adds one check to ``tb/hoylake_tb.sv``: from the first fall of
+``rst_n`` on, every ``scan_out`` bit must read 0 whenever ``test_mode`` and
+``scan_en`` are both 0. The value is judged 1 ps after each change of
+``rst_n``, the test pins or the outputs, as the monitor's reset check is, and
+the first five misses are reported through the bench's own error count. Every
+run holds both test pins at 0, so the check applies to all twelve runs. On
+RTL it cannot fire, because the RTL ties ``scan_out`` to 0. It bites on the
+netlists, where sign-off's ``gatesim`` runs the same bench: on release 1.1's
+final netlist ``softreset`` failed with ``ERROR scan_out is 000001 with
+test_mode and scan_en low`` at 84,712.6 ns, and passed with the check taken
+out.
+
+Scan output bench on the final netlist
+--------------------------------------
+
+The chip bench cannot tell ``test_mode`` from ``scan_en``, since both stay
+low. A gate on ``scan_en`` would pass it and ``gate-scan`` too, which reads
+the chains only after ``scan_en`` has risen (design review, R4-3). The patch
+therefore also adds ``tb/gate/scan_out_hold_tb.sv`` with ``make
+gate-scan-out``, which runs on the final netlist at 20 MHz. It expects 0 on
+every output while ``rst_n`` or ``test_mode`` is low, and the last flop of
+the chain otherwise (``tb/gate/scan_ends.py`` names those flops from the
+chain list), judged 10 ns after each edge and 1 ps after each change.
+
+==================  ===========================================================  =======
+phase               stimulus                                                     samples
+==================  ===========================================================  =======
+reset in test mode  ``rst_n`` low, ``test_mode`` 1, 8 cycles with ``scan_en`` 1  18
+                    and 8 with it 0
+shift               ``test_mode`` and ``scan_en`` 1, the chains loaded with a    2,935
+                    pattern and shifted on
+``test_mode`` low   ``test_mode`` 0, ``scan_en`` 1, 1,850 cycles with the        3,633
+                    pattern shifting on
+capture             ``test_mode`` 1, ``scan_en`` 0, 8 rounds of 3 capture        39
+                    edges, each judged before ``scan_en`` rises
+==================  ===========================================================  =======
+
+With ``test_mode`` low and ``scan_en`` high the core's own reset comes from
+the reset synchronizer and the datapath's hold flop, which sit in chain 3 and
+shift too. Once one of them holds 0 almost every flop is cleared, and the
+chain ends stop toggling. The bench therefore loads the chains in test mode
+first and keeps ones in chain 3 up to those flops (``GATE_RESET_FLOPS`` in
+``tb/gate/gate.mk``), and it fails unless every chain's last flop is seen at
+0 and at 1 in each of the last three phases. The three netlists below were
+run in scratch builds of the patched tree of commit 7fec598.
+
+===========================================  ==========  ===================================================
+netlist                                      result      first message
+===========================================  ==========  ===================================================
+release 1.2 (``make gate-scan-out``)         pass, 39 s  none
+release 1.1 (``make hold-gate-badinput``)    fail, 41 s  ``test_mode low: scan_out 110111, expected 000000``
+release 1.2 with ``spare_65_9``'s select on  fail, 41 s  ``test_mode low: scan_out 000001``, and in capture
+``scan_en`` (edited by hand)                             ``scan_out 101110, expected 101111``
+===========================================  ==========  ===================================================
+
+Faults of the ECO
+-----------------
+
+Two ``[[fault]]`` entries build the ECO wrong and must be caught. Each
+patches ``flow/eco_scan_out_hold.tcl``, reruns the ECO alone on release
+1.1's database in the fault's copy (``make -o build/scan_hold/layout/start.odb
+build/scan_hold/layout/final.odb``) and checks the result.
+
+=========================  =================================  ===============================================
+fault                      change                             caught by
+=========================  =================================  ===============================================
+``scan_out_hold_ungated``  chain 4 left without a gate        ``gatesim``: ``workload`` on the final netlist,
+                                                              ``ERROR scan_out is 010000 with test_mode and
+                                                              scan_en low``
+``scan_out_hold_scan_en``  chain 0's gate on the ``scan_en``  ``make hold-gate-scan-out``, which must print
+                           pad's net                          ``test_mode low: scan_out``
+=========================  =================================  ===============================================
+
+The first took 1,331 s alone at four jobs (``signoff run
+signoff/hoylake_scan_hold.toml --only faults`` in a scratch checkout of
+commit 67e9281), since the fault's ``gatesim`` runs every item on both
+netlists from four starts. The second, alone in a scratch configuration that
+held only it, passed in 96 s with ``the command exited with 2 and printed
+'test_mode low: scan_out'``.
+
+The ECO's own stops
+-------------------
+
+The script stops on a chain end that the reset would not clear, or that is
+not the chain list's last flop. ``make hold-badinput`` ties chain 0's last
+flop's reset to a spare group's tie-low net in a copy of the start database,
+and the script then stops with ``scan_out[0]: the reset of
+u_core.u_front.u_rx3.frame\[92\]$_DFF_PN0_ is tied off``. Its other stops (a
+cell other than a repeater on the way, an odd count of inverters, ``Q_N``, a
+missing spare) were not seen to fire.
+
+Results of run 042
+------------------
+
+Run 042 is the clean-checkout ``make signoff`` of commit 3353d2b with
+``SIGNOFF_ARGS=--release``, so its sign-off also judged the release bars
+against run 041's record (``runs/042_release_1_2.rst``). Run 041, the same
+command on commit 431bb6f with ``--record``, failed only the faults check,
+because the fault ``scan_out_hold_scan_en`` did not name the final netlist
+that its run without the fault reads (``runs/041_release_1_2_first_signoff.rst``).
+
+==========================  ======================================  ======================================
+check                       run 040, release 1.1                    run 042, release 1.2
+==========================  ======================================  ======================================
+bench                       16 of 16 items, 12 runs                 16 of 16 items, 12 runs
+``rtl_simulation_s``        25.565                                  24.941
+coverage, lines             99.18%, 1,214 of 1,224                  99.18%, 1,214 of 1,224
+coverage, branches          98.58%, 625 of 634                      98.58%, 625 of 634
+mutants, all                27 of 30, survivors 5, 10 and 16        27 of 30, survivors 5, 10 and 16
+mutants, control            20 of 20                                20 of 20
+gatesim                     24 of 24 items                          24 of 24 items
+faults                      12 of 12 items, 157 s                   2 of 2 items, 1,238 s
+``gate-scan``               six chains, 0 wrong bits                six chains, 0 wrong bits, 9,945
+                                                                    captured bits compared
+``gate-xcheck``             pass                                    pass, ``scan_out`` known in every
+                                                                    sample and 0 at the end
+``gate-bist``               23 runs passed                          23 runs passed
+``gate-scan-out``           not run                                 pass, 0 wrong in 6,625 samples
+==========================  ======================================  ======================================
+
+The bench's ``rtl_simulation_s`` was 24.9 s in run 042 and 30.1 s in run
+041 on the same bench, against the limit of 40 s, so it moves with the load
+of the machine. On RTL the new check wakes only at reset, since the outputs
+and the test pins never change after it. Run 042 ended with ``SIGNOFF PASS
+hoylake-scan-hold: 32 passed; not applicable: rebuilt, levels`` and ``make
+signoff: release 1.2 sign-off and own checks passed``, after 98 minutes.
+
+Weaknesses of the release 1.2 checks
+------------------------------------
+
+* The chip bench's check judges each value 1 ps after a change, so a shorter
+  pulse is missed, and the gate-level runs have no cell delays, so glitches
+  and the pads' timing are not simulated at all.
+* In the phase with ``test_mode`` low, chain 3's last flop toggles only for
+  about the first 287 cycles and chain 4's for about 1,300, because the SPI
+  flops ahead of them stop. Each is still seen at 0 and at 1.
+* Some last flops are unknown after capture in the four-state run, and an
+  unknown ``scan_out`` then matches them, so only a 0 or 1 is caught there.
+* ``make gate-scan-out-badinput`` expects the message of the phase with
+  ``test_mode`` low, so a netlist that fails only in capture fails the bench
+  but not that rule.
+* The netlist with a gate on ``scan_en`` in the table above was edited by
+  hand. The fault ``scan_out_hold_scan_en`` builds its own from the script.
+
 Random start states and netlists
 ================================
 

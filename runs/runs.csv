@@ -58,3 +58,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038,2026-12-25,82abe14,final,0.785,0.000,0.068,0,not run,3586454
 039,2026-12-25,82abe14,signoff PASS,0.884,0.000,0.088,0,0,3586454
 040,2026-12-26,91b1742,signoff PASS,0.884,0.000,0.088,0,0,3586454
+041,2026-12-26,431bb6f,signoff FAIL (faults),0.884,0.000,0.088,0,0,3586454
+042,2026-12-26,3353d2b,signoff PASS (release),0.884,0.000,0.088,0,0,3586454
