@@ -45,7 +45,7 @@ and sign from this tree with `make signoff-1.1` and `make signoff-1.0`. Run
 042 rebuilt both layouts to their runs' DEFs. Their configurations now take
 the constraint folder from a variable, and on run 042's build their timing
 and constraint checks (`--only slack,sdc,constrained,exceptions`) passed
-again. Their full sign-offs were not run again in this session.
+again. Their full sign-offs were not run after that change.
 
 ## Targets and results
 
