@@ -273,7 +273,8 @@ include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
-CI_STEPS := function flow timing equivalence early floorplan eco hold
+CI_STEPS := function flow timing equivalence early floorplan eco hold \
+  r2-function r2-flow r2-timing r2-equivalence r2-early r2-floorplan
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
 # Coverage runs since RTL freeze.
@@ -593,7 +594,7 @@ HOLD_SDC_bist  := $(HOLD_TREE)/constraints/hoylake_bist.sdc
 # Release 1.1's final DEF, from run 040
 RELEASE_1_1_DEF_SHA256 := eco/release_1_1_def.sha256
 
-.PHONY: hold-tree hold hold-gds hold-handoff signoff release-1.1-def ci-hold
+.PHONY: hold-tree hold hold-gds hold-handoff signoff-1.2 release-1.1-def ci-hold
 
 $(HOLD_TREE)/.patched: $(ECO_TREE)/.patched $(HOLD_PATCHES)
 	rm -rf $(HOLD_TREE)
@@ -676,7 +677,7 @@ release-1.1-def: $(ECO_LAYOUT)/final.def
 	if [ "$$built" = "$$expected" ]; then echo "release 1.1 DEF: $$built, equal to run 040's"; \
 	else echo "release 1.1 DEF: $$built, run 040's was $$expected"; exit 1; fi
 
-# Release 1.2's sign-off: releases 1.0 and 1.1 rebuilt and compared, the ECO
+# Release 1.2's sign-off (make signoff-1.2): releases 1.0 and 1.1 rebuilt and compared, the ECO
 # applied, and its configuration's sign-off with the project's own checks on
 # the result. The gate-level checks and the hand-off run in the patched copy,
 # with its constraints.
@@ -685,7 +686,7 @@ HOLD_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(HOLD_TREE) BUILD=$(absp
 
 HOLD_GATE_CHECKS := $(OWN_GATE_CHECKS) gate-scan-out
 
-signoff: release-1.0-def release-1.1-def eco-synth hold-tree hold hold-gds
+signoff-1.2: release-1.0-def release-1.1-def eco-synth hold-tree hold hold-gds
 	@status=0; \
 	signoff run $(HOLD_SIGNOFF_CONFIG) $(HOLD_SIGNOFF_VARS) --out $(HOLD_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	FLOW_BUILD=$(HOLD_BUILD) $(PNR_RUN) flow/check_tapeout.tcl > $(HOLD_LAYOUT)/check_tapeout.log 2>&1 || status=1; \
@@ -713,3 +714,121 @@ hold-handoff: hold hold-gds
 # The configuration's quick checks on the patched copy, for CI
 ci-hold: hold-tree
 	signoff run $(HOLD_SIGNOFF_CONFIG) $(HOLD_SIGNOFF_VARS) --only lock,design,bench --out $(BUILD)/signoff/ci-hold
+
+#----------------------------------------------------------------------------
+# Release 2.0: finer clock gating, a new RTL freeze and layout
+#----------------------------------------------------------------------------
+
+# release2/rtl holds release 2.0's RTL in full. Its bench, cases, model and
+# constraints are release 1.2's, so release 2.0 is built in a copy of release
+# 1.2's tree whose rtl folder is replaced by release2/rtl. The copy also
+# takes release2/ for the checks that release 2.0 adds. The flow is the
+# tree's own, with the scan outputs gated at stitching.
+R2_BUILD   := $(BUILD)/r2
+R2_TREE    := $(R2_BUILD)/tree
+R2_LAYOUT  := $(R2_BUILD)/layout
+R2_DESIGN  := $(R2_BUILD)/design.json
+R2_SOURCES := $(shell find release2 -type f 2>/dev/null)
+R2_SIGNOFF_CONFIG := signoff/hoylake_2_0.toml
+R2_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_2_0
+R2_SIGNOFF_VARS = -D build=$(BUILD) -D constraints=$(R2_TREE)/constraints
+R2_FLOW_VARS := SCAN_OUT_GATE=test_mode
+R2_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R2_TREE) BUILD=$(abspath $(R2_BUILD)) $(R2_FLOW_VARS)
+
+# Checks that release 2.0 adds: the gate duty over the workload and the
+# notch's bench, in release2/tb (present only in the copy of release 2.0)
+include $(wildcard release2/tb/*.mk)
+
+# Release 1.2's final DEF, from run 042
+RELEASE_1_2_DEF_SHA256 := eco/release_1_2_def.sha256
+
+.PHONY: ci-r2-function ci-r2-flow ci-r2-timing ci-r2-equivalence ci-r2-floorplan ci-r2-early
+.PHONY: r2-tree r2-synth r2-place r2 r2-gds r2-diff r2-handoff release-1.2-def releases-1x signoff-1.2 ci-r2
+
+$(R2_TREE)/.copied: $(HOLD_TREE)/.patched $(R2_SOURCES)
+	@test -d release2/rtl || { echo "release2/rtl is missing"; exit 1; }
+	rm -rf $(R2_TREE)
+	mkdir -p $(R2_TREE)
+	cd $(HOLD_TREE) && tar cf - --exclude .patched --exclude ./rtl . | tar xf - -C $(abspath $(R2_TREE))
+	tar cf - release2 | tar xf - -C $(R2_TREE)
+	cp -r release2/rtl $(R2_TREE)/rtl
+	touch $@
+
+$(R2_DESIGN): $(R2_TREE)/.copied eco/design_json.py
+	python3 eco/design_json.py $(R2_TREE) $@
+
+r2-tree: $(R2_DESIGN)
+
+# Synthesis, placement with the placed timing of each mode, and the routed
+# layout with its routed timing, each in the copy
+r2-synth: $(R2_TREE)/.copied
+	$(R2_MAKE) synth
+
+r2-place: $(R2_TREE)/.copied
+	$(R2_MAKE) place
+
+r2: $(R2_TREE)/.copied
+	$(R2_MAKE) final
+
+r2-gds: r2
+	$(R2_MAKE) gds
+
+# Release 2.0's RTL against release 1.2's, as a unified diff
+r2-diff: $(HOLD_TREE)/.patched
+	@mkdir -p $(R2_BUILD)
+	diff -ru --label release-1.2/rtl --label release-2.0/rtl $(HOLD_TREE)/rtl release2/rtl > $(R2_BUILD)/rtl.diff; \
+	  status=$$?; [ $$status -le 1 ] || exit $$status
+	@diffstat $(R2_BUILD)/rtl.diff 2>/dev/null || grep -c '^[-+][^-+]' $(R2_BUILD)/rtl.diff
+	@echo "r2-diff: $(R2_BUILD)/rtl.diff"
+
+# The rebuilt release 1.2 layout must be run 042's, byte for byte.
+release-1.2-def: $(HOLD_LAYOUT)/final.def
+	@expected=$$(cut -d ' ' -f 1 $(RELEASE_1_2_DEF_SHA256)); \
+	built=$$(sha256sum < $< | cut -d ' ' -f 1); \
+	if [ "$$built" = "$$expected" ]; then echo "release 1.2 DEF: $$built, equal to run 042's"; \
+	else echo "release 1.2 DEF: $$built, run 042's was $$expected"; exit 1; fi
+
+releases-1x: release-1.0-def release-1.1-def release-1.2-def
+
+# Release 2.0's sign-off: its configuration's sign-off on the copy's build,
+# with the tapeout checks and the gate-level runs on its final netlist, all
+# made in the copy. Releases 1.0 to 1.2 are not rebuilt here (make
+# releases-1x does that).
+R2_GATE_CHECKS := $(HOLD_GATE_CHECKS) gate-duty
+
+signoff: r2-tree r2 r2-gds
+	@status=0; \
+	signoff run $(R2_SIGNOFF_CONFIG) $(R2_SIGNOFF_VARS) --out $(R2_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(R2_MAKE) tapeout || status=1; \
+	for check in $(R2_GATE_CHECKS); do \
+	  $(R2_MAKE) $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: release 2.0 sign-off and own checks passed"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+# Hand-off views and figures of release 2.0's layout, made in the copy
+r2-handoff: r2 r2-gds
+	$(R2_MAKE) handoff handoff-figures
+
+# The configuration's quick checks, for CI
+ci-r2: r2-tree
+	signoff run $(R2_SIGNOFF_CONFIG) $(R2_SIGNOFF_VARS) --only lock,design,bench --out $(BUILD)/signoff/ci-r2
+
+# Release 2.0's steps: its function checks from the project's root, and the
+# flow through detailed placement, the placed timing, the equivalence proof
+# and the floorplan targets by the steps above, run in the copy
+ci-r2-function: r2-tree
+	signoff run $(R2_SIGNOFF_CONFIG) $(R2_SIGNOFF_VARS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-r2-function
+
+ci-r2-flow ci-r2-timing ci-r2-equivalence ci-r2-floorplan: ci-r2-%: $(R2_TREE)/.copied
+	$(R2_MAKE) ci-$*
+
+ci-r2-early:
+	signoff run $(R2_SIGNOFF_CONFIG) $(R2_SIGNOFF_VARS) --early $(R2_BUILD)/ci/layout/detail_place.def \
+	  --out $(BUILD)/signoff/ci-r2-early -j 4
+
+# Release 2.0's own checks on the RTL, from the project's root
+.PHONY: r2-gate-duty r2-gate-duty-badinput r2-notch-badinput
+r2-gate-duty r2-gate-duty-badinput r2-notch-badinput: r2-%: $(R2_TREE)/.copied
+	$(R2_MAKE) $*

@@ -474,8 +474,9 @@ if {$group eq "targets"} {
     "[llength $intruders] rows or cells within $macro_halo um of a macro[expr {[llength $intruders] ? ": [some $intruders]" : ""}]"
 
   # Scan chains
-  # Scan inputs and scan output pads that a net reaches through buffers and
-  # inverters
+  # Scan inputs and scan output pads that a net reaches through buffers,
+  # inverters and, from release 2.0, the AND gate that holds each scan output
+  # low while test_mode is low
   set scan_out_pads {}
   for {set chain 0} {$chain < 64} {incr chain} {
     set pad [pad_of_port "scan_out\[$chain\]"]
@@ -498,7 +499,8 @@ if {$group eq "targets"} {
           set inst [$iterm getInst]
           if {[[$iterm getMTerm] getName] eq "SCD" || [dict exists $scan_out_pads [plain_name $inst]]} {
             lappend found $iterm
-          } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+                    || ([string match u_scan_out_hold* [plain_name $inst]] && [[$iterm getMTerm] getName] eq "A")} {
             foreach output [$inst getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend next [$output getNet]

@@ -116,6 +116,26 @@ foreach band $bands {
   lappend chains $order
 }
 
+# Scan outputs held low in operation
+# From release 2.0 each chain ends on an AND gate with test_mode, beside its
+# last flop, so that scan_out stays at 0 whenever test_mode is low.
+set scan_out_gate [expr {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) eq "test_mode"}]
+set test_mode_net [pad_net u_pad_test_mode p2c]
+
+proc hold_scan_out {chain_index flop chain_net} {
+  global block test_mode_net
+  set master [[ord::get_db] findMaster sg13g2_and2_1]
+  set gate [odb::dbInst_create $block $master u_scan_out_hold$chain_index]
+  set net [odb::dbNet_create $block scan_out_held$chain_index]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $net
+  lassign [$flop getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $net
+}
+
 # Stitch
 set report [open $layout_dir/scan_chains.txt w]
 set chain_index 0
@@ -139,6 +159,9 @@ foreach order $chains {
   set old [$out getNet]
   $out disconnect
   remove_dangling $old
+  if {$scan_out_gate} {
+    set previous [hold_scan_out $chain_index $inst $previous]
+  }
   $out connect $previous
   incr chain_index
 }

@@ -1,0 +1,30 @@
+# Release 2.0: finer clock gating, with release 1.2's function at the pins, a
+# new RTL freeze and a new layout
+include = ["signoff/hoylake.limits.toml", "signoff/hoylake_common.toml"]
+name = "hoylake-2-0"
+
+# The copy of release 1.2's tree with release 2.0's RTL, whose design file
+# make writes with paths from the project's root
+design = "$build/r2/design.json"
+
+# make passes both folders with -D
+[vars]
+build = "build"
+constraints = "build/r2/tree/constraints"
+
+[files]
+synth = "$build/r2/synth/hoylake_chip.v"
+def = "$build/r2/layout/final.def"
+gds = "$build/r2/layout/final.gds"
+
+[power]
+workload = "test=workload"
+
+# Power goals of the release, against release 1.2's 39.55 mW of run 042
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
+[[goal]]
+figure = "pad_power_mw"
+max = 1.4
