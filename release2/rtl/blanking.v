@@ -273,43 +273,74 @@ module blanking (
     assign stage_frozen = staging[25*stage_sel + 24];
 
     // SRAM commands, straight from flops
+    // ram_en and ram_we load in every cycle that their gate is open. The ram_en term opens it
+    // once more after the last access, so that both fall back to 0, or the SRAM would take the
+    // last write again.
+    wire ram_addr_load  = init_busy | (m_state != M_IDLE);
+    wire ram_wdata_load = init_busy | (m_state == M_REWRITE) | (m_state == M_WRITE);
+
+    reg  settled;
+    wire command_enable = ram_addr_load | ram_en | ~settled;
+    wire command_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            settled <= 1'b0;
+        else
+            settled <= 1'b1;
+    end
+
+    clock_gate u_gate_command (
+        .clk_in  (clk),
+        .enable  (command_enable | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (command_clk)
+    );
+
+    always @(posedge command_clk or negedge rst_n) begin
         if (!rst_n) begin
-            ram_en    <= 1'b0;
-            ram_we    <= 1'b0;
-            ram_addr  <= 8'd0;
-            ram_wdata <= 32'd0;
-        end else if (init_busy) begin
-            ram_en    <= 1'b1;
-            ram_we    <= 1'b1;
-            ram_addr  <= init_addr;
-            ram_wdata <= 32'h80000000;
+            ram_en <= 1'b0;
+            ram_we <= 1'b0;
         end else begin
-            case (m_state)
-                M_REWRITE: begin
-                    ram_en    <= 1'b1;
-                    ram_we    <= 1'b1;
-                    ram_addr  <= {m_frame, m_ch};
-                    ram_wdata <= {8'h80, m_last + m_acc[39:16]};
-                end
-                M_READ: begin
-                    ram_en    <= 1'b1;
-                    ram_we    <= 1'b0;
-                    ram_addr  <= {frame_slot, m_ch};
-                end
-                M_WRITE: begin
-                    ram_en    <= 1'b1;
-                    ram_we    <= 1'b1;
-                    ram_addr  <= {frame_slot, m_ch};
-                    ram_wdata <= {~m_good, 7'd0, next_last};
-                end
-                default: begin
-                    ram_en    <= 1'b0;
-                    ram_we    <= 1'b0;
-                end
-            endcase
+            ram_en <= ram_addr_load;
+            ram_we <= ram_wdata_load;
         end
     end
+
+    always @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_addr  <= 8'd0;
+            ram_wdata <= 32'd0;
+        end else begin
+            if (ram_addr_load) begin
+                if (init_busy)
+                    ram_addr <= init_addr;
+                else if (m_state == M_REWRITE)
+                    ram_addr <= {m_frame, m_ch};
+                else
+                    ram_addr <= {frame_slot, m_ch};
+            end
+            if (ram_wdata_load) begin
+                if (init_busy)
+                    ram_wdata <= 32'h80000000;
+                else if (m_state == M_REWRITE)
+                    ram_wdata <= {8'h80, m_last + m_acc[39:16]};
+                else
+                    ram_wdata <= {~m_good, 7'd0, next_last};
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && !command_enable) begin
+            if (ram_addr_load != ram_en)
+                $error("ram_en: input changed while its gate was closed");
+            if (ram_wdata_load != ram_we)
+                $error("ram_we: input changed while its gate was closed");
+        end
+    end
+`endif
 
     sram_1p256x32 u_ram (
         .clk       (clk),
@@ -323,7 +354,8 @@ module blanking (
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr),
-        .bist_din  (bist_din)
+        .bist_din  (bist_din),
+        .scan_en   (scan_en)
     );
 
 endmodule

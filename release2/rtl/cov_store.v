@@ -11,6 +11,7 @@ module cov_store #(
 ) (
     input                    clk,
     input                    rst_n,
+    input                    scan_en,
     input                    init_start,
     output reg               init_done,
     input                    read,
@@ -94,22 +95,37 @@ module cov_store #(
     endfunction
 
     // Initialization
-    reg       init_busy;
-    reg [9:0] init_addr;
+    // The gate also stays open until init_done, because bank 0's init_one
+    // loads a 1 at the first edge after reset (address 0 lies on its
+    // diagonal), and for the cycle in which init_write follows init_busy down.
+    reg        init_busy;
+    reg  [9:0] init_addr;
+    wire [7:0] init_writing;
+    wire       init_end    = init_addr == 10'd1023;
+    wire       init_load   = init_start | init_busy | init_end;
+    wire       init_enable = init_load | init_writing[0] | ~init_done;
+    wire       init_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_init (
+        .clk_in  (clk),
+        .enable  (init_enable | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (init_clk)
+    );
+
+    always @(posedge init_clk or negedge rst_n) begin
         if (!rst_n) begin
             init_busy <= 1'b0;
             init_addr <= 10'd0;
             init_done <= 1'b0;
-        end else begin
+        end else if (init_load) begin
             if (init_start)
                 init_busy <= 1'b1;
-            else if (init_addr == 10'd1023)
+            else if (init_end)
                 init_busy <= 1'b0;
             if (init_busy)
                 init_addr <= init_addr + 10'd1;
-            if (init_busy && init_addr == 10'd1023)
+            if (init_busy && init_end)
                 init_done <= 1'b1;
         end
     end
@@ -200,12 +216,13 @@ module cov_store #(
                         write_q <= lane_write[32*writer +: 32];
                 end
 
-                assign write_word[b] = write_q;
+                assign write_word[b]   = write_q;
+                assign init_writing[b] = 1'b0;
             end else begin : g_direct
                 reg init_write;
                 reg init_one;
 
-                always @(posedge clk or negedge rst_n) begin
+                always @(posedge init_clk or negedge rst_n) begin
                     if (!rst_n) begin
                         init_write <= 1'b0;
                         init_one   <= 1'b0;
@@ -215,11 +232,30 @@ module cov_store #(
                     end
                 end
 
-                assign write_word[b] = init_write ? {2'd0, init_one, 29'd0} : lane_write[32*(b%LANES) +: 32];
+                // The gate check starts at the first reset, because a
+                // simulator may start the flops from any value.
+`ifndef SYNTHESIS
+                reg reset_seen = 1'b0;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        reset_seen <= 1'b1;
+                    end else if (reset_seen && !init_enable) begin
+                        assert (init_write == init_busy)
+                            else $error("init_write: input changed while its gate was closed (bank %0d)", b);
+                        assert (init_one == init_diagonal)
+                            else $error("init_one: input changed while its gate was closed (bank %0d)", b);
+                    end
+                end
+`endif
+
+                assign write_word[b]   = init_write ? {2'd0, init_one, 29'd0} : lane_write[32*(b%LANES) +: 32];
+                assign init_writing[b] = init_write;
             end
 
             sram_2p1024x32 u_bank (
                 .clk       (clk),
+                .scan_en   (scan_en),
                 .rd_en     (rd_en),
                 .rd_addr   (rd_addr),
                 .rd_data   (rd_data[b]),

@@ -5,6 +5,7 @@
 module frame_timer (
     input            clk,
     input            rst_n,
+    input            scan_en,
     output reg       adc_bclk,
     output reg       host_bclk,
     output reg       adc_fs,
@@ -25,23 +26,35 @@ module frame_timer (
     // Reset holds the last cycle of bit 263, so the first edge after it sets bit 264, phase 0
     // and raises the bit clocks and frame syncs together.
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            phase <= 5'd24;
+        else if (bit_end)
+            phase <= 5'd0;
+        else
+            phase <= phase + 5'd1;
+    end
+
+    wire slot_clk;
+
+    clock_gate u_gate_slot (
+        .clk_in  (clk),
+        .enable  (bit_end | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (slot_clk)
+    );
+
+    always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase    <= 5'd24;
             slot     <= 4'd10;
             slot_bit <= 5'd23;
-        end else begin
-            if (bit_end)
-                phase <= 5'd0;
-            else
-                phase <= phase + 5'd1;
-
+        end else if (bit_end) begin
             if (frame_end) begin
                 slot     <= 4'd0;
                 slot_bit <= 5'd0;
             end else if (slot_end) begin
                 slot     <= slot + 4'd1;
                 slot_bit <= 5'd0;
-            end else if (bit_end) begin
+            end else begin
                 slot_bit <= slot_bit + 5'd1;
             end
         end

@@ -58,6 +58,7 @@ module frontend (
     frame_timer u_timer (
         .clk       (clk),
         .rst_n     (sys_rst_n),
+        .scan_en   (scan_en),
         .adc_bclk  (adc_bclk),
         .host_bclk (host_bclk),
         .adc_fs    (adc_fs),
@@ -76,16 +77,30 @@ module frontend (
 
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            taking      <= 1'b0;
-            frame_done  <= 1'b0;
-            frame_count <= 32'd0;
+            taking     <= 1'b0;
+            frame_done <= 1'b0;
         end else begin
             if (frame_start && init_done)
                 taking <= 1'b1;
             frame_done <= data_bit && slot == 4'd7 && slot_bit == 5'd23;
-            if (frame_done)
-                frame_count <= frame_count + 32'd1;
         end
+    end
+
+    // Frame count
+    wire count_clk;
+
+    clock_gate u_gate_count (
+        .clk_in  (clk),
+        .enable  (frame_done | ~dp_rst_n),
+        .test_en (scan_en),
+        .clk_out (count_clk)
+    );
+
+    always @(posedge count_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n)
+            frame_count <= 32'd0;
+        else if (frame_done)
+            frame_count <= frame_count + 32'd1;
     end
 
     // Initialization pass over both 256-word SRAMs
@@ -93,18 +108,30 @@ module frontend (
     reg       init_complete;
     reg [7:0] init_addr;
 
-    always @(posedge clk or negedge dp_rst_n) begin
+    wire init_load = init_start | init_busy;
+    wire init_clk;
+
+    clock_gate u_gate_init (
+        .clk_in  (clk),
+        .enable  (init_load | ~dp_rst_n),
+        .test_en (scan_en),
+        .clk_out (init_clk)
+    );
+
+    always @(posedge init_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             init_busy     <= 1'b0;
             init_complete <= 1'b0;
             init_addr     <= 8'd0;
-        end else if (init_start) begin
-            init_busy <= 1'b1;
-        end else if (init_busy) begin
-            init_addr <= init_addr + 8'd1;
-            if (init_addr == 8'd255) begin
-                init_busy     <= 1'b0;
-                init_complete <= 1'b1;
+        end else if (init_load) begin
+            if (init_start) begin
+                init_busy <= 1'b1;
+            end else begin
+                init_addr <= init_addr + 8'd1;
+                if (init_addr == 8'd255) begin
+                    init_busy     <= 1'b0;
+                    init_complete <= 1'b1;
+                end
             end
         end
     end
@@ -209,6 +236,7 @@ module frontend (
     wire        notch_ram_we;
     wire [7:0]  notch_ram_addr;
     wire [31:0] notch_ram_wdata;
+    wire        notch_moved;
     wire        tx_write;
     wire [4:0]  tx_ch;
     wire [23:0] tx_data;
@@ -238,6 +266,7 @@ module frontend (
         .notch_ram_we    (notch_ram_we),
         .notch_ram_addr  (notch_ram_addr),
         .notch_ram_wdata (notch_ram_wdata),
+        .notch_moved     (notch_moved),
         .notch_mul_a     (notch_mul_a),
         .notch_mul_b     (notch_mul_b),
         .product         (product),
@@ -270,6 +299,7 @@ module frontend (
         .ram_we       (notch_ram_we),
         .ram_addr     (notch_ram_addr),
         .ram_wdata    (notch_ram_wdata),
+        .notch_moved  (notch_moved),
         .mul_a        (notch_mul_a),
         .mul_b        (notch_mul_b),
         .tx_write     (tx_write),

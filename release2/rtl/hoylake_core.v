@@ -73,6 +73,7 @@ module hoylake_core #(
 
     // Memory BIST
     wire         start_synced;
+    wire         pin_seen;
     wire         bist_en;
     wire         bist_wen;
     wire         bist_ren;
@@ -122,6 +123,7 @@ module hoylake_core #(
         .sys_rst_n         (sys_rst_n),
         .rst_n             (rst_n),
         .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .spi_clk           (spi_clk),
         .spi_cs_n          (spi_cs_n),
         .spi_mosi          (spi_mosi),
@@ -156,8 +158,28 @@ module hoylake_core #(
         .q     (start_synced)
     );
 
+    // BIST clock
+    // Busy one cycle late gives the edge after finish, on which the last results settle. The
+    // pin's seen flag must open the gate too, or a second start from the pin is lost.
+    reg  bist_was_busy;
+    wire bist_clk;
+
+    always @(posedge clk or negedge sys_rst_n) begin
+        if (!sys_rst_n)
+            bist_was_busy <= 1'b0;
+        else
+            bist_was_busy <= bist_busy;
+    end
+
+    clock_gate u_gate_bist (
+        .clk_in  (clk),
+        .enable  (bist_busy | bist_was_busy | bist_req | start_synced | pin_seen | ~sys_rst_n),
+        .test_en (scan_en),
+        .clk_out (bist_clk)
+    );
+
     mbist u_mbist (
-        .clk          (clk),
+        .clk          (bist_clk),
         .rst_n        (sys_rst_n),
         .bist_req     (bist_req),
         .start_pin    (start_synced),
@@ -175,6 +197,7 @@ module hoylake_core #(
         .bist_men_256 (bist_men_256),
         .bist_hold    (bist_hold),
         .bist_busy    (bist_busy),
+        .pin_seen     (pin_seen),
         .bist_done    (bist_done),
         .bist_fail    (bist_fail),
         .bist_result  (bist_result)

@@ -22,6 +22,7 @@ module mbist (
     output reg         bist_men_256,
     output reg         bist_hold,
     output             bist_busy,
+    output reg         pin_seen,
     output reg         bist_done,
     output reg         bist_fail,
     output reg [10:0]  bist_result
@@ -41,7 +42,6 @@ module mbist (
     reg [2:0]  element;
     reg        second_op;
     reg [9:0]  address;
-    reg        pin_seen;
     reg        background;
     reg [2:0]  check1_valid;
     reg        check1_ones;

@@ -23,6 +23,7 @@ module notch (
     output            ram_we,
     output     [7:0]  ram_addr,
     output     [31:0] ram_wdata,
+    output reg        notch_moved,
     output     [31:0] mul_a,
     output     [17:0] mul_b,
     output            tx_write,
@@ -77,20 +78,12 @@ module notch (
     always @(posedge clk_notch or negedge rst_n) begin
         if (!rst_n) begin
             step     <= 4'd0;
-            ch       <= 5'd0;
             sample   <= 24'd0;
-            active   <= 1'b0;
-            update   <= 1'b0;
-            ref_sin  <= 18'sd0;
-            ref_cos  <= 18'sd0;
             weight_a <= 32'sd0;
             weight_b <= 32'sd0;
             sum      <= 51'sd0;
             term     <= 32'sd0;
         end else begin
-            assert ($isunknown({notch_req, step}) || !notch_req || step == 4'd0)
-                else $error("notch request for channel %0d while channel %0d is in step %0d", notch_ch, ch, step);
-
             // Sequence
             case (step)
                 4'd0: begin
@@ -112,15 +105,8 @@ module notch (
                 end
             endcase
 
-            // The references are taken with the request, so a later schedule cannot change them.
-            if (notch_req) begin
-                ch      <= notch_ch;
-                sample  <= notch_e;
-                active  <= notch_active;
-                update  <= notch_active && !notch_frozen;
-                ref_sin <= x0;
-                ref_cos <= x1;
-            end
+            if (notch_req)
+                sample <= notch_e;
 
             // Weights as read, then updated in place
             if (step == 4'd4)
@@ -145,6 +131,58 @@ module notch (
                 weight_b <= weight_sat;
         end
     end
+
+    // Request registers
+    // The references are taken with the request, so a later schedule cannot change them.
+    wire request_clk;
+
+    clock_gate u_gate_request (
+        .clk_in  (clk_notch),
+        .enable  (notch_req | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ch      <= 5'd0;
+            active  <= 1'b0;
+            update  <= 1'b0;
+            ref_sin <= 18'sd0;
+            ref_cos <= 18'sd0;
+        end else if (notch_req) begin
+            ch      <= notch_ch;
+            active  <= notch_active;
+            update  <= notch_active && !notch_frozen;
+            ref_sin <= x0;
+            ref_cos <= x1;
+        end
+    end
+
+    // The SRAM outputs below change in the cycle after every notch clock, so the reference
+    // generator's command gate takes the notch gate's enable one cycle late.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            notch_moved <= 1'b0;
+        else
+            notch_moved <= notch_req | (step != 4'd0);
+    end
+
+    // Request check
+    // The flag is set by the reset branch and starts clear, so the check holds from the first
+    // reset on whatever values the flops start with.
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
+            assert (!notch_req || step == 4'd0)
+                else $error("notch request for channel %0d while channel %0d is in step %0d", notch_ch, ch, step);
+        end
+    end
+`endif
 
     // SRAM pairs, na at 160 + 2c and nb at 161 + 2c
     wire second = step == STEP_READ_B || step == STEP_WRITE_B;

@@ -8,6 +8,7 @@
 module reciprocal (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         start,
     input  [23:0] gamma,
     output [16:0] root
@@ -30,32 +31,45 @@ module reciprocal (
     wire [55:0] cross_keep = {1'b0, cross_term[55:1]};
     wire [55:0] cross_take = cross_keep + {2'd0, step_term};
 
-    always @(posedge clk or negedge rst_n) begin
+    // Unit gate
+    wire root_load = start | busy;
+    wire root_clk;
+
+    clock_gate u_gate_root (
+        .clk_in  (clk),
+        .enable  (root_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (root_clk)
+    );
+
+    always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
-            square    <= 53'd0;
-            cross_term     <= 56'd0;
-            step_term <= 54'd0;
-            root_q    <= 17'd0;
-            bit_index <= 4'd0;
-            busy      <= 1'b0;
-        end else if (start) begin
-            square    <= top_square[52:0];
-            cross_term     <= top_square;
-            step_term <= {gamma, 30'd0};
-            root_q    <= {16'd0, top_fits};
-            bit_index <= 4'd15;
-            busy      <= 1'b1;
-        end else if (busy) begin
-            if (fits)
-                square <= trial[52:0];
-            if (fits)
-                cross_term <= cross_take;
-            else
-                cross_term <= cross_keep;
-            step_term <= {2'b00, step_term[53:2]};
-            root_q    <= {root_q[15:0], fits};
-            bit_index <= bit_index - 4'd1;
-            busy      <= bit_index != 4'd0;
+            square     <= 53'd0;
+            cross_term <= 56'd0;
+            step_term  <= 54'd0;
+            root_q     <= 17'd0;
+            bit_index  <= 4'd0;
+            busy       <= 1'b0;
+        end else if (root_load) begin
+            if (start) begin
+                square     <= top_square[52:0];
+                cross_term <= top_square;
+                step_term  <= {gamma, 30'd0};
+                root_q     <= {16'd0, top_fits};
+                bit_index  <= 4'd15;
+                busy       <= 1'b1;
+            end else begin
+                if (fits)
+                    square <= trial[52:0];
+                if (fits)
+                    cross_term <= cross_take;
+                else
+                    cross_term <= cross_keep;
+                step_term <= {2'b00, step_term[53:2]};
+                root_q    <= {root_q[15:0], fits};
+                bit_index <= bit_index - 4'd1;
+                busy      <= bit_index != 4'd0;
+            end
         end
     end
 

@@ -30,6 +30,7 @@ module refgen (
     input             notch_ram_we,
     input      [7:0]  notch_ram_addr,
     input      [31:0] notch_ram_wdata,
+    input             notch_moved,
     input      [31:0] notch_mul_a,
     input      [17:0] notch_mul_b,
     output signed [49:0] product,
@@ -359,33 +360,84 @@ module refgen (
 
     assign ram_free = step == 5'd0 && !frame_done && !pending;
 
+    reg         ram_en_next;
+    reg         ram_we_next;
+    reg  [7:0]  ram_addr_next;
+    reg  [31:0] ram_wdata_next;
+
+    always @(*) begin
+        ram_en_next    = notch_ram_en;
+        ram_we_next    = notch_ram_we;
+        ram_addr_next  = notch_ram_addr;
+        ram_wdata_next = notch_ram_wdata;
+        if (init_busy) begin
+            ram_en_next    = 1'b1;
+            ram_we_next    = 1'b1;
+            ram_addr_next  = init_addr;
+            ram_wdata_next = rom_data;
+        end else if (hist_issue) begin
+            ram_en_next    = 1'b1;
+            ram_we_next    = step == 5'd21;
+            ram_addr_next  = hist_addr;
+            ram_wdata_next = theta;
+        end else if (look_issue) begin
+            ram_en_next    = 1'b1;
+            ram_we_next    = 1'b0;
+            ram_addr_next  = sine_addr;
+            ram_wdata_next = ram_wdata;
+        end
+    end
+
+    // The commands load in every cycle in which their input can move: the initialization, the
+    // whole schedule (steps 22 to 26 hand the SRAM back to the notch), the cycle after each
+    // notch clock, the cycle after any access (so that ram_en and ram_we fall back to 0 when
+    // the initialization ends) and the first cycle after reset.
+    reg  settled;
+    wire command_enable = init_busy | (step != 5'd0) | notch_moved | ram_en | ~settled;
+    wire command_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            settled <= 1'b0;
+        else
+            settled <= 1'b1;
+    end
+
+    clock_gate u_gate_command (
+        .clk_in  (clk),
+        .enable  (command_enable | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (command_clk)
+    );
+
+    always @(posedge command_clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_en    <= 1'b0;
             ram_we    <= 1'b0;
             ram_addr  <= 8'd0;
             ram_wdata <= 32'd0;
-        end else if (init_busy) begin
-            ram_en    <= 1'b1;
-            ram_we    <= 1'b1;
-            ram_addr  <= init_addr;
-            ram_wdata <= rom_data;
-        end else if (hist_issue) begin
-            ram_en    <= 1'b1;
-            ram_we    <= step == 5'd21;
-            ram_addr  <= hist_addr;
-            ram_wdata <= theta;
-        end else if (look_issue) begin
-            ram_en    <= 1'b1;
-            ram_we    <= 1'b0;
-            ram_addr  <= sine_addr;
         end else begin
-            ram_en    <= notch_ram_en;
-            ram_we    <= notch_ram_we;
-            ram_addr  <= notch_ram_addr;
-            ram_wdata <= notch_ram_wdata;
+            ram_en    <= ram_en_next;
+            ram_we    <= ram_we_next;
+            ram_addr  <= ram_addr_next;
+            ram_wdata <= ram_wdata_next;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && !command_enable) begin
+            if (ram_en_next != ram_en)
+                $error("ram_en: input changed while its gate was closed");
+            if (ram_we_next != ram_we)
+                $error("ram_we: input changed while its gate was closed");
+            if (ram_addr_next != ram_addr)
+                $error("ram_addr: input changed while its gate was closed");
+            if (ram_wdata_next != ram_wdata)
+                $error("ram_wdata: input changed while its gate was closed");
+        end
+    end
+`endif
 
     // The table ROM gives 0 above address 128, so one init pass also clears the notch weights
     // and the phase history.
@@ -406,7 +458,8 @@ module refgen (
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr),
-        .bist_din  (bist_din)
+        .bist_din  (bist_din),
+        .scan_en   (scan_en)
     );
 
 endmodule

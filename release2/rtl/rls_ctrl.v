@@ -6,12 +6,14 @@
 // broadcast to the lanes, the reduction of x'u32 to gamma, and the weight
 // reads and writes for y and for the weight update, which run here on a
 // multiplier of our own. A channel that is inactive or frozen stops once e
-// and its notch request are out.
+// and its notch request are out. Each register group that loads at only a
+// few steps sits behind a clock gate.
 module rls_ctrl #(
     parameter LANES = 4
 ) (
     input                      clk,
     input                      rst_n,
+    input                      scan_en,
     input      [3:0]           cfg_s,
     input                      frame_done,
     input                      init_start,
@@ -127,25 +129,55 @@ module rls_ctrl #(
     reg  [23:0] sample;
     reg  [2:0]  s_low;
 
-    wire running     = state == RUN;
-    wire updating    = running & full;
-    wire last_step   = full ? step == FULL_END : step == SKIP_END;
-    wire wait_over   = state == WAIT && blank_done && ref_ready;
-    wire next_in_row = running && last_step && !restart && !frame_seen && channel != 5'd31;
+    wire running       = state == RUN;
+    wire updating      = running & full;
+    wire last_step     = full ? step == FULL_END : step == SKIP_END;
+    wire wait_over     = state == WAIT && blank_done && ref_ready;
+    wire next_in_row   = running && last_step && !restart && !frame_seen && channel != 5'd31;
+    wire channel_start = wait_over || next_in_row;
 
+    // The sequence registers are written only on frame_seen, in WAIT, or at
+    // the last step of the default branch. That branch is matched on
+    // state[1] so that code 3, which only scan loads, is covered, and all of
+    // WAIT is taken to keep blank_done and ref_ready off the enable.
+    wire sequence_load = frame_seen || state == WAIT || (state[1] && last_step);
+
+    wire sequence_clk;
+
+    clock_gate u_gate_sequence (
+        .clk_in  (clk),
+        .enable  (sequence_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (sequence_clk)
+    );
+
+    // Frame flag and step counter
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_seen <= 1'b0;
-            overrun    <= 1'b0;
-            state      <= IDLE;
             step       <= 8'd0;
-            channel    <= 5'd0;
-            restart    <= 1'b0;
-            stage_sel  <= 5'd0;
         end else begin
             // blank_done and ref_ready are low by the cycle after frame_done
             frame_seen <= frame_done & init_done;
 
+            if (wait_over)
+                step <= 8'd0;
+            else if (state[1] && last_step && !restart && !frame_seen && channel != 5'd31)
+                step <= 8'd0;
+            else if (state[1])
+                step <= step + 8'd1;
+        end
+    end
+
+    // Sequence registers
+    always @(posedge sequence_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun   <= 1'b0;
+            state     <= IDLE;
+            channel   <= 5'd0;
+            restart   <= 1'b0;
+            stage_sel <= 5'd0;
+        end else if (sequence_load) begin
             // A frame_done during a frame drops the channels not yet started.
             // The channel in progress completes, because a covariance left
             // half rewritten would no longer be symmetric.
@@ -162,13 +194,11 @@ module rls_ctrl #(
                 WAIT: begin
                     if (blank_done && ref_ready) begin
                         state     <= RUN;
-                        step      <= 8'd0;
                         channel   <= 5'd0;
                         stage_sel <= 5'd1;
                     end
                 end
                 default: begin
-                    step <= step + 8'd1;
                     if (frame_seen)
                         restart <= 1'b1;
                     if (last_step) begin
@@ -179,7 +209,6 @@ module rls_ctrl #(
                         end else if (channel == 5'd31) begin
                             state <= IDLE;
                         end else begin
-                            step      <= 8'd0;
                             channel   <= channel + 5'd1;
                             stage_sel <= stage_sel + 5'd1;
                         end
@@ -191,19 +220,47 @@ module rls_ctrl #(
 
     // Channel inputs, taken as the channel starts
     // s is 8 to 14, so its low three bits are s - 8.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             full   <= 1'b0;
             active <= 1'b0;
             frozen <= 1'b0;
             sample <= 24'd0;
             s_low  <= 3'd0;
-        end else if (wait_over || next_in_row) begin
+        end else if (sequence_load && channel_start) begin
             full   <= ref_active & ~stage_frozen;
             active <= ref_active;
             frozen <= stage_frozen;
             sample <= stage_d;
             s_low  <= cfg_s[2:0];
+        end
+    end
+
+    // Enable flops of the class B registers
+    // settled opens their gates for the first cycle after reset, in which
+    // recip_gamma loads LAMBDA(s) of the cleared sums.
+    reg settled;
+    reg gather_done;
+    reg gamma_due;
+    reg channel_started;
+    reg lane_data_loaded;
+
+    wire gather_load;
+    wire lane_data_load;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settled          <= 1'b0;
+            gather_done      <= 1'b0;
+            gamma_due        <= 1'b0;
+            channel_started  <= 1'b0;
+            lane_data_loaded <= 1'b0;
+        end else begin
+            settled          <= 1'b1;
+            gather_done      <= gather_load;
+            gamma_due        <= gather_done;
+            channel_started  <= channel_start;
+            lane_data_loaded <= lane_data_load;
         end
     end
 
@@ -267,45 +324,71 @@ module rls_ctrl #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    wire lane_issue = (pass1_span && full) || gamma_span || scale_span || gain_span || pass2_span;
+
+    assign lane_data_load = pass1_span || scale_span || gain_span || pass2_span;
+
+    wire [2:0] lane_op_next = pass2_span            ? OP_PASS2 :
+                              gain_span             ? OP_GAIN  :
+                              scale_span            ? OP_SCALE :
+                              gamma_span            ? OP_GAMMA :
+                              (pass1_span && full)  ? OP_PASS1 : OP_IDLE;
+
+    // lane_op falls back to OP_IDLE on the edge after the last issue, so the
+    // gate stays open while it is not idle.
+    wire broadcast_enable = lane_issue || lane_data_load || lane_op != OP_IDLE || !settled;
+    wire broadcast_clk;
+
+    clock_gate u_gate_broadcast (
+        .clk_in  (clk),
+        .enable  (broadcast_enable | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (broadcast_clk)
+    );
+
+    always @(posedge broadcast_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_op     <= OP_IDLE;
             lane_slot   <= 2'd0;
             lane_column <= 4'd0;
             lane_data   <= 18'd0;
-            lane_pair   <= {LANES{1'b0}};
         end else begin
-            lane_op   <= OP_IDLE;
-            lane_pair <= pair_next;
-            if (pass1_span && full) begin
-                lane_op     <= OP_PASS1;
-                lane_slot   <= pass1_index[5:4];
-                lane_column <= pass1_index[3:0];
+            lane_op <= lane_op_next;
+
+            if (lane_issue) begin
+                if (pass1_span && full) begin
+                    lane_slot   <= pass1_index[5:4];
+                    lane_column <= pass1_index[3:0];
+                end
+                if (gamma_span)
+                    lane_slot <= gamma_index[1:0];
+                if (scale_span)
+                    lane_slot <= scale_index[1:0];
+                if (gain_span)
+                    lane_slot <= gain_index[1:0];
+                if (pass2_span) begin
+                    lane_slot   <= pass2_index[5:4];
+                    lane_column <= pass2_index[3:0];
+                end
             end
-            if (gamma_span) begin
-                lane_op   <= OP_GAMMA;
-                lane_slot <= gamma_index[1:0];
+
+            if (lane_data_load) begin
+                if (pass1_span)
+                    lane_data <= ref_x;
+                else if (scale_span || gain_span)
+                    lane_data <= {1'b0, recip_root};
+                else if (pass2_span)
+                    lane_data <= column_v;
             end
-            if (scale_span) begin
-                lane_op   <= OP_SCALE;
-                lane_slot <= scale_index[1:0];
-            end
-            if (gain_span) begin
-                lane_op   <= OP_GAIN;
-                lane_slot <= gain_index[1:0];
-            end
-            if (pass2_span) begin
-                lane_op     <= OP_PASS2;
-                lane_slot   <= pass2_index[5:4];
-                lane_column <= pass2_index[3:0];
-            end
-            if (pass1_span)
-                lane_data <= ref_x;
-            else if (scale_span || gain_span)
-                lane_data <= {1'b0, recip_root};
-            else if (pass2_span)
-                lane_data <= column_v;
         end
+    end
+
+    // Pair flags
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lane_pair <= {LANES{1'b0}};
+        else
+            lane_pair <= pair_next;
     end
 
     // Lane clocks run through a full update only
@@ -334,6 +417,17 @@ module rls_ctrl #(
             g_next = g_next + pair_sums[54*p +: 54];
     end
 
+    assign gather_load = updating && step == GATHER;
+
+    wire pair_sums_clk;
+
+    clock_gate u_gate_pair_sums (
+        .clk_in  (clk),
+        .enable  (gather_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (pair_sums_clk)
+    );
+
     genvar q;
     generate
         for (q = 0; q < PAIRS; q = q + 1) begin : g_gather
@@ -346,10 +440,10 @@ module rls_ctrl #(
                 assign second_sum = 54'd0;
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge pair_sums_clk or negedge rst_n) begin
                 if (!rst_n)
                     pair_sums[54*q +: 54] <= 54'd0;
-                else if (updating && step == GATHER)
+                else if (gather_load)
                     pair_sums[54*q +: 54] <= first_sum + second_sum;
             end
         end
@@ -365,7 +459,19 @@ module rls_ctrl #(
     wire        gamma_low  = gamma_raw[26] | ~|gamma_raw[25:19];
     wire [23:0] gamma_next = (gamma_raw[23:0] & {24{~gamma_low}}) | {4'd0, gamma_low, 19'd0};
 
-    always @(posedge clk or negedge rst_n) begin
+    // g_sum follows pair_sums one cycle after the gather, and recip_gamma
+    // follows g_sum one cycle later and s_low one cycle after a channel start.
+    wire gamma_enable = gather_done || gamma_due || channel_started || !settled;
+    wire gamma_clk;
+
+    clock_gate u_gate_gamma (
+        .clk_in  (clk),
+        .enable  (gamma_enable | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (gamma_clk)
+    );
+
+    always @(posedge gamma_clk or negedge rst_n) begin
         if (!rst_n) begin
             g_sum       <= 54'sd0;
             recip_gamma <= 24'd0;
@@ -388,6 +494,7 @@ module rls_ctrl #(
 
     sram_1p512x32 u_ram (
         .clk       (clk),
+        .scan_en   (scan_en),
         .en        (wram_en),
         .we        (wram_we),
         .addr      (wram_addr),
@@ -403,12 +510,23 @@ module rls_ctrl #(
 
     assign wram_dout = wram_rdata;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Weight clear
+    wire clear_load = init_start || clear_busy || clear_addr == 9'd511;
+    wire clear_clk;
+
+    clock_gate u_gate_clear (
+        .clk_in  (clk),
+        .enable  (clear_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (clear_clk)
+    );
+
+    always @(posedge clear_clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_busy      <= 1'b0;
             clear_addr      <= 9'd0;
             weights_cleared <= 1'b0;
-        end else begin
+        end else if (clear_load) begin
             if (init_start)
                 clear_busy <= 1'b1;
             else if (clear_addr == 9'd511)
@@ -442,25 +560,39 @@ module rls_ctrl #(
         .result (weight_saturated)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    // Weight SRAM commands
+    // wram_en and wram_we load every cycle and can only fall when the access
+    // terms drop, so the gate also stays open while wram_en is high.
+    wire wram_access         = clear_busy || y_read || weight_read || weight_write;
+    wire wram_write          = clear_busy || weight_write;
+    wire wram_command_enable = wram_access || wram_en || !settled;
+    wire wram_command_clk;
+
+    clock_gate u_gate_wram_command (
+        .clk_in  (clk),
+        .enable  (wram_command_enable | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (wram_command_clk)
+    );
+
+    always @(posedge wram_command_clk or negedge rst_n) begin
         if (!rst_n) begin
-            wram_en    <= 1'b0;
-            wram_we    <= 1'b0;
-            wram_addr  <= 9'd0;
-            wram_wdata <= 32'd0;
+            wram_en   <= 1'b0;
+            wram_we   <= 1'b0;
+            wram_addr <= 9'd0;
         end else begin
-            wram_en <= clear_busy | y_read | weight_read | weight_write;
-            wram_we <= clear_busy | weight_write;
-            if (clear_busy) begin
-                wram_addr  <= clear_addr;
-                wram_wdata <= 32'd0;
-            end else if (y_read) begin
-                wram_addr <= {channel, y_index[3:0]};
-            end else if (weight_read) begin
-                wram_addr <= {channel, weight_index[4:1]};
-            end else if (weight_write) begin
-                wram_addr  <= {channel, write_index[4:1]};
-                wram_wdata <= weight_saturated;
+            wram_en <= wram_access;
+            wram_we <= wram_write;
+
+            if (wram_access) begin
+                if (clear_busy)
+                    wram_addr <= clear_addr;
+                else if (y_read)
+                    wram_addr <= {channel, y_index[3:0]};
+                else if (weight_read)
+                    wram_addr <= {channel, weight_index[4:1]};
+                else
+                    wram_addr <= {channel, write_index[4:1]};
             end
         end
     end
@@ -475,16 +607,53 @@ module rls_ctrl #(
     wire [17:0] operand_b = weighting ? gain : reference_delay;
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            weighting <= 1'b0;
+        else
+            weighting <= updating && step >= WEIGHT_START;
+    end
+
+    // Gain and write data
+    // y_read and weight_read never coincide with weight_write, so only the
+    // clear takes priority over the write here and in the address chain.
+    wire weight_data_load = clear_busy || weight_write;
+    wire weight_data_clk;
+
+    clock_gate u_gate_weight_data (
+        .clk_in  (clk),
+        .enable  (gain_load | weight_data_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (weight_data_clk)
+    );
+
+    always @(posedge weight_data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            weighting       <= 1'b0;
-            reference_delay <= 18'd0;
-            gain            <= 18'd0;
+            gain       <= 18'd0;
+            wram_wdata <= 32'd0;
         end else begin
-            weighting       <= updating && step >= WEIGHT_START;
-            reference_delay <= lane_data;
             if (gain_load)
                 gain <= gain_next;
+            if (weight_data_load)
+                wram_wdata <= clear_busy ? 32'd0 : weight_saturated;
         end
+    end
+
+    // Reference delay
+    wire reference_enable = lane_data_loaded || !settled;
+    wire reference_clk;
+
+    clock_gate u_gate_reference_delay (
+        .clk_in  (clk),
+        .enable  (reference_enable | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (reference_clk)
+    );
+
+    always @(posedge reference_clk or negedge rst_n) begin
+        if (!rst_n)
+            reference_delay <= 18'd0;
+        else
+            reference_delay <= lane_data;
     end
 
     rls_mul u_mul (
@@ -528,35 +697,62 @@ module rls_ctrl #(
         .result (e_saturated)
     );
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire y_sum_load = running && step >= Y_FIRST && step < Y_ROUND;
+    wire y_sum_clk;
+
+    clock_gate u_gate_y_sum (
+        .clk_in  (clk),
+        .enable  (y_sum_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (y_sum_clk)
+    );
+
+    always @(posedge y_sum_clk or negedge rst_n) begin
+        if (!rst_n)
             y_sum <= 54'sd0;
-            y     <= 24'd0;
-        end else begin
-            if (running && step >= Y_FIRST && step < Y_ROUND)
-                y_sum <= y_base + product_wide;
-            if (running && step == Y_ROUND)
-                y <= y_saturated;
+        else if (y_sum_load)
+            y_sum <= y_base + product_wide;
+    end
+
+    // y and the notch request fields
+    wire y_load     = running && step == Y_ROUND;
+    wire notch_load = running && step == E_STAGE;
+    wire result_clk;
+
+    clock_gate u_gate_result (
+        .clk_in  (clk),
+        .enable  (y_load | notch_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n)
+            y <= 24'd0;
+        else if (y_load)
+            y <= y_saturated;
+    end
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            notch_ch     <= 5'd0;
+            notch_frozen <= 1'b0;
+            notch_active <= 1'b0;
+            error        <= 24'd0;
+        end else if (notch_load) begin
+            notch_ch     <= channel;
+            notch_frozen <= frozen;
+            notch_active <= active;
+            error        <= active ? e_saturated : sample;
         end
     end
 
     // Notch request
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            notch_req    <= 1'b0;
-            notch_ch     <= 5'd0;
-            notch_frozen <= 1'b0;
-            notch_active <= 1'b0;
-            error        <= 24'd0;
-        end else begin
-            notch_req <= running && step == E_STAGE;
-            if (running && step == E_STAGE) begin
-                notch_ch     <= channel;
-                notch_frozen <= frozen;
-                notch_active <= active;
-                error        <= active ? e_saturated : sample;
-            end
-        end
+        if (!rst_n)
+            notch_req <= 1'b0;
+        else
+            notch_req <= notch_load;
     end
 
     assign notch_e = error;
@@ -567,21 +763,63 @@ module rls_ctrl #(
     wire [15:0] update_length = {8'd0, step} + 16'd1;
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_clock <= 16'd0;
+        else
+            frame_clock <= (frame_done && init_done) ? 16'd1 : frame_clock + 16'd1;
+    end
+
+    // The frame maximum is compared under its load, which leaves the
+    // 16-bit compare after the frame_clock add off the gate enable.
+    wire update_max_load = clr_update || (running && cov_write && update_length > update_cycles_max);
+    wire frame_max_load  = clr_frame || (notch_load && channel == 5'd31);
+    wire cycles_max_clk;
+
+    clock_gate u_gate_cycles_max (
+        .clk_in  (clk),
+        .enable  (update_max_load | frame_max_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (cycles_max_clk)
+    );
+
+    always @(posedge cycles_max_clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_clock       <= 16'd0;
             frame_cycles_max  <= 16'd0;
             update_cycles_max <= 16'd0;
         end else begin
-            frame_clock <= (frame_done && init_done) ? 16'd1 : frame_clock + 16'd1;
-            if (clr_frame)
-                frame_cycles_max <= 16'd0;
-            else if (running && step == E_STAGE && channel == 5'd31 && frame_length > frame_cycles_max)
-                frame_cycles_max <= frame_length;
-            if (clr_update)
-                update_cycles_max <= 16'd0;
-            else if (running && cov_write && update_length > update_cycles_max)
-                update_cycles_max <= update_length;
+            if (frame_max_load) begin
+                if (clr_frame)
+                    frame_cycles_max <= 16'd0;
+                else if (frame_length > frame_cycles_max)
+                    frame_cycles_max <= frame_length;
+            end
+            if (update_max_load)
+                update_cycles_max <= clr_update ? 16'd0 : update_length;
         end
     end
+
+    // Class B checks
+`ifndef SYNTHESIS
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
+            assert (gamma_enable || g_next == g_sum)
+                else $error("g_sum: input changed while its gate was closed");
+            assert (gamma_enable || gamma_next == recip_gamma)
+                else $error("recip_gamma: input changed while its gate was closed");
+            assert (reference_enable || lane_data == reference_delay)
+                else $error("reference_delay: input changed while its gate was closed");
+            assert (broadcast_enable || lane_op_next == lane_op)
+                else $error("lane_op: input changed while its gate was closed");
+            assert (wram_command_enable || wram_access == wram_en)
+                else $error("wram_en: input changed while its gate was closed");
+            assert (wram_command_enable || wram_write == wram_we)
+                else $error("wram_we: input changed while its gate was closed");
+        end
+    end
+`endif
 
 endmodule

@@ -71,6 +71,7 @@ module rls_engine #(
     ) u_ctrl (
         .clk               (clk),
         .rst_n             (dp_rst_n),
+        .scan_en           (scan_en),
         .cfg_s             (cfg_s),
         .frame_done        (frame_done),
         .init_start        (init_start),
@@ -124,11 +125,12 @@ module rls_engine #(
     );
 
     reciprocal u_recip (
-        .clk   (clk),
-        .rst_n (dp_rst_n),
-        .start (recip_start),
-        .gamma (recip_gamma),
-        .root  (recip_root)
+        .clk     (clk),
+        .rst_n   (dp_rst_n),
+        .scan_en (scan_en),
+        .start   (recip_start),
+        .gamma   (recip_gamma),
+        .root    (recip_root)
     );
 
     cov_store #(
@@ -136,6 +138,7 @@ module rls_engine #(
     ) u_cov (
         .clk          (clk),
         .rst_n        (dp_rst_n),
+        .scan_en      (scan_en),
         .init_start   (init_start),
         .init_done    (banks_initialized),
         .read         (cov_read),

@@ -75,6 +75,8 @@ module rls_lane #(
     wire [71:0]  v_flat;
     wire [71:0]  k_flat;
     wire [3:0]   below_flat;
+    wire [3:0]   x_loads;
+    wire [3:0]   below_loads;
 
     reg         u_take;
     reg  [1:0]  u_slot;
@@ -84,6 +86,43 @@ module rls_lane #(
     wire [17:0] v_saturated;
     wire [17:0] k_saturated;
     wire        word_below = word[31] | ~(word[30] | word[29]);
+
+    // Row gates, under the lane gate
+    wire u_rows_clk;
+    wire x_rows_clk;
+    wire v_rows_clk;
+    wire k_rows_clk;
+    wire x_rows_load = |{x_loads, below_loads};
+    wire scale_load  = m2_op == OP_SCALE;
+    wire gain_load   = m2_op == OP_GAIN;
+
+    clock_gate u_gate_u_rows (
+        .clk_in  (lane_clk),
+        .enable  (u_take | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (u_rows_clk)
+    );
+
+    clock_gate u_gate_x_rows (
+        .clk_in  (lane_clk),
+        .enable  (x_rows_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (x_rows_clk)
+    );
+
+    clock_gate u_gate_v_rows (
+        .clk_in  (lane_clk),
+        .enable  (scale_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (v_rows_clk)
+    );
+
+    clock_gate u_gate_k_rows (
+        .clk_in  (lane_clk),
+        .enable  (gain_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (k_rows_clk)
+    );
 
     genvar s;
     generate
@@ -97,25 +136,41 @@ module rls_lane #(
                 reg [17:0] k_row;
                 reg        below_row;
 
-                always @(posedge lane_clk or negedge rst_n) begin
+                wire diagonal_word = in_op == OP_PASS1 && in_column == DIAGONAL;
+                wire x_load        = diagonal_word && in_slot == 2'd0;
+                wire below_load    = diagonal_word && in_slot == s;
+
+                always @(posedge u_rows_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        u_row <= 32'd0;
+                    else if (u_take && u_slot == s)
+                        u_row <= u_saturated;
+                end
+
+                always @(posedge x_rows_clk or negedge rst_n) begin
                     if (!rst_n) begin
-                        u_row     <= 32'd0;
                         x_row     <= 18'd0;
-                        v_row     <= 18'd0;
-                        k_row     <= 18'd0;
                         below_row <= 1'b0;
                     end else begin
-                        if (in_op == OP_PASS1 && in_slot == 2'd0 && in_column == DIAGONAL)
+                        if (x_load)
                             x_row <= in_data;
-                        if (in_op == OP_PASS1 && in_slot == s && in_column == DIAGONAL)
+                        if (below_load)
                             below_row <= word_below;
-                        if (u_take && u_slot == s)
-                            u_row <= u_saturated;
-                        if (m2_op == OP_SCALE && m2_slot == s)
-                            v_row <= v_saturated;
-                        if (m2_op == OP_GAIN && m2_slot == s)
-                            k_row <= k_saturated;
                     end
+                end
+
+                always @(posedge v_rows_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        v_row <= 18'd0;
+                    else if (scale_load && m2_slot == s)
+                        v_row <= v_saturated;
+                end
+
+                always @(posedge k_rows_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        k_row <= 18'd0;
+                    else if (gain_load && m2_slot == s)
+                        k_row <= k_saturated;
                 end
 
                 assign u_flat[32*s +: 32] = u_row;
@@ -123,12 +178,16 @@ module rls_lane #(
                 assign v_flat[18*s +: 18] = v_row;
                 assign k_flat[18*s +: 18] = k_row;
                 assign below_flat[s]      = below_row;
+                assign x_loads[s]         = x_load;
+                assign below_loads[s]     = below_load;
             end else begin : g_none
                 assign u_flat[32*s +: 32] = 32'd0;
                 assign x_flat[18*s +: 18] = 18'd0;
                 assign v_flat[18*s +: 18] = 18'd0;
                 assign k_flat[18*s +: 18] = 18'd0;
                 assign below_flat[s]      = 1'b0;
+                assign x_loads[s]         = 1'b0;
+                assign below_loads[s]     = 1'b0;
             end
         end
     endgenerate
@@ -231,11 +290,20 @@ module rls_lane #(
     reg  signed [53:0] acc;
     wire signed [53:0] product_wide = {{4{product[49]}}, product};
     wire signed [53:0] acc_base     = acc & {54{~m2_first}};
+    wire               acc_load     = m2_op == OP_PASS1 || m2_op == OP_GAMMA;
+    wire               acc_clk;
 
-    always @(posedge lane_clk or negedge rst_n) begin
+    clock_gate u_gate_acc (
+        .clk_in  (lane_clk),
+        .enable  (acc_load | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (acc_clk)
+    );
+
+    always @(posedge acc_clk or negedge rst_n) begin
         if (!rst_n)
             acc <= 54'sd0;
-        else if (m2_op == OP_PASS1 || m2_op == OP_GAMMA)
+        else if (acc_load)
             acc <= acc_base + product_wide;
     end
 
@@ -281,18 +349,30 @@ module rls_lane #(
     reg signed [32:0] t_first;
     reg               t_pair;
     reg               t_valid;
+    wire              pass2_load = m2_op == OP_PASS2;
+    wire              pass2_clk;
+
+    clock_gate u_gate_pass2 (
+        .clk_in  (lane_clk),
+        .enable  (pass2_load | t_valid | ~rst_n),
+        .test_en (scan_en),
+        .clk_out (pass2_clk)
+    );
 
     always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n)
+            t_valid <= 1'b0;
+        else
+            t_valid <= pass2_load;
+    end
+
+    always @(posedge pass2_clk or negedge rst_n) begin
         if (!rst_n) begin
             t_first <= 33'sd0;
             t_pair  <= 1'b0;
-            t_valid <= 1'b0;
-        end else begin
-            t_valid <= m2_op == OP_PASS2;
-            if (m2_op == OP_PASS2) begin
-                t_first <= difference;
-                t_pair  <= m2_pair;
-            end
+        end else if (pass2_load) begin
+            t_first <= difference;
+            t_pair  <= m2_pair;
         end
     end
 
@@ -308,7 +388,7 @@ module rls_lane #(
         .result (t_saturated)
     );
 
-    always @(posedge lane_clk or negedge rst_n) begin
+    always @(posedge pass2_clk or negedge rst_n) begin
         if (!rst_n)
             write_data <= 32'd0;
         else if (t_valid)

@@ -9,6 +9,7 @@ module spi_regs #(
     input             sys_rst_n,
     input             rst_n,
     input             test_mode,
+    input             scan_en,
     input             spi_clk,
     input             spi_cs_n,
     input             spi_mosi,
@@ -132,52 +133,61 @@ module spi_regs #(
     // Register writes
     always @(posedge clk or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
-            soft_reset <= 1'b0;
             bist_req   <= 1'b0;
             clr_update <= 1'b0;
             clr_frame  <= 1'b0;
+        end else begin
+            bist_req   <= wr_pulse && wr_addr == ADDR_CTRL && wr_data[1];
+            clr_update <= wr_pulse && wr_addr == ADDR_UPDATE_CYCLES;
+            clr_frame  <= wr_pulse && wr_addr == ADDR_FRAME_CYCLES;
+        end
+    end
+
+    // Port registers, clocked only by a request
+    // The enable leaves wr_addr out, so no spi_sclk path reaches the gate.
+    wire port_load = wr_pulse | rd_pulse;
+    wire port_clk;
+
+    clock_gate u_gate_port (
+        .clk_in  (clk),
+        .enable  (port_load | ~sys_rst_n),
+        .test_en (scan_en),
+        .clk_out (port_clk)
+    );
+
+    always @(posedge port_clk or negedge sys_rst_n) begin
+        if (!sys_rst_n) begin
+            soft_reset <= 1'b0;
             rls_shift  <= SHIFT_RESET;
             stim_freq  <= FREQ_RESET;
             pll_kp     <= KP_RESET;
             pll_ki     <= KI_RESET;
             lock_min   <= LOCK_RESET;
             notch_mu   <= MU_RESET;
-        end else begin
-            bist_req   <= 1'b0;
-            clr_update <= 1'b0;
-            clr_frame  <= 1'b0;
-            if (wr_pulse) begin
-                case (wr_addr)
-                    ADDR_CTRL: begin
-                        soft_reset <= wr_data[0];
-                        bist_req   <= wr_data[1];
-                    end
-                    ADDR_RLS_SHIFT: begin
-                        rls_shift <= shift_clamped;
-                    end
-                    ADDR_STIM_FREQ: begin
-                        stim_freq <= wr_data;
-                    end
-                    ADDR_PLL_GAIN: begin
-                        pll_kp <= wr_data[4:0];
-                        pll_ki <= wr_data[12:8];
-                    end
-                    ADDR_LOCK_MIN: begin
-                        lock_min <= wr_data[23:0];
-                    end
-                    ADDR_NOTCH_MU: begin
-                        notch_mu <= wr_data[3:0];
-                    end
-                    ADDR_UPDATE_CYCLES: begin
-                        clr_update <= 1'b1;
-                    end
-                    ADDR_FRAME_CYCLES: begin
-                        clr_frame <= 1'b1;
-                    end
-                    default: begin
-                    end
-                endcase
-            end
+        end else if (wr_pulse) begin
+            case (wr_addr)
+                ADDR_CTRL: begin
+                    soft_reset <= wr_data[0];
+                end
+                ADDR_RLS_SHIFT: begin
+                    rls_shift <= shift_clamped;
+                end
+                ADDR_STIM_FREQ: begin
+                    stim_freq <= wr_data;
+                end
+                ADDR_PLL_GAIN: begin
+                    pll_kp <= wr_data[4:0];
+                    pll_ki <= wr_data[12:8];
+                end
+                ADDR_LOCK_MIN: begin
+                    lock_min <= wr_data[23:0];
+                end
+                ADDR_NOTCH_MU: begin
+                    notch_mu <= wr_data[3:0];
+                end
+                default: begin
+                end
+            endcase
         end
     end
 
@@ -201,7 +211,7 @@ module spi_regs #(
         endcase
     end
 
-    always @(posedge clk or negedge sys_rst_n) begin
+    always @(posedge port_clk or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
             rd_hold <= 32'd0;
         end else if (rd_pulse) begin
@@ -210,7 +220,16 @@ module spi_regs #(
     end
 
     // Datapath copies, taken at the end of each frame
-    always @(posedge clk or negedge sys_rst_n) begin
+    wire shadow_clk;
+
+    clock_gate u_gate_shadow (
+        .clk_in  (clk),
+        .enable  (frame_done | ~sys_rst_n),
+        .test_en (scan_en),
+        .clk_out (shadow_clk)
+    );
+
+    always @(posedge shadow_clk or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
             cfg_s        <= SHIFT_RESET;
             cfg_f0       <= FREQ_RESET;

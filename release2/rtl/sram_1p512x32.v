@@ -1,6 +1,7 @@
 // Single-port SRAM, 512x32
 module sram_1p512x32 (
     input         clk,
+    input         scan_en,
     input         en,
     input         we,
     input  [8:0]  addr,
@@ -38,9 +39,41 @@ module sram_1p512x32 (
         .A_BIST_BM   ({32{1'b1}})
     );
 
+    // Read capture
+    // The kit's model changes DOUT only at an edge that reads, so dout_q is
+    // clocked only in the cycle after a read, BIST reads included. The access
+    // takes most of the period, so DOUT reaches D with no logic in front and
+    // neither flop has a reset.
+    reg  read_q;
+    wire read_clk;
+
     always @(posedge clk) begin
+        read_q <= bist_en ? (bist_men & bist_ren) : (en & ~we);
+    end
+
+    clock_gate u_gate_read (
+        .clk_in  (clk),
+        .enable  (read_q),
+        .test_en (scan_en),
+        .clk_out (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         dout_q <= macro_dout;
     end
+
+    // Neither DOUT nor dout_q has a defined value before the first read, so
+    // the check starts there.
+`ifndef SYNTHESIS
+    reg read_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (read_q)
+            read_seen <= 1'b1;
+        if (read_seen && !read_q)
+            assert (macro_dout === dout_q) else $error("dout_q: input changed while its gate was closed");
+    end
+`endif
 
     assign rdata = dout_q;
 

@@ -1,6 +1,7 @@
 // Covariance bank, 1024x32, read on port A and write on port B
 module sram_2p1024x32 (
     input         clk,
+    input         scan_en,
     input         rd_en,
     input  [9:0]  rd_addr,
     output [31:0] rd_data,
@@ -55,11 +56,41 @@ module sram_2p1024x32 (
         .B_BIST_BM   ({32{1'b1}})
     );
 
-    // The access takes most of the period, so read data is captured with no
-    // logic in front and without a reset.
+    // Read capture
+    // The kit's model changes DOUT only at an edge that reads, so dout_q is
+    // clocked only in the cycle after a read, BIST reads included. The access
+    // takes most of the period, so DOUT reaches D with no logic in front and
+    // neither flop has a reset.
+    reg  read_q;
+    wire read_clk;
+
     always @(posedge clk) begin
+        read_q <= bist_en ? (bist_men & bist_ren) : rd_en;
+    end
+
+    clock_gate u_gate_read (
+        .clk_in  (clk),
+        .enable  (read_q),
+        .test_en (scan_en),
+        .clk_out (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         dout_q <= macro_dout;
     end
+
+    // Neither DOUT nor dout_q has a defined value before the first read, so
+    // the check starts there.
+`ifndef SYNTHESIS
+    reg read_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (read_q)
+            read_seen <= 1'b1;
+        if (read_seen && !read_q)
+            assert (macro_dout === dout_q) else $error("dout_q: input changed while its gate was closed");
+    end
+`endif
 
     assign rd_data = dout_q;
 
