@@ -28,3 +28,19 @@ max = 32.0
 [[goal]]
 figure = "pad_power_mw"
 max = 1.4
+
+# A gate stuck open changes nothing at the pins: the u rows' gate of every
+# lane tied open must fail the gate-duty check's group of those gates. The
+# fault's build copies the tree again with the patched RTL.
+[[fault]]
+patch = "eco/faults/r2_row_gate_open.patch"
+build = "make r2-tree"
+command = "make r2-gate-duty"
+says = "FAIL group lane_u_rows"
+
+# An enable that misses a load: the SPI port registers' gate left shut on
+# reads must fail the bench.
+[[fault]]
+patch = "eco/faults/r2_port_gate_misses_read.patch"
+build = "make r2-tree"
+fails = "bench"

@@ -14,8 +14,8 @@ GATE_DUTY_TEST := +test=workload +cases=tests/cases
 
 # Bad input: the gate whose enable is tied high (file in rtl/, and instance
 # name or the line of its head), and the group that must then fail
-GATE_DUTY_BAD       ?= rls_lane.v:u_gate
-GATE_DUTY_BAD_GROUP ?= lanes
+GATE_DUTY_BAD       ?= rls_lane.v:u_gate_u_rows
+GATE_DUTY_BAD_GROUP ?= lane_u_rows
 GATE_DUTY_BAD_DIR   := $(GATE_DUTY_DIR)/bad
 
 .PHONY: gate-duty gate-duty-badinput notch-badinput
