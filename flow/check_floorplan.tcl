@@ -22,6 +22,13 @@ proc record {name ok text} {
   puts $line
 }
 
+proc note {name text} {
+  global results
+  set line [format "%-4s  %-22s %s" info $name $text]
+  lappend results $line
+  puts $line
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -239,8 +246,16 @@ if {$group eq "targets"} {
   }
   set core [$block getCoreArea]
   set utilization [expr {100.0 * $cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-  record "utilization" [expr {abs($utilization - 53.0) <= 0.5}] \
-    [format "%.2f%% of the core at the scan netlist, target 53 +- 0.5" $utilization]
+  # The band sizes a new outline. A release that keeps an earlier outline
+  # (FIXED_OUTLINE) reports the figure, and its final utilization is held
+  # to the tapeout check's 57%.
+  if {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE) ne ""} {
+    note "utilization" [format "%.2f%% of the core at the scan netlist, in release %s's outline (reported only)" \
+      $utilization $::env(FIXED_OUTLINE)]
+  } else {
+    record "utilization" [expr {abs($utilization - 53.0) <= 0.5}] \
+      [format "%.2f%% of the core at the scan netlist, target 53 +- 0.5" $utilization]
+  }
   ord::clear
 
   open_checkpoint detail_place

@@ -58,8 +58,13 @@ proc utilization {} {
 
 read_db $layout_dir/$scan_stage.odb
 set scan_utilization [utilization]
-record utilization [verdict [expr {abs($scan_utilization - 53.0) <= 0.5}]] \
-  [format "%.2f%% of the core at %s, target 53 +- 0.5" $scan_utilization $scan_stage]
+if {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE) ne ""} {
+  record utilization info [format "%.2f%% of the core at %s, in release %s's outline (reported only)" \
+    $scan_utilization $scan_stage $::env(FIXED_OUTLINE)]
+} else {
+  record utilization [verdict [expr {abs($scan_utilization - 53.0) <= 0.5}]] \
+    [format "%.2f%% of the core at %s, target 53 +- 0.5" $scan_utilization $scan_stage]
+}
 ord::clear
 
 set final_limit 57.0

@@ -24,16 +24,28 @@ set latch [$block findInst $spi_arm_latch]
 if {$latch eq "NULL"} {
   error "no instance $spi_arm_latch"
 }
-set enable_net [[$latch findITerm GATE] getNet]
-set enable_driver ""
-foreach iterm [$enable_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set enable_driver [$iterm getInst]
+proc enable_driver {latch} {
+  set driver ""
+  foreach iterm [[[$latch findITerm GATE] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
+  return $driver
+}
+
+# The repairs have so far always given the enable a buffer. Where they
+# don't, as with release 2.0's netlist, one is put in.
+set enable_driver [enable_driver $latch]
+if {$enable_driver eq "" || ![regexp {^sg13g2_buf_} [[$enable_driver getMaster] getName]]} {
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $spi_arm_latch/GATE] \
+    -buffer_name spi_arm_enable -net_name spi_arm_enable
+  set enable_driver [enable_driver $latch]
 }
 if {$enable_driver eq "" || ![regexp {^sg13g2_buf_} [[$enable_driver getMaster] getName]]} {
   error "the enable of $spi_arm_latch has no buffer of its own"
 }
+set enable_net [[$latch findITerm GATE] getNet]
 lassign [$latch getLocation] latch_x latch_y
 $enable_driver setLocation $latch_x $latch_y
 $enable_driver setPlacementStatus PLACED
