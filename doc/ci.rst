@@ -5,12 +5,14 @@ Continuous integration
 Every landing runs ``bash .ci/run`` in a fresh clone. The script installs the
 Debian packages that the checks use where they are missing, checks that the
 sign-off command and the PDK are on the machine, and then runs ``make ci``.
-The eight steps below run in order and the first failure stops the run. The
-last line of the log counts the steps (``8 passed, 0 failed, 0 skipped``).
+The fourteen steps below run in order and the first failure stops the run. The
+last line of the log counts the steps (``14 passed, 0 failed, 0 skipped``).
 Each step can also be run alone as ``make ci-STEP``. The flow builds in
 ``build/ci``, the patched copies of release 1.1 in ``build/eco/tree`` and of
-release 1.2 in ``build/scan_hold/tree``, and the sign-off runs write to
-``build/signoff/ci-function``, ``ci-early``, ``ci-eco`` and ``ci-hold``.
+release 1.2 in ``build/scan_hold/tree``, release 2.0's copy in ``build/r2/tree``
+with its flow in ``build/r2/ci``, and the sign-off runs write to
+``build/signoff/ci-function``, ``ci-early``, ``ci-eco``, ``ci-hold``,
+``ci-r2-function`` and ``ci-r2-early``.
 
 Steps
 =====
@@ -37,6 +39,18 @@ step            what it runs                                         fails on
                 bench and constraint patches to a copy of release
                 1.1's, then sign-off ``--only lock,design,bench`` of
                 ``signoff/hoylake_scan_hold.toml`` on that copy
+``r2-function`` ``make r2-tree``, which copies release 1.2's tree    SIGNOFF FAIL or ERROR
+                with ``release2/rtl`` as its RTL, then sign-off
+                ``--only $(CI_FUNCTION_CHECKS)`` of
+                ``signoff/hoylake_2_0.toml``
+``r2-flow``     with ``r2-timing``, ``r2-equivalence`` and           as those four steps
+                ``r2-floorplan``: the steps ``flow``, ``timing``,
+                ``equivalence`` and ``floorplan`` run by make in
+                release 2.0's copy, with its scan outputs gated at
+                stitching and its scan netlist's utilization
+                reported in release 1.0's outline
+``r2-early``    sign-off ``--early`` of ``signoff/hoylake_2_0.toml`` SIGNOFF FAIL or ERROR
+                on release 2.0's placed DEF
 =============== ==================================================== =====================================================
 
 The flow goes on past global placement because the proof and the early
@@ -50,7 +64,8 @@ the patched RTL and cases (verification document, Release 1.1), and the
 ``hold`` step the same bench with release 1.2's scan output check
 (verification document, Release 1.2). They build no layout and need nothing
 that the steps before them build, except that ``hold`` starts from
-``eco``'s copy.
+``eco``'s copy. The six ``r2`` steps check release 2.0 as the first six check
+release 1.0, in release 2.0's copy of the tree, which starts from ``hold``'s.
 
 Times
 =====

@@ -409,3 +409,131 @@ pads). The findings were fixed as follows.
        after release 1.1.
      - Sign-off ``slack`` in mode ``shift`` (+21.262 ns at the slow corner),
        runs 041 and 042.
+
+Release 2.0
+===========
+
+The plan of release 2.0's finer clock gating (``doc/release_2_0_plan.rst``)
+was read before any RTL by a reviewer who had no part in it and got only the
+specification, the interface document, run 042's power tables and the plan.
+The reviewer worked through missed loads (mode change, a frozen channel, an
+SPI write during a frame, resets in mid-frame), scan shift and capture
+through gates under gates, BIST from SPI and from the pins, the enable paths
+at the slow corner, hold at the fast corner and the power estimate. Three
+cases held up as planned: a write in the cycle of ``frame_done`` still
+reaches the copies one frame later, the asynchronous resets clear every flop
+without a clock, and ``scan_en`` opens both levels of a nested gate in shift
+while each latch follows its enable in capture. The enable budget at the
+slow corner came to about 8.0 ns, against 2 to 3 ns for the deepest enable.
+The plan was fixed as follows before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R5-1
+     - The sequence registers of ``rls_ctrl`` (C3) are written under
+       ``frame_seen``, ``overrun``, ``restart`` and the unused state code 3,
+       but C3's enable named only some of them. A ``frame_done`` in the
+       middle of channel 31 would have lost ``STATUS.OVERRUN``.
+     - high
+     - Every gated register has one load wire, the OR of all its write
+       conditions, with every assignment under it, and the gate's enable is
+       that wire. C3's covers ``frame_seen``, ``state == WAIT`` and the last
+       step of a running state (``state[1]``, so code 3 is included).
+     - The bench, 16 of 16 items on the RTL (sign-off ``bench``). The
+       load-to-enable rule holds by construction and was read in the RTL. No
+       formal proof was run (R5-7).
+   * - R5-2
+     - F8 named ``init_busy``, a notch step and ``notch_moved``, but not
+       refgen's own SRAM accesses after ``frame_done``, so its table reads
+       would have been lost.
+     - high
+     - F8's enable takes refgen's own sequence steps, ``init_busy``,
+       ``notch_moved`` and ``ram_en``, the last so that ``ram_en`` and
+       ``ram_we`` fall back to 0 after the initialization.
+     - The bench, and the class B assertion in refgen, which fired on three
+       copies with a term left out. Gate duty 7.98% against the plan's 8.5%.
+   * - R5-3
+     - ``if (x_load)`` on the SRAM read registers would put a multiplexer
+       between each SRAM's ``DOUT`` and ``dout_q``, on the read path that
+       leaves 1.0 ns for wire and skew.
+     - high
+     - Class B registers keep no ``if``. ``DOUT`` still drives ``dout_q``'s
+       D alone, and a gate stuck open loads the register every cycle as in
+       release 1.2.
+     - The RTL, read. The read paths are timed by sign-off ``slack``.
+   * - R5-4
+     - A BIST run holds ``dp_rst_n`` low, so a read register on that reset
+       would never load ``dout_q`` during the March test.
+     - moderate
+     - The wrappers' ``read_q`` flops have no reset and take the BIST
+       port's read as well as the functional one.
+     - The bench's ``bist`` run, and the wrappers' assertion, which fired on
+       a copy without the BIST read term.
+   * - R5-5
+     - Class B registers held their reset value where release 1.2 reloaded
+       them one cycle after reset (``recip_gamma``), and the claim rested on
+       the SRAM models.
+     - moderate
+     - Their enables take the first cycle after reset (a ``settled`` flop
+       per module), and an assertion in the RTL fires whenever such a
+       register's input differs from it while its gate is shut. The SRAM's
+       hold of ``DOUT`` between reads was read in the kit's models, and not
+       in a datasheet.
+     - The bench on the RTL: no assertion fired in any of the twelve runs,
+       resets, soft reset and BIST included. Each assertion fired on a copy
+       with a term left out.
+   * - R5-6
+     - The BIST gate's claim that every BIST register holds its value while
+       idle was unsupported after a run ends.
+     - moderate
+     - The enable also takes BIST busy one cycle late.
+     - The bench's ``bist`` run, and ``make gate-bist`` on the final
+       netlist.
+   * - R5-7
+     - A missed load in a case that the bench never reaches (overrun, state
+       code 3, an SPI clear meeting a longer update) would pass every
+       listed check.
+     - moderate
+     - One load wire per register (R5-1) makes load-to-enable hold by
+       construction. The class B assertions cover the other direction in
+       every bench run. A formal proof of both was not run.
+     - Open: no formal check (README, Open).
+   * - R5-8
+     - Leaves under two gates arrive early at the fast corner, where the
+       builder does not balance, against release 1.2's +0.088 ns hold.
+     - moderate
+     - Hold is repaired at both corners in the flow and judged by sign-off
+       at every corner and mode. The tapeout check reports the spread at
+       both corners.
+     - First layout: fast spread 0.143 ns, flow hold +0.059 ns at the fast
+       corner. Sign-off ``slack`` on the release build.
+   * - R5-9
+     - A frozen channel runs the 24-step path, with no passes and no notch
+       update, which each enable must cover.
+     - low
+     - Each ``rls_ctrl`` enable was checked for the 24-step and the 174-step
+       channel (``running`` and ``state[1] && last_step`` terms).
+     - The bench's ``blanking`` run.
+   * - R5-10
+     - A gate under a gate adds about 0.2 ns, which could move the tree's
+       arrival past the 2.7 ns of the port budgets.
+     - low
+     - The builder takes the extra gate from the branch above. The arrival
+       is judged by the tapeout check, and the budgets are derived again
+       only if it leaves 2.2 to 2.7 ns.
+     - First layout: 2.291 to 2.519 ns at the slow corner.
+   * - R5-11
+     - The estimate took a leaf share of 0.3 to 0.5 uW a flop where the
+       tables give 1.3 uW, counted each gate at its idle cost, and left out
+       the hold multiplexers.
+     - low
+     - The plan states the range from both leaf shares (8.95 to 11.2 mW).
+       The sign-off power run is the measure.
+     - Sign-off ``power`` and ``flow/power_tables.py`` on the release build.

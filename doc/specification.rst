@@ -660,6 +660,11 @@ still at 0, and so do the buffers between the gate and the pad. Up to release
 1.1 each ``scan_out`` followed its chain's last flop in operation as well and
 drove the board's 10 pF for no purpose (3.53 mW on the workload in run 040).
 
+From release 2.0 the gate is part of the layout flow. Scan stitching ends
+each chain on an AND gate (``u_scan_out_hold0`` to ``5``) of the chain's last
+flop and ``test_mode``, placed beside that flop, and the pad's net starts
+at the gate. The states in the table below are the same.
+
 ========================  =============  ===========  ====================================
 state                     ``test_mode``  ``scan_en``  ``scan_out``
 ========================  =============  ===========  ====================================
@@ -787,6 +792,43 @@ is power: in run 040 the six scan output pads took 3.53 mW of the workload's
 43.09 mW, driving the board's 10 pF from chain ends that toggle with the
 data.
 
+Release 2.0 is a new RTL freeze for power. Run 042's power tables showed
+that the flops and the clock tree take 27 of release 1.2's 39.55 mW, while
+most registers load in a few percent of cycles (integration notes, Clock
+gating). Its RTL adds 57 clock gates on the registers that seldom load
+(section Release 2.0 clock gating), keeps every port and every register
+name, and gives the pins release 1.2's function bit for bit. Release 1.1's
+lock floor stands in ``refgen`` as it does in release 1.1's patched RTL, and
+release 1.2's hold of the scan outputs is made by the scan stitching, which
+ends each chain on an AND gate with ``test_mode`` (section Test). The change
+list:
+
+* a gate on each lane's four row registers, accumulator and pass 2
+  registers, under the lane gate;
+* gates on ``rls_ctrl``'s pair sums, reciprocal input, sequence registers,
+  results, cycle counts, weight clear, weight SRAM data and command and its
+  lane broadcast, and one on the whole reciprocal;
+* a gate on the coefficient store's initialization, and one on the read
+  register of each of the eleven SRAM wrappers;
+* gates on the SPI port registers and their copies, on the whole BIST unit,
+  on the frame counter, the front end's initialization, the frame timer's
+  slot counters, the blanking and reference SRAMs' command registers and the
+  notch's request registers;
+* sixteen one-flop registers that give the enables of registers which
+  loaded every cycle, and assertions that such a register's input never
+  changes while its gate is shut;
+* the notch's assertion waits for the first reset, as the frame timer's
+  does, in place of its unknown-value guard.
+
+The tree keeps release 1.0's RTL in ``rtl/``, from which releases 1.1 and
+1.2 are patched, and release 2.0's in ``release2/rtl/``, whole. We kept both
+as source files because releases 1.0 to 1.2 must still rebuild their
+layouts byte for byte from the frozen RTL and scripts, while release 2.0's
+RTL must read as plain source. Release 2.0 is built in a copy of release
+1.2's patched tree whose RTL folder is replaced by ``release2/rtl``, so its
+bench, cases, model and constraints are release 1.2's unchanged. ``make
+r2-diff`` writes release 2.0's RTL as a diff against release 1.2's.
+
 Release 1.1 ECO
 ===============
 
@@ -880,3 +922,61 @@ The branches differ. Chain 0's last flop drives its pad through eight
 inverters across 2.5 mm, and that whole string now stands still in
 operation. Chains 2 and 4 drive their pads from the flop or its buffer
 directly, so the gate's output takes over the existing wire to the pad.
+
+Release 2.0 clock gating
+========================
+
+Release 2.0 has 109 clock gates, release 1.2's 52 and 57 new ones, all
+``clock_gate`` instances of ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``. A gated register group has one load wire, the OR of every
+condition that writes it, and the gate's enable is that wire ORed with the
+group's reset, so no load can miss its gate. The registers keep their
+``if (load)``, so a gate that is stuck open changes nothing at the pins.
+Registers that loaded every cycle in release 1.2 (class B) keep no ``if``,
+so that no multiplexer stands before an SRAM's read data. Their enables are
+one-flop registers or wider conditions that are true whenever the
+register's input can differ from it, and the first cycle after reset, and
+an assertion in the RTL checks that in every simulation.
+
+The duty is the share of ``clk`` cycles in which a gate passes a pulse over
+the workload run on the RTL (``make r2-gate-duty``). The gate-duty check
+fails when a group's duty is above its bound, the plan's duty plus 2%.
+
+========================================  =====  =====  =======  =======
+group                                     gates  flops  duty     bound
+========================================  =====  =====  =======  =======
+lane ``u`` rows, under the lane gates     4      512    1.58%    1.62%
+lane ``x`` rows and ``below`` flags       4      304    2.77%    2.83%
+lane ``v`` rows                           4      288    1.58%    1.62%
+lane ``k`` rows                           4      288    1.58%    1.62%
+lane accumulators                         4      216    26.90%   27.44%
+lane pass 2 registers                     4      264    25.71%   26.22%
+``rls_ctrl``, eleven groups               11     460    0.02 to  0.06 to
+                                                        58.45%   60.18%
+reciprocal                                1      185    6.72%    6.84%
+coefficient store initialization          1      28     0.10%    0.21%
+covariance bank read registers            8      256    25.31%   25.81%
+weight, blanking and reference SRAM       3      96     13.98%,  14.28%,
+read registers                                          0.48%,   0.49%,
+                                                        1.26%    1.53%
+SPI port registers and copies             2      181    0.00%,   0.01%,
+                                                        0.02%    0.02%
+BIST unit                                 1      70     0.00%    0.01%
+frame counter, front end initialization   2      42     0.02%    0.02%,
+                                                                 0.03%
+frame timer slot counters                 1      9      4.00%    4.08%
+blanking and reference SRAM commands      2      84     1.01%,   1.02%,
+                                                        7.98%    8.67%
+notch requests, under the notch gate      1      43     0.48%    0.49%
+========================================  =====  =====  =======  =======
+
+The enables come from flops of the gate's own module through at most about
+ten gate levels (the cycle-count compare), except the reciprocal's, whose
+``start`` is decoded in ``rls_ctrl``. A gate's clock pin lies above its own
+part of the tree and is reached 0.4 to 1.2 ns before its flops, which the
+enable paths' timing includes. None reads an SRAM output.
+
+Release 2.0 keeps release 1.0's outline. The scan netlist therefore fills
+53.5% of the core, against the 53.45% that sized it, and the floorplan and
+tapeout checks report that figure for release 2.0 (``FIXED_OUTLINE``) and
+hold the final layout to 57%.

@@ -1336,6 +1336,111 @@ largest generated C++ file  21.7 MB                 1.5 MB
 The gate-level and mutant checks build the bench again for each netlist, so
 they gain the same time on every build.
 
+Release 2.0
+===========
+
+Release 2.0 is a new RTL freeze with 57 more clock gates (specification,
+Release 2.0 clock gating). Its bench, cases and model are release 1.2's,
+unchanged: ``make r2-tree`` copies release 1.2's patched tree and puts
+``release2/rtl`` in place of its RTL, and ``signoff/hoylake_2_0.toml`` reads
+that copy's design file and constraints. The checks that release 2.0 adds
+live in ``release2/tb``.
+
+Checks
+------
+
+* The chip bench, every run of release 1.2's, on the RTL and, in sign-off's
+  ``gatesim``, on both netlists.
+* Gate duty (``make r2-gate-duty``). The workload run on the RTL with a probe
+  bound to every ``clock_gate`` instance counts each gate's pulses and the
+  ``clk`` cycles from the end of reset. ``release2/tb/gate_duty.py`` sums them
+  by the groups of ``release2/tb/gate_groups.txt`` and fails when a group's
+  duty is above its bound, a gate is in no group or in two, a group matches
+  nothing, the count of gates is wrong, an edge is unknown, or the bench did
+  not pass. A gate stuck open changes nothing at the pins, so this is the
+  check that sees it. ``make r2-gate-duty-badinput`` ties the lanes' ``u``
+  row gate open in a copy, and the group ``lane_u_rows`` fails at 68.42%
+  against 1.62% while the bench passes.
+* Class B assertions. Every register that loaded in each cycle in release
+  1.2 and now holds behind a gate has an assertion, clocked by the parent
+  clock, that its input equals it whenever its gate is shut. Each module's
+  assertion was seen to fire on a copy with one enable term left out
+  (``cov_store``'s ``init_write``, the wrappers' BIST read, ``blanking``'s and
+  ``refgen``'s ``ram_en``, ``refgen``'s ``notch_moved``, ``rls_ctrl``'s
+  ``channel_started``).
+* The notch's assertion now waits for the first reset, as the frame timer's
+  does, in place of its unknown-value guard. ``make r2-notch-badinput`` runs
+  the notch alone (``release2/tb/notch_tb.sv``): without a fault it passes,
+  and a request forced while a step is running stops it with ``notch request
+  for channel 7``. A copy without the guard and without the flag failed before
+  reset, as the frame timer's did.
+* Faults in release 2.0's configuration: the lanes' ``u`` row gate tied open,
+  caught by the gate-duty check, and the SPI port gate left shut on reads,
+  caught by the bench.
+* The scan output, scan shift, unknown-output and BIST runs of release 1.2
+  (``gate-scan-out``, ``gate-scan``, ``gate-xcheck``, ``gate-bist``) on release
+  2.0's final netlist, made in the copy.
+
+Results on the RTL
+------------------
+
+On commit ``8081ce5``'s RTL, ``signoff run signoff/hoylake_2_0.toml --only
+lock,design,bench,coverage,mutants`` passed: bench 16 of 16 (the runs took
+54 s), coverage 99.26% of lines and 96.34% of branches, mutants 27 of 30 in
+the full draw and 19 of 20 in control logic. The gate-duty check passed with
+every group at or under the plan's duty (specification, Release 2.0 clock
+gating), and the figures were release 1.2's: 174 update cycles, 5,593 frame
+cycles, 10 frames of latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 65
+
+   * - mutant
+     - change
+     - outcome
+   * - 5
+     - ``cov_store.v``: ``g_bank[7].rd_en`` is never reset
+     - Survives, as release 1.0's mutant 5: the register loads every cycle
+       and the clock runs through every reset.
+   * - 6
+     - ``rls_ctrl.v``: ``wram_en`` stuck at 1
+     - Survives the bench: the weight SRAM reads every cycle, and each word
+       is still taken the cycle after its own read. Caught by the gate-duty
+       check, run once by hand on a copy of the tree with ``wram_en`` tied
+       to 1: ``ctrl_wram_command`` at 100% against 22.44% and
+       ``weight_reads`` at 93.62% against 14.28%, with the bench passing.
+   * - 18
+     - ``clock_gate.v``: ``clk_in`` inverted at the gate of
+       ``u_tx0.g_word[2]``
+     - Survives, as release 1.0's mutant 16: the word takes its result half
+       a cycle early and is read thousands of cycles later.
+   * - 93
+     - ``spi_regs.v``: ``clr_frame`` is never reset
+     - Survives: a one-cycle pulse loaded every cycle from the synchronized
+       write, so it equals the design's from the first clock edge of a
+       reset.
+
+Weaknesses of the release 2.0 checks
+------------------------------------
+
+* No formal proof that each gate's enable covers every load of its
+  registers. The rule of one load wire per group makes it hold by
+  construction, and the class B assertions check the other direction only
+  in the cycles that the bench reaches.
+* The gate-duty check runs on the RTL only. On a netlist the gates are kit
+  cells, which the probe does not bind to.
+* A group's duty is an average, so a stuck-open gate in a group of eight
+  whose duty is already high (the bank reads, 25.3%) moves it by about 9
+  points, which the bound still sees, while one in a larger group would be
+  diluted. Groups were kept to eight gates or fewer for that reason.
+* ``tb/unit`` and ``tb/frame_timer_tb.sv`` instance ``spi_regs``,
+  ``frame_timer``, ``mbist`` and the SRAM wrappers by named ports and leave
+  release 2.0's new ``scan_en`` ports open. No target runs the ``tb/unit``
+  benches. ``make frame-timer-badinput`` in release 2.0's copy passes, with
+  its three faults caught, although the timer's slot gate then sees an
+  unknown test enable whenever its enable is low.
+
 Mutants
 =======
 

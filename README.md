@@ -39,6 +39,18 @@ record is `runs/042_release_1_2.rst`. The first clean run (run 041, commit
 431bb6f) failed only its faults check, through a fault that did not name a
 file that it reads (`runs/041_release_1_2_first_signoff.rst`).
 
+**Release 2.0 is in progress and not signed off.** It is a new RTL freeze
+with 57 more clock gates on the registers that seldom load, for a workload
+power goal of 32.0 mW, with release 1.2's function at the pins, its pins and
+its outline (`doc/release_2_0_plan.rst`, the specification's RTL freeze and
+Release 2.0 clock gating). Its RTL is `release2/rtl`, whole. On the RTL the
+bench passes, with coverage of 99.26% of lines and 96.34% of branches and
+mutants at 27 of 30 and 19 of 20, and the gate-duty check passes (commit
+8081ce5). A first layout meets setup and hold in the flow's routed timing,
+but its slow-corner clock spread is 0.228 ns against 0.2. `make signoff` now
+builds and signs release 2.0. Release 1.2's sign-off is `make signoff-1.2`.
+The figures in the table below are release 1.2's.
+
 Release 1.1 (commit 91b1742, run 040, `runs/040_release_1_1.rst`) and
 release 1.0 (commit 82abe14, run 039, `runs/039_release_1_0.rst`) still build
 and sign from this tree with `make signoff-1.1` and `make signoff-1.0`. Run
@@ -89,11 +101,14 @@ named. Every margin is release 1.1's, except the shift mode's, which gives
   with the power grid's via stacks cut to three cuts to free routing tracks
   (run 038). It is a fifth of the limit, and it was not separated from the
   other changes of run 038.
-- Finer clock gating could save an estimated 8.6 to 14.9 mW, a fifth to a
-  third of the chip, but needs a new RTL freeze and layout
-  (`doc/integration.rst`, Finer clock gating, an estimate).
-- The notch's RTL check keeps an unknown-value guard, which a random
-  two-state start can get past, as the frame timer's did.
+- Release 2.0 is not laid out to sign-off yet: its first layout misses the
+  slow-corner clock spread (0.228 ns against 0.2), and no sign-off power
+  figure exists for it yet.
+- Release 2.0 has no formal proof that each gate's enable covers every load
+  of its registers (design review R5-7).
+- Up to release 1.2 the notch's RTL check keeps an unknown-value guard,
+  which a random two-state start can get past. Release 2.0's check waits for
+  the first reset instead.
 - Mutants: the three survivors of the sign-off draw change nothing at the
   pins (`doc/verification.rst`).
 - A current of 2^17 LSB, the reset `LOCK_MIN` itself, never locks at
@@ -129,7 +144,12 @@ names them.
 | `make route`, `make final`, `make gds` | clock tree, routing, the final database with routed timing, the merged GDS with seal ring and fill |
 | `make tapeout`, `make tapeout-badinput` | the project's own layout measurements, and each of them failing on a bad input |
 | `make gate-scan`, `make gate-xcheck`, `make gate-bist` | scan shift and capture, unknown outputs after reset, and memory BIST on the final netlist |
-| `make signoff` | release 1.2: releases 1.0 and 1.1 rebuilt and compared with runs 039 and 040, the ECO, its sign-off, then the tapeout check and four gate-level runs on the ECO (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars) |
+| `make signoff` | release 2.0: its copy of the tree, synthesis, layout and GDS, its sign-off, then the tapeout check, four gate-level runs and the gate-duty check, all in the copy (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars) |
+| `make signoff-1.2` | release 1.2: releases 1.0 and 1.1 rebuilt and compared with runs 039 and 040, the ECO, its sign-off, then the tapeout check and four gate-level runs on the ECO |
+| `make r2-tree`, `make r2-synth`, `make r2-place`, `make r2`, `make r2-gds`, `make r2-handoff` | release 2.0: the copy of the tree with `release2/rtl`, synthesis, placement with timing by mode, the routed layout with routed timing, the merged GDS and the hand-off views, all in `build/r2` |
+| `make r2-diff` | release 2.0's RTL as a diff against release 1.2's, in `build/r2/rtl.diff` |
+| `make r2-gate-duty`, `make r2-gate-duty-badinput`, `make r2-notch-badinput` | each gate's pulses over the workload against its group's bound, the same with a gate tied open, and the notch's check firing on a fault |
+| `make releases-1x` | releases 1.0, 1.1 and 1.2 rebuilt and compared with the DEFs of runs 039, 040 and 042 |
 | `make signoff-1.1`, `make signoff-1.0` | release 1.1's and release 1.0's sign-off and own checks, as runs 040 and 039 |
 | `make eco-tree`, `make eco`, `make eco-gds`, `make eco-handoff` | release 1.1: the patched copy of the tree, the ECO on release 1.0's final database with routed timing, its GDS, and its hand-off views |
 | `make hold-tree`, `make hold`, `make hold-gds`, `make hold-handoff` | release 1.2: the same on release 1.1's final database |
