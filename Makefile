@@ -191,6 +191,13 @@ $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture_routed.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/final.def \
 	  -rd png_file=$@ -r flow/picture_routed.py
 
+# Setup and hold at every clock gate's enable, mode func, both corners
+.PHONY: enables
+enables: $(LAYOUT_DIR)/final_func.corners.summary flow/report_enables.tcl
+	REPORT_SDC=$(SDC_func) $(PNR_RUN) flow/report_enables.tcl > $(LAYOUT_DIR)/enables.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/enables.log; exit 1; }
+	@grep "^enables:" $(LAYOUT_DIR)/enables.log
+
 cts: $(LAYOUT_DIR)/post_cts.odb
 route: $(LAYOUT_DIR)/clock_balance.odb
 final: $(LAYOUT_DIR)/final.odb $(ROUTED_REPORTS)
@@ -375,7 +382,7 @@ HANDOFF_SDC_SOURCES := $(SDC_FILES:constraints/%=$(HANDOFF_DIR)/constraints/%)
 HANDOFF_VIEWS       := $(HANDOFF_TOP).gds $(HANDOFF_TOP).v $(HANDOFF_TOP).pg.v $(HANDOFF_TOP).lef \
   $(HANDOFF_MODELS) $(HANDOFF_PARASITICS) $(HANDOFF_MODE_SDC) $(HANDOFF_SDC_SOURCES)
 
-.PHONY: handoff
+.PHONY: handoff handoff-readback handoff-readback-badinput
 .NOTPARALLEL: handoff
 
 handoff: $(HANDOFF_VIEWS)
@@ -412,6 +419,37 @@ $(HANDOFF_MODE_SDC): $(HANDOFF_TOP)_%.sdc: $(LAYOUT_DIR)/final.odb $(SDC_FILES) 
 	HANDOFF_MODE=$* HANDOFF_SDC=$(SDC_$*) \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+# The layout tool reads the abstract and the three models back in one session
+# and compares the models' pins with the abstract's.
+handoff-readback: $(HANDOFF_VIEWS) flow/handoff_readback.tcl flow/settings.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_readback.tcl > $(HANDOFF_DIR)/readback.log 2>&1 \
+	  || { grep "^readback:" $(HANDOFF_DIR)/readback.log || tail -30 $(HANDOFF_DIR)/readback.log; exit 1; }
+	@grep "^readback:" $(HANDOFF_DIR)/readback.log
+
+# Copies of the views with the abstract cut off after 500,000 bytes and with
+# the fast model cut off after 30,000 bytes, each of which must fail the
+# read-back
+HANDOFF_BAD := $(BUILD)/handoff-bad
+HANDOFF_READ := $(HANDOFF_TOP).lef $(HANDOFF_MODELS)
+
+handoff-readback-badinput: $(HANDOFF_VIEWS) flow/handoff_readback.tcl flow/settings.tcl
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/short_abstract $(HANDOFF_BAD)/short_fast_model
+	cp $(HANDOFF_READ) $(HANDOFF_BAD)/short_abstract/
+	cp $(HANDOFF_READ) $(HANDOFF_BAD)/short_fast_model/
+	head -c 500000 $(HANDOFF_TOP).lef > $(HANDOFF_BAD)/short_abstract/hoylake_chip.lef
+	head -c 30000 $(HANDOFF_TOP)_fast.lib > $(HANDOFF_BAD)/short_fast_model/hoylake_chip_fast.lib
+	@! HANDOFF_DIR=$(HANDOFF_BAD)/short_abstract $(PNR_RUN) flow/handoff_readback.tcl \
+	  > $(HANDOFF_BAD)/short_abstract/readback.log 2>&1 \
+	  || { echo "handoff-readback-badinput: the cut-off abstract was read"; exit 1; }
+	@grep "^readback: FAIL hoylake_chip.lef did not read" $(HANDOFF_BAD)/short_abstract/readback.log \
+	  || { echo "handoff-readback-badinput: no FAIL line for the abstract"; tail -30 $(HANDOFF_BAD)/short_abstract/readback.log; exit 1; }
+	@! HANDOFF_DIR=$(HANDOFF_BAD)/short_fast_model $(PNR_RUN) flow/handoff_readback.tcl \
+	  > $(HANDOFF_BAD)/short_fast_model/readback.log 2>&1 \
+	  || { echo "handoff-readback-badinput: the cut-off fast model was read"; exit 1; }
+	@grep "^readback: FAIL hoylake_chip_fast.lib did not read" $(HANDOFF_BAD)/short_fast_model/readback.log \
+	  || { echo "handoff-readback-badinput: no FAIL line for the fast model"; tail -30 $(HANDOFF_BAD)/short_fast_model/readback.log; exit 1; }
 
 #----------------------------------------------------------------------------
 # Pin order and integration figures
@@ -738,7 +776,9 @@ R2_SIGNOFF_VARS = -D build=$(BUILD) -D constraints=$(R2_TREE)/constraints
 # The outline is release 1.0's, so the floorplan and tapeout checks report
 # the scan netlist's utilization instead of holding it to the band that
 # sized that outline.
-R2_FLOW_VARS := SCAN_OUT_GATE=test_mode FIXED_OUTLINE=1.0
+# The routed tree's early tap gets a delay cell where one narrows the spread
+# (flow/clock_balance.tcl).
+R2_FLOW_VARS := SCAN_OUT_GATE=test_mode FIXED_OUTLINE=1.0 CLOCK_TAP_DELAY=1
 R2_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R2_TREE) BUILD=$(abspath $(R2_BUILD)) $(R2_FLOW_VARS)
 
 # Checks that release 2.0 adds: the gate duty over the workload and the
@@ -813,9 +853,15 @@ signoff: r2-tree r2 r2-gds
 	else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
-# Hand-off views and figures of release 2.0's layout, made in the copy
+# Hand-off views and figures of release 2.0's layout, made in the copy, and
+# the layout tool's read-back of the abstract and models
 r2-handoff: r2 r2-gds
-	$(R2_MAKE) handoff handoff-figures
+	$(R2_MAKE) handoff handoff-figures handoff-readback
+
+# Setup and hold of every clock gate's enable on the final database
+.PHONY: r2-enables
+r2-enables: r2
+	$(R2_MAKE) enables
 
 # The configuration's quick checks, for CI
 ci-r2: r2-tree
