@@ -836,13 +836,13 @@ release-1.2-def: $(HOLD_LAYOUT)/final.def
 
 releases-1x: release-1.0-def release-1.1-def release-1.2-def
 
-# Release 2.0's sign-off: its configuration's sign-off on the copy's build,
-# with the tapeout checks and the gate-level runs on its final netlist, all
-# made in the copy. Releases 1.0 to 1.2 are not rebuilt here (make
-# releases-1x does that).
+# Release 2.0's sign-off: releases 1.0 to 1.2 rebuilt and compared with
+# their runs' DEFs (three minutes), then release 2.0's configuration's
+# sign-off on the copy's build, with the tapeout checks and the gate-level
+# runs on its final netlist, all made in the copy.
 R2_GATE_CHECKS := $(HOLD_GATE_CHECKS) gate-duty
 
-signoff: r2-tree r2 r2-gds
+signoff: releases-1x r2-tree r2 r2-gds
 	@status=0; \
 	signoff run $(R2_SIGNOFF_CONFIG) $(R2_SIGNOFF_VARS) --out $(R2_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(R2_MAKE) tapeout || status=1; \

@@ -5,7 +5,9 @@ Hoylake-ARF interface
 This document gives what is seen at the chip's pins and registers, fully
 enough to verify from. The arithmetic behind the cleaned samples is in the
 specification (``doc/specification.rst``), whose reference model
-(``model/``) gives the expected samples bit for bit.
+(``model/``) gives the expected samples bit for bit. Releases 1.2 and 2.0
+are the same at the pins and in the registers. Release 2.0 changes only the
+chip's clocking inside and its power.
 
 Pins
 ====
@@ -49,8 +51,8 @@ The board ties ``test_mode`` and ``scan_en`` low in operation. A tester sets
 ``test_mode`` high for a whole scan session and changes it only while
 ``rst_n`` is low. Memory BIST, from SPI or from ``bist_start``, runs with
 ``test_mode`` low. Each ``scan_out`` then depends on the test pins as below
-(release 1.2 on; up to release 1.1 a scan output followed its chain in
-operation as well).
+(release 1.2 on, release 2.0 included; up to release 1.1 a scan output
+followed its chain in operation as well).
 
 =====================  =============  ===========  =========================================
 state                  ``test_mode``  ``scan_en``  ``scan_out[k]``

@@ -749,6 +749,40 @@ that neither rule places in the rest. A multiplexer that selects one unit's
 registers for another is thus counted with the reader, so the staging
 buffer's read port and the references' select are counted with ``rls_ctrl``.
 
+Release 2.0 adds 372 standard cells and 20 flops to release 1.2's netlist.
+The table compares the synthesized netlist of release 1.2's RTL (which is
+release 1.1's, from ``make eco-synth`` in run 042) with that of ``make
+r2-synth`` on the RTL of commit 8081ce5, both counted by
+``flow/unit_cells.py``. The new flops are the one-flop enables (eleven read
+registers in the SRAM wrappers, five in ``rls_ctrl``, and ``settled``,
+``notch_moved`` and the BIST unit's late busy), and the new cells are the 57
+gates and their enable logic. ``rls_ctrl`` grows most (158 cells), because
+its registers now each have one load wire.
+
+=============================  ============  ============  ============  ============
+unit                           cells, 1.2    flops, 1.2    cells, 2.0    flops, 2.0
+=============================  ============  ============  ============  ============
+receivers (four and ``ref``)   802           793           802           793
+``blanking``                   5,724         2,017         5,736         2,018
+``refgen``                     9,132         1,108         9,152         1,109
+``notch``                      1,894         218           1,935         219
+transmitters (four)            3,413         1,540         3,411         1,540
+``frame_timer``                69            20            70            20
+``rls_ctrl``                   8,016         645           8,174         650
+``reciprocal``                 1,596         185           1,661         185
+lane 0                         6,022         695           6,037         695
+lane 1                         6,049         695           6,066         695
+lane 2                         6,087         695           6,068         695
+lane 3                         6,093         695           6,092         695
+``cov_store``                  666           236           659           236
+SPI registers                  1,056         314           1,066         314
+BIST (``mbist``, pin sync)     507           72            504           72
+reset and clock wrappers       9             3             18            3
+SRAM wrappers (eleven)         354           352           405           363
+the rest                       193           47            198           48
+total                          57,682        10,330        58,054        10,350
+=============================  ============  ============  ============  ============
+
 RTL freeze
 ==========
 

@@ -17,8 +17,9 @@ synth = "$build/r2/synth/hoylake_chip.v"
 def = "$build/r2/layout/final.def"
 gds = "$build/r2/layout/final.gds"
 
-[power]
-workload = "test=workload"
+# Power takes its default, the bench run whose name holds workload. The design
+# file names each run with its cases folder, so the run cannot be named here
+# as "test=workload".
 
 # Power goals of the release, against release 1.2's 39.55 mW of run 042
 [[goal]]
