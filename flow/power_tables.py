@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Workload power of a sign-off power run by unit, by kind and by clock gate (usage: power_tables.py POWER_DIR NETLIST [ACTIVITY_TCL])."""
+"""Workload power of a sign-off power run by unit, by kind and by clock gate (usage: power_tables.py POWER_DIR NETLIST [ACTIVITY_TCL] [--groups FILE])."""
 
+import argparse
 import collections
 import csv
 import json
@@ -8,6 +9,7 @@ import os
 import re
 import statistics
 import sys
+import types
 
 # No bytecode is written beside unit_cells.py, so that the work tree stays clean.
 sys.dont_write_bytecode = True
@@ -25,6 +27,7 @@ PAD_RING = re.compile(r"sg13g2_(Filler\d+|Corner)$|bondpad_")
 FILL = re.compile(r"sg13g2_(fill_\d+|decap_\d+|antennanp)$")
 SCAN_OUT_PAD = re.compile(r"u_pad_scan_out\d+$")
 SUPPLY_PAD = re.compile(r"sg13g2_IOPad(IO)?(Vdd|Vss)$")
+OTHER_GROUP = "other"
 
 
 def fail(message):
@@ -94,6 +97,37 @@ def read_clock_group(folder):
     return members, periods
 
 
+# Gate groups of the gate-duty check, in its file's format. A star stands for
+# any part of one instance name and never crosses a dot.
+def read_gate_groups(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    gate_groups, expected = [], None
+    for number, line in enumerate(open(path), start=1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        known = [name for name, _ in gate_groups] + [OTHER_GROUP]
+        if fields[0] == "gates" and len(fields) == 2 and fields[1].isdigit() and expected is None:
+            expected = int(fields[1])
+        elif fields[0] == "group" and len(fields) >= 4 and fields[1] not in known and \
+                re.fullmatch(r"\d+(\.\d*)?", fields[2]):
+            patterns = "|".join("[^.]*".join(re.escape(part) for part in pattern.split("*"))
+                                for pattern in fields[3:])
+            gate_groups.append((fields[1], re.compile(f"(?:{patterns})")))
+        else:
+            fail(f"{path}:{number}: neither a new group nor the one gate count: {line.strip()}")
+    if not gate_groups:
+        fail(f"{path} holds no group")
+    if expected is None:
+        fail(f"{path} gives no gate count")
+    return gate_groups, expected
+
+
+def gate_path(name):
+    return re.sub(r"\.u_cell$", "", name)
+
+
 def pin_activity(activity, instance, pin):
     key = f"{instance}.{pin}"
     if key not in activity:
@@ -123,12 +157,9 @@ def percent(part, whole):
     return f"{100.0 * part / whole:.1f}%" if whole else "-"
 
 
-def main():
-    if len(sys.argv) not in (3, 4):
-        print(__doc__.strip(), file=sys.stderr)
-        return 2
-    folder, netlist = sys.argv[1], sys.argv[2]
-    activity_path = sys.argv[3] if len(sys.argv) == 4 else os.path.join(folder, os.pardir, "activity", "activity.tcl")
+def analyse(folder, netlist, activity_path=None, groups_path=None):
+    if activity_path is None:
+        activity_path = os.path.join(folder, os.pardir, "activity", "activity.tcl")
     activity_path = os.path.normpath(activity_path)
     if not os.path.isfile(netlist):
         fail(f"{netlist} is missing")
@@ -309,10 +340,12 @@ def main():
         entry[2] += instances[name][3]
         entry[3] += instances[name][4]
     rows = []
+    kind_table = []
     for what, label in kind_rows:
         count, dynamic, leakage, power = kind_power.get(what, [0, 0.0, 0.0, 0.0])
         if what in ("pad ring", "fill") and power <= 0:
             continue
+        kind_table.append((label, count, power))
         rows.append([label, f"{count:,}", f"{mw(dynamic):.3f}", f"{mw(leakage):.3f}", f"{mw(power):.2f}",
                      percent(power, total_w)])
     kind_sum = sum(entry[3] for entry in kind_power.values())
@@ -382,10 +415,12 @@ def main():
 
     # Table 3: clock gates
     rows = []
+    gate_pulses = {}
     for index in gates:
         name = cells[index][1]
         enable_high = pin_activity(activity, name, "GATE")[1]
         pulses = pin_activity(activity, name, "GCLK")[0]
+        gate_pulses[index] = pulses / clock_rate
         test_enable = pin_activity(activity, name, "SCE")
         if test_enable != (0.0, 0.0):
             fail(f"{name}: test enable SCE is active in the workload ({test_enable})")
@@ -405,6 +440,11 @@ def main():
                f"({mw(sum(instances[cells[i][1]][4] for i in behind[None] if i not in other_clock)):.2f} mW) and "
                f"{len(other_clock):,} on a slower clock "
                f"({mw(sum(instances[cells[i][1]][4] for i in other_clock)):.3f} mW).")
+    nested = [index for index in gates if gate_of.get(index) is not None]
+    if nested:
+        out.append(f"Gates behind another gate: {len(nested)} of {len(gates)}. A flop counts once, with the "
+                   f"innermost gate above it, and the flops of a gate are those that it clocks with no other gate "
+                   f"between.")
     out.append("")
     out.append("The enable duty is read from the gate's own pins in the activity of the power run. Enabled "
                "cycles are the gated clock's pulses (half the toggles of GCLK) per ``clk`` cycle. GATE high is "
@@ -414,6 +454,56 @@ def main():
     out.append("")
     out.append(table(["clock gate", "behind", "flops", "enabled % of clk", "GATE high %", "gate uW", "flops mW"],
                      [row for _, row in rows], "llrrrrr"))
+
+    # Gates on their own (gates, flops, pulses per clk cycle, flops' and gates' power)
+    gate_table = collections.OrderedDict()
+    for index in sorted(gates, key=lambda gate: cells[gate][1]):
+        own = behind[index]
+        gate_table[gate_path(cells[index][1])] = [1, len(own), gate_pulses[index],
+                                                  sum(instances[cells[flop][1]][4] for flop in own),
+                                                  instances[cells[index][1]][4]]
+
+    # Gates by the groups of the gate-duty check
+    group_table = None
+    gate_group = {}
+    if groups_path:
+        gate_groups, expected = read_gate_groups(groups_path)
+        group_table = collections.OrderedDict((name, [0, 0, 0.0, 0.0, 0.0])
+                                              for name, _ in gate_groups + [(OTHER_GROUP, None)])
+        for path, values in gate_table.items():
+            owners = [name for name, pattern in gate_groups if pattern.fullmatch(path)]
+            if len(owners) > 1:
+                fail(f"gate {path} is in groups {', '.join(owners)} of {groups_path}")
+            gate_group[path] = owners[0] if owners else OTHER_GROUP
+            entry = group_table[gate_group[path]]
+            for column, value in enumerate(values):
+                entry[column] += value
+        empty = [name for name, entry in group_table.items() if entry[0] == 0 and name != OTHER_GROUP]
+        rows = []
+        for name, (count, own, pulses, own_w, gate_w) in group_table.items():
+            if name in empty:
+                continue
+            rows.append([name, f"{count}", f"{own:,}", f"{100.0 * pulses / count:.2f}" if count else "-",
+                         f"{mw(own_w):.3f}", f"{mw(gate_w) * 1e3:.2f}"])
+        all_gates = sum(entry[0] for entry in group_table.values())
+        rows.append(["total", f"{all_gates}", f"{sum(entry[1] for entry in group_table.values()):,}",
+                     f"{100.0 * sum(entry[2] for entry in group_table.values()) / all_gates:.2f}" if all_gates
+                     else "-",
+                     f"{mw(sum(entry[3] for entry in group_table.values())):.3f}",
+                     f"{mw(sum(entry[4] for entry in group_table.values())) * 1e3:.2f}"])
+        out += ["", "Clock gates by group", "--------------------", ""]
+        out.append(f"The groups are those of the gate-duty check ({os.path.abspath(groups_path)}), and a gate "
+                   f"that none of them matches goes in the row {OTHER_GROUP}. A group's duty is its gates' "
+                   f"pulses over their number times the ``clk`` cycles, taken from the activity of the power run "
+                   f"and not from the gate-duty check's own count. Its flops are those whose innermost gate is "
+                   f"in the group.")
+        if empty:
+            out.append(f"The file's {len(empty)} groups that match no gate of this netlist are left out: "
+                       f"{', '.join(empty)}.")
+        if expected != len(gates):
+            out.append(f"The file expects {expected} gates, and the netlist holds {len(gates)}.")
+        out.append("")
+        out.append(table(["group", "gates", "flops", "enabled % of clk", "flops mW", "gates uW"], rows))
 
     # Finer gating, estimated per register from the Q toggle counts. A flop's
     # internal power is split into a part per clock pulse and a part per Q
@@ -447,8 +537,9 @@ def main():
         sinks = readers.get(output_net[index], [])
         if sinks:
             leaf_share[output_net[index]] = instances[cells[index][1]][4] / len(sinks)
+    # A gate behind a gate that never opened gives no scale, so it is skipped.
     gate_full_w = min(instances[cells[index][1]][4] * clock_rate / pin_activity(activity, cells[index][1], "CLK")[0]
-                      for index in gates)
+                      for index in gates if pin_activity(activity, cells[index][1], "CLK")[0] > 0)
 
     registers = collections.defaultdict(list)
     for index in flops:
@@ -548,7 +639,29 @@ def main():
         out.append(table(["register", "behind", "flops", "clock % of clk", "enable % of clk", "saving mW"], rows,
                          "llrrrr"))
 
-    print("\n".join(out))
+    flop_table = {}
+    for index in flops:
+        name = cells[index][1]
+        gate, group = gate_of[index], None
+        if gate is not None:
+            group = gate_group.get(gate_path(cells[gate][1]), gate_path(cells[gate][1]))
+        flop_table[name] = (instances[name][4], leaf_share.get(input_net(index, "CLK"), 0.0), group,
+                            index in other_clock)
+    return types.SimpleNamespace(
+        lines=out, total_w=total_w, units=[(row, by_unit[row]) for row in order], kinds=kind_table,
+        flops=len(flops), flop_w=flop_w, gated=len(gated), gated_w=gated_w, gates=len(gates), nested=len(nested),
+        groups=group_table or gate_table, flop_table=flop_table)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.strip())
+    parser.add_argument("power_dir")
+    parser.add_argument("netlist")
+    parser.add_argument("activity", nargs="?")
+    parser.add_argument("--groups", metavar="FILE", help="gate groups of the gate-duty check, for one more table")
+    args = parser.parse_args()
+    result = analyse(args.power_dir, args.netlist, args.activity, args.groups)
+    print("\n".join(result.lines))
     return 0
 
 
