@@ -3,31 +3,34 @@ Integration views
 ==================
 
 The chip is handed on as one flat cell, ``hoylake_chip``, 3,265.92 um square,
-whose only pins are its 56 bond pads on TopMetal2. Release 1.2 is release
-1.1 with the scan outputs held at 0 outside test. Both releases change
-release 1.0 by metal changes to spare cells on its routed layout
-(specification, sections Release 1.1 ECO and Release 1.2 ECO), and the views
-are those of the last ECO's layout.
+whose only pins are its 56 bond pads on TopMetal2. Release 2.0 is a new RTL
+freeze and layout with 57 more clock gates than release 1.2 (specification,
+sections RTL freeze and Release 2.0 clock gating). It keeps release 1.2's
+pins, pad ring and outline, and its pins behave as release 1.2's do.
+Releases 1.1 and 1.2 were metal changes to release 1.0's routed layout.
 
-``make hold-handoff`` writes release 1.2's views, which a package, a board or
-a larger design needs, into ``build/scan_hold/handoff`` from the ECO's final
-database and merged GDS, with release 1.2's constraints. ``make eco-handoff``
-and ``make handoff`` still write release 1.1's and release 1.0's views by the
-same rules into ``build/eco/handoff`` and ``build/handoff``. Timing views come
-in the three corners of the kit below, and the constraints in the three modes
-of ``doc/constraints.rst``.
+``make r2-handoff`` writes release 2.0's views, which a package, a board or a
+larger design needs, into ``build/r2/handoff`` from its final database and
+merged GDS, with release 1.2's constraints, which release 2.0 keeps.
+``make hold-handoff``, ``make eco-handoff`` and ``make handoff`` still write
+the views of releases 1.2, 1.1 and 1.0 by the same rules into
+``build/scan_hold/handoff``, ``build/eco/handoff`` and ``build/handoff``.
+Timing views come in the three corners of the kit below, and the constraints
+in the three modes of *Hoylake-ARF timing constraints*.
 
-The figures of these notes come from run 041, the clean-checkout
-``make signoff`` of commit 431bb6f that built release 1.2, and from
-``make hold-handoff`` in the same build, unless another run is named. That
-build's sign-off failed only its faults check, through a fault of the
-configuration, and the tapeout check and the gate-level runs that follow it
-passed. Run 042, the clean-checkout ``make signoff`` of commit 3353d2b that
-signed release 1.2 with the release bars, rebuilt the same final DEF byte for
-byte and gave the same power, hand-off figures and power tables. Its timing figures at the pins differ from those
-of release 1.1 (run 040, commit 91b1742) by 1 ps at most, except that the
-scan outputs now show no edge in mode ``func``, where they are constant. In
-shift their pads drive the same load as every other output.
+The figures of these notes belong to one layout, that of run 044, unless they
+are named as release 1.2's. Run 044 was the clean-checkout ``make signoff`` of
+commit bb2ce44 that built release 2.0, and its final DEF has a SHA-256 that
+begins with 6c780076. Its power and IR checks stopped with a configuration
+error, because release 2.0's configuration named the workload run in a form
+that matched none of the bench's runs. Run 045 ran sign-off's bench, size,
+placement, routing, exceptions, slack, power and goals checks on the same
+layout at commit 4078940, which takes the power run by its default, and gave
+the power figures. In run 045's build, whose final DEF is run 044's byte for
+byte, ``make r2-handoff`` wrote the views and printed the figures at the pins
+and those of the models. Run 046 gave the IR drop. Against release 1.2 (run
+041), every edge and load at the pins is the same within 2 ps, and the
+timing windows moved by 1.6 ns at most.
 
 Views
 =====
@@ -131,11 +134,11 @@ derates and clock uncertainty, and leave out the board. A negative hold
 means that the input may change that long before the edge.
 
 ===================================================  ===============  ===============
-figure (ns), run 041 (commit 431bb6f)                slow             fast
+figure (ns), release 2.0                             slow             fast
 ===================================================  ===============  ===============
-``spi_mosi``, ``spi_cs_n`` setup before the rise     3.780            2.156
-``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.619           -0.233
-``spi_miso`` changes after the rise                  6.011 to 6.495   2.303 to 2.723
+``spi_mosi``, ``spi_cs_n`` setup before the rise     5.299            2.804
+``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.730           -0.266
+``spi_miso`` changes after the rise                  6.802 to 7.587   2.588 to 3.104
 ===================================================  ===============  ===============
 
 Serial ports at the pins
@@ -150,19 +153,19 @@ figures come from the routed layout with extracted wires. Delays are at the
 libraries' own values without derate, and edges are 10 to 90%.
 
 ===================================================  ================  ===============
-figure (ns), run 041 (commit 431bb6f)                slow              fast
+figure (ns), release 2.0                             slow              fast
 ===================================================  ================  ===============
 load on each output (pF)                             11.81             11.43
-bit clock edge at its pin, rise and fall             3.463, 3.278      1.544, 1.450
+bit clock edge at its pin, rise and fall             3.464, 3.277      1.544, 1.452
 slowest edge of any output                           3.464             1.544
-``adc_bclk`` rises after ``clk`` at its pin          8.328 to 8.389    3.461 to 3.501
-``host_bclk`` rises after ``clk`` at its pin         7.801 to 7.895    3.268 to 3.318
-bit clock high time (122.64 ns nominal)              122.220           122.236
-``adc_fs`` changes after ``adc_bclk`` rises          -0.096 to 0.652   -0.307 to 0.228
-``host_fs``, ``host_sd`` change after                -0.614 to 0.366   -0.476 to 0.136
+``adc_bclk`` rises after ``clk`` at its pin          9.262 to 9.381    3.751 to 3.816
+``host_bclk`` rises after ``clk`` at its pin         7.976 to 8.079    3.320 to 3.377
+bit clock high time (122.64 ns nominal)              122.060           122.202
+``adc_fs`` changes after ``adc_bclk`` rises          -1.512 to -0.958  -0.748 to -0.251
+``host_fs``, ``host_sd`` change after                -0.762 to 0.158   -0.559 to 0.071
 ``host_bclk`` rises
-``adc_sd``, ``ref_sd`` valid by, after the rise      114.035           118.421
-``adc_sd``, ``ref_sd`` may change, after the rise    -5.684            -2.336
+``adc_sd``, ``ref_sd`` valid by, after the rise      113.041           118.140
+``adc_sd``, ``ref_sd`` may change, after the rise    -6.532            -2.533
 ===================================================  ================  ===============
 
 The edges and the high time are those of ``adc_bclk``, and ``host_bclk``'s
@@ -170,19 +173,19 @@ edges differ from them by 1 ps at most. A negative change time means that
 the output changes before the bit clock's rise at the pins. The receive
 window counts from the bit clock's rising edge at the chip's pin, with the
 constraints' derates and uncertainty. The budget of the constraints is
-106.13 ns (45% of the bit period), so the routed layout leaves 7.9 ns beyond
+106.13 ns (45% of the bit period), so the routed layout leaves 6.9 ns beyond
 it at the slow corner.
 
 Each output thus has a 3.5 ns edge at the slow corner and 1.5 ns at the fast
-one, the same on every pin within 3 ps. For ADCs clocked by ``adc_bclk``
-this matters in two ways. Frame sync and data change within 0.7 ns of the
-bit clock's rise at the pins and are sampled on the fall, 122 ns later, so
-the edge costs at most its own length against a margin of more than 100 ns.
-The ADC's bit clock input, however, must take a 3.5 ns edge at 3.0 V
-cleanly. An ADC whose data sheet asks for a faster clock edge, or whose
-clock input has no hysteresis, needs a buffer on the board, or a shorter
-trace and a lighter load. The edges were measured with the 10 pF as one
-lumped load, so ringing on a long trace is not in them.
+one, the same on every pin within 2 ps. For ADCs clocked by ``adc_bclk``
+this matters in two ways. Frame sync and data change between 1.6 ns before
+and 0.2 ns after the bit clock's rise at the pins and are sampled on the
+fall, 122 ns later, so the edge costs at most its own length against a
+margin of more than 100 ns. The ADC's bit clock input, however, must take a
+3.5 ns edge at 3.0 V cleanly. An ADC whose data sheet asks for a faster
+clock edge, or whose clock input has no hysteresis, needs a buffer on the
+board, or a shorter trace and a lighter load. The edges were measured with
+the 10 pF as one lumped load, so ringing on a long trace is not in them.
 
 Timing the ports from the models
 ================================
@@ -208,7 +211,7 @@ The crossings between ``spi_sclk`` and ``clk`` lie inside the chip. They are
 signed off with a bound of one core period and cannot be timed from outside.
 A read relies on eight ``spi_sclk`` periods between edges 8 and 16 for the
 core's answer, so the bus must keep ``spi_sclk`` at 10 MHz or less while
-``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk``, 4.925 ns
+``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk``, 5.448 ns
 at the slow corner, covers only the slave's own registers and is no limit
 for the bus. ``rst_n`` and ``bist_start`` are asynchronous and synchronized
 inside, and ``bist_done`` and ``bist_fail`` are static levels, so none of the
@@ -217,183 +220,214 @@ four needs a timed path on the board.
 The figures of the sections SPI at the pins and Serial ports at the pins
 come from ``make handoff-figures``, which reads the final database and the
 extracted wires of the routed ``func`` timing (``flow/handoff_figures.tcl``)
-and prints one figure a line. For release 1.2, ``make hold-handoff`` ran it in
-the patched copy of the tree with ``BUILD`` set to ``build/scan_hold`` in run
-041's checkout. Make rebuilt nothing there, so the script read the ECO's
-final database and the ``func`` SPEF that run 041's ``make signoff`` had
-made, and it printed 146 figures
-(``build/scan_hold/layout/handoff_figures.txt``). On a copy of run 011's database
-without the SPEF it stopped with
+and prints one figure a line. For release 2.0, ``make r2-handoff`` ran it in
+release 2.0's copy of the tree with ``BUILD`` set to ``build/r2`` in run
+045's build. It read the final database and the ``func`` SPEF of the layout
+flow and printed 146 figures (``build/r2/layout/handoff_figures.txt``). On a
+copy of run 011's database without the SPEF it stopped with
 ``figures: .../spef/final_func_slow.spef is missing``.
 
 Power and IR drop
 =================
 
-Sign-off's power check of run 041 (release 1.2) gave 39.55 mW on the
-workload run, in mode ``func`` at the typical corner. Release 1.1 took
-43.09 mW on the same run (run 040).
+Sign-off's power check of run 045 gave 29.05 mW on the workload run, in mode
+``func`` at the typical corner. Release 1.2 took 39.55 mW on the same run
+(run 042), so release 2.0 takes 10.50 mW (26.6%) less and meets the 32.0 mW
+goal of *Release 2.0 plan: finer clock gating*. The parts below are sums over
+each run's instance table.
 
-===================  =========  =========
-part                 run 040    run 041
-===================  =========  =========
-internal             28.61      28.19
-switching            14.29      11.18
-leakage              0.18       0.18
-total                43.09      39.55
-clock network        8.28       8.28
-flops                18.88      18.88
-logic                6.29       6.28
-SRAMs                4.78       4.78
-pad cells            4.86       1.33
-===================  =========  =========
+===================  ===========  ===========
+part (mW)            release 1.2  release 2.0
+===================  ===========  ===========
+internal             28.19        19.56
+switching            11.18        9.31
+leakage              0.18         0.18
+total                39.55        29.05
+===================  ===========  ===========
 
-The saving of 3.535 mW is the six ``scan_out`` pads, which now stand still
-at 0 in operation: 3.530 mW by instance in run 040's table (``scan_out[4]``
-1.70, ``scan_out[1]`` 1.17, ``scan_out[3]`` 0.58 and ``scan_out[0]``
-0.08 mW), against 0.85 nW each in run 041's. The buffers behind the gates
-gave 5 uW more, and every other instance moved by less than 0.3 uW. The
-estimate from run 040 (4.86 - 3.53 = 1.33 mW for the pads) was met exactly.
-Each pad's power was almost all switching, which is the pad driving the
-board's 10 pF at the pin, so it follows the toggle rate of each chain's last
-flop. The two bit clocks now take most of the pad power (0.52 mW each). We
-have not checked whether the pad figure includes the charge of the board load
-from ``IOVDD``. As an estimate, each bit clock takes about 0.46 mW from a
-3.3 V ``IOVDD`` for its load (``C V^2 f`` at 4.24 MHz).
+The pads take 1.33 mW in both releases, most of it in the two bit clocks
+(0.52 mW each). The switching part of each bit clock's pad, 0.462 mW, equals
+``C V^2 f`` for the board's 10 pF at 3.3 V and 4.24 MHz, which suggests that
+the power run counts the charge of the board load at the I/O supply. We have
+not confirmed this in the I/O library. The six ``scan_out`` pads stand still
+at 0 in operation, as in release 1.2, and take about 1 nW each.
 
-The static drop of run 041, with ideal supplies at the six pads of each rail,
-was 2.56 mV (0.214%) on ``VDD`` and 4.03 mV (0.336%) on ``VSS``, against the
-specification's 1.6%, as in run 040. The worst point on ``VDD`` is the north
-tap of the clock tree (1634.2, 2574.7) and on ``VSS`` a read-data flop of
-covariance bank 5 (1980.8, 1890.3), both as in run 040. The analysis leaves
-out the pad cells' own current and ``IOVDD`` and ``IOVSS``, which feed no
-logic cell, so the saving at the pads does not show in it.
+The static drop of run 046 on the release layout, with ideal supplies at the
+six pads of each rail, was 2.26 mV (0.189%) on ``VDD`` and 3.12 mV (0.260%)
+on ``VSS``. Release 1.2 gave 2.56 mV (0.214%) and 4.03 mV (0.336%) in run
+041, and the specification allows 1.6%. The worst point on ``VDD`` is
+``_055307_`` at (826.56, 1772.33), where release 1.2's was the north tap of
+the clock tree. On ``VSS`` it is still a read-data flop of covariance bank 5,
+``dout_q[14]`` at (1980.78, 1890.33). The analysis leaves out the pad cells'
+own current and ``IOVDD`` and ``IOVSS``, which feed no logic cell.
+
+Run 046 also tried the grid with full-width via stacks from the Metal1 rails
+to the TopMetal1 straps on the same layout. The drop fell to 0.171% on
+``VDD`` and 0.218% on ``VSS``, but the global route overflowed one gcell
+edge, so the grid keeps its stacks of three cuts.
 
 Where the power goes
 --------------------
 
-The tables split run 041's instance table by unit and by kind of cell. They
-come from ``flow/power_tables.py``, which reads the power folder of the
-sign-off run, the final netlist and the activity. Registers, clock gates and
-SRAMs carry their unit's name, and every other cell goes with the unit of the
-registers it reaches, as in the specification's Cells by unit. The clock tree,
-the pads and the SRAM macros have rows of their own.
+The tables split the instance tables of release 1.2's power run (run 042) and
+release 2.0's (run 045) by unit and by kind of cell. They come from
+``flow/power_compare.py``, which reads each run's power folder, final netlist
+and activity, with the gate groups of the gate-duty check
+(``release2/tb/gate_groups.txt``). Registers, clock gates and SRAMs carry
+their unit's name, and every other cell goes with the unit of the registers
+it reaches, as in the specification's Cells by unit. The clock tree, the pads
+and the SRAM macros have rows of their own. Each share is of release 2.0's
+total.
 
-====================================  =====  =====
-unit                                  mW     share
-====================================  =====  =====
-lanes 0 to 3 (3.57 to 3.68 each)      14.58  36.9%
-``rls_ctrl``                          3.97   10.0%
-``reciprocal``                        0.74   1.9%
-``cov_store``                         1.54   3.9%
-SRAM wrappers (eleven)                1.66   4.2%
-front end (six units)                 1.19   3.0%
-SPI registers                         0.86   2.2%
-BIST                                  0.34   0.9%
-reset and clock wrappers, the rest    0.22   0.6%
-SRAMs (eleven)                        4.78   12.1%
-pads (56)                             1.33   3.4%
-clock tree                            8.18   20.7%
-fill, decap and antenna               0.16   0.4%
-total                                 39.55  100%
-====================================  =====  =====
+====================================  ===========  ===========  =====
+unit                                  1.2, mW      2.0, mW      share
+====================================  ===========  ===========  =====
+lanes 0 to 3                          14.59        11.37        39.2%
+``rls_ctrl``                          3.97         2.61         9.0%
+``reciprocal``                        0.74         0.13         0.4%
+``cov_store``                         1.54         1.44         5.0%
+SRAM wrappers (eleven)                1.66         0.92         3.2%
+front end (six units)                 1.18         0.92         3.2%
+SPI registers                         0.86         0.04         0.2%
+BIST                                  0.34         0.02         0.1%
+reset and clock wrappers, the rest    0.22         0.06         0.2%
+SRAMs (eleven)                        4.78         4.78         16.5%
+pads (56)                             1.33         1.33         4.6%
+clock tree                            8.18         5.28         18.2%
+fill, decap and antenna               0.16         0.16         0.5%
+total                                 39.55        29.05        100%
+====================================  ===========  ===========  =====
 
-The front end is the receivers, blanking, ``refgen``, ``notch``, the
-transmitters and the frame timer, which take 0.08 to 0.28 mW each.
+Each lane takes 2.77 to 3.01 mW in release 2.0, against 3.57 to 3.68 mW in
+release 1.2. The front end is the receivers, blanking, ``refgen``, ``notch``,
+the transmitters and the frame timer, which take 0.08 to 0.23 mW each.
 
-================================  =======  =====  =====
-kind                              cells    mW     share
-================================  =======  =====  =====
-flip-flops                        10,330   18.88  47.7%
-clock tree buffers and inverters  1,835    8.18   20.7%
-clock gates                       52       0.10   0.2%
-other logic                       59,113   6.13   15.5%
-SRAMs                             11       4.78   12.1%
-pad cells, ``scan_out``           6        0.00   0.0%
-pad cells, the others             50       1.33   3.4%
-fill, decap and antenna           244,800  0.16   0.4%
-total                             316,573  39.55  100%
-================================  =======  =====  =====
+================================  =======  =======  =======  =======  =====
+kind                              cells,   cells,   mW,      mW,      share
+                                  1.2      2.0      1.2      2.0
+================================  =======  =======  =======  =======  =====
+flip-flops                        10,330   10,350   18.88    11.28    38.8%
+clock tree buffers and inverters  1,835    2,089    8.18     5.28     18.2%
+clock gates                       52       109      0.10     0.20     0.7%
+other logic                       59,113   61,015   6.13     6.03     20.7%
+SRAMs                             11       11       4.78     4.78     16.5%
+pad cells, ``scan_out``           6        6        0.00     0.00     0.0%
+pad cells, the others             50       50       1.33     1.33     4.6%
+fill, decap and antenna           244,800  243,141  0.16     0.16     0.5%
+total                             316,573  317,147  39.55    29.05    100%
+================================  =======  =======  =======  =======  =====
 
-The flops and the tree that clocks them take two thirds of the chip.
-Sign-off's own groups (clock network 8.28, flops 18.88, logic 6.28, SRAMs
-4.78 and pad cells 1.33 mW) are the same figures cut another way: its clock
-network also holds the clock gates and the SPI clock mux, and its logic the
-decap cells' leakage.
+The totals of cells include the 376 pad fillers, corners and bond pads, which
+take no power. The flops and the tree that clocks them took 68% of release
+1.2's power and take 57% of release 2.0's. The flops lost 7.61 mW and the
+tree 2.90 mW, while the new gates added 0.11 mW and the other logic, the new
+enable logic included, lost 0.10 mW. The SRAMs and pads are unchanged, so
+their share has grown.
 
 Clock gating
 ------------
 
-Of the 10,330 flops, 8,368 (81%) sit behind one of the 52 clock gates, but
-they take only 57.5% of the flops' power (10.87 of 18.88 mW). The 1,837
-flops on ``clk`` without a gate take 8.02 mW, and the 125 of the SPI slave on
-``spi_sclk`` almost nothing. A gate's enable duty below is the share of
-``clk`` cycles in which it passed a pulse over the workload run, read from
-the power run's own activity. It equals the share of time its enable pin was
-high for every gate, no gate sits behind another, and the test enable was
-low throughout.
+A flop counts here once, with the innermost gate above it. Of release 2.0's
+10,350 flops, 9,778 (94.5%) sit behind one of the 109 clock gates, and they
+take 80.1% of the flops' power (9.04 of 11.28 mW). The 447 flops left on
+``clk`` take 2.24 mW, and the 125 of the SPI slave on ``spi_sclk`` almost
+nothing. Of the gates, 25 sit behind another gate, 24 under the lane gates
+and one under the notch gate.
 
-=========================================  =====  =====  ===========  ========
-clock gates                                gates  flops  enabled      flops mW
-=========================================  =====  =====  ===========  ========
-lanes 0 to 3                               4      2,780  68.42%       10.27
-``notch``                                  1      218    7.57%        0.06
-``refgen`` multiplier                      1      132    7.00%        0.05
-transmitters 0 to 3, ports                 4      768    2.91%        0.13
-receivers 0 to 3                           4      768    2.88%        0.21
-blanking, channel state                    1      279    1.06%        0.02
-blanking, rotate and staging               2      1,696  0.48%        0.08
-``refgen``                                 1      646    0.41%        0.02
-receiver of ``ref``                        1      25     0.38%        0.00
-``refgen`` references                      1      288    0.24%        0.01
-transmit words (eight a port)              32     768    0.02%        0.03
-=========================================  =====  =====  ===========  ========
+=================================  =============  =============
+figure                             release 1.2    release 2.0
+=================================  =============  =============
+clock gates                        52             109
+gates behind another gate          0              25
+flops                              10,330         10,350
+flops behind a gate                8,368 (81.0%)  9,778 (94.5%)
+flops, mW                          18.88          11.28
+flops behind a gate, mW            10.87 (57.5%)  9.04 (80.1%)
+=================================  =============  =============
 
-The lanes' gates open in 68% of cycles, the update's share of the frame, and
-their flops take more than half of all flop power. Every other gate is open
-in under 8% of cycles.
+A gate's duty below is the share of ``clk`` cycles in which it passed a pulse
+over the workload run, read from the power run's own activity, so a gate
+under another counts only the pulses that pass both. Where a row holds
+several groups of the gate-duty check, it gives the range of their duties.
+The flops' power is their own, without their shares of the leaf buffers.
 
-Finer clock gating, an estimate
--------------------------------
+=====================================================  =====  =====  ===============  ========
+clock gates, release 2.0                               gates  flops  enabled          flops mW
+=====================================================  =====  =====  ===============  ========
+lanes 0 to 3                                           4      908    68.42%           5.34
+lane ``u``, ``x``, ``v`` and ``k`` rows, under the     16     1,392  1.58 to 2.77%    0.17
+lane gates
+lane accumulators, under the lane gates                4      216    26.90%           0.72
+lane pass 2 registers, under the lane gates            4      264    25.71%           0.79
+``rls_ctrl`` lane broadcast and reference delay        2      45     55.69 to 58.45%  0.34
+``rls_ctrl`` weight SRAM command                       1      11     22.02%           0.02
+``rls_ctrl``, eight other groups                       8      404    0.02 to 7.65%    0.10
+``reciprocal``                                         1      185    6.73%            0.10
+coefficient store initialization                       1      28     0.10%            0.01
+covariance bank read registers                         8      256    25.31%           0.77
+weight SRAM read register                              1      32     13.98%           0.05
+blanking and reference SRAM read registers             2      64     0.48 to 1.26%    0.01
+SPI port registers and copies, BIST, frame counter,    5      292    0.00 to 0.03%    0.00
+front end initialization
+frame timer slot counters                              1      9      4.00%            0.00
+blanking and reference SRAM commands                   2      84     1.01 to 7.98%    0.02
+notch requests, under the notch gate                   1      43     0.48%            0.00
+release 1.2's gates in the front end (ten groups)      48     5,545  0.02 to 7.57%    0.59
+total                                                  109    9,778                   9.04
+=====================================================  =====  =====  ===============  ========
 
-A derivative could save about 8.6 to 14.9 mW (22 to 38% of run 041's
-39.55 mW) with a clock gate for each register whose data seldom changes.
-This is an estimate from run 041's activity and instance table, not a
-sign-off figure. Each flop's internal power was split into a part for each
-clock pulse (3.44 uW at the full ``clk`` rate for ``sg13g2_sdfrbp_1``) and a
-part for each change of Q (12.7 uW per change a cycle), by a fit over all
-flops. A new gate on a register saves the clock part and the register's share
-of the leaf buffers in the cycles that it is off, less 1.58 uW for the gate.
-Its enable is taken as high at least in the cycles of the register's busiest
-bit and at most in the sum of its bits' cycles, which gives the range.
+The lane gates still open in 68% of cycles, the update's share of the frame,
+and the 908 flops left directly under them take almost half of all flop
+power. The gates under them open in 2 to 27% of cycles. Of the new gates,
+only those of the lane broadcast and the reference delay in ``rls_ctrl`` open
+in more than half the cycles. The duties of release 1.2's front-end gates
+are as they were.
 
-==========================================  =====  =========  =============
-flops                                       count  new gates  saving mW
-==========================================  =====  =========  =============
-on ``clk`` without a gate                   1,837  198        4.20 to 7.36
-behind a gate, with a finer gate below it   8,368  331        4.35 to 7.50
-both                                                529        8.55 to 14.86
-==========================================  =====  =========  =============
+Finer clock gating, measured
+----------------------------
 
-Half of it is in flops on ``clk`` without a gate, of which the pair sums of
-``rls_ctrl`` (108 flops, 0.48 mW), the SPI configuration copies (0.14 to
-0.18 mW a register) and the frame counter (0.17 mW) change in under 3% of
-cycles. The other half is the row registers inside the lanes (``u``, ``x``,
-``v`` and ``k``), which change in under 1% of cycles but are clocked in 68%,
-about 0.1 mW each. The estimate leaves out the enable logic and the tree
-above the leaves, and assumes that the RTL can give an enable as tight as the
-data.
+Release 2.0 saves 10.505 mW against release 1.2, inside the plan's estimate
+of 8.95 to 11.15 mW (*Release 2.0 plan: finer clock gating*, section Power
+estimate). The saving of a group is that of its flops, matched by name in
+the two releases and each with its share of the leaf buffers, together with
+its gates' own power (``flow/power_compare.py``, table Saving by gate group).
 
-The cost would be a new RTL freeze and a new layout, not an ECO. In the RTL
-each register needs an enable, most of which the code already computes as
-the register's load condition, so synthesis can map it to a gate, while the
-pair sums and row registers need new ones. That touches ``rls_ctrl``, the
-lanes and the SPI registers, with their benches, coverage and mutants. In the
-layout 529 ``sg13g2_slgcp_1`` cells add about 16,300 um2, 1.4% of the standard
-cells, which would take the final utilization from 55.8% to about 57%, the
-bound that the specification sets before routing must be looked at again.
-The tree would have 581 gated branches instead of 52 to balance, against
-the spread limit of 0.2 ns, and the lanes' enables would be new setup paths
-at 106 MHz. Release 1.2 makes no RTL change for this.
+=====================================================  =====  =============  ========
+part                                                   gates  estimate mW    saving mW
+=====================================================  =====  =============  ========
+lanes, L1 to L6                                        24     4.20 to 4.90   4.648
+regression control, store and reciprocal, C1 to C11,   13     2.29 to 2.88   2.752
+R1 and V1
+SRAM wrappers, S1 to S11                               11     1.04 to 1.29   1.211
+front end, SPI and BIST, F1 to F9                      9      1.42 to 2.08   2.082
+the 908 flops left under the lane gates                       left out       -0.157
+release 1.2's other gated flops                               left out       -0.004
+the 427 flops still on ``clk``                                left out       -0.210
+the 20 new one-flop enable registers                          left out       -0.141
+the rest of the clock tree                                    left out       0.225
+other logic, SRAMs, pads and fill                             left out       0.099
+total                                                  57     8.95 to 11.15  10.505
+=====================================================  =====  =============  ========
+
+Each of the four parts lands inside its range. The front end lands at the top
+of its own, because the SPI port registers, their copies and the BIST unit saw
+almost no gate pulse in the workload. Three groups differ from the plan. The
+sequence registers of ``rls_ctrl`` (C3) are clocked in 1.54% of cycles, not
+the 5.5% planned, and saved 0.191 mW against 0.15 to 0.18 mW. The lane
+broadcast and the reference delay (C10 and C11) saved -0.032 and 0.015 mW,
+against 0.04 to 0.05 and 0.03 mW. Their gates pass 58% and 56% of the
+``clk`` pulses and take 3.7 and 4.3 uW, where the plan allowed 1.58 uW a
+gate. The switching power of the broadcast's flops also rose, from 0.031 to
+0.060 mW, which we have not traced.
+
+The estimate left out the rows below the four parts. The 908 flops left
+directly under the lane gates take 0.157 mW more than in release 1.2, and the
+427 flops still on ``clk`` 0.210 mW more, each with their shares of the leaf
+buffers. We have not traced either rise. The 20 new enable registers take
+0.141 mW, where the plan expected 16 at about 0.07 mW. Against these, the
+rest of the clock tree (the levels above the leaves and the leaf shares of
+gates and SRAMs) takes 0.225 mW less, and the other logic 0.10 mW less, the
+new enable logic included.
 
 Stimulation current and lock
 ============================
@@ -431,8 +465,8 @@ pin                on the board              reason
                                              no input floats
 ``bist_start``     low, or a controller's    a rising edge starts a BIST run
                    output
-``scan_out[5:0]``  open, or lightly loaded   each follows the last flop of its chain, so
-                                             it toggles in operation
+``scan_out[5:0]``  open, or lightly loaded   held at 0 while ``test_mode`` is low, and the
+                                             last flop of each chain in test
 ``bist_done``,     read, or open             levels that hold from the end of a run to the
 ``bist_fail``                                next start
 =================  ========================  ==============================================
@@ -467,11 +501,12 @@ From SPI:
 
 Either way the result stays on the pins and in the registers until the next
 start, and a second request during a run is ignored. After the run the
-datapath initializes again and takes frames as after a reset. In run 041's
-``make signoff``, the gate-level run ``make gate-bist`` on release 1.2's final
-netlist started BIST from the pin and from ``CTRL.BIST_START`` and
-passed in 10,255 and 10,256 cycles, and flagged a stuck bit in each SRAM
-alone (23 runs).
+datapath initializes again and takes frames as after a reset. In run 044,
+sign-off's gate-level check ran the bench's ``bist`` run on release 2.0's
+final netlist four times, and each passed with two BIST runs of 10,255
+cycles. ``make gate-bist``, which also flags a stuck bit in each SRAM alone
+(23 runs), passed on release 1.2's final netlist in run 041, and we have no
+result of it on release 2.0's.
 
 How they are made
 =================
@@ -491,7 +526,7 @@ fast model some of the slow corner's delays. We tried it on run 009's
 layout, and the fast model then had a minimum period of 8.855 ns on ``clk``
 (the slow corner's) where its own session gives 3.745 ns. The clock-to-output
 arcs came out right in both cases, so a check of those alone would not have
-caught it. The trial was not repeated on either release.
+caught it. The trial was not repeated on a later release.
 
 The model reads the constraints from a copy in ``build/handoff`` with every
 ``set_driving_cell`` left out, because a driving cell that names the slow
@@ -540,6 +575,12 @@ and then runs ``make handoff handoff-figures`` with ``BUILD`` set to
 ordinary layout rules from remaking that database, which only the ECO script
 writes. The views land in ``build/eco/handoff``.
 
+Release 2.0's views come from ``make r2-handoff``. It first builds release
+2.0's final database and merged GDS in its copy of the tree (``make r2`` and
+``make r2-gds``), and then runs
+``make handoff handoff-figures handoff-readback`` in that copy with ``BUILD``
+set to ``build/r2``. The views land in ``build/r2/handoff``.
+
 Checks
 ======
 
@@ -568,31 +609,31 @@ fast model from a session with both corners loaded      ``handoff: minimum perio
 ======================================================= ===========================================================================
 
 Each time the target ended with ``handoff: N failed`` and make stopped with an
-error. Release 1.1's views were not spoiled in this way, and their check
-passed. The checks read the files as text. They do not prove that the
-abstract matches the GDS, or that the models and SPEF agree with sign-off's
-timing.
+error. The views of releases 1.1, 1.2 and 2.0 were not spoiled in this way,
+and their checks passed. The checks read the files as text. They do not prove
+that the abstract matches the GDS, or that the models and SPEF agree with
+sign-off's timing.
 
 Run
 ===
 
-The views below are release 1.2's. In run 041's build, ``make hold-handoff``
-wrote them and printed the figures above in 18 s, and the check passed
-(``handoff: 19 views checked``).
+The views below are release 2.0's. In run 045's build, ``make r2-handoff``
+wrote them and printed the figures above, and the check passed
+(``handoff: 19 views checked``). The merged GDS was written first, in 751 s.
 
 =============================== ============
 view                            bytes
 =============================== ============
-``hoylake_chip.gds``            157,393,662
-``hoylake_chip.v``              18,743,022
-``hoylake_chip.pg.v``           26,762,563
-``hoylake_chip.lef``            1,048,728
-``hoylake_chip_slow.lib``       66,518
-``hoylake_chip_typical.lib``    66,483
-``hoylake_chip_fast.lib``       66,721
-``hoylake_chip_slow.spef``      115,344,656
-``hoylake_chip_typical.spef``   115,344,653
-``hoylake_chip_fast.spef``      115,344,656
+``hoylake_chip.gds``            157,906,210
+``hoylake_chip.v``              18,841,982
+``hoylake_chip.pg.v``           26,888,697
+``hoylake_chip.lef``            1,031,541
+``hoylake_chip_slow.lib``       66,595
+``hoylake_chip_typical.lib``    66,583
+``hoylake_chip_fast.lib``       67,256
+``hoylake_chip_slow.spef``      116,922,187
+``hoylake_chip_typical.spef``   116,922,184
+``hoylake_chip_fast.spef``      116,922,187
 ``hoylake_chip_func.sdc``       9,447
 ``hoylake_chip_shift.sdc``      6,998
 ``hoylake_chip_bist.sdc``       9,447
@@ -600,55 +641,74 @@ view                            bytes
 =============================== ============
 
 The models are written from the ``func`` constraints, where the scan outputs
-are now constant, so they carry no arcs to ``scan_out`` and are 8 KB smaller
-than release 1.1's. A scan test does not time the chip from these models.
+are constant, so they carry no arcs to ``scan_out``. A scan test does not
+time the chip from these models.
 
 The check prints the delays below from the first entry of each table of the
 models.
 
 ===========================================  ========  ========  ========
-figure (ns), run 041 (commit 431bb6f)        slow      typical   fast
+figure (ns), release 2.0                     slow      typical   fast
 ===========================================  ========  ========  ========
-slowest clock to output                      7.184     4.306     2.841
-minimum period of ``clk``                    8.651     5.491     3.648
-clock tree delay of ``clk``                  2.530     1.613     1.087
-minimum period of ``spi_sclk``               4.925     3.147     2.127
-clock tree delay of ``spi_sclk``             1.120     0.712     0.476
+slowest clock to output                      7.585     4.529     2.968
+minimum period of ``clk``                    8.774     5.495     3.657
+clock tree delay of ``clk``                  2.554     1.653     1.132
+minimum period of ``spi_sclk``               5.448     3.487     2.347
+clock tree delay of ``spi_sclk``             1.247     0.802     0.543
 ===========================================  ========  ========  ========
 
-The slow minimum period of ``clk`` leaves 0.783 ns of the 9.434 ns period,
-which is the setup slack of the same build's routed ``func`` timing
-(+0.783 ns), where sign-off's slack check read +0.884 ns. The clock tree is
-the designed one of the specification (section Clock tree and final
+The slow minimum period of ``clk`` leaves 0.660 ns of the 9.434 ns period,
+which is the setup slack of the layout flow's routed ``func`` timing of the
+same layout (+0.660 ns), where sign-off's slack check of run 044 read
++0.874 ns, with a worst hold slack of +0.053 ns at the fast corner. The clock
+tree is the designed one of the specification (section Clock tree and final
 utilization). A root buffer below the ``clk`` pad drives a trunk down the
 spine to its centre, and from there one branch buffer feeds each tap. The
 trunk's nets, from the root to the taps, are routed on TopMetal1 and
 TopMetal2, and the buffers that the tree builder puts behind the pad and
 between the trunk centre and the branches are taken out again. The tree
 builder works below the taps, and the routed tree is balanced again on its
-extracted wires.
+extracted wires. For release 2.0 the balance also tries each delay cell
+before the tap whose flops arrive earliest and keeps the one that gives the
+smallest spread at the slow corner, here an ``sg13g2_buf_1`` before the
+north tap.
 
-The tapeout check in run 041's ``make signoff``, which extracts with the via
-resistance of the kit's technology LEF as sign-off does, measured the routed
-arrivals of ``clk`` at 2.387 to 2.542 ns (spread 0.155 ns) at the slow corner
-and 1.006 to 1.095 ns (spread 0.089 ns) at the fast one. The model's slow tree
-delay of 2.530 ns lies inside that range, and both lie inside the 2.2 to 2.7 ns
-of the specification, which the port budgets of ``doc/constraints.rst`` assume.
-The model's fast tree delay of 1.087 ns lies inside the fast range too. For
-``spi_sclk`` the check gave 1.118 to 1.135 ns at the slow corner, against the
-model's 1.120 ns.
+The tapeout check on this layout in run 045's build, which extracts with the
+via resistance of the kit's technology LEF as sign-off does, measured the
+routed arrivals of ``clk`` at 2.393 to 2.566 ns (spread 0.173 ns) at the slow
+corner and 0.996 to 1.140 ns (spread 0.144 ns) at the fast one. The model's
+slow tree delay of 2.554 ns lies inside that range, and both lie inside the
+2.2 to 2.7 ns of the specification, which the port budgets of *Hoylake-ARF
+timing constraints* assume. The model's fast tree delay of 1.132 ns lies
+inside the fast range too. For ``spi_sclk`` the check gave 1.249 to 1.262 ns
+at the slow corner, and the model's 1.247 ns lies 2 ps under it. The clock
+pins of the 109 gates are reached at 1.073 to 2.139 ns at the slow corner,
+ahead of their flops. The same check found the final layout at 55.83% of the
+core, with fill and decap left out, under the bound of 57%.
 
-As a read-back, the layout tool read the kit's technology LEF, release 1.1's
-abstract and then its slow, typical and fast models (``build/eco/handoff`` of
-run 040) in one session, which was not repeated on release 1.2's views. The
-abstract gave one cell, ``hoylake_chip``, of
-3,265.92 um square with 40 pins (36 signal pins and the four supply nets),
-and the models gave the libraries ``hoylake_chip_slow``,
-``hoylake_chip_typical`` and ``hoylake_chip_fast``. Nothing stopped with an error, and the only warnings
-were that the typical and fast models hold the same cell as the slow one.
-The same session stopped with an error on a copy of the abstract cut off
-after 500,000 bytes (``the file ends too early``) and on a copy of the fast
-model cut off after 30,000 bytes (``a string has no end``). The read-back
-checks that the views parse, not what they hold. No other tool has read the
-views. Of the views, only ``hoylake_chip.gds`` and ``constraints/*.sdc`` are
-copies of files that sign-off reads.
+``make handoff-readback`` reads the views back in the layout tool
+(``flow/handoff_readback.tcl``). One session reads the kit's technology LEF,
+the abstract and then the slow, typical and fast models. It fails when a view
+does not read, when the abstract holds anything but one cell named
+``hoylake_chip`` with signal and supply pins, when a model gives anything but
+one library of its corner's name holding that cell, or when a model's pins
+differ from the abstract's signal pins by name or direction. In run 045's
+build, ``make r2-handoff`` ran it on release 2.0's views. The abstract
+gave one cell, ``hoylake_chip``, of 3,265.920 um square with 40 pins (36
+signal pins and the four supply nets). The models gave the libraries
+``hoylake_chip_slow``, ``hoylake_chip_typical`` and ``hoylake_chip_fast``,
+each with the abstract's 36 signal pins by name and direction, and the run
+ended with ``readback: PASS``. The only warnings were that the typical and
+fast models hold the same cell as the slow one, and that the six
+``scan_out`` pins have no timing arc.
+
+``make handoff-readback-badinput`` copies the abstract and the models twice,
+cuts the abstract off after 500,000 bytes in one copy and the fast model
+after 30,000 bytes in the other, and fails unless the read-back fails on each
+with a ``readback: FAIL`` line for that file. Run in release 2.0's copy of
+the tree after ``make r2-handoff``, it printed
+``readback: FAIL hoylake_chip.lef did not read`` and
+``readback: FAIL hoylake_chip_fast.lib did not read``. The read-back checks
+that the views parse and agree on their pins, not what their timing holds. No
+other tool has read the views. Of the views, only ``hoylake_chip.gds`` and
+``constraints/*.sdc`` are copies of files that sign-off reads.
