@@ -467,7 +467,9 @@ The plan was fixed as follows before the RTL was written.
      - Class B registers keep no ``if``. ``DOUT`` still drives ``dout_q``'s
        D alone, and a gate stuck open loads the register every cycle as in
        release 1.2.
-     - The RTL, read. The read paths are timed by sign-off ``slack``.
+     - The RTL, read. Sign-off ``slack`` on the release layout: +0.874 ns
+       at the slow corner in every mode (run 044), against +0.884 ns in
+       release 1.2.
    * - R5-4
      - A BIST run holds ``dp_rst_n`` low, so a read register on that reset
        would never load ``dout_q`` during the March test.
@@ -512,8 +514,9 @@ The plan was fixed as follows before the RTL was written.
      - Hold is repaired at both corners in the flow and judged by sign-off
        at every corner and mode. The tapeout check reports the spread at
        both corners.
-     - First layout: fast spread 0.143 ns, flow hold +0.059 ns at the fast
-       corner. Sign-off ``slack`` on the release build.
+     - Sign-off ``slack`` on the release layout: hold +0.053 ns at the
+       fast corner, +0.099 ns typical, +0.153 ns slow, in every mode (run
+       044). Tapeout check: fast spread 0.144 ns (run 043).
    * - R5-9
      - A frozen channel runs the 24-step path, with no passes and no notch
        update, which each enable must cover.
@@ -528,7 +531,9 @@ The plan was fixed as follows before the RTL was written.
      - The builder takes the extra gate from the branch above. The arrival
        is judged by the tapeout check, and the budgets are derived again
        only if it leaves 2.2 to 2.7 ns.
-     - First layout: 2.291 to 2.519 ns at the slow corner.
+     - Tapeout check on the release layout: 2.393 to 2.566 ns at the slow
+       corner, spread 0.173 ns, with a delay cell before the north tap
+       (run 043).
    * - R5-11
      - The estimate took a leaf share of 0.3 to 0.5 uW a flop where the
        tables give 1.3 uW, counted each gate at its idle cost, and left out
@@ -536,4 +541,6 @@ The plan was fixed as follows before the RTL was written.
      - low
      - The plan states the range from both leaf shares (8.95 to 11.2 mW).
        The sign-off power run is the measure.
-     - Sign-off ``power`` and ``flow/power_tables.py`` on the release build.
+     - Sign-off ``power``: 29.05 mW against release 1.2's 39.55 mW, a
+       saving of 10.505 mW inside the estimate (run 045; integration notes,
+       Finer clock gating, measured).

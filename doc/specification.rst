@@ -616,6 +616,19 @@ looked at again for it (``doc/constraints.rst``). A clock gate's clock pin
 lies above its own part of the tree, so it is reached 0.4 to 1.2 ns before
 the flops, and these pins are only reported.
 
+Release 2.0's tree has 109 gated branches, 25 of them under a second gate.
+Its new gates took most of the north strip's registers off the north tap,
+which then drove 173 clock pins directly where release 1.0's drove 918, and
+its subtree came out of the router about 0.1 ns ahead of the others. The
+balance stage therefore measures each tap's sinks on the extracted wires and
+puts a delay cell in front of the tap whose sinks arrive earliest, trying a
+``sg13g2_buf_1``, a ``sg13g2_buf_2``, a ``sg13g2_dlygate4sd1_1`` or none,
+each followed by the balance rounds and taken back, and keeping the one with
+the smallest spread at the slow corner (``CLOCK_TAP_DELAY``, release 2.0
+only). A ``sg13g2_buf_1`` before the north tap took the slow spread from
+0.228 to 0.173 ns (run 043). The arrival stays inside 2.2 to 2.7 ns, so the
+port budgets stand.
+
 The constraints set no limit on clock-path slew (``set_max_transition
 -clock_path``). The tree's slews are held by the libraries' own limits, which
 sign-off checks. A limit added to a mode binds every pin of its clock nets,
