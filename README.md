@@ -39,17 +39,19 @@ record is `runs/042_release_1_2.rst`. The first clean run (run 041, commit
 431bb6f) failed only its faults check, through a fault that did not name a
 file that it reads (`runs/041_release_1_2_first_signoff.rst`).
 
-**Release 2.0 is in progress and not signed off.** It is a new RTL freeze
+**Release 2.0 is built and not yet signed off.** It is a new RTL freeze
 with 57 more clock gates on the registers that seldom load, for a workload
 power goal of 32.0 mW, with release 1.2's function at the pins, its pins and
 its outline (`doc/release_2_0_plan.rst`, the specification's RTL freeze and
-Release 2.0 clock gating). Its RTL is `release2/rtl`, whole. On the RTL the
-bench passes, with coverage of 99.26% of lines and 96.34% of branches and
-mutants at 27 of 30 and 19 of 20, and the gate-duty check passes (commit
-8081ce5). A first layout meets setup and hold in the flow's routed timing,
-but its slow-corner clock spread is 0.228 ns against 0.2. `make signoff` now
-builds and signs release 2.0. Release 1.2's sign-off is `make signoff-1.2`.
-The figures in the table below are release 1.2's.
+Release 2.0 clock gating). Its RTL is `release2/rtl`, whole. Its layout
+takes 29.05 mW on the workload (run 045), meets setup by +0.874 ns and hold
+by +0.053 ns in sign-off (run 044), and its clock spread is 0.173 ns at the
+slow corner (run 043). The first clean `make signoff` (run 044, commit
+bb2ce44) stopped its power and IR checks on a configuration error, which
+commit 4078940 fixed. The release run, a clean `make signoff
+SIGNOFF_ARGS=--release`, is run 047. `make signoff` now builds and signs
+release 2.0, after rebuilding releases 1.0 to 1.2. Release 1.2's sign-off
+is `make signoff-1.2`. The figures in the table below are release 1.2's.
 
 Release 1.1 (commit 91b1742, run 040, `runs/040_release_1_1.rst`) and
 release 1.0 (commit 82abe14, run 039, `runs/039_release_1_0.rst`) still build
