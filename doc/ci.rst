@@ -70,28 +70,35 @@ release 1.0, in release 2.0's copy of the tree, which starts from ``hold``'s.
 Times
 =====
 
-These are the times of ``bash .ci/run`` in a fresh clone of commit d27f0f4
-on the 15-core machine, with every tool limited to four threads and the
-full sign-off of run 042 running beside it with eight jobs. All eight steps
-passed in 7 minutes 43 seconds.
+These are the times of ``bash .ci/run`` in a fresh clone of commit 587e187
+on the 15-core machine, with every tool limited to four threads and two
+layout experiments of release 2.0 running beside it. All fourteen steps
+passed in 17 minutes 7 seconds.
 
-=============== ========== ==================================================
-step            time (s)   note
-=============== ========== ==================================================
-``function``    269        release 1.0's nine bench runs with coverage and
-                           mutants, slowed by the sign-off run beside it
-``flow``        20
-``timing``      1
-``equivalence`` 21         a second synthesis for the proof's stages and
-                           the reference, then the proof
-``early``       103        all three modes at three corners
-``floorplan``   0
-``eco``         25         the patched copy, then lock, design and the
-                           twelve bench runs of release 1.1
-``hold``        24         release 1.2's copy, then lock, design and the
-                           twelve bench runs with its scan output check
-total           463        the whole script, with the steps above
-=============== ========== ==================================================
+================== ========== ==================================================
+step               time (s)   note
+================== ========== ==================================================
+``function``       281        release 1.0's nine bench runs with coverage and
+                              mutants
+``flow``           20
+``timing``         1
+``equivalence``    24         a second synthesis for the proof's stages and
+                              the reference, then the proof
+``early``          123        all three modes at three corners
+``floorplan``      0
+``eco``            33         the patched copy, then lock, design and the
+                              twelve bench runs of release 1.1
+``hold``           36         release 1.2's copy, then lock, design and the
+                              twelve bench runs with its scan output check
+``r2-function``    335        release 2.0's copy, its twelve bench runs with
+                              coverage and mutants (334 s of them)
+``r2-flow``        16
+``r2-timing``      1
+``r2-equivalence`` 56
+``r2-early``       101
+``r2-floorplan``   0
+total              1,027      the whole script, with the steps above
+================== ========== ==================================================
 
 Flow group
 ==========
@@ -162,6 +169,10 @@ chain ends            no chain ends on a synchronizer first stage
 The north and south sides are read from west to east, the east and west
 sides from north to south.
 
+For release 2.0, which keeps release 1.0's outline (``FIXED_OUTLINE``), the
+utilization line reports the scan netlist's figure without judging it, and
+the chains are traced through the AND gate at each chain's end.
+
 ======= =================================================== ====================
 side    signal pads in order                                supply pads
 ======= =================================================== ====================
@@ -216,7 +227,9 @@ CI does not time the layout, route it or extract it. Slack, hold, slew,
 routing, IR drop, DRC and LVS are left to ``make signoff``. The early
 sign-off judges the constraints of every mode but no slack.
 
-For release 1.1, CI runs the bench alone. Coverage, the mutant draw and the
+For release 2.0, CI runs the same steps as for release 1.0, and neither the
+gate-duty check, the gate-level runs nor the layout beyond detailed
+placement. For release 1.1, CI runs the bench alone. Coverage, the mutant draw and the
 twelve mutants of the lock floor (the ``[[fault]]`` entries of the ECO
 configuration), the gate-level runs, and the ECO's layout change with its
 equivalence and ``frozen`` checks all run only in ``make signoff``.
