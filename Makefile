@@ -778,7 +778,8 @@ R2_SIGNOFF_VARS = -D build=$(BUILD) -D constraints=$(R2_TREE)/constraints
 # sized that outline.
 # The routed tree's early tap gets a delay cell where one narrows the spread
 # (flow/clock_balance.tcl).
-R2_FLOW_VARS := SCAN_OUT_GATE=test_mode FIXED_OUTLINE=1.0 CLOCK_TAP_DELAY=1
+# The reset flops head their scan chains (flow/scan_stitch.tcl).
+R2_FLOW_VARS := SCAN_OUT_GATE=test_mode FIXED_OUTLINE=1.0 CLOCK_TAP_DELAY=1 SCAN_RESET_FIRST=1
 R2_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R2_TREE) BUILD=$(abspath $(R2_BUILD)) $(R2_FLOW_VARS)
 
 # Checks that release 2.0 adds: the gate duty over the workload and the

@@ -678,6 +678,18 @@ each chain on an AND gate (``u_scan_out_hold0`` to ``5``) of the chain's last
 flop and ``test_mode``, placed beside that flop, and the pad's net starts
 at the gate. The states in the table below are the same.
 
+Release 2.0's stitching also puts the reset synchronizer's two stages and
+the datapath hold flop at the head of their chains, the synchronizer's
+output stage first. With ``test_mode`` low and ``scan_en`` high these flops
+reset the chip from scan data, and the SPI slave's flops, which are held in
+reset there while ``spi_cs_n`` is high, cut every chain that they lie in. A
+reset flop behind them could then only be loaded with 0, which clears every
+chain. Release 2.0's new clock gates moved the registers of the north strip,
+and the chain that held the datapath hold flop came to pass through the SPI
+slave first. The scan output run of release 1.2 (``make gate-scan-out``)
+found this, because it loads the reset flops with ones and then shifts with
+``test_mode`` low.
+
 ========================  =============  ===========  ====================================
 state                     ``test_mode``  ``scan_en``  ``scan_out``
 ========================  =============  ===========  ====================================

@@ -73,6 +73,9 @@ proc has_reset {inst} {
   return 1
 }
 
+set reset_first [expr {[info exists ::env(SCAN_RESET_FIRST)] && $::env(SCAN_RESET_FIRST) ne "" && $::env(SCAN_RESET_FIRST) ne "0"}]
+set reset_flops {u_core.u_rsync.stage2* u_core.u_rsync.* u_core.u_rctl.*}
+
 # Chain order
 # The die is cut into one band per chain, west to east, with equal flop
 # counts. Each band is cut again into an even number of strips, which the
@@ -112,6 +115,32 @@ foreach band $bands {
   if {$index != $last} {
     set moved [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $moved]]
+  }
+
+  # Reset flops first
+  # With test_mode low the reset synchronizer and the datapath hold flop
+  # reset the chip, and with scan_en high they take scan data. The SPI
+  # slave's flops are held in reset there while spi_cs_n is high, so a reset
+  # flop behind them in its chain could only be loaded with 0, which clears
+  # every chain. From release 2.0 (SCAN_RESET_FIRST) the reset flops head
+  # their chains, the synchronizer's output stage ahead of its first stage,
+  # so that the stage that drives the reset is the first to take a new bit.
+  if {$reset_first} {
+    set heads {}
+    foreach pattern $reset_flops {
+      foreach inst $order {
+        if {[string match $pattern [$inst getName]] && [lsearch -exact $heads $inst] < 0} {
+          lappend heads $inst
+        }
+      }
+    }
+    set rest {}
+    foreach inst $order {
+      if {[lsearch -exact $heads $inst] < 0} {
+        lappend rest $inst
+      }
+    }
+    set order [concat $heads $rest]
   }
   lappend chains $order
 }
