@@ -467,8 +467,8 @@ The plan was fixed as follows before the RTL was written.
      - Class B registers keep no ``if``. ``DOUT`` still drives ``dout_q``'s
        D alone, and a gate stuck open loads the register every cycle as in
        release 1.2.
-     - The RTL, read. Sign-off ``slack`` on the release layout: +0.874 ns
-       at the slow corner in every mode (run 044), against +0.884 ns in
+     - The RTL, read. Sign-off ``slack`` on the release layout: +0.857 ns
+       at the slow corner in every mode (run 047), against +0.884 ns in
        release 1.2.
    * - R5-4
      - A BIST run holds ``dp_rst_n`` low, so a read register on that reset
@@ -514,9 +514,12 @@ The plan was fixed as follows before the RTL was written.
      - Hold is repaired at both corners in the flow and judged by sign-off
        at every corner and mode. The tapeout check reports the spread at
        both corners.
-     - Sign-off ``slack`` on the release layout: hold +0.053 ns at the
-       fast corner, +0.099 ns typical, +0.153 ns slow, in every mode (run
-       044). Tapeout check: fast spread 0.144 ns (run 043).
+     - Sign-off ``slack`` on the release layout: hold +0.032 ns at the
+       fast corner, +0.061 ns typical, +0.101 ns slow, in every mode (run
+       047), against +0.088 ns at the fast corner in release 1.2. The
+       tightest path runs from a blanking command register behind its new
+       gate to the blanking SRAM's data input. Tapeout check: fast spread
+       0.105 ns (run 047's build).
    * - R5-9
      - A frozen channel runs the 24-step path, with no passes and no notch
        update, which each enable must cover.
@@ -531,9 +534,9 @@ The plan was fixed as follows before the RTL was written.
      - The builder takes the extra gate from the branch above. The arrival
        is judged by the tapeout check, and the budgets are derived again
        only if it leaves 2.2 to 2.7 ns.
-     - Tapeout check on the release layout: 2.393 to 2.566 ns at the slow
-       corner, spread 0.173 ns, with a delay cell before the north tap
-       (run 043).
+     - Tapeout check on the release layout: 2.377 to 2.572 ns at the slow
+       corner, spread 0.195 ns, with a delay cell before the north tap
+       (run 047's build; 0.173 ns on run 043's layout).
    * - R5-11
      - The estimate took a leaf share of 0.3 to 0.5 uW a flop where the
        tables give 1.3 uW, counted each gate at its idle cost, and left out
@@ -541,6 +544,6 @@ The plan was fixed as follows before the RTL was written.
      - low
      - The plan states the range from both leaf shares (8.95 to 11.2 mW).
        The sign-off power run is the measure.
-     - Sign-off ``power``: 29.05 mW against release 1.2's 39.55 mW, a
-       saving of 10.505 mW inside the estimate (run 045; integration notes,
-       Finer clock gating, measured).
+     - Sign-off ``power`` on the release layout: 28.99 mW against release
+       1.2's 39.55 mW, a saving of 10.57 mW inside the estimate (run 047;
+       integration notes, Finer clock gating, measured).

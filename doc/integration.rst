@@ -18,19 +18,20 @@ the views of releases 1.2, 1.1 and 1.0 by the same rules into
 Timing views come in the three corners of the kit below, and the constraints
 in the three modes of *Hoylake-ARF timing constraints*.
 
-The figures of these notes belong to one layout, that of run 044, unless they
-are named as release 1.2's. Run 044 was the clean-checkout ``make signoff`` of
-commit bb2ce44 that built release 2.0, and its final DEF has a SHA-256 that
-begins with 6c780076. Its power and IR checks stopped with a configuration
-error, because release 2.0's configuration named the workload run in a form
-that matched none of the bench's runs. Run 045 ran sign-off's bench, size,
-placement, routing, exceptions, slack, power and goals checks on the same
-layout at commit 4078940, which takes the power run by its default, and gave
-the power figures. In run 045's build, whose final DEF is run 044's byte for
-byte, ``make r2-handoff`` wrote the views and printed the figures at the pins
-and those of the models. Run 046 gave the IR drop. Against release 1.2 (run
-041), every edge and load at the pins is the same within 2 ps, and the
-timing windows moved by 1.6 ns at most.
+The figures of these notes belong to one layout, the release layout, unless
+they are named as release 1.2's. It was built from commit 538a933, whose scan
+stitching puts the reset flops at the head of their chains (specification,
+section Test), and its final DEF has a SHA-256 that begins with 298c322f.
+It replaced the layout of run 044 (commit bb2ce44, final DEF 6c780076), and
+the few results below that were taken on that layout say so.
+Run 047 ran sign-off's bench, size, placement, routing, exceptions, slack,
+power, goals and constrained checks on this layout at that commit and gave
+the slack and power figures. In run 047's build, the targets of
+``make r2-handoff`` wrote the views and printed the figures at the pins and
+those of the models. Run 048, the clean-checkout ``make signoff`` of the same
+commit, measures the IR drop. Against release 1.2 (run 041), every edge and
+load at the pins is the same within 2 ps, and the timing windows moved by
+1.7 ns at most.
 
 Views
 =====
@@ -136,9 +137,9 @@ means that the input may change that long before the edge.
 ===================================================  ===============  ===============
 figure (ns), release 2.0                             slow             fast
 ===================================================  ===============  ===============
-``spi_mosi``, ``spi_cs_n`` setup before the rise     5.299            2.804
-``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.730           -0.266
-``spi_miso`` changes after the rise                  6.802 to 7.587   2.588 to 3.104
+``spi_mosi``, ``spi_cs_n`` setup before the rise     5.456            2.856
+``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.799           -0.287
+``spi_miso`` changes after the rise                  6.738 to 7.476   2.574 to 3.075
 ===================================================  ===============  ===============
 
 Serial ports at the pins
@@ -158,14 +159,14 @@ figure (ns), release 2.0                             slow              fast
 load on each output (pF)                             11.81             11.43
 bit clock edge at its pin, rise and fall             3.464, 3.277      1.544, 1.452
 slowest edge of any output                           3.464             1.544
-``adc_bclk`` rises after ``clk`` at its pin          9.262 to 9.381    3.751 to 3.816
-``host_bclk`` rises after ``clk`` at its pin         7.976 to 8.079    3.320 to 3.377
-bit clock high time (122.64 ns nominal)              122.060           122.202
-``adc_fs`` changes after ``adc_bclk`` rises          -1.512 to -0.958  -0.748 to -0.251
-``host_fs``, ``host_sd`` change after                -0.762 to 0.158   -0.559 to 0.071
+``adc_bclk`` rises after ``clk`` at its pin          9.233 to 9.345    3.727 to 3.785
+``host_bclk`` rises after ``clk`` at its pin         7.827 to 7.930    3.263 to 3.318
+bit clock high time (122.64 ns nominal)              122.048           122.199
+``adc_fs`` changes after ``adc_bclk`` rises          -1.472 to -0.925  -0.717 to -0.226
+``host_fs``, ``host_sd`` change after                -0.646 to 0.299   -0.478 to 0.154
 ``host_bclk`` rises
-``adc_sd``, ``ref_sd`` valid by, after the rise      113.041           118.140
-``adc_sd``, ``ref_sd`` may change, after the rise    -6.532            -2.533
+``adc_sd``, ``ref_sd`` valid by, after the rise      113.054           118.153
+``adc_sd``, ``ref_sd`` may change, after the rise    -6.547            -2.565
 ===================================================  ================  ===============
 
 The edges and the high time are those of ``adc_bclk``, and ``host_bclk``'s
@@ -178,8 +179,8 @@ it at the slow corner.
 
 Each output thus has a 3.5 ns edge at the slow corner and 1.5 ns at the fast
 one, the same on every pin within 2 ps. For ADCs clocked by ``adc_bclk``
-this matters in two ways. Frame sync and data change between 1.6 ns before
-and 0.2 ns after the bit clock's rise at the pins and are sampled on the
+this matters in two ways. Frame sync and data change between 1.5 ns before
+and 0.3 ns after the bit clock's rise at the pins and are sampled on the
 fall, 122 ns later, so the edge costs at most its own length against a
 margin of more than 100 ns. The ADC's bit clock input, however, must take a
 3.5 ns edge at 3.0 V cleanly. An ADC whose data sheet asks for a faster
@@ -211,7 +212,7 @@ The crossings between ``spi_sclk`` and ``clk`` lie inside the chip. They are
 signed off with a bound of one core period and cannot be timed from outside.
 A read relies on eight ``spi_sclk`` periods between edges 8 and 16 for the
 core's answer, so the bus must keep ``spi_sclk`` at 10 MHz or less while
-``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk``, 5.448 ns
+``clk`` runs at 106 MHz. The model's minimum period of ``spi_sclk``, 5.147 ns
 at the slow corner, covers only the slave's own registers and is no limit
 for the bus. ``rst_n`` and ``bist_start`` are asynchronous and synchronized
 inside, and ``bist_done`` and ``bist_fail`` are static levels, so none of the
@@ -222,7 +223,7 @@ come from ``make handoff-figures``, which reads the final database and the
 extracted wires of the routed ``func`` timing (``flow/handoff_figures.tcl``)
 and prints one figure a line. For release 2.0, ``make r2-handoff`` ran it in
 release 2.0's copy of the tree with ``BUILD`` set to ``build/r2`` in run
-045's build. It read the final database and the ``func`` SPEF of the layout
+047's build. It read the final database and the ``func`` SPEF of the layout
 flow and printed 146 figures (``build/r2/layout/handoff_figures.txt``). On a
 copy of run 011's database without the SPEF it stopped with
 ``figures: .../spef/final_func_slow.spef is missing``.
@@ -230,19 +231,19 @@ copy of run 011's database without the SPEF it stopped with
 Power and IR drop
 =================
 
-Sign-off's power check of run 045 gave 29.05 mW on the workload run, in mode
+Sign-off's power check of run 047 gave 28.99 mW on the workload run, in mode
 ``func`` at the typical corner. Release 1.2 took 39.55 mW on the same run
-(run 042), so release 2.0 takes 10.50 mW (26.6%) less and meets the 32.0 mW
+(run 042), so release 2.0 takes 10.57 mW (26.7%) less and meets the 32.0 mW
 goal of *Release 2.0 plan: finer clock gating*. The parts below are sums over
 each run's instance table.
 
 ===================  ===========  ===========
 part (mW)            release 1.2  release 2.0
 ===================  ===========  ===========
-internal             28.19        19.56
-switching            11.18        9.31
+internal             28.19        19.55
+switching            11.18        9.26
 leakage              0.18         0.18
-total                39.55        29.05
+total                39.55        28.99
 ===================  ===========  ===========
 
 The pads take 1.33 mW in both releases, most of it in the two bit clocks
@@ -252,25 +253,23 @@ the power run counts the charge of the board load at the I/O supply. We have
 not confirmed this in the I/O library. The six ``scan_out`` pads stand still
 at 0 in operation, as in release 1.2, and take about 1 nW each.
 
-The static drop of run 046 on the release layout, with ideal supplies at the
-six pads of each rail, was 2.26 mV (0.189%) on ``VDD`` and 3.12 mV (0.260%)
-on ``VSS``. Release 1.2 gave 2.56 mV (0.214%) and 4.03 mV (0.336%) in run
-041, and the specification allows 1.6%. The worst point on ``VDD`` is
-``_055307_`` at (826.56, 1772.33), where release 1.2's was the north tap of
-the clock tree. On ``VSS`` it is still a read-data flop of covariance bank 5,
-``dout_q[14]`` at (1980.78, 1890.33). The analysis leaves out the pad cells'
-own current and ``IOVDD`` and ``IOVSS``, which feed no logic cell.
+The static drop of the release layout, with ideal supplies at the six pads
+of each rail, is measured in run 048. Release 1.2 gave 2.56 mV (0.214%) on
+``VDD`` and 4.03 mV (0.336%) on ``VSS`` in run 041, and the specification
+allows 1.6%. The analysis leaves out the pad cells' own current and
+``IOVDD`` and ``IOVSS``, which feed no logic cell.
 
-Run 046 also tried the grid with full-width via stacks from the Metal1 rails
-to the TopMetal1 straps on the same layout. The drop fell to 0.171% on
-``VDD`` and 0.218% on ``VSS``, but the global route overflowed one gcell
-edge, so the grid keeps its stacks of three cuts.
+Run 046 tried the grid with full-width via stacks from the Metal1 rails to
+the TopMetal1 straps on run 044's layout, not on the release layout. The
+drop fell from 0.189% to 0.171% on ``VDD`` and from 0.260% to 0.218% on
+``VSS``, but the global route overflowed one gcell edge, so the grid keeps
+its stacks of three cuts.
 
 Where the power goes
 --------------------
 
 The tables split the instance tables of release 1.2's power run (run 042) and
-release 2.0's (run 045) by unit and by kind of cell. They come from
+release 2.0's (run 047) by unit and by kind of cell. They come from
 ``flow/power_compare.py``, which reads each run's power folder, final netlist
 and activity, with the gate groups of the gate-duty check
 (``release2/tb/gate_groups.txt``). Registers, clock gates and SRAMs carry
@@ -282,46 +281,46 @@ total.
 ====================================  ===========  ===========  =====
 unit                                  1.2, mW      2.0, mW      share
 ====================================  ===========  ===========  =====
-lanes 0 to 3                          14.59        11.37        39.2%
-``rls_ctrl``                          3.97         2.61         9.0%
+lanes 0 to 3                          14.59        11.32        39.0%
+``rls_ctrl``                          3.97         2.58         8.9%
 ``reciprocal``                        0.74         0.13         0.4%
-``cov_store``                         1.54         1.44         5.0%
+``cov_store``                         1.54         1.43         4.9%
 SRAM wrappers (eleven)                1.66         0.92         3.2%
-front end (six units)                 1.18         0.92         3.2%
+front end (six units)                 1.18         0.91         3.2%
 SPI registers                         0.86         0.04         0.2%
 BIST                                  0.34         0.02         0.1%
 reset and clock wrappers, the rest    0.22         0.06         0.2%
 SRAMs (eleven)                        4.78         4.78         16.5%
 pads (56)                             1.33         1.33         4.6%
-clock tree                            8.18         5.28         18.2%
+clock tree                            8.18         5.31         18.3%
 fill, decap and antenna               0.16         0.16         0.5%
-total                                 39.55        29.05        100%
+total                                 39.55        28.99        100%
 ====================================  ===========  ===========  =====
 
-Each lane takes 2.77 to 3.01 mW in release 2.0, against 3.57 to 3.68 mW in
+Each lane takes 2.75 to 3.00 mW in release 2.0, against 3.57 to 3.68 mW in
 release 1.2. The front end is the receivers, blanking, ``refgen``, ``notch``,
-the transmitters and the frame timer, which take 0.08 to 0.23 mW each.
+the transmitters and the frame timer, which take 0.08 to 0.24 mW each.
 
 ================================  =======  =======  =======  =======  =====
 kind                              cells,   cells,   mW,      mW,      share
                                   1.2      2.0      1.2      2.0
 ================================  =======  =======  =======  =======  =====
-flip-flops                        10,330   10,350   18.88    11.28    38.8%
-clock tree buffers and inverters  1,835    2,089    8.18     5.28     18.2%
+flip-flops                        10,330   10,350   18.88    11.26    38.9%
+clock tree buffers and inverters  1,835    2,081    8.18     5.31     18.3%
 clock gates                       52       109      0.10     0.20     0.7%
-other logic                       59,113   61,015   6.13     6.03     20.7%
+other logic                       59,113   60,914   6.13     5.95     20.5%
 SRAMs                             11       11       4.78     4.78     16.5%
 pad cells, ``scan_out``           6        6        0.00     0.00     0.0%
 pad cells, the others             50       50       1.33     1.33     4.6%
-fill, decap and antenna           244,800  243,141  0.16     0.16     0.5%
-total                             316,573  317,147  39.55    29.05    100%
+fill, decap and antenna           244,800  241,488  0.16     0.16     0.5%
+total                             316,573  315,385  39.55    28.99    100%
 ================================  =======  =======  =======  =======  =====
 
 The totals of cells include the 376 pad fillers, corners and bond pads, which
 take no power. The flops and the tree that clocks them took 68% of release
-1.2's power and take 57% of release 2.0's. The flops lost 7.61 mW and the
-tree 2.90 mW, while the new gates added 0.11 mW and the other logic, the new
-enable logic included, lost 0.10 mW. The SRAMs and pads are unchanged, so
+1.2's power and take 57% of release 2.0's. The flops lost 7.62 mW and the
+tree 2.87 mW, while the new gates added 0.11 mW and the other logic, the new
+enable logic included, lost 0.18 mW. The SRAMs and pads are unchanged, so
 their share has grown.
 
 Clock gating
@@ -329,7 +328,7 @@ Clock gating
 
 A flop counts here once, with the innermost gate above it. Of release 2.0's
 10,350 flops, 9,778 (94.5%) sit behind one of the 109 clock gates, and they
-take 80.1% of the flops' power (9.04 of 11.28 mW). The 447 flops left on
+take 80.1% of the flops' power (9.02 of 11.26 mW). The 447 flops left on
 ``clk`` take 2.24 mW, and the 125 of the SPI slave on ``spi_sclk`` almost
 nothing. Of the gates, 25 sit behind another gate, 24 under the lane gates
 and one under the notch gate.
@@ -341,8 +340,8 @@ clock gates                        52             109
 gates behind another gate          0              25
 flops                              10,330         10,350
 flops behind a gate                8,368 (81.0%)  9,778 (94.5%)
-flops, mW                          18.88          11.28
-flops behind a gate, mW            10.87 (57.5%)  9.04 (80.1%)
+flops, mW                          18.88          11.26
+flops behind a gate, mW            10.87 (57.5%)  9.02 (80.1%)
 =================================  =============  =============
 
 A gate's duty below is the share of ``clk`` cycles in which it passed a pulse
@@ -354,7 +353,7 @@ The flops' power is their own, without their shares of the leaf buffers.
 =====================================================  =====  =====  ===============  ========
 clock gates, release 2.0                               gates  flops  enabled          flops mW
 =====================================================  =====  =====  ===============  ========
-lanes 0 to 3                                           4      908    68.42%           5.34
+lanes 0 to 3                                           4      908    68.42%           5.32
 lane ``u``, ``x``, ``v`` and ``k`` rows, under the     16     1,392  1.58 to 2.77%    0.17
 lane gates
 lane accumulators, under the lane gates                4      216    26.90%           0.72
@@ -364,7 +363,7 @@ lane pass 2 registers, under the lane gates            4      264    25.71%     
 ``rls_ctrl``, eight other groups                       8      404    0.02 to 7.65%    0.10
 ``reciprocal``                                         1      185    6.73%            0.10
 coefficient store initialization                       1      28     0.10%            0.01
-covariance bank read registers                         8      256    25.31%           0.77
+covariance bank read registers                         8      256    25.31%           0.78
 weight SRAM read register                              1      32     13.98%           0.05
 blanking and reference SRAM read registers             2      64     0.48 to 1.26%    0.01
 SPI port registers and copies, BIST, frame counter,    5      292    0.00 to 0.03%    0.00
@@ -373,7 +372,7 @@ frame timer slot counters                              1      9      4.00%      
 blanking and reference SRAM commands                   2      84     1.01 to 7.98%    0.02
 notch requests, under the notch gate                   1      43     0.48%            0.00
 release 1.2's gates in the front end (ten groups)      48     5,545  0.02 to 7.57%    0.59
-total                                                  109    9,778                   9.04
+total                                                  109    9,778                   9.02
 =====================================================  =====  =====  ===============  ========
 
 The lane gates still open in 68% of cycles, the update's share of the frame,
@@ -386,7 +385,7 @@ are as they were.
 Finer clock gating, measured
 ----------------------------
 
-Release 2.0 saves 10.505 mW against release 1.2, inside the plan's estimate
+Release 2.0 saves 10.567 mW against release 1.2, inside the plan's estimate
 of 8.95 to 11.15 mW (*Release 2.0 plan: finer clock gating*, section Power
 estimate). The saving of a group is that of its flops, matched by name in
 the two releases and each with its share of the leaf buffers, together with
@@ -395,39 +394,41 @@ its gates' own power (``flow/power_compare.py``, table Saving by gate group).
 =====================================================  =====  =============  ========
 part                                                   gates  estimate mW    saving mW
 =====================================================  =====  =============  ========
-lanes, L1 to L6                                        24     4.20 to 4.90   4.648
-regression control, store and reciprocal, C1 to C11,   13     2.29 to 2.88   2.752
+lanes, L1 to L6                                        24     4.20 to 4.90   4.643
+regression control, store and reciprocal, C1 to C11,   13     2.29 to 2.88   2.753
 R1 and V1
-SRAM wrappers, S1 to S11                               11     1.04 to 1.29   1.211
+SRAM wrappers, S1 to S11                               11     1.04 to 1.29   1.199
 front end, SPI and BIST, F1 to F9                      9      1.42 to 2.08   2.082
-the 908 flops left under the lane gates                       left out       -0.157
+the 908 flops left under the lane gates                       left out       -0.132
 release 1.2's other gated flops                               left out       -0.004
-the 427 flops still on ``clk``                                left out       -0.210
-the 20 new one-flop enable registers                          left out       -0.141
-the rest of the clock tree                                    left out       0.225
-other logic, SRAMs, pads and fill                             left out       0.099
-total                                                  57     8.95 to 11.15  10.505
+the 427 flops still on ``clk``                                left out       -0.178
+the 20 new one-flop enable registers                          left out       -0.142
+the rest of the clock tree                                    left out       0.168
+other logic, SRAMs, pads and fill                             left out       0.180
+total                                                  57     8.95 to 11.15  10.567
 =====================================================  =====  =============  ========
 
-Each of the four parts lands inside its range. The front end lands at the top
-of its own, because the SPI port registers, their copies and the BIST unit saw
-almost no gate pulse in the workload. Three groups differ from the plan. The
+The lanes, the regression control and the SRAM wrappers land inside their
+ranges. The front end lands 2 uW above the top of its own, because the SPI
+port registers, their copies and the BIST unit saw almost no gate pulse in
+the workload. Three groups differ from the plan. The
 sequence registers of ``rls_ctrl`` (C3) are clocked in 1.54% of cycles, not
 the 5.5% planned, and saved 0.191 mW against 0.15 to 0.18 mW. The lane
-broadcast and the reference delay (C10 and C11) saved -0.032 and 0.015 mW,
+broadcast and the reference delay (C10 and C11) saved -0.032 and 0.014 mW,
 against 0.04 to 0.05 and 0.03 mW. Their gates pass 58% and 56% of the
-``clk`` pulses and take 3.7 and 4.3 uW, where the plan allowed 1.58 uW a
+``clk`` pulses and take 3.5 and 4.4 uW, where the plan allowed 1.58 uW a
 gate. The switching power of the broadcast's flops also rose, from 0.031 to
 0.060 mW, which we have not traced.
 
 The estimate left out the rows below the four parts. The 908 flops left
-directly under the lane gates take 0.157 mW more than in release 1.2, and the
-427 flops still on ``clk`` 0.210 mW more, each with their shares of the leaf
+directly under the lane gates take 0.132 mW more than in release 1.2, and the
+427 flops still on ``clk`` 0.178 mW more, each with their shares of the leaf
 buffers. We have not traced either rise. The 20 new enable registers take
-0.141 mW, where the plan expected 16 at about 0.07 mW. Against these, the
+0.142 mW, where the plan expected 16 at about 0.07 mW. Against these, the
 rest of the clock tree (the levels above the leaves and the leaf shares of
-gates and SRAMs) takes 0.225 mW less, and the other logic 0.10 mW less, the
-new enable logic included.
+gates and SRAMs) takes 0.168 mW less, and the other logic 0.18 mW less, the
+new enable logic included. The rows are rounded on their own, so they add
+up to 10.569 mW.
 
 Stimulation current and lock
 ============================
@@ -502,11 +503,12 @@ From SPI:
 Either way the result stays on the pins and in the registers until the next
 start, and a second request during a run is ignored. After the run the
 datapath initializes again and takes frames as after a reset. In run 044,
-sign-off's gate-level check ran the bench's ``bist`` run on release 2.0's
-final netlist four times, and each passed with two BIST runs of 10,255
-cycles. ``make gate-bist``, which also flags a stuck bit in each SRAM alone
-(23 runs), passed on release 1.2's final netlist in run 041, and we have no
-result of it on release 2.0's.
+sign-off's gate-level check ran the bench's ``bist`` run on the final netlist
+of run 044's layout four times, and each passed with two BIST runs of 10,255
+cycles. On the release layout, whose scan chains differ, that check is part
+of run 048. ``make gate-bist``, which also flags a stuck bit in each SRAM
+alone (23 runs), passed on release 1.2's final netlist in run 041, and we
+have no result of it on release 2.0's.
 
 How they are made
 =================
@@ -617,23 +619,24 @@ sign-off's timing.
 Run
 ===
 
-The views below are release 2.0's. In run 045's build, ``make r2-handoff``
-wrote them and printed the figures above, and the check passed
-(``handoff: 19 views checked``). The merged GDS was written first, in 751 s.
+The views below are release 2.0's. In run 047's build, the targets of
+``make r2-handoff`` wrote them and printed the figures above, and the check
+passed (``handoff: 19 views checked``). The merged GDS was written before
+the views, in 1,138 s.
 
 =============================== ============
 view                            bytes
 =============================== ============
-``hoylake_chip.gds``            157,906,210
-``hoylake_chip.v``              18,841,982
-``hoylake_chip.pg.v``           26,888,697
-``hoylake_chip.lef``            1,031,541
-``hoylake_chip_slow.lib``       66,595
-``hoylake_chip_typical.lib``    66,583
-``hoylake_chip_fast.lib``       67,256
-``hoylake_chip_slow.spef``      116,922,187
-``hoylake_chip_typical.spef``   116,922,184
-``hoylake_chip_fast.spef``      116,922,187
+``hoylake_chip.gds``            158,426,548
+``hoylake_chip.v``              18,766,310
+``hoylake_chip.pg.v``           26,770,077
+``hoylake_chip.lef``            1,023,369
+``hoylake_chip_slow.lib``       66,606
+``hoylake_chip_typical.lib``    66,630
+``hoylake_chip_fast.lib``       67,178
+``hoylake_chip_slow.spef``      117,679,978
+``hoylake_chip_typical.spef``   117,679,975
+``hoylake_chip_fast.spef``      117,679,978
 ``hoylake_chip_func.sdc``       9,447
 ``hoylake_chip_shift.sdc``      6,998
 ``hoylake_chip_bist.sdc``       9,447
@@ -650,17 +653,17 @@ models.
 ===========================================  ========  ========  ========
 figure (ns), release 2.0                     slow      typical   fast
 ===========================================  ========  ========  ========
-slowest clock to output                      7.585     4.529     2.968
-minimum period of ``clk``                    8.774     5.495     3.657
-clock tree delay of ``clk``                  2.554     1.653     1.132
-minimum period of ``spi_sclk``               5.448     3.487     2.347
-clock tree delay of ``spi_sclk``             1.247     0.802     0.543
+slowest clock to output                      7.548     4.498     2.938
+minimum period of ``clk``                    8.987     5.683     3.848
+clock tree delay of ``clk``                  2.560     1.638     1.105
+minimum period of ``spi_sclk``               5.147     3.299     2.229
+clock tree delay of ``spi_sclk``             1.281     0.825     0.561
 ===========================================  ========  ========  ========
 
-The slow minimum period of ``clk`` leaves 0.660 ns of the 9.434 ns period,
+The slow minimum period of ``clk`` leaves 0.447 ns of the 9.434 ns period,
 which is the setup slack of the layout flow's routed ``func`` timing of the
-same layout (+0.660 ns), where sign-off's slack check of run 044 read
-+0.874 ns, with a worst hold slack of +0.053 ns at the fast corner. The clock
+same layout (+0.447 ns), where sign-off's slack check of run 047 read
++0.857 ns, with a worst hold slack of +0.032 ns at the fast corner. The clock
 tree is the designed one of the specification (section Clock tree and final
 utilization). A root buffer below the ``clk`` pad drives a trunk down the
 spine to its centre, and from there one branch buffer feeds each tap. The
@@ -673,17 +676,17 @@ before the tap whose flops arrive earliest and keeps the one that gives the
 smallest spread at the slow corner, here an ``sg13g2_buf_1`` before the
 north tap.
 
-The tapeout check on this layout in run 045's build, which extracts with the
+The tapeout check on this layout in run 047's build, which extracts with the
 via resistance of the kit's technology LEF as sign-off does, measured the
-routed arrivals of ``clk`` at 2.393 to 2.566 ns (spread 0.173 ns) at the slow
-corner and 0.996 to 1.140 ns (spread 0.144 ns) at the fast one. The model's
-slow tree delay of 2.554 ns lies inside that range, and both lie inside the
+routed arrivals of ``clk`` at 2.377 to 2.572 ns (spread 0.195 ns) at the slow
+corner and 1.007 to 1.112 ns (spread 0.105 ns) at the fast one. The model's
+slow tree delay of 2.560 ns lies inside that range, and both lie inside the
 2.2 to 2.7 ns of the specification, which the port budgets of *Hoylake-ARF
-timing constraints* assume. The model's fast tree delay of 1.132 ns lies
-inside the fast range too. For ``spi_sclk`` the check gave 1.249 to 1.262 ns
-at the slow corner, and the model's 1.247 ns lies 2 ps under it. The clock
-pins of the 109 gates are reached at 1.073 to 2.139 ns at the slow corner,
-ahead of their flops. The same check found the final layout at 55.83% of the
+timing constraints* assume. The model's fast tree delay of 1.105 ns lies
+inside the fast range too. For ``spi_sclk`` the check gave 1.286 to 1.296 ns
+at the slow corner, and the model's 1.281 ns lies 5 ps under it. The clock
+pins of the 109 gates are reached at 1.046 to 2.108 ns at the slow corner,
+ahead of their flops. The same check found the final layout at 55.81% of the
 core, with fill and decap left out, under the bound of 57%.
 
 ``make handoff-readback`` reads the views back in the layout tool
@@ -692,8 +695,8 @@ the abstract and then the slow, typical and fast models. It fails when a view
 does not read, when the abstract holds anything but one cell named
 ``hoylake_chip`` with signal and supply pins, when a model gives anything but
 one library of its corner's name holding that cell, or when a model's pins
-differ from the abstract's signal pins by name or direction. In run 045's
-build, ``make r2-handoff`` ran it on release 2.0's views. The abstract
+differ from the abstract's signal pins by name or direction. In run 047's
+build, it ran on release 2.0's views as a target of ``make r2-handoff``. The abstract
 gave one cell, ``hoylake_chip``, of 3,265.920 um square with 40 pins (36
 signal pins and the four supply nets). The models gave the libraries
 ``hoylake_chip_slow``, ``hoylake_chip_typical`` and ``hoylake_chip_fast``,
@@ -708,7 +711,8 @@ after 30,000 bytes in the other, and fails unless the read-back fails on each
 with a ``readback: FAIL`` line for that file. Run in release 2.0's copy of
 the tree after ``make r2-handoff``, it printed
 ``readback: FAIL hoylake_chip.lef did not read`` and
-``readback: FAIL hoylake_chip_fast.lib did not read``. The read-back checks
+``readback: FAIL hoylake_chip_fast.lib did not read``, each followed by the
+reader's error code. The read-back checks
 that the views parse and agree on their pins, not what their timing holds. No
 other tool has read the views. Of the views, only ``hoylake_chip.gds`` and
 ``constraints/*.sdc`` are copies of files that sign-off reads.

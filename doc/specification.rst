@@ -626,8 +626,9 @@ puts a delay cell in front of the tap whose sinks arrive earliest, trying a
 each followed by the balance rounds and taken back, and keeping the one with
 the smallest spread at the slow corner (``CLOCK_TAP_DELAY``, release 2.0
 only). A ``sg13g2_buf_1`` before the north tap took the slow spread from
-0.228 to 0.173 ns (run 043). The arrival stays inside 2.2 to 2.7 ns, so the
-port budgets stand.
+0.228 to 0.173 ns (run 043), and the release layout has 2.377 to 2.572 ns,
+a spread of 0.195 ns (run 047). The arrival stays inside 2.2 to 2.7 ns, so
+the port budgets stand.
 
 The constraints set no limit on clock-path slew (``set_max_transition
 -clock_path``). The tree's slews are held by the libraries' own limits, which

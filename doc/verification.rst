@@ -1421,6 +1421,24 @@ cycles, 10 frames of latency.
        write, so it equals the design's from the first clock edge of a
        reset.
 
+Results on the netlists
+-----------------------
+
+Run 044, the first clean ``make signoff`` of release 2.0 (commit bb2ce44),
+passed ``gatesim`` (24 of 24: every bench run on the synthesized and the
+final netlist, from three random starts and from all ones), ``equiv``,
+``rtl``, ``crossings`` and ``faults`` (2 of 2), and the project's
+``gate-scan`` (all six chains shifted and captured with no wrong bit),
+``gate-xcheck``, ``gate-bist`` (23 runs) and ``gate-duty``. Its
+``gate-scan-out`` failed. ``scan_out`` held 0 in every sample, but no chain
+end was ever 1 with ``test_mode`` low, so the run could not judge the gates.
+The SPI slave's flops, held in reset there while ``spi_cs_n`` is high, lay
+ahead of the datapath hold flop in its chain, which the run could then load
+only with 0 (specification, Test; ``runs/044_release_2_0_first_signoff.rst``).
+With the reset flops at the head of their chains the run passed on the new
+layout, with every chain end at 1 in 236 to 3,094 of 3,594 samples there.
+The release run is run 048.
+
 Weaknesses of the release 2.0 checks
 ------------------------------------
 
@@ -1434,6 +1452,12 @@ Weaknesses of the release 2.0 checks
   whose duty is already high (the bank reads, 25.3%) moves it by about 9
   points, which the bound still sees, while one in a larger group would be
   diluted. Groups were kept to eight gates or fewer for that reason.
+* ``make tapeout-badinput`` is release 1.0's. In release 2.0's copy its
+  bad scan-netlist input would not fail, because the scan netlist's
+  utilization is reported and not judged there (``FIXED_OUTLINE``).
+* The scan output run loads the reset flops from ``scan_in`` and takes the
+  last of them a cycle late, so it depends on the order of the reset flops
+  in their chains (specification, Test).
 * ``tb/unit`` and ``tb/frame_timer_tb.sv`` instance ``spi_regs``,
   ``frame_timer``, ``mbist`` and the SRAM wrappers by named ports and leave
   release 2.0's new ``scan_en`` ports open. No target runs the ``tb/unit``

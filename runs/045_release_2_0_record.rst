@@ -54,5 +54,7 @@ saving of 10.505 mW lies inside the plan's estimate of 8.95 to 11.15 mW.
 Not run here
 ------------
 
-The other checks of this layout are run 044's, and the release run is run
-047. IR was measured in run 046.
+The other checks of this layout are run 044's. IR was measured in run 046.
+The scan stitching was changed after this run (run 044's record), so the
+release layout is a different one: its figures were recorded again in run
+047, and the release run is run 048.

@@ -49,7 +49,7 @@ by +0.053 ns in sign-off (run 044), and its clock spread is 0.173 ns at the
 slow corner (run 043). The first clean `make signoff` (run 044, commit
 bb2ce44) stopped its power and IR checks on a configuration error, which
 commit 4078940 fixed. The release run, a clean `make signoff
-SIGNOFF_ARGS=--release`, is run 047. `make signoff` now builds and signs
+SIGNOFF_ARGS=--release`, is run 048. `make signoff` now builds and signs
 release 2.0, after rebuilding releases 1.0 to 1.2. Release 1.2's sign-off
 is `make signoff-1.2`. The figures in the table below are release 1.2's.
 
