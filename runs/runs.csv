@@ -60,3 +60,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 040,2026-12-26,91b1742,signoff PASS,0.884,0.000,0.088,0,0,3586454
 041,2026-12-26,431bb6f,signoff FAIL (faults),0.884,0.000,0.088,0,0,3586454
 042,2026-12-26,3353d2b,signoff PASS (release),0.884,0.000,0.088,0,0,3586454
+043,2026-12-26,587e187,final,0.684,0.000,0.059,0,not run,not kept
+043,2026-12-26,bb2ce44,final,0.660,0.000,0.046,0,0,3602678
+044,2026-12-26,bb2ce44,signoff FAIL (power ir goals),0.874,0.000,0.053,0,0,3602678
+045,2026-12-26,4078940,signoff partial (record),0.874,0.000,0.053,0,not run,3602678
+046,2026-12-26,bb2ce44,final (full-width via stacks; global route 1 edge over),0.512,0.000,0.038,1,not run,not kept
+047,2026-12-26,538a933,signoff partial (record),0.857,0.000,0.032,0,not run,3600902

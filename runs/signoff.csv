@@ -22,21 +22,21 @@ hoylake-2-0,bench_frame_cycles,5593
 hoylake-2-0,bench_lanes,4
 hoylake-2-0,bench_latency_frames,10
 hoylake-2-0,bench_update_cycles,174
-hoylake-2-0,cell_area_um2,1.31064e+06
+hoylake-2-0,cell_area_um2,1.30887e+06
 hoylake-2-0,core_area_um2,6.45241e+06
 hoylake-2-0,die_area_um2,1.06662e+07
-hoylake-2-0,excepted_endpoints,22036
+hoylake-2-0,excepted_endpoints,22032
 hoylake-2-0,exceptions,28
-hoylake-2-0,hold_slack_ns,0.052763
+hoylake-2-0,hold_slack_ns,0.032249
 hoylake-2-0,max_delays_ns,59.434
 hoylake-2-0,multicycles,49
 hoylake-2-0,period_ns,9.434
-hoylake-2-0,power_mw,29.0481
-hoylake-2-0,setup_slack_ns,0.87431
+hoylake-2-0,power_mw,28.9856
+hoylake-2-0,setup_slack_ns,0.856926
 hoylake-2-0,synth_cells,58090
-hoylake-2-0,timed_endpoints,95910
+hoylake-2-0,timed_endpoints,95908
 hoylake-2-0,update_budget_cycles,46
-hoylake-2-0,wire_length_um,4.39073e+06
+hoylake-2-0,wire_length_um,4.39786e+06
 hoylake-eco,bench_frame_cycles,5593
 hoylake-eco,bench_lanes,4
 hoylake-eco,bench_latency_frames,10
