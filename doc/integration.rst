@@ -254,16 +254,22 @@ not confirmed this in the I/O library. The six ``scan_out`` pads stand still
 at 0 in operation, as in release 1.2, and take about 1 nW each.
 
 The static drop of the release layout, with ideal supplies at the six pads
-of each rail, is measured in run 048. Release 1.2 gave 2.56 mV (0.214%) on
-``VDD`` and 4.03 mV (0.336%) on ``VSS`` in run 041, and the specification
-allows 1.6%. The analysis leaves out the pad cells' own current and
+of each rail, was 3.48 mV (0.290%) on ``VDD`` and 3.35 mV (0.279%) on
+``VSS`` in run 048, against 2.56 mV (0.214%) and 4.03 mV (0.336%) for release
+1.2 in run 041, and the specification allows 1.6%. The worst point on
+``VDD`` is a cell at (826.56, 1772.33), beside bank 4, and on ``VSS`` a leaf
+buffer of the tree at (2050.44, 1890.38), on the rail beside bank 5 that the
+grid's log flags as having no via up over two strap pitches. The analysis leaves out the pad cells' own current and
 ``IOVDD`` and ``IOVSS``, which feed no logic cell.
 
 Run 046 tried the grid with full-width via stacks from the Metal1 rails to
 the TopMetal1 straps on run 044's layout, not on the release layout. The
 drop fell from 0.189% to 0.171% on ``VDD`` and from 0.260% to 0.218% on
 ``VSS``, but the global route overflowed one gcell edge, so the grid keeps
-its stacks of three cuts.
+its stacks of three cuts. Run 046's ``VDD`` figure on run 044's layout is
+lower than run 048's on the release layout at the same worst point (0.189%
+against 0.290%), which we have not traced. Run 046 ran the check from a copy
+of the configuration, and the two layouts differ.
 
 Where the power goes
 --------------------
@@ -505,10 +511,9 @@ start, and a second request during a run is ignored. After the run the
 datapath initializes again and takes frames as after a reset. In run 044,
 sign-off's gate-level check ran the bench's ``bist`` run on the final netlist
 of run 044's layout four times, and each passed with two BIST runs of 10,255
-cycles. On the release layout, whose scan chains differ, that check is part
-of run 048. ``make gate-bist``, which also flags a stuck bit in each SRAM
-alone (23 runs), passed on release 1.2's final netlist in run 041, and we
-have no result of it on release 2.0's.
+cycles. On the release layout the same check passed in run 048, and ``make
+gate-bist``, which also flags a stuck bit in each SRAM alone, passed its 23
+runs on the release layout's final netlist in run 048.
 
 How they are made
 =================
