@@ -104,7 +104,7 @@ figures (run 042) stand beside them.
   2.0 checks).
 - Mutants of release 2.0's draw that survive the bench: 5 and 18 (as
   release 1.0's 5 and 16) and control 93 change nothing at the pins. Mutant 6
-  (``wram_en`` stuck at 1) is caught by the gate-duty check, run once by
+  (`wram_en` stuck at 1) is caught by the gate-duty check, run once by
   hand, which the sign-off draw does not run.
 - The static drop on VSS: full-width via stacks would take it from 0.260% to
   0.218% on run 044's layout but overflow one gcell edge, so the three-cut
