@@ -1437,7 +1437,7 @@ ahead of the datapath hold flop in its chain, which the run could then load
 only with 0 (specification, Test; ``runs/044_release_2_0_first_signoff.rst``).
 With the reset flops at the head of their chains the run passed on the new
 layout, with every chain end at 1 in 236 to 3,094 of 3,594 samples there.
-The release run is run 048.
+The release runs are runs 048 and 049.
 
 Weaknesses of the release 2.0 checks
 ------------------------------------

@@ -57,4 +57,4 @@ Not run here
 The other checks of this layout are run 044's. IR was measured in run 046.
 The scan stitching was changed after this run (run 044's record), so the
 release layout is a different one: its figures were recorded again in run
-047, and the release run is run 048.
+047, and the release runs are runs 048 and 049.

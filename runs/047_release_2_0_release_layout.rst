@@ -9,7 +9,8 @@ follow came out differently, so every layout figure moved a little.
 
 Sign-off's recording checks ran on it in the build of the project's work
 tree, with ``--record``, to renew ``runs/signoff.csv`` for the release run
-(run 048, the clean checkout of the same commit):
+(runs 048 and 049, clean checkouts of commit 538a933 and of the commit
+that added these rows):
 
 .. code-block:: text
 
