@@ -9,8 +9,8 @@ follow came out differently, so every layout figure moved a little.
 
 Sign-off's recording checks ran on it in the build of the project's work
 tree, with ``--record``, to renew ``runs/signoff.csv`` for the release run
-(runs 048 and 049, clean checkouts of commit 538a933 and of the commit
-that added these rows):
+(run 049, a clean checkout of the commit that added these rows; run 048, a
+clean checkout of commit 538a933, still held run 045's rows):
 
 .. code-block:: text
 
