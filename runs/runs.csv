@@ -66,3 +66,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 045,2026-12-26,4078940,signoff partial (record),0.874,0.000,0.053,0,not run,3602678
 046,2026-12-26,bb2ce44,final (full-width via stacks; global route 1 edge over),0.512,0.000,0.038,1,not run,not kept
 047,2026-12-26,538a933,signoff partial (record),0.857,0.000,0.032,0,not run,3600902
+048,2026-12-26,538a933,signoff FAIL (record),0.857,0.000,0.032,0,0,3600902
+049,2026-12-26,e4c60e3,signoff PASS (release),0.857,0.000,0.032,0,0,3600902

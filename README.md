@@ -19,13 +19,16 @@ and fill. The clock tree is designed from the data flow: a trunk from the
 the two lane channels, with the routed tree balanced again (runs 012, 016,
 038 and 043).
 
-**Release 2.0 is not signed off yet.** Run 048, a clean-checkout `make
-signoff SIGNOFF_ARGS=--release` of commit 538a933, passed every sign-off
-check but the record, which held the count of excepted endpoints of an
-earlier layout (22,036 against 22,032), and the tapeout check, the four
-gate-level runs and the gate-duty check passed on its final netlist. The
-release layout's own figures were recorded in run 047 (commit e4c60e3). Run
-049, the same command on a clean checkout of e4c60e3, was started to sign it off with the release bars, and its result is not in this commit.
+**Release 2.0 is signed off.** A clean-checkout `make signoff
+SIGNOFF_ARGS=--release` of commit e4c60e3 (run 049, 61 minutes) rebuilt
+releases 1.0, 1.1 and 1.2 with the final DEFs of runs 039, 040 and 042,
+built release 2.0 and gave SIGNOFF PASS with the release bars: 31
+checks passed, three not applicable, the record within its bounds of run
+047's rows and `signoff/pending` empty. Both power goals are met (28.99 mW
+against 32.0 mW, pads 1.33 mW against 1.4 mW), and the tapeout check, the
+four gate-level runs and the gate-duty check passed on its final netlist.
+The clean run before it (run 048, commit 538a933) passed every check but the
+record, whose rows were those of an earlier layout.
 
 Release 2.0 is a new RTL freeze for power: 57 more clock gates, 109 in all,
 on the registers that seldom load, with release 1.2's function at the pins,
@@ -85,7 +88,7 @@ figures (run 042) stand beside them.
 | coverage | 90% lines and branches | 99.26% lines, 96.34% branches | 99.2%, 98.6% | sign-off coverage, run 048 |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (survivors 5, 6, 18 and 93) | 27 of 30 and 20 of 20 | sign-off mutants, run 048 |
 | faults | each caught | 2 of 2 | 2 of 2 | sign-off faults, run 048 |
-| full sign-off | SIGNOFF PASS | run 048: 30 passed, record failed (rows of an earlier layout); run 049: not in this commit | SIGNOFF PASS with the release bars | run 049, commit e4c60e3 |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 passed; tapeout check and own checks passed | SIGNOFF PASS with the release bars | run 049, commit e4c60e3 |
 
 ## Open
 
