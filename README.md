@@ -20,7 +20,7 @@ the two lane channels, with the routed tree balanced again (runs 012, 016,
 038 and 043).
 
 **Release 2.0 is signed off.** A clean-checkout `make signoff
-SIGNOFF_ARGS=--release` of commit e4c60e3 (run 049, 61 minutes) rebuilt
+SIGNOFF_ARGS=--release` of commit e4c60e3 (run 049, 62 minutes) rebuilt
 releases 1.0, 1.1 and 1.2 with the final DEFs of runs 039, 040 and 042,
 built release 2.0 and gave SIGNOFF PASS with the release bars: 31
 checks passed, three not applicable, the record within its bounds of run
