@@ -48,8 +48,7 @@ stitching, and the lock floor of release 1.1 stands in the RTL.
 
 Releases 1.0, 1.1 and 1.2 still rebuild from the frozen RTL and scripts:
 `make releases-1x` rebuilt all three with the final DEFs of runs 039, 040 and
-042, byte for byte, in a clean clone of commit bb2ce44 and again inside run
-048. Their sign-offs are `make signoff-1.0`, `make signoff-1.1` and `make
+042, byte for byte, in a clean clone of commit bb2ce44 and again inside runs 048 and 049. Their sign-offs are `make signoff-1.0`, `make signoff-1.1` and `make
 signoff-1.2`, as in runs 039, 040 and 042.
 
 ## Targets and results
