@@ -33,7 +33,7 @@ Commands and times
 =======================================================  ====================  ==========
 command                                                  where                 time
 =======================================================  ====================  ==========
-``git clone`` of commit 91b1742, ``build`` empty         ``/work/clean``
+``git clone`` of commit 91b1742, ``build`` empty         a new folder
 ``make -j 2 signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``  clean checkout     92 min
 ``make eco-handoff``                                     the same build        22 s
 ``bash .ci/run`` on a fresh clone of 91b1742             empty ``HOME``        9 min 16 s

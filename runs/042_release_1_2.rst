@@ -33,7 +33,7 @@ Commands and times
 ===========================================================  ==================  ==========
 command                                                      where               time
 ===========================================================  ==================  ==========
-``git clone`` of commit 3353d2b, ``build`` empty             ``/work/clean042``
+``git clone`` of commit 3353d2b, ``build`` empty             a new folder
 ``make -j 2 signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``  clean checkout      98 min
 ``make hold-handoff``                                        the same build      25 s
 ``bash .ci/run`` on a fresh clone of d27f0f4                 empty ``HOME``      7 min 43 s

@@ -27,10 +27,13 @@ and 042, built release 2.0's copy, synthesis, layout and GDS (final DEF
    SIGNOFF PASS hoylake-2-0: 31 passed; not applicable: frozen, rebuilt, levels
    SCAN PASS
    XCHECK PASS
-   gate-bist: 23 runs passed on /work/clean49/build/r2/layout/final.v
+   gate-bist: 23 runs passed on build/r2/layout/final.v
    SCANOUT PASS
    gate-duty: PASS
    make signoff: release 2.0 sign-off and own checks passed
+
+The gate-bist line gives the netlist's path relative to the clone, where the
+log named the clone's folder on the machine.
 
 The report's ``release`` field is true, and ``signoff/pending`` is empty.
 The figures are run 048's, since the layout is the same: setup +0.857 ns at
