@@ -281,6 +281,9 @@ $(PICTURE): $(LAYOUT_DIR)/detail_place.odb flow/picture.py
 # Tool includes beyond the flow's, such as the equivalence job
 include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 
+# Unit benches of tb/unit, on release 1.0's RTL
+include tests/unit.mk
+
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
 CI_STEPS := function flow timing equivalence early floorplan eco hold \

@@ -319,6 +319,120 @@ The ``resets`` and ``bist`` runs replay the ``workload`` case and the
 ``+cases=DIR`` reads the cases from another folder. Release 1.1's entry is
 written by make (see Release 1.1, The patched copy).
 
+Unit benches
+============
+
+The benches in ``tb/unit`` drive a single group of the chip from its own
+ports and check it in more depth than the chip bench can from the pins. They
+were written for release 1.0's RTL and run on ``rtl/``. Release 2.0's RTL
+(``release2/rtl``) adds ``scan_en`` ports to several units, among them
+``spi_regs``, ``frame_timer``, ``cov_store``, ``rls_ctrl`` and the SRAM
+wrappers. The benches connect their units by named ports and leave those new
+ports open, so release 2.0 is not their target.
+
+Benches
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - bench
+     - top and design
+     - runs and pass rule
+   * - ``ctrl_core``
+     - ``ctrl_core_tb``, ``hoylake_core``
+     - SPI access, initialization, soft reset and BIST from the register and
+       from the pin, a BIST with stuck read bits, and the SRAM enables around
+       every ``BIST_EN`` change. ``BENCH PASS``.
+   * - ``ctrl_mbist``
+     - ``ctrl_mbist_tb``, ``mbist`` and ``reset_ctrl`` with the eleven SRAM
+       wrappers
+     - Three BIST runs among random traffic, one with a stuck bit and upset
+       words. ``BENCH PASS``.
+   * - ``ctrl_reset``
+     - ``ctrl_reset_tb``, ``reset_sync``, ``reset_ctrl``, ``init_seq``
+     - Reset release, soft reset, BIST hold and test mode. ``BENCH PASS``.
+   * - ``ctrl_spi``
+     - ``ctrl_spi_tb``, ``spi_regs``
+     - Register map, clamps, control pulses, the copies taken at
+       ``frame_done``, write latency and transfers cut by ``rst_n``.
+       ``BENCH PASS``.
+   * - ``front``
+     - ``front_tb``, ``frontend``
+     - The 14 cases of ``front_case.py suite``, each with its own plusargs.
+       Each run must give ``BENCH PASS``, and ``front_case.py check`` must
+       then find its log equal to the model.
+   * - ``rls_engine``
+     - ``rls_engine_unit_tb``, ``rls_engine``
+     - Steady and stress vectors, and the frame restart (``+overrun``) on the
+       steady vectors. Every ``P`` and ``w`` word is compared after each
+       frame. ``UNIT PASS``.
+   * - ``rls_shift_write``
+     - ``rls_shift_write_tb`` around ``rls_engine_unit_tb``
+     - ``RLS_SHIFT`` changed in pass 2 of every full update, on the steady and
+       stress vectors. ``SHIFT PASS``.
+
+Running them
+------------
+
+``make unit`` runs every bench in turn, each in its own folder
+``$(BUILD)/unit/NAME``, prints one line per bench with its result and time,
+and fails if any bench fails. ``make unit-NAME`` runs one bench. A run
+passes only on exit 0 with the bench's pass line in its log, so a missing
+file, a compile error, a crash, an ``$error``, a time-out (600 s a run) or a
+log without the pass line fails the bench.
+
+The control benches have no file list of their own. They take the design
+files and kit models of the chip bench's ``tb/files.f``, without its bench
+files. The periphery and datapath benches use ``front_files.f`` and
+``rls_unit_files.f``. The datapath vectors are written by
+``rls_unit_vectors.py`` in each bench's folder: ``steady 12 1`` (288 full
+updates) and ``stress 12 5`` (282 full updates, the set of design review
+R2-2). ``UNIT_RTL`` names another RTL folder for all the benches.
+
+``make unit-badinput`` copies the RTL into ``$(BUILD)/unit/badinput`` and
+makes ``spi_regs`` take its datapath copies in every cycle instead of at
+``frame_done``. It passes only if ``ctrl_spi`` then fails with its
+``cfg_s`` check.
+
+Results
+-------
+
+``make unit`` on the RTL and benches of commit ``ae57666`` passed all seven
+benches in 48 s. Times are those that the target printed for each bench,
+compilation included.
+
+===================  ======  ======  =====================================================
+bench                result  time    figures
+===================  ======  ======  =====================================================
+``ctrl_core``        pass    1.5 s
+``ctrl_mbist``       pass    0.2 s   run 1 busy for 10,252 cycles
+``ctrl_reset``       pass    0.1 s
+``ctrl_spi``         pass    0.1 s   write latency 4 clk cycles
+``front``            pass    43.6 s  14 of 14 cases, 4,084 to 13,464 values compared a case
+``rls_engine``       pass    1.6 s   384 channel updates compared a run, 174 update cycles
+``rls_shift_write``  pass    1.3 s   288 and 282 updates with ``RLS_SHIFT`` changed
+===================  ======  ======  =====================================================
+
+``make unit-badinput`` passed: ``ctrl_spi`` ended with ``BENCH FAIL 5
+errors``, the first ``MISMATCH cfg_s before frame_done: got 0000000a want
+0000000c``. On copies of the RTL with a file removed, with a syntax error
+and with the notch's weight step halved, the benches concerned failed as
+well, the last in the model check of ``front``.
+
+The kit's SRAM models report ``$hold`` timing checks in every ``front`` run,
+900 lines a log, because ``front_files.f`` does not define ``FUNCTIONAL`` and
+the zero-delay RTL changes the SRAM inputs in the time step of the clock
+edge. The bench and the model check pass regardless.
+
+The benches were also tried once by hand on release 2.0's RTL
+(``UNIT_RTL=release2/rtl``), where five passed and two failed: ``ctrl_core``
+on release 2.0's read-data assertion in the SRAM wrappers, although it printed
+``BENCH PASS``, and ``front`` in the model check of its case ``amplitude_step``
+(138 of 13,464 values, from frame 159). That run is not part of the target,
+and the causes were not looked into further.
+
 Release 1.1
 ===========
 
@@ -1460,8 +1574,9 @@ Weaknesses of the release 2.0 checks
   in their chains (specification, Test).
 * ``tb/unit`` and ``tb/frame_timer_tb.sv`` instance ``spi_regs``,
   ``frame_timer``, ``mbist`` and the SRAM wrappers by named ports and leave
-  release 2.0's new ``scan_en`` ports open. No target runs the ``tb/unit``
-  benches. ``make frame-timer-badinput`` in release 2.0's copy passes, with
+  release 2.0's new ``scan_en`` ports open. ``make unit`` therefore runs the
+  ``tb/unit`` benches on release 1.0's RTL (section Unit benches), and no
+  target runs them on release 2.0's. ``make frame-timer-badinput`` in release 2.0's copy passes, with
   its three faults caught, although the timer's slot gate then sees an
   unknown test enable whenever its enable is low.
 
