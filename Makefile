@@ -82,6 +82,15 @@ $(LAYOUT_DIR)/$(1)_$(2).timing.rpt: $(LAYOUT_DIR)/$(1).odb $$(SDC_$(2)) flow/rep
 endef
 $(foreach stage,$(STAGES),$(foreach mode,$(MODES),$(eval $(call timing_rule,$(stage),$(mode)))))
 
+# Hold on the north SRAMs' inputs, at a stage's global route or on the
+# final database's extracted wires
+.PHONY: sram-hold-global_route sram-hold-final
+sram-hold-final: $(LAYOUT_DIR)/final_func.corners.summary
+sram-hold-global_route sram-hold-final: sram-hold-%: $(LAYOUT_DIR)/%.odb flow/report_sram_hold.tcl $(LAYOUT_COMMON)
+	REPORT_STAGE=$* REPORT_SDC=$(SDC_func) $(PNR_RUN) flow/report_sram_hold.tcl > $(LAYOUT_DIR)/$*.sram_hold.log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/$*.sram_hold.log; exit 1; }
+	@grep "^sram_hold:" $(LAYOUT_DIR)/$*.sram_hold.log
+
 #----------------------------------------------------------------------------
 # Back end
 #----------------------------------------------------------------------------
@@ -286,8 +295,11 @@ include tests/unit.mk
 
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
-CI_STEPS := function flow timing equivalence early floorplan eco hold \
-  r2-function r2-flow r2-timing r2-equivalence r2-early r2-floorplan
+# The older releases keep their function steps, and the flow steps run on
+# the newest layout, release 3.0's. Their DEF comparisons (make releases)
+# stay out of CI.
+CI_STEPS := function eco hold r2-function \
+  r3-flow r3-timing r3-equivalence r3-early r3-floorplan
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
 # Coverage runs since RTL freeze.
@@ -793,7 +805,7 @@ include $(wildcard release2/tb/*.mk)
 RELEASE_1_2_DEF_SHA256 := eco/release_1_2_def.sha256
 
 .PHONY: ci-r2-function ci-r2-flow ci-r2-timing ci-r2-equivalence ci-r2-floorplan ci-r2-early
-.PHONY: r2-tree r2-synth r2-place r2 r2-gds r2-diff r2-handoff release-1.2-def releases-1x signoff-1.2 ci-r2
+.PHONY: r2-tree r2-synth r2-place r2 r2-gds r2-diff r2-handoff release-1.2-def releases-1x signoff-1.2 signoff-2.0 ci-r2
 
 $(R2_TREE)/.copied: $(HOLD_TREE)/.patched $(R2_SOURCES)
 	@test -d release2/rtl || { echo "release2/rtl is missing"; exit 1; }
@@ -846,7 +858,7 @@ releases-1x: release-1.0-def release-1.1-def release-1.2-def
 # runs on its final netlist, all made in the copy.
 R2_GATE_CHECKS := $(HOLD_GATE_CHECKS) gate-duty
 
-signoff: releases-1x r2-tree r2 r2-gds
+signoff-2.0: releases-1x r2-tree r2 r2-gds
 	@status=0; \
 	signoff run $(R2_SIGNOFF_CONFIG) $(R2_SIGNOFF_VARS) --out $(R2_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(R2_MAKE) tapeout || status=1; \
@@ -888,3 +900,87 @@ ci-r2-early:
 .PHONY: r2-gate-duty r2-gate-duty-badinput r2-notch-badinput
 r2-gate-duty r2-gate-duty-badinput r2-notch-badinput: r2-%: $(R2_TREE)/.copied
 	$(R2_MAKE) $*
+
+#----------------------------------------------------------------------------
+# Release 3.0: release 2.0's netlist in the compact outline
+#----------------------------------------------------------------------------
+
+# Release 3.0 is built in release 2.0's copy of the tree, in a build folder
+# of its own, with the compact outline's floorplan (flow/settings.tcl).
+R3_BUILD   := $(BUILD)/r3
+R3_LAYOUT  := $(R3_BUILD)/layout
+R3_SIGNOFF_CONFIG := signoff/hoylake_3_0.toml
+R3_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_3_0
+R3_SIGNOFF_VARS = $(R2_SIGNOFF_VARS)
+R3_OUTLINE ?= square
+R3_FLOW_VARS := $(filter-out FIXED_OUTLINE=%,$(R2_FLOW_VARS)) COMPACT_OUTLINE=$(R3_OUTLINE)
+R3_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R2_TREE) BUILD=$(abspath $(R3_BUILD)) $(R3_FLOW_VARS)
+
+.PHONY: r3-synth r3-floorplan r3-place r3-route r3 r3-gds r3-regions r3-handoff r3-enables
+.PHONY: release-2.0-def releases signoff
+.PHONY: ci-r3-flow ci-r3-timing ci-r3-equivalence ci-r3-floorplan ci-r3-early
+
+r3-synth: $(R2_TREE)/.copied
+	$(R3_MAKE) synth
+
+r3-floorplan: $(R2_TREE)/.copied
+	$(R3_MAKE) floorplan
+
+r3-place: $(R2_TREE)/.copied
+	$(R3_MAKE) place
+
+r3-route: $(R2_TREE)/.copied
+	$(R3_MAKE) $(abspath $(R3_LAYOUT))/global_route.odb
+
+r3: $(R2_TREE)/.copied
+	$(R3_MAKE) final
+
+r3-gds: r3
+	$(R3_MAKE) gds
+
+# Cell area by unit and floorplan region of release 3.0's final layout
+r3-regions: r3
+	python3 flow/unit_regions.py $(R3_LAYOUT)/final.v $(R3_LAYOUT)/final.def \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef | tee $(R3_LAYOUT)/regions.txt
+
+# The rebuilt release 2.0 layout must be run 049's, byte for byte.
+RELEASE_2_0_DEF_SHA256 := eco/release_2_0_def.sha256
+
+release-2.0-def: r2
+	@expected=$$(cut -d ' ' -f 1 $(RELEASE_2_0_DEF_SHA256)); \
+	built=$$(sha256sum < $(R2_LAYOUT)/final.def | cut -d ' ' -f 1); \
+	if [ "$$built" = "$$expected" ]; then echo "release 2.0 DEF: $$built, equal to run 049's"; \
+	else echo "release 2.0 DEF: $$built, run 049's was $$expected"; exit 1; fi
+
+# Every older release rebuilt by its own flow and compared with its run
+releases: releases-1x release-2.0-def
+
+# Release 3.0's sign-off: its configuration's sign-off on release 3.0's
+# build, then the tapeout checks and the gate-level runs on its final
+# netlist, all made in the copy
+signoff: r2-tree r3 r3-gds
+	@status=0; \
+	signoff run $(R3_SIGNOFF_CONFIG) $(R3_SIGNOFF_VARS) --out $(R3_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(R3_MAKE) tapeout || status=1; \
+	for check in $(R2_GATE_CHECKS); do \
+	  $(R3_MAKE) $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: release 3.0 sign-off and own checks passed"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+# Hand-off views, figures and read-back, and the clock gate enables, of
+# release 3.0's layout
+r3-handoff: r3 r3-gds
+	$(R3_MAKE) handoff handoff-figures handoff-readback
+
+r3-enables: r3
+	$(R3_MAKE) enables
+
+# Release 3.0's flow steps for CI, as release 2.0's, in release 3.0's build
+ci-r3-flow ci-r3-timing ci-r3-equivalence ci-r3-floorplan: ci-r3-%: $(R2_TREE)/.copied
+	$(R3_MAKE) ci-$*
+
+ci-r3-early:
+	signoff run $(R3_SIGNOFF_CONFIG) $(R3_SIGNOFF_VARS) --early $(R3_BUILD)/ci/layout/detail_place.def \
+	  --out $(BUILD)/signoff/ci-r3-early -j 4

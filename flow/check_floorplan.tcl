@@ -252,6 +252,9 @@ if {$group eq "targets"} {
   if {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE) ne ""} {
     note "utilization" [format "%.2f%% of the core at the scan netlist, in release %s's outline (reported only)" \
       $utilization $::env(FIXED_OUTLINE)]
+  } elseif {$compact_outline} {
+    note "utilization" [format "%.2f%% of the core at the scan netlist, the compact outline's starting figure (reported only)" \
+      $utilization]
   } else {
     record "utilization" [expr {abs($utilization - 53.0) <= 0.5}] \
       [format "%.2f%% of the core at the scan netlist, target 53 +- 0.5" $utilization]

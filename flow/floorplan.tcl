@@ -7,10 +7,11 @@ read_verilog $netlist
 link_design $design_top
 
 # Die and rows
-set core_top [expr {$die_side - $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+set core_top   [expr {$die_height - $core_margin}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_margin $core_margin $core_top $core_top]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
 
 # Tracks
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -28,12 +29,12 @@ make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
 # the corners, so no two pads abut and filler always stands between them.
 set pad_width  80.0
 set row_start  [expr {$io_offset + 180.0}]
-set row_length [expr {$die_side - 2 * $row_start}]
-foreach {row pads reversed} [list \
-    IO_NORTH $pads_north 0 \
-    IO_SOUTH $pads_south 0 \
-    IO_EAST  $pads_east  1 \
-    IO_WEST  $pads_west  1] {
+foreach {row pads reversed die_length} [list \
+    IO_NORTH $pads_north 0 $die_width \
+    IO_SOUTH $pads_south 0 $die_width \
+    IO_EAST  $pads_east  1 $die_height \
+    IO_WEST  $pads_west  1 $die_height] {
+  set row_length [expr {$die_length - 2 * $row_start}]
   if {$reversed} {
     set pads [lreverse $pads]
   }

@@ -85,7 +85,23 @@ set layout_dont_use {
 # row height and the site width, so the rows fill the core exactly.
 set core_side   2540.16
 set core_margin 362.88
-set die_side    [expr {$core_side + 2 * $core_margin}]
+
+set core_width  $core_side
+set core_height $core_side
+
+# Release 3.0's compact outline (doc/release_3_0_plan.rst). The square core
+# is the 30.24 um step of 75, the largest below 9.0 mm2 of die. The tall one
+# trades 17.76 um of width for 30.24 um of height in the north channel.
+set compact_outline [expr {[info exists ::env(COMPACT_OUTLINE)] && $::env(COMPACT_OUTLINE) ni {"" 0}}]
+if {$compact_outline} {
+  switch $::env(COMPACT_OUTLINE) {
+    square  { set core_width 2268.00; set core_height 2268.00 }
+    tall    { set core_width 2250.24; set core_height 2298.24 }
+    default { error "COMPACT_OUTLINE is square or tall, not $::env(COMPACT_OUTLINE)" }
+  }
+}
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set io_offset   140.0
 set bondpad_offset {5.0 -70.0}
 set site        CoreSite
@@ -146,6 +162,15 @@ set south_strip    160.0
 set lane_channel   180.0
 set bank_gap       20.0
 set north_channel  120.0
+
+# The compact outline takes its height from the south strip, which held 2%
+# of the cells, and from the north channel. The strips beside the field
+# share what its width leaves.
+if {$compact_outline} {
+  set field_west    [expr {$core_width == 2268.00 ? 365.0 : 356.0}]
+  set south_strip   40.0
+  set north_channel 110.0
+}
 
 # Power grid
 set ring_width      10.0
