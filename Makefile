@@ -293,6 +293,9 @@ include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 # Unit benches of tb/unit, on release 1.0's RTL
 include tests/unit.mk
 
+# Routing congestion map of a stage's global route
+include flow/congestion.mk
+
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
 # The older releases keep their function steps, and the flow steps run on
