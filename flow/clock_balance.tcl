@@ -149,6 +149,20 @@ proc early_tap {arrivals} {
   return $early
 }
 
+# Violations that the last detailed route left, from its report
+proc router_violations {} {
+  global layout_dir
+  set violations 0
+  set report [open $layout_dir/clock_balance.drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+  return $violations
+}
+
 # Delay cell in front of a tap
 # The cell goes as near the tap as it fits and drives the tap alone. The
 # rows are full of decap and fill by now, and the legalizer refuses to move
@@ -243,6 +257,7 @@ proc delay_tap {tap_name cell} {
     source $::env(TRUNK_ROUTING_HOOK)
   }
   global_route -end_incremental
+  file delete $layout_dir/clock_balance.drc.rpt
   detailed_route -output_drc $layout_dir/clock_balance.drc.rpt -verbose 0
   return $delay
 }
@@ -261,15 +276,9 @@ if {[info exists ::env(CLOCK_BALANCE_HOOK)] && $::env(CLOCK_BALANCE_HOOK) ne ""}
 }
 
 # The router goes over what the rounds left
+file delete $layout_dir/clock_balance.drc.rpt
 detailed_route -output_drc $layout_dir/clock_balance.drc.rpt -verbose 1
-set violations 0
-set report [open $layout_dir/clock_balance.drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
+set violations [router_violations]
 puts "clock_balance: $violations router violations"
 puts "antenna: [check_antennas -report_file $layout_dir/clock_balance.antenna.rpt] nets over the limit after the clock balance"
 
