@@ -17,7 +17,9 @@ proc balance_tree {} {
 # corner, which the rounds take up only partly, leaf by leaf. Each delay cell
 # is tried in front of the tap with the earliest median arrival, followed by
 # the rounds, and taken back again, as are the rounds alone. The choice with
-# the smallest slow-corner spread is then made for good.
+# the smallest slow-corner spread is then made for good. A cell whose wires
+# the router cannot finish clean is no choice: release 3.0's lower tap left
+# its delay cell's pin between the rails and the trunk's via stack.
 if {[info exists ::env(CLOCK_TAP_DELAY)] && $::env(CLOCK_TAP_DELAY) ne "" && $::env(CLOCK_TAP_DELAY) ne "0"} {
   set arrivals [tap_arrivals]
   set early [early_tap $arrivals]
@@ -33,6 +35,12 @@ if {[info exists ::env(CLOCK_TAP_DELAY)] && $::env(CLOCK_TAP_DELAY) ne "" && $::
     begin_trial
     if {$cell ne "none"} {
       delay_tap $early $cell
+      set violations [router_violations]
+      if {$violations > 0} {
+        puts "clock_balance: trial $cell before $early dropped, its route left $violations router violations"
+        end_trial -undo
+        continue
+      }
     }
     balance_tree
     set trial [tap_arrivals]
