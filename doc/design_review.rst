@@ -547,3 +547,140 @@ The plan was fixed as follows before the RTL was written.
      - Sign-off ``power`` on the release layout: 28.99 mW against release
        1.2's 39.55 mW, a saving of 10.57 mW inside the estimate (run 047;
        integration notes, Finer clock gating, measured).
+
+Release 3.0
+===========
+
+The plan of release 3.0's compact outline (``doc/release_3_0_plan.rst``) was
+read before any placement by a reviewer who had no part in it and got only
+the specification, the interface document, the plan and release 2.0's run
+records (runs 043 to 049). The reviewer worked through routing capacity in
+the lane channels, spine and north channel, the west-to-east crossing and
+the broadcast, the north tap and release 2.0's thinnest hold path, the drop
+at the core's corners, pad pitch and TM2.bR, spares and decap, and the scan
+chains after a new placement. Three cases held up as planned: the outline's
+arithmetic (75 steps, a die of 8.96 mm2, a start of 67.1%), the pad pitch
+with TM2.bR (bond pads 37 um apart on the south side, the ring's 5 um gap as
+in release 2.0), and decap (about 92% expected). The plan was changed as
+follows before the trial, and each row names the run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R6-1
+     - The north channel and strip have 482,000 um2 of room for release
+       2.0's 395,000 um2 of cells there (82%), and the channel's horizontal
+       tracks fall from 547 to 232 a layer.
+     - high
+     - The trial runs the review's tall outline (core 2,250.24 x
+       2,298.24 um, die 8,999,424 um2, north channel 147.43 um) beside the
+       square, and the outline with the lower north density and no gcell
+       over capacity is taken.
+     - Run 050 (trial, both outlines): ``flow/unit_regions.py`` on the
+       routed placement.
+   * - R6-2
+     - The strips beside row 1 cannot take the north's cells at "about
+       49%", and the plan had no table of each unit's region and density.
+     - high
+     - The plan gives each region's room, and the trial measures each
+       unit's region and each region's density.
+     - Run 050: region densities from ``flow/unit_regions.py``, and the
+       global route's overflow at the channel mouths.
+   * - R6-3
+     - Horizontal capacity on the lower metals across the field falls by a
+       third, and the plan gave no demand for the lane channels and spine.
+     - medium
+     - Judged at the trial's global route with release 2.0's layer
+       adjustments unchanged.
+     - Run 050: gcell edges over capacity after the global route, and the
+       congestion map.
+   * - R6-4
+     - The west-to-east crossing is about 136 um shorter, not 272 um, and
+       cells that leave the north lengthen the broadcast and blanking's
+       paths to its SRAM.
+     - medium
+     - The plan's figure is corrected. The trial lists the worst setup
+       paths at placement and global route.
+     - Run 050: placed setup in func and bist, and setup at global route,
+       beside release 2.0's +0.704 and +0.497 ns.
+   * - R6-5
+     - Release 2.0's +0.032 ns hold into the blanking SRAM comes from the
+       north tap's delay cell, which makes the SRAM clock 0.095 ns later
+       than the register's (run 047). The trial times only setup.
+     - high
+     - ``flow/report_sram_hold.tcl`` reports hold on every input pin of the
+       three north SRAMs, at global route and on the final database, with
+       the worst path's launch and capture clocks.
+     - Run 050: at least +0.05 ns on every pin at global route. The final
+       layout's report and sign-off hold at the fast corner.
+   * - R6-6
+     - Release 2.0's slow spread was 0.195 ns, every tap's load changes, and
+       the delay cell before the earliest tap must be chosen again.
+     - medium
+     - ``CLOCK_TAP_DELAY`` stays on for release 3.0, so the balance stage
+       tries its cells on the new tree. The plan gives each tap's band.
+     - Run 050: each tap's direct clock pins. The tapeout check's spread
+       at both corners and the arrival at the final layout.
+   * - R6-7
+     - The drop's worst points in release 2.0 were local, at rails beside
+       macros with no via up (PDN-0257), not in the middle of the core, and
+       the plan had no supply pad map.
+     - low
+     - The plan gives the supply pads' distances and drops the claim.
+     - Run 050: PDN-0257 count at the grid stage. Sign-off ``ir`` at the
+       final layout, 1.6% or less per rail.
+   * - R6-8
+     - The pad gaps of 26.99 um and half gaps of 13.49 um are not sums of
+       the kit's I/O fillers.
+     - note
+     - The floorplan rounds every pad to a whole micron, which the 1 um
+       filler completes (``pads.txt`` lists the positions).
+     - Sign-off ``drc`` and ``lvs`` on the merged GDS, and the tapeout
+       check's TM2.bR count.
+   * - R6-9
+     - Scan chains are stitched again by location, and run 044 showed that
+       a new order can break the scan output run.
+     - medium
+     - ``SCAN_RESET_FIRST`` and ``SCAN_OUT_GATE`` stay on for release 3.0,
+       and the record rows are taken from release 3.0's own layout before
+       the release run.
+     - ``gate-scan`` and ``gate-scan-out`` on the final netlist in ``make
+       signoff``, and the record check of the release run.
+   * - R6-10
+     - The final utilization has 1.13 points of margin, and release 2.0's
+       checks hold the final layout to 57%, below release 3.0's start.
+     - medium
+     - With ``COMPACT_OUTLINE`` the tapeout check holds the final figure to
+       four points above the scan netlist's, and the configuration is
+       ``signoff/hoylake_3_0.toml``.
+     - The tapeout check's utilization lines at the final layout.
+   * - R6-11
+     - The plan did not state the spare groups' pitch.
+     - low
+     - The spares stage keeps its pitch of 180 um and its reach of 200 um.
+     - The tapeout check's spares and decap lines.
+   * - R6-12
+     - Turned by 90 degrees, a small SRAM fits in a strip, and the delay
+       line beside blanking would free about 58,000 um2 of the north.
+     - low
+     - The plan gives the reason to keep them north and names the turned
+       delay line as the fallback.
+     - None, unless both outlines fail the trial.
+   * - R6-13
+     - Slips: release 2.0's widths, the east overhang, the lane channels'
+       density, "a third", the stack of 2,393 um not derived.
+     - low
+     - Corrected in the plan.
+     - None.
+   * - R6-14
+     - Power was not mentioned.
+     - note
+     - The netlist is release 2.0's, and the trunk and many nets are
+       shorter. About 29 mW is expected.
+     - Sign-off ``power`` with the goals of 32.0 and 1.4 mW.

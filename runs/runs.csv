@@ -68,3 +68,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 047,2026-12-26,538a933,signoff partial (record),0.857,0.000,0.032,0,not run,3600902
 048,2026-12-26,538a933,signoff FAIL (record),0.857,0.000,0.032,0,0,3600902
 049,2026-12-26,e4c60e3,signoff PASS (release),0.857,0.000,0.032,0,0,3600902
+050,2026-12-26,e612bcc,detail_place (trial; square outline),0.866,0.000,-0.594,0.0992,not run,3515037
+050,2026-12-26,e612bcc,global_route (trial; square outline),0.876,0.000,0.069,0,not run,3615302
+050,2026-12-26,e612bcc,detail_place (trial; tall outline),0.708,0.000,-0.623,0.0999,not run,3515485
+050,2026-12-26,e612bcc,global_route (trial; tall outline),0.712,0.000,0.034,0,not run,3610177
