@@ -87,6 +87,16 @@ much, as for the SPI inputs below. The SPI ports have a tree of their own,
 and the pins without a clock are bounded from the pad. Sign-off times all of
 them on the routed tree.
 
+Release 3.0's tree in the compact outline reaches the flops 2.605 to
+2.786 ns after the pad at the slow corner (run 051), about 0.2 ns later than
+release 2.0's, so its range is 2.4 to 2.9 ns and the budgets were looked at
+again for it. The serial ports see only the spread, which stays at most
+0.2 ns. A scan output leaves 2.9 + 0.5 + 4.8 = 8.2 ns after the edge and
+still has about 21.8 ns before the 20 ns that the tester takes, and a scan
+input is delayed by about 2.9 ns in hold repair, well inside its 30 ns. The
+SPI ports and the pins without a clock do not depend on ``clk``'s tree. No
+budget changes.
+
 ``rst_n``, ``bist_start``, ``bist_done`` and ``bist_fail`` have no clock at
 the pin. Each is bounded to one core period of its mode instead, with no hold
 check. The same bound covers the pins that a mode does not use: the scan pins

@@ -211,6 +211,12 @@ set tree_targets {
   clk      {slow {0.200 2.2 2.7} fast {0.200 {} {}}}
   spi_sclk {slow {0.200 {} {}} fast {0.200 {} {}}}
 }
+# The compact outline's tree reaches its flops about 0.2 ns later, and the
+# port budgets were derived again for 2.4 to 2.9 ns (constraints document,
+# Ports).
+if {$compact_outline} {
+  dict set tree_targets clk slow {0.200 2.4 2.9}
+}
 set clock_problem $parasitics_problem
 if {$clock_problem eq "" && [lsearch $read_modes func] < 0} {
   set clock_problem "the func constraints were not read"

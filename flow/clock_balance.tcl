@@ -66,9 +66,8 @@ proc latest_rise {pin scene} {
   return $latest
 }
 
-proc tap_arrivals {} {
-  global layout_dir platform_dir tap_of
-  array unset tap_of
+proc read_extracted {} {
+  global layout_dir platform_dir
   set spef_dir $layout_dir/spef
   file mkdir $spef_dir
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
@@ -83,6 +82,12 @@ proc tap_arrivals {} {
     read_spef -corner $corner $spef_dir/clock_balance_$corner.spef
   }
   file delete $spef_dir/clock_balance.spef
+}
+
+proc tap_arrivals {} {
+  global tap_of
+  array unset tap_of
+  read_extracted
 
   set arrivals [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -163,30 +168,33 @@ proc router_violations {} {
   return $violations
 }
 
+# A free spot for a new cell near a box
+# The rows are full of decap and fill by now, and the legalizer refuses to
+# move them, so a new cell takes the place of the decap and fill in the
+# nearest run of them wide enough, in the box's row or the rows beside it.
+# The finish stage fills what is left of that run.
+
 # Delay cell in front of a tap
-# The cell goes as near the tap as it fits and drives the tap alone. The
-# rows are full of decap and fill by now, and the legalizer refuses to move
-# them, so the cell takes the place of the decap and fill in the nearest
-# run of them wide enough, in the tap's row or the rows beside it. The
-# finish stage fills what is left of that run. The branch net loses its wire
+# The cell goes as near the tap as it fits and drives the tap alone. The branch net loses its wire
 # to the new pin, so it is kept to the trunk's layers again before the
 # incremental route.
-proc delay_tap {tap_name cell} {
-  global layout_dir
+proc filler_spot {box width {rows 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set tap [$block findInst $tap_name]
-  set branch_net [[$tap findITerm A] getNet]
-  set box [$tap getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
+  set first_row [[lindex [$block getRows] 0] getBBox]
+  set height [expr {[$first_row yMax] - [$first_row yMin]}]
+  set base [expr {[$first_row yMin] + round(double([$box yMin] - [$first_row yMin]) / $height) * $height}]
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
-  set width [[[ord::get_db] findMaster $cell] getWidth]
   set reach [expr {30 * $dbu}]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_list [list $base]
+  for {set step 1} {$step <= $rows} {incr step} {
+    lappend row_list [expr {$base - $step * $height}] [expr {$base + $step * $height}]
+  }
 
   # Runs of decap and fill by row: each run is {left right orient insts}
   set best ""
-  foreach row_y [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
+  foreach row_y $row_list {
     set cells {}
     foreach inst [$block getInsts] {
       set cell_box [$inst getBBox]
@@ -218,7 +226,7 @@ proc delay_tap {tap_name cell} {
     if {$run ne ""} {
       lappend runs $run
     }
-    # Place in each run nearest the tap's centre
+    # Place in each run nearest the centre
     foreach run $runs {
       lassign $run left right orient insts
       if {$right - $left < $width} {
@@ -233,7 +241,7 @@ proc delay_tap {tap_name cell} {
     }
   }
   if {$best eq ""} {
-    error "no run of decap and fill within 30 um of $tap_name is wide enough for $cell"
+    return ""
   }
   lassign $best - x row_y orient insts
   foreach inst $insts {
@@ -242,6 +250,20 @@ proc delay_tap {tap_name cell} {
       odb::dbInst_destroy $inst
     }
   }
+  return [list $x $row_y $orient]
+}
+
+proc delay_tap {tap_name cell} {
+  global layout_dir
+  set block [ord::get_db_block]
+  set tap [$block findInst $tap_name]
+  set branch_net [[$tap findITerm A] getNet]
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  set spot [filler_spot [$tap getBBox] $width]
+  if {$spot eq ""} {
+    error "no run of decap and fill within 30 um of $tap_name is wide enough for $cell"
+  }
+  lassign $spot x row_y orient
 
   global_route -start_incremental
   $tap setDoNotTouch 0
@@ -280,6 +302,109 @@ file delete $layout_dir/clock_balance.drc.rpt
 detailed_route -output_drc $layout_dir/clock_balance.drc.rpt -verbose 1
 set violations [router_violations]
 puts "clock_balance: $violations router violations"
+
+# Hold on the balanced tree
+# The hold repair ran on the global routes, before the balance rounds moved
+# the leaves. In the compact outline the blanking SRAM's data inputs, whose
+# registers hang from the upper tap and the SRAM from the north one, fell
+# from +0.115 ns there to +0.001 ns on the final database at the fast corner
+# (run 051). With ROUTED_HOLD_MARGIN, every flop and SRAM input still under
+# that margin on the extracted wires gets a buffer in front of it, in the
+# nearest run of decap and fill, and the changed nets are routed again. A
+# pin whose setup slack could not take the buffer is left and reported.
+proc hold_short_pins {margin} {
+  set short {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^sg13g2_s?df} [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *CLK* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $iterm]
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold >= $margin} {
+        continue
+      }
+      lappend short [list $iterm $hold [get_property $pin slack_max]]
+    }
+  }
+  return [lsort -real -index 1 $short]
+}
+
+if {[info exists ::env(ROUTED_HOLD_MARGIN)] && $::env(ROUTED_HOLD_MARGIN) ne ""} {
+  set margin $::env(ROUTED_HOLD_MARGIN)
+  set hold_cell sg13g2_buf_1
+  set hold_width [[[ord::get_db] findMaster $hold_cell] getWidth]
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    read_extracted
+    set short [hold_short_pins $margin]
+    if {[llength $short] == 0} {
+      puts "hold: round $round, no flop or SRAM input under $margin ns"
+      break
+    }
+    puts [format "hold: round %d, %d inputs under %s ns, worst %.3f ns at %s" $round [llength $short] $margin \
+      [lindex $short 0 1] [get_full_name [sta::db_to_sta_pin [lindex $short 0 0]]]]
+    global_route -start_incremental
+    set placed 0
+    foreach entry $short {
+      lassign $entry iterm hold setup
+      set name [get_full_name [sta::db_to_sta_pin $iterm]]
+      if {![string is double -strict $setup] || $setup < 0.3} {
+        puts [format "hold:   %s left at %.3f ns, setup slack %s ns" $name $hold $setup]
+        continue
+      }
+      # A flop's buffer goes in its row or the rows beside it, an SRAM
+      # pin's in the rows within 30 um of the pin, past the halo.
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        set spot [filler_spot [$iterm getBBox] $hold_width 8]
+      } else {
+        set spot [filler_spot [$load getBBox] $hold_width]
+      }
+      if {$spot eq ""} {
+        puts [format "hold:   %s left at %.3f ns, no room within 30 um" $name $hold]
+        continue
+      }
+      lassign $spot x row_y orient
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      set buffer [insert_buffer -buffer_cell $hold_cell -load_pins [list [sta::db_to_sta_pin $iterm]] \
+        -buffer_name hold_routed -net_name hold_routed]
+      $load setDoNotTouch $kept
+      $buffer setOrient $orient
+      $buffer setLocation $x $row_y
+      $buffer setPlacementStatus FIRM
+      set box [$buffer getBBox]
+      foreach inst [[ord::get_db_block] getInsts] {
+        set cell_box [$inst getBBox]
+        if {[[$inst getMaster] getType] eq "CORE_SPACER" && [$cell_box yMin] == [$box yMin] &&
+            [$cell_box xMax] > [$box xMin] && [$cell_box xMin] < [$box xMax]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      incr placed
+    }
+    global_route -end_incremental
+    file delete $layout_dir/clock_balance.drc.rpt
+    detailed_route -output_drc $layout_dir/clock_balance.drc.rpt -verbose 1
+    set violations [router_violations]
+    incr added $placed
+    puts "hold: round $round, $placed buffers placed, $violations router violations"
+    if {$placed == 0} {
+      break
+    }
+  }
+  read_extracted
+  set short [hold_short_pins $margin]
+  puts [format "hold: %d buffers added, %d inputs still under %s ns%s" $added [llength $short] $margin \
+    [expr {[llength $short] ? [format ", worst %.3f ns" [lindex $short 0 1]] : ""}]]
+  puts "clock_balance: $violations router violations"
+}
+
 puts "antenna: [check_antennas -report_file $layout_dir/clock_balance.antenna.rpt] nets over the limit after the clock balance"
 
 save_checkpoint clock_balance

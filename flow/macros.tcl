@@ -124,7 +124,7 @@ set row_y(4)   [expr {$row_top(4) - $bank_h}]
 set row_y(3)   [expr {[gcell_line [expr {$row_top(4) + $lane_channel}]] - $pin_edge_offset}]
 set row_top(2) [expr {[gcell_line [expr {$row_y(3) + 2 * $bank_h + $bank_gap}] ceil] + $pin_edge_offset}]
 set row_y(2)   [expr {$row_top(2) - $bank_h}]
-set row_y(1)   [expr {[gcell_line [expr {$row_top(2) + $lane_channel}]] - $pin_edge_offset}]
+set row_y(1)   [expr {[gcell_line [expr {$row_top(2) + $upper_lane_channel}]] - $pin_edge_offset}]
 set row_facing(1) down
 set row_facing(2) up
 set row_facing(3) down

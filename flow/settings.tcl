@@ -160,16 +160,22 @@ set field_west     500.0
 set spine_width    160.0
 set south_strip    160.0
 set lane_channel   180.0
+set upper_lane_channel $lane_channel
 set bank_gap       20.0
 set north_channel  120.0
 
 # The compact outline takes its height from the south strip, which held 2%
 # of the cells, and from the north channel. The strips beside the field
-# share what its width leaves.
+# share what its width leaves. With the spine and the upper lane channel as
+# before, one gcell edge overflowed where they meet, on the spine's edge at
+# bank 5 or in the channel beside it, so each is a gcell wider, taken from
+# the south strip and the east strip (run 051).
 if {$compact_outline} {
   set field_west    [expr {$core_width == 2268.00 ? 365.0 : 356.0}]
-  set south_strip   40.0
+  set south_strip   32.8
   set north_channel 110.0
+  set spine_width   167.2
+  set upper_lane_channel 187.2
 }
 
 # Power grid

@@ -119,8 +119,24 @@ proc group_centers {} {
   return $centers
 }
 
+# Points to cover: the cells' centres, and with SPARE_ROW_COVER a point every
+# 20 um along every row as well. In the compact outline the repairs after
+# this stage put buffers into rows that held no cell yet, such as the south
+# strip under the banks, 250 um from the nearest group.
+set row_points {}
+if {[info exists ::env(SPARE_ROW_COVER)] && $::env(SPARE_ROW_COVER) ni {"" 0}} {
+  set step [expr {round(20.0 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      lappend row_points [list $x $y]
+    }
+  }
+}
+
 proc farthest_cell {} {
-  global block dbu spare_reach
+  global block dbu spare_reach row_points
   set reach [expr {round($spare_reach * $dbu)}]
   set buckets {}
   foreach center [group_centers] {
@@ -129,6 +145,7 @@ proc farthest_cell {} {
   }
   set worst 0
   set worst_point {}
+  set points $row_points
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isPad] || [$master getType] eq "CORE_SPACER" ||
@@ -136,8 +153,10 @@ proc farthest_cell {} {
       continue
     }
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach point $points {
+    lassign $point x y
     set bx [expr {$x / $reach}]
     set by [expr {$y / $reach}]
     set nearest ""
