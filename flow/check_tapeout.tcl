@@ -213,7 +213,7 @@ set tree_targets {
 }
 # The compact outline's tree reaches its flops about 0.2 ns later, and the
 # port budgets were derived again for 2.4 to 2.9 ns (constraints document,
-# Ports).
+# Port budgets).
 if {$compact_outline} {
   dict set tree_targets clk slow {0.200 2.4 2.9}
 }

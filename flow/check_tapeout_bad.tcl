@@ -5,26 +5,41 @@ source flow/common.tcl
 # Late leaves
 # A leaf buffer of the clock tree becomes a delay cell no wider than itself,
 # and its two nets are routed again. Its flops then arrive late at both
-# corners.
-proc delay_leaf {leaf database} {
+# corners. With stages of 2 the buffer that drives the leaf becomes one as
+# well: in the compact outline one narrow delay cell left the SPI tree's
+# spread at 0.198 ns, under the bound.
+proc delay_leaf {leaf database {stages 1}} {
   global layout_dir signal_layers
-  set delay_cell sg13g2_dlygate4sd3_1
-  if {[[$leaf getMaster] getWidth] < [[[ord::get_db] findMaster $delay_cell] getWidth]} {
-    set delay_cell sg13g2_dlygate4sd1_1
+  set cells [list $leaf]
+  if {$stages > 1} {
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+      lappend cells [$driver getInst]
+    }
   }
   set_routing_layers -signal $signal_layers
   global_route -start_incremental
-  set nets [list [[$leaf findITerm A] getNet] [[$leaf findITerm X] getNet]]
-  $leaf swapMaster [[ord::get_db] findMaster $delay_cell]
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+  set names {}
+  foreach cell $cells {
+    set delay_cell sg13g2_dlygate4sd3_1
+    if {[[$cell getMaster] getWidth] < [[[ord::get_db] findMaster $delay_cell] getWidth]} {
+      set delay_cell sg13g2_dlygate4sd1_1
+    }
+    set nets [list [[$cell findITerm A] getNet] [[$cell findITerm X] getNet]]
+    $cell swapMaster [[ord::get_db] findMaster $delay_cell]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend names "[$cell getName] is $delay_cell"
   }
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/$database.drc.rpt
   set drc [open $layout_dir/$database.drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $drc]]
   close $drc
-  puts "$database: [$leaf getName] is $delay_cell, $violations router violations"
+  puts "$database: [join $names {, }], $violations router violations"
   write_db $layout_dir/$database.odb
   ord::clear
 }
@@ -62,7 +77,11 @@ while {$leaf eq ""} {
   }
   set net $next
 }
-delay_leaf $leaf bad_late_spi_leaf
+if {[info exists ::env(COMPACT_OUTLINE)] && $::env(COMPACT_OUTLINE) ni {"" 0}} {
+  delay_leaf $leaf bad_late_spi_leaf 2
+} else {
+  delay_leaf $leaf bad_late_spi_leaf
+}
 
 # Crowded
 # 3,000 more buffers of size 16 at the middle of the core, unconnected,
