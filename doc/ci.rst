@@ -5,99 +5,90 @@ Continuous integration
 Every landing runs ``bash .ci/run`` in a fresh clone. The script installs the
 Debian packages that the checks use where they are missing, checks that the
 sign-off command and the PDK are on the machine, and then runs ``make ci``.
-The fourteen steps below run in order and the first failure stops the run. The
-last line of the log counts the steps (``14 passed, 0 failed, 0 skipped``).
-Each step can also be run alone as ``make ci-STEP``. The flow builds in
-``build/ci``, the patched copies of release 1.1 in ``build/eco/tree`` and of
-release 1.2 in ``build/scan_hold/tree``, release 2.0's copy in ``build/r2/tree``
-with its flow in ``build/r2/ci``, and the sign-off runs write to
-``build/signoff/ci-function``, ``ci-early``, ``ci-eco``, ``ci-hold``,
-``ci-r2-function`` and ``ci-r2-early``.
+The nine steps below run in order and the first failure stops the run. The
+last line of the log counts the steps (``9 passed, 0 failed, 0 skipped``).
+Each step can also be run alone as ``make ci-STEP``. The patched copies of
+release 1.1 and 1.2 build in ``build/eco/tree`` and ``build/scan_hold/tree``,
+release 2.0's copy in ``build/r2/tree``, release 3.0's flow in
+``build/r3/ci``, and the sign-off runs write to ``build/signoff/ci-function``,
+``ci-eco``, ``ci-hold``, ``ci-r2-function`` and ``ci-r3-early``.
+
+The older releases keep their function steps, and the flow steps run on the
+newest layout, release 3.0's. Releases 1.0 and 2.0 no longer run their own
+flow steps in CI, and the comparison of every older release's final DEF with
+its run's (``make releases``) runs outside CI, since it builds four layouts.
 
 Steps
 =====
 
-=============== ==================================================== =====================================================
-step            what it runs                                         fails on
-=============== ==================================================== =====================================================
-``function``    sign-off ``--only $(CI_FUNCTION_CHECKS)``, which is   SIGNOFF FAIL or ERROR (OPEN and PARTIAL pass)
-                ``lock,design,bench,coverage,mutants`` since RTL
-                freeze
-``flow``        synthesis, floorplan, macros, scan swap, power grid, a failing stage, or a failing line of the flow
-                global placement, scan stitching and detailed         group of ``flow/check_floorplan.tcl``
-                placement, then the flow group of the check script
-``timing``      placed timing of func and bist at the slow corner    a setup WNS below -0.47 ns (5% of the period) in
-                                                                     either mode, or a summary missing
-``equivalence`` the placed, stitched netlist proved equal to the RTL  any result but a proof
-``early``       sign-off ``--early`` on the placed DEF                SIGNOFF FAIL or ERROR
-``floorplan``   the targets group of ``flow/check_floorplan.tcl``     any failing line
-``eco``         ``make eco-tree``, which applies                      a patch that does not apply, SIGNOFF FAIL or ERROR
-                ``eco/lock_floor.patch`` to a copy of the tree, then
-                sign-off ``--only lock,design,bench`` of
-                ``signoff/hoylake_eco.toml`` on that copy
-``hold``        ``make hold-tree``, which applies release 1.2's       a patch that does not apply, SIGNOFF FAIL or ERROR
-                bench and constraint patches to a copy of release
-                1.1's, then sign-off ``--only lock,design,bench`` of
-                ``signoff/hoylake_scan_hold.toml`` on that copy
-``r2-function`` ``make r2-tree``, which copies release 1.2's tree    SIGNOFF FAIL or ERROR
-                with ``release2/rtl`` as its RTL, then sign-off
-                ``--only $(CI_FUNCTION_CHECKS)`` of
-                ``signoff/hoylake_2_0.toml``
-``r2-flow``     with ``r2-timing``, ``r2-equivalence`` and           as those four steps
-                ``r2-floorplan``: the steps ``flow``, ``timing``,
-                ``equivalence`` and ``floorplan`` run by make in
-                release 2.0's copy, with its scan outputs gated at
-                stitching and its scan netlist's utilization
-                reported in release 1.0's outline
-``r2-early``    sign-off ``--early`` of ``signoff/hoylake_2_0.toml`` SIGNOFF FAIL or ERROR
-                on release 2.0's placed DEF
-=============== ==================================================== =====================================================
+================== ==================================================== =====================================================
+step               what it runs                                         fails on
+================== ==================================================== =====================================================
+``function``       sign-off ``--only $(CI_FUNCTION_CHECKS)``, which is   SIGNOFF FAIL or ERROR (OPEN and PARTIAL pass)
+                   ``lock,design,bench,coverage,mutants`` since RTL
+                   freeze, on release 1.0
+``eco``            ``make eco-tree``, which applies                      a patch that does not apply, SIGNOFF FAIL or ERROR
+                   ``eco/lock_floor.patch`` to a copy of the tree, then
+                   sign-off ``--only lock,design,bench`` of
+                   ``signoff/hoylake_eco.toml`` on that copy
+``hold``           ``make hold-tree``, which applies release 1.2's       a patch that does not apply, SIGNOFF FAIL or ERROR
+                   bench and constraint patches to a copy of release
+                   1.1's, then sign-off ``--only lock,design,bench`` of
+                   ``signoff/hoylake_scan_hold.toml`` on that copy
+``r2-function``    ``make r2-tree``, which copies release 1.2's tree    SIGNOFF FAIL or ERROR
+                   with ``release2/rtl`` as its RTL, then sign-off
+                   ``--only $(CI_FUNCTION_CHECKS)`` of
+                   ``signoff/hoylake_2_0.toml``. Release 3.0 has the
+                   same RTL and bench, so this step checks its function
+``r3-flow``        synthesis, floorplan, macros, scan swap, power grid, a failing stage, or a failing line of the flow
+                   global placement, scan stitching and detailed         group of ``flow/check_floorplan.tcl``
+                   placement of release 3.0 in the compact outline,
+                   in release 2.0's copy, then the flow group of the
+                   check script
+``r3-timing``      placed timing of func and bist at the slow corner    a setup WNS below -0.47 ns (5% of the period) in
+                                                                        either mode, or a summary missing
+``r3-equivalence`` the placed, stitched netlist proved equal to the      any result but a proof
+                   RTL
+``r3-early``       sign-off ``--early`` of ``signoff/hoylake_3_0.toml``  SIGNOFF FAIL or ERROR
+                   on release 3.0's placed DEF
+``r3-floorplan``   the targets group of ``flow/check_floorplan.tcl``,   any failing line
+                   with the compact outline's starting utilization
+                   reported
+================== ==================================================== =====================================================
 
 The flow goes on past global placement because the proof and the early
 sign-off need stitched scan chains, and the two extra stages take a few
 seconds. Mutants joined the function step once the testbench passed, and
-coverage at RTL freeze.
-
-The first six steps check the tree as it is, which is release 1.0. The
-``eco`` step checks release 1.1's design file and its bench of twelve runs on
-the patched RTL and cases (verification document, Release 1.1), and the
-``hold`` step the same bench with release 1.2's scan output check
-(verification document, Release 1.2). They build no layout and need nothing
-that the steps before them build, except that ``hold`` starts from
-``eco``'s copy. The six ``r2`` steps check release 2.0 as the first six check
-release 1.0, in release 2.0's copy of the tree, which starts from ``hold``'s.
+coverage at RTL freeze. The ``eco`` and ``hold`` steps build no layout and
+need nothing that the steps before them build, except that ``hold`` starts
+from ``eco``'s copy, and release 2.0's copy starts from ``hold``'s.
 
 Times
 =====
 
-These are the times of ``bash .ci/run`` in a fresh clone of commit 587e187
+These are the times of ``bash .ci/run`` in a fresh clone of commit a17100a
 on the 15-core machine, with every tool limited to four threads and two
-layout experiments of release 2.0 running beside it. All fourteen steps
-passed in 17 minutes 7 seconds.
+layout experiments of release 3.0 running beside it. All nine steps passed
+in 12 minutes 20 seconds.
 
 ================== ========== ==================================================
 step               time (s)   note
 ================== ========== ==================================================
-``function``       281        release 1.0's nine bench runs with coverage and
+``function``       263        release 1.0's nine bench runs with coverage and
                               mutants
-``flow``           20
-``timing``         1
-``equivalence``    24         a second synthesis for the proof's stages and
-                              the reference, then the proof
-``early``          123        all three modes at three corners
-``floorplan``      0
-``eco``            33         the patched copy, then lock, design and the
+``eco``            25         the patched copy, then lock, design and the
                               twelve bench runs of release 1.1
-``hold``           36         release 1.2's copy, then lock, design and the
+``hold``           24         release 1.2's copy, then lock, design and the
                               twelve bench runs with its scan output check
-``r2-function``    335        release 2.0's copy, its twelve bench runs with
-                              coverage and mutants (334 s of them)
-``r2-flow``        16
-``r2-timing``      1
-``r2-equivalence`` 56
-``r2-early``       101
-``r2-floorplan``   0
-total              1,027      the whole script, with the steps above
+``r2-function``    261        release 2.0's copy, its twelve bench runs with
+                              coverage and mutants
+``r3-flow``        19
+``r3-timing``      1
+``r3-equivalence`` 59         a second synthesis for the proof's stages and
+                              the reference, then the proof
+``r3-early``       87         all three modes at three corners
+``r3-floorplan``   1
+total              740        the whole script, with the steps above
 ================== ========== ==================================================
 
 Flow group

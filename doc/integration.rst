@@ -86,6 +86,46 @@ Every pad's board side works at the I/O supply. The I/O library relates the
 pins swing between ``IOVSS`` and ``IOVDD`` (3.3 V typical, 3.0 to 3.6 V over
 the corners), while the core runs at 1.2 V.
 
+Release 3.0 for the package and the board
+=========================================
+
+Release 3.0 is release 2.0 in a smaller die: 2,993.76 um square, 8.96 mm2,
+against 3,265.92 um and 10.67 mm2. Its netlist, pins, function and timing at
+the pins are release 2.0's, and its 56 pads keep their sides and their
+order round the die. What changes for the package and the board is the die
+size and the position of every bond pad. The pads of a side are spread over
+a shorter row, at a pitch of 214 um on the north and east sides, 196 um on
+the west side and 107 um on the south side, where release 2.0 had 239, 219
+and 119 um. The 22 south pads are the closest, with 37 um between bond pads.
+A package cavity, bond wires and a board footprint drawn for release 2.0
+must therefore be drawn again from the bond pad centres in *Hoylake-ARF
+release 3.0 pin order and pad placement*, in the same order, and the seal
+ring keeps its insets from the die edge. ``make r3-handoff`` writes release
+3.0's views into ``build/r3/handoff`` by the rules of the section Views.
+
+The clock reaches the flops about 0.2 ns later than in release 2.0 (2.608 to
+2.786 ns at the slow corner), which the port budgets take. ``make
+r3-handoff`` on run 051's build gave these figures at the pins, on the same
+terms as the tables of the sections SPI at the pins and Serial ports at the
+pins, which are release 2.0's:
+
+===================================================  ================  ===============
+figure (ns), release 3.0                             slow              fast
+===================================================  ================  ===============
+``spi_mosi``, ``spi_cs_n`` setup before the rise     2.998             1.869
+``spi_mosi``, ``spi_cs_n`` hold after the rise       -0.632            -0.247
+``spi_miso`` changes after the rise                  6.266 to 6.913    2.384 to 2.857
+``adc_bclk`` rises after ``clk`` at its pin          8.998 to 9.057    3.697 to 3.735
+``host_bclk`` rises after ``clk`` at its pin         8.404 to 8.498    3.477 to 3.527
+bit clock high time (122.64 ns nominal)              122.172           122.225
+``adc_sd``, ``ref_sd`` valid by, after the rise      113.592           118.271
+``adc_sd``, ``ref_sd`` may change, after the rise    -6.081            -2.472
+===================================================  ================  ===============
+
+Every figure stays far inside the constraints' budgets (45 ns for the SPI
+inputs, 40% of the bit period for the serial ports), and the loads and
+edges of the outputs are release 2.0's within 2 ps.
+
 Power-up and reset
 ==================
 

@@ -1040,3 +1040,73 @@ Release 2.0 keeps release 1.0's outline. The scan netlist therefore fills
 53.5% of the core, against the 53.45% that sized it, and the floorplan and
 tapeout checks report that figure for release 2.0 (``FIXED_OUTLINE``) and
 hold the final layout to 57%.
+
+Release 3.0 compact outline
+===========================
+
+Release 3.0 puts release 2.0's netlist into a smaller die for die cost. Its
+RTL, bench, function, ports, pad sides and pad order are release 2.0's, and
+synthesis gives release 2.0's netlist byte for byte. It has its own
+floorplan, pad ring, grid, clock tree and routing, from the plan in
+``doc/release_3_0_plan.rst`` and runs 050 and 051. The locked limit is a die
+of at most 9.0 mm2.
+
+=======================  ==========================  ============
+item                     size                        area (um2)
+=======================  ==========================  ============
+core                     2,268.00 x 2,268.00 um      5,143,824
+die                      2,993.76 x 2,993.76 um      8,962,599
+=======================  ==========================  ============
+
+The core is the 75th step of 30.24 um, the largest square that rows and
+sites fill exactly inside the limit, and the die adds 362.88 um a side as
+before. The height is what the macro stack needs. The cells of release 2.0
+filled 29% of the room that the SRAMs leave, so the core shrinks by taking
+the stack's slack out of its channels and the strips' slack out of the
+width. The core stays square because both directions are short of room in
+the same measure, and the trial of a taller core gave the north nothing more
+(run 050).
+
+================================  =============  =============
+band or column                    release 2.0    release 3.0
+================================  =============  =============
+south strip                       159.45 um      29.85 um
+lower lane channel                179.00 um      179.00 um
+bank gap                          22.26 um       22.26 um
+upper lane channel                179.00 um      186.20 um
+north channel                     262.63 um      111.43 um
+west strip                        499.20 um      362.40 um
+spine                             166.03 um      173.23 um
+east strip                        503.95 um      361.39 um
+================================  =============  =============
+
+The south strip held 2% of the cells and now keeps only the wires to the
+south pads and the spine's foot. The north channel's cells moved down the
+strips, which were a third full. The spine and the upper lane channel are
+one gcell (7.2 um) wider than release 2.0's, because with the old sizes one
+gcell edge overflowed where they meet (run 051). The three small SRAMs stay
+in the north strip at the same places, and the rows, halos, pin edges and
+read data flops follow the rules of section Floorplan.
+
+The pads keep their order and are spread evenly over the shorter sides, at
+a pitch of 214 um on the north and east sides, 196 um on the west side and
+107 um on the south side (*Hoylake-ARF release 3.0 pin order and pad
+placement*). The grid keeps its layers, widths and pitches.
+
+The scan netlist fills 67.13% of the core, which is release 3.0's starting
+utilization. Its final layout is held to four points more, 71.13%, as
+release 1.0's 53% and 57% are, and measures 70.00%.
+
+The clock tree keeps its trunk and taps. Its arrivals came out later, 2.608
+to 2.786 ns at the slow corner with a spread of 0.178 ns, and the latest
+path passes eleven cells below the trunk centre (run 051). Release 3.0's arrival range is therefore 2.4 to 2.9 ns, for
+which the port budgets were derived again and stand (constraints document,
+Port budgets).
+
+Two flow steps are release 3.0's. The spare groups also cover every row,
+not only the cells that exist at the spares stage, because later repairs put
+buffers into the south strip where no group was (``SPARE_ROW_COVER``). And
+the balance stage repairs hold on the balanced tree's extracted wires to
+0.08 ns, with buffers put into runs of decap and fill, because the balance
+rounds after routing took the blanking SRAM's data inputs from +0.115 ns at
+global route to +0.001 ns (``ROUTED_HOLD_MARGIN``).

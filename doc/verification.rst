@@ -1580,6 +1580,58 @@ Weaknesses of the release 2.0 checks
   its three faults caught, although the timer's slot gate then sees an
   unknown test enable whenever its enable is low.
 
+Release 3.0
+===========
+
+Release 3.0 is release 2.0's RTL and bench in the compact outline
+(specification, Release 3.0 compact outline). It is built in release 2.0's
+copy of the tree, in ``build/r3``, and ``signoff/hoylake_3_0.toml`` reads
+release 2.0's design file and constraints. Synthesis there gives release
+2.0's netlist byte for byte (SHA-256 ``20383c91...``, runs 050 and 051), so
+the checks on the RTL are release 2.0's: CI's ``r2-function`` step runs them
+for both releases, and sign-off's bench, coverage, mutants and faults of
+release 3.0's configuration run the same bench on the same RTL.
+
+Checks of the layout
+--------------------
+
+* The tapeout check (``flow/check_tapeout.tcl``) with ``COMPACT_OUTLINE``
+  reports the scan netlist's utilization as the outline's start and holds the
+  final layout to four points more, and holds ``clk``'s slow arrival to 2.4
+  to 2.9 ns. ``make tapeout-badinput`` in release 3.0's build (run 051)
+  shows both failing: the crowded copy at 72.64% against 71.13%, and the
+  delayed leaf at 2.608 to 2.912 ns. Its SPI case delays two stages of the
+  SPI tree in this outline, because one narrow delay cell left the spread at
+  0.198 ns, and then fails at 0.394 ns. Its scan-stage case does not apply
+  to an outline whose start is reported without a band, and is not run
+  there. Every other case failed with its own line, as in release 1.0.
+* The spares line of the tapeout check covers every cell at final. With
+  ``SPARE_ROW_COVER`` the spares stage covers every row as well, because the
+  first layout failed that line on a buffer that the repairs put into the
+  empty south strip (run 051).
+* ``flow/report_sram_hold.tcl`` reports hold on every input pin of the north
+  SRAMs, the worse of the two corners, at global route and on the final
+  database, with the worst path. It is a report, not a check: sign-off's
+  ``slack`` judges hold.
+* ``flow/unit_regions.py`` gives cell area by unit and region and each
+  region's density, and fails if the DEF has no rows, the banks do not form
+  two columns of four rows, or a netlist cell is not placed.
+* ``make r3-pinout`` runs the pin order and pad check on release 3.0's final
+  database and writes *Hoylake-ARF release 3.0 pin order and pad placement*.
+* The gate-level runs of release 2.0 (``gate-scan``, ``gate-xcheck``,
+  ``gate-bist``, ``gate-scan-out``) and the gate-duty check, on release 3.0's
+  final netlist, made in the copy by ``make signoff``.
+* ``make releases`` rebuilds releases 1.0, 1.1, 1.2 and 2.0 by their own
+  flows and compares their final DEFs with those of runs 039, 040, 042 and
+  049. On commit 89db78a all four were equal (5 min):
+
+.. code-block:: text
+
+   release 1.0 DEF: e226539f900adcdd492cb63c3ec76ce76ec663648e0549a6ed968597f9449262, equal to run 039's
+   release 1.1 DEF: 12c8b7d5b6a53e419421bd73a773e5016d85b0eaddfbb9be2122468365d3cd6a, equal to run 040's
+   release 1.2 DEF: 8e8b9cb5c957ca83db18bf7f62376ffc04cd21bc8cb1c6174ec782948ae7bb34, equal to run 042's
+   release 2.0 DEF: 298c322f5672e67bbeb96d7ce81f9765521c25ed67213d1082b9d410e7aec680, equal to run 049's
+
 Mutants
 =======
 

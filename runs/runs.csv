@@ -72,3 +72,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 050,2026-12-26,e612bcc,global_route (trial; square outline),0.876,0.000,0.069,0,not run,3615302
 050,2026-12-26,e612bcc,detail_place (trial; tall outline),0.708,0.000,-0.623,0.0999,not run,3515485
 050,2026-12-26,e612bcc,global_route (trial; tall outline),0.712,0.000,0.034,0,not run,3610177
+051,2026-12-26,5399d45,final (trial geometry; spares 250.3 um short),0.284,0.000,0.049,0,not run,not kept
+051,2026-12-26,5399d45,global_route (spares on every row; spine at bank 5),,,,1,not run,not kept
+051,2026-12-26,5399d45,global_route (spine a gcell wider),,,,1,not run,not kept
+051,2026-12-26,5399d45,global_route (upper lane channel a gcell higher),,,,1,not run,not kept
+051,2026-12-26,89db78a,global_route (both),0.445,0.000,0.066,0,not run,3608493
+051,2026-12-26,89db78a,final (hold repaired on the balanced tree),0.626,0.000,0.081,0,not run,3600482
