@@ -911,8 +911,9 @@ r2-gate-duty r2-gate-duty-badinput r2-notch-badinput: r2-%: $(R2_TREE)/.copied
 
 # Release 3.0 is built in release 2.0's copy of the tree, in a build folder
 # of its own, with the compact outline's floorplan (flow/settings.tcl). Its
-# spare groups cover every row, and the balance stage repairs hold on the
-# balanced tree (flow/spares.tcl, flow/clock_balance.tcl; run 051).
+# spare groups cover every row, the balance stage repairs hold on the
+# balanced tree (flow/spares.tcl, flow/clock_balance.tcl; run 051), and the
+# GDS gets GatPoly fill over the Activ fill (flow/gds.py; run 052).
 R3_BUILD   := $(BUILD)/r3
 R3_LAYOUT  := $(R3_BUILD)/layout
 R3_SIGNOFF_CONFIG := signoff/hoylake_3_0.toml
@@ -920,7 +921,7 @@ R3_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_3_0
 R3_SIGNOFF_VARS = $(R2_SIGNOFF_VARS)
 R3_OUTLINE ?= square
 R3_FLOW_VARS := $(filter-out FIXED_OUTLINE=%,$(R2_FLOW_VARS)) COMPACT_OUTLINE=$(R3_OUTLINE) SPARE_ROW_COVER=1 \
-  ROUTED_HOLD_MARGIN=0.08
+  ROUTED_HOLD_MARGIN=0.08 GATPOLY_FILL=1
 R3_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R2_TREE) BUILD=$(abspath $(R3_BUILD)) $(R3_FLOW_VARS)
 
 .PHONY: r3-synth r3-floorplan r3-place r3-route r3 r3-gds r3-regions r3-handoff r3-enables

@@ -143,6 +143,48 @@ def density_summary(name, area):
             f"{emptiest[0]:.1f}% at ({emptiest[1]:.0f}, {emptiest[2]:.0f})")
 
 
+# GatPoly fill
+# The kit asks GatPoly for 15% of the chip. The decap cells gave that in the
+# outline fixed at RTL freeze, but the compact outline has about half the
+# filler room, and its GatPoly came to 13.2% (run 052). With GATPOLY_FILL a
+# strip of GatPoly:filler 2.4 um wide crosses each Activ:filler square and
+# ends 0.2 um past two of its edges (GFil.j asks 0.18 um), and a strip nearer
+# than 1.1 um to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock, TRANS,
+# NWell or nBuLay of the design is left out (GFil.d, GFil.e, GFil.f).
+gatpoly_blocking = [(1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0), (26, 0), (31, 0), (32, 0)]
+
+
+def gatpoly_fill(layout, top, activ_cell):
+    dbu = layout.dbu
+    die = top.bbox()
+    fill_cell = layout.create_cell("fill_GatPoly")
+    square_layer = layout.layer(1, 22)
+    strip_layer = layout.layer(5, 22)
+    layers = [layout.layer(*pair) for pair in gatpoly_blocking]
+    clearance = round(1.1 / dbu)
+    tile = round(tile_um / dbu)
+    area = {}
+    for column, x in enumerate(range(die.left, die.right, tile)):
+        for row, y in enumerate(range(die.bottom, die.top, tile)):
+            window = pya.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
+            squares = pya.Region()
+            for shape in activ_cell.begin_shapes_rec_overlapping(square_layer, window):
+                box = shape.shape().bbox().transformed(shape.trans())
+                if window.contains(box.center()):
+                    squares.insert(box)
+            strips = squares.sized(round(0.2 / dbu), round(-0.5 / dbu), 2)
+            taken = pya.Region()
+            for index in layers:
+                taken.insert(top.begin_shapes_rec_touching(index, window.enlarged(2 * clearance, 2 * clearance)))
+            own = pya.Region()
+            own.insert(top.begin_shapes_rec_touching(layout.layer(5, 0), window))
+            if not strips.is_empty() and not taken.is_empty():
+                strips = strips.not_interacting(taken.sized(clearance))
+            fill_cell.shapes(strip_layer).insert(strips)
+            area[column, row] = [(own.merged() & pya.Region(window)).area() + strips.area(), window.area()]
+    return fill_cell, area
+
+
 # Fill worker
 # A worker reads the merged layout without fill, fills its layers and writes
 # only their fill cells.
@@ -156,6 +198,10 @@ if "fill_layers" in globals():
         cell, area = fill_layer(layout, top, name)
         print(f"density: {density_summary(name, area)}", flush=True)
         written.append(cell.cell_index())
+        if name == "Activ" and os.environ.get("GATPOLY_FILL", "") not in ("", "0"):
+            cell, area = gatpoly_fill(layout, top, cell)
+            print(f"density: {density_summary('GatPoly', area)}", flush=True)
+            written.append(cell.cell_index())
     options = pya.SaveLayoutOptions()
     options.clear_cells()
     for index in written:

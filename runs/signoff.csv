@@ -37,6 +37,25 @@ hoylake-2-0,synth_cells,58090
 hoylake-2-0,timed_endpoints,95908
 hoylake-2-0,update_budget_cycles,46
 hoylake-2-0,wire_length_um,4.39786e+06
+hoylake-3-0,bench_frame_cycles,5593
+hoylake-3-0,bench_lanes,4
+hoylake-3-0,bench_latency_frames,10
+hoylake-3-0,bench_update_cycles,174
+hoylake-3-0,cell_area_um2,1.30845e+06
+hoylake-3-0,core_area_um2,5.14382e+06
+hoylake-3-0,die_area_um2,8.9626e+06
+hoylake-3-0,excepted_endpoints,22136
+hoylake-3-0,exceptions,28
+hoylake-3-0,hold_slack_ns,0.083603
+hoylake-3-0,max_delays_ns,59.434
+hoylake-3-0,multicycles,49
+hoylake-3-0,period_ns,9.434
+hoylake-3-0,power_mw,29.3525
+hoylake-3-0,setup_slack_ns,0.946295
+hoylake-3-0,synth_cells,58090
+hoylake-3-0,timed_endpoints,95908
+hoylake-3-0,update_budget_cycles,46
+hoylake-3-0,wire_length_um,4.54984e+06
 hoylake-eco,bench_frame_cycles,5593
 hoylake-eco,bench_lanes,4
 hoylake-eco,bench_latency_frames,10
