@@ -921,7 +921,7 @@ R3_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_3_0
 R3_SIGNOFF_VARS = $(R2_SIGNOFF_VARS)
 R3_OUTLINE ?= square
 R3_FLOW_VARS := $(filter-out FIXED_OUTLINE=%,$(R2_FLOW_VARS)) COMPACT_OUTLINE=$(R3_OUTLINE) SPARE_ROW_COVER=1 \
-  ROUTED_HOLD_MARGIN=0.08 GATPOLY_FILL=1 SCAN_END_DATAPATH=1
+  ROUTED_HOLD_MARGIN=0.08 GATPOLY_FILL=1
 R3_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R2_TREE) BUILD=$(abspath $(R3_BUILD)) $(R3_FLOW_VARS)
 
 .PHONY: r3-synth r3-floorplan r3-place r3-route r3 r3-gds r3-regions r3-handoff r3-enables

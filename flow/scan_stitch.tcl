@@ -73,16 +73,6 @@ proc has_reset {inst} {
   return 1
 }
 
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set end_datapath [expr {[info exists ::env(SCAN_END_DATAPATH)] && $::env(SCAN_END_DATAPATH) ni {"" 0}}]
 set reset_first [expr {[info exists ::env(SCAN_RESET_FIRST)] && $::env(SCAN_RESET_FIRST) ne "" && $::env(SCAN_RESET_FIRST) ne "0"}]
 set reset_flops {u_core.u_rsync.stage2* u_core.u_rsync.* u_core.u_rctl.*}
 
@@ -112,23 +102,10 @@ foreach band $bands {
   # drive the scan output as well. It must also end on a flop that the reset
   # clears, so that scan_out is low while rst_n is low. A flop without a
   # reset has its RESET_B on a tie cell.
-  #
-  # With SCAN_END_DATAPATH the last flop is also a multiplier pipeline or
-  # SRAM address register, where the chain has one. These load in every
-  # cycle from the scanned state, so capture changes them. In the compact
-  # outline chain 4 ended on a transmitter register behind its gate, and its
-  # last 89 flops held one value through every capture of the scan output
-  # run, which then could not see the chain end at both values (run 052).
   set last [expr {[llength $order] - 1}]
-  foreach datapath [expr {$end_datapath ? {1 0} : {0}}] {
-    for {set index $last} {$index >= 0} {incr index -1} {
-      set candidate [lindex $order $index]
-      if {![string match $sync_first_stage [$candidate getName]] && [has_reset $candidate] &&
-          (!$datapath || [matches_any [$candidate getName] $scan_end_flops])} {
-        break
-      }
-    }
-    if {$index >= 0} {
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set candidate [lindex $order $index]
+    if {![string match $sync_first_stage [$candidate getName]] && [has_reset $candidate]} {
       break
     }
   }

@@ -201,7 +201,6 @@ set scan_strips        4
 set sync_first_stage   {*sync.stage1*}
 set scan_enable_fanout 8
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set scan_end_flops     {*.u_mul.* *.rd_addr* *.wr_addr*}
 
 # Placement
 set place_density 0.60
