@@ -126,6 +126,44 @@ Every figure stays far inside the constraints' budgets (45 ns for the SPI
 inputs, 40% of the bit period for the serial ports), and the loads and
 edges of the outputs are release 2.0's within 2 ps.
 
+Release 3.0 takes 29.35 mW on the workload against release 2.0's 28.99 mW,
+and its pads take the same 1.33 mW. By unit, from sign-off's power runs of
+the two layouts (run 052 and release 2.0's run 049), split by
+``flow/power_compare.py`` as in the section Where the power goes:
+
+=========================  ======  ======  =========
+unit                       2.0 mW  3.0 mW  change mW
+=========================  ======  ======  =========
+receivers (4 + reference)    0.22    0.22      +0.00
+blanking                     0.13    0.14      +0.01
+refgen                       0.17    0.18      +0.01
+notch                        0.08    0.08      +0.00
+transmitters (4)             0.24    0.23      -0.00
+frame timer                  0.08    0.08      +0.00
+rls_ctrl                     2.58    2.68      +0.10
+reciprocal                   0.13    0.13      -0.00
+lane 0                       2.78    2.76      -0.01
+lane 1                       3.00    2.81      -0.19
+lane 2                       2.79    2.90      +0.11
+lane 3                       2.75    2.80      +0.05
+cov_store                    1.43    1.48      +0.05
+SPI registers                0.04    0.05      +0.00
+BIST                         0.02    0.02      +0.00
+reset and clock wrappers     0.01    0.01      -0.00
+SRAM wrappers (11)           0.92    0.93      +0.01
+SRAMs (11)                   4.78    4.78      +0.00
+pads (56)                    1.33    1.33      +0.00
+clock tree                   5.31    5.60      +0.29
+fill, decap and antenna      0.16    0.08      -0.08
+the rest                     0.04    0.04      +0.00
+total                       28.99   29.35      +0.37
+=========================  ======  ======  =========
+
+The clock tree takes 0.29 mW more (2,283 buffers against 2,081), the
+``rls_ctrl`` and lane logic move by a tenth of a milliwatt either way with
+their wires, and fill and decap take less with half the filler room. The
+gate groups' duties are release 2.0's, since the netlist and workload are.
+
 Power-up and reset
 ==================
 

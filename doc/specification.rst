@@ -1103,10 +1103,19 @@ path passes eleven cells below the trunk centre (run 051). Release 3.0's arrival
 which the port budgets were derived again and stand (constraints document,
 Port budgets).
 
-Two flow steps are release 3.0's. The spare groups also cover every row,
+Three flow steps are release 3.0's. The spare groups also cover every row,
 not only the cells that exist at the spares stage, because later repairs put
 buffers into the south strip where no group was (``SPARE_ROW_COVER``). And
 the balance stage repairs hold on the balanced tree's extracted wires to
 0.08 ns, with buffers put into runs of decap and fill, because the balance
 rounds after routing took the blanking SRAM's data inputs from +0.115 ns at
-global route to +0.001 ns (``ROUTED_HOLD_MARGIN``).
+global route to +0.001 ns (``ROUTED_HOLD_MARGIN``). And the GDS lays a
+strip of GatPoly fill across each square of Activ fill, because with half
+the filler room the decap cells no longer bring GatPoly to the kit's 15% of
+the die (``GATPOLY_FILL``, run 052).
+
+The scan chains are stitched as in release 2.0. Their ends then leave the
+scan output run blind on chain 4, whose last 89 flops are transmitter
+registers that hold one value through every capture (run 052). Chain ends on
+datapath registers passed that run but gave no closed layout (run 053), so
+this stays open.

@@ -1620,10 +1620,18 @@ Checks of the layout
   database and writes *Hoylake-ARF release 3.0 pin order and pad placement*.
 * The gate-level runs of release 2.0 (``gate-scan``, ``gate-xcheck``,
   ``gate-bist``, ``gate-scan-out``) and the gate-duty check, on release 3.0's
-  final netlist, made in the copy by ``make signoff``.
+  final netlist, made in the copy by ``make signoff``. On run 052's netlist
+  the scan shift run, the unknown-output run, the 23 BIST runs and the
+  gate-duty check passed. The scan output run judged every sample right (0
+  wrong of 6,519) but failed its own rule that each chain end be seen at 0
+  and at 1 in capture: chain 4's end stayed at 1 in all 30 samples, because
+  the last 89 flops of that chain are transmitter registers that hold one
+  value through every capture (a probe copy of the bench, not kept). This
+  is a listed miss of release 3.0 (README, Open). Run 053 tried chain ends
+  on datapath registers, which passed the run but gave no closed layout.
 * ``make releases`` rebuilds releases 1.0, 1.1, 1.2 and 2.0 by their own
   flows and compares their final DEFs with those of runs 039, 040, 042 and
-  049. On commit 89db78a all four were equal (5 min):
+  049. On commits 89db78a and ba46950 all four were equal (5 min each):
 
 .. code-block:: text
 

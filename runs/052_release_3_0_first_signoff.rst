@@ -68,9 +68,7 @@ pipeline or SRAM address register
 ===============================================  =====================================
 
 The probe found every such register changing in capture, since they load
-in every cycle from the scanned state. ``SCAN_END_DATAPATH`` takes the third
-rule for release 3.0. Chains 0, 2, 4 and 5 then end on other flops than
-before, and chain 4's, ``g_bank[1].rd_addr[8]`` beside bank 1 in row 1, lies
-farthest from its scan pad, so its AND gate's output crosses the die to the
-south side in mode ``shift``. The layout is built again from the stitching
-on (run 053).
+in every cycle from the scanned state. The third rule was then taken through
+the whole layout (run 053), which did not close, so release 3.0 keeps
+release 2.0's rule and this layout, and the scan output run's blind chain 4
+stays open.

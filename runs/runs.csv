@@ -78,3 +78,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 051,2026-12-26,5399d45,global_route (upper lane channel a gcell higher),,,,1,not run,not kept
 051,2026-12-26,89db78a,global_route (both),0.445,0.000,0.066,0,not run,3608493
 051,2026-12-26,89db78a,final (hold repaired on the balanced tree),0.626,0.000,0.081,0,not run,3600482
+052,2026-12-26,89db78a,signoff FAIL (drc: GatPoly density; scan output run chain 4),0.946,0.000,0.084,0,1,3600482
+053,2026-12-26,41b1c25,global_route (chain ends on datapath registers; north channel),,,,1,not run,not kept
+053,2026-12-26,41b1c25,global_route (the same; north channel 7.2 um higher),,,,1,not run,not kept
+053,2026-12-26,41b1c25,final (chain ends nearest the scan pads; clk spread 0.212 ns),0.386,0.000,0.080,0,not run,not kept
