@@ -69,7 +69,8 @@ Times
 These are the times of ``bash .ci/run`` in a fresh clone of commit a17100a
 on the 15-core machine, with every tool limited to four threads and two
 layout experiments of release 3.0 running beside it. All nine steps passed
-in 12 minutes 20 seconds.
+in 12 minutes 20 seconds. On commit cf9e990, with release 3.0's finished
+flow and a sign-off run beside it, they passed in 12 minutes 27 seconds.
 
 ================== ========== ==================================================
 step               time (s)   note
