@@ -342,3 +342,17 @@ density and the hold on the north SRAMs' inputs. The outline taken goes on
 to detailed routing only with no gcell edge over capacity and setup at global
 route of at least +0.2 ns. An outline change needs a cause found in the
 trial and is a row in the runs table.
+
+After the layout
+================
+
+The layout kept the plan's outline and changed four things, each for a
+cause found in a run. The spine and the upper lane channel are one gcell
+wider, taken from the south strip and the east strip, because one gcell edge
+overflowed where they meet (run 051). The clock arrives at 2.608 to
+2.786 ns, not earlier as planned, so the arrival range became 2.4 to 2.9 ns
+and the port budgets were derived again. Hold is repaired again on the
+balanced tree. And the GDS lays GatPoly fill, because the smaller filler
+room left GatPoly under the kit's 15% (run 052). The north came out at 47%
+and the strips at 45% to 46% (``flow/unit_regions.py`` on the final layout),
+the drop at 0.21% and 0.23%, and the power at 29.35 mW.
