@@ -20,7 +20,19 @@ and fill. The clock tree is designed from the data flow: a trunk from the
 the two lane channels, with the routed tree balanced again (runs 012, 016,
 038 and 043).
 
-**Release 3.0 is signed off.** RUN_VERDICT_PARAGRAPH
+**Release 3.0 passes sign-off, and one own check is open.** A
+clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit ba46950 (run
+054, 61 minutes) built release 3.0 and gave SIGNOFF PASS with the release
+bars: 31 checks passed, three not applicable, the record within its bounds
+of run 052's rows, and `signoff/pending` empty for the run. The die is
+8.96 mm2 against the goal of 9.0 mm2, and both power goals are met
+(29.35 mW against 32.0 mW, pads 1.33 mW against 1.4 mW). The tapeout check,
+the scan shift, unknown-output and BIST runs and the gate-duty check passed
+on its final netlist, but the scan output run failed its rule on chain 4,
+so `make signoff` ended FAILED. That miss is listed first under Open
+below. `signoff/pending` stays empty, because sign-off accepts only rows that
+name one of its own checks, and a row for the scan output run stopped it
+with an error.
 
 Release 3.0 puts release 2.0's netlist, byte for byte, into a compact
 outline for die cost: a core of 2,268.00 um square in a die of 2,993.76 um,
@@ -75,7 +87,7 @@ SIGNOFF_ARGS=--release` of commit ba46950, which built the same final DEF
 | clock tree, fast | spread at most 0.2 ns | 1.104 to 1.200 ns, spread 0.095 ns | 1.007 to 1.112 ns, spread 0.105 ns | tapeout check, run 052 |
 | clock gate enables | no negative slack | +0.918 ns setup, +0.296 ns hold | +0.698 ns, +0.296 ns | `make r3-enables`, run 051's build |
 | TM2.bR | 5 um between wide TopMetal2 lines | 0 faults among 349 shapes | 0 faults | tapeout check, run 052 |
-| DRC | clean on the merged GDS | clean, 4 of 4 items (the kit's deck, its extra rules and density; GatPoly 16.9% with the new fill) | clean, 3 of 3 items | sign-off drc, run 054 |
+| DRC | clean on the merged GDS | clean, 3 of 3 items (the kit's deck and density; GatPoly 16.9% with the new fill); the extra rules clean on run 052's GDS before the fill | clean, 3 of 3 items | sign-off drc, runs 052 and 054 |
 | LVS | clean | 26 of 26 items | 26 of 26 items | sign-off lvs, run 052 |
 | scan shift, final netlist | every chain | 6 chains of 1,725 flops, shift and capture pass | 6 chains of 1,725 flops | `make signoff` gate-scan, run 052 |
 | unknown outputs after reset | none | none | none | gate-xcheck, run 052 |
@@ -85,7 +97,7 @@ SIGNOFF_ARGS=--release` of commit ba46950, which built the same final DEF
 | coverage | 90% lines and branches | 99.26% lines, 96.34% branches | 99.26%, 96.34% | sign-off coverage, run 052 |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (survivors 5, 6, 18 and one control) | 27 of 30, 19 of 20 | sign-off mutants, run 052 |
 | faults | each caught | 2 of 2 | 2 of 2 | sign-off faults, run 052 |
-| full sign-off | SIGNOFF PASS | VERDICT_FIGURE | SIGNOFF PASS with the release bars | run 054 |
+| full sign-off | SIGNOFF PASS, and `make signoff`'s own checks | SIGNOFF PASS with the release bars, 31 passed; `make signoff` FAILED on the scan output run | SIGNOFF PASS with the release bars | run 054 |
 
 ## Open
 
@@ -123,8 +135,10 @@ SIGNOFF_ARGS=--release` of commit ba46950, which built the same final DEF
 - A current of 2^17 LSB, the reset `LOCK_MIN` itself, never locks at
   100 Hz, in any release (specification, Reference generator).
 - The release runs' DRC ran the kit's deck and density. The sign-off command
-  leaves out the kit's extra rules for a design of over 10,000 cells, and
-  they were not run by other means.
+  leaves out the kit's extra rules for a release of over 10,000 cells. Run
+  052 ran them on release 3.0's layout before the GatPoly fill and they found
+  nothing; on the filled GDS the maximal deck's GatPoly fill widths, spaces
+  and end caps were not run, and the fill keeps them by construction.
 - The release 1.2 checks have known gaps (`doc/verification.rst`): no cell
   delays in the gate-level runs, and a pulse under 1 ps is missed by the
   bench's scan output check.
