@@ -101,7 +101,10 @@ A package cavity, bond wires and a board footprint drawn for release 2.0
 must therefore be drawn again from the bond pad centres in *Hoylake-ARF
 release 3.0 pin order and pad placement*, in the same order, and the seal
 ring keeps its insets from the die edge. ``make r3-handoff`` writes release
-3.0's views into ``build/r3/handoff`` by the rules of the section Views.
+3.0's views into ``build/r3/handoff`` by the rules of the section Views. The views named in these notes were written in run 051's build, whose
+GDS had no GatPoly fill yet (run 052). The other views do not depend on the
+fill, and ``make r3-handoff`` now writes the GDS with it, as run 054 signed
+it off.
 
 The clock reaches the flops about 0.2 ns later than in release 2.0 (2.608 to
 2.786 ns at the slow corner), which the port budgets take. ``make
