@@ -567,8 +567,8 @@ Memory BIST
 
 A BIST run tests all eleven SRAMs with March C- and takes 10,240 to 10,300
 ``clk`` cycles (about 97 us). It holds the datapath in soft reset, so the host
-ports carry zeros from the next frame on, and the registers and the SPI slave
-go on working. From the pin:
+ports carry zeros from the next bit period on, and the registers and the SPI
+slave go on working. From the pin:
 
 1. Hold ``bist_start`` low for at least three ``clk`` cycles, then high for
    at least three.

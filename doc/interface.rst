@@ -111,13 +111,14 @@ starts after the initialization ends. The initialization ends exactly 1,027
 ``clk`` cycles after the datapath's reset is released, which happens on the
 third rising ``clk`` edge after ``rst_n`` rises, on the ``clk`` edge after a
 write that clears ``SOFT_RESET`` takes effect, and on the ``clk`` edge after
-``bist_done`` rises. From the first rising bit-clock edge after a soft reset
-or a BIST start takes effect, ``host_sd`` carries zeros. After ``rst_n`` the first whole frame starts only
-25 cycles after the release, so the first frame taken in is the second whole
-frame. Frames that start before the initialization ends are ignored. Counting
-from the first frame taken in as frame 0, output frames 0 and 1 carry zeros
-from the cleared transmit banks and output frames 2 to 9 carry the flagged,
-zero samples of the initialized delay line.
+``bist_done`` rises while ``SOFT_RESET`` is 0. From the first rising bit-clock
+edge after a soft reset or a BIST start takes effect, ``host_sd`` carries
+zeros. After ``rst_n`` the first whole frame starts only 25 cycles after the
+release, so the first frame taken in is the second whole frame. Frames that
+start before the initialization ends, or on the ``clk`` edge on which it ends,
+are ignored. Counting from the first frame taken in as frame 0, output frames
+0 and 1 carry zeros from the cleared transmit banks and output frames 2 to 9
+carry the flagged, zero samples of the initialized delay line.
 
 SPI
 ===
@@ -150,8 +151,8 @@ Resets and the first transfer
   however it ends.
 * ``spi_cs_n`` may first fall 100 ns after ``rst_n`` rises. A transfer that
   starts then is taken.
-* A soft reset or a BIST run does not touch the slave or the registers, so
-  transfers go on during them.
+* A soft reset or a BIST run does not touch the slave or the read-write
+  registers, so transfers go on during them.
 
 Registers
 =========
@@ -175,14 +176,16 @@ addr     name               access  reset         fields
 0x05     ``STIM_FREQ``      RW      2684355       [31:0] phase step per frame, ``f * 2^32 / 16000``
                                                   (reset value: 10 Hz)
 0x06     ``PLL_GAIN``       RW      0x00001E18    [4:0] ``KP``, [12:8] ``KI``
-0x07     ``LOCK_MIN``       RW      131072        [23:0] least current amplitude for lock, ADC LSB
+0x07     ``LOCK_MIN``       RW      131072        [23:0] least current amplitude for lock, unsigned,
+                                                  ADC LSB
 0x08     ``NOTCH_MU``       RW      6             [3:0] notch step shift
 0x09     ``BIST_RESULT``    RO      0             [10:0] one fail bit per SRAM: banks 0 to 7, then the
                                                   delay line, the weights, the sine and notch states
 0x0A     ``UPDATE_CYCLES``  RO/W0   0             longest full channel update since cleared, cycles;
-                                                  a write clears it
+                                                  a write or any reset of the datapath clears it
 0x0B     ``FRAME_CYCLES``   RO/W0   0             longest time from ``frame_done`` to the last channel's
-                                                  result since cleared, cycles; a write clears it
+                                                  result since cleared, cycles; a write or any
+                                                  reset of the datapath clears it
 0x0C     ``FRAME_COUNT``    RO      0             frames taken in since the last datapath reset,
                                                   counted at each ``frame_done``
 =======  =================  ======  ============  ===================================================
@@ -238,11 +241,11 @@ SPI write to a register that the core    the core's copy is taken at ``frame_don
 reads in that cycle                      that cycle is seen one frame later
 BIST start in mid-frame                  the datapath is held in reset at once; the channel
                                          being updated is dropped; the host ports carry zeros
-                                         from the next frame on until ten frames after the
-                                         initialization that follows the run
+                                         from the next bit period on until ten frames after
+                                         the initialization that follows the run
 BIST start while BIST runs               ignored
-soft reset in mid-frame                  as a BIST start, without the test; the registers keep
-                                         their values
+soft reset in mid-frame                  as a BIST start, without the test; the read-write
+                                         registers keep their values
 covariance bank read and write in one    never happens: the schedule reads a word on port A
 cycle                                    and writes it on port B later; an assertion checks it
 shared sine and notch SRAM               ``refgen`` uses it in the first 80 cycles after

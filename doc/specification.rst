@@ -296,7 +296,7 @@ registers, and the 1 Hz cases include a stop at the phase where release 1.0
 kept lock longest, a chip run that release 1.0 regressed after the stop, and
 a stretch of noise alone that release 1.0 locked on.
 
-``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (1 to 31, and
+``KP`` and ``KI`` are the two fields of register ``PLL_GAIN`` (0 to 31, and
 ``rnd(a, 0)`` is ``a``). ``pb`` is the current's phase lead over ``theta``
 times its amplitude, and the loop turns ``theta`` slowly toward it. The
 regression does not need ``theta`` aligned with the current, only rotating at
@@ -459,8 +459,8 @@ initialization sequence runs before any frame is taken:
 * every covariance is set to ``P0 I`` (``P0 = 2^29``): the eight banks are written in parallel
   on port B, 1,024 cycles;
 * the weights and notch weights are cleared and the sine table is written;
-* ``refgen`` clears ``theta``, the fit, the integrator, the counters and the
-  history, so no channel is active for at least 16 frames.
+* ``refgen`` clears ``theta``, the fit, the integrator, ``ip``, the counters
+  and the history, so no channel is active for at least 16 frames.
 
 It ends exactly 1,027 cycles after the datapath's reset is released, less
 than one frame. The receivers start at the next
