@@ -181,8 +181,7 @@ tapeout-badinput: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_D
 	cp $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/detail_place.odb $(TAPEOUT_BAD_LAYOUT)/
 	FLOW_BUILD=$(TAPEOUT_BAD) $(PNR_RUN) flow/check_tapeout_bad.tcl > $(TAPEOUT_BAD_LAYOUT)/check_tapeout_bad.log 2>&1 \
 	  || { tail -30 $(TAPEOUT_BAD_LAYOUT)/check_tapeout_bad.log; exit 1; }
-	$(if $(FIXED_OUTLINE)$(COMPACT_OUTLINE),@echo "scan_stage: not run as this outline reports the scan netlist's utilization without a band", \
-	  $(call tapeout_bad_run,scan_stage,TAPEOUT_SCAN_STAGE=detail_place,utilization .* at detail_place))
+	$(call tapeout_bad_run,scan_stage,TAPEOUT_SCAN_STAGE=detail_place,utilization .* at detail_place)
 	$(call tapeout_bad_run,crowded,TAPEOUT_STAGE=bad_crowded,utilization .* at bad_crowded)
 	$(call tapeout_bad_run,late_leaf,TAPEOUT_STAGE=bad_late_leaf,clk slow)
 	$(call tapeout_bad_run,late_spi_leaf,TAPEOUT_STAGE=bad_late_spi_leaf,spi_sclk (slow|fast))
@@ -299,11 +298,12 @@ include flow/congestion.mk
 
 CI_BUILD := $(BUILD)/ci
 CI_LAYOUT := $(CI_BUILD)/layout
-# The older releases keep their function steps, and the flow steps run on
-# the newest layout, release 3.0's. Their DEF comparisons (make releases)
-# stay out of CI.
-CI_STEPS := function eco hold r2-function \
-  r3-flow r3-timing r3-equivalence r3-early r3-floorplan
+# The older releases keep their function steps, release 2.1's runs with
+# coverage and mutants, and the flow steps run on release 2.0's layout, the
+# base of release 2.1's ECO. The DEF comparisons (make releases) stay out of
+# CI.
+CI_STEPS := function eco hold r2 r21-function \
+  r2-flow r2-timing r2-equivalence r2-early r2-floorplan
 SIGNOFF_CONFIG := signoff/hoylake.toml
 
 # Coverage runs since RTL freeze.
@@ -925,7 +925,7 @@ R3_FLOW_VARS := $(filter-out FIXED_OUTLINE=%,$(R2_FLOW_VARS)) COMPACT_OUTLINE=$(
 R3_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R2_TREE) BUILD=$(abspath $(R3_BUILD)) $(R3_FLOW_VARS)
 
 .PHONY: r3-synth r3-floorplan r3-place r3-route r3 r3-gds r3-regions r3-handoff r3-enables
-.PHONY: release-2.0-def releases signoff
+.PHONY: release-2.0-def releases signoff-3.0
 .PHONY: ci-r3-flow ci-r3-timing ci-r3-equivalence ci-r3-floorplan ci-r3-early
 
 r3-synth: $(R2_TREE)/.copied
@@ -963,10 +963,10 @@ release-2.0-def: r2
 # Every older release rebuilt by its own flow and compared with its run
 releases: releases-1x release-2.0-def
 
-# Release 3.0's sign-off: its configuration's sign-off on release 3.0's
-# build, then the tapeout checks and the gate-level runs on its final
-# netlist, all made in the copy
-signoff: r2-tree r3 r3-gds
+# Release 3.0's sign-off (make signoff-3.0): its configuration's sign-off on
+# release 3.0's build, then the tapeout checks and the gate-level runs on its
+# final netlist, all made in the copy
+signoff-3.0: r2-tree r3 r3-gds
 	@status=0; \
 	signoff run $(R3_SIGNOFF_CONFIG) $(R3_SIGNOFF_VARS) --out $(R3_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(R3_MAKE) tapeout || status=1; \
@@ -997,3 +997,110 @@ ci-r3-flow ci-r3-timing ci-r3-equivalence ci-r3-floorplan: ci-r3-%: $(R2_TREE)/.
 ci-r3-early:
 	signoff run $(R3_SIGNOFF_CONFIG) $(R3_SIGNOFF_VARS) --early $(R3_BUILD)/ci/layout/detail_place.def \
 	  --out $(BUILD)/signoff/ci-r3-early -j 4
+
+#----------------------------------------------------------------------------
+# Release 2.1: the bist_start pin across a reset, ECO on release 2.0
+#----------------------------------------------------------------------------
+
+# Release 2.0's RTL, scripts and layout stay as they are. The RTL mend and
+# the bench's new run are patches applied to a copy of release 2.0's tree,
+# whose synthesis is the equivalence checks' reference. The layout change is
+# a script on release 2.0's final database that uses spare cells and metal
+# changes alone (flow/eco_bist_pin.tcl).
+R21_PATCHES := eco/bist_pin_rtl.patch eco/bist_pin_bench.patch
+R21_BUILD   := $(BUILD)/r21
+R21_TREE    := $(R21_BUILD)/tree
+R21_LAYOUT  := $(R21_BUILD)/layout
+R21_DESIGN  := $(R21_BUILD)/design.json
+R21_SIGNOFF_CONFIG := signoff/hoylake_2_1.toml
+R21_SIGNOFF_OUT ?= $(BUILD)/signoff/hoylake_2_1
+R21_SIGNOFF_VARS = -D build=$(BUILD) -D constraints=$(R21_TREE)/constraints
+# The ECO's database is never remade by the copy's own rules.
+R21_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(R21_TREE) BUILD=$(abspath $(R21_BUILD)) $(R2_FLOW_VARS) \
+  -o $(abspath $(R21_LAYOUT))/final.odb
+
+.PHONY: r21-tree r21-synth r21 r21-gds r21-tapeout r21-handoff r21-enables signoff ci-r21-function
+
+$(R21_TREE)/.patched: $(R2_TREE)/.copied $(R21_PATCHES)
+	rm -rf $(R21_TREE)
+	mkdir -p $(R21_TREE)
+	cd $(R2_TREE) && tar cf - --exclude .copied . | tar xf - -C $(abspath $(R21_TREE))
+	for patch in $(R21_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(R21_TREE) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(R21_DESIGN): $(R21_TREE)/.patched eco/design_json.py
+	python3 eco/design_json.py $(R21_TREE) $@
+
+r21-tree: $(R21_DESIGN)
+
+r21-synth: $(R21_TREE)/.patched
+	$(R21_MAKE) synth
+
+# The ECO starts from release 2.0's final database, made or found up to date
+# in its copy, with the scan checkpoint and chain list of release 2.0. Every
+# later product of the ECO's build is made again.
+$(R21_LAYOUT)/final.odb: $(R2_TREE)/.copied $(R21_TREE)/.patched
+	$(R2_MAKE) final
+	rm -rf $(R21_LAYOUT) $(R21_BUILD)/gate
+	mkdir -p $(R21_LAYOUT)
+	cp $(R2_LAYOUT)/final.odb $(R21_LAYOUT)/start.odb
+	cp $(R2_LAYOUT)/scan_swap.odb $(R21_LAYOUT)/
+	cp $(R2_LAYOUT)/scan_chains.txt $(R21_LAYOUT)/scan_chains.release_2_0.txt
+	cd $(R21_TREE) && FLOW_BUILD=$(abspath $(R21_BUILD)) $(PNR_RUN) flow/eco_bist_pin.tcl \
+	  > $(abspath $(R21_LAYOUT))/eco.log 2>&1 || { tail -30 $(R21_LAYOUT)/eco.log; exit 1; }
+	@grep -E "^(eco|antenna):" $(R21_LAYOUT)/eco.log
+
+r21: $(R21_LAYOUT)/final.odb
+	$(R21_MAKE) final
+
+r21-gds: r21
+	$(R21_MAKE) gds
+
+# The tapeout checks read the final database and release 2.0's scan
+# checkpoint, which the ECO leaves as it is.
+r21-tapeout: r21
+	@rm -f $(R21_LAYOUT)/check_tapeout.rpt
+	@cd $(R21_TREE) && env $(R2_FLOW_VARS) FLOW_BUILD=$(abspath $(R21_BUILD)) $(PNR_RUN) flow/check_tapeout.tcl \
+	  > $(abspath $(R21_LAYOUT))/check_tapeout.log 2>&1; status=$$?; \
+	  cat $(abspath $(R21_LAYOUT))/check_tapeout.rpt 2>/dev/null || tail -30 $(abspath $(R21_LAYOUT))/check_tapeout.log; \
+	  exit $$status
+
+# Release 2.1's sign-off: release 2.0 rebuilt and compared with run 049's
+# DEF, the ECO, its configuration's sign-off, then the tapeout checks and the
+# gate-level runs on the ECO's final netlist, all made in the copy
+signoff: release-2.0-def r21-tree r21-synth r21 r21-gds
+	@status=0; \
+	signoff run $(R21_SIGNOFF_CONFIG) $(R21_SIGNOFF_VARS) --out $(R21_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r21-tapeout || status=1; \
+	for check in $(R2_GATE_CHECKS); do \
+	  $(R21_MAKE) $$check || { echo "$$check: FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: release 2.1 sign-off and own checks passed"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+# Hand-off views, figures and read-back, and the clock gate enables, of the
+# ECO's layout, made in the copy
+r21-handoff: r21 r21-gds
+	$(R21_MAKE) handoff handoff-figures handoff-readback
+
+r21-enables: r21
+	$(R21_MAKE) enables
+
+# The README's picture, of release 2.1's routed layout
+.PHONY: r21-picture
+r21-picture: r21
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(R21_LAYOUT)/final.def \
+	  -rd png_file=doc/layout_routed.png -r flow/picture_routed.py
+
+# Release 2.0's own checks on release 2.1's RTL
+.PHONY: r21-gate-duty r21-gate-duty-badinput r21-notch-badinput
+r21-gate-duty r21-gate-duty-badinput r21-notch-badinput: r21-%: $(R21_TREE)/.patched
+	$(R21_MAKE) $*
+
+# Release 2.1's function checks, with coverage and mutants, for CI
+ci-r21-function: r21-tree
+	signoff run $(R21_SIGNOFF_CONFIG) $(R21_SIGNOFF_VARS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-r21-function
+

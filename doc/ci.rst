@@ -5,18 +5,21 @@ Continuous integration
 Every landing runs ``bash .ci/run`` in a fresh clone. The script installs the
 Debian packages that the checks use where they are missing, checks that the
 sign-off command and the PDK are on the machine, and then runs ``make ci``.
-The nine steps below run in order and the first failure stops the run. The
-last line of the log counts the steps (``9 passed, 0 failed, 0 skipped``).
+The ten steps below run in order and the first failure stops the run. The
+last line of the log counts the steps (``10 passed, 0 failed, 0 skipped``).
 Each step can also be run alone as ``make ci-STEP``. The patched copies of
 release 1.1 and 1.2 build in ``build/eco/tree`` and ``build/scan_hold/tree``,
-release 2.0's copy in ``build/r2/tree``, release 3.0's flow in
-``build/r3/ci``, and the sign-off runs write to ``build/signoff/ci-function``,
-``ci-eco``, ``ci-hold``, ``ci-r2-function`` and ``ci-r3-early``.
+release 2.0's copy in ``build/r2/tree``, release 2.1's in ``build/r21/tree``,
+release 2.0's flow in ``build/r2/ci``, and the sign-off runs write to
+``build/signoff/ci-function``, ``ci-eco``, ``ci-hold``, ``ci-r2``,
+``ci-r21-function`` and ``ci-r2-early``.
 
-The older releases keep their function steps, and the flow steps run on the
-newest layout, release 3.0's. Releases 1.0 and 2.0 no longer run their own
-flow steps in CI, and the comparison of every older release's final DEF with
-its run's (``make releases``) runs outside CI, since it builds four layouts.
+The older releases keep their function steps. Release 2.1, the signed-off
+release, runs its function checks with coverage and mutants, and the flow
+steps run on release 2.0's layout, which release 2.1's ECO starts from.
+Release 3.0's flow no longer runs in CI, and the comparison of every older
+release's final DEF with its run's (``make releases``) runs outside CI,
+since it builds four layouts.
 
 Steps
 =====
@@ -35,25 +38,26 @@ step               what it runs                                         fails on
                    bench and constraint patches to a copy of release
                    1.1's, then sign-off ``--only lock,design,bench`` of
                    ``signoff/hoylake_scan_hold.toml`` on that copy
-``r2-function``    ``make r2-tree``, which copies release 1.2's tree    SIGNOFF FAIL or ERROR
+``r2``             ``make r2-tree``, which copies release 1.2's tree    SIGNOFF FAIL or ERROR
                    with ``release2/rtl`` as its RTL, then sign-off
-                   ``--only $(CI_FUNCTION_CHECKS)`` of
+                   ``--only lock,design,bench`` of
                    ``signoff/hoylake_2_0.toml``. Release 3.0 has the
                    same RTL and bench, so this step checks its function
-``r3-flow``        synthesis, floorplan, macros, scan swap, power grid, a failing stage, or a failing line of the flow
+``r21-function``   ``make r21-tree``, which applies release 2.1's RTL    a patch that does not apply, SIGNOFF FAIL or ERROR
+                   and bench patches to a copy of release 2.0's tree,
+                   then sign-off ``--only $(CI_FUNCTION_CHECKS)`` of
+                   ``signoff/hoylake_2_1.toml``
+``r2-flow``        synthesis, floorplan, macros, scan swap, power grid, a failing stage, or a failing line of the flow
                    global placement, scan stitching and detailed         group of ``flow/check_floorplan.tcl``
-                   placement of release 3.0 in the compact outline,
-                   in release 2.0's copy, then the flow group of the
-                   check script
-``r3-timing``      placed timing of func and bist at the slow corner    a setup WNS below -0.47 ns (5% of the period) in
+                   placement of release 2.0 in its copy, then the flow
+                   group of the check script
+``r2-timing``      placed timing of func and bist at the slow corner    a setup WNS below -0.47 ns (5% of the period) in
                                                                         either mode, or a summary missing
-``r3-equivalence`` the placed, stitched netlist proved equal to the      any result but a proof
+``r2-equivalence`` the placed, stitched netlist proved equal to the      any result but a proof
                    RTL
-``r3-early``       sign-off ``--early`` of ``signoff/hoylake_3_0.toml``  SIGNOFF FAIL or ERROR
-                   on release 3.0's placed DEF
-``r3-floorplan``   the targets group of ``flow/check_floorplan.tcl``,   any failing line
-                   with the compact outline's starting utilization
-                   reported
+``r2-early``       sign-off ``--early`` of ``signoff/hoylake_2_0.toml``  SIGNOFF FAIL or ERROR
+                   on release 2.0's placed DEF
+``r2-floorplan``   the targets group of ``flow/check_floorplan.tcl``    any failing line
 ================== ==================================================== =====================================================
 
 The flow goes on past global placement because the proof and the early
@@ -136,7 +140,8 @@ and to the pins of the interface document (section Pins).
 check                 target
 ===================== =========================================================
 utilization           standard cells and SRAMs of the scan netlist over the core
-                      area, 53% within 0.5%
+                      area, nearer to 53% than with a core one row-grid step
+                      (30.24 um) larger or smaller (specification, Floorplan)
 core square           core width equal to core height
 die margin            core to die on each side 360 um within 15 um
 routing layers        Metal1 to TopMetal2, in the settings and in the placed
@@ -161,9 +166,8 @@ chain ends            no chain ends on a synchronizer first stage
 The north and south sides are read from west to east, the east and west
 sides from north to south.
 
-For release 2.0, which keeps release 1.0's outline (``FIXED_OUTLINE``), the
-utilization line reports the scan netlist's figure without judging it, and
-the chains are traced through the AND gate at each chain's end.
+For release 2.0, which keeps release 1.0's outline, the chains are traced
+through the AND gate at each chain's end.
 
 ======= =================================================== ====================
 side    signal pads in order                                supply pads

@@ -3,18 +3,22 @@ Integration views
 ==================
 
 The chip is handed on as one flat cell, ``hoylake_chip``, 3,265.92 um square,
-whose only pins are its 56 bond pads on TopMetal2. Release 2.0 is a new RTL
-freeze and layout with 57 more clock gates than release 1.2 (specification,
-sections RTL freeze and Release 2.0 clock gating). It keeps release 1.2's
-pins, pad ring and outline, and its pins behave as release 1.2's do.
-Releases 1.1 and 1.2 were metal changes to release 1.0's routed layout.
+whose only pins are its 56 bond pads on TopMetal2. The release handed on is
+release 2.1: release 2.0's layout with a metal change that makes
+``bist_start`` ignore a level held across ``rst_n`` (specification, Release
+2.1 ECO). Release 2.0 is a new RTL freeze and layout with 57 more clock gates
+than release 1.2 (specification, sections RTL freeze and Release 2.0 clock
+gating). It keeps release 1.2's pins, pad ring and outline, and its pins
+behave as release 1.2's do. Releases 1.1 and 1.2 were metal changes to
+release 1.0's routed layout.
 
-``make r2-handoff`` writes release 2.0's views, which a package, a board or a
-larger design needs, into ``build/r2/handoff`` from its final database and
-merged GDS, with release 1.2's constraints, which release 2.0 keeps.
-``make hold-handoff``, ``make eco-handoff`` and ``make handoff`` still write
-the views of releases 1.2, 1.1 and 1.0 by the same rules into
-``build/scan_hold/handoff``, ``build/eco/handoff`` and ``build/handoff``.
+``make r21-handoff`` writes release 2.1's views, which a package, a board or
+a larger design needs, into ``build/r21/handoff`` from its final database
+and merged GDS, with release 1.2's constraints, which releases 2.0 and 2.1
+keep. ``make r2-handoff``, ``make hold-handoff``, ``make eco-handoff`` and
+``make handoff`` still write the views of releases 2.0, 1.2, 1.1 and 1.0 by
+the same rules into ``build/r2/handoff``, ``build/scan_hold/handoff``,
+``build/eco/handoff`` and ``build/handoff``.
 Timing views come in the three corners of the kit below, and the constraints
 in the three modes of *Hoylake-ARF timing constraints*.
 
@@ -90,7 +94,10 @@ Release 3.0 for the package and the board
 =========================================
 
 Release 3.0 is release 2.0 in a smaller die: 2,993.76 um square, 8.96 mm2,
-against 3,265.92 um and 10.67 mm2. Its netlist, pins, function and timing at
+against 3,265.92 um and 10.67 mm2. It is not signed off: it misses the
+specification's floorplan target (a square core at 53% starting utilization
+in the die fixed at RTL freeze) and its scan output run (README, Open), and it
+lacks release 2.1's ``bist_start`` mend. Its netlist, pins, function and timing at
 the pins are release 2.0's, and its 56 pads keep their sides and their
 order round the die. What changes for the package and the board is the die
 size and the position of every bond pad. The pads of a side are spread over
@@ -574,7 +581,9 @@ slave go on working. From the pin:
    at least three.
 2. Wait for ``bist_done`` to rise. ``bist_fail`` is high with it if any SRAM
    failed.
-3. Bring ``bist_start`` low again before the next run.
+3. Bring ``bist_start`` low again before the next run. A pin that is high
+   when ``rst_n`` ends, whether left high after a run or raised during the
+   reset, starts no run until it has been low for three cycles.
 
 From SPI:
 

@@ -37,7 +37,8 @@ pin                  dir   side       function
 ``scan_en``          in    south      scan shift enable; 0 in operation
 ``scan_in[5:0]``     in    south      scan chain inputs
 ``scan_out[5:0]``    out   south      scan chain outputs, held low while ``test_mode`` is low
-``bist_start``       in    south      a rising edge starts memory BIST
+``bist_start``       in    south      a rising edge starts memory BIST; a level held across
+                                      ``rst_n`` starts nothing
 ``bist_done``        out   south      high once a BIST run has finished, until the next start
 ``bist_fail``        out   south      high if that run found a fault
 ===================  ====  =========  =====================================================

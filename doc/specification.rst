@@ -507,7 +507,9 @@ port B and read on port A. The run takes ``10 * 1024`` operations plus the
 enable sequence, between 10,240 and 10,300 cycles. It is started by a write of
 ``CTRL.BIST_START`` or by a rising edge on the ``bist_start`` pin, which two
 flops synchronize, so the pin must stay low and then high for at least three
-``clk`` cycles each. ``bist_done`` rises at the end of the run, before the
+``clk`` cycles each. The synchronizer and the flag that holds the pin's last
+level reset to 1, so a pin that is high when ``rst_n`` ends starts nothing
+until it has been low. ``bist_done`` rises at the end of the run, before the
 initialization that follows it.
 
 A BIST run holds the datapath in soft reset for its whole length (DR-4). It
@@ -553,7 +555,11 @@ period at the slow corner.
 
 The core is square and sized for 53% utilization at the scan netlist. The die
 adds 362.88 um a side for the bond pads, the seal ring, the I/O cells and the
-core ring (DR-9). The outline was fixed at RTL freeze (below).
+core ring (DR-9). The outline was fixed at RTL freeze (below). Rows fill a
+square core only on a step of 30.24 um, and one step moves the utilization by
+about 1.3 points, so the floorplan and tapeout checks take the target as met
+when the core is square and no step larger or smaller would bring the scan
+netlist nearer to 53%. The final layout may reach 57%.
 
 Clock tree and final utilization
 ================================
@@ -1036,10 +1042,9 @@ ten gate levels (the cycle-count compare), except the reciprocal's, whose
 part of the tree and is reached 0.4 to 1.2 ns before its flops, which the
 enable paths' timing includes. None reads an SRAM output.
 
-Release 2.0 keeps release 1.0's outline. The scan netlist therefore fills
-53.5% of the core, against the 53.45% that sized it, and the floorplan and
-tapeout checks report that figure for release 2.0 (``FIXED_OUTLINE``) and
-hold the final layout to 57%.
+Release 2.0 keeps release 1.0's outline. Its scan netlist fills 53.52% of
+the core, against the 53.45% that sized it. A step larger or smaller would
+give 52.27% or 54.82%, so the core is still the square nearest to 53%.
 
 Release 3.0 compact outline
 ===========================
@@ -1048,8 +1053,10 @@ Release 3.0 puts release 2.0's netlist into a smaller die for die cost. Its
 RTL, bench, function, ports, pad sides and pad order are release 2.0's, and
 synthesis gives release 2.0's netlist byte for byte. It has its own
 floorplan, pad ring, grid, clock tree and routing, from the plan in
-``doc/release_3_0_plan.rst`` and runs 050 and 051. The locked limit is a die
-of at most 9.0 mm2.
+``doc/release_3_0_plan.rst`` and runs 050 and 051. It does not meet the
+specification's floorplan target, a square core at 53% starting utilization
+in the die fixed at RTL freeze, and is therefore not the signed-off release
+(release 2.1 is).
 
 =======================  ==========================  ============
 item                     size                        area (um2)
@@ -1093,9 +1100,8 @@ a pitch of 214 um on the north and east sides, 196 um on the west side and
 107 um on the south side (*Hoylake-ARF release 3.0 pin order and pad
 placement*). The grid keeps its layers, widths and pitches.
 
-The scan netlist fills 67.13% of the core, which is release 3.0's starting
-utilization. Its final layout is held to four points more, 71.13%, as
-release 1.0's 53% and 57% are, and measures 70.00%.
+The scan netlist fills 67.13% of the core, where the target is 53%, and the
+final layout 70.00%, where the limit is 57%.
 
 The clock tree keeps its trunk and taps. Its arrivals came out later, 2.608
 to 2.786 ns at the slow corner with a spread of 0.178 ns, and the latest
@@ -1119,3 +1125,29 @@ scan output run blind on chain 4, whose last 89 flops are transmitter
 registers that hold one value through every capture (run 052). Chain ends on
 datapath registers passed that run but gave no closed layout (run 053), so
 this stays open.
+
+Release 2.1 ECO
+===============
+
+Release 2.1 is release 2.0 with the start of a BIST run from the pin made to
+ignore a level that is held across ``rst_n``: the start synchronizer's two
+flops and ``mbist``'s ``pin_seen`` reset to 1 (section Memory BIST). Its RTL
+change and the bench's runs of the pin across a reset are patches to a copy
+of release 2.0's tree (``eco/bist_pin_rtl.patch``, ``eco/bist_pin_bench.patch``).
+The layout is an ECO on release 2.0's final database, which make rebuilds and
+checks against run 049's DEF byte for byte, so release 2.1 keeps the outline
+fixed at RTL freeze and every figure of release 2.0's layout.
+
+The kit's flops reset to 0 only. Synthesis therefore keeps a register that
+resets to 1 as its complement in a flop that resets to 0, with an inverter
+on the data input where the driver gives no complement, and names it
+``$_DFF_PN1_``. The ECO (``flow/eco_bist_pin.tcl``) treats the three flops
+the same way. The first stage takes the pin through the nearest spare
+inverter. A load that reads a flop's value moves from ``Q`` to ``Q_N``, and
+one that read ``Q_N`` moves to ``Q``, while the loads that want the
+complement stay on ``Q``: the next flop of the three and the scan chain,
+which shifts what the flop holds. The flops take the names that synthesis
+gives them, which the scan capture map reads as held complements, and the
+chain list is written again with those names. No cell is added, moved or
+removed, which the configuration's ``frozen`` check holds with the three
+renamed flops listed (``signoff/hoylake_2_1.toml``).

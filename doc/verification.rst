@@ -1566,9 +1566,6 @@ Weaknesses of the release 2.0 checks
   whose duty is already high (the bank reads, 25.3%) moves it by about 9
   points, which the bound still sees, while one in a larger group would be
   diluted. Groups were kept to eight gates or fewer for that reason.
-* ``make tapeout-badinput`` is release 1.0's. In release 2.0's copy its
-  bad scan-netlist input would not fail, because the scan netlist's
-  utilization is reported and not judged there (``FIXED_OUTLINE``).
 * The scan output run loads the reset flops from ``scan_in`` and takes the
   last of them a cycle late, so it depends on the order of the reset flops
   in their chains (specification, Test).
@@ -1595,16 +1592,16 @@ release 3.0's configuration run the same bench on the same RTL.
 Checks of the layout
 --------------------
 
-* The tapeout check (``flow/check_tapeout.tcl``) with ``COMPACT_OUTLINE``
-  reports the scan netlist's utilization as the outline's start and holds the
-  final layout to four points more, and holds ``clk``'s slow arrival to 2.4
-  to 2.9 ns. ``make tapeout-badinput`` in release 3.0's build (run 051)
-  shows both failing: the crowded copy at 72.64% against 71.13%, and the
-  delayed leaf at 2.608 to 2.912 ns. Its SPI case delays two stages of the
-  SPI tree in this outline, because one narrow delay cell left the spread at
-  0.198 ns, and then fails at 0.394 ns. Its scan-stage case does not apply
-  to an outline whose start is reported without a band, and is not run
-  there. Every other case failed with its own line, as in release 1.0.
+* The tapeout check (``flow/check_tapeout.tcl``) judges the starting and
+  final utilization as in every outline (specification, Floorplan), so it
+  fails on release 3.0's layout (67.13% and 70.00%). With
+  ``COMPACT_OUTLINE`` it holds ``clk``'s slow arrival to 2.4 to 2.9 ns. In
+  run 051, when the check still held the final layout to four points over
+  the start, ``make tapeout-badinput`` in release 3.0's build showed the
+  crowded copy failing at 72.64% and the delayed leaf at 2.608 to 2.912 ns.
+  Its SPI case delays two stages of the SPI tree in this outline, because
+  one narrow delay cell left the spread at 0.198 ns, and then fails at 0.394
+  ns.
 * The spares line of the tapeout check covers every cell at final. With
   ``SPARE_ROW_COVER`` the spares stage covers every row as well, because the
   first layout failed that line on a buffer that the repairs put into the

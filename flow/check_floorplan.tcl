@@ -246,19 +246,8 @@ if {$group eq "targets"} {
   }
   set core [$block getCoreArea]
   set utilization [expr {100.0 * $cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-  # The band sizes a new outline. A release that keeps an earlier outline
-  # (FIXED_OUTLINE) reports the figure, and its final utilization is held
-  # to the tapeout check's 57%.
-  if {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE) ne ""} {
-    note "utilization" [format "%.2f%% of the core at the scan netlist, in release %s's outline (reported only)" \
-      $utilization $::env(FIXED_OUTLINE)]
-  } elseif {$compact_outline} {
-    note "utilization" [format "%.2f%% of the core at the scan netlist, the compact outline's starting figure (reported only)" \
-      $utilization]
-  } else {
-    record "utilization" [expr {abs($utilization - 53.0) <= 0.5}] \
-      [format "%.2f%% of the core at the scan netlist, target 53 +- 0.5" $utilization]
-  }
+  lassign [starting_utilization $utilization [microns [$core dx]] [microns [$core dy]]] ok text
+  record "utilization" $ok "$text, at the scan netlist"
   ord::clear
 
   open_checkpoint detail_place

@@ -58,29 +58,16 @@ proc utilization {} {
 
 read_db $layout_dir/$scan_stage.odb
 set scan_utilization [utilization]
-if {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE) ne ""} {
-  record utilization info [format "%.2f%% of the core at %s, in release %s's outline (reported only)" \
-    $scan_utilization $scan_stage $::env(FIXED_OUTLINE)]
-} elseif {$compact_outline} {
-  record utilization info [format "%.2f%% of the core at %s, the compact outline's starting figure" \
-    $scan_utilization $scan_stage]
-} else {
-  record utilization [verdict [expr {abs($scan_utilization - 53.0) <= 0.5}]] \
-    [format "%.2f%% of the core at %s, target 53 +- 0.5" $scan_utilization $scan_stage]
-}
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign [starting_utilization $scan_utilization [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]] ok text
+record utilization [verdict $ok] "$text, at $scan_stage"
 ord::clear
 
-# The compact outline's final figure may grow four points from its start,
-# as the specification's 53% and 57% do.
-set final_limit 57.0
-if {$compact_outline} {
-  set final_limit [expr {$scan_utilization + 4.0}]
-}
 open_checkpoint $stage
 set final_utilization [utilization]
-record utilization [verdict [expr {$final_utilization <= $final_limit}]] \
-  [format "%.2f%% of the core at %s, fill and decap left out (at most %.2f%%)" \
-    $final_utilization $stage $final_limit]
+record utilization [verdict [expr {$final_utilization <= 57.0}]] \
+  [format "%.2f%% of the core at %s, fill and decap left out (at most 57%%)" $final_utilization $stage]
 
 # Corners and modes
 # Every mode's own constraints, each at the slow and the fast corner. The

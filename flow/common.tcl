@@ -109,3 +109,20 @@ proc report_stage_timing {stage mode} {
   close $summary
   puts $line
 }
+
+# Starting utilization against the specification's 53%
+# Rows fill a square core only on a step of core_step, and one step moves the
+# figure by about 1.3 points. The core meets the target when it is square and
+# no step larger or smaller would bring the scan netlist nearer to 53%.
+# Returns the verdict and the text of the check.
+proc starting_utilization {utilization width height} {
+  global core_step
+  set area [expr {$width * $height}]
+  set larger  [expr {$utilization * $area / (($width + $core_step) * ($height + $core_step))}]
+  set smaller [expr {$utilization * $area / (($width - $core_step) * ($height - $core_step))}]
+  set off [expr {abs($utilization - 53.0)}]
+  set ok [expr {$width == $height && $off <= abs($larger - 53.0) && $off <= abs($smaller - 53.0)}]
+  set text [format "%.2f%% of a %.2f x %.2f um core; one step larger %.2f%%, smaller %.2f%%; target 53%% on the nearest square" \
+    $utilization $width $height $larger $smaller]
+  return [list $ok $text]
+}

@@ -82,9 +82,11 @@ set layout_dont_use {
 # The core is sized for 53% utilization of the scan netlist. Each side of the
 # die adds the seal ring and bond pad (140), the I/O cells (180) and the gap
 # that holds the core ring (42.88). Both numbers are whole multiples of the
-# row height and the site width, so the rows fill the core exactly.
+# row height and the site width, so the rows fill the core exactly. They do
+# so only on a step of 30.24 um (63 sites, 8 rows).
 set core_side   2540.16
 set core_margin 362.88
+set core_step   30.24
 
 set core_width  $core_side
 set core_height $core_side
