@@ -833,7 +833,12 @@ r2-synth: $(R2_TREE)/.copied
 r2-place: $(R2_TREE)/.copied
 	$(R2_MAKE) place
 
-r2: $(R2_TREE)/.copied
+# One file target builds the layout, so that the ECO of release 2.1 and the
+# DEF comparison never run the copy's make side by side.
+$(R2_LAYOUT)/final.odb: $(R2_TREE)/.copied
+	$(R2_MAKE) final
+
+r2: $(R2_LAYOUT)/final.odb
 	$(R2_MAKE) final
 
 r2-gds: r2
@@ -1038,11 +1043,10 @@ r21-tree: $(R21_DESIGN)
 r21-synth: $(R21_TREE)/.patched
 	$(R21_MAKE) synth
 
-# The ECO starts from release 2.0's final database, made or found up to date
-# in its copy, with the scan checkpoint and chain list of release 2.0. Every
-# later product of the ECO's build is made again.
-$(R21_LAYOUT)/final.odb: $(R2_TREE)/.copied $(R21_TREE)/.patched
-	$(R2_MAKE) final
+# The ECO starts from release 2.0's final database, with the scan checkpoint
+# and chain list of release 2.0. Every later product of the ECO's build is
+# made again.
+$(R21_LAYOUT)/final.odb: $(R2_LAYOUT)/final.odb $(R21_TREE)/.patched
 	rm -rf $(R21_LAYOUT) $(R21_BUILD)/gate
 	mkdir -p $(R21_LAYOUT)
 	cp $(R2_LAYOUT)/final.odb $(R21_LAYOUT)/start.odb
