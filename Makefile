@@ -905,9 +905,11 @@ ci-r2-early:
 	signoff run $(R2_SIGNOFF_CONFIG) $(R2_SIGNOFF_VARS) --early $(R2_BUILD)/ci/layout/detail_place.def \
 	  --out $(BUILD)/signoff/ci-r2-early -j 4
 
-# Release 2.0's own checks on the RTL, from the project's root
-.PHONY: r2-gate-duty r2-gate-duty-badinput r2-notch-badinput
-r2-gate-duty r2-gate-duty-badinput r2-notch-badinput: r2-%: $(R2_TREE)/.copied
+# Release 2.0's own checks on the RTL, from the project's root, and the
+# tapeout checks' bad inputs made from release 2.0's layout, which release
+# 2.1's ECO keeps
+.PHONY: r2-gate-duty r2-gate-duty-badinput r2-notch-badinput r2-tapeout-badinput
+r2-gate-duty r2-gate-duty-badinput r2-notch-badinput r2-tapeout-badinput: r2-%: $(R2_TREE)/.copied
 	$(R2_MAKE) $*
 
 #----------------------------------------------------------------------------

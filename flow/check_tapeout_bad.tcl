@@ -6,8 +6,8 @@ source flow/common.tcl
 # A leaf buffer of the clock tree becomes a delay cell no wider than itself,
 # and its two nets are routed again. Its flops then arrive late at both
 # corners. With stages of 2 the buffer that drives the leaf becomes one as
-# well: in the compact outline one narrow delay cell left the SPI tree's
-# spread at 0.198 ns, under the bound.
+# well: one narrow delay cell left the SPI tree's spread under the bound, at
+# 0.198 ns in the compact outline and 0.177 ns in release 2.0's layout.
 proc delay_leaf {leaf database {stages 1}} {
   global layout_dir signal_layers
   set cells [list $leaf]
@@ -77,11 +77,7 @@ while {$leaf eq ""} {
   }
   set net $next
 }
-if {[info exists ::env(COMPACT_OUTLINE)] && $::env(COMPACT_OUTLINE) ni {"" 0}} {
-  delay_leaf $leaf bad_late_spi_leaf 2
-} else {
-  delay_leaf $leaf bad_late_spi_leaf
-}
+delay_leaf $leaf bad_late_spi_leaf 2
 
 # Crowded
 # 3,000 more buffers of size 16 at the middle of the core, unconnected,
