@@ -70,31 +70,32 @@ from ``eco``'s copy, and release 2.0's copy starts from ``hold``'s.
 Times
 =====
 
-These are the times of ``bash .ci/run`` in a fresh clone of commit a17100a
-on the 15-core machine, with every tool limited to four threads and two
-layout experiments of release 3.0 running beside it. All nine steps passed
-in 12 minutes 20 seconds. On commit cf9e990, with release 3.0's finished
-flow and a sign-off run beside it, they passed in 12 minutes 27 seconds.
+These are the times of ``bash .ci/run`` in a fresh clone of commit 91d8d43
+on the 15-core machine, with every tool limited to four threads and release
+2.1's record run (run 055) going on beside it. All ten steps passed in 14
+minutes 49 seconds.
 
-================== ========== ==================================================
-step               time (s)   note
-================== ========== ==================================================
-``function``       263        release 1.0's nine bench runs with coverage and
-                              mutants
-``eco``            25         the patched copy, then lock, design and the
-                              twelve bench runs of release 1.1
-``hold``           24         release 1.2's copy, then lock, design and the
-                              twelve bench runs with its scan output check
-``r2-function``    261        release 2.0's copy, its twelve bench runs with
-                              coverage and mutants
-``r3-flow``        19
-``r3-timing``      1
-``r3-equivalence`` 59         a second synthesis for the proof's stages and
-                              the reference, then the proof
-``r3-early``       87         all three modes at three corners
-``r3-floorplan``   1
-total              740        the whole script, with the steps above
-================== ========== ==================================================
+==================== ========== ==================================================
+step                 time (s)   note
+==================== ========== ==================================================
+``function``         267        release 1.0's nine bench runs with coverage and
+                                mutants
+``eco``              27         the patched copy, then lock, design and the
+                                twelve bench runs of release 1.1
+``hold``             28         release 1.2's copy, then lock, design and the
+                                twelve bench runs with its scan output check
+``r2``               31         release 2.0's copy, then lock, design and its
+                                twelve bench runs
+``r21-function``     351        release 2.1's copy, its twelve bench runs with
+                                coverage and mutants
+``r2-flow``          21
+``r2-timing``        1
+``r2-equivalence``   59         a second synthesis for the proof's stages and
+                                the reference, then the proof
+``r2-early``         104        all three modes at three corners
+``r2-floorplan``     1
+total                889        the whole script, with the steps above
+==================== ========== ==================================================
 
 Flow group
 ==========

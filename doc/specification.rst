@@ -1151,3 +1151,21 @@ gives them, which the scan capture map reads as held complements, and the
 chain list is written again with those names. No cell is added, moved or
 removed, which the configuration's ``frozen`` check holds with the three
 renamed flops listed (``signoff/hoylake_2_1.toml``).
+
+Run 055 gave these figures (``build/r21/layout/eco.log`` and the
+configuration's report).
+
+==========================================  ==========================================================
+figure                                      run 055
+==========================================  ==========================================================
+spare cells used                            1 inverter (group 55), 68.0 um from the first stage
+loads moved between ``Q`` and ``Q_N``       4
+nets routed again by the script             7
+router violations and antenna violations    0 and 0
+cells moved and resized (``frozen``)        0 and 0, with the three flops renamed in place
+==========================================  ==========================================================
+
+The chip's worst slacks in sign-off are release 2.0's (+0.857 ns setup at the
+slow corner and +0.032 ns hold at the fast one), and the clock tree's cells
+are untouched.
+

@@ -1637,6 +1637,56 @@ Checks of the layout
    release 1.2 DEF: 8e8b9cb5c957ca83db18bf7f62376ffc04cd21bc8cb1c6174ec782948ae7bb34, equal to run 042's
    release 2.0 DEF: 298c322f5672e67bbeb96d7ce81f9765521c25ed67213d1082b9d410e7aec680, equal to run 049's
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with ``bist_start`` made to ignore a level held
+across ``rst_n`` (specification, Release 2.1 ECO). ``make r21-tree`` copies
+release 2.0's tree and applies ``eco/bist_pin_rtl.patch`` and
+``eco/bist_pin_bench.patch``, and ``signoff/hoylake_2_1.toml`` reads that
+copy's design file and constraints.
+
+Checks
+------
+
+* The bench's ``bist`` run goes on after its two BIST runs with the pin
+  across a reset. First the pin is raised after four low cycles, the run is
+  left to end, and 10 to 2,000 cycles after ``bist_done`` rises ``rst_n`` is
+  held low for 100 to 300 ns with the pin still high. Then, with the pin low
+  and no run under way, ``rst_n`` falls and the pin rises while it is low,
+  and ``rst_n`` rises 100 to 300 ns after it fell. The waits and lengths are
+  drawn from the simulator's seed and printed. After each release a rise of
+  ``bist_done`` fails the run, ``STATUS`` must read ``INIT_DONE`` alone 1,300
+  cycles after the release, and the workload case must come out right from
+  the second whole frame on. Last, a rise of the pin after four low cycles
+  must start a run that passes, so a pin that never starts a run fails too.
+  The watchdog is armed again for this part, since the design check allows
+  twelve bench runs and the part joins the ``bist`` run.
+* Faults in release 2.1's configuration: ``pin_seen`` reset to 0 again, and
+  the synchronizer reset to 0 again, each caught by the bench's ``bist`` run;
+  and release 2.0's two faults on release 2.1's copy.
+* The tapeout check, and the gate-level scan shift, unknown-output, scan
+  output and BIST runs and the gate-duty check, on the ECO's final netlist,
+  made in the copy by ``make signoff``. The scan capture map reads the three
+  renamed flops as held complements.
+
+* The utilization rule of the floorplan and tapeout checks (specification,
+  Floorplan), which holds every outline to the row-grid square nearest to
+  53% and the final layout to 57%. In the working build the targets group
+  of ``flow/check_floorplan.tcl`` failed on release 3.0's scan netlist
+  (``make ci-r3-floorplan``: 67.13%, with 65.38% one step larger), and
+  ``make r2-tapeout-badinput`` failed all seven of its cases on release
+  2.0's layout, the scan-stage case at 54.50% at detailed placement against
+  53.23% one step larger. Its SPI case now delays two stages of the SPI
+  tree in every outline, because one delay cell left release 2.0's SPI
+  spread at 0.177 ns.
+
+On release 2.0's RTL the ``bist`` run fails with ``STATUS is 0x00000004 1300
+cycles after the release, expected INIT_DONE alone`` and ``bist_done`` rising
+about 10,257 cycles after the release, in both cases (8 errors, 2 output
+frames wrong), and with the mend it passes, in sign-off's bench on
+Verilator.
+
 Mutants
 =======
 

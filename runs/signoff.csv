@@ -37,6 +37,25 @@ hoylake-2-0,synth_cells,58090
 hoylake-2-0,timed_endpoints,95908
 hoylake-2-0,update_budget_cycles,46
 hoylake-2-0,wire_length_um,4.39786e+06
+hoylake-2-1,bench_frame_cycles,5593
+hoylake-2-1,bench_lanes,4
+hoylake-2-1,bench_latency_frames,10
+hoylake-2-1,bench_update_cycles,174
+hoylake-2-1,cell_area_um2,1.30887e+06
+hoylake-2-1,core_area_um2,6.45241e+06
+hoylake-2-1,die_area_um2,1.06662e+07
+hoylake-2-1,excepted_endpoints,22032
+hoylake-2-1,exceptions,28
+hoylake-2-1,hold_slack_ns,0.032249
+hoylake-2-1,max_delays_ns,59.434
+hoylake-2-1,multicycles,49
+hoylake-2-1,period_ns,9.434
+hoylake-2-1,power_mw,28.986
+hoylake-2-1,setup_slack_ns,0.856902
+hoylake-2-1,synth_cells,58155
+hoylake-2-1,timed_endpoints,95908
+hoylake-2-1,update_budget_cycles,46
+hoylake-2-1,wire_length_um,4.3979e+06
 hoylake-3-0,bench_frame_cycles,5593
 hoylake-3-0,bench_lanes,4
 hoylake-3-0,bench_latency_frames,10

@@ -10,9 +10,10 @@ runs at 106 MHz from a pad, with eleven SRAMs, inside a 56-pad ring.
 
 ![routed layout](doc/layout_routed.png)
 
-The routed layout of release 3.0 (run 051), drawn by
-`flow/picture_routed.py` from its final DEF. Release 2.0's, in the outline
-fixed at RTL freeze, is `doc/layout_routed_2_0.png`.
+The routed layout of release 2.1 (run 055), drawn by
+`flow/picture_routed.py` from its final DEF (`make r21-picture`). It is
+release 2.0's layout with a metal change; release 3.0's compact layout is
+`doc/layout_routed_3_0.png`.
 
 The chip has been built to a merged GDS with pads, seal ring, decap, spares
 and fill. The clock tree is designed from the data flow: a trunk from the
@@ -20,125 +21,95 @@ and fill. The clock tree is designed from the data flow: a trunk from the
 the two lane channels, with the routed tree balanced again (runs 012, 016,
 038 and 043).
 
-**Release 3.0 passes sign-off, and one own check is open.** A
-clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit ba46950 (run
-054, 61 minutes) built release 3.0 and gave SIGNOFF PASS with the release
-bars: 31 checks passed, three not applicable, the record within its bounds
-of run 052's rows, and `signoff/pending` empty for the run. The die is
-8.96 mm2 against the goal of 9.0 mm2, and both power goals are met
-(29.35 mW against 32.0 mW, pads 1.33 mW against 1.4 mW). The tapeout check,
-the scan shift, unknown-output and BIST runs and the gate-duty check passed
-on its final netlist, but the scan output run failed its rule on chain 4,
-so `make signoff` ended FAILED. That miss is listed first under Open
-below. `signoff/pending` stays empty, because sign-off accepts only rows that
-name one of its own checks, and a row for the scan output run stopped it
-with an error.
+**Release 2.1 is the release that `make signoff` builds and signs.** It is
+release 2.0 with the start of a BIST run from the `bist_start` pin mended:
+a pin that is high when `rst_n` ends, left high after a run or raised during
+the reset, no longer starts a run (specification, Release 2.1 ECO). The RTL
+change and the bench's new runs are patches to a copy of release 2.0's tree,
+and the layout change is an ECO on release 2.0's routed database by a spare
+inverter and metal changes alone, so release 2.1 keeps the outline fixed at
+RTL freeze: a core of 2,540.16 um square at 53.52% starting utilization in a
+die of 3,265.92 um. Run 055, a clean-checkout `make -j 2 signoff
+SIGNOFF_ARGS=--record` of commit 91d8d43 (108 minutes), gave SIGNOFF PASS
+(31 passed; rebuilt, levels and record not applicable), and the tapeout
+check, the scan shift, unknown-output, scan output and BIST runs and the
+gate-duty check passed on the ECO's final netlist: `make signoff: release
+2.1 sign-off and own checks passed`.
 
-Release 3.0 puts release 2.0's netlist, byte for byte, into a compact
-outline for die cost: a core of 2,268.00 um square in a die of 2,993.76 um,
-8.96 mm2 against 10.67 mm2 (`doc/release_3_0_plan.rst`, reviewed as design
-review R6; specification, Release 3.0 compact outline). The trial (run 050)
-took the planned square outline and the review's taller one to global route;
-both routed, and the square was taken for its timing. The layout (run 051)
-widened the spine and the upper lane channel by a gcell each where they met
-one track over capacity, made the spare groups cover every row, and repairs
-hold on the balanced tree, which took the blanking SRAM's data inputs from
-+0.001 to +0.081 ns at the fast corner. Its clock reaches the flops about
-0.2 ns later than release 2.0's, so its arrival range is 2.4 to 2.9 ns, with
-the port budgets derived again. The first sign-off (run 052) found GatPoly
-at 13.2% of the smaller die against the kit's 15%, so the GDS now lays
-GatPoly fill over the Activ fill (16.9%), and found the scan output run
-blind on chain 4, which stays open (run 053). The package and board need
-the new bond pad centres (*Hoylake-ARF release 3.0 pin order and pad
-placement*), in the same order.
+Release 3.0 put release 2.0's netlist into a compact outline of 8.96 mm2
+for die cost (`doc/release_3_0_plan.rst`; specification, Release 3.0
+compact outline). It does not meet the specification's floorplan target,
+a square core at 53% starting utilization in the die fixed at RTL freeze:
+it starts at 67.13% and ends at 70.00% of a 2,268 um core. Its scan output
+run also fails on chain 4, and it lacks release 2.1's mend. It is not
+signed off, and its misses stand in `signoff/pending`. `make signoff-3.0`
+still builds and judges it.
 
-Release 2.0 was signed off by run 049, a clean-checkout `make signoff
-SIGNOFF_ARGS=--release` of commit e4c60e3, now `make signoff-2.0`. Releases
-1.0, 1.1, 1.2 and 2.0 still rebuild from their frozen RTL and scripts: `make
-releases` rebuilt all four with the final DEFs of runs 039, 040, 042 and
-049, byte for byte, in clean clones of commits 89db78a and ba46950 (5
-minutes each). Their
-sign-offs are `make signoff-1.0` to `make signoff-2.0`.
+Releases 1.0, 1.1, 1.2 and 2.0 still rebuild from their frozen RTL and
+scripts: `make releases` rebuilt all four with the final DEFs of runs 039,
+040, 042 and 049, byte for byte, in a clean clone of commit fa018e8 (7
+minutes). Their sign-offs are `make signoff-1.0` to `make signoff-2.0`.
 
 ## Targets and results
 
-Release 3.0's figures come from run 052, the clean-checkout `make signoff
-SIGNOFF_ARGS=--record` of commit 89db78a, unless another run is named
-(`runs/052_release_3_0_first_signoff.rst`), and the DRC and the verdict in
-the last rows from run 054, the clean-checkout `make signoff
-SIGNOFF_ARGS=--release` of commit ba46950, which built the same final DEF
-(`runs/054_release_3_0.rst`). Release 2.0's figures (run 048) stand beside them.
+Release 2.1's figures come from run 055 (`runs/055_release_2_1_record.rst`),
+and release 3.0's from runs 052 and 054, which stand beside them for
+comparison.
 
-| target | limit | release 3.0 | release 2.0 | run |
+| target | limit | release 2.1 | release 3.0 (not signed off) | run |
 |---|---|---|---|---|
-| die | at most 9.0 mm2 (release 3.0's goal) | 8,962,599 um2, 2,993.76 um square | 10,666,233 um2 | sign-off goals, run 052 |
-| core clock, slow corner | 106 MHz, no negative slack | +0.946 ns func and bist, +21.44 ns shift | +0.857 ns, +21.55 ns | sign-off slack, run 052 |
-| hold, every mode | no negative slack | +0.084 ns fast, +0.135 ns typical, +0.227 ns slow | +0.032 ns fast, +0.061 ns typical, +0.101 ns slow | sign-off slack, run 052 |
-| channel update | at most 512/L + 72 = 200 cycles | 174 cycles | 174 cycles | chip bench `workload`, run 052 |
-| frame schedule | at most 6,625 cycles | 5,593 cycles | 5,593 cycles | chip bench `workload`, run 052 |
-| latency | at most 11 frames | 10 frames | 10 frames | chip bench, run 052 |
-| power on the workload | at most 32.0 mW | 29.35 mW | 28.99 mW | sign-off power and goals, run 052 |
-| pad cells on the workload | at most 1.4 mW | 1.33 mW | 1.33 mW | sign-off power and goals, run 052 |
-| cells | about 31,000 planned (an estimate), 62,000 sign-off bar | 58,054 synthesized (10,350 flip-flops, 109 clock gates), release 2.0's netlist byte for byte | 58,054 | `make r3-synth`; sign-off size, run 052 |
-| utilization | four points over the start (71.13%) | 70.00% at final; 67.13% at the scan netlist | 55.81% of 57%; 53.52% | tapeout check, run 052 |
-| IR drop | 1.6% per rail at the workload's power | 0.21% VDD, 0.23% VSS; within 150 um of the core's corners at most 0.10% | 0.290% VDD, 0.279% VSS | sign-off ir, run 052 |
-| decap, spares | 60% of filler sites, 200 um | 92.4%, 190.0 um (123 groups) | 96.2%, 186.4 um | tapeout check, run 052 |
-| clock tree, slow | spread at most 0.2 ns; arrival 2.4 to 2.9 ns (2.2 to 2.7 ns for release 2.0) | 2.608 to 2.786 ns, spread 0.178 ns | 2.377 to 2.572 ns, spread 0.195 ns | tapeout check, run 052 |
-| clock tree, fast | spread at most 0.2 ns | 1.104 to 1.200 ns, spread 0.095 ns | 1.007 to 1.112 ns, spread 0.105 ns | tapeout check, run 052 |
-| clock gate enables | no negative slack | +0.918 ns setup, +0.296 ns hold | +0.698 ns, +0.296 ns | `make r3-enables`, run 051's build |
-| TM2.bR | 5 um between wide TopMetal2 lines | 0 faults among 349 shapes | 0 faults | tapeout check, run 052 |
-| DRC | clean on the merged GDS | clean, 3 of 3 items (the kit's deck and density; GatPoly 16.9% with the new fill); the extra rules clean on run 052's GDS before the fill | clean, 3 of 3 items | sign-off drc, runs 052 and 054 |
-| LVS | clean | 26 of 26 items | 26 of 26 items | sign-off lvs, run 052 |
-| scan shift, final netlist | every chain | 6 chains of 1,725 flops, shift and capture pass | 6 chains of 1,725 flops | `make signoff` gate-scan, run 052 |
-| unknown outputs after reset | none | none | none | gate-xcheck, run 052 |
-| memory BIST, final netlist | all eleven SRAMs pass | 23 runs pass, a stuck bit in each SRAM flagged alone | 23 runs | gate-bist, run 052 |
-| scan outputs in operation | 0 while `test_mode` is low, every chain end seen at both values | **missed**: every sample right (0 wrong of 6,519), but chain 4's end stays at 1 through capture, so the run's own rule fails | the same | gatesim and `gate-scan-out`, runs 052 and 054 |
-| clock gates | a gate stuck open seen | every group under its bound | every group under its bound | gate-duty, run 052 |
-| coverage | 90% lines and branches | 99.26% lines, 96.34% branches | 99.26%, 96.34% | sign-off coverage, run 052 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (survivors 5, 6, 18 and one control) | 27 of 30, 19 of 20 | sign-off mutants, run 052 |
-| faults | each caught | 2 of 2 | 2 of 2 | sign-off faults, run 052 |
-| full sign-off | SIGNOFF PASS, and `make signoff`'s own checks | SIGNOFF PASS with the release bars, 31 passed; `make signoff` FAILED on the scan output run | SIGNOFF PASS with the release bars | run 054 |
+| floorplan | square core at 53% starting utilization, die fixed at RTL freeze | 2,540.16 um square core, 53.52% at the scan netlist (one row-grid step either way: 52.27%, 54.82%); die 10,666,233 um2, the outline fixed at RTL freeze | **missed**: 2,268.00 um core at 67.13%; die 8,962,599 um2 | tapeout check and sign-off goals, runs 055 and 052 |
+| final utilization | at most 57% | 55.81% | **missed**: 70.00% | tapeout check, runs 055 and 052 |
+| core clock, slow corner | 106 MHz, no negative slack | +0.857 ns func and bist, +21.55 ns shift | +0.946 ns, +21.44 ns | sign-off slack, runs 055 and 052 |
+| hold, every mode | no negative slack | +0.032 ns fast, +0.061 ns typical, +0.101 ns slow | +0.084, +0.135, +0.227 ns | sign-off slack, runs 055 and 052 |
+| channel update | at most 512/L + 72 = 200 cycles | 174 cycles | 174 cycles | chip bench `workload`, run 055 |
+| frame schedule | at most 6,625 cycles | 5,593 cycles | 5,593 cycles | chip bench `workload`, run 055 |
+| latency | at most 11 frames | 10 frames | 10 frames | chip bench, run 055 |
+| `bist_start` across `rst_n` | a level held across a reset starts no run | the bench's `bist` run passes both cases | **missed**: it has release 2.0's RTL, on which the run fails in both cases | chip bench `bist`, run 055 |
+| power on the workload | at most 32.0 mW | 28.99 mW | 29.35 mW | sign-off power and goals, runs 055 and 052 |
+| pad cells on the workload | at most 1.4 mW | 1.33 mW | 1.33 mW | sign-off power and goals, runs 055 and 052 |
+| cells | about 31,000 planned (an estimate), 62,000 sign-off bar | 58,155 synthesized from the mended RTL; the ECO's netlist is release 2.0's with three flops rewired and one spare inverter used | 58,090 (release 2.0's netlist) | sign-off size, run 055 |
+| IR drop | 1.6% per rail at the workload's power | 0.29% on the worse rail | 0.21% VDD, 0.23% VSS | sign-off ir, runs 055 and 052 |
+| decap, spares | 60% of filler sites, 200 um | 96.2%, 186.4 um (144 groups) | 92.4%, 190.0 um | tapeout check, run 055 |
+| clock tree, slow | spread at most 0.2 ns, arrival 2.2 to 2.7 ns | 2.377 to 2.572 ns, spread 0.195 ns | 2.608 to 2.786 ns, spread 0.178 ns (its own range 2.4 to 2.9 ns) | tapeout check, run 055 |
+| clock tree, fast | spread at most 0.2 ns | 1.007 to 1.112 ns, spread 0.105 ns | 1.104 to 1.200 ns, spread 0.095 ns | tapeout check, run 055 |
+| TM2.bR | 5 um between wide TopMetal2 lines | 0 faults among 323 shapes | 0 faults among 349 shapes | tapeout check, run 055 |
+| DRC | clean on the merged GDS | clean, 3 of 3 items, the kit's extra rules included | clean, 3 of 3 items | sign-off drc, runs 055 and 054 |
+| LVS | clean | 26 of 26 items | 26 of 26 items | sign-off lvs, runs 055 and 052 |
+| ECO | metal changes alone on release 2.0's database | 1 spare inverter, 4 loads moved, 7 nets routed again; 0 cells moved or resized, base layers unchanged | | ECO log and sign-off frozen, run 055 |
+| scan shift, final netlist | every chain | 6 chains of 1,725 flops, shift and capture pass | the same | gate-scan, run 055 |
+| unknown outputs after reset | none | none | none | gate-xcheck, run 055 |
+| memory BIST, final netlist | all eleven SRAMs pass | 23 runs pass, a stuck bit in each SRAM flagged alone | 23 runs | gate-bist, run 055 |
+| scan outputs in operation | 0 while `test_mode` is low, every chain end seen at both values | pass | **missed**: chain 4's end stays at 1 through capture | gate-scan-out, runs 055 and 054 |
+| clock gates | a gate stuck open seen | every group under its bound | the same | gate-duty, run 055 |
+| coverage | 90% lines and branches | 99.26% lines, 96.34% branches | 99.26%, 96.34% | sign-off coverage, run 055 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (survivors 5, 6, 18 and control 93) | 27 of 30, 19 of 20 | sign-off mutants, run 055 |
+| faults | each caught | 4 of 4, both halves of the `bist_start` mend among them | 2 of 2 | sign-off faults, run 055 |
+| full sign-off | SIGNOFF PASS, and `make signoff`'s own checks | SIGNOFF PASS (record run), own checks passed | not signed off | run 055 |
 
 ## Open
 
-- **The scan output run fails on release 3.0's netlist, so `make signoff`
-  ends FAILED although sign-off passes.** Every sample of scan_out was right
-  (0 wrong of 6,519 in run 052), but the run also requires each chain end
-  at 0 and at 1 in capture, and chain 4's last 89 flops are transmitter
-  registers that hold one value through every capture. Ending the chains on
-  datapath registers passed the run on the stitched netlist but gave no
-  closed layout: one gcell edge over, or a slow clock spread of 0.212 ns
-  (run 053). The fix needs its own layout work.
-- Release 3.0's clock arrives 2.608 to 2.786 ns after the pad at the slow
-  corner, over release 1.0's range of 2.2 to 2.7 ns. The range for release
-  3.0 is 2.4 to 2.9 ns, and the port budgets were derived again for it and
-  stand (constraints document, Port budgets). The latest path passes eleven
-  cells below the trunk centre, and no change to the tree was tried.
-- The spine and the upper lane channel are one gcell wider than planned,
-  because the two met one track over capacity at bank 5's corner (run 051).
-  That junction is still the hottest spot of the congestion map.
-- Release 3.0's hold repair on the balanced tree is a step of the balance
-  stage (56 buffers in run 051), not a separate ECO on the routed database.
-- The tall outline of the review (R6-1) was taken to global route only
-  (run 050). The delay line turned beside blanking (R6-12) was not tried.
-- The static drop's worst points sit in the upper lane channel by the spine
-  (0.21% and 0.23%), and the grid stage warns of three rails beside the small
-  SRAMs with no via up over two strap pitches (PDN-0257), where release 2.0
-  had two.
-- Release 2.0's own open items stand for release 3.0, whose RTL is the
-  same: no formal proof that each gate's enable covers every load of its
-  registers (design review R5-7), the gate-duty check runs on the RTL only,
-  and mutants 5, 18 and control 93 survive the bench while mutant 6 is
-  caught only by the gate-duty check, run once by hand.
+- **Release 3.0 is not signed off.** It misses the floorplan target (67.13%
+  at the scan netlist and 70.00% at final in a die of 8,962,599 um2, where
+  the specification asks for a square core at 53% and at most 57% in the
+  die fixed at RTL freeze) and its scan output run, whose every sample was
+  right (0 wrong of 6,519) but which never sees chain 4's end at 0 in
+  capture, because that chain's last 89 flops are transmitter registers that
+  hold one value through every capture (runs 052 to 054). It also has
+  release 2.0's `bist_start` fault. The three misses stand in
+  `signoff/pending`.
+- Release 2.0's open items stand for release 2.1: no formal proof that each
+  gate's enable covers every load of its registers (design review R5-7),
+  the gate-duty check runs on the RTL only, and mutants 5, 18 and control
+  93 survive the bench while mutant 6 is caught only by the gate-duty check,
+  run once by hand.
+- The bench's second part of the `bist` run reads `STATUS` once, 1,300
+  cycles after each release, and not at exactly 1,027, and a late restart
+  of the workload shows in only one output frame a case.
 - The SRAMs' hold of their read data between reads, on which release 2.0's
   read registers rely, was read in the kit's models and not in a datasheet.
 - A current of 2^17 LSB, the reset `LOCK_MIN` itself, never locks at
   100 Hz, in any release (specification, Reference generator).
-- The release runs' DRC ran the kit's deck and density. The sign-off command
-  leaves out the kit's extra rules for a release of over 10,000 cells. Run
-  052 ran them on release 3.0's layout before the GatPoly fill and they found
-  nothing; on the filled GDS the maximal deck's GatPoly fill widths, spaces
-  and end caps were not run, and the fill keeps them by construction.
 - The release 1.2 checks have known gaps (`doc/verification.rst`): no cell
   delays in the gate-level runs, and a pulse under 1 ps is missed by the
   bench's scan output check.
@@ -163,7 +134,9 @@ names them.
 | `make route`, `make final`, `make gds` | clock tree, routing, the final database with routed timing, the merged GDS with seal ring and fill |
 | `make tapeout`, `make tapeout-badinput` | the project's own layout measurements, and each of them failing on a bad input |
 | `make gate-scan`, `make gate-xcheck`, `make gate-bist` | scan shift and capture, unknown outputs after reset, and memory BIST on the final netlist |
-| `make signoff` | release 3.0: release 2.0's copy of the tree, synthesis, layout and GDS in the compact outline in `build/r3`, its sign-off, then the tapeout check, four gate-level runs and the gate-duty check on its final netlist (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars) |
+| `make signoff` | release 2.1: release 2.0 rebuilt and compared with run 049's DEF, release 2.1's patched copy, its synthesis, the ECO and GDS in `build/r21`, its sign-off, then the tapeout check, four gate-level runs and the gate-duty check on the ECO's final netlist (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars) |
+| `make r21-tree`, `make r21-synth`, `make r21`, `make r21-gds`, `make r21-tapeout`, `make r21-handoff`, `make r21-enables`, `make r21-picture` | release 2.1 in `build/r21`: the copy of release 2.0's tree with `eco/bist_pin_rtl.patch` and `eco/bist_pin_bench.patch`, its synthesis, the ECO on release 2.0's final database with routed timing, the merged GDS, the tapeout check, the hand-off views, the clock gate enables, and the README's picture |
+| `make signoff-3.0` | release 3.0: synthesis, layout and GDS in the compact outline in `build/r3`, its sign-off, then the tapeout check, four gate-level runs and the gate-duty check; it fails on the floorplan target and the scan output run (Open) |
 | `make signoff-2.0` | release 2.0: releases 1.0 to 1.2 rebuilt and compared, release 2.0's copy of the tree, synthesis, layout and GDS, its sign-off, then the tapeout check, four gate-level runs and the gate-duty check, all in the copy |
 | `make releases` | releases 1.0, 1.1, 1.2 and 2.0 rebuilt by their own flows and compared with the final DEFs of runs 039, 040, 042 and 049 |
 | `make r3-floorplan`, `make r3-place`, `make r3-route`, `make r3`, `make r3-gds`, `make r3-handoff`, `make r3-enables`, `make r3-regions` | release 3.0 in `build/r3`: through the grid, placement with timing by mode, global route, the routed layout, the merged GDS, the hand-off views, the clock gate enables, and cell area and density by unit and region (`R3_OUTLINE=tall` takes the trial's other outline) |
