@@ -35,7 +35,11 @@ the slack and power figures. In run 047's build, the targets of
 those of the models. Run 048, the clean-checkout ``make signoff`` of the same
 commit, measures the IR drop. Against release 1.2 (run 041), every edge and
 load at the pins is the same within 2 ps, and the timing windows moved by
-1.7 ns at most.
+1.7 ns at most. Release 2.1 keeps this layout but for the ECO's seven nets
+inside the core. ``make r21-handoff`` wrote its views in the working build of
+commit c26a326 (21 minutes), with the read-back passing, and printed the
+same figures at the pins as the tables below give (for example 5.456 and
+2.856 ns of SPI setup, and serial data valid by 113.054 and 118.153 ns).
 
 Views
 =====

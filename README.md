@@ -42,8 +42,12 @@ compact outline). It does not meet the specification's floorplan target,
 a square core at 53% starting utilization in the die fixed at RTL freeze:
 it starts at 67.13% and ends at 70.00% of a 2,268 um core. Its scan output
 run also fails on chain 4, and it lacks release 2.1's mend. It is not
-signed off, and its misses stand in `signoff/pending`. `make signoff-3.0`
-still builds and judges it.
+signed off, and its misses stand in `signoff/pending`. Its flow steps and
+settings (`COMPACT_OUTLINE` and the rest) stay in the tree, outside CI, and
+`make signoff-3.0` still builds and judges it: run 054 ran it in full at
+commit ba46950, and `make ci-r3-flow ci-r3-floorplan` ran its flow through
+detailed placement at commit 91d8d43, where the floorplan check failed on
+its 67.13%.
 
 Releases 1.0, 1.1, 1.2 and 2.0 still rebuild from their frozen RTL and
 scripts: `make releases` rebuilt all four with the final DEFs of runs 039,
