@@ -1681,6 +1681,12 @@ Checks
   tree in every outline, because one delay cell left release 2.0's SPI
   spread at 0.177 ns.
 
+In runs 055 and 056 (clean checkouts of commits 91d8d43 and c26a326), the
+bench, gate-level bench, coverage, mutants and faults checks of release 2.1's
+configuration passed (4 of 4 faults caught), as did the tapeout check and the
+gate-level scan shift, unknown-output, scan output and 23 BIST runs and the
+gate-duty check on the ECO's final netlist.
+
 On release 2.0's RTL the ``bist`` run fails with ``STATUS is 0x00000004 1300
 cycles after the release, expected INIT_DONE alone`` and ``bist_done`` rising
 about 10,257 cycles after the release, in both cases (8 errors, 2 output

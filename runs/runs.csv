@@ -84,3 +84,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 053,2026-12-26,41b1c25,final (chain ends nearest the scan pads; clk spread 0.212 ns),0.386,0.000,0.080,0,not run,not kept
 054,2026-12-26,ba46950,signoff PASS (release); make signoff FAILED on the scan output run,0.946,0.000,0.084,0,0,3600482
 055,2026-12-27,91d8d43,signoff PASS (record); make signoff own checks passed,0.857,0.000,0.032,0,0,3600901
+056,2026-12-27,c26a326,signoff PASS (release); make signoff own checks passed,0.857,0.000,0.032,0,0,3600901

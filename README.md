@@ -21,7 +21,13 @@ and fill. The clock tree is designed from the data flow: a trunk from the
 the two lane channels, with the routed tree balanced again (runs 012, 016,
 038 and 043).
 
-**Release 2.1 is the release that `make signoff` builds and signs.** It is
+**Release 2.1 is signed off.** A clean-checkout `make -j 2 signoff
+SIGNOFF_ARGS=--release` of commit c26a326 (run 056, 76 minutes) gave
+SIGNOFF PASS with the release bars (32 passed; rebuilt and levels not
+applicable; record 21 of 21 against run 055's rows), and the tapeout check,
+the scan shift, unknown-output, scan output and BIST runs and the gate-duty
+check passed on its final netlist: `make signoff: release 2.1 sign-off and
+own checks passed`. Release 2.1 is what `make signoff` builds and signs. It is
 release 2.0 with the start of a BIST run from the `bist_start` pin mended:
 a pin that is high when `rst_n` ends, left high after a run or raised during
 the reset, no longer starts a run (specification, Release 2.1 ECO). The RTL
@@ -29,12 +35,9 @@ change and the bench's new runs are patches to a copy of release 2.0's tree,
 and the layout change is an ECO on release 2.0's routed database by a spare
 inverter and metal changes alone, so release 2.1 keeps the outline fixed at
 RTL freeze: a core of 2,540.16 um square at 53.52% starting utilization in a
-die of 3,265.92 um. Run 055, a clean-checkout `make -j 2 signoff
-SIGNOFF_ARGS=--record` of commit 91d8d43 (108 minutes), gave SIGNOFF PASS
-(31 passed; rebuilt, levels and record not applicable), and the tapeout
-check, the scan shift, unknown-output, scan output and BIST runs and the
-gate-duty check passed on the ECO's final netlist: `make signoff: release
-2.1 sign-off and own checks passed`.
+die of 3,265.92 um. Run 055, the clean-checkout `--record` run of commit
+91d8d43 (108 minutes, with the kit's extra DRC rules), passed the same way
+and wrote the rows that run 056 was held to.
 
 Release 3.0 put release 2.0's netlist into a compact outline of 8.96 mm2
 for die cost (`doc/release_3_0_plan.rst`; specification, Release 3.0
@@ -57,8 +60,9 @@ minutes). Their sign-offs are `make signoff-1.0` to `make signoff-2.0`.
 ## Targets and results
 
 Release 2.1's figures come from run 055 (`runs/055_release_2_1_record.rst`),
-and release 3.0's from runs 052 and 054, which stand beside them for
-comparison.
+whose final DEF and figures run 056 (`runs/056_release_2_1.rst`) rebuilt
+and held within 2%, and release 3.0's from runs 052 and 054, which stand
+beside them for comparison.
 
 | target | limit | release 2.1 | release 3.0 (not signed off) | run |
 |---|---|---|---|---|
@@ -89,7 +93,7 @@ comparison.
 | coverage | 90% lines and branches | 99.26% lines, 96.34% branches | 99.26%, 96.34% | sign-off coverage, run 055 |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (survivors 5, 6, 18 and control 93) | 27 of 30, 19 of 20 | sign-off mutants, run 055 |
 | faults | each caught | 4 of 4, both halves of the `bist_start` mend among them | 2 of 2 | sign-off faults, run 055 |
-| full sign-off | SIGNOFF PASS, and `make signoff`'s own checks | SIGNOFF PASS (record run), own checks passed | not signed off | run 055 |
+| full sign-off | SIGNOFF PASS, and `make signoff`'s own checks | SIGNOFF PASS with the release bars, own checks passed | not signed off | runs 056 and 055 |
 
 ## Open
 
